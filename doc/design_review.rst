@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, by reading the
+requirements and the plan and working concrete cases through them. Nothing
+was simulated in either review. Every case below held for the plan as it
+then stood, and was fixed in the plan or the interface specification. The
+last column names the bench run or flow step that exercises it (bench runs
+are listed in the verification plan).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR1
+     - The outer channel of a beam took the previous bunch's configuration
+       when its ADC phase led the inner channel's by one or two cycles, and
+       got none when the inner channel stopped.
+     - high
+     - Each beam's memory is read once per channel and bunch at that
+       channel's own slot, broadcast on one bus with a strobe per channel,
+       and read by the gain stage after E6.
+     - bench ``test=beams``
+   * - DR2
+     - One missing sample renumbered every later bunch of the turn, and a
+       sample right after the clear became slot 0.
+     - high
+     - The channel waits for a marker after the clear, the slot counter runs
+       freely, a missing sample shifts in zero, and mismatches set sticky
+       errors.
+     - bench ``test=gaps``
+   * - DR3
+     - An AHB read of a channel register during a core reset hung the bus.
+     - medium
+     - Core ready is synchronized into the fabric domain. Transfers while it
+       is low, and open ones when it falls, end with ERROR. A new request
+       waits for the acknowledge to be low.
+     - bench ``test=resets``
+   * - DR4
+     - A synchronizer on the bus reset lost the first transfers after it,
+       with OKAY.
+     - medium
+     - ``rst_fabric_n`` is used directly and timed as a synchronous input.
+     - bench ``test=resets``
+   * - DR5
+     - With no witness bunch, the tracker's integrator walked the frequency
+       away, and uncleared configuration memories fed random witnesses.
+     - medium
+     - The tracker is off after reset, counts witnesses and holds on zero
+       count or small magnitude. A clear engine zeroes the configuration
+       memories.
+     - bench ``test=tracker``
+   * - DR6
+     - The SRAMs' real limits are hold on address, data and mask and setup
+       on enable and write, not address setup.
+     - medium
+     - Every SRAM input comes straight from a register, and hold repair adds
+       delay cells, counted in the sizes.
+     - minimum-delay report to every SRAM input after hold repair
+   * - DR7
+     - An 8-cycle latency with two spare stages would move the kick by
+       8.3 ns when a stage is added.
+     - low
+     - The latency is exactly 10 cycles, with a plain delay stage at E9.
+     - bench ``test=workload`` (every kick, worst printed)
+   * - DR8
+     - The top's two configuration SRAMs did not fit with stock halos.
+     - low
+     - Top region about 0.95 mm wide, side halos of 15 um or less.
+     - top floorplan with the macro legality check and the floorplan check
+   * - DR9
+     - A very short turn ends before the tracker engine has served all four
+       channels.
+     - low
+     - The shortest turn is 64 slots.
+     - bench ``test=tracker`` (64-slot turns)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A 40 MHz ADC holds its sample for three core cycles, so the channel
+       could lock one cycle late (11-cycle latency) and count repeated
+       samples. A one-cycle kick can be missed by a 40 MHz DAC.
+     - high
+     - ``adc<k>_phase`` marks the sampling cycle of each bunch period, and
+       only that cycle is read. Each kick is held three cycles and
+       ``dac<k>_phase`` marks its first cycle.
+     - bench ``test=phase``
+   * - R2
+     - After a lost marker and relock, slots not written during the lost
+       turn fed one-turn-old history into the FIR.
+     - high
+     - The channel counts turns since lock and reads taps from before the
+       lock as zero, in the FIR and in the write-back.
+     - bench ``test=gaps``
+   * - R3
+     - A short fabric reset during a long core access let the old
+       acknowledge complete a new transfer.
+     - medium
+     - The fabric reset lasts at least 32 cycles. Request address, data and
+       direction are not reset.
+     - bench ``test=resets``
+   * - R4
+     - Without a turn length, an early marker looked like a short turn and
+       renumbered the rest of the turn silently.
+     - medium
+     - ``TURN_LENGTH`` register. A marker at any other slot is an error, and
+       the channel relocks on a later marker after a 16-period blanking.
+     - bench ``test=gaps``
+   * - R5
+     - The new turn's sine and cosine were not ready for its first bunches.
+     - medium
+     - The oscillator computes the next turn's values during the current
+       turn and switches at slot 0.
+     - bench ``test=tracker``

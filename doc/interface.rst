@@ -190,10 +190,13 @@ Three errors end the lock. Each sets its sticky bit in the channel's
      - missing marker
      - ``adc_turn`` = 0 at slot 0 (the slot after ``TURN_LENGTH - 1``)
 
-The bunch of the cycle that shows an error is not processed. Bunches already
-in the pipeline complete normally. After an error the channel ignores markers
-for 16 bunch periods (48 cycles), then locks again on the next marker as
-after the clear. A marker inside those 16 bunch periods is not used.
+Early and missing markers are judged only in the expected cycle. A phase
+strobe in any other cycle, or a missing one, is a phase error whatever
+``adc_turn`` shows. The bunch of the cycle that shows an error is not
+processed. Bunches already
+in the pipeline complete normally. After an error in cycle e the channel ignores
+markers in cycles e+1 to e+48 (16 bunch periods), then locks again on the
+next marker as after the clear.
 
 Samples and markers during the memory clear are ignored and set no error.
 
@@ -236,9 +239,10 @@ cycles if the slot had a sample, else ``dac_valid`` and ``dac_kick`` are 0.
 The latency is exactly 10 cycles for every bunch of every channel, since the
 damper's one-turn delay line is set to that figure.
 
-While the channel is unlocked, and for the bunch that showed an error,
-``dac_phase``, ``dac_valid`` and ``dac_kick`` are 0 in the corresponding
-cycles.
+A locked slot without a sample still gives ``dac_phase``, with
+``dac_valid`` and ``dac_kick`` at 0. While the channel is unlocked, and for
+the bunch that showed an error, ``dac_phase``, ``dac_valid`` and
+``dac_kick`` are 0 in the corresponding cycles.
 
 History memory
 ~~~~~~~~~~~~~~
@@ -628,15 +632,15 @@ Channel registers
    * - 0x21 + i
      - ``MEM_DATA[i]``, i = 0 to 3
      - RO
-     - 
+     - 0
      - bits 16i+15:16i of the word read
 
 A register write takes effect from the cycle after the write is acknowledged.
 Coefficient, gain, amplitude and shift changes act on bunches that reach the
 stage after that.
 
-The memory read waits for a cycle in which the chosen memory has no bunch
-access. A read of ``MEM_DATA`` that comes before the word is in is answered
+The memory read waits for a cycle in which neither memory of the chosen
+pair has a bunch access, which comes at least once per bunch period. A read of ``MEM_DATA`` that comes before the word is in is answered
 once it is. While the channel is unlocked the word is exact. While it is
 locked, the read may see the row before or after the write-back of a bunch
 that is in flight at that moment (order free).
@@ -700,7 +704,8 @@ A register request is one cycle with ``reg_sel`` and one of ``reg_wr`` or
 ``reg_rdata`` for a read, at least one cycle later. The top opens one request
 at a time.
 
-``bunch_valid`` is high for one cycle per locked bunch period, with the slot
+``bunch_valid`` is high for one cycle per processed bunch (the lock bunch
+included, the bunch that shows an error not), with the slot
 in ``bunch_slot`` and ``bunch_turn`` = 1 at slot 0. The top answers each with
 one cycle of ``cfg_valid`` and the entry on the beam's bus; the entry reaches
 the channel's pin registers 4 or 5 cycles after ``bunch_valid`` leaves its

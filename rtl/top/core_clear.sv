@@ -1,0 +1,32 @@
+// Clear engine that zeroes the configuration and log memories after a core reset.
+module core_clear (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+  input  logic       stall,         // a channel reads a configuration memory
+  output logic       active,
+  output logic [8:0] row
+);
+
+  logic clear_clk;
+
+  tfb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gclk        (clear_clk)
+  );
+
+  // ROW COUNTER
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b1;
+      row    <= '0;
+    end else if (!stall) begin
+      row <= row + 9'd1;
+      if (row == 9'd511)
+        active <= 1'b0;
+    end
+  end
+
+endmodule

@@ -34,3 +34,19 @@ scheme = "other"
 from = ["rst_core_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer so that scan controls the reset directly"
+
+# Partition budgets, derived for the outer instance in doc/budgets.rst
+[[timing.port]]
+name = "adc_*"
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "dac_*"
+output_ns = [0.0, 4.05]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 5.0]
+output_ns = [-0.1, 5.0]
+driver = "sg13g2_buf_2"
+load_ff = 15

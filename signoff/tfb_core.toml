@@ -43,3 +43,38 @@ scheme = "other"
 from = ["rst_core_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls the reset directly"
+
+# The bus reset is timed with the AHB-Lite inputs
+[[timing.port]]
+name = "rst_fabric_n"
+input_ns = [0.0, 11.0]
+
+# Test ports in functional mode, where case analysis holds the chains still
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Shift mode at 40 ns keeps the functional budgets of the data ports
+[[timing.port]]
+name = "adc*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "dac*"
+modes = ["shift"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]

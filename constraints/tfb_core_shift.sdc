@@ -1,0 +1,83 @@
+# CLOCKS
+# The tester drives both clocks at the shift rate.
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+create_clock -name clk_fabric -period 40.0 [get_ports clk_fabric]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_fabric]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_fabric]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Scan shift: every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode bypasses the reset synchronizers and disables the SRAMs.
+set_case_analysis 1 [get_ports test_mode]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+# ADC AND DAC PORTS
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+
+set adc_inputs [get_ports {adc*_data[*] adc*_valid adc*_turn adc*_phase}]
+set_input_delay {*}$core_clock -max 3.3 $adc_inputs
+set_input_delay {*}$core_clock -min 0.0 $adc_inputs
+
+set dac_outputs [get_ports {dac*_kick[*] dac*_valid dac*_phase}]
+set_output_delay {*}$core_clock -max 3.75 $dac_outputs
+set_output_delay {*}$core_clock -min 0.0 $dac_outputs
+
+# REGISTER PORT
+set fabric_clock [at_mean_arrival clk_fabric]
+
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready rst_fabric_n}]
+set_input_delay {*}$fabric_clock -max 11.0 $ahb_inputs
+set_input_delay {*}$fabric_clock -min 0.0 $ahb_inputs
+
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_output_delay {*}$fabric_clock -max 11.0 $ahb_outputs
+set_output_delay {*}$fabric_clock -min 0.0 $ahb_outputs
+
+# TEST PORTS
+# Chain 3 holds the clk_fabric registers, every other chain clk_core ones.
+# The chains of the outer partitions run along the whole strip, so the
+# tester's side gets a fifth of the shift period.
+set core_chains [lmap bit {0 1 2 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} { format {%s[%d]} scan_in $bit }]
+set test_inputs [get_ports [concat scan_en test_mode $core_chains]]
+set_input_delay {*}$core_clock -max 8.0 $test_inputs
+set_input_delay {*}$core_clock -min 0.0 $test_inputs
+set_input_delay {*}$fabric_clock -max 8.0 [get_ports {scan_in[3]}]
+set_input_delay {*}$fabric_clock -min 0.0 [get_ports {scan_in[3]}]
+
+set core_scan_outputs [get_ports [lmap bit {0 1 2 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} { format {%s[%d]} scan_out $bit }]]
+set_output_delay {*}$core_clock -max 8.0 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
+set_output_delay {*}$fabric_clock -max 8.0 [get_ports {scan_out[3]}]
+set_output_delay {*}$fabric_clock -min 0.0 [get_ports {scan_out[3]}]
+
+# RAW RESET
+# With the synchronizers bypassed, rst_core_n clears every core register of
+# the top and, through their pins, of the partitions. It is held inactive
+# while the chains shift, so its paths are bounded rather than timed.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_core_n]
+# The tester releases the reset with a whole shift period to spare, so removal is not checked.
+set_false_path -hold -from [get_ports rst_core_n]
+
+# CLOCK CROSSINGS
+# No chain crosses between the clocks. The handshake paths keep the bound of
+# functional mode.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+# The acknowledge, its read data and core ready return the same way.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+# The first stage of each handshake synchronizer may go metastable, so hold
+# into it has no meaning.
+set_false_path -hold -to [get_pins {u_bridge.u_req_sync.stage1*/D u_ahb.u_ack_sync.stage1*/D u_ahb.u_ready_sync.stage1*/D}]

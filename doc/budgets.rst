@@ -1,0 +1,227 @@
+Port budgets of the channel partition
+=====================================
+
+Every top-facing port of ``tfb_channel`` is registered at its pin inside the
+partition and driven from, or captured in, a register of the top. Each
+boundary path is therefore one wire between two registers, and it must fit in
+one ``clk_core`` cycle at the slow corner (1.08 V, 125 C) with 5% derates:
+8.333 ns less 0.25 ns of setup uncertainty leaves 8.083 ns. A budget splits
+that cycle into the part outside the partition (the input or output delay in
+``constraints/tfb_channel.sdc``) and the part inside it. All delays count from
+the mean clock arrival at the registers of the level that is timed.
+
+The same constraint set holds in all four placed contexts, so the first
+budgets are derived for the outer instances ``u_chan0`` and ``u_chan3``, whose
+registers lie 1.5 to 2.1 mm from the top's registers.
+
+Derivation
+----------
+
+We take the outer instance's route as 2.1 mm on TopMetal2 with two
+``sg13g2_buf_8`` repeaters, and the figures below from the kit's slow
+Liberty and technology LEF, with the 5% derate.
+
+* TopMetal2 at its 2 um width has 7.3 ohm per mm. With neighbours at the
+  minimum spacing a segment of 1 mm carries about 0.21 pF, so the wire's own
+  RC stays under 5 ps and the repeaters set the delay.
+* The top's launch register (``sg13g2_dfrbpq_2``) gives 0.31 ns from clock to
+  output, and each repeater into 1 mm of wire 0.26 to 0.31 ns.
+* The capture register needs 0.26 ns of setup as a plain flop and up to
+  0.41 ns as a scan flop.
+* A port register may sit up to 0.3 ns from the mean clock arrival of its
+  level, which the sign-off clock check allows, and we count that on each side.
+* About 300 signals cross ``u_chan1`` against about 220 free TopMetal2
+  tracks, so part of the buses detour through a corridor: up to 0.5 mm and
+  one repeater more, about 0.4 ns.
+* A partition output is buffered for a 15 fF load, and driving the first
+  wire segment of the top instead costs it about 0.3 ns more.
+
+With these, an input path from the top needs at most 2.1 ns outside the
+partition (launch 0.31, repeaters 0.57, detour 0.4, vias and pin descent 0.1,
+skew 0.3, with a further 0.4 ns of margin for the top's own placement) and
+0.9 ns inside (port buffer 0.2, pin wire, scan flop setup 0.41, skew 0.3). An
+output path needs 1.3 ns inside (clock to output, port buffer, wire to the
+pin, skew) and 2.3 ns outside (pin driver into the real load 0.3, repeaters
+and detour 1.0, vias 0.1, setup 0.26, skew 0.3, with the same margin). Of the
+8.083 ns, 4.5 to 5 ns are spare. We give the outside 5.0 ns and the inside
+3.08 ns, because only the top's share changes from one instance to another,
+and the inner instances need far less of it. The partition then keeps its pin
+registers within a few hundred microns of their pins without being pressed.
+
+The ADC and DAC ports connect straight to the core's own ports across the
+40 um corridor. Their budgets are the top's (3.3 ns and 3.75 ns) plus 0.3 ns
+for the top's port buffer and the corridor wire.
+
+Hold is checked at the fast corner. An input may change as soon as the mean
+clock edge, since the top's clock-to-output and any wire only add delay, so
+its minimum delay is 0. An output must stay 0.1 ns after the edge, which
+covers the hold time of the top's capture register. The partition's fastest
+clock-to-output at the fast corner is 0.17 ns, before its clock tree.
+
+The raw reset ``rst_core_n`` is asynchronous and has no clocked budget. Its
+paths are bounded instead: 2.0 ns inside the partition to the two stages of
+its reset synchronizer and 6.0 ns at the top, so that the whole strip stays
+within 8 ns. In shift mode, where ``test_mode`` bypasses the synchronizers and
+the reset reaches every register, the bounds are 10 ns inside and 20 ns at the
+top, well inside the 40 ns shift period.
+
+Budget table
+------------
+
+Budgets are in ns as maximum and minimum delay outside the partition, the
+same in functional and shift mode. The flat figures give, for each instance,
+the worst delay outside the partition that flat timing measures with
+extracted parasitics, and the revised budget follows from the worst instance.
+Both are added after the first flat timing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - First budget
+     - Flat ``u_chan0``
+     - Flat ``u_chan1``
+     - Flat ``u_chan2``
+     - Flat ``u_chan3``
+     - Revised budget
+   * - ``adc_data[13:0]``, ``adc_valid``, ``adc_turn``, ``adc_phase``
+     - in
+     - north
+     - 3.6 / 0.0
+     -
+     -
+     -
+     -
+     -
+   * - ``dac_kick[15:0]``, ``dac_valid``, ``dac_phase``
+     - out
+     - south
+     - 4.05 / 0.0
+     -
+     -
+     -
+     -
+     -
+   * - ``cfg_valid``
+     - in
+     - east
+     - 5.0 / 0.0
+     -
+     -
+     -
+     -
+     -
+   * - ``cfg_gain[13:0]``, ``cfg_excite``, ``cfg_witness``
+     - in
+     - east
+     - 5.0 / 0.0
+     -
+     -
+     -
+     -
+     -
+   * - ``bunch_valid``, ``bunch_turn``, ``bunch_slot[9:0]``
+     - out
+     - east
+     - 5.0 / -0.1
+     -
+     -
+     -
+     -
+     -
+   * - ``wph_valid``, ``wph_turn``, ``wph_i[15:0]``, ``wph_q[15:0]``
+     - out
+     - east
+     - 5.0 / -0.1
+     -
+     -
+     -
+     -
+     -
+   * - ``osc_load``, ``osc_freq[23:0]``
+     - in
+     - east
+     - 5.0 / 0.0
+     -
+     -
+     -
+     -
+     -
+   * - ``reg_sel``, ``reg_wr``, ``reg_rd``, ``reg_addr[7:0]``, ``reg_wdata[15:0]``
+     - in
+     - east
+     - 5.0 / 0.0
+     -
+     -
+     -
+     -
+     -
+   * - ``reg_ack``, ``reg_rdata[15:0]``
+     - out
+     - east
+     - 5.0 / -0.1
+     -
+     -
+     -
+     -
+     -
+   * - ``chan_ready``
+     - out
+     - east
+     - 5.0 / -0.1
+     -
+     -
+     -
+     -
+     -
+   * - ``chan_id[1:0]``
+     - in
+     - east
+     - 5.0 / 0.0
+     -
+     -
+     -
+     -
+     -
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``
+     - in
+     - east
+     - 5.0 / 0.0
+     -
+     -
+     -
+     -
+     -
+   * - ``scan_out[3:0]``
+     - out
+     - east
+     - 5.0 / -0.1
+     -
+     -
+     -
+     -
+     -
+   * - ``rst_core_n``
+     - in
+     - east
+     - bound 2.0 (shift 10.0)
+     -
+     -
+     -
+     -
+     -
+   * - ``clk_core``
+     - in
+     - east
+     - clock
+     -
+     -
+     -
+     -
+     -
+
+Every input is driven by an ``sg13g2_buf_2`` and every output loaded with
+15 fF, at both levels. The top's timing views of the partition are written
+without the driving cell, so that the top counts its own drivers only once.

@@ -1,0 +1,54 @@
+export DESIGN_NAME = tfb_core
+export DESIGN_NICKNAME = tfb_core
+export PLATFORM = ihp-sg13g2
+
+TFB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TFB_FLOW = $(TFB_ROOT)/flow/tfb_core
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Abstract and timing views of the hardened partition
+export CHANNEL_VIEWS ?= $(TFB_ROOT)/build/tfb_channel/views
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES ?= $(TFB_ROOT)/build/tfb_core/synth/tfb_core.v
+export SDC_FILE ?= $(TFB_ROOT)/constraints/tfb_core.sdc
+
+# LIBRARIES
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) \
+                         $(CHANNEL_VIEWS)/tfb_channel.lef
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+                        $(CHANNEL_VIEWS)/tfb_channel_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
+                        $(CHANNEL_VIEWS)/tfb_channel_fast.lib
+
+# FLOORPLAN
+export WEST_STRIP_WIDTH = 19.2
+export CHANNEL_GAP = 28.8
+export TOP_REGION_WIDTH = 950.4
+export NORTH_CORRIDOR_HEIGHT = 49.14
+export SOUTH_CORRIDOR_HEIGHT = 34.02
+export CONFIG_BAND_HEIGHT = 120
+export SRAM_HALO = 10
+export MACRO_PLACE_HALO = 0 0
+export RING_MARGIN = 40
+export MAKE_TRACKS = $(TFB_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(TFB_FLOW)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+export PRE_FLOORPLAN_TCL = $(TFB_FLOW)/die.tcl
+export POST_FLOORPLAN_TCL = $(TFB_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TFB_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(TFB_FLOW)/pins.tcl
+export TAPCELL_TCL = $(TFB_FLOW)/rows.tcl
+export PDN_TCL = $(TFB_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TFB_FLOW)/ring_keepout.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(TFB_FLOW)/boundary_wires.tcl
+export POST_GLOBAL_PLACE_TCL = $(TFB_FLOW)/after_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TFB_FLOW)/place_repair.tcl

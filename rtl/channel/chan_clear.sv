@@ -16,9 +16,11 @@ module chan_clear (
 
   assign clearing = ~done;
 
+  // The gate also opens while reset is asserted, so that a simulator that
+  // starts the reset low still resets the registers behind it at a clock edge.
   tfb_clock_gate u_gate (
     .clk         (clk),
-    .enable      (clearing),
+    .enable      (clearing | ~rst_n),
     .test_enable (scan_en),
     .gclk        (engine_clock)
   );

@@ -17,9 +17,11 @@ module chan_cordic (
   logic finish;
   logic engine_clock;
 
+  // The gate also opens while reset is asserted, so that a simulator that
+  // starts the reset low still resets the registers behind it at a clock edge.
   tfb_clock_gate u_gate (
     .clk         (clk),
-    .enable      (start | busy | finish),
+    .enable      (start | busy | finish | ~rst_n),
     .test_enable (scan_en),
     .gclk        (engine_clock)
   );

@@ -35,14 +35,16 @@ module chan_oscillator (
   // A marker takes the frequency word at the same edge that a load would
   // replace it, so a load in the marker's cycle waits for the next turn.
   logic [23:0] phase_next;              // phase of the next turn
-  logic        cordic_start;            // set by reset, so rotate(0) is ready for the first turn
+  logic        cordic_start;
+  logic        started;                 // low after reset, so rotate(0) is ready for the first turn
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frequency    <= 24'd0;
       turn_phase   <= 16'd0;
       phase_next   <= 24'd0;
-      cordic_start <= 1'b1;
+      cordic_start <= 1'b0;
+      started      <= 1'b0;
     end else begin
       if (load_pin) begin
         frequency <= freq_pin;
@@ -51,7 +53,8 @@ module chan_oscillator (
         turn_phase <= phase_next[23:8];
         phase_next <= phase_next + frequency;
       end
-      cordic_start <= marker_taken;
+      cordic_start <= marker_taken | ~started;
+      started      <= 1'b1;
     end
   end
 

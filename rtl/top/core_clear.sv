@@ -10,9 +10,11 @@ module core_clear (
 
   logic clear_clk;
 
+  // The gate also opens while reset is asserted, so that a simulator that
+  // starts the reset low still resets the registers behind it at a clock edge.
   tfb_clock_gate u_gate (
     .clk         (clk),
-    .enable      (active),
+    .enable      (active | ~rst_n),
     .test_enable (scan_en),
     .gclk        (clear_clk)
   );

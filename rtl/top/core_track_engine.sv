@@ -64,9 +64,11 @@ module core_track_engine (
   logic        integ_overflow;
 
   // CLOCK GATE
+  // The gate also opens while reset is asserted, so that a simulator that
+  // starts the reset low still resets the registers behind it at a clock edge.
   tfb_clock_gate u_gate (
     .clk         (clk),
-    .enable      ((state != IDLE) || (pending != 4'd0)),
+    .enable      ((state != IDLE) || (pending != 4'd0) || !rst_n),
     .test_enable (scan_en),
     .gclk        (engine_clk)
   );

@@ -53,9 +53,11 @@ module core_track_regs (
   logic [3:0]       engine_hold;
 
   // SETTINGS BANK
+  // The gate also opens while reset is asserted, so that a simulator that
+  // starts the reset low still resets the registers behind it at a clock edge.
   tfb_clock_gate u_gate (
     .clk         (clk),
-    .enable      (write),
+    .enable      (write | ~rst_n),
     .test_enable (scan_en),
     .gclk        (bank_clk)
   );

@@ -1,0 +1,1836 @@
+// Self-checking testbench of tfb_core against the reference model.
+`timescale 1ns/1ps
+
+module tfb_core_tb;
+  import tfb_model_pkg::*;
+
+  // AHB TRANSFER RECORD
+  class ahb_transfer;
+    int          address;
+    bit          write;
+    logic [31:0] data;
+    logic [2:0]  size;
+    logic [1:0]  trans;
+    bit          select;
+    bit          other_slave;   // a transfer to another slave on the same bus
+    int          other_waits;
+    bit          checked;       // judged by the bench against the model
+    bit          done;
+    bit          error;
+    bit          aborted;
+    logic [31:0] rdata;
+    int          waits;
+    longint      taken_at;      // clk_core cycle of the address phase
+    longint      done_at;
+    realtime     taken_time;
+    realtime     done_time;
+    longint      taken_fabric;  // clk_fabric cycle of the address phase
+    longint      done_fabric;
+
+    function new(int address, bit write, logic [31:0] data, bit checked = 1);
+      this.address = address;
+      this.write = write;
+      this.data = data;
+      this.size = 3'd2;
+      this.trans = 2'b10;
+      this.select = 1;
+      this.other_slave = 0;
+      this.other_waits = 0;
+      this.checked = checked;
+      this.done = 0;
+      this.error = 0;
+      this.aborted = 0;
+      this.rdata = 0;
+      this.waits = 0;
+      this.taken_at = -1;
+      this.done_at = -1;
+      this.taken_time = -1.0;
+      this.done_time = -1.0;
+      this.taken_fabric = -1;
+      this.done_fabric = -1;
+    endfunction
+
+    function bit is_transfer();
+      return select && trans[1] && !other_slave;
+    endfunction
+  endclass
+
+  // Function results passed straight into a constructor arrive as zero when
+  // the bench is built by Verilator 5.046, so every transfer is made here.
+  function automatic ahb_transfer transfer(int address, bit write, logic [31:0] data, bit checked = 1);
+    ahb_transfer t;
+    t = new(address, write, data, checked);
+    return t;
+  endfunction
+
+  // RUN SETTINGS
+  string test_name;
+  int    seed;
+  real   core_period;
+  real   fabric_period;
+  real   fabric_offset;
+  int    errors;
+  int    notes;
+
+  core_model model;
+
+  // CLOCKS AND RESETS
+  logic clk_core;
+  logic clk_fabric;
+  logic rst_core_n;
+  logic rst_fabric_n;
+  bit   core_clock_on;
+  longint cycle;          // clk_core rising edges
+  longint fabric_cycle;   // clk_fabric rising edges
+
+  // DUT PORTS
+  logic        ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [13:0] adc_data [4];
+  logic        adc_valid [4];
+  logic        adc_turn [4];
+  logic        adc_phase [4];
+  logic [15:0] dac_kick [4];
+  logic        dac_valid [4];
+  logic        dac_phase [4];
+  logic        scan_en;
+  logic        test_mode;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  tfb_core dut (
+    .clk_core      (clk_core),
+    .clk_fabric    (clk_fabric),
+    .rst_core_n    (rst_core_n),
+    .rst_fabric_n  (rst_fabric_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .adc0_data     (adc_data[0]),
+    .adc0_valid    (adc_valid[0]),
+    .adc0_turn     (adc_turn[0]),
+    .adc0_phase    (adc_phase[0]),
+    .adc1_data     (adc_data[1]),
+    .adc1_valid    (adc_valid[1]),
+    .adc1_turn     (adc_turn[1]),
+    .adc1_phase    (adc_phase[1]),
+    .adc2_data     (adc_data[2]),
+    .adc2_valid    (adc_valid[2]),
+    .adc2_turn     (adc_turn[2]),
+    .adc2_phase    (adc_phase[2]),
+    .adc3_data     (adc_data[3]),
+    .adc3_valid    (adc_valid[3]),
+    .adc3_turn     (adc_turn[3]),
+    .adc3_phase    (adc_phase[3]),
+    .dac0_kick     (dac_kick[0]),
+    .dac0_valid    (dac_valid[0]),
+    .dac0_phase    (dac_phase[0]),
+    .dac1_kick     (dac_kick[1]),
+    .dac1_valid    (dac_valid[1]),
+    .dac1_phase    (dac_phase[1]),
+    .dac2_kick     (dac_kick[2]),
+    .dac2_valid    (dac_valid[2]),
+    .dac2_phase    (dac_phase[2]),
+    .dac3_kick     (dac_kick[3]),
+    .dac3_valid    (dac_valid[3]),
+    .dac3_phase    (dac_phase[3]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // REPORTING
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30) $display("MISMATCH t=%0t cycle=%0d: %s", $realtime, cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    notes++;
+    if (notes <= 60) $display("NOTE t=%0t cycle=%0d: %s", $realtime, cycle, text);
+  endfunction
+
+  // CLOCK GENERATION
+  // The periods are plusargs, so the delays are known only at run time.
+  /* verilator lint_off ZERODLY */
+  initial begin
+    clk_core = 0;
+    forever begin
+      #(core_period / 2.0);
+      if (core_clock_on || clk_core) clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    clk_fabric = 0;
+    #(fabric_offset);
+    forever begin
+      #(fabric_period / 2.0);
+      clk_fabric = ~clk_fabric;
+    end
+  end
+  /* verilator lint_on ZERODLY */
+
+  // CORE READY AS THE FABRIC SEES IT
+  // Core ready must be low from 24 core periods after the assertion until 500
+  // core periods after the release, and may be either value around those edges.
+  realtime reset_asserted_time;
+  realtime reset_released_time;
+  realtime ready_seen_time;
+  longint  reset_count;
+
+  localparam realtime NEVER = 1.0e15;
+
+  function automatic int ready_possible(realtime from, realtime upto);
+    int mask;
+    realtime released;
+    realtime settle;
+    realtime seen;
+    mask = 0;
+    settle = 24.0 * core_period;
+    seen = ready_seen_time >= reset_asserted_time ? ready_seen_time : NEVER;
+    released = reset_released_time < reset_asserted_time ? NEVER : reset_released_time + 500.0 * core_period;
+    if (from < reset_asserted_time) mask |= 2;
+    if (upto >= reset_asserted_time && from < reset_asserted_time + settle) mask |= 3;
+    if (upto >= reset_asserted_time + settle && from < released) mask |= 1;
+    if (upto >= released && from < seen) mask |= 3;
+    if (upto >= seen) mask |= 2;
+    return mask;
+  endfunction
+
+  // EXPECTED DAC OUTPUT
+  typedef struct {
+    longint kick;
+    bit     valid;
+    bit     phase;
+    bit     or_zero;   // an error bunch's cycles may also show zero
+  } dac_expect_t;
+
+  dac_expect_t expected [longint];    // key: cycle * 4 + channel
+  longint      source_0 [$];
+  longint      source_1 [$];
+  longint      source_2 [$];
+  longint      source_3 [$];
+  longint      worst_latency;
+  longint      kicks_seen [4];
+  longint      phase_pulses [4];
+  bit          measuring;
+  bit          workload_figures;
+  longint      measure_first [4];
+  longint      measure_last [4];
+  longint      measure_count [4];
+  longint      dac_checked;
+
+  function automatic void push_source(int k, longint at);
+    case (k)
+      0: source_0.push_back(at);
+      1: source_1.push_back(at);
+      2: source_2.push_back(at);
+      default: source_3.push_back(at);
+    endcase
+  endfunction
+
+  function automatic bit pop_source(int k, output longint at);
+    at = 0;
+    case (k)
+      0: if (source_0.size() > 0) begin at = source_0.pop_front(); return 1; end
+      1: if (source_1.size() > 0) begin at = source_1.pop_front(); return 1; end
+      2: if (source_2.size() > 0) begin at = source_2.pop_front(); return 1; end
+      default: if (source_3.size() > 0) begin at = source_3.pop_front(); return 1; end
+    endcase
+    return 0;
+  endfunction
+
+  function automatic void expect_bunch(int k, longint at, bunch_t bunch);
+    dac_expect_t one;
+    longint key;
+    if (bunch.processed) begin
+      for (longint i = 0; i < 3; i++) begin
+        one.kick = bunch.kick;
+        one.valid = bunch.valid;
+        one.phase = i == 0;
+        one.or_zero = 0;
+        expected[(at + 10 + i) * 4 + longint'(k)] = one;
+      end
+      push_source(k, at);
+    end
+    // The cycles of an error bunch show zero. Where they overlap the hold of
+    // the bunch before, either value is accepted.
+    if (bunch.failed) begin
+      for (longint i = 0; i < 3; i++) begin
+        key = (at + 10 + i) * 4 + longint'(k);
+        if (expected.exists(key)) expected[key].or_zero = 1;
+      end
+    end
+  endfunction
+
+  function automatic void flush_expected(longint from);
+    for (longint at = from; at < from + 16; at++) begin
+      for (longint k = 0; k < 4; k++) expected.delete(at * 4 + k);
+    end
+    source_0.delete();
+    source_1.delete();
+    source_2.delete();
+    source_3.delete();
+  endfunction
+
+  // DAC MONITOR
+  function automatic void check_dac();
+    dac_expect_t want;
+    longint key;
+    longint from;
+    bit same;
+    bit zero;
+    // Outputs are not judged before the power-up reset has met a clock edge.
+    if (cycle < 3) return;
+    for (int k = 0; k < 4; k++) begin
+      key = cycle * 4 + longint'(k);
+      if (expected.exists(key)) begin
+        want = expected[key];
+        expected.delete(key);
+      end else begin
+        want = '{kick: 0, valid: 0, phase: 0, or_zero: 0};
+      end
+      if ($isunknown({dac_kick[k], dac_valid[k], dac_phase[k]})) begin
+        if (rst_core_n) fail($sformatf("dac%0d shows an unknown value", k));
+        continue;
+      end
+      dac_checked++;
+      same = dac_kick[k] == 16'(want.kick) && dac_valid[k] == want.valid && dac_phase[k] == want.phase;
+      zero = dac_kick[k] == 0 && !dac_valid[k] && !dac_phase[k];
+      if (!same && !(want.or_zero && zero)) begin
+        fail($sformatf("dac%0d kick %0d valid %0d phase %0d, expected kick %0d valid %0d phase %0d",
+                       k, $signed(dac_kick[k]), dac_valid[k], dac_phase[k], want.kick, want.valid, want.phase));
+      end
+      if (dac_phase[k]) begin
+        phase_pulses[k]++;
+        if (dac_valid[k]) kicks_seen[k]++;
+        if (pop_source(k, from)) begin
+          if (cycle - from > worst_latency) worst_latency = cycle - from;
+        end else begin
+          fail($sformatf("dac%0d gives a kick for which no bunch is in flight", k));
+        end
+        if (measuring) begin
+          if (measure_count[k] == 0) measure_first[k] = cycle;
+          measure_last[k] = cycle;
+          measure_count[k]++;
+        end
+      end
+    end
+  endfunction
+
+  // ADC STREAMS
+  localparam int PATTERN_BETATRON = 0;
+  localparam int PATTERN_CONSTANT = 1;
+  localparam int PATTERN_RANDOM   = 2;
+  localparam int PATTERN_RAMP     = 3;
+
+  typedef struct {
+    bit     running;
+    longint next_pulse;   // ADC cycle of the next phase strobe
+    int     slot;         // the beam's own bunch number
+    int     turn;
+    int     length;       // bunches per turn of the beam
+    bit     junk;         // random values outside the strobe cycle
+    int     pattern;
+    longint amplitude;
+    int     gap_percent;
+    longint skip_at;      // no strobe in this cycle
+    longint extra_at;     // a strobe outside the bunch phase
+    logic [23:0] tune;
+  } stream_t;
+
+  stream_t stream [4];
+  bit      suppress_markers;    // markers held back while a clear runs
+  bit      gap [longint];             // key: ((k * 65536) + turn) * 2048 + slot
+  bit      marker_dropped [longint];  // key: k * 65536 + turn
+  logic [13:0] held_data [4];
+  logic        held_valid [4];
+  logic        held_turn [4];
+
+  function automatic longint gap_key(int k, int turn, int slot);
+    return ((longint'(k) * 65536) + longint'(turn)) * 2048 + longint'(slot);
+  endfunction
+
+  function automatic longint sample_value(int k, int turn, int slot);
+    longint cosine;
+    longint sine;
+    logic [23:0] angle;
+    case (stream[k].pattern)
+      PATTERN_CONSTANT: return stream[k].amplitude;
+      PATTERN_RANDOM: return longint'($urandom_range(16383)) - 8192;
+      PATTERN_RAMP: return wrap(longint'(slot) * 37 + longint'(turn) * 1001 + k * 3000, 14);
+      default: begin
+        angle = stream[k].tune * 24'(turn) + 24'(slot) * 24'h01A3C5 + 24'(k) * 24'h3F0000;
+        rotate(angle, cosine, sine);
+        return clamp(((stream[k].amplitude * cosine) >>> 15) + longint'($urandom_range(400)) - 200, -8192, 8191);
+      end
+    endcase
+  endfunction
+
+  function automatic void drive_adc();
+    longint at;
+    bit phase;
+    bit valid;
+    bit turn;
+    longint data;
+    bunch_t bunch;
+    at = cycle + 1;
+    for (int k = 0; k < 4; k++) begin
+      phase = 0;
+      valid = held_valid[k];
+      turn = held_turn[k];
+      data = wrap(longint'(held_data[k]), 14);
+      if (stream[k].running && at == stream[k].next_pulse) begin
+        phase = at != stream[k].skip_at;
+        turn = stream[k].slot == 0 && !marker_dropped.exists(longint'(k) * 65536 + longint'(stream[k].turn)) && !suppress_markers;
+        valid = !gap.exists(gap_key(k, stream[k].turn, stream[k].slot))
+                && (stream[k].gap_percent == 0 || $urandom_range(99) >= stream[k].gap_percent);
+        data = valid ? sample_value(k, stream[k].turn, stream[k].slot) : longint'($urandom_range(16383)) - 8192;
+        held_data[k] = 14'(data);
+        held_valid[k] = valid;
+        held_turn[k] = turn;
+        stream[k].slot++;
+        if (stream[k].slot >= stream[k].length) begin
+          stream[k].slot = 0;
+          stream[k].turn++;
+        end
+        stream[k].next_pulse += 3;
+      end else if (at == stream[k].extra_at) begin
+        phase = 1;
+      end else if (stream[k].junk) begin
+        data = longint'($urandom_range(16383)) - 8192;
+        valid = $urandom_range(1) == 1;
+        turn = $urandom_range(1) == 1;
+      end
+      bunch = model.step(k, at, phase, valid, turn, data);
+      expect_bunch(k, at, bunch);
+      adc_phase[k] <= phase;
+      adc_valid[k] <= valid;
+      adc_turn[k] <= turn;
+      adc_data[k] <= 14'(data);
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    cycle++;
+    check_dac();
+    drive_adc();
+  end
+
+  // AHB MASTER
+  ahb_transfer queue [$];
+  ahb_transfer address_phase;
+  ahb_transfer data_phase;
+  bit          fabric_release;
+  longint      released_fabric_cycle;
+  bit          other_active;
+  int          other_wait;
+  bit          last_ready;
+  bit          last_resp;
+  bit          cancel_after_error;
+  longint      transfers_done;
+  longint      transfers_error;
+  longint      transfers_aborted;
+
+  assign ahb_hready = other_active ? other_wait == 0 : ahb_hreadyout;
+
+  function automatic void drive_bus();
+    if (address_phase != null) begin
+      ahb_hsel <= address_phase.select;
+      ahb_htrans <= address_phase.trans;
+      ahb_haddr <= 16'(address_phase.address);
+      ahb_hwrite <= address_phase.write;
+      ahb_hsize <= address_phase.size;
+    end else begin
+      ahb_hsel <= 0;
+      ahb_htrans <= 2'b00;
+      ahb_haddr <= 16'($urandom);
+      ahb_hwrite <= 1'($urandom);
+      ahb_hsize <= 3'd2;
+    end
+    if (data_phase != null && data_phase.write) ahb_hwdata <= data_phase.data;
+    else if (data_phase == null) ahb_hwdata <= $urandom;
+  endfunction
+
+  function automatic void abort_transfers();
+    if (address_phase != null) begin
+      address_phase.aborted = 1;
+      address_phase.done = 1;
+      transfers_aborted++;
+    end
+    if (data_phase != null) begin
+      data_phase.aborted = 1;
+      data_phase.done = 1;
+      data_phase.done_at = cycle;
+      data_phase.done_time = $realtime;
+      data_phase.done_fabric = fabric_cycle;
+      transfers_aborted++;
+      if (data_phase.checked) fail($sformatf("transfer to %04h ended by a fabric reset", data_phase.address));
+    end
+    address_phase = null;
+    data_phase = null;
+    other_active <= 0;
+    other_wait <= 0;
+  endfunction
+
+  function automatic void next_address_phase();
+    address_phase = null;
+    if (queue.size() > 0) address_phase = queue.pop_front();
+  endfunction
+
+  always @(posedge clk_fabric) begin
+    bit ready;
+    fabric_cycle++;
+    if (fabric_release) begin
+      fabric_release = 0;
+      released_fabric_cycle = fabric_cycle;
+      rst_fabric_n <= 1;
+      abort_transfers();
+      last_ready = 1;
+      last_resp = 0;
+      next_address_phase();
+      drive_bus();
+    end else if (!rst_fabric_n) begin
+      abort_transfers();
+      drive_bus();
+    end else begin
+      ready = other_active ? other_wait == 0 : ahb_hreadyout;
+      if ($isunknown({ahb_hreadyout, ahb_hresp})) fail("ahb_hreadyout or ahb_hresp is unknown");
+      if (data_phase != null) begin
+        if (data_phase.other_slave) begin
+          if (ready) begin
+            data_phase.done = 1;
+            data_phase.done_at = cycle;
+            data_phase.done_time = $realtime;
+            data_phase.done_fabric = fabric_cycle;
+            data_phase = null;
+            other_active <= 0;
+          end else begin
+            other_wait <= other_wait - 1;
+          end
+        end else if (ready) begin
+          complete_transfer(data_phase, ahb_hresp, ahb_hrdata);
+          data_phase = null;
+        end else begin
+          data_phase.waits++;
+          if (ahb_hresp && last_resp && !last_ready) fail("ERROR response longer than two cycles");
+          if (data_phase.waits > 400) begin
+            fail($sformatf("bus hang: transfer to %04h has waited 400 cycles", data_phase.address));
+            finish_run();
+          end
+        end
+      end else if (!other_active && !ahb_hreadyout) begin
+        fail("ahb_hreadyout is low with no transfer in its data phase");
+      end
+      if (ready) begin
+        if (address_phase != null) begin
+          address_phase.taken_at = cycle;
+          address_phase.taken_time = $realtime;
+          address_phase.taken_fabric = fabric_cycle;
+          if (address_phase.is_transfer()) begin
+            data_phase = address_phase;
+          end else if (address_phase.other_slave) begin
+            data_phase = address_phase;
+            other_active <= 1;
+            other_wait <= address_phase.other_waits;
+          end else begin
+            address_phase.done = 1;
+            address_phase.done_at = cycle;
+            address_phase.done_time = $realtime;
+            address_phase.done_fabric = fabric_cycle;
+          end
+        end
+        next_address_phase();
+      end else if (ahb_hresp && !last_resp && cancel_after_error && address_phase != null) begin
+        // The master may drop its next transfer in the first ERROR cycle, and issues it again later.
+        queue.push_front(address_phase);
+        address_phase = null;
+      end
+      last_ready = ready;
+      last_resp = ahb_hresp;
+      drive_bus();
+    end
+  end
+
+  function automatic void complete_transfer(ahb_transfer t, bit resp, logic [31:0] rdata);
+    t.error = resp;
+    t.rdata = rdata;
+    t.done_at = cycle;
+    t.done_time = $realtime;
+    t.done_fabric = fabric_cycle;
+    t.done = 1;
+    transfers_done++;
+    if (resp) begin
+      transfers_error++;
+      if (last_ready || !last_resp) fail($sformatf("ERROR response to %04h without its first cycle", t.address));
+    end
+    if (!resp && !t.write && $isunknown(rdata)) fail($sformatf("read of %04h returns unknown bits", t.address));
+    if (t.checked) judge(t);
+  endfunction
+
+  // RESPONSE AND DATA CHECKS
+  function automatic bit is_fabric_register(int address);
+    return address == ADDR_ID || address == ADDR_STATUS;
+  endfunction
+
+  function automatic bit is_mapped(int address);
+    if (address >= ADDR_TRK_CTRL && address <= ADDR_LOG_PTR + 4) return 1;
+    if (address == ADDR_TRK_STATUS) return 1;
+    if (address >= ADDR_TURNS && address <= ADDR_TURNS + 12) return 1;
+    if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 'h1000) return 1;
+    if (address >= ADDR_CONFIG && address < ADDR_CONFIG + 'h1000) return 1;
+    if (address >= ADDR_LOG && address < ADDR_LOG + 'h2000) return 1;
+    return 0;
+  endfunction
+
+  function automatic void judge(ahb_transfer t);
+    int possible;
+    string want;
+    bit wiped;
+    if (t.size != 3'd2 || t.address % 4 != 0) begin
+      if (!t.error) fail($sformatf("transfer to %04h with size %0d gives OKAY, expected ERROR", t.address, t.size));
+      return;
+    end
+    if (is_fabric_register(t.address)) begin
+      if (t.error) fail($sformatf("fabric register %04h gives ERROR", t.address));
+      if (t.waits != 0) fail($sformatf("fabric register %04h takes %0d wait states", t.address, t.waits));
+      if (!t.write && t.address == ADDR_ID && t.rdata != ID_VALUE) fail($sformatf("ID reads %08h", t.rdata));
+      if (!t.write && t.address == ADDR_STATUS) begin
+        possible = ready_possible(t.taken_time, t.done_time);
+        if (t.rdata[31:1] != 0 || !possible[int'(t.rdata[0])]) fail($sformatf("STATUS reads %08h, core ready may be %s", t.rdata,
+                     possible == 3 ? "either" : possible == 2 ? "1" : "0"));
+      end
+      return;
+    end
+    possible = ready_possible(t.taken_time, t.done_time);
+    wiped = reset_asserted_time >= t.taken_time - 2.0 * core_period && reset_asserted_time <= t.done_time;
+    if (t.error) begin
+      if (!possible[0]) fail($sformatf("%s of %04h gives ERROR while the core is ready", t.write ? "write" : "read", t.address));
+      return;
+    end
+    if (!possible[1] && is_mapped(t.address)) begin
+      fail($sformatf("%s of %04h gives OKAY while core ready is low", t.write ? "write" : "read", t.address));
+      return;
+    end
+    if (wiped) return;
+    if (t.write) begin
+      check_race(t);
+      model.bus_write(t.address, t.data, t.taken_at, t.done_at);
+    end else if (!model.bus_read_ok(t.address, t.rdata, t.taken_at, t.done_at, want)) begin
+      fail($sformatf("read of %04h returns %08h, expected%s%s", t.address, t.rdata, want.len() > 0 && want[0] == " " ? "" : " ", want));
+    end
+  endfunction
+
+  // A register write whose moment matters must not overlap the traffic that
+  // it changes, so that every run has exactly one outcome.
+  function automatic void check_race(ahb_transfer t);
+    int k;
+    int r;
+    int b;
+    longint from;
+    from = t.taken_at;
+    if (t.address >= ADDR_CHANNEL && t.address < ADDR_CHANNEL + 'h1000) begin
+      k = (t.address - ADDR_CHANNEL) / 'h400;
+      r = ((t.address - ADDR_CHANNEL) % 'h400) / 4;
+      if ((r == REG_PH_SHIFT || r == REG_EXC_AMP || (r >= REG_COEF && r < REG_COEF + FIR_TAPS)) && model.last_valid_at[k] >= from - 12)
+        fail($sformatf("bench stimulus: channel %0d register %0h written under traffic", k, r));
+      // A new turn length may be written while locked if the slot count is
+      // far from the end of the turn under both lengths.
+      if (r == REG_TURN_LENGTH && (model.locked[k] || model.last_bunch_at[k] >= from - 12)
+          && (!model.locked[k] || model.last_closing_at[k] >= from
+              || longint'(model.slot[k]) + 4 >= clamp(longint'(t.data[10:0]), 64, 1024)
+              || longint'(model.slot[k]) + 4 >= model.turn_length[k]))
+        fail($sformatf("bench stimulus: channel %0d TURN_LENGTH written near the end of a turn", k));
+    end else if (t.address >= ADDR_CONFIG && t.address < ADDR_CONFIG + 'h1000) begin
+      b = (t.address - ADDR_CONFIG) / 'h800;
+      if (model.last_bunch_at[2 * b] >= from - 12 || model.last_bunch_at[2 * b + 1] >= from - 12)
+        fail($sformatf("bench stimulus: configuration of beam %0d written under traffic", b));
+    end else if (t.address >= ADDR_CH_FREQ && t.address < ADDR_CH_FREQ + 16) begin
+      k = (t.address - ADDR_CH_FREQ) / 4;
+      if (!model.trk_ctrl[k] && model.last_closing_at[k] >= from)
+        fail($sformatf("bench stimulus: CH_FREQ[%0d] written across a marker", k));
+      if (model.trk_ctrl[k] && model.last_closing_at[k] >= from - ENGINE_SLACK)
+        fail($sformatf("bench stimulus: CH_FREQ[%0d] written while its closing is open", k));
+    end else if (t.address >= ADDR_TRK_CTRL && t.address <= ADDR_LOG_CTRL) begin
+      for (int c = 0; c < 4; c++) begin
+        if (model.last_closing_at[c] >= from - ENGINE_SLACK && touches_engine(t, c))
+          fail($sformatf("bench stimulus: tracker register %04h written while channel %0d's closing is open", t.address, c));
+      end
+    end
+  endfunction
+
+  // Whether a write to a tracker register can change what the engine does for channel c.
+  function automatic bit touches_engine(ahb_transfer t, int c);
+    case (t.address)
+      ADDR_TRK_CTRL: return t.data[c] != model.trk_ctrl[c];
+      ADDR_LOG_CTRL: return c % 2 == 0 && t.data[c / 2] != model.log_ctrl[c / 2];
+      ADDR_TRK_KP, ADDR_TRK_KI, ADDR_TRK_MAG_MIN: return model.trk_ctrl[c];
+      default: return t.address == ADDR_TRK_TARGET + 4 * c && model.trk_ctrl[c];
+    endcase
+  endfunction
+
+  // REGISTER ACCESS
+  task automatic issue(ahb_transfer t);
+    queue.push_back(t);
+  endtask
+
+  task automatic await(ahb_transfer t);
+    while (!t.done) @(posedge clk_fabric);
+  endtask
+
+  task automatic write32(int address, logic [31:0] data);
+    ahb_transfer t;
+    t = transfer(address, 1, data);
+    issue(t);
+    await(t);
+  endtask
+
+  task automatic read32(int address, output logic [31:0] data);
+    ahb_transfer t;
+    t = transfer(address, 0, 0);
+    issue(t);
+    await(t);
+    data = t.rdata;
+  endtask
+
+  task automatic check32(int address);
+    logic [31:0] data;
+    read32(address, data);
+  endtask
+
+  function automatic int channel_address(int k, int r);
+    return ADDR_CHANNEL + 'h400 * k + 4 * r;
+  endfunction
+
+  task automatic channel_write(int k, int r, logic [31:0] data);
+    write32(channel_address(k, r), data);
+  endtask
+
+  task automatic channel_check(int k, int r);
+    check32(channel_address(k, r));
+  endtask
+
+  task automatic check_rows(int k, int memory, int slots [$]);
+    ahb_transfer t;
+    foreach (slots[i]) begin
+      t = transfer(channel_address(k, REG_MEM_ADDR), 1, (memory << 15) | slots[i]);
+      issue(t);
+      for (int j = 0; j < 4; j++) begin
+        t = transfer(channel_address(k, REG_MEM_DATA + j), 0, 0);
+        issue(t);
+      end
+      await(t);
+    end
+  endtask
+
+  task automatic check_tracker();
+    for (int k = 0; k < 4; k++) begin
+      check32(ADDR_FREQ + 4 * k);
+      check32(ADDR_INTEG + 4 * k);
+      check32(ADDR_TURNS + 4 * k);
+      channel_check(k, REG_FREQ_LO);
+      channel_check(k, REG_FREQ_HI);
+      channel_check(k, REG_PHASE);
+    end
+    check32(ADDR_TRK_STATUS);
+    check32(ADDR_LOG_PTR);
+    check32(ADDR_LOG_PTR + 4);
+  endtask
+
+  task automatic check_log(int b, int first, int count);
+    ahb_transfer t;
+    for (int r = first; r < first + count; r++) begin
+      t = transfer(ADDR_LOG + 'h1000 * b + 8 * (r % 512), 0, 0);
+      issue(t);
+      t = transfer(ADDR_LOG + 'h1000 * b + 8 * (r % 512) + 4, 0, 0);
+      issue(t);
+    end
+    await(t);
+  endtask
+
+  task automatic check_channel_status(int k);
+    channel_check(k, REG_STATUS);
+    channel_check(k, REG_ERROR);
+  endtask
+
+  // WAITING
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic fabric_cycles(int count);
+    repeat (count) @(negedge clk_fabric);
+  endtask
+
+  task automatic wait_slot(int k, int slot);
+    int guard;
+    guard = 0;
+    @(negedge clk_core);
+    while (stream[k].slot != slot || stream[k].next_pulse != cycle + 2) begin
+      @(negedge clk_core);
+      guard++;
+      if (guard > 10000) begin
+        fail($sformatf("bench: channel %0d never reaches slot %0d", k, slot));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_turns(int k, int turns);
+    int target;
+    target = stream[k].turn + turns;
+    while (stream[k].turn < target) @(negedge clk_core);
+  endtask
+
+  // RESETS
+  task automatic note_core_reset(longint at);
+    reset_asserted_time = $realtime;
+    reset_count++;
+    model.reset(at);
+    flush_expected(at);
+  endtask
+
+  task automatic assert_core_reset();
+    @(posedge clk_core);
+    #1;
+    rst_core_n = 0;
+    note_core_reset(cycle + 1);
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk_core);
+    #1;
+    rst_core_n = 1;
+    reset_released_time = $realtime;
+  endtask
+
+  task automatic core_reset(int low_cycles);
+    assert_core_reset();
+    repeat (low_cycles - 1) @(posedge clk_core);
+    release_core_reset();
+  endtask
+
+  task automatic assert_fabric_reset();
+    @(posedge clk_fabric);
+    #1;
+    rst_fabric_n = 0;
+  endtask
+
+  // Release in step with clk_fabric: the master presents its next transfer at
+  // the same edge, so it is offered in the first cycle after the reset.
+  task automatic release_fabric_reset();
+    @(negedge clk_fabric);
+    fabric_release = 1;
+    @(posedge clk_fabric);
+    #1;
+  endtask
+
+  task automatic fabric_reset(int low_cycles);
+    assert_fabric_reset();
+    repeat (low_cycles - 1) @(posedge clk_fabric);
+    release_fabric_reset();
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    status = 0;
+    while (!status[0]) begin
+      fabric_cycles(8);
+      read32(ADDR_STATUS, status);
+      polls++;
+      if (polls > 400) begin
+        fail("core ready never rises after the core reset");
+        finish_run();
+      end
+    end
+    ready_seen_time = $realtime;
+    for (int k = 0; k < 4; k++) model.set_ready(k, cycle);
+  endtask
+
+  // Both resets fall after time zero, so that every register with an
+  // asynchronous reset sees the edge whatever its start value.
+  task automatic assert_power_up_resets();
+    #1;
+    rst_core_n = 0;
+    rst_fabric_n = 0;
+    note_core_reset(0);
+  endtask
+
+  task automatic power_up();
+    assert_power_up_resets();
+    fork
+      begin
+        core_cycles(8);
+        release_core_reset();
+      end
+      begin
+        fabric_cycles(34);
+        release_fabric_reset();
+      end
+    join
+    wait_core_ready();
+  endtask
+
+  // STREAM CONTROL
+  task automatic start_stream(int k, longint first, int length, int pattern, longint amplitude);
+    stream[k].running = 1;
+    stream[k].next_pulse = first;
+    stream[k].slot = 0;
+    stream[k].turn = 0;
+    stream[k].length = length;
+    stream[k].pattern = pattern;
+    stream[k].amplitude = amplitude;
+  endtask
+
+  task automatic stop_stream(int k);
+    stream[k].running = 0;
+  endtask
+
+  // Long enough for the blanking after the phase error and for the engine.
+  task automatic stop_all();
+    @(negedge clk_core);
+    for (int k = 0; k < 4; k++) stop_stream(k);
+    core_cycles(250);
+  endtask
+
+  task automatic clear_errors();
+    for (int k = 0; k < 4; k++) channel_write(k, REG_ERROR, 7);
+  endtask
+
+  // CONFIGURATION
+  function automatic logic [15:0] entry_value(int style, int b, int s);
+    logic [13:0] gain;
+    bit witness;
+    bit excite;
+    case (style)
+      0: return 0;
+      1: begin
+        gain = 14'((s * 181 + b * 1013 + 29) % 8191 - 4095);
+        witness = s % 8 == 3;
+        excite = witness && s % 16 == 3;
+        return {witness, excite, gain};
+      end
+      2: return {1'b1, 1'b0, 14'd1024};
+      3: return {s == 17, 1'b0, 14'd1024};
+      4: begin
+        gain = 14'(((s * 7919 + b * 331) % 4096) - 2048);
+        witness = s % 16 == 5 || s == 0;
+        excite = witness && (s % 32 == 5 || s == 0);
+        return {witness, excite, gain};
+      end
+      5: begin
+        witness = s == 0 || s == 31 || s == 63;
+        return {witness, witness, 14'((s * 97) % 2048 + 256)};
+      end
+      default: return {2'b00, 14'd1024};
+    endcase
+  endfunction
+
+  task automatic write_config(int b, int slots, int style);
+    ahb_transfer t;
+    logic [31:0] word;
+    for (int w = 0; w < (slots + 1) / 2; w++) begin
+      word[15:0] = entry_value(style, b, 2 * w);
+      word[31:16] = entry_value(style, b, 2 * w + 1);
+      t = transfer(ADDR_CONFIG + 'h800 * b + 4 * w, 1, word);
+      issue(t);
+      if (queue.size() > 8) await(t);
+    end
+    await(t);
+  endtask
+
+  task automatic setup_channel(int k, int turn_length, int shift, int amplitude, int coef0, int coef1, int coef2, int coef3, int coef4);
+    channel_write(k, REG_TURN_LENGTH, turn_length);
+    channel_write(k, REG_PH_SHIFT, shift);
+    channel_write(k, REG_EXC_AMP, amplitude);
+    channel_write(k, REG_COEF + 0, 32'(coef0));
+    channel_write(k, REG_COEF + 1, 32'(coef1));
+    channel_write(k, REG_COEF + 2, 32'(coef2));
+    channel_write(k, REG_COEF + 3, 32'(coef3));
+    channel_write(k, REG_COEF + 4, 32'(coef4));
+  endtask
+
+  // REGISTER MAP SWEEP
+  int channel_registers [$] = '{REG_STATUS, REG_ERROR, REG_TURN_LENGTH, REG_PH_SHIFT, REG_EXC_AMP, REG_COEF, REG_COEF + 1,
+                                REG_COEF + 2, REG_COEF + 3, REG_COEF + 4, REG_FREQ_LO, REG_FREQ_HI, REG_PHASE, REG_MEM_ADDR};
+
+  task automatic check_register_map();
+    check32(ADDR_ID);
+    check32(ADDR_STATUS);
+    for (int a = ADDR_TRK_CTRL; a <= ADDR_LOG_PTR + 4; a += 4) check32(a);
+    check32(ADDR_TRK_STATUS);
+    for (int k = 0; k < 4; k++) begin
+      check32(ADDR_TURNS + 4 * k);
+      foreach (channel_registers[i]) channel_check(k, channel_registers[i]);
+    end
+  endtask
+
+  // RUN END
+  task automatic finish_run();
+    longint worst;
+    real per_bunch;
+    real slowest;
+    if (workload_figures) begin
+      slowest = 0.0;
+      for (int k = 0; k < 4; k++) begin
+        if (measure_count[k] < 2) begin
+          fail($sformatf("channel %0d gave no sustained kicks", k));
+        end else begin
+          per_bunch = real'(measure_last[k] - measure_first[k]) / real'(measure_count[k] - 1);
+          if (per_bunch > slowest) slowest = per_bunch;
+        end
+      end
+      $display("FIGURE cycles_per_bunch %0.3f", slowest);
+    end
+    worst = worst_latency;
+    if (phase_pulses[0] + phase_pulses[1] + phase_pulses[2] + phase_pulses[3] > 0) $display("FIGURE kick_latency_cycles %0d", worst);
+    for (int k = 0; k < 4; k++) begin
+      if (pop_source(k, worst)) fail($sformatf("dac%0d never gave the kick of the bunch of cycle %0d", k, worst));
+    end
+    if (model.angles_near_half_turn[0] + model.angles_near_half_turn[1] > 0)
+      $display("NOTE phase angles within 1/32 turn of +180 degrees: %0d, of -180 degrees: %0d",
+               model.angles_near_half_turn[0], model.angles_near_half_turn[1]);
+    $display("SUMMARY test=%s cycles=%0d kicks=%0d/%0d/%0d/%0d valid=%0d saturated=%0d/%0d witness=%0d engine=%0d/%0d/%0d transfers=%0d error=%0d aborted=%0d resets=%0d errors=%0d",
+             test_name, cycle, phase_pulses[0], phase_pulses[1], phase_pulses[2], phase_pulses[3], model.kicks_valid,
+             model.fir_saturated, model.kicks_saturated, model.witness_reports, model.engine_runs, model.engine_updates, model.engine_holds,
+             transfers_done, transfers_error, transfers_aborted, reset_count, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d mismatches", errors);
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #5ms;
+    fail("watchdog: the run did not end within 5 ms");
+    finish_run();
+  end
+
+  // RUN HELPERS
+  task automatic wait_taken(ahb_transfer t);
+    while (t.taken_at < 0 && !t.done) @(negedge clk_core);
+  endtask
+
+  task automatic start_beams(int length, int pattern, longint amplitude, int offset_1, int offset_2, int offset_3);
+    longint first;
+    @(negedge clk_core);
+    first = cycle + 30;
+    start_stream(0, first, length, pattern, amplitude);
+    start_stream(1, first + longint'(offset_1), length, pattern, amplitude);
+    start_stream(2, first + longint'(offset_2), length, pattern, amplitude);
+    start_stream(3, first + longint'(offset_3), length, pattern, amplitude);
+  endtask
+
+  function automatic void gap_range(int k, int turn, int first, int last);
+    for (int s = first; s <= last; s++) gap[gap_key(k, turn, s)] = 1;
+  endfunction
+
+  task automatic access_length(int address, output longint cycles);
+    ahb_transfer t;
+    t = transfer(address, 0, 0);
+    issue(t);
+    await(t);
+    cycles = t.done_at - t.taken_at;
+  endtask
+
+  // Sustained workload on four channels with witness bunches, excitation and the tracker
+  task automatic run_workload();
+    int slots [$];
+    power_up();
+    check_register_map();
+    for (int k = 0; k < 4; k++) setup_channel(k, 128, 1, 1500, 11000, -5000, 2500, 1200, -600);
+    write_config(0, 128, 4);
+    write_config(1, 128, 4);
+    write32(ADDR_TRK_KP, 96);
+    write32(ADDR_TRK_KI, 12);
+    write32(ADDR_TRK_MAG_MIN, 0);
+    for (int k = 0; k < 4; k++) begin
+      write32(ADDR_TRK_TARGET + 4 * k, 'h2000 + k * 'h1800);
+      write32(ADDR_CH_FREQ + 4 * k, 'h4F5C29 + k * 'h1111);
+    end
+    write32(ADDR_TRK_CTRL, 'hF);
+
+    // beam channels one and two cycles apart, beam 1 five bunches behind
+    start_beams(128, PATTERN_BETATRON, 3000, 1, 15, 17);
+    stream[1].amplitude = 2500;
+    stream[2].tune = 24'h52F1A9;
+    stream[3].tune = 24'h52F1A9;
+    stream[3].amplitude = 3500;
+    workload_figures = 1;
+    measuring = 1;
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    for (int turn = 0; turn < 10; turn++) begin
+      wait_slot(0, 100);
+      check32(ADDR_FREQ + 4 * (turn % 4));
+      check32(ADDR_TURNS + 4 * (turn % 4));
+      channel_check(turn % 4, REG_STATUS);
+      if (turn == 4) write32(ADDR_LOG_CTRL, 2);
+      if (turn == 7) write32(ADDR_LOG_CTRL, 0);
+      if (turn == 6) begin
+        slots = '{37};
+        check_rows(1, 1, slots);
+        slots = '{90};
+        check_rows(2, 0, slots);
+      end
+    end
+    wait_slot(0, 60);
+    measuring = 0;
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    stop_all();
+
+    check_tracker();
+    check_log(0, 0, 12);
+    check_log(1, 0, 12);
+    for (int k = 0; k < 4; k++) check_channel_status(k);
+    slots = '{0, 5, 21, 64, 127};
+    check_rows(0, 0, slots);
+    check_rows(0, 1, slots);
+    check_rows(3, 1, slots);
+    clear_errors();
+    for (int k = 0; k < 4; k++) check_channel_status(k);
+  endtask
+
+  // Beam channels out of step, every bunch with its own gain (DR1)
+  task automatic run_offsets();
+    int offsets [$];
+    int slots [$];
+    power_up();
+    for (int k = 0; k < 4; k++) setup_channel(k, 64, 2, 3000, 16384, 4000, -2000, 1000, 500);
+    write_config(0, 64, 1);
+    write_config(1, 64, 1);
+    for (int k = 0; k < 4; k++) write32(ADDR_CH_FREQ + 4 * k, 'h123456 * (k + 1));
+
+    offsets = '{-2, -1, 1, 2, 3};
+    foreach (offsets[i]) begin
+      start_beams(64, PATTERN_RANDOM, 0, offsets[i], 4, 4 + offsets[i]);
+      wait_turns(0, 3);
+      stop_all();
+      check_channel_status(1);
+      clear_errors();
+    end
+
+    // one channel of a beam idle for a turn, then silent for a turn
+    for (int s = 0; s < 64; s++) begin
+      gap[gap_key(1, 1, s)] = 1;
+      gap[gap_key(0, 4, s)] = 1;
+      gap[gap_key(3, 1, s)] = 1;
+    end
+    start_beams(64, PATTERN_RAMP, 0, 1, 5, 3);
+    wait_turns(0, 2);
+    @(negedge clk_core);
+    stop_stream(1);
+    stop_stream(2);
+    wait_turns(0, 1);
+    wait_slot(0, 0);
+    start_stream(1, cycle + 3, 64, PATTERN_RAMP, 0);
+    start_stream(2, cycle + 6, 64, PATTERN_RAMP, 0);
+    stream[1].turn = 3;
+    stream[2].turn = 3;
+    wait_turns(0, 3);
+    stop_all();
+    slots = '{0, 1, 31, 62, 63};
+    check_rows(0, 0, slots);
+    check_rows(1, 0, slots);
+    check_rows(1, 1, slots);
+    check_rows(2, 1, slots);
+    for (int k = 0; k < 4; k++) check_channel_status(k);
+  endtask
+
+  // Missing samples, samples during the clear, memory rows (DR2)
+  task automatic run_gaps();
+    int slots [$];
+    assert_power_up_resets();
+    fork
+      begin
+        core_cycles(8);
+        release_core_reset();
+        start_beams(64, PATTERN_RANDOM, 0, 1, 2, 3);
+        core_cycles(300);
+        stop_all();
+      end
+      begin
+        fabric_cycles(34);
+        release_fabric_reset();
+      end
+    join
+    wait_core_ready();
+    for (int k = 0; k < 4; k++) check_channel_status(k);
+    slots = '{0, 1, 2, 63};
+    check_rows(0, 0, slots);
+    check_rows(3, 1, slots);
+
+    for (int k = 0; k < 4; k++) setup_channel(k, 1024, 2, 2500, 9000, 5000, -3000, 2000, -1000);
+    write_config(0, 1024, 1);
+    write_config(1, 1024, 6);
+
+    // channel 0: one-slot gaps at 0, 100 and 1023, a wider gap, a gap across the marker
+    gap_range(0, 1, 0, 0);
+    gap_range(0, 1, 100, 100);
+    gap_range(0, 1, 1023, 1023);
+    gap_range(0, 2, 98, 104);
+    gap_range(0, 2, 1020, 1023);
+    gap_range(0, 3, 0, 3);
+    gap_range(1, 1, 0, 5);
+    gap_range(1, 2, 1023, 1023);
+    gap_range(1, 3, 100, 100);
+    gap_range(3, 2, 500, 563);
+    start_beams(1024, PATTERN_BETATRON, 4000, 2, 7, 9);
+    stream[2].gap_percent = 5;
+    wait_turns(0, 4);
+    wait_slot(0, 700);
+    stop_all();
+
+    slots = '{0, 1, 2, 3, 4, 97, 98, 100, 104, 105, 1019, 1020, 1023};
+    check_rows(0, 0, slots);
+    check_rows(0, 1, slots);
+    slots = '{0, 5, 6, 100, 1023};
+    check_rows(1, 0, slots);
+    check_rows(1, 1, slots);
+    slots = '{0, 511, 1023};
+    check_rows(2, 0, slots);
+    check_rows(2, 1, slots);
+    slots = '{499, 500, 563, 564};
+    check_rows(3, 0, slots);
+    check_rows(3, 1, slots);
+    for (int k = 0; k < 4; k++) check_channel_status(k);
+  endtask
+
+  // A core reset in every cycle of a register transfer (DR3)
+  task automatic run_core_reset();
+    longint span;
+    ahb_transfer t;
+    int address;
+    logic [31:0] old_value;
+    bit write;
+    power_up();
+    access_length(channel_address(3, REG_COEF), span);
+    note($sformatf("a channel register read takes %0d core cycles", span));
+    for (int delay = 0; delay <= int'(span) + 16; delay++) begin
+      for (int op = 0; op < 4; op++) begin
+        address = op < 2 ? channel_address(3, REG_COEF) : ADDR_TRK_KP;
+        write = op % 2 == 0;
+        old_value = 32'('h1000 + delay * 16 + op);
+        write32(address, old_value);
+        t = transfer(address, write, 32'('h7000 + delay), 0);
+        issue(t);
+        wait_taken(t);
+        core_cycles(delay);
+        assert_core_reset();
+        suppress_markers = 1;
+        core_cycles(3);
+        release_core_reset();
+        await(t);
+        if (!t.error && !write && t.rdata != old_value)
+          fail($sformatf("read of %04h across a core reset returns %08h with OKAY, expected %08h or ERROR", address, t.rdata, old_value));
+        wait_core_ready();
+        check32(address);
+      end
+    end
+
+    // clk_core stopped while the reset is asserted
+    assert_core_reset();
+    core_clock_on = 0;
+    fabric_cycles(20);
+    for (int i = 0; i < 6; i++) begin
+      check32(ADDR_STATUS);
+      check32(channel_address(i % 4, REG_TURN_LENGTH));
+      write32(ADDR_TRK_KI, 32'(i));
+      fabric_cycles(5);
+    end
+    core_clock_on = 1;
+    core_cycles(4);
+    release_core_reset();
+    wait_core_ready();
+    suppress_markers = 0;
+    check_register_map();
+    for (int k = 0; k < 4; k++) setup_channel(k, 64, 2, 0, 16384, 0, 0, 0, 0);
+    write_config(0, 64, 6);
+    write_config(1, 64, 6);
+    start_beams(64, PATTERN_RAMP, 0, 1, 2, 3);
+    wait_turns(0, 2);
+
+    // core reset in mid-traffic, and an access in the first cycle after it
+    wait_slot(0, 20);
+    assert_core_reset();
+    suppress_markers = 1;
+    core_cycles(3);
+    @(negedge clk_fabric);
+    release_core_reset();
+    check32(channel_address(1, REG_STATUS));
+    check32(ADDR_ID);
+    wait_core_ready();
+    suppress_markers = 0;
+    check_register_map();
+    wait_turns(0, 3);
+    stop_all();
+    for (int k = 0; k < 4; k++) check_channel_status(k);
+  endtask
+
+  // Fabric resets in every cycle of a transfer under traffic (DR3, DR4)
+  task automatic run_fabric_reset();
+    longint span;
+    ahb_transfer t;
+    ahb_transfer first;
+    ahb_transfer second;
+    int address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    power_up();
+    for (int k = 0; k < 4; k++) setup_channel(k, 128, 2, 2000, 12000, 3000, -1500, 700, 300);
+    write_config(0, 128, 1);
+    write_config(1, 128, 4);
+    start_beams(128, PATTERN_BETATRON, 3000, 2, 4, 5);
+    access_length(channel_address(3, REG_MEM_ADDR), span);
+    note($sformatf("a channel register read takes %0d core cycles", span));
+
+    for (int delay = 0; delay <= int'(span) + 16; delay++) begin
+      for (int op = 0; op < 3; op++) begin
+        // op 0 writes MEM_ADDR, op 1 reads a coefficient, op 2 reads MEM_DATA (the longest access)
+        if (op == 0) begin
+          address = channel_address(3, REG_MEM_ADDR);
+          old_value = 32'(model.mem_addr[3]);
+          new_value = 32'((delay * 37 + 5) % 1024) | (delay % 2 == 1 ? 'h8000 : 0);
+          t = transfer(address, 1, new_value, 0);
+          issue(t);
+        end else if (op == 1) begin
+          address = channel_address(2, REG_COEF + 1);
+          t = transfer(address, 0, 0, 0);
+          issue(t);
+        end else begin
+          write32(channel_address(1, REG_MEM_ADDR), 32'(delay * 3));
+          address = channel_address(1, REG_MEM_DATA + delay % 4);
+          t = transfer(address, 0, 0, 0);
+          issue(t);
+        end
+        wait_taken(t);
+        core_cycles(delay);
+        rst_fabric_n = 0;
+        fabric_cycles(31);
+        first = transfer(ADDR_TRK_TARGET + 4 * (delay % 4), 1, 32'(delay * 101 + op));
+        second = transfer(op == 0 ? address : ADDR_TRK_TARGET + 4 * (delay % 4), 0, 0, op != 0);
+        issue(first);
+        issue(second);
+        release_fabric_reset();
+        await(second);
+        if (first.taken_fabric != released_fabric_cycle + 1)
+          fail($sformatf("first transfer after the fabric reset taken in cycle %0d after release, expected 1",
+                         first.taken_fabric - released_fabric_cycle));
+        if (second.taken_fabric != first.done_fabric)
+          fail("second transfer after the fabric reset not taken as the first ends");
+        if (op == 0) begin
+          if (second.error) fail("MEM_ADDR read after a fabric reset gives ERROR");
+          else if (second.rdata == new_value) model.bus_write(address, new_value, second.taken_at, second.taken_at);
+          else if (second.rdata != old_value)
+            fail($sformatf("MEM_ADDR reads %08h after a fabric reset, expected %08h or %08h", second.rdata, old_value, new_value));
+        end
+        check32(ADDR_TRK_TARGET + 4 * (delay % 4));
+      end
+    end
+
+    wait_slot(0, 50);
+    stop_all();
+    for (int k = 0; k < 4; k++) check_channel_status(k);
+  endtask
+
+  // Tracker from power-up with no witness, one witness, 1024 full-scale witnesses and a phase sweep (DR5)
+  task automatic run_tracker();
+    int slots [$];
+    power_up();
+    check_tracker();
+    for (int k = 0; k < 4; k++) setup_channel(k, 64, 0, 0, 16384, 0, 0, 0, 0);
+    write32(ADDR_TRK_KP, 256);
+    write32(ADDR_TRK_KI, 64);
+    write32(ADDR_TRK_CTRL, 'hF);
+    start_beams(64, PATTERN_CONSTANT, 2000, 1, 2, 3);
+    wait_turns(0, 3);
+    wait_slot(0, 50);
+    check_tracker();
+    stop_all();
+    clear_errors();
+
+    // F = 0x800000 from a phase of zero flips the phasor every turn, for angles near +-180 degrees
+    write_config(1, 64, 3);
+    write32(ADDR_TRK_CTRL, 0);
+    write32(ADDR_CH_FREQ + 8, 'h800000);
+    write32(ADDR_TRK_KP, 0);
+    write32(ADDR_TRK_KI, 1);
+    write32(ADDR_TRK_CTRL, 'h4);
+    @(negedge clk_core);
+    start_stream(2, cycle + 20, 64, PATTERN_CONSTANT, 6000);
+    wait_turns(2, 12);
+    wait_slot(2, 50);
+    check_tracker();
+    stop_all();
+
+    // 1024 full-scale witnesses on beam 0, one witness with a fast sweep on channel 2, a weak one on channel 3
+    write32(ADDR_TRK_CTRL, 0);
+    write_config(0, 1024, 2);
+    for (int k = 0; k < 2; k++) setup_channel(k, 1024, 0, 0, 32767, 32767, 32767, 32767, 32767);
+    setup_channel(2, 64, 1, 0, 16384, 0, 0, 0, 0);
+    setup_channel(3, 64, 1, 0, 16384, 0, 0, 0, 0);
+    write32(ADDR_CH_FREQ + 0, 'h0A3D70);
+    write32(ADDR_CH_FREQ + 4, 'h147AE1);
+    write32(ADDR_CH_FREQ + 8, 'h2AAAAA);
+    write32(ADDR_CH_FREQ + 12, 'h100000);
+    for (int k = 0; k < 4; k++) write32(ADDR_TRK_TARGET + 4 * k, 'h1000 * (k + 1));
+    write32(ADDR_TRK_KP, 256);
+    write32(ADDR_TRK_KI, 64);
+    write32(ADDR_TRK_MAG_MIN, 2);
+    write32(ADDR_TRK_CTRL, 'hF);
+    @(negedge clk_core);
+    start_stream(0, cycle + 20, 1024, PATTERN_CONSTANT, 8191);
+    start_stream(1, cycle + 22, 1024, PATTERN_CONSTANT, -8192);
+    start_stream(2, cycle + 24, 64, PATTERN_CONSTANT, 6000);
+    start_stream(3, cycle + 25, 64, PATTERN_CONSTANT, 3);
+    wait_turns(0, 3);
+    wait_slot(0, 300);
+    check_tracker();
+    stop_all();
+    check_tracker();
+    check_log(0, 0, 8);
+    check_log(1, 0, 70);
+    slots = '{0, 17, 1023};
+    check_rows(0, 1, slots);
+    check_rows(2, 1, slots);
+  endtask
+
+  // The shortest turn with the tracker on every channel (DR9)
+  task automatic run_short_turn();
+    power_up();
+    for (int k = 0; k < 4; k++) setup_channel(k, 64, 2, 4000, 14000, -3000, 1000, 0, 0);
+    write_config(0, 64, 5);
+    write_config(1, 64, 5);
+    write32(ADDR_TRK_KP, 200);
+    write32(ADDR_TRK_KI, 20);
+    write32(ADDR_TRK_MAG_MIN, 1);
+    for (int k = 0; k < 4; k++) begin
+      write32(ADDR_CH_FREQ + 4 * k, 'h3C0000 + 'h20000 * k);
+      write32(ADDR_TRK_TARGET + 4 * k, 'h4000 * k);
+    end
+    write32(ADDR_TRK_CTRL, 'hF);
+    start_beams(64, PATTERN_BETATRON, 3500, 2, 1, 3);
+    for (int turn = 0; turn < 30; turn++) begin
+      wait_slot(0, 40);
+      check32(ADDR_FREQ + 4 * (turn % 4));
+      check32(ADDR_LOG_PTR + 4 * (turn % 2));
+    end
+
+    // past 512 turns, so that both logs wrap
+    wait_turns(0, 490);
+    wait_slot(0, 40);
+    check32(ADDR_LOG_PTR);
+    check32(ADDR_LOG_PTR + 4);
+    stop_all();
+    check_tracker();
+    check_log(0, 0, 12);
+    check_log(0, 504, 8);
+    check_log(1, 0, 12);
+    check_log(1, 504, 8);
+  endtask
+
+  // Lost and early markers, phase faults, relock and turns-since-lock masking
+  task automatic run_relock();
+    int slots [$];
+    power_up();
+    setup_channel(0, 100, 2, 0, 12000, 6000, -3000, 1500, 800);
+    setup_channel(1, 100, 2, 0, 12000, 6000, -3000, 1500, 800);
+    setup_channel(2, 64, 2, 20000, 10000, 5000, 2500, 1250, 600);
+    setup_channel(3, 64, 2, 9000, 10000, -5000, 2500, -1250, 600);
+    write_config(0, 128, 1);
+    write_config(1, 64, 5);
+    write32(ADDR_CH_FREQ + 8, 'h155555);
+    write32(ADDR_CH_FREQ + 12, 'h0C0000);
+    marker_dropped[2 * 65536 + 3] = 1;
+    marker_dropped[2 * 65536 + 7] = 1;
+    start_beams(64, PATTERN_RAMP, 0, 1, 3, 4);
+    stream[0].length = 90;
+    stream[1].length = 110;
+    stream[3].junk = 1;
+
+    wait_turns(2, 2);
+    wait_slot(3, 10);
+    stream[3].extra_at = cycle + 1;
+    wait_turns(2, 1);
+    check_channel_status(0);
+    check_channel_status(1);
+    wait_slot(3, 20);
+    stream[3].skip_at = stream[3].next_pulse;
+    wait_turns(2, 1);
+    check_channel_status(2);
+    check_channel_status(3);
+    channel_write(0, REG_ERROR, 2);
+    channel_check(0, REG_ERROR);
+    channel_write(3, REG_ERROR, 1);
+    channel_check(3, REG_ERROR);
+    wait_slot(3, 5);
+    stream[3].next_pulse++;
+
+    // a longer turn written while locked, well before the end of the turn
+    wait_turns(2, 1);
+    wait_slot(2, 10);
+    stream[2].length = 80;
+    channel_write(2, REG_TURN_LENGTH, 80);
+    channel_check(2, REG_TURN_LENGTH);
+    wait_turns(2, 3);
+    for (int k = 0; k < 4; k++) check_channel_status(k);
+    wait_slot(2, 40);
+    stop_all();
+    slots = '{0, 1, 31, 62, 63};
+    check_rows(2, 0, slots);
+    check_rows(2, 1, slots);
+    check_rows(3, 0, slots);
+    slots = '{0, 1, 89, 90, 99, 105};
+    check_rows(0, 0, slots);
+    check_rows(1, 0, slots);
+    for (int k = 0; k < 4; k++) check_channel_status(k);
+  endtask
+
+  // Each reset alone in mid-traffic, both together, accesses in the first cycle after each
+  task automatic run_resets();
+    ahb_transfer first;
+    ahb_transfer second;
+    int slots [$];
+    power_up();
+
+    // from whatever state power-up left, every register and memory row is reset
+    check_register_map();
+    check_log(0, 0, 2);
+    check_log(1, 511, 1);
+    slots = '{0, 203, 1023};
+    for (int k = 0; k < 4; k++) begin
+      check_rows(k, 0, slots);
+      check_rows(k, 1, slots);
+    end
+    for (int w = 0; w < 512; w += 101) begin
+      check32(ADDR_CONFIG + 4 * w);
+      check32(ADDR_CONFIG + 'h800 + 4 * w);
+    end
+    for (int k = 0; k < 4; k++) setup_channel(k, 64, 2, 1000, 16384, 2000, 0, 0, 0);
+    write_config(0, 64, 1);
+    write_config(1, 64, 1);
+    start_beams(64, PATTERN_BETATRON, 2000, 1, 2, 3);
+    wait_turns(0, 2);
+
+    // fabric reset of minimum length alone, with traffic going on
+    wait_slot(0, 10);
+    assert_fabric_reset();
+    fabric_cycles(31);
+    first = transfer(ADDR_TRK_KP, 1, 'h1234);
+    second = transfer(ADDR_TRK_KP, 0, 0);
+    issue(first);
+    issue(second);
+    release_fabric_reset();
+    await(second);
+    if (first.taken_fabric != released_fabric_cycle + 1) fail("write not taken in the first cycle after the fabric reset");
+    check32(ADDR_TRK_KP);
+    wait_turns(0, 1);
+
+    // core reset of minimum length alone in mid-traffic
+    wait_slot(0, 30);
+    assert_core_reset();
+    suppress_markers = 1;
+    core_cycles(3);
+    @(negedge clk_fabric);
+    release_core_reset();
+    first = transfer(channel_address(0, REG_TURN_LENGTH), 0, 0);
+    second = transfer(ADDR_ID, 0, 0);
+    issue(first);
+    issue(second);
+    await(second);
+    wait_core_ready();
+    suppress_markers = 0;
+    check_register_map();
+    wait_turns(0, 2);
+    stop_all();
+    clear_errors();
+
+    for (int k = 0; k < 4; k++) setup_channel(k, 64, 2, 1000, 16384, 2000, 0, 0, 0);
+    write_config(0, 64, 1);
+    write_config(1, 64, 1);
+    start_beams(64, PATTERN_BETATRON, 2000, 2, 1, 3);
+    wait_turns(0, 2);
+
+    // both resets together at their minimum lengths
+    wait_slot(0, 40);
+    first = transfer(channel_address(2, REG_COEF), 1, 'h5555, 0);
+    issue(first);
+    wait_taken(first);
+    core_cycles(3);
+    fork
+      begin
+        assert_core_reset();
+        suppress_markers = 1;
+        core_cycles(3);
+        release_core_reset();
+      end
+      begin
+        rst_fabric_n = 0;
+        fabric_cycles(31);
+      end
+    join
+    first = transfer(ADDR_ID, 0, 0);
+    second = transfer(ADDR_TRK_CTRL, 0, 0);
+    issue(first);
+    issue(second);
+    release_fabric_reset();
+    await(second);
+    if (first.taken_fabric != released_fabric_cycle + 1) fail("read not taken in the first cycle after both resets");
+    wait_core_ready();
+    suppress_markers = 0;
+    check_register_map();
+    wait_turns(0, 2);
+    stop_all();
+    for (int k = 0; k < 4; k++) check_channel_status(k);
+  endtask
+
+  // Register map, access rules and AHB responses
+  task automatic run_registers();
+    ahb_transfer t;
+    int lengths [$];
+    int unmapped [$];
+    int read_only [$];
+    logic [31:0] data;
+    power_up();
+    check_register_map();
+
+    // masks and clamps
+    for (int a = ADDR_TRK_CTRL; a <= ADDR_LOG_CTRL; a += 4) begin
+      write32(a, 32'hFFFFFFFF);
+      check32(a);
+    end
+    for (int k = 0; k < 4; k++) begin
+      foreach (channel_registers[i]) begin
+        channel_write(k, channel_registers[i], 32'hFFFFFFFF);
+        channel_check(k, channel_registers[i]);
+      end
+    end
+    check_register_map();
+    lengths = '{0, 1, 63, 64, 65, 100, 1023, 1024, 1025, 2047, 'hFFFF};
+    foreach (lengths[i]) begin
+      channel_write(i % 4, REG_TURN_LENGTH, 32'(lengths[i]));
+      channel_check(i % 4, REG_TURN_LENGTH);
+    end
+    for (int a = ADDR_TRK_CTRL; a <= ADDR_LOG_CTRL; a += 4) begin
+      write32(a, 32'(a * 'h01010101 + 'h00A5));
+      check32(a);
+    end
+    write32(ADDR_TRK_CTRL, 0);
+
+    // read-only and unmapped addresses
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_FREQ, ADDR_FREQ + 12, ADDR_INTEG, ADDR_INTEG + 8, ADDR_LOG_PTR,
+                  ADDR_LOG_PTR + 4, ADDR_TRK_STATUS, ADDR_TURNS, ADDR_TURNS + 12, ADDR_LOG, ADDR_LOG + 4,
+                  ADDR_LOG + 'h1000 + 8 * 511 + 4, channel_address(0, REG_STATUS), channel_address(1, REG_FREQ_LO),
+                  channel_address(2, REG_FREQ_HI), channel_address(3, REG_PHASE), channel_address(0, REG_MEM_DATA + 3)};
+    foreach (read_only[i]) begin
+      write32(read_only[i], 32'hFFFFFFFF);
+      check32(read_only[i]);
+    end
+    unmapped = '{'h0008, 'h00FC, 'h0164, 'h0180, 'h0FFC, 'h2000, 'h3FFC, 'h5000, 'h7FFC, 'hA000, 'hFFFC,
+                 channel_address(0, 5), channel_address(1, 7), channel_address(2, 'h13), channel_address(3, 'h30),
+                 channel_address(3, 'hFF)};
+    foreach (unmapped[i]) begin
+      write32(unmapped[i], 32'hFFFFFFFF);
+      check32(unmapped[i]);
+    end
+
+    // configuration memory and tune log
+    write_config(0, 1024, 1);
+    write_config(1, 1024, 4);
+    for (int w = 0; w < 512; w += 7) begin
+      check32(ADDR_CONFIG + 4 * w);
+      check32(ADDR_CONFIG + 'h800 + 4 * w);
+    end
+    check32(ADDR_CONFIG + 4 * 511);
+    check32(ADDR_CONFIG + 'h800 + 4 * 511);
+    check_log(0, 0, 2);
+    check_log(1, 510, 2);
+
+    // wrong size and alignment end with ERROR and write nothing
+    write32(ADDR_TRK_KP, 'h0BAD);
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      t = transfer(ADDR_TRK_KP, 1, 32'h5A5A, 1);
+      t.size = 3'(size);
+      issue(t);
+      await(t);
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      t = transfer(ADDR_TRK_KI + offset, 1, 32'h5A5A, 1);
+      issue(t);
+      t = transfer(ADDR_TRK_KI + offset, 0, 0, 1);
+      issue(t);
+      await(t);
+    end
+    check32(ADDR_TRK_KP);
+    check32(ADDR_TRK_KI);
+
+    // an ERROR followed at once by a pipelined transfer, with and without the master dropping it
+    for (int drop = 0; drop < 2; drop++) begin
+      cancel_after_error = drop == 1;
+      t = transfer(ADDR_TRK_KP + 2, 1, 32'h1111, 1);
+      issue(t);
+      t = transfer(ADDR_TRK_KP, 1, 32'(drop + 'h77), 1);
+      issue(t);
+      t = transfer(ADDR_TRK_KP, 0, 0, 1);
+      issue(t);
+      await(t);
+    end
+    cancel_after_error = 0;
+
+    // IDLE and BUSY transfers and deselected ones are not taken
+    for (int kind = 0; kind < 3; kind++) begin
+      t = transfer(ADDR_TRK_MAG_MIN, 1, 32'h4321, 1);
+      if (kind < 2) t.trans = 2'(kind);
+      else t.select = 0;
+      issue(t);
+      await(t);
+      fabric_cycles(2);
+      check32(ADDR_TRK_MAG_MIN);
+    end
+
+    // another slave's wait states hold the transfer that follows it
+    for (int waits = 0; waits < 4; waits++) begin
+      t = transfer('h2000, 1, 32'hDEAD, 1);
+      t.other_slave = 1;
+      t.select = 0;
+      t.other_waits = waits;
+      issue(t);
+      t = transfer(ADDR_TRK_MAG_MIN, 1, 32'(waits + 1), 1);
+      issue(t);
+      t = transfer(ADDR_TRK_MAG_MIN, 0, 0, 1);
+      issue(t);
+      await(t);
+    end
+
+    // back-to-back pipelined transfers of every kind
+    for (int i = 0; i < 24; i++) begin
+      case (i % 4)
+        0: t = transfer(ADDR_CONFIG + 4 * (100 + i), 1, 32'(i * 'h00030001));
+        1: t = transfer(ADDR_CONFIG + 4 * (100 + i - 1), 0, 0);
+        2: t = transfer(ADDR_ID, 0, 0);
+        default: t = transfer(channel_address(i % 4, REG_COEF + i % 5), 1, 32'(i * 77));
+      endcase
+      issue(t);
+    end
+    await(t);
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < FIR_TAPS; j++) channel_check(k, REG_COEF + j);
+    end
+
+    // indirect reads of idle memories
+    for (int k = 0; k < 4; k++) begin
+      for (int memory = 0; memory < 2; memory++) begin
+        t = transfer(channel_address(k, REG_MEM_ADDR), 1, (memory << 15) | (k * 200 + 3));
+        issue(t);
+        for (int j = 0; j < 4; j++) begin
+          t = transfer(channel_address(k, REG_MEM_DATA + j), 0, 0);
+          issue(t);
+        end
+        await(t);
+        channel_check(k, REG_MEM_ADDR);
+      end
+    end
+    read32(ADDR_STATUS, data);
+  endtask
+
+  // MAIN
+  initial begin
+    model = new();
+    errors = 0;
+    notes = 0;
+    cycle = 0;
+    fabric_cycle = 0;
+    core_clock_on = 1;
+    core_period = 8.333;
+    fabric_period = 20.0;
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("fabric_ns=%f", fabric_period));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    void'($urandom(seed));
+    fabric_offset = real'($urandom_range(1000)) / 1000.0 * fabric_period;
+    cancel_after_error = 0;
+    reset_asserted_time = 0.0;
+    reset_released_time = -1.0;
+    ready_seen_time = NEVER;
+    reset_count = 0;
+    worst_latency = 0;
+    measuring = 0;
+    workload_figures = 0;
+    suppress_markers = 0;
+    released_fabric_cycle = -1;
+    dac_checked = 0;
+    transfers_done = 0;
+    transfers_error = 0;
+    transfers_aborted = 0;
+    fabric_release = 0;
+    other_active = 0;
+    other_wait = 0;
+    last_ready = 1;
+    last_resp = 0;
+    for (int k = 0; k < 4; k++) begin
+      stream[k] = '{running: 0, next_pulse: -1, slot: 0, turn: 0, length: 64, junk: 0, pattern: PATTERN_BETATRON,
+                    amplitude: 3000, gap_percent: 0, skip_at: -1, extra_at: -1, tune: 24'h4F5C29};
+      held_data[k] = 0;
+      held_valid[k] = 0;
+      held_turn[k] = 0;
+      adc_data[k] = 0;
+      adc_valid[k] = 0;
+      adc_turn[k] = 0;
+      adc_phase[k] = 0;
+      kicks_seen[k] = 0;
+      phase_pulses[k] = 0;
+      measure_first[k] = 0;
+      measure_last[k] = 0;
+      measure_count[k] = 0;
+    end
+    ahb_hsel = 0;
+    ahb_haddr = 0;
+    ahb_htrans = 0;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    rst_core_n = 1;
+    rst_fabric_n = 1;
+    $display("RUN test=%s seed=%0d core period %0.3f ns fabric period %0.3f ns", test_name, seed, core_period, fabric_period);
+    case (test_name)
+      "workload": run_workload();
+      "offsets": run_offsets();
+      "gaps": run_gaps();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "tracker": run_tracker();
+      "short_turn": run_short_turn();
+      "relock": run_relock();
+      "resets": run_resets();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

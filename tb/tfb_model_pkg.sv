@@ -1,0 +1,805 @@
+// Bit-exact reference model of the damper core at its ports and registers.
+`timescale 1ns/1ps
+package tfb_model_pkg;
+
+  // ADDRESS MAP
+  localparam int ADDR_ID          = 'h0000;
+  localparam int ADDR_STATUS      = 'h0004;
+  localparam int ADDR_TRK_CTRL    = 'h0100;
+  localparam int ADDR_TRK_KP      = 'h0104;
+  localparam int ADDR_TRK_KI      = 'h0108;
+  localparam int ADDR_TRK_MAG_MIN = 'h010C;
+  localparam int ADDR_CH_FREQ     = 'h0110;
+  localparam int ADDR_TRK_TARGET  = 'h0120;
+  localparam int ADDR_FREQ        = 'h0130;
+  localparam int ADDR_INTEG       = 'h0140;
+  localparam int ADDR_LOG_CTRL    = 'h0150;
+  localparam int ADDR_LOG_PTR     = 'h0154;
+  localparam int ADDR_TRK_STATUS  = 'h0160;
+  localparam int ADDR_TURNS       = 'h0170;
+  localparam int ADDR_CHANNEL     = 'h1000;
+  localparam int ADDR_CONFIG      = 'h4000;
+  localparam int ADDR_LOG         = 'h8000;
+
+  localparam int ID_VALUE = 'h54464231;
+
+  // CHANNEL REGISTERS
+  localparam int REG_STATUS      = 'h00;
+  localparam int REG_ERROR       = 'h01;
+  localparam int REG_TURN_LENGTH = 'h02;
+  localparam int REG_PH_SHIFT    = 'h03;
+  localparam int REG_EXC_AMP     = 'h04;
+  localparam int REG_COEF        = 'h08;
+  localparam int REG_FREQ_LO     = 'h10;
+  localparam int REG_FREQ_HI     = 'h11;
+  localparam int REG_PHASE       = 'h12;
+  localparam int REG_MEM_ADDR    = 'h20;
+  localparam int REG_MEM_DATA    = 'h21;
+
+  localparam int FIR_TAPS = 5;
+  localparam int SLOTS = 1024;
+  localparam longint BLANK_CYCLES = 48;
+
+  // Slack for register reads. The engine loads within 160 cycles of a closing,
+  // and the channel's status and phase follow its input stage within a few cycles.
+  localparam longint ENGINE_SLACK = 200;
+  localparam longint CHANNEL_SLACK = 40;
+
+  localparam longint ANGLE [16] = '{131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
+                                    652, 326, 163, 81, 41, 20, 10, 5};
+
+  // ARITHMETIC
+  function automatic longint wrap(longint value, int bits);
+    longint span;
+    longint kept;
+    span = longint'(1) << bits;
+    kept = value & (span - 1);
+    if (kept >= (span >> 1)) kept = kept - span;
+    return kept;
+  endfunction
+
+  function automatic longint clamp(longint value, longint low, longint high);
+    if (value < low) return low;
+    if (value > high) return high;
+    return value;
+  endfunction
+
+  function automatic longint sat16(longint value);
+    return clamp(value, -32768, 32767);
+  endfunction
+
+  function automatic longint field14(logic [63:0] word, int index);
+    return wrap(longint'(word >> (14 * index)) & 'h3FFF, 14);
+  endfunction
+
+  function automatic void rotate(input logic [23:0] phase, output longint cosine, output longint sine);
+    longint theta;
+    longint angle;
+    longint x;
+    longint y;
+    longint z;
+    longint x_next;
+    bit flip;
+    theta = longint'(phase[23:8]);
+    flip = phase[23] ^ phase[22];
+    angle = wrap(flip ? theta - 32768 : theta, 16);
+    x = 19898;
+    y = 0;
+    z = wrap(angle * 16, 20);
+    for (int i = 0; i < 16; i++) begin
+      if (z >= 0) begin
+        x_next = wrap(x - (y >>> i), 18);
+        y = wrap(y + (x >>> i), 18);
+        z = wrap(z - ANGLE[i], 20);
+      end else begin
+        x_next = wrap(x + (y >>> i), 18);
+        y = wrap(y - (x >>> i), 18);
+        z = wrap(z + ANGLE[i], 20);
+      end
+      x = x_next;
+    end
+    cosine = clamp(flip ? -x : x, -32767, 32767);
+    sine = clamp(flip ? -y : y, -32767, 32767);
+  endfunction
+
+  function automatic void vector(input longint sum_i, input longint sum_q, output longint angle, output longint magnitude);
+    longint x;
+    longint y;
+    longint z;
+    longint x_next;
+    if (sum_i < 0) begin
+      x = wrap(-sum_i, 28);
+      y = wrap(-sum_q, 28);
+      z = wrap(longint'(1) << 19, 20);
+    end else begin
+      x = wrap(sum_i, 28);
+      y = wrap(sum_q, 28);
+      z = 0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (y >= 0) begin
+        x_next = wrap(x + (y >>> i), 28);
+        y = wrap(y - (x >>> i), 28);
+        z = wrap(z + ANGLE[i], 20);
+      end else begin
+        x_next = wrap(x - (y >>> i), 28);
+        y = wrap(y + (x >>> i), 28);
+        z = wrap(z - ANGLE[i], 20);
+      end
+      x = x_next;
+    end
+    angle = z;
+    magnitude = x;
+  endfunction
+
+  // A register value over time, so that a read can be judged against every
+  // value that the hardware may have shown while the read was open.
+  class timed;
+    longint since [$];
+    longint value [$];
+
+    function new(longint first = 0);
+      since.push_back(-(longint'(1) << 40));
+      value.push_back(first);
+    endfunction
+
+    function void set(longint at, longint next);
+      if (value[value.size() - 1] == next) return;
+      since.push_back(at);
+      value.push_back(next);
+      while (since.size() > 2 && since[1] < at - 20000) begin
+        void'(since.pop_front());
+        void'(value.pop_front());
+      end
+    endfunction
+
+    function longint now();
+      return value[value.size() - 1];
+    endfunction
+  endclass
+
+  // Outcome of one core cycle at a channel's ADC port.
+  typedef struct {
+    bit     processed;   // a locked bunch period, which gives a kick
+    bit     failed;      // the cycle showed an error
+    int     slot;
+    bit     valid;
+    longint kick;
+  } bunch_t;
+
+  class core_model;
+
+    // CHANNEL REGISTERS
+    longint     turn_length [4];
+    longint     ph_shift [4];
+    longint     exc_amp [4];
+    longint coef [4][FIR_TAPS];
+    longint     mem_addr [4];
+    logic [63:0] mem_word [4];
+    logic [63:0] mem_other [4];   // the row on the other side of a write-back in flight
+    longint      mem_time [4];
+
+    // CHANNEL MEMORIES
+    logic [63:0] history [4][SLOTS];
+    logic [63:0] phasor [4][SLOTS];
+    longint      written_at [4][2][SLOTS];
+    logic [63:0] written_over [4][2][SLOTS];
+
+    // INPUT STAGE
+    bit     ready [4];
+    bit     locked [4];
+    longint blank_end [4];
+    int     since_bunch [4];
+    int     slot [4];
+    int     turns_since_lock [4];
+    longint     error_bits [4];
+
+    // OSCILLATOR
+    logic [23:0] freq [4];
+    logic [23:0] phase_now [4];
+    logic [23:0] phase_next [4];
+    longint      cosine [4];
+    longint      sine [4];
+    int          markers [4];
+
+    // CONFIGURATION
+    logic [15:0] entry [2][SLOTS];
+
+    // TRACKER
+    longint      sum_i [4];
+    longint      sum_q [4];
+    int          count [4];
+    longint          trk_ctrl;
+    longint      trk_kp;
+    longint      trk_ki;
+    longint      trk_mag_min;
+    logic [23:0] ch_freq [4];
+    logic [15:0] trk_target [4];
+    longint      integ [4];
+    logic [23:0] freq_reg [4];
+    longint          trk_status;
+    longint          status_known;   // bits whose hold flag is not judged
+    longint          log_ctrl;
+    longint          log_ptr [2];
+    logic [23:0] log_even [2][512];
+    logic [23:0] log_odd [2][512];
+    logic [23:0] log_odd_other [2][512];
+    longint      log_time [2][512];
+    longint      freq_time [4];
+    logic [23:0] freq_before [4];
+    longint          turns [4];
+    longint      engine_runs;
+    longint      engine_holds;
+    longint      engine_updates;
+    longint      angles_near_half_turn [2];
+
+    // TIMED VIEWS
+    timed freq_seen [4];
+    timed integ_seen [4];
+    timed status_seen;
+    timed log_ptr_seen [2];
+    timed turns_seen [4];
+    timed channel_status_seen [4];
+    timed error_seen [4];
+    timed phase_seen [4];
+
+    // ACTIVITY
+    longint witness_reports;
+    longint kicks_valid;
+    longint fir_saturated;
+    longint kicks_saturated;
+    longint last_valid_at [4];
+    longint last_bunch_at [4];
+    longint last_closing_at [4];
+
+    function new();
+      for (int k = 0; k < 4; k++) begin
+        freq_seen[k] = new(0);
+        integ_seen[k] = new(0);
+        turns_seen[k] = new(0);
+        channel_status_seen[k] = new(0);
+        error_seen[k] = new(0);
+        phase_seen[k] = new(0);
+      end
+      status_seen = new(0);
+      for (int b = 0; b < 2; b++) log_ptr_seen[b] = new(0);
+      witness_reports = 0;
+      kicks_valid = 0;
+      fir_saturated = 0;
+      kicks_saturated = 0;
+      engine_runs = 0;
+      engine_holds = 0;
+      engine_updates = 0;
+      angles_near_half_turn[0] = 0;
+      angles_near_half_turn[1] = 0;
+      reset(0);
+    endfunction
+
+    // RESET
+    function void reset(longint at);
+      for (int k = 0; k < 4; k++) begin
+        turn_length[k] = 1024;
+        ph_shift[k] = 4;
+        exc_amp[k] = 0;
+        for (int j = 0; j < FIR_TAPS; j++) coef[k][j] = 0;
+        mem_addr[k] = 0;
+        mem_word[k] = 0;
+        mem_other[k] = 0;
+        mem_time[k] = 0;
+        for (int s = 0; s < SLOTS; s++) begin
+          history[k][s] = 0;
+          phasor[k][s] = 0;
+          written_at[k][0][s] = -(longint'(1) << 40);
+          written_at[k][1][s] = -(longint'(1) << 40);
+          written_over[k][0][s] = 0;
+          written_over[k][1][s] = 0;
+        end
+        ready[k] = 0;
+        locked[k] = 0;
+        blank_end[k] = 0;
+        since_bunch[k] = 0;
+        slot[k] = 0;
+        turns_since_lock[k] = 0;
+        error_bits[k] = 0;
+        freq[k] = 0;
+        phase_now[k] = 0;
+        phase_next[k] = 0;
+        rotate(0, cosine[k], sine[k]);
+        markers[k] = 0;
+        last_valid_at[k] = -(longint'(1) << 40);
+        last_bunch_at[k] = -(longint'(1) << 40);
+        last_closing_at[k] = -(longint'(1) << 40);
+        sum_i[k] = 0;
+        sum_q[k] = 0;
+        count[k] = 0;
+        ch_freq[k] = 0;
+        trk_target[k] = 0;
+        integ[k] = 0;
+        freq_reg[k] = 0;
+        freq_time[k] = -(longint'(1) << 40);
+        freq_before[k] = 0;
+        turns[k] = 0;
+        freq_seen[k].set(at, 0);
+        integ_seen[k].set(at, 0);
+        turns_seen[k].set(at, 0);
+        error_seen[k].set(at, 0);
+        phase_seen[k].set(at, 0);
+        channel_status_seen[k].set(at, longint'(k) << 2);
+      end
+      for (int b = 0; b < 2; b++) begin
+        for (int s = 0; s < SLOTS; s++) entry[b][s] = 0;
+        for (int r = 0; r < 512; r++) begin
+          log_even[b][r] = 0;
+          log_odd[b][r] = 0;
+          log_odd_other[b][r] = 0;
+          log_time[b][r] = -(longint'(1) << 40);
+        end
+        log_ptr[b] = 0;
+        log_ptr_seen[b].set(at, 0);
+      end
+      trk_ctrl = 0;
+      trk_kp = 0;
+      trk_ki = 0;
+      trk_mag_min = 0;
+      trk_status = 0;
+      status_known = 'hF;
+      log_ctrl = 0;
+      status_seen.set(at, 0);
+    endfunction
+
+    function void set_ready(int k, longint at);
+      ready[k] = 1;
+      note_channel_status(k, at);
+    endfunction
+
+    function void note_channel_status(int k, longint at);
+      channel_status_seen[k].set(at, (longint'(turns_since_lock[k]) << 4) | (longint'(k) << 2) | (longint'(locked[k]) << 1) | longint'(ready[k]));
+    endfunction
+
+    // INPUT STAGE
+    function void fail(int k, longint at, int bits);
+      error_bits[k] |= longint'(bits);
+      error_seen[k].set(at, error_bits[k]);
+      locked[k] = 0;
+      blank_end[k] = at + BLANK_CYCLES;
+      note_channel_status(k, at);
+    endfunction
+
+    function bunch_t step(int k, longint at, bit phase, bit valid, bit turn, longint data);
+      bunch_t result;
+      int next_slot;
+      result = '{default: 0};
+      if (!ready[k]) return result;
+      if (!locked[k]) begin
+        if (phase && turn && at > blank_end[k]) begin
+          locked[k] = 1;
+          slot[k] = 0;
+          since_bunch[k] = 0;
+          turns_since_lock[k] = 0;
+          note_channel_status(k, at);
+          start_turn(k, at);
+          result = process(k, at, valid, data);
+        end
+        return result;
+      end
+      since_bunch[k]++;
+      if (since_bunch[k] < 3) begin
+        if (phase) begin
+          fail(k, at, 1);
+          result.failed = 1;
+        end
+        return result;
+      end
+      since_bunch[k] = 0;
+      next_slot = longint'(slot[k]) + 1 >= turn_length[k] ? 0 : slot[k] + 1;
+      if (!phase) begin
+        fail(k, at, 1);
+        result.failed = 1;
+      end else if (turn && next_slot != 0) begin
+        fail(k, at, 2);
+        result.failed = 1;
+      end else if (!turn && next_slot == 0) begin
+        fail(k, at, 4);
+        result.failed = 1;
+      end else begin
+        slot[k] = next_slot;
+        if (next_slot == 0) begin
+          if (turns_since_lock[k] < 4) turns_since_lock[k]++;
+          note_channel_status(k, at);
+          start_turn(k, at);
+        end
+        result = process(k, at, valid, data);
+      end
+      return result;
+    endfunction
+
+    // OSCILLATOR AND CLOSING
+    function void start_turn(int k, longint at);
+      phase_now[k] = phase_next[k];
+      phase_next[k] = phase_now[k] + freq[k];
+      rotate(phase_now[k], cosine[k], sine[k]);
+      phase_seen[k].set(at, longint'(phase_now[k][23:8]));
+      markers[k]++;
+      last_closing_at[k] = at;
+      engine(k, at);
+    endfunction
+
+    function void load_freq(int k, logic [23:0] value, longint at);
+      if (freq_reg[k] != value) begin
+        freq_before[k] = freq_reg[k];
+        freq_time[k] = at;
+        if (k % 2 == 1) begin
+          int b;
+          int row;
+          b = k / 2;
+          row = int'((log_ptr[b] + 511) % 512);
+          if (at - log_time[b][row] <= ENGINE_SLACK) log_odd_other[b][row] = value;
+        end
+      end
+      freq_reg[k] = value;
+      freq[k] = value;
+      freq_seen[k].set(at, longint'(value));
+    endfunction
+
+    // TUNE TRACKER
+    function void engine(int k, longint at);
+      longint closed_i;
+      longint closed_q;
+      int closed_count;
+      longint angle;
+      longint magnitude;
+      longint error;
+      longint integ_next;
+      longint word;
+      bit hold;
+      closed_i = sum_i[k];
+      closed_q = sum_q[k];
+      closed_count = count[k];
+      sum_i[k] = 0;
+      sum_q[k] = 0;
+      count[k] = 0;
+      turns[k] = (turns[k] + 1) & 'hFFFF;
+      turns_seen[k].set(at, turns[k]);
+      engine_runs++;
+      if (trk_ctrl[k]) begin
+        hold = 0;
+        if (closed_count == 0) begin
+          hold = 1;
+        end else begin
+          vector(closed_i, closed_q, angle, magnitude);
+          if (angle >= (longint'(1) << 19) - (longint'(1) << 15)) angles_near_half_turn[0]++;
+          if (angle < -(longint'(1) << 19) + (longint'(1) << 15)) angles_near_half_turn[1]++;
+          if ((magnitude >>> 10) < trk_mag_min) hold = 1;
+        end
+        if (hold) begin
+          trk_status |= 1 << k;
+          engine_holds++;
+        end else begin
+          error = wrap(angle - longint'(trk_target[k]) * 16, 20);
+          integ_next = clamp(integ[k] + error * trk_ki, -(longint'(1) << 31), (longint'(1) << 31) - 1);
+          word = longint'(ch_freq[k]) + ((error * trk_kp) >>> 8) + (integ_next >>> 8);
+          integ[k] = integ_next;
+          integ_seen[k].set(at, integ_next & 64'hFFFFFFFF);
+          load_freq(k, word[23:0], at);
+          trk_status &= ~(1 << k);
+          engine_updates++;
+        end
+        status_seen.set(at, trk_status);
+      end
+      if (k % 2 == 0 && !log_ctrl[k / 2]) write_log(k / 2, at);
+    endfunction
+
+    function void write_log(int b, longint at);
+      int row;
+      row = int'(log_ptr[b]);
+      log_even[b][row] = freq_reg[2 * b];
+      log_odd[b][row] = freq_reg[2 * b + 1];
+      log_odd_other[b][row] = at - freq_time[2 * b + 1] <= ENGINE_SLACK ? freq_before[2 * b + 1] : freq_reg[2 * b + 1];
+      log_time[b][row] = at;
+      log_ptr[b] = (longint'(row) + 1) % 512;
+      log_ptr_seen[b].set(at, log_ptr[b]);
+    endfunction
+
+    // BUNCH ARITHMETIC
+    function bunch_t process(int k, longint at, bit valid, longint data);
+      bunch_t result;
+      int b;
+      int s;
+      logic [15:0] config_entry;
+      longint gain;
+      bit excite;
+      bit witness;
+      longint taps [FIR_TAPS];
+      logic [63:0] word;
+      longint fir_sum;
+      longint fir_out;
+      longint excitation;
+      longint mix_i;
+      longint mix_q;
+      longint average_i;
+      longint average_q;
+      b = k / 2;
+      s = slot[k];
+      config_entry = entry[b][s];
+      gain = wrap(longint'(config_entry[13:0]), 14);
+      excite = config_entry[15] & config_entry[14];
+      witness = config_entry[15];
+      word = history[k][s];
+      taps[0] = valid ? wrap(data, 14) : 0;
+      for (int j = 1; j < FIR_TAPS; j++) taps[j] = j <= turns_since_lock[k] ? field14(word, j - 1) : 0;
+      fir_sum = 0;
+      for (int j = 0; j < FIR_TAPS; j++) fir_sum += coef[k][j] * taps[j];
+      fir_out = sat16(fir_sum >>> 14);
+      if (valid && fir_out != fir_sum >>> 14) fir_saturated++;
+      excitation = (longint'(exc_amp[k]) * sine[k]) >>> 15;
+      last_bunch_at[k] = at;
+      if (valid) last_valid_at[k] = at;
+      result.processed = 1;
+      result.slot = s;
+      result.valid = valid;
+      result.kick = valid ? sat16(((fir_out * gain) >>> 10) + (excite ? excitation : 0)) : 0;
+      if (valid && result.kick != ((fir_out * gain) >>> 10) + (excite ? excitation : 0)) kicks_saturated++;
+
+      // history write-back
+      word = 0;
+      for (int j = 0; j < 4; j++) word |= (64'(taps[j]) & 64'h3FFF) << (14 * j);
+      note_write(k, 0, s, at, word);
+
+      // phasor and witness report
+      if (valid) begin
+        kicks_valid++;
+        mix_i = fir_out * cosine[k];
+        mix_q = fir_out * sine[k];
+        average_i = wrap(longint'(phasor[k][s][31:0]), 32);
+        average_q = wrap(longint'(phasor[k][s][63:32]), 32);
+        average_i = wrap(average_i + ((mix_i - average_i) >>> ph_shift[k]), 32);
+        average_q = wrap(average_q + ((mix_q - average_q) >>> ph_shift[k]), 32);
+        note_write(k, 1, s, at, {average_q[31:0], average_i[31:0]});
+        if (witness) begin
+          witness_reports++;
+          sum_i[k] = wrap(sum_i[k] + wrap(average_i >>> 16, 16), 26);
+          sum_q[k] = wrap(sum_q[k] + wrap(average_q >>> 16, 16), 26);
+          count[k]++;
+        end
+      end
+      return result;
+    endfunction
+
+    // The indirect read may meet a write-back in flight, on either side.
+    function void note_write(int k, int memory, int s, longint at, logic [63:0] word);
+      written_over[k][memory][s] = memory == 0 ? history[k][s] : phasor[k][s];
+      written_at[k][memory][s] = at;
+      if (memory == 0) history[k][s] = word;
+      else phasor[k][s] = word;
+      if (mem_addr[k] == ((longint'(memory) << 15) | longint'(s)) && at - mem_time[k] <= CHANNEL_SLACK) mem_other[k] = word;
+    endfunction
+
+    // REGISTER PORT
+    function bit is_core_address(int address);
+      return address >= 'h0100;
+    endfunction
+
+    function void bus_write(int address, logic [31:0] data, longint from, longint upto);
+      int k;
+      int r;
+      int b;
+      int w;
+      if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 'h1000) begin
+        k = (address - ADDR_CHANNEL) / 'h400;
+        r = ((address - ADDR_CHANNEL) % 'h400) / 4;
+        case (r)
+          REG_ERROR: begin
+            error_bits[k] &= ~longint'(data[2:0]);
+            error_seen[k].set(upto, error_bits[k]);
+          end
+          REG_TURN_LENGTH: turn_length[k] = clamp(longint'(data[10:0]), 64, 1024);
+          REG_PH_SHIFT: ph_shift[k] = longint'(data[3:0]);
+          REG_EXC_AMP: exc_amp[k] = longint'(data[14:0]);
+          REG_MEM_ADDR: begin
+            int memory;
+            int s;
+            mem_addr[k] = longint'(data) & 64'h83FF;
+            memory = int'(data[15]);
+            s = int'(data[9:0]);
+            mem_word[k] = memory != 0 ? phasor[k][s] : history[k][s];
+            mem_other[k] = written_at[k][memory][s] >= from - CHANNEL_SLACK ? written_over[k][memory][s] : mem_word[k];
+            mem_time[k] = upto;
+          end
+          default: begin
+            if (r >= REG_COEF && r < REG_COEF + FIR_TAPS) coef[k][r - REG_COEF] = wrap(longint'(data[15:0]), 16);
+          end
+        endcase
+      end else if (address >= ADDR_CONFIG && address < ADDR_CONFIG + 'h1000) begin
+        b = (address - ADDR_CONFIG) / 'h800;
+        w = ((address - ADDR_CONFIG) % 'h800) / 4;
+        entry[b][2 * w] = data[15:0];
+        entry[b][2 * w + 1] = data[31:16];
+      end else begin
+        case (address)
+          ADDR_TRK_CTRL: begin
+            for (int c = 0; c < 4; c++) begin
+              if (!data[c]) begin
+                integ[c] = 0;
+                integ_seen[c].set(upto, 0);
+                status_known &= ~(1 << c);
+              end
+            end
+            trk_ctrl = longint'(data[3:0]);
+          end
+          ADDR_TRK_KP: trk_kp = wrap(longint'(data[15:0]), 16);
+          ADDR_TRK_KI: trk_ki = wrap(longint'(data[15:0]), 16);
+          ADDR_TRK_MAG_MIN: trk_mag_min = longint'(data[15:0]);
+          ADDR_LOG_CTRL: log_ctrl = longint'(data[1:0]);
+          default: begin
+            if (address >= ADDR_CH_FREQ && address < ADDR_CH_FREQ + 16) begin
+              k = (address - ADDR_CH_FREQ) / 4;
+              ch_freq[k] = data[23:0];
+              if (!trk_ctrl[k]) load_freq(k, data[23:0], upto);
+            end else if (address >= ADDR_TRK_TARGET && address < ADDR_TRK_TARGET + 16) begin
+              trk_target[(address - ADDR_TRK_TARGET) / 4] = data[15:0];
+            end
+          end
+        endcase
+      end
+    endfunction
+
+    // The value that a read of a core-domain address returns now.
+    function logic [31:0] bus_value(int address);
+      int k;
+      int r;
+      int b;
+      int w;
+      if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 'h1000) begin
+        k = (address - ADDR_CHANNEL) / 'h400;
+        r = ((address - ADDR_CHANNEL) % 'h400) / 4;
+        case (r)
+          REG_STATUS: return 32'((turns_since_lock[k] << 4) | (k << 2) | (int'(locked[k]) << 1) | int'(ready[k]));
+          REG_ERROR: return 32'(error_bits[k]);
+          REG_TURN_LENGTH: return 32'(turn_length[k]);
+          REG_PH_SHIFT: return 32'(ph_shift[k]);
+          REG_EXC_AMP: return 32'(exc_amp[k]);
+          REG_FREQ_LO: return 32'(freq[k][15:0]);
+          REG_FREQ_HI: return 32'(freq[k][23:16]);
+          REG_PHASE: return 32'(phase_now[k][23:8]);
+          REG_MEM_ADDR: return 32'(mem_addr[k]);
+          default: begin
+            if (r >= REG_COEF && r < REG_COEF + FIR_TAPS) return 32'(coef[k][r - REG_COEF] & 'hFFFF);
+            if (r >= REG_MEM_DATA && r < REG_MEM_DATA + 4) return 32'((mem_word[k] >> (16 * (r - REG_MEM_DATA))) & 'hFFFF);
+            return 0;
+          end
+        endcase
+      end
+      if (address >= ADDR_CONFIG && address < ADDR_CONFIG + 'h1000) begin
+        b = (address - ADDR_CONFIG) / 'h800;
+        w = ((address - ADDR_CONFIG) % 'h800) / 4;
+        return {entry[b][2 * w + 1], entry[b][2 * w]};
+      end
+      if (address >= ADDR_LOG && address < ADDR_LOG + 'h2000) begin
+        b = (address - ADDR_LOG) / 'h1000;
+        w = ((address - ADDR_LOG) % 'h1000) / 8;
+        return address % 8 == 0 ? 32'(log_even[b][w]) : 32'(log_odd[b][w]);
+      end
+      case (address)
+        ADDR_TRK_CTRL: return 32'(trk_ctrl);
+        ADDR_TRK_KP: return 32'(trk_kp & 'hFFFF);
+        ADDR_TRK_KI: return 32'(trk_ki & 'hFFFF);
+        ADDR_TRK_MAG_MIN: return 32'(trk_mag_min);
+        ADDR_LOG_CTRL: return 32'(log_ctrl);
+        ADDR_TRK_STATUS: return 32'(trk_status);
+        default: begin
+          if (address >= ADDR_CH_FREQ && address < ADDR_CH_FREQ + 16) return 32'(ch_freq[(address - ADDR_CH_FREQ) / 4]);
+          if (address >= ADDR_TRK_TARGET && address < ADDR_TRK_TARGET + 16) return 32'(trk_target[(address - ADDR_TRK_TARGET) / 4]);
+          if (address >= ADDR_FREQ && address < ADDR_FREQ + 16) return 32'(freq_reg[(address - ADDR_FREQ) / 4]);
+          if (address >= ADDR_INTEG && address < ADDR_INTEG + 16) return 32'(integ[(address - ADDR_INTEG) / 4]);
+          if (address >= ADDR_LOG_PTR && address < ADDR_LOG_PTR + 8) return 32'(log_ptr[(address - ADDR_LOG_PTR) / 4]);
+          if (address >= ADDR_TURNS && address < ADDR_TURNS + 16) return 32'(turns[(address - ADDR_TURNS) / 4]);
+          return 0;
+        end
+      endcase
+    endfunction
+
+    // Whether a read of a core-domain address that was open from cycle
+    // 'from' to cycle 'upto' may have returned 'seen'.
+    function bit bus_read_ok(int address, logic [31:0] seen, longint from, longint upto, output string expected);
+      int k;
+      int r;
+      int b;
+      int w;
+      longint exact;
+      bit have_exact;
+      have_exact = 1;
+      exact = 0;
+      expected = "";
+      if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 'h1000) begin
+        k = (address - ADDR_CHANNEL) / 'h400;
+        r = ((address - ADDR_CHANNEL) % 'h400) / 4;
+        case (r)
+          REG_STATUS: return timed_ok(channel_status_seen[k], seen, from - CHANNEL_SLACK, upto, expected);
+          REG_ERROR: return timed_ok(error_seen[k], seen, from - CHANNEL_SLACK, upto, expected);
+          REG_TURN_LENGTH: exact = turn_length[k];
+          REG_PH_SHIFT: exact = ph_shift[k];
+          REG_EXC_AMP: exact = exc_amp[k];
+          REG_FREQ_LO: return timed_ok(freq_seen[k], seen, from - ENGINE_SLACK, upto, expected, 'hFFFF, 0);
+          REG_FREQ_HI: return timed_ok(freq_seen[k], seen, from - ENGINE_SLACK, upto, expected, 'hFF, 16);
+          REG_PHASE: return timed_ok(phase_seen[k], seen, from - CHANNEL_SLACK, upto, expected);
+          REG_MEM_ADDR: exact = mem_addr[k];
+          default: begin
+            if (r >= REG_COEF && r < REG_COEF + FIR_TAPS) begin
+              exact = coef[k][r - REG_COEF] & 'hFFFF;
+            end else if (r >= REG_MEM_DATA && r < REG_MEM_DATA + 4) begin
+              longint one;
+              longint other;
+              one = longint'(mem_word[k] >> (16 * (r - REG_MEM_DATA))) & 'hFFFF;
+              other = longint'(mem_other[k] >> (16 * (r - REG_MEM_DATA))) & 'hFFFF;
+              expected = one == other ? $sformatf("%0h", one) : $sformatf("%0h or %0h", one, other);
+              return seen == 32'(one) || seen == 32'(other);
+            end else begin
+              exact = 0;
+            end
+          end
+        endcase
+      end else if (address >= ADDR_CONFIG && address < ADDR_CONFIG + 'h1000) begin
+        b = (address - ADDR_CONFIG) / 'h800;
+        w = ((address - ADDR_CONFIG) % 'h800) / 4;
+        exact = longint'({entry[b][2 * w + 1], entry[b][2 * w]});
+      end else if (address >= ADDR_LOG && address < ADDR_LOG + 'h2000) begin
+        b = (address - ADDR_LOG) / 'h1000;
+        w = ((address - ADDR_LOG) % 'h1000) / 8;
+        if (address % 8 == 0) begin
+          exact = longint'(log_even[b][w]);
+        end else begin
+          expected = log_odd[b][w] == log_odd_other[b][w] ? $sformatf("%0h", log_odd[b][w])
+                     : $sformatf("%0h or %0h", log_odd[b][w], log_odd_other[b][w]);
+          return seen == 32'(log_odd[b][w]) || seen == 32'(log_odd_other[b][w]);
+        end
+      end else begin
+        case (address)
+          ADDR_TRK_CTRL: exact = trk_ctrl;
+          ADDR_TRK_KP: exact = trk_kp & 'hFFFF;
+          ADDR_TRK_KI: exact = trk_ki & 'hFFFF;
+          ADDR_TRK_MAG_MIN: exact = trk_mag_min;
+          ADDR_LOG_CTRL: exact = log_ctrl;
+          ADDR_TRK_STATUS: return timed_ok(status_seen, seen, from - ENGINE_SLACK, upto, expected, 'hF, 0, status_known);
+          default: begin
+            if (address >= ADDR_CH_FREQ && address < ADDR_CH_FREQ + 16) begin
+              exact = longint'(ch_freq[(address - ADDR_CH_FREQ) / 4]);
+            end else if (address >= ADDR_TRK_TARGET && address < ADDR_TRK_TARGET + 16) begin
+              exact = longint'(trk_target[(address - ADDR_TRK_TARGET) / 4]);
+            end else if (address >= ADDR_FREQ && address < ADDR_FREQ + 16) begin
+              return timed_ok(freq_seen[(address - ADDR_FREQ) / 4], seen, from - ENGINE_SLACK, upto, expected);
+            end else if (address >= ADDR_INTEG && address < ADDR_INTEG + 16) begin
+              return timed_ok(integ_seen[(address - ADDR_INTEG) / 4], seen, from - ENGINE_SLACK, upto, expected);
+            end else if (address >= ADDR_LOG_PTR && address < ADDR_LOG_PTR + 8) begin
+              return timed_ok(log_ptr_seen[(address - ADDR_LOG_PTR) / 4], seen, from - ENGINE_SLACK, upto, expected);
+            end else if (address >= ADDR_TURNS && address < ADDR_TURNS + 16) begin
+              return timed_ok(turns_seen[(address - ADDR_TURNS) / 4], seen, from - ENGINE_SLACK, upto, expected);
+            end else begin
+              exact = 0;
+            end
+          end
+        endcase
+      end
+      expected = $sformatf("%0h", exact);
+      return have_exact && seen == 32'(exact);
+    endfunction
+
+    // A timed value is shown as (value >> shift) & mask, and bits outside care are not judged.
+    function bit timed_ok(timed view, logic [31:0] seen, longint from, longint upto, output string expected,
+                          input longint mask = 64'hFFFFFFFF, input int shift = 0, input longint care = 64'hFFFFFFFF);
+      bit found;
+      longint shown;
+      found = 0;
+      expected = "";
+      for (int i = 0; i < view.value.size(); i++) begin
+        if (view.since[i] > upto) break;
+        if (i + 1 < view.value.size() && view.since[i + 1] <= from) continue;
+        shown = (view.value[i] >> shift) & mask;
+        expected = {expected, $sformatf(" %0h", shown)};
+        if (((shown ^ longint'(seen)) & care) == 0 && (longint'(seen) & ~mask) == 0) found = 1;
+      end
+      return found;
+    endfunction
+
+  endclass
+
+endpackage

@@ -28,7 +28,7 @@ First review
      - Each beam's memory is read once per channel and bunch at that
        channel's own slot, broadcast on one bus with a strobe per channel,
        and read by the gain stage after E6.
-     - bench ``test=beams``
+     - bench ``test=offsets``
    * - DR2
      - One missing sample renumbered every later bunch of the turn, and a
        sample right after the clear became slot 0.
@@ -43,13 +43,13 @@ First review
      - Core ready is synchronized into the fabric domain. Transfers while it
        is low, and open ones when it falls, end with ERROR. A new request
        waits for the acknowledge to be low.
-     - bench ``test=resets``
+     - bench ``test=core_reset`` and ``test=fabric_reset``
    * - DR4
      - A synchronizer on the bus reset lost the first transfers after it,
        with OKAY.
      - medium
      - ``rst_fabric_n`` is used directly and timed as a synchronous input.
-     - bench ``test=resets``
+     - bench ``test=fabric_reset`` and ``test=resets``
    * - DR5
      - With no witness bunch, the tracker's integrator walked the frequency
        away, and uncleared configuration memories fed random witnesses.
@@ -70,7 +70,7 @@ First review
        8.3 ns when a stage is added.
      - low
      - The latency is exactly 10 cycles, with a plain delay stage at E9.
-     - bench ``test=workload`` (every kick, worst printed)
+     - every bench run checks each kick, ``test=workload`` prints the worst
    * - DR8
      - The top's two configuration SRAMs did not fit with stock halos.
      - low
@@ -81,7 +81,7 @@ First review
        channels.
      - low
      - The shortest turn is 64 slots.
-     - bench ``test=tracker`` (64-slot turns)
+     - bench ``test=short_turn``
 
 Second review
 -------------
@@ -103,31 +103,31 @@ Second review
      - ``adc<k>_phase`` marks the sampling cycle of each bunch period, and
        only that cycle is read. Each kick is held three cycles and
        ``dac<k>_phase`` marks its first cycle.
-     - bench ``test=phase``
+     - every bench run (strobe in one cycle of three, kick held three cycles), ``test=relock`` (extra, missing and shifted strobes)
    * - R2
      - After a lost marker and relock, slots not written during the lost
        turn fed one-turn-old history into the FIR.
      - high
      - The channel counts turns since lock and reads taps from before the
        lock as zero, in the FIR and in the write-back.
-     - bench ``test=gaps``
+     - bench ``test=relock``
    * - R3
      - A short fabric reset during a long core access let the old
        acknowledge complete a new transfer.
      - medium
      - The fabric reset lasts at least 32 cycles. Request address, data and
        direction are not reset.
-     - bench ``test=resets``
+     - bench ``test=fabric_reset``
    * - R4
      - Without a turn length, an early marker looked like a short turn and
        renumbered the rest of the turn silently.
      - medium
      - ``TURN_LENGTH`` register. A marker at any other slot is an error, and
        the channel relocks on a later marker after a 16-period blanking.
-     - bench ``test=gaps``
+     - bench ``test=relock``
    * - R5
      - The new turn's sine and cosine were not ready for its first bunches.
      - medium
      - The oscillator computes the next turn's values during the current
        turn and switches at slot 0.
-     - bench ``test=tracker``
+     - bench ``test=relock`` (excitation at slots 0 and 63) and ``test=tracker``

@@ -387,6 +387,11 @@ bit k of ``TRK_STATUS`` is set (it is cleared by the next update that loads).
 ``I[k]`` is 0 while ``TRK_CTRL`` bit k is 0. While the bit is 0, a write to
 ``CH_FREQ[k]`` loads that value into channel k at once and into ``FREQ[k]``.
 
+The engine reads the settings (``TRK_KP``, ``TRK_KI``, ``TRK_TARGET[k]``,
+``TRK_MAG_MIN``, ``CH_FREQ[k]``) at different steps of its work on a closed
+sum. A setting written while the engine works on channel k may act on that
+update or first on the next one (order free).
+
 ``vector`` is a 16-step CORDIC in vectoring mode:
 
 ::

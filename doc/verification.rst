@@ -50,7 +50,9 @@ We check the following:
 
 A register write whose moment would change the outcome, for example a
 coefficient under traffic or a tracker gain inside an engine window, is
-reported as a stimulus fault, so the outcome of every run is fixed.
+reported as a stimulus fault, so the outcome of every run is fixed. The one
+exception is the last part of the tracker run, which writes ``TRK_TARGET``
+inside the engine window on purpose (see below).
 
 Where the specification leaves the order free, the bench accepts either
 outcome:
@@ -66,7 +68,11 @@ outcome:
   ``STATUS`` bit 0 high;
 - an unmapped address while core ready is low may end with OKAY or ERROR;
 - the ``TRK_STATUS`` bit of a channel whose tracker bit has been cleared is
-  not judged.
+  not judged;
+- a ``TRK_TARGET[k]`` write that meets the engine's work on channel k may
+  give the word and integrator of the old target or of the new one. The
+  specification gives ``E`` from one value of ``TRK_TARGET[k]`` and does not
+  say which, so the bench accepts both and follows the one it reads.
 
 Runs
 ----
@@ -85,7 +91,8 @@ are 64 or 128 slots except where a case needs 1,024.
      - 128
      - Four channels, betatron samples, witness bunches with excitation,
        tracker on, beam channels one and two cycles apart, log frozen for
-       three turns. Prints the figures and the power window.
+       three turns. Prints the figures and the power window. At the end the
+       tracker is turned off and every ``INTEG`` must read 0.
    * - ``+test=offsets``
      - 64
      - Channel 1 against channel 0 (and 3 against 2) at -2, -1, +1, +2 cycles
@@ -99,7 +106,9 @@ are 64 or 128 slots except where a case needs 1,024.
    * - ``+test=core_reset``
      - 64
      - Core reset of minimum length in every cycle of a channel and of a top
-       register write and read. Core reset with ``clk_core`` stopped. Core
+       register write and read. The same for a write and a read issued back
+       to back, so that core ready also falls while the read waits for the
+       write's acknowledge to fall. Core reset with ``clk_core`` stopped. Core
        reset under traffic, with an access in the first cycle after it.
    * - ``+test=fabric_reset``
      - 128
@@ -111,11 +120,16 @@ are 64 or 128 slots except where a case needs 1,024.
      - Tracker from power-up with no witness. Phasor flipped every turn for
        angles at +-180 degrees. 1,024 full-scale witnesses on beam 0, one
        witness on beam 1 with a fast phase sweep, one channel below
-       ``TRK_MAG_MIN``.
+       ``TRK_MAG_MIN``. Then channel 1 alone for 64 turns with a negative
+       ``TRK_KI`` (0xEAAB) that drives the integrator into both limits, and
+       ``TRK_TARGET[1]`` written 0 to 63 cycles after each marker, so that
+       writes fall before, inside and after the engine's work on the channel.
    * - ``+test=short_turn``
      - 64
      - Tracker on every channel at the shortest turn for 520 turns, so that
-       both logs wrap, with log and pointer checks.
+       both logs wrap, with log and pointer checks. During the last 490 turns
+       log rows half a log away from the pointer are read back to back (about
+       3,500 reads), so that reads meet log writes.
    * - ``+test=relock``
      - 64, 90, 100, 110
      - Early marker against ``TURN_LENGTH``, missing marker with a marker
@@ -136,7 +150,8 @@ are 64 or 128 slots except where a case needs 1,024.
      - Reset values, masks, ``TURN_LENGTH`` clamps, read-only and unmapped
        addresses, wrong size and alignment, ERROR followed by a pipelined
        transfer, IDLE, BUSY and deselected transfers, another slave's wait
-       states, back-to-back transfers, configuration memory and tune log.
+       states, back-to-back transfers, configuration memory and tune log. A
+       configuration write made in test mode must be lost.
 
 Cases
 -----
@@ -179,6 +194,18 @@ onto the runs as follows.
      - core_reset, resets
    * - Resets at minimum length alone and together, random start state
      - resets
+   * - Core ready falling while a transfer waits for the previous
+       acknowledge to fall
+     - core_reset
+   * - ``INTEG[k]`` at 0 once the tracker bit is cleared
+     - workload
+   * - Integrator at both limits, negative ``TRK_KI``, ``TRK_TARGET``
+       written during the engine's work
+     - tracker
+   * - Tune log reads that meet log writes
+     - short_turn
+   * - SRAMs disabled in test mode
+     - registers
 
 Running
 -------
@@ -196,7 +223,8 @@ workload_end_ns``, which bound the sustained traffic for the power window.
 Results
 -------
 
-On the RTL as it stands, with Verilator under the sign-off command:
+On the RTL as it stands, with Verilator under the sign-off command
+(``signoff run signoff/tfb_core.toml --only lock,design,bench,coverage,mutants -j 3``):
 
 .. list-table::
    :header-rows: 1
@@ -205,40 +233,40 @@ On the RTL as it stands, with Verilator under the sign-off command:
      - CPU seconds
      - Result
    * - workload
-     - 0.10
+     - 0.15
      - pass
    * - offsets
-     - 0.13
+     - 0.12
      - pass
    * - gaps
-     - 0.50
+     - 0.45
      - pass
    * - core_reset
-     - 0.95
+     - 0.67
      - pass
    * - fabric_reset
-     - 0.27
+     - 0.21
      - pass
    * - tracker
-     - 0.37
+     - 0.38
      - pass
    * - short_turn
-     - 1.32
+     - 1.15
      - pass
    * - relock
-     - 0.09
+     - 0.06
      - pass
    * - resets
-     - 0.20
+     - 0.19
      - pass
    * - resets, random start
-     - 0.21
-     - fail
+     - 0.12
+     - pass
    * - registers
-     - 0.35
+     - 0.24
      - pass
    * - all runs
-     - 4.48
+     - 3.73
      -
 
 .. list-table::
@@ -254,14 +282,86 @@ On the RTL as it stands, with Verilator under the sign-off command:
      - at most 10, every kick exactly 10
      - 10
 
-The random start fails: from some start states the tracker register bank
-(``TRK_CTRL`` to ``TRK_TARGET[3]``, ``LOG_CTRL``), the tune log and one
-channel's memories keep their start values through the power-up reset and
-clear. Runs from 30 random starts showed this in 10.
+The resets run also passes from 30 other random start states (``+seed=N
++verilator+rand+reset+2`` for N = 1 to 30). Every run passes four-state in
+the simulator as well.
 
-Without the random start, the runs cover 98.8% of the RTL's lines and 97.2%
-of its branches. Every run also passes four-state in the simulator. A set of deliberate faults
-in the model (one angle table entry, the masking rule, the phasor shift, the
-``TURN_LENGTH`` clamp, the vectoring start angle, the log's odd half, the
-excitation shift, the blanking length, the slot of the configuration entry
-and an 11-cycle latency) was each caught by at least one run.
+Coverage
+~~~~~~~~
+
+The runs cover 99.3% of the RTL's lines (911 of 917) and 98.6% of its
+branches (418 of 424). In functional mode no input sequence at the ports
+reaches what is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Why it is not reached
+   * - ``chan_regs.sv`` lines 281 to 294, the late answer of a
+       ``MEM_DATA`` read
+     - The indirect read is done within about seven cycles of the
+       ``MEM_ADDR`` write, and the next channel request from the register
+       port needs two full handshakes across both synchronizers, over
+       30 cycles. The partition's register bus allows it, but the top never
+       drives it that fast.
+   * - ``core_ahb_slave.sv`` line 130, ``default``
+     - Only the five coded states occur.
+   * - ``core_clear.sv`` line 27, the stall while a channel reads a
+       configuration memory
+     - The channels clear their own memories over the same 512 cycles after
+       the same reset, so none is locked while the top clears.
+   * - ``core_track_regs.sv`` line 74, the settings bank clocked without a
+       write
+     - Its clock gate opens only for a write or a reset, or in scan shift.
+
+Mutants
+~~~~~~~
+
+The mutants check catches 27 of the 30 mutants drawn over all modules
+(90%, at least 85% required) and all 20 drawn in control logic (100%, at
+least 70%), and proves two more equivalent. The survivors of the previous run
+got the tests named here, or cannot be shown at any output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 6
+     - ``INTEG[0]`` is not cleared when tracker bit 0 is cleared
+     - caught by workload, which reads ``INTEG`` after turning the tracker off
+   * - 16
+     - the tune log's read-done flag of beam 0 loses its reset
+     - survives. The flag is loaded from a register that is reset, and a core
+       reset lasts at least four ``clk_core`` cycles, so it is 0 well before
+       the reset ends and no output can show the change.
+   * - 18
+     - the clock gate of ``COEF[3]`` of channel 2 gets the inverted clock
+     - survives. The register then loads on the falling edge, so the FIR
+       sees the new coefficient one cycle earlier than in the unchanged
+       design, and in both it is in place before the bus transfer ends. The specification does not fix
+       which bunch in flight during the write sees it, so the bench never
+       writes coefficients under traffic.
+   * - 21
+     - the even phasor SRAM of channel 3 has its read enable on during
+       writes
+     - survives. A write then also loads the macro's read register, but the
+       read register is only used in the cycle after a read, and no write
+       falls between a read and that use, so no output can show the change.
+   * - 101
+     - a tune log read of beam 1 that meets a log write is lost
+     - caught by short_turn, where such a read hangs the bus
+   * - 108
+     - the engine reloads its phase error in every state, not only once
+     - caught by tracker. A target written during the multiplication gives a
+       word that belongs to neither the old nor the new target.
+
+Each caught mutant was confirmed by rebuilding the mutant bench with these
+files and repeating the run with ``+signoff_mutant=N``. The bench was
+checked against deliberate faults in the model as well (one angle table
+entry, the masking rule, the phasor shift, the ``TURN_LENGTH`` clamp, the
+vectoring start angle, the log's odd half, the excitation shift, the
+blanking length, the slot of the configuration entry and an 11-cycle
+latency). Each was caught by at least one run.

@@ -445,6 +445,7 @@ module tfb_core_tb;
   bit          last_ready;
   bit          last_resp;
   bit          cancel_after_error;
+  bit          target_race_allowed;   // TRK_TARGET may be written inside an engine window
   longint      transfers_done;
   longint      transfers_error;
   longint      transfers_aborted;
@@ -670,6 +671,7 @@ module tfb_core_tb;
         fail($sformatf("bench stimulus: CH_FREQ[%0d] written while its closing is open", k));
     end else if (t.address >= ADDR_TRK_CTRL && t.address <= ADDR_LOG_CTRL) begin
       for (int c = 0; c < 4; c++) begin
+        if (target_race_allowed && t.address == ADDR_TRK_TARGET + 4 * c) continue;
         if (model.last_closing_at[c] >= from - ENGINE_SLACK && touches_engine(t, c))
           fail($sformatf("bench stimulus: tracker register %04h written while channel %0d's closing is open", t.address, c));
       end
@@ -713,6 +715,15 @@ module tfb_core_tb;
   task automatic check32(int address);
     logic [31:0] data;
     read32(address, data);
+  endtask
+
+  task automatic read32_unchecked(int address, output logic [31:0] data);
+    ahb_transfer t;
+    t = transfer(address, 0, 0, 0);
+    issue(t);
+    await(t);
+    if (t.error) fail($sformatf("read of %04h gives ERROR", address));
+    data = t.rdata;
   endtask
 
   function automatic int channel_address(int k, int r);
@@ -1100,6 +1111,15 @@ module tfb_core_tb;
     check_tracker();
     check_log(0, 0, 12);
     check_log(1, 0, 12);
+
+    // turning the tracker off clears every integrator
+    for (int k = 0; k < 4; k++) begin
+      if (model.integ[k] == 0) fail($sformatf("bench stimulus: INTEG[%0d] is still 0 at the end of the workload", k));
+    end
+    write32(ADDR_TRK_CTRL, 0);
+    core_cycles(int'(ENGINE_SLACK) + 20);
+    for (int k = 0; k < 4; k++) check32(ADDR_INTEG + 4 * k);
+
     for (int k = 0; k < 4; k++) check_channel_status(k);
     slots = '{0, 5, 21, 64, 127};
     check_rows(0, 0, slots);
@@ -1218,6 +1238,7 @@ module tfb_core_tb;
   task automatic run_core_reset();
     longint span;
     ahb_transfer t;
+    ahb_transfer first;
     int address;
     logic [31:0] old_value;
     bit write;
@@ -1244,6 +1265,27 @@ module tfb_core_tb;
         wait_core_ready();
         check32(address);
       end
+    end
+
+    // A write and a read issued back to back, with the reset swept across both, so that
+    // core ready also falls while the read waits for the write's acknowledge to fall.
+    for (int delay = 0; delay < 24; delay++) begin
+      first = transfer(ADDR_TRK_KI, 1, 32'('h2000 + delay), 0);
+      t = transfer(ADDR_TRK_KI, 0, 0, 0);
+      issue(first);
+      issue(t);
+      wait_taken(first);
+      core_cycles(delay);
+      assert_core_reset();
+      suppress_markers = 1;
+      core_cycles(3);
+      release_core_reset();
+      await(t);
+      if (!t.error && (first.error || t.rdata != first.data))
+        fail($sformatf("read of %04h behind a write across a core reset returns %08h with OKAY, the write ended with %s",
+                       ADDR_TRK_KI, t.rdata, first.error ? "ERROR" : "OKAY"));
+      wait_core_ready();
+      check32(ADDR_TRK_KI);
     end
 
     // clk_core stopped while the reset is asserted
@@ -1354,6 +1396,9 @@ module tfb_core_tb;
   // Tracker from power-up with no witness, one witness, 1024 full-scale witnesses and a phase sweep (DR5)
   task automatic run_tracker();
     int slots [$];
+    logic [31:0] word;
+    logic [31:0] integ;
+    int taken;
     power_up();
     check_tracker();
     for (int k = 0; k < 4; k++) setup_channel(k, 64, 0, 0, 16384, 0, 0, 0, 0);
@@ -1411,10 +1456,56 @@ module tfb_core_tb;
     slots = '{0, 17, 1023};
     check_rows(0, 1, slots);
     check_rows(2, 1, slots);
+
+    // A negative KI large enough to drive the integrator into both limits, and a target
+    // written in every cycle of the engine's work on channel 1. The word and integrator
+    // must be those of the old or of the new target.
+    write32(ADDR_TRK_CTRL, 0);
+    write_config(0, 64, 2);
+    setup_channel(1, 64, 1, 0, 16384, 0, 0, 0, 0);
+    write32(ADDR_CH_FREQ + 4, 'h0C0000);
+    write32(ADDR_TRK_KP, 'h5555);
+    write32(ADDR_TRK_KI, 'hEAAB);
+    write32(ADDR_TRK_MAG_MIN, 0);
+    write32(ADDR_TRK_TARGET + 4, 0);
+    write32(ADDR_TRK_CTRL, 'h2);
+    @(negedge clk_core);
+    start_stream(1, cycle + 20, 64, PATTERN_CONSTANT, 5000);
+    wait_turns(1, 2);
+    target_race_allowed = 1;
+    taken = 0;
+    for (int delay = 0; delay < 64; delay++) begin
+      wait_slot(1, 0);
+      core_cycles(delay);
+      write32(ADDR_TRK_TARGET + 4, 32'(delay * 'h2F1B));
+      wait_slot(1, 40);
+      read32_unchecked(ADDR_FREQ + 4, word);
+      read32_unchecked(ADDR_INTEG + 4, integ);
+      if (word == 32'(model.freq_reg[1]) && integ == 32'(model.integ[1])) continue;
+      if (model.other_valid[1] && word == 32'(model.other_freq[1]) && integ == 32'(model.other_integ[1])) begin
+        model.take_other(1, cycle);
+        taken++;
+      end else begin
+        fail($sformatf("FREQ[1] %06h and INTEG[1] %08h after a target write in the engine window, expected %06h and %08h or %06h and %08h",
+                       word, integ, model.freq_reg[1], 32'(model.integ[1]), model.other_freq[1], 32'(model.other_integ[1])));
+      end
+    end
+    target_race_allowed = 0;
+    if (taken == 0 || taken == 64) fail($sformatf("bench stimulus: the engine took %0d of 64 target writes", taken));
+    note($sformatf("the engine took %0d of 64 target writes in its window", taken));
+    if (model.integ_limits[0] == 0 || model.integ_limits[1] == 0)
+      fail($sformatf("bench stimulus: the integrator met its limits %0d and %0d times", model.integ_limits[0], model.integ_limits[1]));
+    stop_all();
+    check_tracker();
+    check_channel_status(1);
   endtask
 
   // The shortest turn with the tracker on every channel (DR9)
   task automatic run_short_turn();
+    ahb_transfer t;
+    int target;
+    int row;
+    int reads;
     power_up();
     for (int k = 0; k < 4; k++) setup_channel(k, 64, 2, 4000, 14000, -3000, 1000, 0, 0);
     write_config(0, 64, 5);
@@ -1434,8 +1525,19 @@ module tfb_core_tb;
       check32(ADDR_LOG_PTR + 4 * (turn % 2));
     end
 
-    // past 512 turns, so that both logs wrap
-    wait_turns(0, 490);
+    // Past 512 turns, so that both logs wrap. Log rows half the log away from the
+    // pointer are read back to back meanwhile, so that some reads meet a log write.
+    target = stream[0].turn + 490;
+    reads = 0;
+    while (stream[0].turn < target) begin
+      row = int'((model.log_ptr[reads % 2] + 256) % 512);
+      t = transfer(ADDR_LOG + 'h1000 * (reads % 2) + 8 * row + 4 * ((reads / 2) % 2), 0, 0);
+      issue(t);
+      await(t);
+      reads++;
+      core_cycles(reads % 5);
+    end
+    note($sformatf("%0d log reads during the log writes", reads));
     wait_slot(0, 40);
     check32(ADDR_LOG_PTR);
     check32(ADDR_LOG_PTR + 4);
@@ -1664,6 +1766,17 @@ module tfb_core_tb;
     check_log(0, 0, 2);
     check_log(1, 510, 2);
 
+    // every SRAM is disabled in test mode, so a configuration write made there is lost
+    write32(ADDR_CONFIG + 'h800 + 4 * 300, 32'h1357_2468);
+    @(negedge clk_core);
+    test_mode = 1;
+    t = transfer(ADDR_CONFIG + 'h800 + 4 * 300, 1, 32'hA5A5_5A5A, 0);
+    issue(t);
+    await(t);
+    @(negedge clk_core);
+    test_mode = 0;
+    check32(ADDR_CONFIG + 'h800 + 4 * 300);
+
     // wrong size and alignment end with ERROR and write nothing
     write32(ADDR_TRK_KP, 'h0BAD);
     for (int size = 0; size < 8; size++) begin
@@ -1771,6 +1884,7 @@ module tfb_core_tb;
     void'($urandom(seed));
     fabric_offset = real'($urandom_range(1000)) / 1000.0 * fabric_period;
     cancel_after_error = 0;
+    target_race_allowed = 0;
     reset_asserted_time = 0.0;
     reset_released_time = -1.0;
     ready_seen_time = NEVER;

@@ -232,6 +232,17 @@ package tfb_model_pkg;
     longint      engine_holds;
     longint      engine_updates;
     longint      angles_near_half_turn [2];
+    longint      integ_limits [2];   // updates that met the upper and the lower limit
+
+    // LAST UPDATE OF EACH CHANNEL
+    // A target written while the engine works on the channel may be taken or not,
+    // so the word and integrator of the new target are kept beside the model's own.
+    bit          engine_updated [4];
+    longint      engine_angle [4];
+    longint      engine_integ [4];
+    bit          other_valid [4];
+    logic [23:0] other_freq [4];
+    longint      other_integ [4];
 
     // TIMED VIEWS
     timed freq_seen [4];
@@ -272,6 +283,8 @@ package tfb_model_pkg;
       engine_updates = 0;
       angles_near_half_turn[0] = 0;
       angles_near_half_turn[1] = 0;
+      integ_limits[0] = 0;
+      integ_limits[1] = 0;
       reset(0);
     endfunction
 
@@ -319,6 +332,12 @@ package tfb_model_pkg;
         freq_time[k] = -(longint'(1) << 40);
         freq_before[k] = 0;
         turns[k] = 0;
+        engine_updated[k] = 0;
+        engine_angle[k] = 0;
+        engine_integ[k] = 0;
+        other_valid[k] = 0;
+        other_freq[k] = 0;
+        other_integ[k] = 0;
         freq_seen[k].set(at, 0);
         integ_seen[k].set(at, 0);
         turns_seen[k].set(at, 0);
@@ -461,6 +480,8 @@ package tfb_model_pkg;
       turns[k] = (turns[k] + 1) & 'hFFFF;
       turns_seen[k].set(at, turns[k]);
       engine_runs++;
+      engine_updated[k] = 0;
+      other_valid[k] = 0;
       if (trk_ctrl[k]) begin
         hold = 0;
         if (closed_count == 0) begin
@@ -478,6 +499,11 @@ package tfb_model_pkg;
           error = wrap(angle - longint'(trk_target[k]) * 16, 20);
           integ_next = clamp(integ[k] + error * trk_ki, -(longint'(1) << 31), (longint'(1) << 31) - 1);
           word = longint'(ch_freq[k]) + ((error * trk_kp) >>> 8) + (integ_next >>> 8);
+          if (integ[k] + error * trk_ki > (longint'(1) << 31) - 1) integ_limits[0]++;
+          if (integ[k] + error * trk_ki < -(longint'(1) << 31)) integ_limits[1]++;
+          engine_updated[k] = 1;
+          engine_angle[k] = angle;
+          engine_integ[k] = integ[k];
           integ[k] = integ_next;
           integ_seen[k].set(at, integ_next & 64'hFFFFFFFF);
           load_freq(k, word[23:0], at);
@@ -498,6 +524,27 @@ package tfb_model_pkg;
       log_time[b][row] = at;
       log_ptr[b] = (longint'(row) + 1) % 512;
       log_ptr_seen[b].set(at, log_ptr[b]);
+    endfunction
+
+    // The update that the last closing of channel k gives with the target it has now.
+    function void target_changed(int k);
+      longint error;
+      longint integ_next;
+      longint word;
+      if (!engine_updated[k]) return;
+      error = wrap(engine_angle[k] - longint'(trk_target[k]) * 16, 20);
+      integ_next = clamp(engine_integ[k] + error * trk_ki, -(longint'(1) << 31), (longint'(1) << 31) - 1);
+      word = longint'(ch_freq[k]) + ((error * trk_kp) >>> 8) + (integ_next >>> 8);
+      other_freq[k] = word[23:0];
+      other_integ[k] = integ_next;
+      other_valid[k] = 1;
+    endfunction
+
+    function void take_other(int k, longint at);
+      integ[k] = other_integ[k];
+      integ_seen[k].set(at, other_integ[k] & 64'hFFFFFFFF);
+      load_freq(k, other_freq[k], at);
+      other_valid[k] = 0;
     endfunction
 
     // BUNCH ARITHMETIC
@@ -636,7 +683,9 @@ package tfb_model_pkg;
               ch_freq[k] = data[23:0];
               if (!trk_ctrl[k]) load_freq(k, data[23:0], upto);
             end else if (address >= ADDR_TRK_TARGET && address < ADDR_TRK_TARGET + 16) begin
-              trk_target[(address - ADDR_TRK_TARGET) / 4] = data[15:0];
+              k = (address - ADDR_TRK_TARGET) / 4;
+              trk_target[k] = data[15:0];
+              if (trk_ctrl[k] && from - last_closing_at[k] <= ENGINE_SLACK) target_changed(k);
             end
           end
         endcase

@@ -4,8 +4,9 @@ export FLOW_HOME
 include tools/tools.mk
 
 .DEFAULT_GOAL := channel-place
-.PHONY: FORCE synth channel-synth top-synth channel-floorplan channel-place channel-views \
-  early check-floorplan equivalence ci ci-signoff
+.PHONY: FORCE synth channel-synth top-synth channel-floorplan channel-place channel-cts \
+  channel-grt channel-route channel-gds channel-views channel-picture channel-signoff \
+  channel-timing early check-floorplan equivalence ci ci-signoff top-early-synth
 
 STAMPS := build/stamps
 
@@ -28,7 +29,9 @@ CHANNEL_RESULTS := $(CHANNEL_WORK)/results/ihp-sg13g2/tfb_channel/base
 CHANNEL_CONFIG := $(abspath flow/tfb_channel/config.mk)
 CHANNEL_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CHANNEL_CONFIG) WORK_HOME=$(CHANNEL_WORK)
-CHANNEL_SCRIPTS := $(CHANNEL_CONFIG) $(sort $(wildcard flow/tfb_channel/*.tcl))
+CHANNEL_SCRIPTS := $(CHANNEL_CONFIG) $(addprefix flow/tfb_channel/,tracks.tcl pins.tcl \
+  scan_swap.tcl macros.tcl ties.tcl rows.tcl grid.tcl scan_stitch.tcl global_place_repair.tcl \
+  parasitics.tcl export.tcl)
 CHANNEL_SDC := constraints/tfb_channel.sdc constraints/tfb_channel_shift.sdc
 
 # SYNTHESIS
@@ -86,19 +89,129 @@ $(CHANNEL)/place/tfb_channel.def: $(CHANNEL)/floorplan.done
 	  flow/tfb_channel/export.tcl > $(@D)/export.log 2>&1 || (tail -20 $(@D)/export.log; exit 1)
 	@cat $(@D)/timing_summary.txt
 
+# CHANNEL CLOCK TREE
+# Repair and legal placement, the clock tree, and the setup and hold repair
+# behind it at both corners.
+CHANNEL_CTS_INPUTS := $(addprefix flow/tfb_channel/,clock_tree.mk clock_tree_repair.tcl \
+  sram_inputs.tcl) constraints/tfb_channel_flow.sdc constraints/tfb_channel.sdc
+
+channel-cts: $(CHANNEL_RESULTS)/4_cts.odb
+
+$(STAMPS)/channel-cts.sha: FORCE $(CHANNEL)/place/tfb_channel.def
+	$(call content_stamp,$(CHANNEL_RESULTS)/3_3_place_gp.odb $(CHANNEL_CTS_INPUTS))
+
+$(CHANNEL_RESULTS)/4_cts.odb: $(STAMPS)/channel-cts.sha
+	rm -f $@
+	$(CHANNEL_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	@tail -1 $(CHANNEL_WORK)/reports/ihp-sg13g2/tfb_channel/base/4_sram_inputs.rpt
+
+# CHANNEL ROUTING
+# Global route with its repairs and antenna diodes, then detailed route and
+# fill cells. channel-grt stops after the global route, where settings are
+# judged. Each stage's own database is its target, so that a stage runs again
+# when an earlier one has cleared the work folder.
+CHANNEL_ROUTE_INPUTS := $(addprefix flow/tfb_channel/,route.mk before_global_route.tcl)
+
+channel-grt: $(CHANNEL_RESULTS)/5_1_grt.odb
+channel-route: $(CHANNEL_RESULTS)/5_route.odb
+
+$(STAMPS)/channel-grt.sha: FORCE $(CHANNEL_RESULTS)/4_cts.odb
+	$(call content_stamp,$(CHANNEL_RESULTS)/4_cts.odb $(CHANNEL_ROUTE_INPUTS))
+
+$(CHANNEL_RESULTS)/5_1_grt.odb: $(STAMPS)/channel-grt.sha
+	rm -f $@
+	$(CHANNEL_FLOW) do-5_1_grt
+
+$(STAMPS)/channel-route.sha: FORCE $(CHANNEL_RESULTS)/5_1_grt.odb
+	$(call content_stamp,$(CHANNEL_RESULTS)/5_1_grt.odb $(CHANNEL_ROUTE_INPUTS))
+
+$(CHANNEL_RESULTS)/5_route.odb: $(STAMPS)/channel-route.sha
+	rm -f $@
+	$(CHANNEL_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# CHANNEL GDS
+# The final report writes the DEF before extraction, and the GDS is streamed
+# from that DEF in the results folder, where its technology file finds the
+# LEFs. The stream's dates are cleared, so that an unchanged layout keeps its
+# checksum, which the top's sign-off matches to this level's run.
+CHANNEL_FINAL := $(CHANNEL)/final
+
+channel-gds: $(CHANNEL_FINAL)/tfb_channel.gds
+
+$(STAMPS)/channel-gds.sha: FORCE $(CHANNEL_RESULTS)/5_route.odb
+	$(call content_stamp,$(CHANNEL_RESULTS)/5_route.odb $(addprefix flow/tfb_channel/,final_timing.tcl \
+	  corner_spef.tcl sram_inputs.tcl gds_dates.py))
+
+$(CHANNEL_FINAL)/tfb_channel.gds: $(STAMPS)/channel-gds.sha
+	rm -rf $(@D)
+	$(CHANNEL_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@mkdir -p $(@D)
+	cp $(CHANNEL_RESULTS)/6_final.def $(@D)/tfb_channel.def
+	cp $(CHANNEL_RESULTS)/6_final.v $(@D)/tfb_channel.v
+	cp $(CHANNEL_RESULTS)/6_final.sdc $(@D)/tfb_channel.sdc
+	cp $(CHANNEL_RESULTS)/6_final.spef $(@D)/tfb_channel.spef
+	FINAL_DB=$(CHANNEL_RESULTS)/6_final.odb REPORT_DIR=$(abspath $(@D)) $(LAYOUT_COMMAND) \
+	  flow/tfb_channel/final_timing.tcl > $(@D)/final_timing.log 2>&1 || (tail -20 $(@D)/final_timing.log; exit 1)
+	@cat $(@D)/timing_summary.txt
+	@tail -1 $(@D)/sram_inputs.txt
+	python3 flow/tfb_channel/gds_dates.py $(CHANNEL_RESULTS)/6_final.gds $@
+
 # CHANNEL VIEWS
 # Abstract and one timing view for each corner, each corner in a session of
-# its own, for the top's floor plan and synthesis.
+# its own, for the top's floor plan and synthesis. They come from the routed
+# partition, or from the clock tree with CHANNEL_VIEW_STAGE=4_cts.
+CHANNEL_VIEW_STAGE ?= 6_final
+CHANNEL_VIEW_DB := $(CHANNEL_RESULTS)/$(CHANNEL_VIEW_STAGE).odb
+CHANNEL_VIEW_AFTER := $(if $(filter 4_cts,$(CHANNEL_VIEW_STAGE)),$(CHANNEL_VIEW_DB),$(CHANNEL_FINAL)/tfb_channel.gds)
+
 channel-views: $(CHANNEL)/views/tfb_channel.lef
 
-$(CHANNEL)/views/tfb_channel.lef: $(CHANNEL)/place/tfb_channel.def
+$(STAMPS)/channel-views.sha: FORCE $(CHANNEL_VIEW_AFTER)
+	$(call content_stamp,$(CHANNEL_VIEW_DB) flow/tfb_channel/views.tcl flow/tfb_channel/corner_spef.tcl \
+	  constraints/tfb_channel_flow.sdc constraints/tfb_channel.sdc)
+
+$(CHANNEL)/views/tfb_channel.lef: $(STAMPS)/channel-views.sha
 	rm -rf $(@D)
 	@mkdir -p $(@D)
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(@D) PLACED_DB=$(CHANNEL_RESULTS)/3_3_place_gp.odb \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_DB=$(CHANNEL_VIEW_DB) \
 	    $(LAYOUT_COMMAND) flow/tfb_channel/views.tcl > $(@D)/$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/$$corner.log; exit 1; }; \
 	done
+
+# CHANNEL PICTURE
+CHANNEL_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+channel-picture: $(CHANNEL_FINAL)/tfb_channel.png
+
+$(CHANNEL_FINAL)/tfb_channel.png: $(CHANNEL_FINAL)/tfb_channel.gds flow/tfb_channel/picture.tcl
+	PICTURE_LEFS="$(CHANNEL_PICTURE_LEFS)" PICTURE_DEF=$(CHANNEL_FINAL)/tfb_channel.def PICTURE_PNG=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/tfb_channel/picture.tcl > $(CHANNEL_FINAL)/picture.log 2>&1 \
+	  || { tail -20 $(CHANNEL_FINAL)/picture.log; exit 1; }
+
+# CHANNEL SIGN-OFF
+# The whole run takes tens of minutes. channel-timing runs the slack and
+# electrical checks alone, between layouts.
+CHANNEL_SIGNOFF_INPUTS = $(CHANNEL)/synth/tfb_channel.v $(CHANNEL_FINAL)/tfb_channel.def \
+  $(CHANNEL_FINAL)/tfb_channel.gds $(CHANNEL_RTL) $(CHANNEL_SDC) $(wildcard tb/*.sv) design.json \
+  designs/tfb_channel.json signoff/tfb_channel.toml signoff/tfb_channel.limits.toml \
+  $(wildcard signoff/pending runs/signoff.csv)
+
+channel-signoff: $(CHANNEL)/signoff.done
+channel-timing: $(CHANNEL_FINAL)/tfb_channel.gds
+	signoff run signoff/tfb_channel.toml -j 4 --only slack,electrical --out build/signoff_chan_timing
+
+$(STAMPS)/channel-signoff.sha: FORCE $(CHANNEL_FINAL)/tfb_channel.gds
+	$(call content_stamp,$(CHANNEL_SIGNOFF_INPUTS))
+
+CHANNEL_SIGNOFF_OUT ?= build/signoff/tfb_channel
+
+$(CHANNEL)/signoff.done: $(STAMPS)/channel-signoff.sha
+	rm -f $@
+	signoff run signoff/tfb_channel.toml -j 4 --out $(CHANNEL_SIGNOFF_OUT)
+	touch $@
 
 # CHECKS
 # The early sign-off run holds the constraints to the limits in both modes.
@@ -122,10 +235,16 @@ $(CHANNEL)/equivalence.passed: $(STAMPS)/channel-equivalence.sha $(CHANNEL)/plac
 # CONTINUOUS INTEGRATION
 # Each step prints one line, and the run ends with a count of passed steps.
 ci:
-	scripts/ci_steps.sh ci-signoff channel-place early check-floorplan equivalence top-place top-early
+	scripts/ci_steps.sh ci-signoff channel-place early check-floorplan equivalence top-synth top-early-synth
+
+# The top is held to its limits on its synthesized netlist, which needs no
+# routed partition.
+top-early-synth: build/tfb_core/synth/tfb_core.v
+	signoff run signoff/tfb_core.toml --early $< --out build/signoff_early_top_synth
 
 ci-signoff:
 	signoff run signoff/tfb_channel.toml --only lock,design,bench
-	signoff run signoff/tfb_core.toml --only lock,design,bench
+	signoff run signoff/tfb_core.toml --only lock,design,bench,mutants -j 3
 
 -include flow/tfb_core/top.mk
+-include scripts/checks.mk

@@ -59,3 +59,73 @@ figure was not measured at that stage.
      - 16 gcells
      - -
      - 211,613
+   * - top clock tree
+     - -
+     - tfb_core
+     - trunk, tree, partition balance, setup and hold repair (placement estimates, routed partition views)
+     - +0.438
+     - 0
+     - +0.181
+     - -
+     - -
+     - 232,504
+   * - top route
+     - -
+     - tfb_core
+     - detailed route and filler cells, flow extraction
+     - +0.569
+     - 0
+     - +0.127
+     - 0 (73 gcell edges over the adjusted capacity)
+     - 0 router
+     - 240,236
+   * - top sign-off timing
+     - -
+     - tfb_core
+     - GDS, sign-off slack, clocks and electrical
+     - +0.560
+     - 0
+     - +0.058 (fast)
+     - -
+     - -
+     - 240,236
+   * - channel first route
+     - -
+     - tfb_channel
+     - partition GDS, sign-off slack and electrical, flow on nominal parasitics
+     - +0.011
+     - 0
+     - +0.073 (fast)
+     - 0 (283 gcell edges over the adjusted capacity)
+     - 0 router
+     - 251,202
+   * - channel corner spread
+     - -
+     - tfb_channel
+     - partition GDS, sign-off slack, electrical and clocks, one load over its limit
+     - +1.016
+     - 0
+     - +0.063 (fast)
+     - 0 (164 gcell edges over the adjusted capacity)
+     - 0 router
+     - 252,740
+   * - channel load margin
+     - -
+     - tfb_channel
+     - partition GDS, whole sign-off with every check passed but record
+     - +0.934
+     - 0
+     - +0.057 (fast)
+     - 0 (207 gcell edges over the adjusted capacity)
+     - 0 router, 0 deck
+     - 252,430
+   * - channel sign-off
+     - -
+     - tfb_channel
+     - partition GDS with input diodes, whole sign-off recorded, SIGNOFF PASS
+     - +1.001
+     - 0
+     - +0.057 (fast)
+     - 0 (184 gcell edges over the adjusted capacity)
+     - 0 router, 0 deck
+     - 254,395

@@ -26,11 +26,40 @@ lef = "build/tfb_channel/views/tfb_channel.lef"
 gds = "build/tfb_channel/final/tfb_channel.gds"
 lib = { slow = "build/tfb_channel/views/tfb_channel_slow.lib", typical = "build/tfb_channel/views/tfb_channel_typ.lib", fast = "build/tfb_channel/views/tfb_channel_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ transfers are served alike; htrans[1] alone tells a transfer from IDLE and BUSY"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_chan0.rst_core_n", "u_chan1.rst_core_n", "u_chan2.rst_core_n", "u_chan3.rst_core_n"]
+modes = ["func"]
+reason = "each partition takes the raw core reset into its own two-stage synchronizer, which the partition's sign-off judges as a reset crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req", "u_bridge.ack", "u_bridge.core_ready"]
+reason = "four-phase request and acknowledge between the bus and the core, and the core-ready level, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_write", "u_ahb.req_wdata", "u_ahb.req_addr"]
+to = ["u_bridge.cmd_write", "u_bridge.cmd_wdata", "u_bridge.cmd_addr"]
+reason = "request direction, address and data are held while the request is open and are taken only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.ack_rdata"]
+to = ["u_ahb.hrdata"]
+reason = "read data is held while the acknowledge is high and is taken only after the synchronized acknowledge rises"
 
 [[crossing]]
 scheme = "reset"

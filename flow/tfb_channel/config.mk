@@ -21,6 +21,7 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(CHANNEL_FLOW_DIR)/parasitics.tcl
 
 # FLOORPLAN
 # Synthesis buffers are taken out before placement, which builds its own.
@@ -50,4 +51,5 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # LATER STAGES
-export HOLD_SLACK_MARGIN = 0.1
+include $(CHANNEL_FLOW_DIR)/clock_tree.mk
+include $(CHANNEL_FLOW_DIR)/route.mk

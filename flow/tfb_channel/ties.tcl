@@ -50,8 +50,10 @@ foreach tie [$block getInsts] {
     }
     for {set first 0} {$first < [llength $iterms]} {incr first $group_size} {
       set members [lrange $iterms $first [expr {$first + $group_size - 1}]]
+      # The cell and its net must not share a name, which a Verilog reader
+      # of the netlist would take for the cell.
       set name "[dict get {sg13g2_tielo constant_low sg13g2_tiehi constant_high} [$master getName]]_$made"
-      set cell [odb::dbInst_create $block $master $name]
+      set cell [odb::dbInst_create $block $master "${name}_tie"]
       set net [odb::dbNet_create $block $name]
       [$cell findITerm $output] connect $net
       foreach term $members {

@@ -1,5 +1,6 @@
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
+set database $::env(VIEW_DB)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -11,14 +12,29 @@ set libraries [dict create \
 lassign [dict get $libraries $corner] cells memory
 read_liberty $platform/lib/$cells
 read_liberty $sram/lib/$memory
-read_db $::env(PLACED_DB)
+read_db $database
 
+# CONSTRAINTS
 # The view leaves out the driving cell of the ports, which the top counts
-# with its own drivers.
+# with its own drivers. Scan controls are free, so the view carries the
+# shift paths at the scan ports as well.
 set ::tfb_timing_view 1
-read_sdc constraints/tfb_channel.sdc
+# Databases from the clock-tree stage (4_) on have a built tree.
+set ::clock_tree_built [expr {[string index [file tail $database] 0] >= 4}]
+read_sdc constraints/tfb_channel_flow.sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# PARASITICS
+set spef [file rootname $database].spef
+if {[file exists $spef]} {
+  source [file join [file dirname [info script]] corner_spef.tcl]
+  read_corner_spef $spef $corner $views
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name tfb_channel_$corner -cell_name tfb_channel $views/tfb_channel_$corner.lib
 if {$corner eq "slow"} {

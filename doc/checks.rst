@@ -1,0 +1,188 @@
+Project checks
+==============
+
+The sign-off command judges each level on its own. A few targets of the
+requirements and the plan lie outside what it measures, so we check them
+with short scripts of our own. Each check is a make target that exits
+non-zero on a miss, and a check that cannot run (a missing tool, file or
+report, or a line it cannot read) fails as well. ``make checks`` runs them
+all.
+
+Every check has a bad input in ``tests/cases``. Its ``-bad`` target runs the
+check on that input and passes only when the check fails with the expected
+message, so a check that breaks for some other reason does not count as
+seen. ``make checks-bad`` runs all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 28 18
+
+   * - Check
+     - What it measures
+     - Bad input
+     - Result on the bad input
+   * - ``check-four-state``
+     - Four-state simulation of the RTL from power-up. No control output of
+       the top or of the partition pins is X or Z after the resets.
+     - ``four_state_lock_reset_removed.patch`` takes the reset off the
+       channel's lock flag in a copy of the RTL
+     - fails, ``bunch_valid``, ``bunch_turn`` and ``cfg_valid`` are X
+   * - ``check-scan-shift``
+     - A pattern shifted through all 20 chains of the stitched netlists,
+       with each chain's length measured at its output
+     - ``scan_cut_link.sed`` ties the scan input of the partition's first
+       stitched flop low
+     - fails, chains 5, 9, 13 and 17 pass no bit
+   * - ``check-tm2-spacing``
+     - Space beside TopMetal2 lines wider than 5 um (the kit's TM2.bR) in the
+       GDS of each level, or its DEF before the GDS exists
+     - ``tm2_too_close.gds`` has two 10 um lines 4 um apart over 100 um
+     - fails at that pair only
+   * - ``check-utilization``
+     - Standard-cell area over the core less the macros, from the routed DEF
+       of each level, or the placed one before routing
+     - ``utilization_dense.def`` is a two-row block at 87.1%
+     - fails, 87.1% against 60%
+   * - ``check-flat-timing``
+     - Setup and hold across both levels with extracted parasitics, and the
+       delay outside each partition instance for the budget table
+     - ``flat_timing_4ns.sed`` cuts the core clock to 4 ns in a copy of the
+       functional constraints
+     - fails on setup at the slow corner
+   * - ``check-clock-skew``
+     - Clock arrival at each partition pin, its insertion delay inside, and
+       the skew between the two registers of every boundary path
+     - ``clock_skew_late_partition.txt`` is a flat result with ``u_chan3``
+       420 ps late
+     - fails at 420 ps and at a 455 ps boundary pair
+   * - ``check-ir-split``
+     - Static IR drop of the partition and of the top from their sign-off
+       reports, against the split of the 3% limit
+     - ``ir_split_partition.json`` and ``ir_split_top.json`` give 1.72% and
+       1.41%
+     - fails, the partition is over 1.5% and the sum over 3%
+
+Four-state simulation
+---------------------
+
+The simulator runs ``tests/cases/four_state_tb.sv`` on the RTL of
+``design.json`` with the kit's SRAM and clock-gate models. Registers start
+at X. Both resets are low from power-up and held for their minimum lengths,
+4 ``clk_core`` cycles and 32 ``clk_fabric`` cycles. The bench then reads
+``ID`` in the first cycle after the bus reset, waits for core ready, sets
+64-slot turns, a unit coefficient, excitation and one witness bunch for each
+beam, turns the tracker on and runs six turns on all four channels.
+
+From the release of each reset, every edge of its clock samples these
+signals, and any X or Z fails the run:
+
+- ``ahb_hreadyout`` and ``ahb_hresp``, and ``ahb_hrdata`` of every read;
+- ``dac<k>_valid``, ``dac<k>_phase`` and ``dac<k>_kick``;
+- at the partition pins, ``chan_ready``, ``reg_ack``, ``reg_sel``,
+  ``reg_wr``, ``reg_rd``, ``cfg_valid``, ``bunch_valid``, ``bunch_turn``,
+  ``wph_valid``, ``wph_turn``, ``osc_load``, and ``osc_freq`` while it
+  loads.
+
+The simulator's command stands in ``tools/four_state.sh``.
+
+Scan shift
+----------
+
+``scripts/scan_shift.sh`` builds the top's netlist and the partition's
+netlist in Verilator, with cell models that Yosys writes from the kit's
+Liberty. The Liberty gives no model of the clock gate, so
+``tests/cases/scan_cells.v`` holds our own, with the SRAMs as outputs at
+zero, since test mode disables them. The layout tool gives some instances
+the name of a net, which Verilator refuses, so those are renamed in copies.
+
+Both clocks run together at 40 ns with ``scan_en`` and ``test_mode`` high.
+Each chain takes 2,000 zeros and then 2,000 random bits that start with a
+one. The cycle in which that one leaves the chain gives its length, and
+every later bit must match. The lengths of each level's chains must add up
+to the level's count of scan flops, so no flop is left out of a chain.
+
+The routed netlists give chains of 589, 589, 589 and 89 flops at the top
+(1,856 flops) and 404, 404, 404 and 405 in each partition instance (1,617).
+
+TopMetal2 spacing
+-----------------
+
+The rule holds where one line is wider than 5 um and another TopMetal2 line
+runs beside it for over 50 um. ``scripts/tm2_spacing.py`` merges TopMetal2
+(134/0 and the pins on 134/2, less the inductor marker 27/0), keeps the
+parts wider than 5 um by shrinking and growing it by 2.5 um, and measures
+the separation from those parts to all of TopMetal2 where the edges project
+onto each other by more than 50 um. It reads the GDS of each level, or its
+DEF with the LEF files until the GDS exists, so the power straps and rings
+are always included.
+
+Utilization
+-----------
+
+Utilization is the area of the standard cells (fill, decap and tap cells
+excluded) over the core area less the part of every macro inside it. The
+core is the box around all rows. The partition fails outside 40% to 60%, a
+band of eight points around its 52% target. Below it the partition is larger
+than its logic needs, and above it little room is left for later hold and
+ECO buffers. The top's core is set by the strip that the partitions fill, so
+it only has the upper limit of 60%.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` runs in OpenSTA, one session for each corner
+(``slow_1p08V_125C``, ``fast_1p32V_m40C``) and mode (``func`` and ``shift``
+with the top's constraints). It reads both levels' routed netlists from
+the sign-off runs (``build/signoff/NAME/layout/final.v``), links the top,
+and reads the top's SPEF and the partition's SPEF
+(``parasitics/CORNER.spef`` of the same runs) once for each instance with
+``-path``. ``FLAT_CHANNEL_OUT`` and ``FLAT_TOP_OUT`` point at other run
+folders. Clocks are propagated, and a loaded net without parasitics fails
+the run. The layout tool names some buffers and tie cells after the net
+that they drive, and OpenSTA then reads an internal node of that net in the
+SPEF as a pin of the cell and drops the net's parasitics.
+``scripts/flat_names.py`` renames those instances in copies of the netlists
+and SPEF files first.
+
+Before the sign-off runs exist, the placed netlists stand in, without
+parasitics and with ideal clocks. The summary says so, and those figures are
+not sign-off figures.
+
+The run fails on negative setup or hold slack in any corner or mode. For
+each instance and port group it also gives the worst delay outside the
+partition, in the terms of the partition's budgets:
+
+- for an input, the arrival at the first cell inside the partition, from
+  the mean clock arrival of the partition's registers;
+- for an output, the delay from the last cell inside the partition up to
+  the capture, setup (or hold) included, moved by the capture register's
+  distance from that same mean.
+
+The maximum at the slow corner in functional mode is the flat figure of the
+budget table, and the minimum at the fast corner is its hold-side figure.
+``build/checks/flat/boundary.csv`` holds every figure with its pin.
+
+Clock skew
+----------
+
+The partition budgets count 0.3 ns for the distance between a port register
+and the mean clock arrival of its level, and the top's trunk is balanced
+against the partition's insertion delay. We therefore hold the two
+registers of every boundary path within 300 ps of each other, and each
+instance's mean clock arrival within 300 ps of the top's. From the flat
+runs, ``scripts/flat_summary.py --skew`` reports for each instance the
+arrival at its clock pin, the insertion delay inside it, its mean against
+the top's and the worst boundary pair. Every clock arrival is taken midway
+between its early and late value, as the means are, so that the 5% derates
+do not show as skew. The check fails on placed netlists, which have no clock
+tree.
+
+IR-drop split
+-------------
+
+The drops of the two levels add, so the 3% limit for each rail is shared as
+1.5% in the top and 1.5% inside the partition. ``scripts/ir_split.py`` reads
+``ir_drop_pct`` from ``build/signoff/tfb_channel/report.json`` and
+``build/signoff/tfb_core/report.json``. That figure is the worst rail of its
+level, so their sum bounds the drop at any cell of a partition. A missing
+report, an early run or a report without the figure fails.

@@ -1,0 +1,187 @@
+# PROJECT CHECKS
+# What the sign-off command does not measure. Each check exits non-zero on a
+# miss, and each has a bad input in tests/cases whose failure is expected.
+.PHONY: checks checks-bad check-four-state check-scan-shift check-tm2-spacing \
+  check-utilization check-flat-timing check-clock-skew check-ir-split \
+  check-four-state-bad check-scan-shift-bad check-tm2-spacing-bad \
+  check-utilization-bad check-flat-timing-bad check-clock-skew-bad check-ir-split-bad
+
+CHECKS := build/checks
+CHECK_THREADS := 3
+
+checks: check-four-state check-scan-shift check-tm2-spacing check-utilization \
+  check-flat-timing check-clock-skew check-ir-split
+
+checks-bad: check-four-state-bad check-scan-shift-bad check-tm2-spacing-bad \
+  check-utilization-bad check-flat-timing-bad check-clock-skew-bad check-ir-split-bad
+
+# Each check takes up to CHECK_THREADS threads, so they run one at a time,
+# and so do the flat timing sessions.
+.NOTPARALLEL: checks checks-bad check-flat-timing check-clock-skew
+
+# A bad-input target passes only when the check fails with the expected
+# message, so a check that breaks for another reason is not taken as seen.
+define expect_failure
+	@mkdir -p $(CHECKS)
+	@if ( $(1) ) > $(CHECKS)/$@.log 2>&1; then \
+	  cat $(CHECKS)/$@.log; echo "UNEXPECTED PASS $@"; exit 1; \
+	elif grep -q $(2) $(CHECKS)/$@.log; then \
+	  grep -e '^FAIL' -e $(2) $(CHECKS)/$@.log | head -8; echo "EXPECTED FAIL $@"; \
+	else \
+	  tail -20 $(CHECKS)/$@.log; echo "WRONG FAILURE $@, wanted $(2)"; exit 1; \
+	fi
+endef
+
+# KIT FILES
+PDK_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+PDK_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECK_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CHECK_CELL_LEFS := $(CHECK_TECH_LEF) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_SRAM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+CHECK_TOP_LEFS := $(CHECK_CELL_LEFS) $(PDK_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+  build/tfb_channel/views/tfb_channel.lef
+
+# LATEST LAYOUT OF EACH LEVEL
+# The routed level once it exists, else the placed one.
+latest_def = $(firstword $(wildcard build/$(1)/final/$(1).def) build/$(1)/place/$(1).def)
+latest_layout = $(firstword $(wildcard build/$(1)/final/$(1).gds build/$(1)/final/$(1).def) build/$(1)/place/$(1).def)
+
+# FOUR-STATE SIMULATION
+# The RTL from power-up with both resets at their minimum lengths.
+FOUR_STATE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+check-four-state:
+	tools/four_state.sh $(CHECKS)/four_state tests/cases/four_state_tb.sv $(FOUR_STATE_RTL)
+
+# The same run with the lock flag's reset taken out of a copy of the RTL.
+check-four-state-bad:
+	rm -rf $(CHECKS)/four_state_bad
+	mkdir -p $(CHECKS)/four_state_bad
+	cp -r rtl $(CHECKS)/four_state_bad/
+	patch -s -d $(CHECKS)/four_state_bad -p1 < tests/cases/four_state_lock_reset_removed.patch
+	$(call expect_failure,tools/four_state.sh $(CHECKS)/four_state_bad/run tests/cases/four_state_tb.sv \
+	  $(addprefix $(CHECKS)/four_state_bad/,$(FOUR_STATE_RTL)),'is xxxx')
+
+# SCAN SHIFT
+# Every chain of the top and of the four partition instances, on the routed
+# netlists once they exist, else on the placed ones.
+SCAN_CHANNEL_NETLIST = $(firstword $(wildcard build/tfb_channel/final/tfb_channel.v) build/tfb_channel/place/tfb_channel.v)
+SCAN_TOP_NETLIST = $(firstword $(wildcard build/tfb_core/final/tfb_core.v) build/tfb_core/place/tfb_core.v)
+
+check-scan-shift:
+	scripts/scan_shift.sh $(CHECKS)/scan $(SCAN_CHANNEL_NETLIST) $(SCAN_TOP_NETLIST)
+
+# The partition with the scan input of its first stitched flop tied low.
+check-scan-shift-bad:
+	mkdir -p $(CHECKS)/scan_bad
+	sed -f tests/cases/scan_cut_link.sed $(SCAN_CHANNEL_NETLIST) > $(CHECKS)/scan_bad/tfb_channel_cut.v
+	$(call expect_failure,scripts/scan_shift.sh $(CHECKS)/scan_bad/run $(CHECKS)/scan_bad/tfb_channel_cut.v \
+	  $(SCAN_TOP_NETLIST),'no bit of the pattern came out')
+
+# TOPMETAL2 SPACING
+check-tm2-spacing:
+	python3 scripts/tm2_spacing.py $(addprefix --lef ,$(CHECK_TOP_LEFS)) \
+	  $(call latest_layout,tfb_channel) $(call latest_layout,tfb_core)
+
+check-tm2-spacing-bad:
+	$(call expect_failure,python3 scripts/tm2_spacing.py tests/cases/tm2_too_close.gds,'4.000 um over 100.0 um')
+
+# UTILIZATION
+# The partition is sized to 52%. The top's core is set by the strip that the
+# partitions fill, so it has an upper limit only.
+CHANNEL_UTILIZATION := 40 60
+TOP_UTILIZATION := 0 60
+
+utilization = UTIL_LEVEL=$(1) UTIL_DEF=$(2) UTIL_MIN=$(word 1,$(3)) UTIL_MAX=$(word 2,$(3)) UTIL_LEFS="$(4)" \
+  openroad -no_init -no_splash -threads 1 -exit scripts/utilization.tcl > $(CHECKS)/$(5).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/$(5).log; exit $$status
+
+check-utilization:
+	@mkdir -p $(CHECKS)
+	@$(call utilization,tfb_channel,$(call latest_def,tfb_channel),$(CHANNEL_UTILIZATION),$(CHECK_CELL_LEFS),utilization_tfb_channel)
+	@$(call utilization,tfb_core,$(call latest_def,tfb_core),$(TOP_UTILIZATION),$(CHECK_TOP_LEFS),utilization_tfb_core)
+
+check-utilization-bad:
+	$(call expect_failure,$(call utilization,tfb_channel,tests/cases/utilization_dense.def,$(CHANNEL_UTILIZATION),$(CHECK_CELL_LEFS),utilization_dense),'87.1%')
+
+# FLAT TIMING
+# Both levels' routed netlists with their extracted parasitics, the partition
+# under each instance path. Until the sign-off runs have written them, the
+# placed netlists stand in without parasitics.
+SIGNOFF_OUT := build/signoff
+FLAT_CHANNEL_OUT ?= $(SIGNOFF_OUT)/tfb_channel
+FLAT_TOP_OUT ?= $(SIGNOFF_OUT)/tfb_core
+FLAT_ROUTED = $(and $(wildcard $(FLAT_CHANNEL_OUT)/layout/final.v),$(wildcard $(FLAT_TOP_OUT)/layout/final.v))
+FLAT_CHANNEL_NETLIST = $(if $(FLAT_ROUTED),$(FLAT_CHANNEL_OUT)/layout/final.v,build/tfb_channel/place/tfb_channel.v)
+FLAT_TOP_NETLIST = $(if $(FLAT_ROUTED),$(FLAT_TOP_OUT)/layout/final.v,build/tfb_core/place/tfb_core.v)
+flat_spef = $(if $(FLAT_ROUTED),$(1)/parasitics/$(2).spef)
+
+FLAT_slow_CORNER := slow_1p08V_125C
+FLAT_fast_CORNER := fast_1p32V_m40C
+FLAT_slow_LIBS := $(PDK_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_SRAM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+FLAT_fast_LIBS := $(PDK_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PDK_SRAM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(PDK_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+FLAT_func_SDC := constraints/tfb_core.sdc
+FLAT_shift_SDC := constraints/tfb_core_shift.sdc
+FLAT_RESULTS := $(foreach run,slow_func slow_shift fast_func fast_shift,$(CHECKS)/flat/$(run).txt)
+
+# Copies of the netlists and parasitics in which no instance shares a net's
+# name, which the timer would misread in the SPEF.
+FLAT_NAMES := $(CHECKS)/flat/names
+flat_copies = $(if $(FLAT_ROUTED),$(foreach corner,slow fast,--spef $(call flat_spef,$(1),$(FLAT_$(corner)_CORNER)) $(FLAT_NAMES)/$(2)_$(corner).spef))
+
+$(FLAT_NAMES)/done: FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	python3 scripts/flat_names.py $(FLAT_CHANNEL_NETLIST) $(FLAT_NAMES)/channel.v $(call flat_copies,$(FLAT_CHANNEL_OUT),channel)
+	python3 scripts/flat_names.py $(FLAT_TOP_NETLIST) $(FLAT_NAMES)/top.v $(call flat_copies,$(FLAT_TOP_OUT),top)
+	@touch $@
+
+flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_RESULT=$(3) FLAT_SDC="$(4)" FLAT_LIBS="$(FLAT_$(1)_LIBS)" \
+  FLAT_CHANNEL_NETLIST=$(FLAT_NAMES)/channel.v FLAT_TOP_NETLIST=$(FLAT_NAMES)/top.v \
+  FLAT_CHANNEL_SPEF=$(if $(FLAT_ROUTED),$(FLAT_NAMES)/channel_$(1).spef) \
+  FLAT_TOP_SPEF=$(if $(FLAT_ROUTED),$(FLAT_NAMES)/top_$(1).spef) \
+  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl
+
+$(CHECKS)/flat/%.txt: $(FLAT_NAMES)/done
+	@rm -f $@
+	$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@,$(FLAT_$(word 2,$(subst _, ,$*))_SDC)) \
+	  > $(@D)/$*.log 2>&1 || (grep -v '^Warning' $(@D)/$*.log | tail -20; exit 1)
+	@grep -E '^(slow|fast) ' $(@D)/$*.log
+
+check-flat-timing: $(FLAT_RESULTS)
+	python3 scripts/flat_summary.py --csv $(CHECKS)/flat/boundary.csv $^ > $(CHECKS)/flat/summary.txt; \
+	  status=$$?; cat $(CHECKS)/flat/summary.txt; exit $$status
+
+# The functional constraints with the core clock cut to 4 ns.
+check-flat-timing-bad: $(FLAT_NAMES)/done
+	mkdir -p $(CHECKS)/flat_bad
+	sed -f tests/cases/flat_timing_4ns.sed $(FLAT_func_SDC) > $(CHECKS)/flat_bad/tfb_core_4ns.sdc
+	$(call flat_run,slow,func,$(CHECKS)/flat_bad/slow_func.txt,$(CHECKS)/flat_bad/tfb_core_4ns.sdc) \
+	  > $(CHECKS)/flat_bad/slow_func.log 2>&1
+	$(call expect_failure,python3 scripts/flat_summary.py $(CHECKS)/flat_bad/slow_func.txt,'FAIL flat-timing setup misses')
+
+# CLOCK SKEW
+# From the flat runs. The partition budgets allow 300 ps between the clock
+# arrivals of the two registers of a boundary path.
+CLOCK_SKEW_LIMIT := 0.300
+
+check-clock-skew: $(FLAT_RESULTS)
+	python3 scripts/flat_summary.py --skew $(CLOCK_SKEW_LIMIT) $^
+
+check-clock-skew-bad:
+	$(call expect_failure,python3 scripts/flat_summary.py --skew $(CLOCK_SKEW_LIMIT) tests/cases/clock_skew_late_partition.txt,'clocked 420 ps')
+
+# IR-DROP SPLIT
+IR_CHANNEL_REPORT ?= $(SIGNOFF_OUT)/tfb_channel/report.json
+IR_TOP_REPORT ?= $(SIGNOFF_OUT)/tfb_core/report.json
+
+check-ir-split:
+	python3 scripts/ir_split.py --partition $(IR_CHANNEL_REPORT) --top $(IR_TOP_REPORT)
+
+check-ir-split-bad:
+	$(call expect_failure,python3 scripts/ir_split.py --partition tests/cases/ir_split_partition.json \
+	  --top tests/cases/ir_split_top.json,'tfb_channel over 1.5')

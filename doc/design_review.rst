@@ -64,7 +64,9 @@ First review
      - medium
      - Every SRAM input comes straight from a register, and hold repair adds
        delay cells, counted in the sizes.
-     - minimum-delay report to every SRAM input after hold repair
+     - minimum-delay report to every SRAM input after hold repair, at both
+       corners (channel run record of its sign-off: 264 hold cells, worst
+       ``A_DIN`` +0.062 ns fast)
    * - DR7
      - An 8-cycle latency with two spare stages would move the kick by
        8.3 ns when a stage is added.

@@ -72,7 +72,16 @@ Budgets are in ns as maximum and minimum delay outside the partition, the
 same in functional and shift mode. The flat figures give, for each instance,
 the worst delay outside the partition that flat timing measures with
 extracted parasitics, and the revised budget follows from the worst instance.
-Both are added after the first flat timing run.
+The flat figures come from the first flat timing run
+(``make check-flat-timing``) on the routed partition and the routed top of
+the session's sign-off databases, slow corner, functional mode, with
+extracted parasitics. Flat setup slack was +0.177 ns and hold +0.048 ns, so
+every instance met timing with the first budgets, although the outer
+instances' ADC, DAC, register-request and scan-input figures exceed them.
+
+The revised budget is the worst instance's figure plus 0.3 ns, rounded up
+to 0.05 ns. It is written here but not yet applied: re-closing the partition
+with it and rerunning flat timing is open work.
 
 .. list-table::
    :header-rows: 1
@@ -90,92 +99,92 @@ Both are added after the first flat timing run.
      - in
      - north
      - 3.6 / 0.0
-     -
-     -
-     -
-     -
-     -
+     - 4.852
+     - 3.937
+     - 4.006
+     - 4.918
+     - 5.25
    * - ``dac_kick[15:0]``, ``dac_valid``, ``dac_phase``
      - out
      - south
      - 4.05 / 0.0
-     -
-     -
-     -
-     -
-     -
+     - 4.497
+     - 4.539
+     - 4.536
+     - 4.504
+     - 4.85
    * - ``cfg_valid``
      - in
      - east
      - 5.0 / 0.0
-     -
-     -
-     -
-     -
-     -
+     - 1.249
+     - 0.920
+     - 1.159
+     - 1.136
+     - 1.55
    * - ``cfg_gain[13:0]``, ``cfg_excite``, ``cfg_witness``
      - in
      - east
      - 5.0 / 0.0
-     -
-     -
-     -
-     -
-     -
+     - 3.464
+     - 2.535
+     - 1.857
+     - 3.228
+     - 3.8
    * - ``bunch_valid``, ``bunch_turn``, ``bunch_slot[9:0]``
      - out
      - east
      - 5.0 / -0.1
-     -
-     -
-     -
-     -
-     -
+     - 0.990
+     - 0.268
+     - 0.273
+     - 1.002
+     - 1.35
    * - ``wph_valid``, ``wph_turn``, ``wph_i[15:0]``, ``wph_q[15:0]``
      - out
      - east
      - 5.0 / -0.1
-     -
-     -
-     -
-     -
-     -
+     - 1.397
+     - 0.540
+     - 0.588
+     - 1.262
+     - 1.7
    * - ``osc_load``, ``osc_freq[23:0]``
      - in
      - east
      - 5.0 / 0.0
-     -
-     -
-     -
-     -
-     -
+     - 2.059
+     - 1.235
+     - 1.315
+     - 1.687
+     - 2.4
    * - ``reg_sel``, ``reg_wr``, ``reg_rd``, ``reg_addr[7:0]``, ``reg_wdata[15:0]``
      - in
      - east
      - 5.0 / 0.0
-     -
-     -
-     -
-     -
-     -
+     - 4.969
+     - 3.038
+     - 4.617
+     - 5.250
+     - 5.55
    * - ``reg_ack``, ``reg_rdata[15:0]``
      - out
      - east
      - 5.0 / -0.1
-     -
-     -
-     -
-     -
-     -
+     - 1.014
+     - 0.242
+     - 0.236
+     - 0.963
+     - 1.35
    * - ``chan_ready``
      - out
      - east
      - 5.0 / -0.1
-     -
-     -
-     -
-     -
-     -
+     - 0.787
+     - 0.330
+     - 0.361
+     - 1.150
+     - 1.45
    * - ``chan_id[1:0]``
      - in
      - east
@@ -189,20 +198,20 @@ Both are added after the first flat timing run.
      - in
      - east
      - 5.0 / 0.0
-     -
-     -
-     -
-     -
-     -
+     - 4.699
+     - 4.408
+     - 5.147
+     - 5.933
+     - 6.25
    * - ``scan_out[3:0]``
      - out
      - east
      - 5.0 / -0.1
-     -
-     -
-     -
-     -
-     -
+     - 3.608
+     - 4.915
+     - 4.996
+     - 4.300
+     - 5.3
    * - ``rst_core_n``
      - in
      - east

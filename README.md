@@ -18,32 +18,43 @@ SRAMs in the centre, and the mirrored `u_chan2` and `u_chan3` to the east.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed through global
-placement on their designed floorplans, with scan, and the bench passes on
-the RTL. Clock trees, routing, GDS and the whole sign-off runs are the open
-work, listed below; misses of the whole sign-off runs go into `signoff/pending` with their figures.
+The partition `tfb_channel` is **signed off** (SIGNOFF PASS, 29 checks,
+commit e1d8cf5). The top level `tfb_core` is routed and streamed to GDS,
+with the merged flat GDS, but is **not signed off**: its whole sign-off run
+is open, and its known misses are listed in `signoff/pending`. The design as
+a whole is therefore not signed off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 8.333 ns | placed WNS +0.728 ns (partition), +0.518 ns (top), ideal clocks | trial placement, 7e11037 |
+| Core clock, slow corner, partition | 8.333 ns, setup slack >= 0 | +1.001 ns | partition sign-off, e1d8cf5 |
+| Hold, fast corner, partition | 50 ps uncertainty, slack >= 0 | +0.057 ns | partition sign-off, e1d8cf5 |
+| Flat timing, both levels, all four instances | slack >= 0 at both corners | setup +0.177 ns, hold +0.048 ns | flat timing on the session's routed databases (top uncommitted at the time) |
 | Cycles per bunch | at most 3.0 | 3.0 | bench `test=workload`, c4511e8 |
-| ADC-to-DAC latency | at most 10, exactly 10 for every kick | 10 | bench, every run, c4511e8 |
-| Partition utilization | 52% | 50.1% after placement and repair | trial placement, 7e11037 |
+| ADC-to-DAC latency | at most 10, exactly 10 for every kick | 10 | every bench run, c4511e8 |
+| Partition utilization | 52% | 52.9% routed | `make check-utilization`, e1d8cf5 |
 | Channels between partitions | at most 30 um | 28.8 um | top floorplan, 7e11037 |
+| Static IR drop, partition | 1.5% | 0.094% | partition sign-off, e1d8cf5 |
+| Static IR drop, top | 1.5% | open | |
 | Partition cells | 16,500 planned | 14,623 at first synthesis (`FIR_TAPS` = 5) | first synthesis, 85066a2 |
 | Top cells (own logic) | 12,000 planned | 9,870 at first synthesis | first synthesis, 85066a2 |
-| Hold, fast corner | 50 ps uncertainty | open (no clock tree yet) | |
-| Static IR drop | 1.5% per level, 3% in total | open | |
-| Sign-off | SIGNOFF PASS at every level | open | |
+| Power, one partition, workload | none | 14.8 mW | partition sign-off, e1d8cf5 |
+| Sign-off | SIGNOFF PASS at every level | partition PASS, top open | |
 
-Closed: the specification, the review table, the reference model and
-testbench (15 of 15 bench items, including a random start state), both
-levels' constraints (early sign-off passes at both levels), floorplans and
-placement, and equivalence of the placed partition netlist with its RTL.
+Closed: the specification and review table, the reference model and
+testbench (27 of 30 mutants and 20 of 20 in control logic caught, 99.35% of
+lines and 98.58% of branches), constraints by mode (early sign-off passes at
+both levels), the partition from RTL to a signed-off GDS, and the project's
+own checks (four-state simulation, scan shift through all 20 chains,
+TopMetal2 spacing, utilization, flat timing, clock skew across levels).
 
-Open: clock trees, routing, GDS and the merged flat GDS, the whole sign-off
-runs, flat timing with extracted parasitics and the revised budgets,
-coverage and mutants as sign-off items, and RTL freeze.
+Open:
+- the top's whole sign-off; its known misses are the outer partitions'
+  `wph_*` outputs driving 2.1 mm of wire (up to 365 fF against the view's
+  300 fF), which need a repeater at the top or a stronger pin driver;
+- the IR-drop split check, which needs the top's sign-off report;
+- applying the revised budgets of the budget table, re-closing the
+  partition and rerunning flat timing;
+- RTL freeze, which waits for the top's sign-off.
 
 ## Layout of the repository
 
@@ -73,6 +84,8 @@ in `tools/README.rst`.
     make channel-place    # partition through global placement
     make top-place        # top through global placement
     make early            # early sign-off of the placed partition
+    make channel-signoff # partition to GDS, views and its sign-off
+    make checks           # the project's own checks
     make ci               # the test command
 
 The test command is `make ci`. It runs the sign-off command's lock, design

@@ -6,7 +6,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := channel-place
 .PHONY: FORCE synth channel-synth top-synth channel-floorplan channel-place channel-cts \
   channel-grt channel-route channel-gds channel-views channel-picture channel-signoff \
-  channel-timing early check-floorplan equivalence ci ci-signoff top-early-synth
+  channel-timing early check-floorplan equivalence ci ci-signoff top-early-synth signoff
 
 STAMPS := build/stamps
 
@@ -231,6 +231,12 @@ $(CHANNEL)/equivalence.passed: $(STAMPS)/channel-equivalence.sha $(CHANNEL)/plac
 	rm -f $@
 	$(EQUIVALENCE_COMMAND) $(CHANNEL)/place/tfb_channel.v $(CHANNEL)/synth/stages $(CHANNEL)/equivalence
 	touch $@
+
+# WHOLE SIGN-OFF
+# Every level from a clean checkout to GDS, each level's sign-off run, then
+# the project's own checks, which read those runs' reports.
+signoff: channel-signoff top-signoff
+	$(MAKE) --no-print-directory checks
 
 # CONTINUOUS INTEGRATION
 # Each step prints one line, and the run ends with a count of passed steps.

@@ -18,6 +18,7 @@ export SDC_FILE ?= $(TFB_ROOT)/constraints/tfb_core.sdc
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) \
                          $(CHANNEL_VIEWS)/tfb_channel.lef
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(TFB_FLOW)/parasitics.tcl
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
                         $(CHANNEL_VIEWS)/tfb_channel_slow.lib
@@ -52,3 +53,35 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(TFB_FLOW)/boundary_wires.tcl
 export POST_GLOBAL_PLACE_TCL = $(TFB_FLOW)/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TFB_FLOW)/place_repair.tcl
+
+# CLOCK TREE
+# The flow's own repair after the tree is skipped: the hook reads the
+# constraints again once the tree exists and repairs setup and hold then.
+# Leaves drive 8 pins at most, the kit's fanout limit.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+export PRE_CTS_TCL = $(TFB_FLOW)/clock_trunk.tcl
+export POST_CTS_TCL = $(TFB_FLOW)/after_clock_tree.tcl
+export TOP_CONSTRAINTS = $(TFB_ROOT)/constraints/tfb_core.sdc
+
+# REPAIR MARGINS
+# Setup keeps 0.2 ns for the detailed routes, which put one read-data path
+# 0.7 ns behind its global-route estimate. Sign-off's fast corner, with the
+# minimum RC, read hold at the SRAM data inputs 0.14 ns below the flow's
+# extraction, so hold is repaired with 0.2 ns in hand.
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.2
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TFB_FLOW)/before_global_route.tcl
+
+# DETAILED ROUTE AND FILL
+export POST_DETAIL_ROUTE_TCL = $(TFB_FLOW)/after_detailed_route.tcl
+# Filler cells only, since the kit's decap cells break M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# GDS
+# The partition's own layout goes into the top's GDS, so that its cell there
+# equals the partition's GDS.
+export CHANNEL_GDS ?= $(TFB_ROOT)/build/tfb_channel/final/tfb_channel.gds
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds) $(CHANNEL_GDS)

@@ -1,0 +1,90 @@
+Top route and the outer partitions' outputs
+===========================================
+
+The top went from the placed database through the clock tree, global and
+detailed route, filler cells and the GDS in about a minute on four threads,
+with the routed partition's views. The router left no violations, and the
+global route no overflow beyond the layer adjustments (73 gcell edges over
+the adjusted capacity, all with free tracks).
+
+Outputs of the outer partitions
+-------------------------------
+
+Each output of ``u_chan0`` and ``u_chan3`` that the top uses is a kept wire
+of 2.1 mm to a register in the top region. At placement 101 pins were over
+their limits, almost all ``wph_*`` against the view's 0.30 pF:
+
+::
+
+    u_chan0/wph_i[3]                        0.30    0.50   -0.20 (VIOLATED)
+    g_witness[0].u_sum.i_q[15]$_DFF_PP0_/D    2.51    3.00   -0.49 (VIOLATED)
+
+A buffer on each such net now stands at the edge of the top region facing
+the partition, level with its pin (``boundary_wires.tcl`` makes it, and
+``after_global_place.tcl`` moves it there after global placement). The pin
+then drives only the 1.1 mm across the inner partition. That left 18 misses
+at placement and, at sign-off, 7 pins over at the slow corner:
+
+::
+
+    fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_chan3/wph_i[13] 419.7 fF (at most 300),
+        u_chan3/wph_i[15] 385.7 fF (at most 300)
+
+Two things remain, neither of which the top can mend alone:
+
+- The routed view gives the ``wph_i`` outputs 0.13 to 0.17 pF of their own
+  (``wph_q`` and the other outputs 0.002 to 0.05 pF). Inside the partition
+  the output buffer of ``wph_i[11]`` stands about 700 um from its pin.
+- The pins of a partition's top-facing edge are 4.2 um apart, against the
+  4 um TopMetal2 pitch less the straps. Over ``u_chan2`` the 34 ``wph`` nets
+  of ``u_chan3`` need every track of their 140 um band, so some climb to
+  TopMetal2 up to 240 um away in the channel. ``u_chan3/wph_i[13]`` took
+  232 um of Metal2 down the channel and 237 um of TopMetal1 back up.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Nets of 128 longer than 1.4 mm
+     - Flow cap misses
+     - Sign-off cap misses (slow)
+   * - TopMetal2 spacing x3 on these nets
+     - 93
+     - 8
+     - -
+   * - plain, layer adjustment 0.15 on the top metals
+     - 41
+     - 8
+     - 10
+   * - plain, no adjustment on the top metals
+     - 51
+     - 4
+     - 10
+   * - as above, with the corner spread
+     - -
+     - 6
+     - 7
+
+The wider spacing took tracks that the band did not have, so we dropped it.
+Giving TopMetal1 and TopMetal2 their whole capacity brought the edges over
+the adjusted capacity from 549 to 85.
+
+Parasitics
+----------
+
+``parasitics.tcl`` gives every stage the sign-off spread (capacitance x1.12
+slow, x0.88 fast, 20 ohms a via), with the top metals' figures from the
+technology LEF. Sign-off setup went from +0.381 to +0.560 ns, and hold from
++0.068 to +0.058 ns, against +0.569 and +0.127 ns in the flow's own
+extraction.
+
+Antennas
+--------
+
+724 diodes stand beside the partitions' inputs and beside the top's gates
+that the partitions drive, and the routed view now states its inputs' gate
+areas, so the flow's check counts them. It ended with no violation after
+the router's repair (3 jumpers, 13 diodes).

@@ -10,11 +10,13 @@ once per turn. The core is four instances of the channel partition
 `tfb_channel` and a top level `tfb_core`, with 20 SRAMs and an AHB-Lite
 register port.
 
-![tfb_core after global placement](runs/tfb_core_placed.png)
+![tfb_core routed](runs/tfb_core_small.png)
 
-The strip above is the top level after global placement (commit 7e11037):
-`u_chan0` and `u_chan1` to the west, the top's configuration and tune-log
-SRAMs in the centre, and the mirrored `u_chan2` and `u_chan3` to the east.
+The strip above is the routed top level with the four partitions as
+macros (run record of the top's route): `u_chan0` and `u_chan1` to the west,
+the top's configuration and tune-log SRAMs in the centre, and the mirrored
+`u_chan2` and `u_chan3` to the east. The TopMetal2 buses cross the inner
+partitions.
 
 ## Status
 

@@ -24,7 +24,10 @@ The partition `tfb_channel` is **signed off** (SIGNOFF PASS, 29 checks,
 commit e1d8cf5). The top level `tfb_core` is routed and streamed to GDS,
 with the merged flat GDS, but is **not signed off**: its whole sign-off run
 is open, and its known misses are listed in `signoff/pending`. The design as
-a whole is therefore not signed off.
+a whole is therefore not signed off. A clean clone rebuilt both levels to
+GDS and the merged flat GDS with `make channel-views top-gds flat-gds`, and
+its routed top DEF and partition GDS were identical to the ones signed and
+reported here.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|

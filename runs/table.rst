@@ -63,32 +63,32 @@ figure was not measured at that stage.
      - -
      - tfb_core
      - trunk, tree, partition balance, setup and hold repair (placement estimates, routed partition views)
-     - +0.438
+     - +0.320
      - 0
-     - +0.181
+     - +0.199
      - -
      - -
-     - 232,504
+     - 239,827
    * - top route
      - -
      - tfb_core
      - detailed route and filler cells, flow extraction
-     - +0.569
+     - +0.515
      - 0
-     - +0.127
-     - 0 (73 gcell edges over the adjusted capacity)
+     - +0.161
+     - 0 (22 gcell edges over the adjusted capacity)
      - 0 router
-     - 240,236
-   * - top sign-off timing
+     - 251,225
+   * - top whole sign-off
      - -
      - tfb_core
-     - GDS, sign-off slack, clocks and electrical
-     - +0.560
+     - GDS, first whole sign-off run, 24 checks passed, 10 pins over their load limit
+     - +0.494
      - 0
-     - +0.058 (fast)
+     - +0.123 (fast)
      - -
-     - -
-     - 240,236
+     - 0 router, deck not finished
+     - 251,225
    * - channel first route
      - -
      - tfb_channel

@@ -22,19 +22,20 @@ their limits, almost all ``wph_*`` against the view's 0.30 pF:
 A buffer on each such net now stands at the edge of the top region facing
 the partition, level with its pin (``boundary_wires.tcl`` makes it, and
 ``after_global_place.tcl`` moves it there after global placement). The pin
-then drives only the 1.1 mm across the inner partition. That left 18 misses
-at placement and, at sign-off, 7 pins over at the slow corner:
+then drives only the 1.1 mm across the inner partition. That left 29 misses
+at placement and, at sign-off, 10 pins over at the slow corner:
 
 ::
 
-    fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_chan3/wph_i[13] 419.7 fF (at most 300),
-        u_chan3/wph_i[15] 385.7 fF (at most 300)
+    fail capacitance/func/slow_1p08V_125C: 10 pins over; worst u_chan3/wph_i[12] 365.1 fF (at most 300),
+        u_chan0/wph_i[12] 363.3 fF (at most 300)
 
 Two things remain, neither of which the top can mend alone:
 
-- The routed view gives the ``wph_i`` outputs 0.13 to 0.17 pF of their own
-  (``wph_q`` and the other outputs 0.002 to 0.05 pF). Inside the partition
-  the output buffer of ``wph_i[11]`` stands about 700 um from its pin.
+- The routed view gives twelve of the ``wph_i`` outputs 0.14 to 0.18 pF of
+  their own (``wph_q`` and the other outputs 0.001 to 0.05 pF). Inside the
+  partition the output buffer of ``wph_i[11]`` stands about 700 um from its
+  pin.
 - The pins of a partition's top-facing edge are 4.2 um apart, against the
   4 um TopMetal2 pitch less the straps. Over ``u_chan2`` the 34 ``wph`` nets
   of ``u_chan3`` need every track of their 140 um band, so some climb to
@@ -67,10 +68,19 @@ Trials
      - -
      - 6
      - 7
+   * - repeaters of the twelve heavy pins in the south corridor
+     - -
+     - -
+     - 0 on ``wph``, 1 on ``osc_freq[9]`` (633 fF of 600)
 
 The wider spacing took tracks that the band did not have, so we dropped it.
 Giving TopMetal1 and TopMetal2 their whole capacity brought the edges over
-the adjusted capacity from 549 to 85.
+the adjusted capacity from 549 to 85. The last trial put the repeater of
+each pin with over 0.057 pF of its own at the mouth of the channel in the
+south corridor, about 0.45 mm from the pin (18 of the 128). It cleared the
+``wph`` misses, but the crowded corridor pushed ``osc_freq[9]`` and
+``osc_freq[11]`` round, which broke their load and slew limits and cost
+0.069 ns of setup, so the layout keeps every repeater at the region's edge.
 
 Parasitics
 ----------

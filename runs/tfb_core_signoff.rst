@@ -1,0 +1,56 @@
+First whole sign-off run of the top
+===================================
+
+The run judged the routed top of the route record with the routed and
+signed-off partition views, on four cores. It took 2 h 34 min, nearly all
+of it in DRC with the extra rules, and ended with 24 checks passed:
+
+::
+
+    SIGNOFF FAIL tfb_core (not signed off): 24 passed; failed: structure, crossings, drc, lvs,
+        electrical, levels, record; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, slow corner
+     - +0.494 ns
+   * - Hold slack, fast corner
+     - +0.123 ns
+   * - Clock latency and skew (``clk_core``, slow)
+     - 2.43 ns, 0.142 ns
+   * - Port skew, clock slew (typical)
+     - 0.040 ns, 51 ps
+   * - Static IR drop
+     - 0.069% (0.83 mV) of the top's 1.5%
+   * - Power (bench workload)
+     - 13.1 mW
+   * - Router violations
+     - 0
+   * - Wire length (TopMetal2 of it)
+     - 2.19 m (0.31 m)
+
+Causes
+------
+
+- ``structure`` and ``crossings`` missed entries in the configuration
+  (``ahb_htrans[0]`` unread, and the handshake crossings unlisted). With
+  the entries added, a run of these two checks alone passed (7 of 7, 8 of 8).
+- ``lvs`` and ``levels`` read the partition as unjudged, since the
+  partition's own run finished two minutes after this one had started. A
+  run of these two alone afterwards passed (12 of 12, 1 of 1).
+- ``drc`` for the same reason checked the partitions inside, SRAMs and all.
+  The back-end deck then stopped at 16,384 ``metal1_pin_Offgrid`` markers,
+  all on the Metal1 pins of the kit's SRAMs inside the partitions, which
+  are off the 5 nm grid in the kit's own GDS (256 vertices in each
+  512x64 macro). Three of the six extra-rule decks were killed by the
+  machine's memory limit at 15 to 20 GB each. The front-end, wells and the
+  other three extra decks found nothing.
+- ``electrical`` is the outer partitions' ``wph_i`` load of the route
+  record (10 pins, worst 365 fF of 300).
+- ``record`` has no ``tfb_core`` row in ``runs/signoff.csv`` yet.
+
+A DRC run alone, with the partition now taken as signed off, was started
+after this one.

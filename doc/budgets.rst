@@ -234,3 +234,10 @@ with it and rerunning flat timing is open work.
 Every input is driven by an ``sg13g2_buf_2`` and every output loaded with
 15 fF, at both levels. The top's timing views of the partition are written
 without the driving cell, so that the top counts its own drivers only once.
+
+Each port of the partition has its buffer next to its pin, and each output's
+is an ``sg13g2_buf_4``. With the first budgets, placement had left the
+output buffers beside their registers, up to 700 um inside, so that the
+outer instances' ``wph_i`` pins saw up to 365 fF of wire against the 300 fF
+that an ``sg13g2_buf_1`` allows. The partition's own wire to the pin is now
+buffered inside it, and the pin driver takes up to 1.2 pF.

@@ -39,18 +39,68 @@ from = ["rst_core_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer so that scan controls the reset directly"
 
-# Partition budgets, derived for the outer instance in doc/budgets.rst
+# Partition budgets: the revised budgets of the budget table in the port
+# budgets of the channel partition. The first entry that names a port binds,
+# and the last entry holds the least budgets for the rest.
 [[timing.port]]
 name = "adc_*"
-input_ns = [0.0, 3.6]
+input_ns = [0.0, 5.25]
 
 [[timing.port]]
 name = "dac_*"
-output_ns = [0.0, 4.05]
+output_ns = [0.0, 4.85]
+
+[[timing.port]]
+name = "cfg_gain*"
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "cfg_excite"
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "cfg_witness"
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "osc_*"
+input_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "reg_*"
+input_ns = [0.0, 5.55]
+
+[[timing.port]]
+name = "chan_id*"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "wph_*"
+output_ns = [-0.1, 1.7]
+
+[[timing.port]]
+name = "chan_ready"
+output_ns = [-0.1, 1.45]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 6.25]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 6.25]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 6.25]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [-0.1, 5.3]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 5.0]
-output_ns = [-0.1, 5.0]
+input_ns = [0.0, 1.55]
+output_ns = [-0.1, 1.35]
 driver = "sg13g2_buf_2"
 load_ff = 15

@@ -78,6 +78,9 @@ set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # The acknowledge, its read data and core ready return the same way.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-# The first stage of each handshake synchronizer may go metastable, so hold
-# into it has no meaning.
-set_false_path -hold -to [get_pins {u_bridge.u_req_sync.stage1*/D u_ahb.u_ack_sync.stage1*/D u_ahb.u_ready_sync.stage1*/D}]
+# Hold across the two clocks has no meaning. The first stage of each
+# handshake synchronizer may go metastable, and the qualified buses are held
+# for two cycles of the capturing clock or more before their request or
+# acknowledge is seen there.
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]

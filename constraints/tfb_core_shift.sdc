@@ -78,6 +78,7 @@ set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # The acknowledge, its read data and core ready return the same way.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-# The first stage of each handshake synchronizer may go metastable, so hold
-# into it has no meaning.
-set_false_path -hold -to [get_pins {u_bridge.u_req_sync.stage1*/D u_ahb.u_ack_sync.stage1*/D u_ahb.u_ready_sync.stage1*/D}]
+# Hold across the two clocks has no meaning, as in functional mode. While
+# the chains shift, no scan flop takes its functional input either.
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]

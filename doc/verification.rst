@@ -318,45 +318,117 @@ reaches what is left:
 Mutants
 ~~~~~~~
 
-The mutants check catches 27 of the 30 mutants drawn over all modules
-(90%, at least 85% required) and all 20 drawn in control logic (100%, at
-least 70%), and proves two more equivalent. The survivors of the previous run
-got the tests named here, or cannot be shown at any output:
+Each level draws its own mutants from its own RTL, and both are judged with
+this bench. The partition's mutants sit in all four channels at once
+(``dut.u_chan0`` to ``dut.u_chan3``). A mutant number belongs to one level's
+draw, so the same number names different mutants at the two levels.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
+   * - Level
+     - All modules (at least 85%)
+     - Control logic (at least 70%)
+     - Proved equivalent
+   * - ``tfb_core``
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
+     - 2
+   * - ``tfb_channel``
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+     - 3
+
+The survivors of earlier runs got the tests named here, or cannot be shown at
+any output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
      - Change
      - Outcome
-   * - 6
+   * - top
+     - 6
      - ``INTEG[0]`` is not cleared when tracker bit 0 is cleared
      - caught by workload, which reads ``INTEG`` after turning the tracker off
-   * - 16
+   * - top
+     - 16
      - the tune log's read-done flag of beam 0 loses its reset
      - survives. The flag is loaded from a register that is reset, and a core
        reset lasts at least four ``clk_core`` cycles, so it is 0 well before
        the reset ends and no output can show the change.
-   * - 18
+   * - top
+     - 18
      - the clock gate of ``COEF[3]`` of channel 2 gets the inverted clock
      - survives. The register then loads on the falling edge, so the FIR
        sees the new coefficient one cycle earlier than in the unchanged
-       design, and in both it is in place before the bus transfer ends. The specification does not fix
-       which bunch in flight during the write sees it, so the bench never
-       writes coefficients under traffic.
-   * - 21
+       design, and in both it is in place before the bus transfer ends. The
+       specification does not fix which bunch in flight during the write
+       sees it, so the bench never writes coefficients under traffic.
+   * - top
+     - 21
      - the even phasor SRAM of channel 3 has its read enable on during
        writes
      - survives. A write then also loads the macro's read register, but the
        read register is only used in the cycle after a read, and no write
        falls between a read and that use, so no output can show the change.
-   * - 101
+   * - top
+     - 101
      - a tune log read of beam 1 that meets a log write is lost
      - caught by short_turn, where such a read hangs the bus
-   * - 108
+   * - top
+     - 108
      - the engine reloads its phase error in every state, not only once
      - caught by tracker. A target written during the multiplication gives a
        word that belongs to neither the old nor the new target.
+   * - partition
+     - 99
+     - the first stage of the channel's reset synchronizer is stuck released,
+       so the channel leaves reset one cycle early
+     - caught by resets. After a core reset of minimum length, every ADC
+       port shows a marker in the last cycle of the memory clear, which the
+       channel must ignore. The changed channel locks on it and kicks
+       10 cycles later.
+   * - partition
+     - 14
+     - the held witness flag of a configuration entry is inverted in every
+       cycle without a new entry
+     - survives. The output stage uses the held flag only in the cycle after
+       it was loaded, because the top always delivers the entry 4 or 5 cycles
+       after ``bunch_valid``. The flag changes from the second cycle on, when
+       nothing reads it, so no output can show the change.
+   * - partition
+     - 23, 24
+     - the word index of a late ``MEM_DATA`` answer takes the wrong address
+       bit 0
+     - survive, as ``chan_regs.sv`` lines 281 to 294 are never reached from
+       the top (see Coverage). The index serves only a ``MEM_DATA`` read that
+       reaches the channel while its indirect read is still busy.
+   * - partition
+     - 107
+     - the word index of a late ``MEM_DATA`` answer is never loaded
+     - survives, for the same reason as 23 and 24
+
+The marker check of mutant 99 counts the clear from the release through two
+synchronizer stages. The clear then takes the 512 ``clk_core`` cycles that
+follow the second rising edge after ``rst_core_n`` rises, so a marker sampled
+at the 514th edge still falls inside it. The specification does not say in
+which cycle after the release the clear begins, so the bench does not require
+a lock on the marker one cycle later, which the design takes. Core ready cannot
+show this mutant either. It rises two cycles after the last channel is ready
+and still after every clear has finished by the specification's count, which
+gives no exact number of cycles to ready.
+
+The late ``MEM_DATA`` answer cannot be reached from the register port, for
+any ratio of the two clocks. The indirect read is done at most six cycles
+after the channel takes the ``MEM_ADDR`` write, because a bunch occupies at
+most two cycles of every three on each memory pair. The next channel request
+arrives at least eleven cycles after the write, because the request must fall
+and rise again through the core side's two-stage synchronizer before the
+bridge sends it. In the runs at least 15 idle cycles separate the end of an
+indirect read from the next ``MEM_DATA`` read.
 
 Each caught mutant was confirmed by rebuilding the mutant bench with these
 files and repeating the run with ``+signoff_mutant=N``. The bench was

@@ -1611,6 +1611,7 @@ module tfb_core_tb;
     ahb_transfer first;
     ahb_transfer second;
     int slots [$];
+    longint clear_marker;
     power_up();
 
     // from whatever state power-up left, every register and memory row is reset
@@ -1702,6 +1703,21 @@ module tfb_core_tb;
     wait_turns(0, 2);
     stop_all();
     for (int k = 0; k < 4; k++) check_channel_status(k);
+
+    // marker in the last cycle of the clear
+    // The release takes two clk_core edges and the clear the 512 cycles after
+    // them, so a marker sampled at edge 2 + 512 after the release is still
+    // inside the clear and must not lock. The channels lock one turn later.
+    core_reset(4);
+    clear_marker = cycle + 2 + 512;
+    for (int k = 0; k < 4; k++) start_stream(k, clear_marker, 128, PATTERN_RAMP, 0);
+    wait_core_ready();
+    if (cycle + 3 >= clear_marker + 3 * 128) fail("bench stimulus: core ready seen after the marker that should lock");
+    wait_turns(0, 1);
+    wait_slot(0, 20);
+    for (int k = 0; k < 4; k++) check_channel_status(k);
+    stop_all();
+    clear_errors();
   endtask
 
   // Register map, access rules and AHB responses

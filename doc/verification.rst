@@ -141,7 +141,8 @@ are 64 or 128 slots except where a case needs 1,024.
      - Reset values of every register and sample memory rows after power-up.
        Fabric reset alone and core reset alone under traffic, both together
        at their minimum lengths, each followed by an access in the first
-       cycle.
+       cycle. A turn marker in the last cycle of the memory clear after a
+       core reset of minimum length, which no channel may lock on.
    * - ``+test=resets +seed=26 +verilator+rand+reset+2 +verilator+seed+26``
      - 64
      - The same from a random start state of every register and memory.
@@ -224,7 +225,7 @@ Results
 -------
 
 On the RTL as it stands, with Verilator under the sign-off command
-(``signoff run signoff/tfb_core.toml --only lock,design,bench,coverage,mutants -j 3``):
+(``signoff run signoff/tfb_core.toml --only bench,coverage,mutants -j 2``):
 
 .. list-table::
    :header-rows: 1
@@ -233,40 +234,40 @@ On the RTL as it stands, with Verilator under the sign-off command
      - CPU seconds
      - Result
    * - workload
-     - 0.15
+     - 0.17
      - pass
    * - offsets
-     - 0.12
+     - 0.09
      - pass
    * - gaps
-     - 0.45
+     - 0.33
      - pass
    * - core_reset
-     - 0.67
+     - 0.70
      - pass
    * - fabric_reset
-     - 0.21
+     - 0.19
      - pass
    * - tracker
-     - 0.38
+     - 0.51
      - pass
    * - short_turn
-     - 1.15
+     - 1.02
      - pass
    * - relock
-     - 0.06
+     - 0.09
      - pass
    * - resets
-     - 0.19
+     - 0.12
      - pass
    * - resets, random start
      - 0.12
      - pass
    * - registers
-     - 0.24
+     - 0.23
      - pass
    * - all runs
-     - 3.73
+     - 3.56
      -
 
 .. list-table::

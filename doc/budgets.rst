@@ -80,8 +80,9 @@ every instance met timing with the first budgets, although the outer
 instances' ADC, DAC, register-request and scan-input figures exceed them.
 
 The revised budget is the worst instance's figure plus 0.3 ns, rounded up
-to 0.05 ns. It is written here but not yet applied: re-closing the partition
-with it and rerunning flat timing is open work.
+to 0.05 ns. The partition was re-closed with it (run record of the
+partition's re-close), and both levels signed off again before flat timing
+ran a second time.
 
 .. list-table::
    :header-rows: 1
@@ -230,6 +231,133 @@ with it and rerunning flat timing is open work.
      -
      -
      -
+
+Second flat run
+---------------
+
+The second flat timing run (``make check-flat-timing``) read both levels'
+sign-off netlists and extracted parasitics after the re-close, at the slow
+and fast corners in both modes. Setup slack was +0.374 ns (slow, functional)
+and hold slack +0.060 ns (fast, functional), so every instance meets timing
+at both corners. The figures below are the worst delay outside the
+partition at the slow corner in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Revised budget
+     - ``u_chan0``
+     - ``u_chan1``
+     - ``u_chan2``
+     - ``u_chan3``
+     - Within budget
+   * - ``adc_*``
+     - in
+     - 5.25
+     - 4.334
+     - 3.774
+     - 3.751
+     - 4.513
+     - yes
+   * - ``dac_*``
+     - out
+     - 4.85
+     - 4.542
+     - 4.497
+     - 4.496
+     - 4.471
+     - yes
+   * - ``cfg_valid``
+     - in
+     - 1.55
+     - 1.717
+     - 1.057
+     - 1.176
+     - 1.190
+     - no, ``u_chan0`` 0.167 over
+   * - ``cfg_gain[13:0]``, ``cfg_excite``, ``cfg_witness``
+     - in
+     - 3.8
+     - 4.330
+     - 2.591
+     - 1.676
+     - 3.420
+     - no, ``u_chan0`` 0.530 over
+   * - ``bunch_*``
+     - out
+     - 1.35
+     - 1.182
+     - 0.219
+     - 0.219
+     - 0.788
+     - yes
+   * - ``wph_*``
+     - out
+     - 1.7
+     - 1.390
+     - 0.311
+     - 0.291
+     - 1.314
+     - yes
+   * - ``osc_*``
+     - in
+     - 2.4
+     - 1.964
+     - 1.125
+     - 1.310
+     - 1.640
+     - yes
+   * - ``reg_sel``, ``reg_wr``, ``reg_rd``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 5.55
+     - 4.458
+     - 2.400
+     - 2.894
+     - 5.124
+     - yes
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1.35
+     - 0.925
+     - 0.246
+     - 0.240
+     - 0.768
+     - yes
+   * - ``chan_ready``
+     - out
+     - 1.45
+     - 1.039
+     - 0.248
+     - 0.177
+     - 0.886
+     - yes
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``
+     - in
+     - 6.25
+     - 4.702
+     - 4.972
+     - 4.770
+     - 5.446
+     - yes
+   * - ``scan_out[3:0]``
+     - out
+     - 5.3
+     - 2.439
+     - 3.797
+     - 4.478
+     - 4.154
+     - yes
+
+Two groups of ``u_chan0`` are over their revised budgets: ``cfg_valid`` by
+0.167 ns and the configuration entry by 0.530 ns, against 1.249 and
+3.464 ns in the first flat run. The top was placed and routed again on the
+new views, and nothing at the top holds its share to the partition's budget,
+since the top times the partition by its views alone. The partition's own
+paths behind these pins are short, so flat timing still passes. The requirements allow one
+revision, and the budgets stay as revised. A chip that reuses the partition
+in another placement should hold its top to these budgets.
 
 Every input is driven by an ``sg13g2_buf_2`` and every output loaded with
 15 fF, at both levels. The top's timing views of the partition are written

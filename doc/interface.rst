@@ -716,3 +716,13 @@ one cycle of ``cfg_valid`` and the entry on the beam's bus; the entry reaches
 the channel's pin registers 4 or 5 cycles after ``bunch_valid`` leaves its
 register (one cycle more when the beam's other channel asked in the same
 cycle).
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit c4511e8, the last change to ``rtl/``. Both
+levels were taken through layout and sign-off from it, with line coverage of
+99.35% and branch coverage of 98.58% under the testbench. A later change to
+``rtl/`` needs a reason from a sign-off report, a review finding or a failing
+test, named in its commit message, and brings this specification up to date
+first.

@@ -129,3 +129,33 @@ figure was not measured at that stage.
      - 0 (184 gcell edges over the adjusted capacity)
      - 0 router, 0 deck
      - 254,395
+   * - partition re-close
+     - 41dc7ca
+     - tfb_channel
+     - revised budgets and pin buffers, whole sign-off recorded, SIGNOFF PASS
+     - +0.642
+     - 0
+     - +0.069 (fast)
+     - 0 (230 gcell edges over the adjusted capacity)
+     - 0 router, 0 deck
+     - 259,191
+   * - top second sign-off
+     - 2e7a9fc
+     - tfb_core
+     - GDS on the re-closed views, hold cut between clocks, whole sign-off recorded, SIGNOFF PASS
+     - +0.505
+     - 0
+     - +0.107 (fast)
+     - -
+     - 0 router, 0 deck (extra rules not run)
+     - 242,282
+   * - second flat timing
+     - 2e7a9fc
+     - both
+     - both levels' sign-off netlists and parasitics, slow and fast, both modes
+     - +0.374
+     - 0
+     - +0.060 (fast)
+     - -
+     - -
+     - -

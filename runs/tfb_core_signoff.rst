@@ -54,3 +54,59 @@ Causes
 
 A DRC run alone, with the partition now taken as signed off, was started
 after this one.
+
+Second whole run
+----------------
+
+The second run judged the top rebuilt on the re-closed partition's views
+(run record of the partition's re-close), with the hold cut between the two
+clocks and the extra-rule decks left out. The partition's own whole run had
+passed on the same GDS and RTL just before. It took 18 min 37 s on eight
+cores and was recorded:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 259 s
+    PASS  lvs          12 of 12 items passed, 1086 s
+            note: black boxes, not checked inside: tfb_channel (passed in .../signoff/tfb_channel/report.json)
+    PASS  drc          3 of 3 items passed, 1087 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS tfb_core: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - Setup slack, slow corner, func
+     - +0.494 ns
+     - +0.505 ns
+   * - Hold slack, fast corner, func
+     - +0.123 ns
+     - +0.107 ns
+   * - Clock latency and register skew (``clk_core``, slow)
+     - 2.43 ns, 0.142 ns
+     - 2.31 ns, 0.139 ns
+   * - Port skew, clock slew (typical)
+     - 0.040 ns, 51 ps
+     - 0.068 ns, 51 ps
+   * - Static IR drop
+     - 0.069%
+     - 0.079% (0.94 mV)
+   * - Power, bench workload, both levels
+     - 13.1 mW (top alone)
+     - 73.0 mW, of it 62.5 mW in the four partitions and the SRAMs
+   * - Cells, both levels
+     - -
+     - 66,121
+   * - Wire length (TopMetal2 of it)
+     - 2.19 m (0.31 m)
+     - 2.08 m (0.30 m)
+
+Not checked in this run: the kit's extra DRC rules at the top, which the
+partition's run holds on its own GDS, and metal density, since no fill is
+drawn. The mutants check left survivors 16, 18 and 21, which the
+verification plan explains.

@@ -234,8 +234,12 @@ $(CHANNEL)/equivalence.passed: $(STAMPS)/channel-equivalence.sha $(CHANNEL)/plac
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, each level's sign-off run, then
-# the project's own checks, which read those runs' reports.
-signoff: channel-signoff top-signoff
+# the project's own checks, which read those runs' reports. The top is made
+# in a second call, which reads the partition's views once they exist, and
+# after the partition's run, which the top's run takes as its judgement.
+signoff:
+	$(MAKE) --no-print-directory channel-signoff channel-views channel-picture
+	$(MAKE) --no-print-directory top-signoff flat-gds top-pictures
 	$(MAKE) --no-print-directory checks
 
 # CONTINUOUS INTEGRATION

@@ -20,46 +20,56 @@ partitions.
 
 ## Status
 
-The partition `tfb_channel` is **signed off** (SIGNOFF PASS, 29 checks,
-commit e1d8cf5). The top level `tfb_core` is routed and streamed to GDS,
-with the merged flat GDS, but is **not signed off**: its whole sign-off run
-is open, and its known misses are listed in `signoff/pending`. The design as
-a whole is therefore not signed off. A clean clone rebuilt both levels to
-GDS and the merged flat GDS with `make channel-views top-gds flat-gds`, and
-its routed top DEF and partition GDS were identical to the ones signed and
-reported here.
+Both levels are **signed off**: the partition `tfb_channel` (SIGNOFF PASS,
+28 checks) and the top level `tfb_core` with its four partition instances
+(SIGNOFF PASS, 30 checks), after the partition was re-closed once on the
+revised budgets. Flat timing across both levels with extracted parasitics
+passes at the slow and fast corners in both modes for all four instances.
+The RTL is frozen as of c4511e8 (interface specification, section RTL
+freeze). The figures below come from the sign-off runs of commit 2e7a9fc,
+recorded in `runs/signoff.csv`, and from the project's own checks on those
+runs' outputs (`make checks`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, partition | 8.333 ns, setup slack >= 0 | +1.001 ns | partition sign-off, e1d8cf5 |
-| Hold, fast corner, partition | 50 ps uncertainty, slack >= 0 | +0.057 ns | partition sign-off, e1d8cf5 |
-| Flat timing, both levels, all four instances | slack >= 0 at both corners | setup +0.177 ns, hold +0.048 ns | flat timing on the session's routed databases (top uncommitted at the time) |
-| Cycles per bunch | at most 3.0 | 3.0 | bench `test=workload`, c4511e8 |
-| ADC-to-DAC latency | at most 10, exactly 10 for every kick | 10 | every bench run, c4511e8 |
-| Partition utilization | 52% | 52.9% routed | `make check-utilization`, e1d8cf5 |
+| Core clock, slow corner, partition | 8.333 ns, setup slack >= 0 | +0.642 ns | partition sign-off, 2e7a9fc |
+| Hold, fast corner, partition | 50 ps uncertainty, slack >= 0 | +0.069 ns | partition sign-off, 2e7a9fc |
+| Core and fabric clocks, top | setup and hold slack >= 0 | setup +0.505 ns, hold +0.107 ns | top sign-off, 2e7a9fc |
+| Flat timing, both levels, all four instances | slack >= 0 at both corners, revised budgets | setup +0.374 ns, hold +0.060 ns; `u_chan0`'s configuration ports over their budgets (see Open) | second flat run, 2e7a9fc |
+| Cycles per bunch | at most 3.0 | 3.0 | bench `test=workload`, 2e7a9fc |
+| ADC-to-DAC latency | at most 10, exactly 10 for every kick | 10 | every bench run, 2e7a9fc |
+| Partition utilization | 52% | 53.9% routed | `make check-utilization`, 2e7a9fc |
 | Channels between partitions | at most 30 um | 28.8 um | top floorplan, 7e11037 |
-| Static IR drop, partition | 1.5% | 0.094% | partition sign-off, e1d8cf5 |
-| Static IR drop, top | 1.5% | open | |
-| Partition cells | 16,500 planned | 14,623 at first synthesis (`FIR_TAPS` = 5) | first synthesis, 85066a2 |
-| Top cells (own logic) | 12,000 planned | 9,870 at first synthesis | first synthesis, 85066a2 |
-| Power, one partition, workload | none | 14.8 mW | partition sign-off, e1d8cf5 |
-| Sign-off | SIGNOFF PASS at every level | partition PASS, top open | |
+| Static IR drop, partition + top | 3% per rail, 1.5% per level | 0.071% + 0.079% = 0.150% | `make check-ir-split`, 2e7a9fc |
+| Clock skew across the levels | 300 ps at a partition pin | 211 ps (slow), 107 ps (fast) | `make check-clock-skew`, 2e7a9fc |
+| Partition cells | 16,500 planned | 14,624 at synthesis (`FIR_TAPS` = 5) | partition sign-off, 2e7a9fc |
+| Top cells (own logic) | 12,000 planned | 9,857 at synthesis; 66,121 placed over both levels | top sign-off, 2e7a9fc |
+| Power, workload, both levels | none | 73.0 mW (15.0 mW each partition) | top sign-off, 2e7a9fc |
+| Coverage, bench | 90% of lines and branches | 99.35% lines, 98.58% branches | top sign-off, 2e7a9fc |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels | both sign-off runs, 2e7a9fc |
 
 Closed: the specification and review table, the reference model and
-testbench (27 of 30 mutants and 20 of 20 in control logic caught, 99.35% of
-lines and 98.58% of branches), constraints by mode (early sign-off passes at
-both levels), the partition from RTL to a signed-off GDS, and the project's
+testbench, constraints by mode, both levels from RTL to signed-off GDS with
+the merged flat GDS, the budget table with one revision, and the project's
 own checks (four-state simulation, scan shift through all 20 chains,
-TopMetal2 spacing, utilization, flat timing, clock skew across levels).
+TopMetal2 spacing, utilization, flat timing, clock skew across the levels,
+IR-drop split), each seen to fail once on a bad input.
 
-Open:
-- the top's whole sign-off; its known misses are the outer partitions'
-  `wph_*` outputs driving 2.1 mm of wire (up to 365 fF against the view's
-  300 fF), which need a repeater at the top or a stronger pin driver;
-- the IR-drop split check, which needs the top's sign-off report;
-- applying the revised budgets of the budget table, re-closing the
-  partition and rerunning flat timing;
-- RTL freeze, which waits for the top's sign-off.
+Open or unchecked:
+- `u_chan0`'s `cfg_valid` and configuration entry arrive 0.167 ns and
+  0.530 ns later than their revised budgets allow in the second flat run.
+  Flat timing passes, and the requirements allow one revision, so the
+  budgets stand (budget table, section Second flat run).
+- The kit's extra DRC rules were not run at the top, whose six decks need
+  15 to 24 GB each on the flat layout and were killed by the machine's
+  memory limit. The partition's sign-off runs them on its GDS. Metal
+  density was not checked at either level, since no metal fill is drawn.
+- The mutants checks pass (27 of 30 and 20 of 20 at the top, 27 of 30 and
+  19 of 20 in the partition) and leave survivors that the verification
+  plan explains, section Mutants.
+- The locked cell limits (33,000 and 24,000) are twice the requirements'
+  plan (16,500 and 12,000). This is listed in `signoff/pending`, and the
+  size check passes under either figure.
 
 ## Layout of the repository
 
@@ -89,8 +99,10 @@ in `tools/README.rst`.
     make channel-place    # partition through global placement
     make top-place        # top through global placement
     make early            # early sign-off of the placed partition
-    make channel-signoff # partition to GDS, views and its sign-off
+    make channel-signoff  # partition to GDS, views and its sign-off
+    make top-signoff      # top to GDS, flat GDS and its sign-off
     make checks           # the project's own checks
+    make signoff          # every level from a clean checkout, and the checks
     make ci               # the test command
 
 The test command is `make ci`. It runs the sign-off command's lock, design

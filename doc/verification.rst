@@ -305,7 +305,7 @@ reaches what is left:
        ``MEM_ADDR`` write, and the next channel request from the register
        port needs two full handshakes across both synchronizers, over
        30 cycles. The partition's register bus allows it, but the top never
-       drives it that fast.
+       drives it that fast. The partition testbench reaches these lines.
    * - ``core_ahb_slave.sv`` line 130, ``default``
      - Only the five coded states occur.
    * - ``core_clear.sv`` line 27, the stall while a channel reads a
@@ -321,8 +321,10 @@ Mutants
 
 Each level draws its own mutants from its own RTL, and both are judged with
 this bench. The partition's mutants sit in all four channels at once
-(``dut.u_chan0`` to ``dut.u_chan3``). A mutant number belongs to one level's
-draw, so the same number names different mutants at the two levels.
+(``dut.u_chan0`` to ``dut.u_chan3``), and the partition's own testbench
+(see Partition testbench below) judges them as well. A mutant number belongs
+to one level's draw, so the same number names different mutants at the two
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -335,9 +337,13 @@ draw, so the same number names different mutants at the two levels.
      - 27 of 30 (90%)
      - 20 of 20 (100%)
      - 2
-   * - ``tfb_channel``
+   * - ``tfb_channel``, this bench alone
      - 27 of 30 (90%)
      - 19 of 20 (95%)
+     - 3
+   * - ``tfb_channel``, with ``tfb_channel_tb``
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
      - 3
 
 The survivors of earlier runs got the tests named here, or cannot be shown at
@@ -396,21 +402,24 @@ any output:
      - 14
      - the held witness flag of a configuration entry is inverted in every
        cycle without a new entry
-     - survives. The output stage uses the held flag only in the cycle after
-       it was loaded, because the top always delivers the entry 4 or 5 cycles
-       after ``bunch_valid``. The flag changes from the second cycle on, when
-       nothing reads it, so no output can show the change.
+     - survives. The output stage reads the entry five cycles after
+       ``bunch_valid``, from the held flag when the entry came at four cycles
+       and from the pin register when it came at five. The held flag is
+       therefore read only in the cycle after it was loaded, and the change
+       starts one cycle later. Only an entry at three cycles, or a bunch
+       without an entry, would show it, and the Interface specification
+       allows neither.
    * - partition
      - 23, 24
      - the word index of a late ``MEM_DATA`` answer takes the wrong address
        bit 0
-     - survive, as ``chan_regs.sv`` lines 281 to 294 are never reached from
-       the top (see Coverage). The index serves only a ``MEM_DATA`` read that
-       reaches the channel while its indirect read is still busy.
+     - caught by ``tfb_channel_tb``, which reads ``MEM_DATA`` in the cycle
+       after the ``MEM_ADDR`` write is answered. The top never reaches this
+       answer (see Coverage).
    * - partition
      - 107
      - the word index of a late ``MEM_DATA`` answer is never loaded
-     - survives, for the same reason as 23 and 24
+     - caught by ``tfb_channel_tb``, as 23 and 24
 
 The marker check of mutant 99 counts the clear from the release through two
 synchronizer stages. The clear then takes the 512 ``clk_core`` cycles that
@@ -438,3 +447,42 @@ entry, the masking rule, the phasor shift, the ``TURN_LENGTH`` clamp, the
 vectoring start angle, the log's odd half, the excitation shift, the
 blanking length, the slot of the configuration entry and an 11-cycle
 latency). Each was caught by at least one run.
+
+Partition testbench
+^^^^^^^^^^^^^^^^^^^
+
+The partition's sign-off also runs ``tfb_channel_tb``
+(``tb/tfb_channel_tb.sv``) as an extra bench, which counts for coverage
+and mutants but not at a release. It drives one ``tfb_channel`` on its own
+ports, at the pace that the register bus and the configuration entry allow
+and the top never uses. Its one directed run (``+seed=1``, about 1,600
+cycles) holds:
+
+- a core reset of eight cycles, with ``chan_ready`` no earlier than 512 cycles
+  after the release, then the reset values and the ``TURN_LENGTH`` clamp
+- four locked turns of 64 slots with two FIR taps, a gain for every slot,
+  witness and excitation flags, a loaded frequency word, two missing samples
+  and noise on data, valid and marker outside the strobe
+- each configuration entry at the pin registers 4 or 5 cycles after
+  ``bunch_valid``, chosen at random per bunch, with other entries on the
+  shared bus in between
+- a missing strobe after the last turn, which must set ``ERROR`` bit 0 and
+  unlock the channel
+- every ``MEM_DATA`` word of two history rows and one phasor row, each read
+  in the cycle after the ``MEM_ADDR`` write is answered, so that it reaches
+  the channel while the indirect read is busy (one history row is read this
+  way while the channel is locked)
+
+The bench computes the answers from the Interface specification alone. It
+checks every DAC cycle, the slot and marker of every bunch report, every
+witness phasor and start-of-turn report, and every register answer. It ends
+with ``BENCH PASS``, or with ``BENCH FAIL`` and an ``$error``. The run
+passes in Verilator and four-state in the simulator, and takes a few
+milliseconds. It fails in both on copies of ``chan_regs.sv`` with mutant 23,
+24 or 107 made by hand, and the sign-off's repeat of each of these mutant
+runs fails as well.
+
+With ``signoff run signoff/tfb_channel.toml --only bench,coverage,mutants
+-j 3`` and the extra bench added, the partition's lines and branches are
+covered to 100% (484 of 484 and 199 of 199), against 99.2% and 98.5% with
+the top's bench alone.

@@ -104,3 +104,10 @@ input_ns = [0.0, 1.55]
 output_ns = [-0.1, 1.35]
 driver = "sg13g2_buf_2"
 load_ff = 15
+
+# The partition testbench drives the register bus as fast as the
+# partition's ports allow, which the top never does
+[[extra_bench]]
+top = "tfb_channel_tb"
+files = ["tb/tfb_channel_tb.sv"]
+plusargs = ["+seed=1"]

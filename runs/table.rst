@@ -159,3 +159,13 @@ figure was not measured at that stage.
      - -
      - -
      - -
+   * - make signoff
+     - 8209497
+     - both
+     - both whole sign-off runs on the same layouts, with the partition testbench, then every project check; SIGNOFF PASS at both levels
+     - +0.642 / +0.505
+     - 0
+     - +0.069 / +0.107 (fast)
+     - -
+     - 0 router, 0 deck (top: extra rules not run)
+     - 259,191 / 242,282

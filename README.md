@@ -21,32 +21,33 @@ partitions.
 ## Status
 
 Both levels are **signed off**: the partition `tfb_channel` (SIGNOFF PASS,
-28 checks) and the top level `tfb_core` with its four partition instances
-(SIGNOFF PASS, 30 checks), after the partition was re-closed once on the
+29 checks) and the top level `tfb_core` with its four partition instances
+(SIGNOFF PASS, 31 checks), after the partition was re-closed once on the
 revised budgets. Flat timing across both levels with extracted parasitics
 passes at the slow and fast corners in both modes for all four instances.
 The RTL is frozen as of c4511e8 (interface specification, section RTL
-freeze). The figures below come from the sign-off runs of commit 2e7a9fc,
-recorded in `runs/signoff.csv`, and from the project's own checks on those
-runs' outputs (`make checks`).
+freeze). The figures below come from one `make signoff` run at commit
+8209497 (52 minutes on the routed databases of that commit's flow): both
+levels' sign-off runs, whose figures match those recorded in
+`runs/signoff.csv`, and the project's own checks on their outputs.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, partition | 8.333 ns, setup slack >= 0 | +0.642 ns | partition sign-off, 2e7a9fc |
-| Hold, fast corner, partition | 50 ps uncertainty, slack >= 0 | +0.069 ns | partition sign-off, 2e7a9fc |
-| Core and fabric clocks, top | setup and hold slack >= 0 | setup +0.505 ns, hold +0.107 ns | top sign-off, 2e7a9fc |
-| Flat timing, both levels, all four instances | slack >= 0 at both corners, revised budgets | setup +0.374 ns, hold +0.060 ns; `u_chan0`'s configuration ports over their budgets (see Open) | second flat run, 2e7a9fc |
-| Cycles per bunch | at most 3.0 | 3.0 | bench `test=workload`, 2e7a9fc |
-| ADC-to-DAC latency | at most 10, exactly 10 for every kick | 10 | every bench run, 2e7a9fc |
-| Partition utilization | 52% | 53.9% routed | `make check-utilization`, 2e7a9fc |
+| Core clock, slow corner, partition | 8.333 ns, setup slack >= 0 | +0.642 ns | partition sign-off, 8209497 |
+| Hold, fast corner, partition | 50 ps uncertainty, slack >= 0 | +0.069 ns | partition sign-off, 8209497 |
+| Core and fabric clocks, top | setup and hold slack >= 0 | setup +0.505 ns, hold +0.107 ns | top sign-off, 8209497 |
+| Flat timing, both levels, all four instances | slack >= 0 at both corners, revised budgets | setup +0.374 ns, hold +0.060 ns; `u_chan0`'s configuration ports over their budgets (see Open) | second flat run, 8209497 |
+| Cycles per bunch | at most 3.0 | 3.0 | bench `test=workload`, 8209497 |
+| ADC-to-DAC latency | at most 10, exactly 10 for every kick | 10 | every bench run, 8209497 |
+| Partition utilization | 52% | 53.9% routed | `make check-utilization`, 8209497 |
 | Channels between partitions | at most 30 um | 28.8 um | top floorplan, 7e11037 |
-| Static IR drop, partition + top | 3% per rail, 1.5% per level | 0.071% + 0.079% = 0.150% | `make check-ir-split`, 2e7a9fc |
-| Clock skew across the levels | 300 ps at a partition pin | 211 ps (slow), 107 ps (fast) | `make check-clock-skew`, 2e7a9fc |
-| Partition cells | 16,500 planned | 14,624 at synthesis (`FIR_TAPS` = 5) | partition sign-off, 2e7a9fc |
-| Top cells (own logic) | 12,000 planned | 9,857 at synthesis; 66,121 placed over both levels | top sign-off, 2e7a9fc |
-| Power, workload, both levels | none | 73.0 mW (15.0 mW each partition) | top sign-off, 2e7a9fc |
-| Coverage, bench | 90% of lines and branches | 99.35% lines, 98.58% branches | top sign-off, 2e7a9fc |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels | both sign-off runs, 2e7a9fc |
+| Static IR drop, partition + top | 3% per rail, 1.5% per level | 0.071% + 0.079% = 0.150% | `make check-ir-split`, 8209497 |
+| Clock skew across the levels | 300 ps at a partition pin | 211 ps (slow), 107 ps (fast) | `make check-clock-skew`, 8209497 |
+| Partition cells | 16,500 planned | 14,624 at synthesis (`FIR_TAPS` = 5) | partition sign-off, 8209497 |
+| Top cells (own logic) | 12,000 planned | 9,857 at synthesis; 66,121 placed over both levels | top sign-off, 8209497 |
+| Power, workload, both levels | none | 73.0 mW (15.0 mW each partition) | top sign-off, 8209497 |
+| Coverage, bench | 90% of lines and branches | 99.35% lines, 98.58% branches (top); 100% and 100% in the partition with its own testbench | both sign-off runs, 8209497 |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels | both sign-off runs, 8209497 |
 
 Closed: the specification and review table, the reference model and
 testbench, constraints by mode, both levels from RTL to signed-off GDS with
@@ -64,9 +65,11 @@ Open or unchecked:
   15 to 24 GB each on the flat layout and were killed by the machine's
   memory limit. The partition's sign-off runs them on its GDS. Metal
   density was not checked at either level, since no metal fill is drawn.
-- The mutants checks pass (27 of 30 and 20 of 20 at the top, 27 of 30 and
-  19 of 20 in the partition) and leave survivors that the verification
-  plan explains, section Mutants.
+- The mutants checks pass (27 of 30 and 20 of 20 at the top; 29 of 30 and
+  20 of 20 in the partition with its own testbench, 27 of 30 and 19 of 20
+  with the core's testbench alone, which is what binds at a release). The
+  survivors, four in all, change no output that the specification allows
+  (verification plan, section Mutants).
 - The locked cell limits (33,000 and 24,000) are twice the requirements'
   plan (16,500 and 12,000). This is listed in `signoff/pending`, and the
   size check passes under either figure.
@@ -76,7 +79,7 @@ Open or unchecked:
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, synchronizers), `channel/`, `top/` |
-| `tb/` | reference model and self-checking testbench |
+| `tb/` | reference model, the self-checking testbench of the core and the partition's own testbench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, scan, placement and later stages of each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |

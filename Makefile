@@ -239,7 +239,7 @@ $(CHANNEL)/equivalence.passed: $(STAMPS)/channel-equivalence.sha $(CHANNEL)/plac
 # after the partition's run, which the top's run takes as its judgement.
 signoff:
 	$(MAKE) --no-print-directory channel-signoff channel-views channel-picture
-	$(MAKE) --no-print-directory top-signoff flat-gds top-pictures
+	$(MAKE) --no-print-directory top-signoff top-views flat-gds top-pictures
 	$(MAKE) --no-print-directory checks
 
 # CONTINUOUS INTEGRATION

@@ -82,7 +82,38 @@ Test
 Delivered views
 ---------------
 
-``make`` builds the top's and the partition's GDS, the merged flat GDS, the
-LEF, the Liberty timing views (slow, typical, fast), the netlists, SPEF and
-the constraint set by mode, under ``build/``. The status of each is in the
-README.
+``make signoff`` builds these views of both levels under ``build/``, and
+``make top-views`` those of the core alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``tfb_core``
+     - ``tfb_channel``
+   * - GDS
+     - ``tfb_core/final/tfb_core.gds``, and ``tfb_core_flat.gds`` with the
+       partitions merged in
+     - ``tfb_channel/final/tfb_channel.gds``
+   * - LEF
+     - ``tfb_core/views/tfb_core.lef``
+     - ``tfb_channel/views/tfb_channel.lef``
+   * - Liberty (slow, typ, fast)
+     - ``tfb_core/views/tfb_core_CORNER.lib``
+     - ``tfb_channel/views/tfb_channel_CORNER.lib``
+   * - Netlist
+     - ``tfb_core/final/tfb_core.v``
+     - ``tfb_channel/final/tfb_channel.v``
+   * - SPEF (nominal extraction)
+     - ``tfb_core/views/tfb_core.spef``
+     - ``tfb_channel/final/tfb_channel.spef``
+   * - SDC
+     - ``constraints/tfb_core.sdc`` (functional), ``tfb_core_shift.sdc``
+     - ``constraints/tfb_channel.sdc``, ``tfb_channel_shift.sdc``
+
+Each Liberty view is written with one corner loaded, from the functional
+constraints without the ports' driving cell, and it times the partitions by
+their own views. The writer leaves out exceptions with ``-to`` or
+``-through``. In these constraints those are the bounds between the two
+clocks inside the core, which no port arc passes through. No metal fill is
+drawn at either level, so the chip's fill must cover the core.

@@ -1,5 +1,5 @@
 .PHONY: top-floorplan top-place top-congestion top-picture top-early top-cts top-route top-gds \
-  flat-gds top-pictures top-signoff
+  top-views flat-gds top-pictures top-signoff
 
 STAMPS ?= build/stamps
 TOP := build/tfb_core
@@ -16,7 +16,7 @@ TOP_CTS_SCRIPTS := $(addprefix flow/tfb_core/,clock_trunk.tcl clock_arrival.tcl 
 TOP_ROUTE_SCRIPTS := $(addprefix flow/tfb_core/,before_global_route.tcl antennas.tcl after_detailed_route.tcl)
 TOP_REPORT_SCRIPTS := flow/tfb_core/stage_report.tcl
 TOP_SCRIPTS := $(TOP_CONFIG) $(filter-out $(TOP_CTS_SCRIPTS) $(TOP_ROUTE_SCRIPTS) $(TOP_REPORT_SCRIPTS) \
-  flow/tfb_core/picture.tcl,$(sort $(wildcard flow/tfb_core/*.tcl)))
+  flow/tfb_core/picture.tcl flow/tfb_core/views.tcl,$(sort $(wildcard flow/tfb_core/*.tcl)))
 
 # The partition's abstract and timing views come from its own flow.
 TOP_CHANNEL_VIEWS ?= $(abspath build/tfb_channel/views)
@@ -40,6 +40,8 @@ top-floorplan: $(TOP)/floorplan.done
 $(STAMPS)/top-floorplan.sha: FORCE $(TOP)/synth/tfb_core.v
 	$(call content_stamp,$(TOP)/synth/tfb_core.v $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_VIEW_FILES))
 
+# A new floor plan clears the work folder, so the clock tree and the route
+# also follow the placement and the tree by date.
 $(TOP)/floorplan.done: $(STAMPS)/top-floorplan.sha
 	rm -rf $(TOP_WORK)
 	@mkdir -p $(TOP_RESULTS)
@@ -79,7 +81,7 @@ top-cts: $(TOP)/cts.done
 $(STAMPS)/top-cts.sha: FORCE $(TOP)/place/tfb_core.def
 	$(call content_stamp,$(TOP)/place/tfb_core.def $(TOP_CTS_SCRIPTS))
 
-$(TOP)/cts.done: $(STAMPS)/top-cts.sha
+$(TOP)/cts.done: $(STAMPS)/top-cts.sha $(TOP)/place/tfb_core.def
 	rm -f $@
 	$(TOP_FLOW) do-cts > $(TOP)/cts.log 2>&1 || (tail -20 $(TOP)/cts.log; exit 1)
 	$(call top_report,4_cts,$(TOP)/cts)
@@ -93,7 +95,7 @@ top-route: $(TOP)/route.done
 $(STAMPS)/top-route.sha: FORCE $(TOP)/cts.done
 	$(call content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_SCRIPTS))
 
-$(TOP)/route.done: $(STAMPS)/top-route.sha
+$(TOP)/route.done: $(STAMPS)/top-route.sha $(TOP)/cts.done
 	rm -f $@
 	$(TOP_FLOW) do-grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(TOP)/route.log 2>&1 || (tail -20 $(TOP)/route.log; exit 1)
@@ -110,7 +112,7 @@ top-gds: $(TOP)/final/tfb_core.gds
 $(STAMPS)/top-gds.sha: FORCE $(TOP)/route.done
 	$(call content_stamp,$(TOP_RESULTS)/5_route.odb $(TOP_CHANNEL_GDS) flow/tfb_core/gds_copy.py)
 
-$(TOP)/final/tfb_core.gds: $(STAMPS)/top-gds.sha
+$(TOP)/final/tfb_core.gds: $(STAMPS)/top-gds.sha $(TOP)/route.done
 	rm -rf $(@D)
 	$(TOP_FLOW) do-finish do-gds > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
 	@mkdir -p $(@D)
@@ -118,6 +120,25 @@ $(TOP)/final/tfb_core.gds: $(STAMPS)/top-gds.sha
 	cp $(TOP_RESULTS)/6_final.v $(@D)/tfb_core.v
 	cp $(TOP_RESULTS)/6_final.sdc $(@D)/tfb_core.sdc
 	klayout -b -r flow/tfb_core/gds_copy.py -rd source=$(TOP_RESULTS)/6_final.gds -rd target=$@
+
+# HAND-OFF VIEWS
+# The top's abstract, its timing view at each corner, each corner in a
+# session of its own, and its extracted parasitics, for the chip.
+top-views: $(TOP)/views/tfb_core.lef
+
+$(STAMPS)/top-views.sha: FORCE $(TOP)/final/tfb_core.gds
+	$(call content_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/tfb_core/views.tcl \
+	  flow/tfb_channel/corner_spef.tcl $(TOP_SDC) $(TOP_VIEW_FILES))
+
+$(TOP)/views/tfb_core.lef: $(STAMPS)/top-views.sha
+	rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.spef $(@D)/tfb_core.spef
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(TOP_SDC) \
+	    CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) $(LAYOUT_COMMAND) flow/tfb_core/views.tcl > $(@D)/$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	done
 
 # FLAT GDS
 # The partitions' cells are opened into the top cell, so that one cell holds

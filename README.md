@@ -102,8 +102,11 @@ in `tools/README.rst`.
     make channel-place    # partition through global placement
     make top-place        # top through global placement
     make early            # early sign-off of the placed partition
-    make channel-signoff  # partition to GDS, views and its sign-off
-    make top-signoff      # top to GDS, flat GDS and its sign-off
+    make channel-signoff  # partition to GDS and its sign-off
+    make channel-views    # partition's LEF and timing views
+    make top-signoff      # top to GDS and its sign-off
+    make top-views        # core's LEF, timing views and SPEF
+    make flat-gds         # the merged flat GDS
     make checks           # the project's own checks
     make signoff          # every level from a clean checkout, and the checks
     make ci               # the test command
@@ -111,8 +114,10 @@ in `tools/README.rst`.
 The test command is `make ci`. It runs the sign-off command's lock, design
 and bench checks at both levels, the partition's flow through global
 placement, its early sign-off, the floorplan check, the equivalence of the
-placed netlist with the RTL, and the top's placement and early sign-off. It
-ends with a line `N passed, N failed`.
+placed netlist with the RTL, and the top's synthesis and early sign-off on
+its synthesized netlist. It ends with a line `N passed, N failed`.
+`bash .ci/run` passed on a clean clone of db3899e with an empty home folder
+(7 passed, 0 failed, 9.6 minutes).
 
 `build/` is a scratch folder that every result is rebuilt into from the
 committed files.

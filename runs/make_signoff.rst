@@ -33,5 +33,6 @@ release. The survivor is mutant 14, which the verification plan explains.
 ``make checks-bad`` ran afterwards, and each of the seven checks failed on
 its bad input with the expected message (3 min 6 s).
 
-Not run: the kit's extra DRC rules at the top, and metal density at either
-level (no fill is drawn).
+Not run in these whole runs: the kit's extra DRC rules at the top, which
+passed in a drc run of their own (run record of the top's sign-off), and
+metal density at either level, since no fill is drawn.

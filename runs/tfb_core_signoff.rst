@@ -110,3 +110,21 @@ Not checked in this run: the kit's extra DRC rules at the top, which the
 partition's run holds on its own GDS, and metal density, since no fill is
 drawn. The mutants check left survivors 16, 18 and 21, which the
 verification plan explains.
+
+Extra DRC rules, alone
+----------------------
+
+The whole runs leave the extra rules out. To see them on the signed top, a
+copy of the configuration with ``extra_rules = true`` ran the drc check
+alone on one core (``--only drc -j 1``), on the layout of the second whole
+run. On one core the rules ran as a single deck, and passed in
+54 min 31 s:
+
+::
+
+    PASS  drc          3 of 3 items passed, 3269 s
+            note: black boxes, not checked inside: tfb_channel (passed in build/signoff/tfb_channel/report.json)
+            note: density was not checked
+
+The two earlier tries, in the first whole run on four cores and in a drc
+run on three, ran six decks side by side and lost them to the memory limit.

@@ -9,7 +9,8 @@ gds = "build/tfb_core/final/tfb_core.gds"
 # The six extra-rule decks read the flat top, partitions and SRAMs
 # included, at 15 to 24 GB each, and the machine's 48 GB cannot hold two of
 # them: they were killed by the memory limit in both runs that tried. The
-# partition's own sign-off runs them on its GDS.
+# partition's own sign-off runs them on its GDS. A drc run alone on one
+# core, with them on, passed on the signed layout in 55 minutes.
 [decks]
 extra_rules = false
 

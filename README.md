@@ -61,10 +61,13 @@ Open or unchecked:
   0.530 ns later than their revised budgets allow in the second flat run.
   Flat timing passes, and the requirements allow one revision, so the
   budgets stand (budget table, section Second flat run).
-- The kit's extra DRC rules were not run at the top, whose six decks need
-  15 to 24 GB each on the flat layout and were killed by the machine's
-  memory limit. The partition's sign-off runs them on its GDS. Metal
-  density was not checked at either level, since no metal fill is drawn.
+- The top's whole sign-off run leaves out the kit's extra DRC rules, whose
+  six decks need 15 to 24 GB each on the flat layout and were killed by the
+  machine's memory limit when run side by side. A drc run alone on one
+  core with the extra rules on passed on the signed top layout (55 minutes,
+  run record of the top's sign-off), and the partition's sign-off runs them
+  on its GDS. Metal density was not checked at either level, since no metal
+  fill is drawn.
 - The mutants checks pass (27 of 30 and 20 of 20 at the top; 29 of 30 and
   20 of 20 in the partition with its own testbench, 27 of 30 and 19 of 20
   with the core's testbench alone, which is what binds at a release). The

@@ -119,8 +119,8 @@ and bench checks at both levels, the partition's flow through global
 placement, its early sign-off, the floorplan check, the equivalence of the
 placed netlist with the RTL, and the top's synthesis and early sign-off on
 its synthesized netlist. It ends with a line `N passed, N failed`.
-`bash .ci/run` passed on a clean clone of db3899e with an empty home folder
-(7 passed, 0 failed, 9.6 minutes).
+`bash .ci/run` passed on a clean clone of a72072d with an empty home folder
+(7 passed, 0 failed, 8.2 minutes).
 
 `build/` is a scratch folder that every result is rebuilt into from the
 committed files.

@@ -55,3 +55,8 @@ max = 3.0
 [[goal]]
 figure = "bench_kick_latency_cycles"
 max = 10
+
+# Outline from four partitions at 52% utilization, 30 um channels and the top region
+[[goal]]
+figure = "die_area_um2"
+max = 6625000

@@ -86,7 +86,7 @@ if {$free_area <= 0 || $cell_count == 0} {
 
 # RESULT
 set percent [expr {100.0 * $cell_area / $free_area}]
-set summary [format "%s %.1f%% (%d cells, %.0f um2, over core %.0f um2 less %d macros %.0f um2), limits %.0f%% to %.0f%%, from %s" \
+set summary [format "%s %.1f%% (%d cells, %.0f um2, over core %.0f um2 less %d macros %.0f um2), limits %.1f%% to %.1f%%, from %s" \
   $level $percent $cell_count $cell_area $core_area $macro_count $macro_area $lower $upper $def_file]
 if {$percent > $upper || $percent < $lower} {
   puts "FAIL utilization $summary"

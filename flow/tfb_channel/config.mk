@@ -27,9 +27,10 @@ export LAYER_PARASITICS_FILE = $(CHANNEL_FLOW_DIR)/parasitics.tcl
 # Synthesis buffers are taken out before placement, which builds its own.
 export REMOVE_ABC_BUFFERS = 1
 # The outline gives 52% utilization once routed, with the core on the row
-# and site grid (3.78 um by 0.48 um).
-export DIE_AREA = 0 0 1046.4 1050.84
-export CORE_AREA = 4.8 3.78 1041.6 1047.06
+# and site grid (3.78 um by 0.48 um). The plan derives the width from the
+# routed cell area.
+export DIE_AREA = 0 0 1058.88 1050.84
+export CORE_AREA = 4.8 3.78 1054.08 1047.06
 export MAKE_TRACKS = $(CHANNEL_FLOW_DIR)/tracks.tcl
 export FOOTPRINT_TCL = $(CHANNEL_FLOW_DIR)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0

@@ -32,7 +32,8 @@ CHANNEL_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CHANNEL_SCRIPTS := $(CHANNEL_CONFIG) $(addprefix flow/tfb_channel/,tracks.tcl pins.tcl \
   scan_swap.tcl macros.tcl ties.tcl rows.tcl grid.tcl scan_stitch.tcl global_place_repair.tcl \
   parasitics.tcl export.tcl)
-CHANNEL_SDC := constraints/tfb_channel.sdc constraints/tfb_channel_shift.sdc
+BUDGETS := constraints/tfb_channel_budgets.tcl
+CHANNEL_SDC := constraints/tfb_channel.sdc constraints/tfb_channel_shift.sdc $(BUDGETS)
 
 # SYNTHESIS
 synth: channel-synth top-synth
@@ -40,7 +41,7 @@ channel-synth: $(CHANNEL)/synth/tfb_channel.v
 top-synth: build/tfb_core/synth/tfb_core.v
 
 $(STAMPS)/channel-synth.sha: FORCE
-	$(call content_stamp,$(CHANNEL_RTL) constraints/tfb_channel.sdc tools/synth.tcl)
+	$(call content_stamp,$(CHANNEL_RTL) constraints/tfb_channel.sdc $(BUDGETS) tools/synth.tcl)
 
 $(CHANNEL)/synth/tfb_channel.v: $(STAMPS)/channel-synth.sha
 	rm -rf $(@D)
@@ -53,7 +54,7 @@ $(CHANNEL)/synth/tfb_channel.v: $(STAMPS)/channel-synth.sha
 CHANNEL_VIEW := $(CHANNEL)/views/tfb_channel_slow.lib
 
 $(STAMPS)/top-synth.sha: FORCE
-	$(call content_stamp,$(TOP_RTL) constraints/tfb_core.sdc tools/synth.tcl $(wildcard $(CHANNEL_VIEW)))
+	$(call content_stamp,$(TOP_RTL) constraints/tfb_core.sdc $(BUDGETS) tools/synth.tcl $(wildcard $(CHANNEL_VIEW)))
 
 build/tfb_core/synth/tfb_core.v: $(STAMPS)/top-synth.sha
 	rm -rf $(@D)
@@ -93,14 +94,14 @@ $(CHANNEL)/place/tfb_channel.def: $(CHANNEL)/floorplan.done
 # Repair and legal placement, the clock tree, and the setup and hold repair
 # behind it at both corners.
 CHANNEL_CTS_INPUTS := $(addprefix flow/tfb_channel/,clock_tree.mk clock_tree_repair.tcl \
-  sram_inputs.tcl) constraints/tfb_channel_flow.sdc constraints/tfb_channel.sdc
+  sram_inputs.tcl) constraints/tfb_channel_flow.sdc constraints/tfb_channel.sdc $(BUDGETS)
 
 channel-cts: $(CHANNEL_RESULTS)/4_cts.odb
 
 $(STAMPS)/channel-cts.sha: FORCE $(CHANNEL)/place/tfb_channel.def
 	$(call content_stamp,$(CHANNEL_RESULTS)/3_3_place_gp.odb $(CHANNEL_CTS_INPUTS))
 
-$(CHANNEL_RESULTS)/4_cts.odb: $(STAMPS)/channel-cts.sha
+$(CHANNEL_RESULTS)/4_cts.odb: $(STAMPS)/channel-cts.sha $(CHANNEL)/floorplan.done
 	rm -f $@
 	$(CHANNEL_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 	@tail -1 $(CHANNEL_WORK)/reports/ihp-sg13g2/tfb_channel/base/4_sram_inputs.rpt
@@ -108,8 +109,9 @@ $(CHANNEL_RESULTS)/4_cts.odb: $(STAMPS)/channel-cts.sha
 # CHANNEL ROUTING
 # Global route with its repairs and antenna diodes, then detailed route and
 # fill cells. channel-grt stops after the global route, where settings are
-# judged. Each stage's own database is its target, so that a stage runs again
-# when an earlier one has cleared the work folder.
+# judged. Each stage's own database is its target, and each follows a new
+# floor plan by date, because the floor plan clears the work folder and a
+# stage's inputs may come out the same.
 CHANNEL_ROUTE_INPUTS := $(addprefix flow/tfb_channel/,route.mk before_global_route.tcl)
 
 channel-grt: $(CHANNEL_RESULTS)/5_1_grt.odb
@@ -118,14 +120,14 @@ channel-route: $(CHANNEL_RESULTS)/5_route.odb
 $(STAMPS)/channel-grt.sha: FORCE $(CHANNEL_RESULTS)/4_cts.odb
 	$(call content_stamp,$(CHANNEL_RESULTS)/4_cts.odb $(CHANNEL_ROUTE_INPUTS))
 
-$(CHANNEL_RESULTS)/5_1_grt.odb: $(STAMPS)/channel-grt.sha
+$(CHANNEL_RESULTS)/5_1_grt.odb: $(STAMPS)/channel-grt.sha $(CHANNEL)/floorplan.done
 	rm -f $@
 	$(CHANNEL_FLOW) do-5_1_grt
 
 $(STAMPS)/channel-route.sha: FORCE $(CHANNEL_RESULTS)/5_1_grt.odb
 	$(call content_stamp,$(CHANNEL_RESULTS)/5_1_grt.odb $(CHANNEL_ROUTE_INPUTS))
 
-$(CHANNEL_RESULTS)/5_route.odb: $(STAMPS)/channel-route.sha
+$(CHANNEL_RESULTS)/5_route.odb: $(STAMPS)/channel-route.sha $(CHANNEL)/floorplan.done
 	rm -f $@
 	$(CHANNEL_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -142,7 +144,7 @@ $(STAMPS)/channel-gds.sha: FORCE $(CHANNEL_RESULTS)/5_route.odb
 	$(call content_stamp,$(CHANNEL_RESULTS)/5_route.odb $(addprefix flow/tfb_channel/,final_timing.tcl \
 	  corner_spef.tcl sram_inputs.tcl gds_dates.py))
 
-$(CHANNEL_FINAL)/tfb_channel.gds: $(STAMPS)/channel-gds.sha
+$(CHANNEL_FINAL)/tfb_channel.gds: $(STAMPS)/channel-gds.sha $(CHANNEL)/floorplan.done
 	rm -rf $(@D)
 	$(CHANNEL_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@mkdir -p $(@D)
@@ -158,7 +160,8 @@ $(CHANNEL_FINAL)/tfb_channel.gds: $(STAMPS)/channel-gds.sha
 
 # CHANNEL VIEWS
 # Abstract and one timing view for each corner, each corner in a session of
-# its own, for the top's floor plan and synthesis. They come from the routed
+# its own, for the top's floor plan and synthesis, and the partition's share
+# of the cycle behind each pin, which the top's SDCs read. They come from the routed
 # partition, or from the clock tree with CHANNEL_VIEW_STAGE=4_cts.
 CHANNEL_VIEW_STAGE ?= 6_final
 CHANNEL_VIEW_DB := $(CHANNEL_RESULTS)/$(CHANNEL_VIEW_STAGE).odb
@@ -167,8 +170,8 @@ CHANNEL_VIEW_AFTER := $(if $(filter 4_cts,$(CHANNEL_VIEW_STAGE)),$(CHANNEL_VIEW_
 channel-views: $(CHANNEL)/views/tfb_channel.lef
 
 $(STAMPS)/channel-views.sha: FORCE $(CHANNEL_VIEW_AFTER)
-	$(call content_stamp,$(CHANNEL_VIEW_DB) flow/tfb_channel/views.tcl flow/tfb_channel/corner_spef.tcl \
-	  constraints/tfb_channel_flow.sdc constraints/tfb_channel.sdc)
+	$(call content_stamp,$(CHANNEL_VIEW_DB) flow/tfb_channel/views.tcl flow/tfb_channel/share.tcl \
+	  flow/tfb_channel/corner_spef.tcl constraints/tfb_channel_flow.sdc $(CHANNEL_SDC))
 
 $(CHANNEL)/views/tfb_channel.lef: $(STAMPS)/channel-views.sha
 	rm -rf $(@D)
@@ -177,6 +180,14 @@ $(CHANNEL)/views/tfb_channel.lef: $(STAMPS)/channel-views.sha
 	  VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_DB=$(CHANNEL_VIEW_DB) \
 	    $(LAYOUT_COMMAND) flow/tfb_channel/views.tcl > $(@D)/$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    SHARE_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_DB=$(CHANNEL_VIEW_DB) \
+	      $(LAYOUT_COMMAND) flow/tfb_channel/share.tcl > $(@D)/share_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(@D)/share_$${mode}_$$corner.log; exit 1; }; \
+	    tail -1 $(@D)/share_$${mode}_$$corner.log; \
+	  done; \
 	done
 
 # CHANNEL PICTURE

@@ -64,11 +64,81 @@ set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
 set_output_delay {*}$fabric_clock -max 8.0 [get_ports {scan_out[3]}]
 set_output_delay {*}$fabric_clock -min 0.0 [get_ports {scan_out[3]}]
 
+# PARTITION PINS
+# Every pin of each instance is held to the partition's budget (Port budgets
+# of the channel partition, section Budget table). The top times a partition
+# by its view, whose check at a pin includes the partition's own delays
+# behind it. A path through a pin may therefore take the pin's budget plus
+# the partition's share of the cycle behind it, which the partition's views
+# folder gives for each mode, late from the slow corner and early from the
+# fast one.
+if {[info exists ::env(PROJECT_DIR)]} {
+  set constraints_dir $::env(PROJECT_DIR)/constraints
+} else {
+  set constraints_dir [file dirname [file normalize [info script]]]
+}
+source $constraints_dir/tfb_channel_budgets.tcl
+set channel_views [expr {[info exists ::env(CHANNEL_VIEWS)] ? $::env(CHANNEL_VIEWS) : "build/tfb_channel/views"}]
+set share_files [list $channel_views/tfb_channel_share_shift_slow.tcl $channel_views/tfb_channel_share_shift_fast.tcl]
+if {[file exists $channel_views/tfb_channel_slow.lib] && ![get_property [get_cells u_chan0] is_hierarchical]} {
+  foreach file $share_files {
+    if {![file exists $file]} {
+      error "the partition's views have no pin shares ($file)"
+    }
+    source $file
+  }
+  # The pins of these groups are wired to the core's own ports, and chan_id
+  # is tied here.
+  set port_groups {adc dac test_in scan_out}
+  set tied_groups {chan_id}
+  foreach instance {u_chan0 u_chan1 u_chan2 u_chan3} {
+    foreach {group direction max min patterns} $tfb_channel_budgets {
+      if {$group in $tied_groups} {
+        continue
+      }
+      foreach pattern $patterns {
+        foreach pin [get_pins -quiet $instance/$pattern] {
+          regsub {^[^/]*/} [get_full_name $pin] {} port
+          if {![info exists tfb_channel_share_late($port)] || ![info exists tfb_channel_share_early($port)]} {
+            continue
+          }
+          if {[dict exists $tfb_channel_shift_budgets $group]} {
+            lassign [dict get $tfb_channel_shift_budgets $group] max min
+          }
+          set late [expr {$max + $tfb_channel_share_late($port)}]
+          set early [expr {$min + $tfb_channel_share_early($port)}]
+          if {$direction eq "in"} {
+            # Budget plus the partition's share, to the pin
+            set_max_delay $late -to $pin
+            set_min_delay $early -to $pin
+          } elseif {$group ni $port_groups} {
+            # Budget plus the partition's share, through the pin to the top's registers
+            set_max_delay $late -through $pin -to [get_clocks clk_core]
+            set_min_delay $early -through $pin -to [get_clocks clk_core]
+          } else {
+            # A path to a port loses the latency of the port's reference pin
+            # under a path delay, so these count from the partition's clock
+            # pin without latencies: budget plus clock to output.
+            set_max_delay [expr {$max + $tfb_channel_output_late($port)}] -ignore_clock_latency -through $pin -to [get_clocks clk_core]
+            # Budget plus the partition's earliest clock to output
+            set_min_delay [expr {$min + $tfb_channel_output_early($port)}] -ignore_clock_latency -through $pin -to [get_clocks clk_core]
+          }
+        }
+      }
+    }
+  }
+} else {
+  # Before the partition has views it is a black box without arcs, and its
+  # pins have no paths to hold. Flat timing reads it as its netlist and
+  # compares each instance's figures with the budgets instead.
+  puts "tfb_core: the partition is not timed by its views here, so its pins keep no budget in this SDC"
+}
+
 # RAW RESET
 # With the synchronizers bypassed, rst_core_n clears every core register of
 # the top and, through their pins, of the partitions. It is held inactive
 # while the chains shift, so its paths are bounded rather than timed.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay [dict get $tfb_channel_reset_top shift] -ignore_clock_latency -from [get_ports rst_core_n]
 # The tester releases the reset with a whole shift period to spare, so removal is not checked.
 set_false_path -hold -from [get_ports rst_core_n]
 

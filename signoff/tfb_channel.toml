@@ -82,6 +82,28 @@ output_ns = [-0.1, 1.7]
 name = "chan_ready"
 output_ns = [-0.1, 1.45]
 
+# In shift mode the core's scan ports give the tester 8 ns, so the scan
+# pins' budgets are 6 ns larger there.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 12.25]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 12.25]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 12.25]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [-0.1, 11.3]
+
 [[timing.port]]
 name = "scan_en"
 input_ns = [0.0, 6.25]

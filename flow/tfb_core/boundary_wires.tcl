@@ -10,9 +10,11 @@
 # the whole wire to the top's logic exceeds. Such a net gets a repeater in
 # the same way, and after global placement the repeater moves to the top
 # region's edge, so that the pin drives only the wire across the inner
-# partition.
+# partition. The wire into an outer partition's input gets a strong driver
+# likewise, because a register alone gave it over 1 ns of slew.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set driver_master [[ord::get_db] findMaster sg13g2_buf_8]
 set fence [lindex [$block getGroups] 0]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round(2 * $::env(CHANNEL_GAP) * $dbu)}]
@@ -28,10 +30,10 @@ proc local_loads {net} {
   return $loads
 }
 
-proc far_partition_output {net region_box reach} {
+proc far_partition_pin {net region_box reach output} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [[$inst getMaster] getName] eq "tfb_channel"} {
+    if {[$iterm isOutputSignal] == $output && [[$inst getMaster] getName] eq "tfb_channel"} {
       set box [$inst getBBox]
       set gap [expr {max([$region_box xMin] - [$box xMax], [$box xMin] - [$region_box xMax])}]
       return [expr {$gap > $reach}]
@@ -41,6 +43,7 @@ proc far_partition_output {net region_box reach} {
 }
 
 set kept 0
+set driven 0
 set split 0
 set repeated 0
 foreach net [$block getNets] {
@@ -52,7 +55,28 @@ foreach net [$block getNets] {
     continue
   }
 
-  set far [far_partition_output $net $region_box $reach]
+  set far [far_partition_pin $net $region_box $reach 1]
+  if {[far_partition_pin $net $region_box $reach 0]} {
+    set partition_pin ""
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "tfb_channel"} {
+        set partition_pin $iterm
+      }
+    }
+    set name [$net getName]
+    set driver [odb::dbInst_create $block $driver_master ${name}_driver]
+    set wire_net [odb::dbNet_create $block ${name}_wire]
+    $partition_pin disconnect
+    $partition_pin connect $wire_net
+    [$driver findITerm A] connect $net
+    [$driver findITerm X] connect $wire_net
+    $fence addInst $driver
+    $driver setDoNotTouch 1
+    $wire_net setDoNotTouch 1
+    incr driven
+    incr kept
+    continue
+  }
   if {[llength $masters] > 2 || $far} {
     set loads [local_loads $net]
     set name [$net getName]
@@ -71,4 +95,4 @@ foreach net [$block getNets] {
   $net setDoNotTouch 1
   incr kept
 }
-puts "Boundary wires kept whole: $kept, of which $split end in a buffer ($repeated from an outer partition)"
+puts "Boundary wires kept whole: $kept, of which $split end in a buffer ($repeated from an outer partition) and $driven start at a driver into an outer partition"

@@ -4,6 +4,8 @@ export PLATFORM = ihp-sg13g2
 
 TFB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TFB_FLOW = $(TFB_ROOT)/flow/tfb_core
+# The SDCs find the partition's budget file from here
+export PROJECT_DIR := $(TFB_ROOT)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 

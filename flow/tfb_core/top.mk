@@ -20,7 +20,8 @@ TOP_SCRIPTS := $(TOP_CONFIG) $(filter-out $(TOP_CTS_SCRIPTS) $(TOP_ROUTE_SCRIPTS
 
 # The partition's abstract and timing views come from its own flow.
 TOP_CHANNEL_VIEWS ?= $(abspath build/tfb_channel/views)
-TOP_VIEW_FILES = $(wildcard $(TOP_CHANNEL_VIEWS)/tfb_channel.lef $(TOP_CHANNEL_VIEWS)/tfb_channel_*.lib)
+TOP_VIEW_FILES = $(wildcard $(TOP_CHANNEL_VIEWS)/tfb_channel.lef $(TOP_CHANNEL_VIEWS)/tfb_channel_*.lib \
+  $(TOP_CHANNEL_VIEWS)/tfb_channel_share_*.tcl) constraints/tfb_channel_budgets.tcl
 TOP_CHANNEL_GDS := build/tfb_channel/final/tfb_channel.gds
 TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) NUM_CORES=4
@@ -135,7 +136,7 @@ $(TOP)/views/tfb_core.lef: $(STAMPS)/top-views.sha
 	@mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.spef $(@D)/tfb_core.spef
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(TOP_SDC) \
+	  PROJECT_DIR=$(CURDIR) VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(TOP_SDC) \
 	    CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS) $(LAYOUT_COMMAND) flow/tfb_core/views.tcl > $(@D)/$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/$$corner.log; exit 1; }; \
 	done

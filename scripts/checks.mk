@@ -2,18 +2,20 @@
 # What the sign-off command does not measure. Each check exits non-zero on a
 # miss, and each has a bad input in tests/cases whose failure is expected.
 .PHONY: checks checks-bad check-four-state check-scan-shift check-tm2-spacing \
-  check-utilization check-flat-timing check-clock-skew check-ir-split \
+  check-utilization check-flat-timing check-clock-skew check-ir-split check-budget-sources \
   check-four-state-bad check-scan-shift-bad check-tm2-spacing-bad \
-  check-utilization-bad check-flat-timing-bad check-clock-skew-bad check-ir-split-bad
+  check-utilization-bad check-flat-timing-bad check-clock-skew-bad check-ir-split-bad \
+  check-flat-budgets-bad check-budget-sources-bad
 
 CHECKS := build/checks
 CHECK_THREADS := 3
 
 checks: check-four-state check-scan-shift check-tm2-spacing check-utilization \
-  check-flat-timing check-clock-skew check-ir-split
+  check-budget-sources check-flat-timing check-clock-skew check-ir-split
 
 checks-bad: check-four-state-bad check-scan-shift-bad check-tm2-spacing-bad \
-  check-utilization-bad check-flat-timing-bad check-clock-skew-bad check-ir-split-bad
+  check-utilization-bad check-budget-sources-bad check-flat-timing-bad check-flat-budgets-bad \
+  check-clock-skew-bad check-ir-split-bad
 
 # Each check takes up to CHECK_THREADS threads, so they run one at a time,
 # and so do the flat timing sessions.
@@ -87,9 +89,10 @@ check-tm2-spacing-bad:
 	$(call expect_failure,python3 scripts/tm2_spacing.py tests/cases/tm2_too_close.gds,'4.000 um over 100.0 um')
 
 # UTILIZATION
-# The partition is sized to 52%. The top's core is set by the strip that the
-# partitions fill, so it has an upper limit only.
-CHANNEL_UTILIZATION := 40 60
+# The partition is sized to 52%, which a routed figure meets when it rounds
+# to 52. The top's core is set by the strip that the partitions fill, so it
+# has an upper limit only.
+CHANNEL_UTILIZATION := 51.5 52.5
 TOP_UTILIZATION := 0 60
 
 utilization = UTIL_LEVEL=$(1) UTIL_DEF=$(2) UTIL_MIN=$(word 1,$(3)) UTIL_MAX=$(word 2,$(3)) UTIL_LEFS="$(4)" \
@@ -103,6 +106,15 @@ check-utilization:
 
 check-utilization-bad:
 	$(call expect_failure,$(call utilization,tfb_channel,tests/cases/utilization_dense.def,$(CHANNEL_UTILIZATION),$(CHECK_CELL_LEFS),utilization_dense),'87.1%')
+
+# BUDGET SOURCES
+# The partition's SDCs and the top's read the budget file. The partition's
+# sign-off configuration states the same budgets as port limits.
+check-budget-sources:
+	python3 scripts/budget_sources.py $(BUDGETS) signoff/tfb_channel.limits.toml signoff/tfb_channel.toml
+
+check-budget-sources-bad:
+	$(call expect_failure,python3 scripts/budget_sources.py $(BUDGETS) tests/cases/budget_sources_first.toml,'func cfg_bus: cfg_gain')
 
 # FLAT TIMING
 # Both levels' routed netlists with their extracted parasitics, the partition
@@ -140,7 +152,7 @@ $(FLAT_NAMES)/done: FORCE
 	python3 scripts/flat_names.py $(FLAT_TOP_NETLIST) $(FLAT_NAMES)/top.v $(call flat_copies,$(FLAT_TOP_OUT),top)
 	@touch $@
 
-flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_RESULT=$(3) FLAT_SDC="$(4)" FLAT_LIBS="$(FLAT_$(1)_LIBS)" \
+flat_run = PROJECT_DIR=$(CURDIR) FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_RESULT=$(3) FLAT_SDC="$(4)" FLAT_LIBS="$(FLAT_$(1)_LIBS)" \
   FLAT_CHANNEL_NETLIST=$(FLAT_NAMES)/channel.v FLAT_TOP_NETLIST=$(FLAT_NAMES)/top.v \
   FLAT_CHANNEL_SPEF=$(if $(FLAT_ROUTED),$(FLAT_NAMES)/channel_$(1).spef) \
   FLAT_TOP_SPEF=$(if $(FLAT_ROUTED),$(FLAT_NAMES)/top_$(1).spef) \
@@ -155,6 +167,13 @@ $(CHECKS)/flat/%.txt: $(FLAT_NAMES)/done
 check-flat-timing: $(FLAT_RESULTS)
 	python3 scripts/flat_summary.py --csv $(CHECKS)/flat/boundary.csv $^ > $(CHECKS)/flat/summary.txt; \
 	  status=$$?; cat $(CHECKS)/flat/summary.txt; exit $$status
+
+# A tightened budget in a copy of the figures of the last slow functional
+# run of check-flat-timing.
+check-flat-budgets-bad:
+	@mkdir -p $(CHECKS)/flat_bad
+	sed -f tests/cases/flat_budget_tight.sed $(CHECKS)/flat/slow_func.txt > $(CHECKS)/flat_bad/budget_tight.txt
+	$(call expect_failure,python3 scripts/flat_summary.py $(CHECKS)/flat_bad/budget_tight.txt,'cfg_bus: max .* over its budget of 1 ns')
 
 # The functional constraints with the core clock cut to 4 ns.
 check-flat-timing-bad: $(FLAT_NAMES)/done

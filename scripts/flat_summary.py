@@ -3,9 +3,6 @@ import argparse
 import sys
 
 INSTANCES = ["u_chan0", "u_chan1", "u_chan2", "u_chan3"]
-OUTPUTS = {"dac", "bunch", "wph", "reg_out", "chan_ready", "scan_out"}
-GROUPS = ["adc", "dac", "cfg_valid", "cfg_bus", "bunch", "wph", "osc", "reg_in", "reg_out",
-          "chan_ready", "chan_id", "test_in", "scan_out", "rst_core_n"]
 
 
 def number(text):
@@ -26,10 +23,12 @@ def read_results(paths):
             kind = fields[0]
             if kind == "run":
                 run = {"corner": fields[1], "mode": fields[2], "stage": fields[3], "file": path,
-                       "boundary": {}, "clock": {}, "pairs": {}, "unparsed": None, "slack": None}
+                       "boundary": {}, "clock": {}, "pairs": {}, "budget": {}, "unparsed": None, "slack": None}
                 runs[(fields[1], fields[2])] = run
             elif run is None:
                 sys.exit(f"FAIL flat-timing: {path} does not start with a run line")
+            elif kind == "budget":
+                run["budget"][fields[3]] = (fields[4], number(fields[5]), number(fields[6]))
             elif kind == "slack":
                 run["slack"] = [float(value) for value in fields[3:7]]
             elif kind == "clock":
@@ -49,7 +48,7 @@ def read_results(paths):
 def check_complete(runs):
     problems = []
     for key, run in runs.items():
-        if run["slack"] is None or run["unparsed"] is None:
+        if run["slack"] is None or run["unparsed"] is None or not run["budget"]:
             problems.append(f"{run['file']} is incomplete")
         elif run["unparsed"]:
             problems.append(f"{key[0]} {key[1]}: {run['unparsed']} boundary reports could not be read")
@@ -75,23 +74,41 @@ def timing(runs, args):
             problems.append(f"hold misses by {-hold_wns:.3f} ns at {corner} {mode} (TNS {hold_tns:.3f} ns)")
 
     # Budget figures: the worst delay outside each partition instance, as
-    # the partition's input or output delay would state it
-    # The slow corner binds the maximum and the fast corner the minimum
+    # the partition's input or output delay would state it, against the
+    # revised budget, in every corner and mode. The raw reset is held to the
+    # top's bound instead.
     for side, label in (("max", "maximum, from the setup paths"), ("min", "minimum, from the hold paths")):
         for (corner, mode), run in sorted(runs.items()):
-            if not run["boundary"] or corner != ("slow" if side == "max" else "fast"):
+            if not run["boundary"]:
                 continue
-            print()
-            print(f"Outside delay in ns at {corner} {mode}, {label}:")
-            print(f"{'group':12s}{'dir':5s}" + "".join(f"{name:>10s}" for name in INSTANCES))
-            for group in GROUPS:
+            shown = corner == ("slow" if side == "max" else "fast")
+            if shown:
+                print()
+                print(f"Outside delay in ns at {corner} {mode}, {label}:")
+                print(f"{'group':12s}{'dir':5s}{'budget':>8s}" + "".join(f"{name:>10s}" for name in INSTANCES))
+            for group, _ in run["boundary"]:
+                if group not in run["budget"]:
+                    problems.append(f"{corner} {mode}: no budget for {group}")
+            for group, (kind, high, low) in run["budget"].items():
                 cells = run["boundary"].get((group, side), {})
+                limit = high if side == "max" else (None if kind == "bound" else low)
                 values = []
                 for instance in INSTANCES:
-                    value = cells.get(instance, (None, ""))[0]
-                    values.append(f"{value:10.3f}" if value is not None else f"{'-':>10s}")
-                direction = "out" if group in OUTPUTS else "in"
-                print(f"{group:12s}{direction:5s}" + "".join(values))
+                    value, pin = cells.get(instance, (None, ""))
+                    over = False
+                    if value is not None and limit is not None:
+                        excess = value - limit if side == "max" else limit - value
+                        if round(excess, 3) > 0:
+                            over = True
+                            word = "over" if side == "max" else "under"
+                            problems.append(f"{corner} {mode} {instance} {group}: {side} {value:.3f} ns is {excess:.3f} ns "
+                                            f"{word} its budget of {limit:g} ns (at {pin})")
+                    values.append((f"{value:9.3f}" + ("*" if over else " ")) if value is not None else f"{'-':>9s} ")
+                if shown:
+                    budget = f"{limit:8g}" if limit is not None else f"{'-':>8s}"
+                    print(f"{group:12s}{kind:5s}{budget}" + "".join(f"{value:>10s}" for value in values))
+            if shown:
+                print("A * marks a figure beyond its budget.")
 
     if args.csv:
         with open(args.csv, "w") as handle:

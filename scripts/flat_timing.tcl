@@ -193,22 +193,24 @@ if {$routed} {
 # clock arrival of the partition's registers. An output's figure is what
 # the path needs from the last cell inside up to its capture, setup or hold
 # included, moved by the capture register's distance from that mean.
-set groups {
-  adc        in  {adc_data[*] adc_valid adc_turn adc_phase}
-  dac        out {dac_kick[*] dac_valid dac_phase}
-  cfg_valid  in  {cfg_valid}
-  cfg_bus    in  {cfg_gain[*] cfg_excite cfg_witness}
-  bunch      out {bunch_valid bunch_turn bunch_slot[*]}
-  wph        out {wph_valid wph_turn wph_i[*] wph_q[*]}
-  osc        in  {osc_load osc_freq[*]}
-  reg_in     in  {reg_sel reg_wr reg_rd reg_addr[*] reg_wdata[*]}
-  reg_out    out {reg_ack reg_rdata[*]}
-  chan_ready out {chan_ready}
-  chan_id    in  {chan_id[*]}
-  test_in    in  {scan_en test_mode scan_in[*]}
-  scan_out   out {scan_out[*]}
-  rst_core_n in  {rst_core_n}
+# PORT GROUPS AND BUDGETS
+# The groups and budgets come from the partition's budget file, which its
+# SDCs and the top's take as well. The raw reset has the top's bound instead.
+set budget_file [expr {[info exists ::env(FLAT_BUDGETS)] ? $::env(FLAT_BUDGETS) : "constraints/tfb_channel_budgets.tcl"}]
+if {![file exists $budget_file]} {
+  fail "the budget file $budget_file is missing"
 }
+source $budget_file
+set groups {}
+foreach {group direction max min patterns} $tfb_channel_budgets {
+  if {$mode eq "shift" && [dict exists $tfb_channel_shift_budgets $group]} {
+    lassign [dict get $tfb_channel_shift_budgets $group] max min
+  }
+  lappend groups $group $direction $patterns
+  puts $result [join [list budget $corner $mode $group $direction $max $min] \t]
+}
+lappend groups rst_core_n in {rst_core_n}
+puts $result [join [list budget $corner $mode rst_core_n bound [dict get $tfb_channel_reset_top $mode] ""] \t]
 
 proc seconds {value} {
   expr {$value * 1e9}

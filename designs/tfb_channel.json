@@ -61,7 +61,8 @@
       "+test=relock",
       "+test=resets",
       "+test=resets +seed=26 +verilator+rand+reset+2 +verilator+seed+26",
-      "+test=registers"
+      "+test=registers",
+      "+test=live_writes"
     ],
     "instance": "dut.u_chan0"
   },

@@ -52,7 +52,9 @@ A register write whose moment would change the outcome, for example a
 coefficient under traffic or a tracker gain inside an engine window, is
 reported as a stimulus fault, so the outcome of every run is fixed. The one
 exception is the last part of the tracker run, which writes ``TRK_TARGET``
-inside the engine window on purpose (see below).
+inside the engine window on purpose (see below). The live_writes run also
+writes settings under traffic on purpose, as described in Writes under
+traffic.
 
 Where the specification leaves the order free, the bench accepts either
 outcome:
@@ -72,7 +74,10 @@ outcome:
 - a ``TRK_TARGET[k]`` write that meets the engine's work on channel k may
   give the word and integrator of the old target or of the new one. The
   specification gives ``E`` from one value of ``TRK_TARGET[k]`` and does not
-  say which, so the bench accepts both and follows the one it reads.
+  say which, so the bench accepts both and follows the one it reads;
+- in the live_writes run, a bunch that a coefficient, ``EXC_AMP``,
+  ``PH_SHIFT`` or configuration write may reach shows the old or the new
+  outcome as a whole (see Writes under traffic).
 
 Runs
 ----
@@ -153,6 +158,51 @@ are 64 or 128 slots except where a case needs 1,024.
        transfer, IDLE, BUSY and deselected transfers, another slave's wait
        states, back-to-back transfers, configuration memory and tune log. A
        configuration write made in test mode must be lost.
+   * - ``+test=live_writes``
+     - 128
+     - Every slot of all four channels valid, tracker on. Each coefficient
+       and ``EXC_AMP`` of every channel written under traffic, ``PH_SHIFT``
+       between witness slots, configuration words of bunches in flight
+       (witnesses added and removed, gains turned over) and of bunches not
+       in flight, then ``TRK_KP``, ``TRK_KI`` and ``CH_FREQ`` away from the
+       engine's work. Log, registers, configuration and memory rows read
+       back at the end.
+
+Writes under traffic
+~~~~~~~~~~~~~~~~~~~~
+
+The specification ties a register write to the core's acknowledge of it,
+and a configuration write to the memory access, and neither is seen at the
+ports. The bench sees only the bus transfer around them, from the cycle in
+which its address phase is taken (a) to the cycle in which it ends (d),
+about 20 core cycles later. A bunch meets every setting between its ADC
+edge (c) and its kick 10 cycles later (``SETTING_REACH`` in the bench). We
+judge each bunch as follows:
+
+- it must show the old outcome if a >= c + 10, because no stage of the
+  bunch comes after the transfer starts;
+- it must show the new outcome if d <= c, because the write acted before
+  the bunch's first stage;
+- in between it may show either, as a whole: the kick of the old settings
+  or that of the new ones, and never a mix of one entry's gain, excite and
+  witness fields;
+- once a channel has shown the new value of a write, its later bunches
+  must keep it.
+
+The bench announces each write to the model 16 cycles before it issues it,
+so the model computes both outcomes for every bunch that the write may
+reach. The kick shows which one the bunch took, and the model then keeps
+that outcome's phasor row and witness report. Every gain in the run is at
+least 1,024 in magnitude, so that a different FIR output always gives a
+different kick. A ``PH_SHIFT`` write does not change the kick, so a phasor
+row that it may have reached keeps both candidates, and a ``MEM_DATA`` read
+of that row may return either. The run places these writes between witness
+slots, so that every witness report is exact. A stimulus that would leave a
+witness report undecided is reported as a bench fault.
+
+The witness phasors reach the ports through the tracker. With the tracker
+on in every channel, each turn's witness sums give the frequency word that
+the log keeps, and the run reads every log row at the end.
 
 Cases
 -----
@@ -207,6 +257,8 @@ onto the runs as follows.
      - short_turn
    * - SRAMs disabled in test mode
      - registers
+   * - Coefficient, amplitude, shift and configuration writes under traffic
+     - live_writes
 
 Running
 -------
@@ -266,6 +318,9 @@ On the RTL as it stands, with Verilator under the sign-off command
    * - registers
      - 0.23
      - pass
+   * - live_writes
+     - 0.33
+     - pass
    * - all runs
      - 3.56
      -
@@ -282,6 +337,13 @@ On the RTL as it stands, with Verilator under the sign-off command
    * - ``kick_latency_cycles`` (worst kick, every run)
      - at most 10, every kick exactly 10
      - 10
+
+The live_writes row comes from a later bench run (``signoff run
+signoff/tfb_core.toml --only bench -j 4`` with the run added to the bench's
+list), in which all twelve runs passed in 4.89 CPU seconds together. The
+live_writes run takes 31,245 core cycles (260 us simulated) and checks
+7,054 kicks. Its 36 writes left 373 bunches in doubt, of which 163 showed
+the old value, 112 the new value and 98 a kick that both give.
 
 The resets run also passes from 30 other random start states (``+seed=N
 +verilator+rand+reset+2`` for N = 1 to 30). Every run passes four-state in
@@ -346,6 +408,9 @@ levels.
      - 20 of 20 (100%)
      - 3
 
+With live_writes added to the runs, the top's draw gives the same figures
+(``--only mutants``, 27 of 30 and 20 of 20, with 16, 18 and 21 surviving).
+
 The survivors of earlier runs got the tests named here, or cannot be shown at
 any output:
 
@@ -369,11 +434,16 @@ any output:
    * - top
      - 18
      - the clock gate of ``COEF[3]`` of channel 2 gets the inverted clock
-     - survives. The register then loads on the falling edge, so the FIR
-       sees the new coefficient one cycle earlier than in the unchanged
-       design, and in both it is in place before the bus transfer ends. The
-       specification does not fix which bunch in flight during the write
-       sees it, so the bench never writes coefficients under traffic.
+     - survives, also live_writes, which writes ``COEF[3]`` of channel 2
+       under traffic and judges every bunch that the write may reach. The
+       register then loads on the falling edge, so the FIR takes the new
+       coefficient one cycle earlier than in the unchanged design, and at
+       most one bunch changes from the old to the new kick. The
+       specification ties the change to the core's acknowledge, which the
+       ports show only after the acknowledge synchronizer, at the end of a
+       transfer of about 20 cycles. Both designs switch inside that
+       transfer, so both kicks are allowed and no output can show the
+       change.
    * - top
      - 21
      - the even phasor SRAM of channel 3 has its read enable on during
@@ -446,7 +516,11 @@ checked against deliberate faults in the model as well (one angle table
 entry, the masking rule, the phasor shift, the ``TURN_LENGTH`` clamp, the
 vectoring start angle, the log's odd half, the excitation shift, the
 blanking length, the slot of the configuration entry and an 11-cycle
-latency). Each was caught by at least one run.
+latency). Each was caught by at least one run. The live_writes run was
+checked once with ``+live_early``, which makes the bench require the new
+value from one bunch before the window. It failed with 575 mismatches, the
+first on ``dac0`` for the bunch of cycle 5341 (new kick 6077 expected, 4780
+seen).
 
 Partition testbench
 ^^^^^^^^^^^^^^^^^^^

@@ -15,6 +15,7 @@ module tfb_core_tb;
     bit          other_slave;   // a transfer to another slave on the same bus
     int          other_waits;
     bit          checked;       // judged by the bench against the model
+    int          live;          // index of a setting written under traffic, else -1
     bit          done;
     bit          error;
     bit          aborted;
@@ -37,6 +38,7 @@ module tfb_core_tb;
       this.other_slave = 0;
       this.other_waits = 0;
       this.checked = checked;
+      this.live = -1;
       this.done = 0;
       this.error = 0;
       this.aborted = 0;
@@ -220,6 +222,9 @@ module tfb_core_tb;
     bit     valid;
     bit     phase;
     bit     or_zero;   // an error bunch's cycles may also show zero
+    int     doubt;     // a write in flight may have reached the bunch
+    longint new_kick;
+    longint source;    // ADC edge of the bunch
   } dac_expect_t;
 
   dac_expect_t expected [longint];    // key: cycle * 4 + channel
@@ -266,6 +271,9 @@ module tfb_core_tb;
         one.valid = bunch.valid;
         one.phase = i == 0;
         one.or_zero = 0;
+        one.doubt = bunch.doubt;
+        one.new_kick = bunch.new_kick;
+        one.source = at;
         expected[(at + 10 + i) * 4 + longint'(k)] = one;
       end
       push_source(k, at);
@@ -290,6 +298,71 @@ module tfb_core_tb;
     source_3.delete();
   endfunction
 
+  // WRITES UNDER TRAFFIC
+  // The acknowledge that a setting write acts after is hidden inside the core,
+  // so the bench knows only that it falls within the bus transfer.
+  localparam longint SETTING_REACH = 10;            // a bunch meets every setting between its ADC edge and its kick, 10 cycles on
+  localparam longint LIVE_LEAD = SETTING_REACH + 6;  // a write is announced this long before it is issued
+  bit live_early;   // deliberate fault: the model takes each write one bunch before its window
+
+  // The kick of a bunch that a write in flight may have reached must be the
+  // old or the new outcome as a whole. The old one is excluded once the
+  // transfer had ended before the ADC edge, the new one while the transfer
+  // was not yet taken by the last stage. After a channel has shown the new
+  // value, its later bunches must keep it.
+  function automatic longint settle_kick(int k, dac_expect_t want);
+    live_write_t write;
+    longint at;
+    bit may_old;
+    bit may_new;
+    bit is_old;
+    bit is_new;
+    int choice;
+    longint chosen;
+    at = want.source;
+    write = model.live[want.doubt];
+    may_old = !(write.done && write.done_at <= at);
+    may_new = write.taken_at >= 0 && write.taken_at < at + SETTING_REACH;
+    if (live_early && write.taken_at >= 0 && write.taken_at < at + SETTING_REACH + 3) begin
+      may_old = 0;
+      may_new = 1;
+    end
+    is_old = dac_kick[k] == 16'(want.kick);
+    is_new = dac_kick[k] == 16'(want.new_kick);
+    chosen = want.kick;
+    if (is_old && is_new) begin
+      choice = 2;
+      model.live[want.doubt].seen_same++;
+    end else if (is_new && may_new) begin
+      choice = 1;
+      chosen = want.new_kick;
+      model.live[want.doubt].seen_new++;
+      model.live[want.doubt].switched[k] = 1;
+    end else if (is_old && may_old) begin
+      choice = 0;
+      model.live[want.doubt].seen_old++;
+      if (write.switched[k])
+        fail($sformatf("dac%0d kick %0d of the bunch of cycle %0d goes back to the value before the write of %08h to %04h",
+                       k, $signed(dac_kick[k]), at, write.data, write.address));
+    end else begin
+      choice = may_new ? 1 : 0;
+      fail($sformatf("dac%0d kick %0d of the bunch of cycle %0d, expected %s (write of %08h to %04h taken at %0d, done at %0d)",
+                     k, $signed(dac_kick[k]), at,
+                     may_old && may_new ? $sformatf("old %0d or new %0d", want.kick, want.new_kick)
+                     : may_new ? $sformatf("new %0d", want.new_kick) : $sformatf("old %0d", want.kick),
+                     write.data, write.address, write.taken_at, write.done ? write.done_at : longint'(-1)));
+      chosen = longint'($signed(dac_kick[k]));
+    end
+    model.settle(k, at, choice);
+    for (longint i = 1; i < 3; i++) begin
+      if (expected.exists((cycle + i) * 4 + longint'(k))) begin
+        expected[(cycle + i) * 4 + longint'(k)].kick = chosen;
+        expected[(cycle + i) * 4 + longint'(k)].doubt = -1;
+      end
+    end
+    return chosen;
+  endfunction
+
   // DAC MONITOR
   function automatic void check_dac();
     dac_expect_t want;
@@ -304,8 +377,9 @@ module tfb_core_tb;
       if (expected.exists(key)) begin
         want = expected[key];
         expected.delete(key);
+        if (want.doubt >= 0 && want.phase && !$isunknown(dac_kick[k])) want.kick = settle_kick(k, want);
       end else begin
-        want = '{kick: 0, valid: 0, phase: 0, or_zero: 0};
+        want = '{kick: 0, valid: 0, phase: 0, or_zero: 0, doubt: -1, new_kick: 0, source: 0};
       end
       if ($isunknown({dac_kick[k], dac_valid[k], dac_phase[k]})) begin
         if (rst_core_n) fail($sformatf("dac%0d shows an unknown value", k));
@@ -420,6 +494,7 @@ module tfb_core_tb;
         turn = $urandom_range(1) == 1;
       end
       bunch = model.step(k, at, phase, valid, turn, data);
+      while (model.faults.size() > 0) fail({"bench stimulus: ", model.faults.pop_front()});
       expect_bunch(k, at, bunch);
       adc_phase[k] <= phase;
       adc_valid[k] <= valid;
@@ -545,6 +620,7 @@ module tfb_core_tb;
           address_phase.taken_at = cycle;
           address_phase.taken_time = $realtime;
           address_phase.taken_fabric = fabric_cycle;
+          if (address_phase.live >= 0) model.live[address_phase.live].taken_at = cycle;
           if (address_phase.is_transfer()) begin
             data_phase = address_phase;
           end else if (address_phase.other_slave) begin
@@ -578,6 +654,10 @@ module tfb_core_tb;
     t.done_fabric = fabric_cycle;
     t.done = 1;
     transfers_done++;
+    if (t.live >= 0) begin
+      model.live[t.live].done_at = cycle;
+      model.live[t.live].done = 1;
+    end
     if (resp) begin
       transfers_error++;
       if (last_ready || !last_resp) fail($sformatf("ERROR response to %04h without its first cycle", t.address));
@@ -632,7 +712,7 @@ module tfb_core_tb;
     end
     if (wiped) return;
     if (t.write) begin
-      check_race(t);
+      if (t.live < 0) check_race(t);
       model.bus_write(t.address, t.data, t.taken_at, t.done_at);
     end else if (!model.bus_read_ok(t.address, t.rdata, t.taken_at, t.done_at, want)) begin
       fail($sformatf("read of %04h returns %08h, expected%s%s", t.address, t.rdata, want.len() > 0 && want[0] == " " ? "" : " ", want));
@@ -951,6 +1031,12 @@ module tfb_core_tb;
       5: begin
         witness = s == 0 || s == 31 || s == 63;
         return {witness, witness, 14'((s * 97) % 2048 + 256)};
+      end
+      7: begin
+        gain = 14'(1024 + (s * 379 + b * 211) % 2800);
+        witness = s % 32 == 5;
+        excite = s % 64 == 5;
+        return {witness, excite, s % 2 == 1 ? -gain : gain};
       end
       default: return {2'b00, 14'd1024};
     endcase
@@ -1881,6 +1967,139 @@ module tfb_core_tb;
     read32(ADDR_STATUS, data);
   endtask
 
+  // Announce a setting write to the model, then issue it, so that every bunch
+  // that it may reach is judged with both outcomes.
+  task automatic live_write(int address, logic [31:0] data);
+    ahb_transfer t;
+    live_write_t record;
+    @(negedge clk_core);
+    record = '{address: address, data: data, first_at: cycle + 2, taken_at: -1, done_at: -1, done: 0, switched: 0,
+               seen_old: 0, seen_new: 0, seen_same: 0};
+    t = transfer(address, 1, data);
+    t.live = model.live.size();
+    model.live.push_back(record);
+    core_cycles(int'(LIVE_LEAD));
+    issue(t);
+    await(t);
+    if (t.taken_at < record.first_at + SETTING_REACH + 3)
+      fail($sformatf("bench stimulus: write to %04h taken %0d cycles after its announcement", address, t.taken_at - record.first_at));
+  endtask
+
+  function automatic logic [31:0] config_word(int b, int w);
+    return {model.entry[b][2 * w + 1], model.entry[b][2 * w]};
+  endfunction
+
+  // Coefficients, excitation, phasor shift and configuration entries written under traffic (every slot valid)
+  task automatic run_live_writes();
+    int slots [$];
+    logic [31:0] word;
+    longint old_count;
+    longint new_count;
+    longint same_count;
+    power_up();
+    for (int k = 0; k < 4; k++) setup_channel(k, 128, 2, 1800 + 300 * k, 9000, -4000, 2500, 1300, -700);
+    write_config(0, 128, 7);
+    write_config(1, 128, 7);
+    write32(ADDR_TRK_KP, 96);
+    write32(ADDR_TRK_KI, 12);
+    for (int k = 0; k < 4; k++) begin
+      write32(ADDR_TRK_TARGET + 4 * k, 'h3000 + k * 'h1400);
+      write32(ADDR_CH_FREQ + 4 * k, 'h4F5C29 + k * 'h2222);
+    end
+    write32(ADDR_TRK_CTRL, 'hF);
+    start_beams(128, PATTERN_BETATRON, 3000, 1, 5, 7);
+    stream[2].tune = 24'h52F1A9;
+    stream[3].tune = 24'h52F1A9;
+    wait_turns(0, 3);
+
+    // every coefficient, the four channels in turn, back to back
+    wait_slot(0, 8);
+    for (int j = 0; j < FIR_TAPS; j++) begin
+      for (int k = 0; k < 4; k++)
+        live_write(channel_address(k, REG_COEF + j), 32'(16'(model.coef[k][j] + (j % 2 == 0 ? 2600 + 400 * k : -2100 - 300 * k))));
+    end
+
+    // amplitude with the excited slot 69 late in the window, and slot 5 early
+    for (int k = 0; k < 4; k++) begin
+      wait_slot(k, k % 2 == 0 ? 60 : 0);
+      live_write(channel_address(k, REG_EXC_AMP), 32'(6000 + 1500 * k));
+    end
+
+    // phasor shift between witness slots, so that no witness report is in doubt
+    for (int k = 0; k < 4; k++) begin
+      wait_slot(k, k % 2 == 0 ? 38 : 70);
+      live_write(channel_address(k, REG_PH_SHIFT), k % 2 == 0 ? 5 : 0);
+    end
+
+    // entries of bunches in flight: witnesses added at slots 20, 21 and 117,
+    // one removed at slot 101, and every gain of these words turned over
+    for (int b = 0; b < 2; b++) begin
+      wait_slot(2 * b, 12);
+      word = config_word(b, 10);
+      live_write(ADDR_CONFIG + 'h800 * b + 4 * 10, {1'b1, 1'b0, -word[29:16], 1'b1, 1'b1, -word[13:0]});
+    end
+    wait_slot(0, 92);
+    word = config_word(0, 50);
+    live_write(ADDR_CONFIG + 4 * 50, {2'b00, -word[29:16], 2'b00, -word[13:0]});
+    wait_slot(2, 108);
+    word = config_word(1, 58);
+    live_write(ADDR_CONFIG + 'h800 + 4 * 58, {1'b1, 1'b1, -word[29:16], 2'b00, -word[13:0]});
+
+    // entries of bunches not in flight: witness and gain at slots 10, 11 and 110, 111
+    wait_slot(0, 60);
+    for (int b = 0; b < 2; b++) begin
+      word = config_word(b, 55);
+      live_write(ADDR_CONFIG + 'h800 * b + 4 * 55, {1'b1, 1'b0, -word[29:16], 1'b1, 1'b0, -word[13:0]});
+    end
+    for (int b = 0; b < 2; b++) begin
+      word = config_word(b, 5);
+      live_write(ADDR_CONFIG + 'h800 * b + 4 * 5, {1'b1, 1'b1, -word[29:16], 2'b00, -word[13:0]});
+    end
+
+    // tracker gains and base frequencies, away from the engine's work
+    wait_slot(3, 75);
+    write32(ADDR_TRK_KP, 160);
+    write32(ADDR_TRK_KI, 20);
+    write32(ADDR_CH_FREQ, 'h4F0000);
+    write32(ADDR_CH_FREQ + 8, 'h530000);
+    wait_turns(0, 1);
+    wait_slot(0, 100);
+    stop_all();
+
+    // every write met traffic, and the traffic showed both sides
+    old_count = 0;
+    new_count = 0;
+    same_count = 0;
+    foreach (model.live[i]) begin
+      $display("LIVE %04h %08h taken %0d done %0d: old %0d new %0d either %0d", model.live[i].address, model.live[i].data,
+               model.live[i].taken_at - model.live[i].first_at, model.live[i].done_at - model.live[i].first_at,
+               model.live[i].seen_old, model.live[i].seen_new, model.live[i].seen_same);
+      old_count += model.live[i].seen_old;
+      new_count += model.live[i].seen_new;
+      same_count += model.live[i].seen_same;
+    end
+    note($sformatf("%0d live writes, bunches in doubt that showed the old value %0d, the new value %0d, a kick both give %0d",
+                   model.live.size(), old_count, new_count, same_count));
+    if (old_count == 0 || new_count == 0) fail("bench stimulus: the writes under traffic never showed both values");
+
+    check_tracker();
+    check_log(0, 0, int'(model.log_ptr[0]));
+    check_log(1, 0, int'(model.log_ptr[1]));
+    for (int k = 0; k < 4; k++) begin
+      foreach (channel_registers[i]) channel_check(k, channel_registers[i]);
+    end
+    for (int w = 0; w < 64; w++) begin
+      check32(ADDR_CONFIG + 4 * w);
+      check32(ADDR_CONFIG + 'h800 + 4 * w);
+    end
+    slots = '{5, 10, 11, 20, 21, 38, 44, 50, 69, 70, 76, 82, 100, 101, 116, 117};
+    for (int k = 0; k < 4; k++) begin
+      check_rows(k, 1, slots);
+      check_rows(k, 0, slots);
+      check_channel_status(k);
+    end
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -1897,6 +2116,7 @@ module tfb_core_tb;
     void'($value$plusargs("fabric_ns=%f", fabric_period));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
+    live_early = $test$plusargs("live_early");
     void'($urandom(seed));
     fabric_offset = real'($urandom_range(1000)) / 1000.0 * fabric_period;
     cancel_after_error = 0;
@@ -1958,6 +2178,7 @@ module tfb_core_tb;
       "relock": run_relock();
       "resets": run_resets();
       "registers": run_registers();
+      "live_writes": run_live_writes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

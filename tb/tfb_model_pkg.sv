@@ -165,7 +165,39 @@ package tfb_model_pkg;
     int     slot;
     bit     valid;
     longint kick;
+    int     doubt;       // index of a write in flight that may reach the bunch, else -1
+    longint new_kick;    // the kick if that write reaches it
   } bunch_t;
+
+  // A setting written under traffic. The bench fills in the transfer's times.
+  typedef struct {
+    int          address;
+    logic [31:0] data;
+    longint      first_at;    // first ADC edge judged after the write was announced
+    longint      taken_at;
+    longint      done_at;
+    bit          done;
+    bit [3:0]    switched;    // channel k has shown the new value
+    longint      seen_old;
+    longint      seen_new;
+    longint      seen_same;
+  } live_write_t;
+
+  // What one bunch leaves behind besides its kick.
+  typedef struct {
+    int          slot;
+    longint      kick;
+    bit          valid;
+    logic [63:0] row;
+    logic [63:0] row_other;   // from the other candidate of the phasor row
+    bit          two_rows;
+    bit          report;
+    longint      report_i;
+    longint      report_q;
+    bit          report_unsure;
+    bit          fir_saturated;
+    bit          kick_saturated;
+  } outcome_t;
 
   class core_model;
 
@@ -182,6 +214,8 @@ package tfb_model_pkg;
     // CHANNEL MEMORIES
     logic [63:0] history [4][SLOTS];
     logic [63:0] phasor [4][SLOTS];
+    logic [63:0] phasor_other [4][SLOTS];   // the row if a write in doubt went the other way
+    bit          phasor_two [4][SLOTS];
     longint      written_at [4][2][SLOTS];
     logic [63:0] written_over [4][2][SLOTS];
 
@@ -263,6 +297,12 @@ package tfb_model_pkg;
     longint last_bunch_at [4];
     longint last_closing_at [4];
 
+    // WRITES UNDER TRAFFIC
+    live_write_t live [$];
+    outcome_t    held_old [longint];   // key: ADC edge * 4 + channel
+    outcome_t    held_new [longint];
+    string       faults [$];           // stimulus that leaves an outcome the bench cannot judge
+
     function new();
       for (int k = 0; k < 4; k++) begin
         freq_seen[k] = new(0);
@@ -302,6 +342,8 @@ package tfb_model_pkg;
         for (int s = 0; s < SLOTS; s++) begin
           history[k][s] = 0;
           phasor[k][s] = 0;
+          phasor_other[k][s] = 0;
+          phasor_two[k][s] = 0;
           written_at[k][0][s] = -(longint'(1) << 40);
           written_at[k][1][s] = -(longint'(1) << 40);
           written_over[k][0][s] = 0;
@@ -356,6 +398,8 @@ package tfb_model_pkg;
         log_ptr[b] = 0;
         log_ptr_seen[b].set(at, 0);
       end
+      held_old.delete();
+      held_new.delete();
       trk_ctrl = 0;
       trk_kp = 0;
       trk_ki = 0;
@@ -548,68 +592,214 @@ package tfb_model_pkg;
     endfunction
 
     // BUNCH ARITHMETIC
+    function outcome_t evaluate(int k, int s, bit valid, longint taps [FIR_TAPS], longint coefs [FIR_TAPS],
+                                logic [15:0] config_entry, longint amplitude, longint shift);
+      outcome_t result;
+      longint gain;
+      bit excite;
+      longint fir_sum;
+      longint fir_out;
+      longint excitation;
+      longint total;
+      longint mix_i;
+      longint mix_q;
+      logic [63:0] rows [2];
+      longint report_i [2];
+      longint report_q [2];
+      int count;
+      result = '{default: 0};
+      result.slot = s;
+      gain = wrap(longint'(config_entry[13:0]), 14);
+      excite = config_entry[15] & config_entry[14];
+      fir_sum = 0;
+      for (int j = 0; j < FIR_TAPS; j++) fir_sum += coefs[j] * taps[j];
+      fir_out = sat16(fir_sum >>> 14);
+      excitation = (amplitude * sine[k]) >>> 15;
+      total = ((fir_out * gain) >>> 10) + (excite ? excitation : 0);
+      result.valid = valid;
+      result.kick = valid ? sat16(total) : 0;
+      result.fir_saturated = valid && fir_out != fir_sum >>> 14;
+      result.kick_saturated = valid && result.kick != total;
+      if (!valid) return result;
+
+      // phasor row and witness report, from each candidate of the row
+      mix_i = fir_out * cosine[k];
+      mix_q = fir_out * sine[k];
+      count = phasor_two[k][s] ? 2 : 1;
+      for (int c = 0; c < count; c++) begin
+        logic [63:0] base;
+        longint average_i;
+        longint average_q;
+        base = c == 0 ? phasor[k][s] : phasor_other[k][s];
+        average_i = wrap(longint'(base[31:0]), 32);
+        average_q = wrap(longint'(base[63:32]), 32);
+        average_i = wrap(average_i + ((mix_i - average_i) >>> shift), 32);
+        average_q = wrap(average_q + ((mix_q - average_q) >>> shift), 32);
+        rows[c] = {average_q[31:0], average_i[31:0]};
+        report_i[c] = wrap(average_i >>> 16, 16);
+        report_q[c] = wrap(average_q >>> 16, 16);
+      end
+      result.row = rows[0];
+      result.row_other = rows[count - 1];
+      result.two_rows = rows[count - 1] != rows[0];
+      result.report = config_entry[15];
+      result.report_i = report_i[0];
+      result.report_q = report_q[0];
+      result.report_unsure = config_entry[15] && (report_i[count - 1] != report_i[0] || report_q[count - 1] != report_q[0]);
+      return result;
+    endfunction
+
     function bunch_t process(int k, longint at, bit valid, longint data);
       bunch_t result;
       int b;
       int s;
-      logic [15:0] config_entry;
-      longint gain;
-      bit excite;
-      bit witness;
+      int doubt;
       longint taps [FIR_TAPS];
+      longint coefs [FIR_TAPS];
+      logic [15:0] config_entry;
+      longint amplitude;
+      longint shift;
       logic [63:0] word;
-      longint fir_sum;
-      longint fir_out;
-      longint excitation;
-      longint mix_i;
-      longint mix_q;
-      longint average_i;
-      longint average_q;
+      outcome_t now;
+      outcome_t other;
       b = k / 2;
       s = slot[k];
-      config_entry = entry[b][s];
-      gain = wrap(longint'(config_entry[13:0]), 14);
-      excite = config_entry[15] & config_entry[14];
-      witness = config_entry[15];
       word = history[k][s];
       taps[0] = valid ? wrap(data, 14) : 0;
       for (int j = 1; j < FIR_TAPS; j++) taps[j] = j <= turns_since_lock[k] ? field14(word, j - 1) : 0;
-      fir_sum = 0;
-      for (int j = 0; j < FIR_TAPS; j++) fir_sum += coef[k][j] * taps[j];
-      fir_out = sat16(fir_sum >>> 14);
-      if (valid && fir_out != fir_sum >>> 14) fir_saturated++;
-      excitation = (longint'(exc_amp[k]) * sine[k]) >>> 15;
+      for (int j = 0; j < FIR_TAPS; j++) coefs[j] = coef[k][j];
+      config_entry = entry[b][s];
+      amplitude = exc_amp[k];
+      shift = ph_shift[k];
+      now = evaluate(k, s, valid, taps, coefs, config_entry, amplitude, shift);
+      if (now.fir_saturated) fir_saturated++;
+      if (now.kick_saturated) kicks_saturated++;
       last_bunch_at[k] = at;
-      if (valid) last_valid_at[k] = at;
+      if (valid) begin
+        last_valid_at[k] = at;
+        kicks_valid++;
+      end
+      result = '{default: 0};
       result.processed = 1;
       result.slot = s;
       result.valid = valid;
-      result.kick = valid ? sat16(((fir_out * gain) >>> 10) + (excite ? excitation : 0)) : 0;
-      if (valid && result.kick != ((fir_out * gain) >>> 10) + (excite ? excitation : 0)) kicks_saturated++;
+      result.kick = now.kick;
+      result.doubt = -1;
 
       // history write-back
       word = 0;
       for (int j = 0; j < 4; j++) word |= (64'(taps[j]) & 64'h3FFF) << (14 * j);
       note_write(k, 0, s, at, word);
 
-      // phasor and witness report
-      if (valid) begin
-        kicks_valid++;
-        mix_i = fir_out * cosine[k];
-        mix_q = fir_out * sine[k];
-        average_i = wrap(longint'(phasor[k][s][31:0]), 32);
-        average_q = wrap(longint'(phasor[k][s][63:32]), 32);
-        average_i = wrap(average_i + ((mix_i - average_i) >>> ph_shift[k]), 32);
-        average_q = wrap(average_q + ((mix_q - average_q) >>> ph_shift[k]), 32);
-        note_write(k, 1, s, at, {average_q[31:0], average_i[31:0]});
-        if (witness) begin
-          witness_reports++;
-          sum_i[k] = wrap(sum_i[k] + wrap(average_i >>> 16, 16), 26);
-          sum_q[k] = wrap(sum_q[k] + wrap(average_q >>> 16, 16), 26);
-          count[k]++;
-        end
+      doubt = find_live(k, s);
+      if (doubt < 0) begin
+        apply(k, at, now);
+        report(k, now);
+        return result;
       end
+
+      // A write in flight may or may not reach this bunch. Both outcomes are
+      // held until the kick shows which one the bunch took.
+      if (live[doubt].address >= ADDR_CONFIG) begin
+        config_entry = s % 2 == 0 ? live[doubt].data[15:0] : live[doubt].data[31:16];
+      end else begin
+        case (((live[doubt].address - ADDR_CHANNEL) % 'h400) / 4)
+          REG_EXC_AMP: amplitude = longint'(live[doubt].data[14:0]);
+          REG_PH_SHIFT: shift = longint'(live[doubt].data[3:0]);
+          default: coefs[((live[doubt].address - ADDR_CHANNEL) % 'h400) / 4 - REG_COEF] = wrap(longint'(live[doubt].data[15:0]), 16);
+        endcase
+      end
+      other = evaluate(k, s, valid, taps, coefs, config_entry, amplitude, shift);
+      result.doubt = doubt;
+      result.new_kick = other.kick;
+      held_old[at * 4 + longint'(k)] = now;
+      held_new[at * 4 + longint'(k)] = other;
+      if (same_report(now, other)) report(k, now);
+      else if (longint'(s) + 4 > turn_length[k])
+        faults.push_back($sformatf("channel %0d slot %0d has a witness report in doubt too close to the closing", k, s));
       return result;
+    endfunction
+
+    // Whether a write to this address changes the outcome of channel k's bunch at slot s.
+    function bit live_reaches(int address, int k, int s);
+      int r;
+      if (address >= ADDR_CONFIG && address < ADDR_CONFIG + 'h1000)
+        return (address - ADDR_CONFIG) / 'h800 == k / 2 && ((address - ADDR_CONFIG) % 'h800) / 4 == s / 2;
+      if (address < ADDR_CHANNEL + 'h400 * k || address >= ADDR_CHANNEL + 'h400 * (k + 1)) return 0;
+      r = ((address - ADDR_CHANNEL) % 'h400) / 4;
+      return r == REG_PH_SHIFT || r == REG_EXC_AMP || (r >= REG_COEF && r < REG_COEF + FIR_TAPS);
+    endfunction
+
+    function int find_live(int k, int s);
+      int found;
+      found = -1;
+      foreach (live[i]) begin
+        if (live[i].done || !live_reaches(live[i].address, k, s)) continue;
+        if (found >= 0) faults.push_back($sformatf("two writes in flight may reach channel %0d slot %0d", k, s));
+        found = i;
+      end
+      return found;
+    endfunction
+
+    function bit same_report(outcome_t one, outcome_t other);
+      if (one.report != other.report) return 0;
+      return !one.report || (one.report_i == other.report_i && one.report_q == other.report_q);
+    endfunction
+
+    function void add_row(ref logic [63:0] rows [$], input logic [63:0] row);
+      foreach (rows[i]) if (rows[i] == row) return;
+      rows.push_back(row);
+    endfunction
+
+    function void apply(int k, longint at, outcome_t outcome);
+      if (!outcome.valid) return;
+      note_write(k, 1, outcome.slot, at, outcome.row);
+      phasor_other[k][outcome.slot] = outcome.row_other;
+      phasor_two[k][outcome.slot] = outcome.two_rows;
+    endfunction
+
+    function void report(int k, outcome_t outcome);
+      if (!outcome.valid || !outcome.report) return;
+      if (outcome.report_unsure)
+        faults.push_back($sformatf("channel %0d slot %0d reports a witness phasor from a row in doubt", k, outcome.slot));
+      witness_reports++;
+      sum_i[k] = wrap(sum_i[k] + outcome.report_i, 26);
+      sum_q[k] = wrap(sum_q[k] + outcome.report_q, 26);
+      count[k]++;
+    endfunction
+
+    // The bench has seen the kick of a bunch in doubt: 0 the old outcome, 1 the
+    // new one, 2 a kick that both give. In the last case the phasor row keeps
+    // both candidates, and a witness report that differs cannot be judged.
+    function void settle(int k, longint at, int choice);
+      longint key;
+      outcome_t old_one;
+      outcome_t new_one;
+      outcome_t kept;
+      logic [63:0] rows [$];
+      key = at * 4 + longint'(k);
+      if (!held_old.exists(key)) return;
+      old_one = held_old[key];
+      new_one = held_new[key];
+      held_old.delete(key);
+      held_new.delete(key);
+      kept = choice == 1 ? new_one : old_one;
+      if (choice == 2) begin
+        add_row(rows, old_one.row);
+        add_row(rows, old_one.row_other);
+        add_row(rows, new_one.row);
+        add_row(rows, new_one.row_other);
+        if (rows.size() > 2) faults.push_back($sformatf("channel %0d slot %0d has more than two phasor rows in doubt", k, kept.slot));
+        kept.row = rows[0];
+        kept.row_other = rows[rows.size() - 1];
+        kept.two_rows = rows.size() > 1;
+      end
+      apply(k, at, kept);
+      if (!same_report(old_one, new_one)) begin
+        if (choice == 2)
+          faults.push_back($sformatf("the kick of channel %0d slot %0d cannot show whether its witness report took the write", k, kept.slot));
+        report(k, kept);
+      end
     endfunction
 
     // The indirect read may meet a write-back in flight, on either side.
@@ -650,6 +840,7 @@ package tfb_model_pkg;
             s = int'(data[9:0]);
             mem_word[k] = memory != 0 ? phasor[k][s] : history[k][s];
             mem_other[k] = written_at[k][memory][s] >= from - CHANNEL_SLACK ? written_over[k][memory][s] : mem_word[k];
+            if (memory != 0 && phasor_two[k][s]) mem_other[k] = phasor_other[k][s];
             mem_time[k] = upto;
           end
           default: begin

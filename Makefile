@@ -269,3 +269,4 @@ ci-signoff:
 
 -include flow/tfb_core/top.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk

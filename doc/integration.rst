@@ -1,89 +1,438 @@
 Integration notes
 =================
 
-These notes are for the chip that places ``tfb_core`` between the ADC
-receiver bank and the kicker DAC drivers. Ports, registers and behaviour are
-in the interface specification. Sizes and pin positions are the ones the
-flow writes into the top's LEF, and the figures quoted here come from the
-runs named in the run table.
+``tfb_core`` is the whole digital core of the damper processor. It is a hard
+macro shaped as a long strip, placed between the ADC receiver bank on the
+north side and the kicker DAC drivers on the south side. From west to east it
+holds the partitions ``u_chan0`` and ``u_chan1``, the top's own region, and
+``u_chan2`` and ``u_chan3``, all four instances of ``tfb_channel``. Ports,
+registers and their behaviour are in the interface specification.
 
 Outline and pins
 ----------------
 
-- The core is a strip of 5351 x 1217 um (die of the top level), with the
-  register port, both clocks, both resets and the test pins on its west
-  edge.
+The tables below are generated from the top's and the partition's LEF by
+``scripts/handoff_pins.py`` (``make handoff-pins``), so a new layout only
+needs a rerun. ``make handoff`` fails while they differ from the LEF.
+Positions are in um from the lower-left corner of the macro, along x on the
+north and south edges and along y on the west edge, and give the centres of
+the first and last pin of each group.
+
+.. begin tables from the LEF
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+   * - ``tfb_core``
+     - 5400.96
+     - 1217.16
+   * - ``tfb_channel``
+     - 1058.88
+     - 1050.84
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+     - Shape (um)
+     - From (um)
+     - To (um)
+   * - west
+     - ``scan_en``
+     - 1
+     - Metal3
+     - 1.00 x 0.20
+     - 57.54
+     - 57.54
+   * - west
+     - ``scan_in[19:0]``
+     - 20
+     - Metal3
+     - 1.00 x 0.20
+     - 70.14
+     - 304.08
+   * - west
+     - ``scan_out[19:0]``
+     - 20
+     - Metal3
+     - 1.00 x 0.20
+     - 316.26
+     - 550.20
+   * - west
+     - ``test_mode``
+     - 1
+     - Metal3
+     - 1.00 x 0.20
+     - 562.38
+     - 562.38
+   * - west
+     - ``clk_core``
+     - 1
+     - Metal3
+     - 1.00 x 0.20
+     - 593.46
+     - 593.46
+   * - west
+     - ``clk_fabric``
+     - 1
+     - Metal3
+     - 1.00 x 0.20
+     - 603.54
+     - 603.54
+   * - west
+     - ``rst_core_n``
+     - 1
+     - Metal3
+     - 1.00 x 0.20
+     - 613.62
+     - 613.62
+   * - west
+     - ``rst_fabric_n``
+     - 1
+     - Metal3
+     - 1.00 x 0.20
+     - 623.70
+     - 623.70
+   * - west
+     - ``ahb_hwrite``
+     - 1
+     - Metal3
+     - 1.00 x 0.20
+     - 651.42
+     - 651.42
+   * - west
+     - ``ahb_hwdata[31:0]``
+     - 32
+     - Metal3
+     - 1.00 x 0.20
+     - 657.30
+     - 835.38
+   * - west
+     - ``ahb_htrans[1:0]``
+     - 2
+     - Metal3
+     - 1.00 x 0.20
+     - 840.84
+     - 846.72
+   * - west
+     - ``ahb_hsize[2:0]``
+     - 3
+     - Metal3
+     - 1.00 x 0.20
+     - 852.60
+     - 863.94
+   * - west
+     - ``ahb_hsel``
+     - 1
+     - Metal3
+     - 1.00 x 0.20
+     - 869.82
+     - 869.82
+   * - west
+     - ``ahb_hresp``
+     - 1
+     - Metal3
+     - 1.00 x 0.20
+     - 875.28
+     - 875.28
+   * - west
+     - ``ahb_hreadyout``
+     - 1
+     - Metal3
+     - 1.00 x 0.20
+     - 881.16
+     - 881.16
+   * - west
+     - ``ahb_hready``
+     - 1
+     - Metal3
+     - 1.00 x 0.20
+     - 887.04
+     - 887.04
+   * - west
+     - ``ahb_hrdata[31:0]``
+     - 32
+     - Metal3
+     - 1.00 x 0.20
+     - 892.92
+     - 1071.00
+   * - west
+     - ``ahb_haddr[15:0]``
+     - 16
+     - Metal3
+     - 1.00 x 0.20
+     - 1076.46
+     - 1162.56
+   * - north
+     - ``adc0_*``
+     - 17
+     - Metal2
+     - 0.20 x 1.00
+     - 889.44
+     - 958.56
+   * - north
+     - ``adc1_*``
+     - 17
+     - Metal2
+     - 0.20 x 1.00
+     - 1977.12
+     - 2046.24
+   * - north
+     - ``adc2_*``
+     - 17
+     - Metal2
+     - 0.20 x 1.00
+     - 3373.92
+     - 3443.04
+   * - north
+     - ``adc3_*``
+     - 17
+     - Metal2
+     - 0.20 x 1.00
+     - 4461.60
+     - 4530.72
+   * - south
+     - ``dac0_*``
+     - 18
+     - Metal2
+     - 0.20 x 1.00
+     - 889.44
+     - 962.88
+   * - south
+     - ``dac1_*``
+     - 18
+     - Metal2
+     - 0.20 x 1.00
+     - 1977.12
+     - 2050.56
+   * - south
+     - ``dac2_*``
+     - 18
+     - Metal2
+     - 0.20 x 1.00
+     - 3369.60
+     - 3443.04
+   * - south
+     - ``dac3_*``
+     - 18
+     - Metal2
+     - 0.20 x 1.00
+     - 4457.28
+     - 4530.72
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Shapes
+     - Direction
+     - Width (um)
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - TopMetal1
+     - 137
+     - vertical
+     - 2.00, 4.00, 10.00
+     - 10.32 to 5390.64
+     - 11.58 to 1205.58
+   * - ``VDD``
+     - TopMetal2
+     - 10
+     - horizontal
+     - 5.00, 10.00
+     - 10.32 to 5390.64
+     - 11.58 to 1205.58
+   * - ``VSS``
+     - TopMetal1
+     - 132
+     - vertical
+     - 2.00, 4.00, 10.00
+     - 25.32 to 5375.64
+     - 11.58 to 1205.58
+   * - ``VSS``
+     - TopMetal2
+     - 10
+     - horizontal
+     - 5.00, 10.00
+     - 10.32 to 5390.64
+     - 26.58 to 1190.58
+
+.. end tables from the LEF
+
 - Channel k's ``adc<k>_*`` pins lie on the north edge directly over that
   channel's partition, and its ``dac<k>_*`` pins on the south edge directly
-  under it, in channel order from west to east. The receiver bank and the
-  DAC drivers should be placed to match, since the ADC and DAC budgets
-  assume short wires there.
-- Power enters on the TopMetal2 ring around the core. Every ring segment is
-  a supply pin and a feed point of the drop analysis. The chip's grid should
-  join the ring along its whole length.
+  under it. The receiver bank and the DAC drivers should be placed to
+  match, since the ADC and DAC budgets assume short wires there.
+- The register port, both clocks, both resets and the test pins enter on
+  the west edge. No pin lies on the east edge.
+- Signals may not be routed over the core. Every layer is used inside it.
 
-Clocks and resets
------------------
+Supply and IR drop
+------------------
 
-- ``clk_core`` (120 MHz) and ``clk_fabric`` (50 MHz) are asynchronous to each
-  other. In scan shift both run at 25 MHz.
+Power enters on the TopMetal2 ring and the horizontal TopMetal2 straps, with
+the TopMetal1 straps below them, as the supply table above shows. Every shape
+of ``VDD`` and ``VSS`` is a supply pin and was a feed point of the drop
+analysis, so the chip's grid should join the ring and the straps along their
+whole length.
+
+The specification allows a static IR drop of 3% per rail. Because the drops
+of the two levels add, we split it into 1.5% for the top's ring and straps
+and 1.5% inside each partition, and ``make check-ir-split`` holds each level
+to its share. The sign-off runs of the current layouts measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Worst rail
+   * - ``tfb_core`` (ring and straps)
+     - 1.5%
+     - 0.079% (0.94 mV)
+   * - ``tfb_channel``
+     - 1.5%
+     - 0.071% (0.85 mV)
+
+Both figures count from the ring, so the drop of the chip's own grid up to
+the ring is not part of these 3%.
+
+Clocks and the bunch phase
+--------------------------
+
+- ``clk_core`` (120 MHz) and ``clk_fabric`` (50 MHz) are asynchronous to
+  each other. In scan shift both run at 25 MHz.
 - The ADC receivers and the DAC drivers run on the 40 MHz bunch clock,
   ``clk_core`` divided by three. The core does not take that clock. Each
-  channel takes the bunch phase on ``adc<k>_phase`` instead, and gives the
+  channel takes the bunch phase on ``adc<k>_phase`` instead and gives the
   DAC phase on ``dac<k>_phase``. The receiver bank must present each sample
   with its phase strobe in one ``clk_core`` cycle, and the DAC driver must
   take the kick while it is held (three cycles from ``dac<k>_phase``).
+- The core builds its own clock tree from the west-edge pins to every
+  partition.
+
+Resets
+------
+
 - ``rst_core_n`` may be asserted asynchronously and must last at least four
   ``clk_core`` cycles with the clock running. The core synchronizes its
-  release.
+  release, at the top and again inside each partition.
 - ``rst_fabric_n`` is the AHB bus reset. It must be released in step with
   ``clk_fabric`` and last at least 32 ``clk_fabric`` cycles. The slave takes
   a transfer in the first cycle after release.
-- After a core reset the core is not ready for about 520 ``clk_core``
-  cycles while it clears its memories. ``STATUS`` bit 0 (address 0x0004)
-  shows it, and core-domain transfers end with ERROR until then.
+- After a core reset the core clears its memories for about 520
+  ``clk_core`` cycles. ``STATUS`` bit 0 (address 0x0004) shows when it is
+  ready, and core-domain transfers end with ERROR until then.
 
-Timing budgets at the core's edge
----------------------------------
+Timing budgets at the core's ports
+----------------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay (max)
-     - Output delay (max)
+     - Input delay (max / min)
+     - Output delay (max / min)
    * - ``adc<k>_*``
      - ``clk_core``
-     - 3.3 ns
-     - 
+     - 3.3 / 0.0 ns
+     -
    * - ``dac<k>_*``
      - ``clk_core``
-     - 
-     - 3.75 ns
+     -
+     - 3.75 / 0.0 ns
    * - ``ahb_*``, ``rst_fabric_n``
      - ``clk_fabric``
-     - 11 ns
-     - 11 ns
+     - 11.0 / 0.0 ns
+     - 11.0 / 0.0 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``clk_core`` (bit 3 ``clk_fabric``)
+     - 2.0 / 0.0 ns
+     - 2.0 / 0.0 ns
 
-Ports are timed with a ``sg13g2_buf_2`` driver and a 15 fF load, and the
-delays count from the mean clock arrival at the core's port registers.
+Ports are timed with an ``sg13g2_buf_2`` driver and a 15 fF load, and the
+delays count from the mean clock arrival at the core's port registers. The
+functional values are those of the table; the shift-mode constraints give
+their own. ``rst_core_n`` is not timed to a clock. Its paths are bounded by
+a maximum delay from the port, which the budget file sets for each mode.
+
+Partition pins
+--------------
+
+The partition is closed once for all four placements. Each of its pins has a
+budget for the delay outside it, given in Port budgets of the channel
+partition, section Budget table, and the top's constraints hold every pin of
+every instance to it. The hand-off gives the same table as a CSV file for
+scripts. In the second flat timing run two groups of ``u_chan0`` were over
+their revised budget (``cfg_valid`` and the configuration entry) while flat
+timing passed. A chip that reuses the partition in another placement should
+hold its own top to the budgets.
 
 Test
 ----
 
 - ``scan_in[19:0]`` and ``scan_out[19:0]`` carry 20 chains: bits 3:0 the
   top's own (chain 3 on ``clk_fabric``), bits 4k+7:4k+4 those of channel k.
+  Every chain holds one clock domain.
 - ``test_mode`` bypasses the core's reset synchronizers and disables every
   SRAM, and ``scan_en`` selects shift. Both must be 0 in functional mode.
-- The SRAMs' BIST ports are tied inactive inside the core, so memory test is
-  by functional access through the register port.
+- There is no memory BIST. Memory test is by functional access through the
+  register port.
 
-Delivered views
----------------
+SRAMs
+-----
 
-``make signoff`` builds these views of both levels under ``build/``, and
-``make top-views`` those of the core alone:
+The core holds 20 single-port SRAMs of the kit: four
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` in each partition, and two
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` and two of the 512x64 at the top. Every
+macro sits behind a wrapper that ties its pins as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Setting
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - 0, so the BIST port is never selected
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - 0
+   * - ``A_DLY``
+     - 1, the read delay setting that the datasheet asks for
+   * - ``A_BM``
+     - all ones, so every write writes the whole word
+   * - ``A_REN``
+     - the inverse of ``A_WEN``
+   * - ``A_MEN``
+     - low in ``test_mode``
+
+Fill and density
+----------------
+
+Both levels place filler cells in their rows but draw no metal fill. The
+chip's fill must therefore cover the whole core. Metal density was not
+checked at either level.
+
+Hand-off views
+--------------
+
+``make handoff`` collects every view in ``build/handoff``. Layouts and
+abstracts come from the level flows, and the netlists and parasitics from
+each level's sign-off run. Before it copies anything, the target checks
+that both sign-off reports passed and that every layout and view they read
+is unchanged, so the views are those of the signed-off databases. It then
+reads each view back, and only then writes ``manifest.txt`` with the SHA-256
+checksum of every file in the folder (``sha256sum -c manifest.txt`` checks
+a copy). ``origin.txt`` gives the source of each file and what each SDC
+reads at run time.
 
 .. list-table::
    :header-rows: 1
@@ -92,28 +441,88 @@ Delivered views
      - ``tfb_core``
      - ``tfb_channel``
    * - GDS
-     - ``tfb_core/final/tfb_core.gds``, and ``tfb_core_flat.gds`` with the
+     - ``tfb_core/tfb_core.gds``, and ``tfb_core_flat.gds`` with the
        partitions merged in
-     - ``tfb_channel/final/tfb_channel.gds``
+     - ``tfb_channel/tfb_channel.gds``
    * - LEF
-     - ``tfb_core/views/tfb_core.lef``
-     - ``tfb_channel/views/tfb_channel.lef``
+     - ``tfb_core/tfb_core.lef``
+     - ``tfb_channel/tfb_channel.lef``
    * - Liberty (slow, typ, fast)
-     - ``tfb_core/views/tfb_core_CORNER.lib``
-     - ``tfb_channel/views/tfb_channel_CORNER.lib``
+     - ``tfb_core/tfb_core_CORNER.lib``
+     - ``tfb_channel/tfb_channel_CORNER.lib``
    * - Netlist
-     - ``tfb_core/final/tfb_core.v``
-     - ``tfb_channel/final/tfb_channel.v``
-   * - SPEF (nominal extraction)
-     - ``tfb_core/views/tfb_core.spef``
-     - ``tfb_channel/final/tfb_channel.spef``
-   * - SDC
+     - ``tfb_core/tfb_core.v``
+     - ``tfb_channel/tfb_channel.v``
+   * - SPEF (slow, typ, fast)
+     - ``tfb_core/tfb_core_CORNER.spef``
+     - ``tfb_channel/tfb_channel_CORNER.spef``
+   * - Constraints
      - ``constraints/tfb_core.sdc`` (functional), ``tfb_core_shift.sdc``
      - ``constraints/tfb_channel.sdc``, ``tfb_channel_shift.sdc``
+   * - Budgets
+     - 
+     - ``constraints/tfb_channel_budgets.tcl``, ``tfb_channel_budgets.csv``
+       (group, direction, max_ns, min_ns, ports) and ``budgets.rst``
+
+The netlists are the ones that sign-off judged. Each run writes its netlist
+from the routed database that it times, with the cells that have no signal
+pin (fillers, taps and decaps) left out. The top's netlist instances the
+partition by its module name, ``tfb_channel``, so it links against either
+the partition's Liberty or its netlist.
+
+Each sign-off run extracts its level once with the kit's nominal rules and
+writes the three corners from that extraction, with the capacitance scaled
+in the SPEF header (1.12 slow, 1.0 typical, 0.88 fast) and the resistance
+at its nominal value. All three corners exist at both levels, so nothing is
+extracted for the hand-off.
 
 Each Liberty view is written with one corner loaded, from the functional
 constraints without the ports' driving cell, and it times the partitions by
 their own views. The writer leaves out exceptions with ``-to`` or
 ``-through``. In these constraints those are the bounds between the two
-clocks inside the core, which no port arc passes through. No metal fill is
-drawn at either level, so the chip's fill must cover the core.
+clocks inside the core, which no port arc passes through.
+
+The SDCs need these files at run time:
+
+- ``/opt/signoff/sdc.tcl``, the port-budget procedures installed with
+  the sign-off tool, which are not part of the hand-off.
+- ``tfb_channel_budgets.tcl`` in the same folder as the SDC. ``TFB_ROOT``
+  (top) or ``PROJECT_DIR`` (partition) may name a project folder with a
+  ``constraints`` folder instead.
+- For the top, the partition's Liberty view and pin-share files in the
+  folder that ``CHANNEL_VIEWS`` names (``build/tfb_channel/views`` by
+  default). Point it at the hand-off's ``tfb_channel`` folder. Where that
+  folder holds no partition Liberty, the top's SDC leaves the partition pins
+  without budgets.
+
+Checks
+------
+
+``make handoff`` reads every view back in a fresh session of the open
+timing tool or OpenROAD, and fails without a manifest if one cannot be read:
+
+- every Liberty view, which must hold exactly the block's cell;
+- every LEF, read after the technology LEF, which must hold a block with a
+  shape on every pin and both supplies;
+- each netlist with its SPEF at every corner and the kit's libraries of that
+  corner, with no unresolved cell and no loaded net without parasitics;
+- the top linked with the partition's Liberty at each corner, with every pin
+  of ``u_chan0`` to ``u_chan3`` connected;
+- both netlists linked flat at the slow corner, with the partition's SPEF
+  under each instance;
+- each SDC on its level's netlist at the slow corner;
+- the pin names of each level's Liberty views, LEF and netlist, which must
+  agree, and the pin tables of these notes against the LEF.
+
+Each level's sign-off run (setup and hold at the slow and fast corners, DRC,
+LVS, antennas, power grid and IR drop) and the flat timing run across both
+levels are the checks of the design itself. The hand-off does not repeat
+them. These were not checked:
+
+- metal density, since no fill is drawn;
+- the merged flat GDS as a whole, since the top's DRC and LVS take the
+  partition as a black box that passed its own run;
+- the kit's extra DRC rules at the top in the whole run, which passed in a
+  run of their own;
+- timing with the hand-off's SDCs, which the read-back only loads;
+- the GDS files, which the hand-off copies and checksums but does not read.

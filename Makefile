@@ -195,7 +195,10 @@ CHANNEL_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-channel-picture: $(CHANNEL_FINAL)/tfb_channel.png
+channel-picture: runs/tfb_channel.png
+
+runs/tfb_channel.png: $(CHANNEL_FINAL)/tfb_channel.png
+	cp $< $@
 
 $(CHANNEL_FINAL)/tfb_channel.png: $(CHANNEL_FINAL)/tfb_channel.gds flow/tfb_channel/picture.tcl
 	PICTURE_LEFS="$(CHANNEL_PICTURE_LEFS)" PICTURE_DEF=$(CHANNEL_FINAL)/tfb_channel.def PICTURE_PNG=$(abspath $@) \

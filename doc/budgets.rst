@@ -69,7 +69,8 @@ Budget table
 ------------
 
 Budgets are in ns as maximum and minimum delay outside the partition, the
-same in functional and shift mode. The flat figures give, for each instance,
+same in functional and shift mode except for the scan pins (see Shift
+mode). The flat figures give, for each instance,
 the worst delay outside the partition that flat timing measures with
 extracted parasitics, and the revised budget follows from the worst instance.
 The flat figures come from the first flat timing run
@@ -232,15 +233,72 @@ ran a second time.
      -
      -
 
-Second flat run
----------------
+Shift mode
+----------
 
-The second flat timing run (``make check-flat-timing``) read both levels'
-sign-off netlists and extracted parasitics after the re-close, at the slow
-and fast corners in both modes. Setup slack was +0.374 ns (slow, functional)
-and hold slack +0.060 ns (fast, functional), so every instance meets timing
-at both corners. The figures below are the worst delay outside the
-partition at the slow corner in functional mode.
+In shift mode the core's scan ports give the tester a fifth of the 40 ns
+shift period (8 ns), against 2 ns in functional mode. The scan pins'
+budgets are therefore 6 ns larger in shift mode, 12.25 ns for
+``scan_en``, ``test_mode`` and ``scan_in`` and 11.3 ns for ``scan_out``.
+Every other group has the same budget in both modes. The partition's shift
+paths still have more than 20 ns of the period inside it.
+
+Holding the budgets at the top
+------------------------------
+
+The budgets live in one file, ``constraints/tfb_channel_budgets.tcl``,
+which the partition's SDCs read as port delays and the top's SDCs read as
+bounds on each instance's pins. ``make check-budget-sources`` holds the
+partition's sign-off configuration to the same figures.
+
+The top times a partition by its timing view, whose check at an input pin
+already holds the partition's own delay from the pin to its register, and
+whose clock-to-output arc holds its delay to an output pin. A bound on the
+top's share alone therefore has to add the partition's share of the cycle
+back. After each routed layout, the partition's views step times the
+partition with its own SDCs, one mode and one corner per session, and
+writes for each pin the cycle less its budget and its slack, which is the
+time that the partition takes behind the pin. The top's SDCs then bound
+every path through a pin of each instance:
+
+- to the pin's maximum budget plus the partition's late share (slow
+  corner), by ``set_max_delay``;
+- to the pin's minimum budget plus the partition's early share (fast
+  corner), by ``set_min_delay``.
+
+A path that meets the bound keeps the top within the budget whatever the
+partition does with its own part of the cycle. Paths from the ``dac`` and
+``scan_out`` pins end at the core's own ports, where a path delay drops the
+latency of the port's reference pin. Those bounds count from the
+partition's clock pin without latencies instead, as budget plus the
+partition's clock-to-output time, so they take the top's clock as balanced
+with the partition's. The flat check measures the real offset. The sign-off
+command notes that the core's ADC, DAC and scan ports are then timed by the
+bounds alone. Each bound includes the port's own delay, which the
+requirements fix.
+
+With the bounds in place, the top's first route missed by 0.036 ns on
+``u_chan0/cfg_valid``, where one scan flop drove 372 fF of wire at 1.18 ns
+of slew (run record of the budget closure). Every wire from the top into an
+outer partition now starts at an ``sg13g2_buf_8`` at the top region's edge,
+kept from resizing, as the outer partitions' outputs end at a repeater
+there.
+
+Flat run with the revised budgets
+---------------------------------
+
+The second flat timing run put ``u_chan0``'s ``cfg_valid`` at 1.717 ns and
+its configuration entry at 4.330 ns, 0.167 ns and 0.530 ns over their
+revised budgets, because the top had been placed and routed again with
+nothing to hold its share. The figures below come from the flat run after
+the top was re-closed against the bounds above, on both levels' sign-off
+netlists with extracted parasitics (``make check-flat-timing``, run record
+of the budget closure). Maximum figures are at the slow corner in
+functional mode, and the minimum column gives the least figure of the four
+instances at the fast corner. The check compares every figure with its
+budget at both corners in both modes, and none is beyond it. Flat setup
+slack was +0.237 ns (slow, functional) and hold slack +0.044 ns (fast,
+functional).
 
 .. list-table::
    :header-rows: 1
@@ -252,112 +310,115 @@ partition at the slow corner in functional mode.
      - ``u_chan1``
      - ``u_chan2``
      - ``u_chan3``
-     - Within budget
+     - Least minimum
    * - ``adc_*``
      - in
      - 5.25
-     - 4.334
-     - 3.774
-     - 3.751
-     - 4.513
-     - yes
+     - 4.901
+     - 4.374
+     - 4.323
+     - 4.847
+     - 0.228
    * - ``dac_*``
      - out
      - 4.85
-     - 4.542
-     - 4.497
-     - 4.496
-     - 4.471
-     - yes
+     - 4.570
+     - 4.527
+     - 4.512
+     - 4.574
+     - 0.284
    * - ``cfg_valid``
      - in
      - 1.55
-     - 1.717
-     - 1.057
-     - 1.176
-     - 1.190
-     - no, ``u_chan0`` 0.167 over
+     - 1.189
+     - 0.883
+     - 0.937
+     - 1.306
+     - 0.172
    * - ``cfg_gain[13:0]``, ``cfg_excite``, ``cfg_witness``
      - in
      - 3.8
-     - 4.330
-     - 2.591
-     - 1.676
-     - 3.420
-     - no, ``u_chan0`` 0.530 over
+     - 3.121
+     - 2.284
+     - 1.720
+     - 2.623
+     - 0.206
    * - ``bunch_*``
      - out
      - 1.35
-     - 1.182
-     - 0.219
-     - 0.219
-     - 0.788
-     - yes
+     - 0.936
+     - 0.362
+     - 0.286
+     - 0.749
+     - 0.076
    * - ``wph_*``
      - out
      - 1.7
-     - 1.390
-     - 0.311
-     - 0.291
-     - 1.314
-     - yes
+     - 1.118
+     - 0.371
+     - 0.341
+     - 0.980
+     - 0.069
    * - ``osc_*``
      - in
      - 2.4
-     - 1.964
-     - 1.125
-     - 1.310
-     - 1.640
-     - yes
+     - 1.893
+     - 1.477
+     - 1.231
+     - 1.729
+     - 0.114
    * - ``reg_sel``, ``reg_wr``, ``reg_rd``, ``reg_addr``, ``reg_wdata``
      - in
      - 5.55
-     - 4.458
-     - 2.400
-     - 2.894
-     - 5.124
-     - yes
+     - 4.684
+     - 2.427
+     - 2.432
+     - 4.077
+     - 0.139
    * - ``reg_ack``, ``reg_rdata``
      - out
      - 1.35
-     - 0.925
-     - 0.246
-     - 0.240
-     - 0.768
-     - yes
+     - 0.808
+     - 0.274
+     - 0.322
+     - 0.876
+     - 0.068
    * - ``chan_ready``
      - out
      - 1.45
-     - 1.039
-     - 0.248
-     - 0.177
-     - 0.886
-     - yes
+     - 0.806
+     - 0.262
+     - 0.309
+     - 0.720
+     - 0.068
    * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``
      - in
      - 6.25
-     - 4.702
-     - 4.972
-     - 4.770
-     - 5.446
-     - yes
+     - 4.313
+     - 4.177
+     - 4.710
+     - 5.316
+     - 0.358
    * - ``scan_out[3:0]``
      - out
      - 5.3
-     - 2.439
-     - 3.797
-     - 4.478
-     - 4.154
-     - yes
+     - 2.521
+     - 3.314
+     - 3.644
+     - 4.067
+     - 0.112
+   * - ``rst_core_n``
+     - bound
+     - 6
+     - 2.312
+     - 3.957
+     - 4.828
+     - 5.051
+     - -
 
-Two groups of ``u_chan0`` are over their revised budgets: ``cfg_valid`` by
-0.167 ns and the configuration entry by 0.530 ns, against 1.249 and
-3.464 ns in the first flat run. The top was placed and routed again on the
-new views, and nothing at the top holds its share to the partition's budget,
-since the top times the partition by its views alone. The partition's own
-paths behind these pins are short, so flat timing still passes. The requirements allow one
-revision, and the budgets stay as revised. A chip that reuses the partition
-in another placement should hold its top to these budgets.
+In shift mode the scan groups read 6 ns more, 11.312 ns at most against
+12.25 and 10.067 ns against 11.3, and every other group as in functional
+mode. ``chan_id`` is tied at the top and has no path.
 
 Every input is driven by an ``sg13g2_buf_2`` and every output loaded with
 15 fF, at both levels. The top's timing views of the partition are written

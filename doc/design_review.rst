@@ -133,3 +133,61 @@ Second review
      - The oscillator computes the next turn's values during the current
        turn and switches at slot 0.
      - bench ``test=relock`` (excitation at slots 0 and 63) and ``test=tracker``
+
+Closure review
+--------------
+
+A later reading of the signed-off design (its constraints, budget table, run
+records, pending list and layout pictures) worked the cases below through
+the runs of that design. Each was fixed at its cause, without easing a
+target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - In the second flat run ``u_chan0``'s ``cfg_valid`` and configuration
+       entry arrived 0.167 ns and 0.530 ns later than their revised budgets.
+       The top timed the partition by its view alone, so nothing at the top
+       held its share to a budget, and a later change inside the partition
+       that used the slack its budget promised would have failed flat.
+     - high
+     - One budget file feeds the partition's SDCs and the top's. The top's
+       SDCs bound each path through each instance's pin to the budget plus
+       the partition's own share behind the pin, and the top was re-closed
+       against them. A wire into an outer partition now starts at a kept
+       ``sg13g2_buf_8`` at the top region's edge, since a scan flop alone
+       drove it at 1.18 ns slew. The flat check compares every figure with
+       its budget.
+     - ``make check-flat-timing`` (every instance, group, corner and mode),
+       ``make check-budget-sources``, top sign-off timing
+   * - C2
+     - The routed partition's utilization was 53.9% against 52%.
+     - medium
+     - The outline was derived again from the routed cell area (plan,
+       section Sizes), 1049.28 um of core instead of 1036.8, and the strip
+       follows. The check's window is the rounding of 52% (51.5% to 52.5%).
+     - ``make check-utilization``, both levels' outline goals
+   * - C3
+     - The pending list held a row for the locked cell ceilings, which
+       describe no miss, and the plan gave 78,000 placed cells where the
+       runs give about 66,000.
+     - low
+     - The sizing section states the ceilings and the measured sizes, and
+       the row was removed.
+     - partition and top sign-off (size)
+   * - C4
+     - No bench run wrote a coefficient, gain, amplitude, shift or
+       per-bunch configuration entry while bunches flowed, so the rule for
+       when such a write takes effect was never checked.
+     - medium
+     - The live_writes run writes all of them under traffic in every
+       channel and judges every kick against the outcomes that the
+       specification allows for each bunch in flight.
+     - bench ``test=live_writes``

@@ -480,15 +480,16 @@ Each Liberty view is written with one corner loaded, from the functional
 constraints without the ports' driving cell, and it times the partitions by
 their own views. The writer leaves out exceptions with ``-to`` or
 ``-through``. In these constraints those are the bounds between the two
-clocks inside the core, which no port arc passes through.
+clocks inside the core and the bounds on the partitions' pins, which no
+port arc passes through.
 
 The SDCs need these files at run time:
 
 - ``/opt/signoff/sdc.tcl``, the port-budget procedures installed with
   the sign-off tool, which are not part of the hand-off.
-- ``tfb_channel_budgets.tcl`` in the same folder as the SDC. ``TFB_ROOT``
-  (top) or ``PROJECT_DIR`` (partition) may name a project folder with a
-  ``constraints`` folder instead.
+- ``tfb_channel_budgets.tcl`` in the same folder as the SDC.
+  ``PROJECT_DIR`` may name a project folder with a ``constraints`` folder
+  instead.
 - For the top, the partition's Liberty view and pin-share files in the
   folder that ``CHANNEL_VIEWS`` names (``build/tfb_channel/views`` by
   default). Point it at the hand-off's ``tfb_channel`` folder. Where that

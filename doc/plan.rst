@@ -22,21 +22,26 @@ Levels
 
    * - Level
      - Contents
-     - Planned cells
+     - Cells at synthesis
      - Macros
    * - ``tfb_channel`` (partition, four instances ``u_chan0`` to ``u_chan3``)
      - input stage, history memory, FIR, output stage, oscillator,
        demodulator, phasor memory, register block, clear engine
-     - 16,500
+     - 14,624
      - 4 x 512x64
    * - ``tfb_core`` (top)
      - configuration memory, tune tracker, tune log, AHB-Lite slave, core
        register bus, clock and reset structure
-     - 12,000
+     - 9,853
      - 2 x 512x32, 2 x 512x64
 
 ``FIR_TAPS`` (3 to 5) is the one parameter that moves the partition's size.
-It is 5. Cells are counted at each synthesis and recorded in the run table.
+It is 5, the largest accepted value. Cells are counted at each synthesis and
+recorded in the run table. The requirements' estimates were 16,500 cells per
+partition, 12,000 at the top and about 78,000 placed. The design at
+``FIR_TAPS`` = 5 is smaller (table above, and the placed count in Sizes),
+and it is neither padded nor cut to meet the estimate: the figures are what
+the function needs at this tap count.
 
 Channel data path
 -----------------
@@ -208,8 +213,8 @@ it holds ``u_chan0``, ``u_chan1``, the top region, ``u_chan2`` and
 top-facing edge faces the centre while its ADC pins stay north and its DAC
 pins south, directly over and under the partition, in channel order.
 
-Partition. About 1.18 mm by 1.05 mm, sized to 52% utilization (standard
-cells over the core less the macros). The four SRAMs stand in one column on
+Partition. About 1.06 mm by 1.05 mm, sized to 52% utilization (standard
+cells over the core less the macros, derived in Sizes). The four SRAMs stand in one column on
 the edge away from the top, with their pin edges horizontal. The two history
 SRAMs face each other across one logic band holding the input stage, history
 registers and tap multipliers. The two phasor SRAMs face each other across a
@@ -235,12 +240,34 @@ Sizes
 
    * - Level
      - Macro area
-     - Estimated core
+     - Core
    * - ``tfb_channel``
      - 4 x 150,100 um2 = 600,400 um2
-     - 1.24 mm2
+     - 1049.28 x 1043.28 um = 1.095 mm2
    * - ``tfb_core`` own region
      - 2 x 150,100 + 2 x 79,700 um2 = 459,600 um2
-     - 1.07 mm2
+     - 950.4 um wide
+
+Partition outline. Utilization is the routed standard-cell area (fillers
+and taps left out) over the core less the SRAMs. The height stays at
+1043.28 um (276 rows), which holds the SRAM column and the two logic bands,
+and the width follows from the routed cell area at 52%. The routed area
+moves with the outline, because a tighter core needs more repair: over
+widths of 1046 to 1058 um it was 255,400 to 258,000 um2. At 1049.28 um
+(2,186 sites) the routed partition has 257,106 um2 of cells over
+494,283 um2 of free core, which is 52.0%. With the ring's margins the die
+is 1058.88 x 1050.84 um, 1,112,700 um2. A routed figure meets the 52%
+target when it rounds to 52 (51.5% to 52.5%), and the utilization check
+holds it to that window.
+
+Strip. The core is the west strip (19.2 um), four partitions, four
+channels of 28.8 um and the top region (950.4 um) long, and the partition's
+height plus the two corridors (49.14 and 34.02 um) high: 5320.32 by
+1134.0 um. With the ring the die is 5400.96 by 1217.16 um, 6,573,700 um2.
+
+Sign-off size ceiling. The sign-off configuration's ``cells`` setting
+(33,000 for the partition, 24,000 for the top) is the ceiling that the size
+check holds each level to, not a plan. It is twice the planned count,
+because synthesis settings alone move the count by half on this design.
 
 The measured figures, and the runs that gave them, are in the run table.

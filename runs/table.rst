@@ -169,3 +169,43 @@ figure was not measured at that stage.
      - -
      - 0 router, 0 deck (top: extra rules not run)
      - 259,191 / 242,282
+   * - partition outline trials
+     - 1d512aa
+     - tfb_channel
+     - GDS at core widths of 1046.40 to 1053.12 um; 1049.28 um routes to 52.0%
+     - +0.165 (flow, both modes)
+     - 0
+     - +0.060 (fast)
+     - -
+     - 0 router
+     - 257,106
+   * - top with the partition pins bounded
+     - 71e4235
+     - tfb_core
+     - route: -0.036 on ``u_chan0/cfg_valid``; with kept drivers at the region's edge +0.185 (flow), +0.127 at sign-off timing
+     - +0.127
+     - 0
+     - +0.105 (fast)
+     - 127 gcell edges over the adjusted capacity, all with free tracks
+     - 0 router
+     - 241,348
+   * - flat timing with the budgets compared
+     - a192807
+     - both
+     - both levels' sign-off netlists and parasitics, slow and fast, both modes; every figure within its budget
+     - +0.237
+     - 0
+     - +0.044 (fast)
+     - -
+     - -
+     - -
+   * - whole sign-off runs and make checks
+     - a192807
+     - both
+     - SIGNOFF PASS at both levels (29 and 30 checks), then every project check
+     - +0.363 / +0.127
+     - 0
+     - +0.060 / +0.105 (fast)
+     - -
+     - 0 router, 0 deck (top: extra rules not run)
+     - 257,106 / 241,348

@@ -22,60 +22,63 @@ partitions.
 
 Both levels are **signed off**: the partition `tfb_channel` (SIGNOFF PASS,
 29 checks) and the top level `tfb_core` with its four partition instances
-(SIGNOFF PASS, 31 checks), after the partition was re-closed once on the
-revised budgets. Flat timing across both levels with extracted parasitics
-passes at the slow and fast corners in both modes for all four instances.
-The RTL is frozen as of c4511e8 (interface specification, section RTL
-freeze). The figures below come from one `make signoff` run at commit
-8209497 (52 minutes on the routed databases of that commit's flow): both
-levels' sign-off runs, whose figures match those recorded in
-`runs/signoff.csv`, and the project's own checks on their outputs.
+(SIGNOFF PASS, 30 checks). The top holds every partition pin of every
+instance to the partition's revised budget in its own constraints, and flat
+timing across both levels compares each instance's figure with its budget
+at the slow and fast corners in both modes: every figure is within its
+budget. The partition is sized to 52.0% utilization. The RTL is frozen as of
+c4511e8 (interface specification, section RTL freeze). The figures below
+come from the whole sign-off runs of both levels on the layouts of commit
+a192807 and `make checks` on their outputs.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, partition | 8.333 ns, setup slack >= 0 | +0.642 ns | partition sign-off, 8209497 |
-| Hold, fast corner, partition | 50 ps uncertainty, slack >= 0 | +0.069 ns | partition sign-off, 8209497 |
-| Core and fabric clocks, top | setup and hold slack >= 0 | setup +0.505 ns, hold +0.107 ns | top sign-off, 8209497 |
-| Flat timing, both levels, all four instances | slack >= 0 at both corners, revised budgets | setup +0.374 ns, hold +0.060 ns; `u_chan0`'s configuration ports over their budgets (see Open) | second flat run, 8209497 |
-| Cycles per bunch | at most 3.0 | 3.0 | bench `test=workload`, 8209497 |
-| ADC-to-DAC latency | at most 10, exactly 10 for every kick | 10 | every bench run, 8209497 |
-| Partition utilization | 52% | 53.9% routed | `make check-utilization`, 8209497 |
-| Channels between partitions | at most 30 um | 28.8 um | top floorplan, 7e11037 |
-| Static IR drop, partition + top | 3% per rail, 1.5% per level | 0.071% + 0.079% = 0.150% | `make check-ir-split`, 8209497 |
-| Clock skew across the levels | 300 ps at a partition pin | 211 ps (slow), 107 ps (fast) | `make check-clock-skew`, 8209497 |
-| Partition cells | 16,500 planned | 14,624 at synthesis (`FIR_TAPS` = 5) | partition sign-off, 8209497 |
-| Top cells (own logic) | 12,000 planned | 9,857 at synthesis; 66,121 placed over both levels | top sign-off, 8209497 |
-| Power, workload, both levels | none | 73.0 mW (15.0 mW each partition) | top sign-off, 8209497 |
-| Coverage, bench | 90% of lines and branches | 99.35% lines, 98.58% branches (top); 100% and 100% in the partition with its own testbench | both sign-off runs, 8209497 |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels | both sign-off runs, 8209497 |
+| Core clock, slow corner, partition | 8.333 ns, setup slack >= 0 | +0.363 ns | partition sign-off, a192807 |
+| Hold, fast corner, partition | 50 ps uncertainty, slack >= 0 | +0.060 ns | partition sign-off, a192807 |
+| Core and fabric clocks, top | setup and hold slack >= 0 | setup +0.127 ns, hold +0.105 ns | top sign-off, a192807 |
+| Flat timing, both levels, all four instances | slack >= 0 at both corners, every figure within its revised budget | setup +0.237 ns, hold +0.044 ns; least margin to a budget 0.114 ns | `make check-flat-timing`, a192807 |
+| Cycles per bunch | at most 3.0 | 3.0 | bench `test=workload`, a192807 |
+| ADC-to-DAC latency | at most 10, exactly 10 for every kick | 10 | every bench run, a192807 |
+| Partition utilization | 52% | 52.0% routed | `make check-utilization`, a192807 |
+| Outline | partition at most 1,125,000 um2, core at most 6,625,000 um2 | 1,112,713 um2 and 6,573,832 um2 | both sign-off runs, a192807 |
+| Channels between partitions | at most 30 um | 28.8 um | top floorplan, a192807 |
+| Static IR drop, partition + top | 3% per rail, 1.5% per level | 0.086% + 0.079% = 0.165% | `make check-ir-split`, a192807 |
+| Clock skew across the levels | 300 ps at a partition pin | 112 ps (slow), 39 ps (fast) | `make check-clock-skew`, a192807 |
+| Cells | estimate 16,500 per partition, 12,000 at the top, about 78,000 placed | 14,624 and 9,845 at synthesis (`FIR_TAPS` = 5); 66,177 over both levels | both sign-off runs, a192807 |
+| Power, workload, both levels | none | 71.9 mW (14.7 mW each partition) | top sign-off, a192807 |
+| Coverage, bench | 90% of lines and branches | 99.35% lines, 98.58% branches (top); 100% and 100% in the partition with its own testbench | both sign-off runs, a192807 |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels | both sign-off runs, a192807 |
+
+The cell counts lie below the requirements' estimates because those were
+estimates: the design at the largest accepted tap count needs no more, and
+it is neither padded nor cut (plan, section Levels).
 
 Closed: the specification and review table, the reference model and
-testbench, constraints by mode, both levels from RTL to signed-off GDS with
-the merged flat GDS, the budget table with one revision, and the project's
-own checks (four-state simulation, scan shift through all 20 chains,
-TopMetal2 spacing, utilization, flat timing, clock skew across the levels,
-IR-drop split), each seen to fail once on a bad input.
+testbench (with writes of every setting under traffic), constraints by
+mode with one budget file for both levels, both levels from RTL to
+signed-off GDS with the merged flat GDS, the budget table with one revision,
+the hand-off views (`make handoff`), and the project's own checks
+(four-state simulation, scan shift through all 20 chains, TopMetal2
+spacing, utilization, budget sources, flat timing against the budgets,
+clock skew across the levels, IR-drop split), each seen to fail once on a
+bad input.
 
 Open or unchecked:
-- `u_chan0`'s `cfg_valid` and configuration entry arrive 0.167 ns and
-  0.530 ns later than their revised budgets allow in the second flat run.
-  Flat timing passes, and the requirements allow one revision, so the
-  budgets stand (budget table, section Second flat run).
 - The top's whole sign-off run leaves out the kit's extra DRC rules, whose
   six decks need 15 to 24 GB each on the flat layout and were killed by the
   machine's memory limit when run side by side. A drc run alone on one
-  core with the extra rules on passed on the signed top layout (55 minutes,
-  run record of the top's sign-off), and the partition's sign-off runs them
-  on its GDS. Metal density was not checked at either level, since no metal
-  fill is drawn.
+  core with the extra rules on passed on an earlier top layout (55 minutes,
+  run record of the top's sign-off) and was not repeated on this one. The
+  partition's sign-off runs them on its GDS. Metal density was not checked
+  at either level, since no metal fill is drawn.
 - The mutants checks pass (27 of 30 and 20 of 20 at the top; 29 of 30 and
   20 of 20 in the partition with its own testbench, 27 of 30 and 19 of 20
   with the core's testbench alone, which is what binds at a release). The
   survivors, four in all, change no output that the specification allows
   (verification plan, section Mutants).
-- The locked cell limits (33,000 and 24,000) are twice the requirements'
-  plan (16,500 and 12,000). This is listed in `signoff/pending`, and the
-  size check passes under either figure.
+- The top's bounds on the DAC and scan-output pins take the top's clock as
+  balanced with the partition's, and the flat check measures the offset
+  (budget table, section Holding the budgets at the top).
 
 ## Layout of the repository
 
@@ -111,6 +114,7 @@ in `tools/README.rst`.
     make top-views        # core's LEF, timing views and SPEF
     make flat-gds         # the merged flat GDS
     make checks           # the project's own checks
+    make handoff          # every hand-off view in build/handoff, read back, with checksums
     make signoff          # every level from a clean checkout, and the checks
     make ci               # the test command
 

@@ -195,7 +195,8 @@ top-signoff: $(TOP)/signoff.verdict
 
 $(STAMPS)/top-signoff.sha: FORCE $(TOP)/final/tfb_core.gds
 	$(call content_stamp,$(TOP)/final/tfb_core.def $(TOP)/final/tfb_core.gds $(TOP)/synth/tfb_core.v \
-	  signoff/tfb_core.toml signoff/tfb_core.limits.toml $(wildcard signoff/pending) \
+	  signoff/tfb_core.toml signoff/tfb_core.limits.toml $(wildcard signoff/pending runs/signoff.csv) \
+	  $(TOP_RTL) $(wildcard tb/*.sv) design.json \
 	  $(wildcard constraints/tfb_core*.sdc) $(TOP_VIEW_FILES) $(TOP_CHANNEL_GDS))
 
 $(TOP)/signoff.verdict: $(STAMPS)/top-signoff.sha

@@ -42,13 +42,22 @@ seen. ``make checks-bad`` runs all of them.
      - Standard-cell area over the core less the macros, from the routed DEF
        of each level, or the placed one before routing
      - ``utilization_dense.def`` is a two-row block at 87.1%
-     - fails, 87.1% against 60%
+     - fails, 87.1% against 52.5%
+   * - ``check-budget-sources``
+     - The port limits of the partition's sign-off configuration against
+       the budget file, port group by port group, in both modes
+     - ``budget_sources_first.toml`` leaves the configuration entry at its
+       first budget
+     - fails, ``cfg_gain`` at 5.0 ns against 3.8 ns
    * - ``check-flat-timing``
      - Setup and hold across both levels with extracted parasitics, and the
-       delay outside each partition instance for the budget table
+       delay outside each partition instance against its budget
      - ``flat_timing_4ns.sed`` cuts the core clock to 4 ns in a copy of the
-       functional constraints
-     - fails on setup at the slow corner
+       functional constraints, and ``flat_budget_tight.sed`` holds the
+       configuration entry to 1.0 ns in a copy of the slow functional
+       figures (``check-flat-budgets-bad``)
+     - fails on setup at the slow corner, and on the configuration entry of
+       all four instances
    * - ``check-clock-skew``
      - Clock arrival at each partition pin, its insertion delay inside, and
        the skew between the two registers of every boundary path
@@ -121,11 +130,10 @@ Utilization
 
 Utilization is the area of the standard cells (fill, decap and tap cells
 excluded) over the core area less the part of every macro inside it. The
-core is the box around all rows. The partition fails outside 40% to 60%, a
-band of eight points around its 52% target. Below it the partition is larger
-than its logic needs, and above it little room is left for later hold and
-ECO buffers. The top's core is set by the strip that the partitions fill, so
-it only has the upper limit of 60%.
+core is the box around all rows. The partition fails outside 51.5% to
+52.5%, the figures that round to its 52% target, since its outline is
+derived from the routed cell area (plan, section Sizes). The top's core is
+set by the strip that the partitions fill, so it only has the upper limit of 60%.
 
 Flat timing
 -----------
@@ -158,9 +166,14 @@ partition, in the terms of the partition's budgets:
   the capture, setup (or hold) included, moved by the capture register's
   distance from that same mean.
 
-The maximum at the slow corner in functional mode is the flat figure of the
-budget table, and the minimum at the fast corner is its hold-side figure.
-``build/checks/flat/boundary.csv`` holds every figure with its pin.
+The groups and budgets come from the budget file, with the shift-mode
+budgets of the scan pins in shift mode, and the raw reset is held to the
+top's bound. The run fails on any maximum figure above its budget or
+minimum figure below it, for every instance and group, at both corners in
+both modes. The maximum at the slow corner in functional mode is the flat
+figure of the budget table, and the minimum at the fast corner is its
+hold-side figure. ``build/checks/flat/boundary.csv`` holds every figure
+with its pin.
 
 Clock skew
 ----------

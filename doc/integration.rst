@@ -287,7 +287,7 @@ whole length.
 The specification allows a static IR drop of 3% per rail. Because the drops
 of the two levels add, we split it into 1.5% for the top's ring and straps
 and 1.5% inside each partition, and ``make check-ir-split`` holds each level
-to its share. The sign-off runs of the current layouts measured:
+to its share. The sign-off runs of release 1.0 measured:
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +300,7 @@ to its share. The sign-off runs of the current layouts measured:
      - 0.079% (0.94 mV)
    * - ``tfb_channel``
      - 1.5%
-     - 0.071% (0.85 mV)
+     - 0.086% (1.03 mV)
 
 Both figures count from the ring, so the drop of the chip's own grid up to
 the ring is not part of these 3%.
@@ -524,6 +524,6 @@ them. These were not checked:
 - the merged flat GDS as a whole, since the top's DRC and LVS take the
   partition as a black box that passed its own run;
 - the kit's extra DRC rules at the top in the whole run, which passed in a
-  run of their own;
+  drc run of their own on the release's layout;
 - timing with the hand-off's SDCs, which the read-back only loads;
 - the GDS files, which the hand-off copies and checksums but does not read.

@@ -209,3 +209,33 @@ figure was not measured at that stage.
      - -
      - 0 router, 0 deck (top: extra rules not run)
      - 257,106 / 241,348
+   * - release bars
+     - b55c50a
+     - both
+     - ``signoff run --release`` at both levels: SIGNOFF PASS (30 and 31 checks), nothing open
+     - +0.363 / +0.127
+     - 0
+     - +0.060 / +0.105 (fast)
+     - -
+     - 0 router, 0 deck (extra rules not run at a release)
+     - 257,106 / 241,348
+   * - release 1.0, make signoff on a clean clone
+     - b55c50a
+     - both
+     - every level from an empty build folder to GDS, SIGNOFF PASS at both levels, every project check, then make handoff (62 files)
+     - +0.363 / +0.127
+     - 0
+     - +0.060 / +0.105 (fast)
+     - -
+     - 0 router, 0 deck (top: extra rules not run)
+     - 257,106 / 241,348
+   * - extra DRC rules at the top, alone
+     - b55c50a
+     - tfb_core
+     - ``--only drc`` with the kit's extra rules on one core, on the clean clone's top layout: pass
+     - -
+     - -
+     - -
+     - -
+     - 0 deck
+     - -

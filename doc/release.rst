@@ -1,0 +1,193 @@
+Release 1.0
+===========
+
+Release 1.0 of Fulgurite-TFB is the transverse-feedback and tune-tracking
+core of the four-channel damper, signed off at both levels and handed to
+chip integration. It is commit b55c50a of this repository. The RTL
+has been frozen since c4511e8 (interface specification, section RTL
+freeze).
+
+Contents
+--------
+
+- The RTL of the partition ``tfb_channel`` and the top ``tfb_core``, the
+  reference model and both testbenches.
+- The constraints by level and mode, with the partition's budgets in one
+  file that both levels read (budget table).
+- The synthesis, scan, floorplan, power grid, placement, clock tree and
+  routing scripts of both levels, and the sign-off configuration of each.
+  No ECO was needed, so the release has none.
+- The specification, plan, budget table, review table, verification plan and
+  integration notes, and the run records.
+
+The layouts, netlists, parasitics and timing views are not committed. They
+are rebuilt from the release commit by ``make signoff`` and collected by
+``make handoff`` (Hand-off views below).
+
+Release run
+-----------
+
+The release was judged by these runs, all from commit b55c50a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Where
+     - Result
+   * - ``signoff run signoff/tfb_channel.toml --release``
+     - the working checkout, on the layouts of b55c50a
+     - SIGNOFF PASS, 30 checks, nothing open (10 minutes)
+   * - ``signoff run signoff/tfb_core.toml --release``
+     - the same
+     - SIGNOFF PASS, 31 checks, nothing open (24 minutes)
+   * - ``make signoff``
+     - a clean clone with ``build/`` empty
+     - SIGNOFF PASS at both levels (29 and 30 checks) and every project
+       check passed (66 minutes)
+   * - ``make handoff``
+     - the same clone, after ``make signoff``
+     - every view read back and linked, 62 files in the manifest
+   * - ``bash .ci/run``
+     - a clean clone with an empty home folder
+     - 7 passed, 0 failed (12.4 minutes)
+
+The clean clone rebuilt both levels from the committed files, and every
+figure of its sign-off runs equals that of the release runs, within the
+record check's 2%. The run record of the release gives the lines of the
+reports.
+
+Targets
+-------
+
+The figures come from the sign-off runs and project checks of the clean
+clone's ``make signoff`` (Release run above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Check
+   * - Core clock, slow corner
+     - 8.333 ns, setup slack at least 0
+     - +0.363 ns partition, +0.127 ns top
+     - sign-off slack
+   * - Hold, fast corner
+     - 50 ps uncertainty, slack at least 0
+     - +0.060 ns partition, +0.105 ns top
+     - sign-off slack
+   * - Fabric clock
+     - 20 ns, slack at least 0
+     - met (within the top's figures above)
+     - sign-off slack
+   * - Scan shift
+     - 40 ns, slack at least 0
+     - met at both levels
+     - sign-off slack, shift mode
+   * - Flat timing across both levels, all four instances
+     - slack at least 0 at both corners, every figure within its revised
+       budget
+     - setup +0.237 ns, hold +0.044 ns, least margin to a budget 0.114 ns
+     - ``make check-flat-timing``
+   * - I/O budgets
+     - ADC 3.3 ns, DAC 3.75 ns, AHB-Lite 11 ns
+     - port delays at these figures; the ADC and DAC paths are timed by the
+       bounds on the partition pins, which include them
+     - sign-off sdc, constrained and slack
+   * - Cycles per bunch
+     - at most 3.0
+     - 3.0
+     - bench ``test=workload``
+   * - ADC-to-DAC latency
+     - at most 10 core cycles
+     - 10 for every kick
+     - every bench run
+   * - Partition utilization
+     - 52%
+     - 52.0%
+     - ``make check-utilization``
+   * - Outline goals
+     - partition at most 1,125,000 um2, core at most 6,625,000 um2
+     - 1,112,713 um2 and 6,573,832 um2
+     - sign-off goals
+   * - Channels between partitions
+     - at most 30 um
+     - 28.8 um
+     - top floor plan
+   * - Static IR drop
+     - 3% per rail, split 1.5% per level
+     - 0.086% partition + 0.079% top = 0.165%
+     - sign-off ir, ``make check-ir-split``
+   * - Clock skew across the levels
+     - 300 ps at a partition pin
+     - 112 ps slow, 39 ps fast
+     - ``make check-clock-skew``
+   * - Scan
+     - four chains per partition and four at the top
+     - 20 chains shift a pattern through
+     - ``make check-scan-shift``
+   * - TopMetal2 spacing
+     - 5 um beside a line wider than 5 um over 50 um
+     - met at both levels
+     - ``make check-tm2-spacing``
+   * - Cells
+     - estimates 16,500 per partition and 12,000 at the top
+     - 14,624 and 9,845 at synthesis, 66,177 over both levels
+     - sign-off size
+   * - Coverage
+     - 90% of lines and branches
+     - 99.35% and 98.58% at the top, 100% and 100% in the partition with
+       its own testbench
+     - sign-off coverage
+   * - Power, bench workload, both levels
+     - none
+     - 71.9 mW
+     - sign-off power
+
+Hand-off views
+--------------
+
+``make signoff`` builds both levels from a clean checkout to GDS and signs
+them off, and ``make handoff`` then collects every view into
+``build/handoff``, reads each one back in a fresh timing session, links the
+top with the partition's views and with its netlist, and writes
+``manifest.txt`` with the SHA-256 checksum of every file. The views are
+listed in the integration notes, section Hand-off views:
+
+- GDS of the partition and of the top, and the merged flat GDS;
+- LEF of both levels;
+- Liberty of both levels at the slow, typical and fast corners, each
+  written with its corner alone;
+- the sign-off netlist of each level, the top's instancing the partition by
+  its module name;
+- SPEF of each level at each corner;
+- the partition's SDCs and the top's in both modes, the budget file, the
+  budget table as CSV and the budget table document.
+
+In the release run ``make handoff`` wrote 62 files, the views above and
+the read-back logs, in 44 seconds (run record of the release).
+
+Open and unchecked
+------------------
+
+- The top's whole and release sign-off runs leave out the kit's extra DRC
+  rules, whose six decks need 15 to 24 GB each on the flat layout and were
+  killed by the machine's memory limit when run side by side. The release
+  run leaves them out by itself above 10,000 cells. A drc run of its own
+  with the extra rules on, on one core, passed on the release's top layout
+  in 66 minutes (run record of the release). The partition's whole
+  sign-off runs them on its own GDS and passed.
+- Metal density was not checked at either level, because neither draws
+  metal fill. The chip's fill must cover the core (integration notes,
+  section Fill and density).
+- Four mutants survive, each changing no output that the specification
+  allows (verification plan, section Mutants).
+- The top's bounds on the partitions' DAC and scan-output pins take the
+  top's clock as balanced with the partition's. The flat check measures the
+  offset, and every figure is within its budget (budget table, section
+  Holding the budgets at the top).
+- Flat timing, the IR-drop split and the other project checks are the
+  project's own scripts, listed in the project's checks document. The
+  sign-off command does not judge them.

@@ -717,6 +717,69 @@ the channel's pin registers 4 or 5 cycles after ``bunch_valid`` leaves its
 register (one cycle more when the beam's other channel asked in the same
 cycle).
 
+Release 1.1: kick limit
+-----------------------
+
+Release 1.1 adds a programmable limit on each channel's kick, for the kicker
+amplifiers, and a flag that shows when the limit acted. Everything above
+holds for release 1.1 unchanged, except for the two channel registers below.
+With ``KICK_LIMIT`` at its reset value, every kick and every register read
+is exactly as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x01
+     - ``ERROR``
+     - RW1C
+     - 0
+     - bits 2:0 as in release 1.0, bit 3 kick limited; writing 1 clears a
+       bit. An error in the same cycle as the clear sets the bit.
+   * - 0x06
+     - ``KICK_LIMIT``
+     - RW
+     - 0x8000
+     - bits 15:0, unsigned limit ``L`` on the magnitude of the kick. A value
+       of 0x8000 or more leaves every kick unlimited. Reads return the value
+       written.
+
+The limit acts on the final kick, after the excitation is added and after
+the saturation to 16 bits:
+
+::
+
+    kick16 = sat16(((fir_out * gain) >>> 10) + (excite ? exc : 0))
+    kick   = kick16                            if L >= 32768 or |kick16| <= L
+           = L                                 if L <  32768 and kick16 > L
+           = -L                                if L <  32768 and kick16 < -L
+
+The limit is symmetric about zero, so ``|kick|`` never exceeds ``L``. A value
+of 32768 or more cannot bind, since ``|kick16|`` is at most 32768, and the
+reset value 0x8000 therefore passes the kick of -32768 as release 1.0 does.
+``L`` = 0 makes every kick 0. Bunches without a sample keep a kick of 0 and
+are never limited.
+
+``ERROR`` bit 3 is set for each bunch whose kick was limited, that is whose
+``kick`` differs from ``kick16``. For a sample on the ADC port in cycle c it
+is set in cycle c+9, one cycle before the limited kick reaches the DAC port.
+A clear of bit 3 in that same cycle leaves it set, as for bits 0 to 2.
+Limited kicks do not end the lock, and bit 3 has no other effect.
+
+A write to ``KICK_LIMIT`` follows the rule for register writes above: it
+takes effect from the cycle after the write is acknowledged, and a bunch in
+flight at that moment is limited by the old or by the new value as a whole,
+never by a mix of the two. ``r`` = 0x05 and 0x07 stay unmapped, and read as
+0.
+
+The latency (10 cycles), the throughput (one bunch per channel every three
+cycles), the ports of the core and of the partition, and the partition's
+port budgets are those of release 1.0.
+
 RTL freeze
 ----------
 
@@ -726,3 +789,7 @@ levels were taken through layout and sign-off from it, with line coverage of
 ``rtl/`` needs a reason from a sign-off report, a review finding or a failing
 test, named in its commit message, and brings this specification up to date
 first.
+
+Release 1.1 leaves ``rtl/`` as frozen, so that release 1.0 can always be
+rebuilt. Its RTL and testbench changes are patches in ``eco/``, which the
+build applies to a copy.

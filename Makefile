@@ -273,3 +273,4 @@ ci-signoff:
 -include flow/tfb_core/top.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include eco/eco.mk

@@ -251,10 +251,12 @@ $(CHANNEL)/equivalence.passed: $(STAMPS)/channel-equivalence.sha $(CHANNEL)/plac
 # the project's own checks, which read those runs' reports. The top is made
 # in a second call, which reads the partition's views once they exist, and
 # after the partition's run, which the top's run takes as its judgement.
+# Release 1.1's ECO then starts from release 1.0's routed partition.
 signoff:
 	$(MAKE) --no-print-directory channel-signoff channel-views channel-picture
 	$(MAKE) --no-print-directory top-signoff top-views flat-gds top-pictures
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory signoff-1.1
 
 # CONTINUOUS INTEGRATION
 # Each step prints one line, and the run ends with a count of passed steps.
@@ -272,5 +274,5 @@ ci-signoff:
 
 -include flow/tfb_core/top.mk
 -include scripts/checks.mk
--include scripts/handoff.mk
 -include eco/eco.mk
+-include scripts/handoff.mk

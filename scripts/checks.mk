@@ -40,17 +40,23 @@ PDK_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CHECK_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CHECK_CELL_LEFS := $(CHECK_TECH_LEF) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_SRAM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+CHECK_CHANNEL_LEF ?= build/tfb_channel/views/tfb_channel.lef
 CHECK_TOP_LEFS := $(CHECK_CELL_LEFS) $(PDK_SRAM)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
-  build/tfb_channel/views/tfb_channel.lef
+  $(CHECK_CHANNEL_LEF)
 
 # LATEST LAYOUT OF EACH LEVEL
 # The routed level once it exists, else the placed one.
 latest_def = $(firstword $(wildcard build/$(1)/final/$(1).def) build/$(1)/place/$(1).def)
 latest_layout = $(firstword $(wildcard build/$(1)/final/$(1).gds build/$(1)/final/$(1).def) build/$(1)/place/$(1).def)
+CHECK_CHANNEL_DEF ?= $(call latest_def,tfb_channel)
+CHECK_TOP_DEF ?= $(call latest_def,tfb_core)
+CHECK_CHANNEL_LAYOUT ?= $(call latest_layout,tfb_channel)
+CHECK_TOP_LAYOUT ?= $(call latest_layout,tfb_core)
 
 # FOUR-STATE SIMULATION
 # The RTL from power-up with both resets at their minimum lengths.
-FOUR_STATE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FOUR_STATE_DESIGN ?= design.json
+FOUR_STATE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(FOUR_STATE_DESIGN)'))['files']))")
 
 check-four-state:
 	tools/four_state.sh $(CHECKS)/four_state tests/cases/four_state_tb.sv $(FOUR_STATE_RTL)
@@ -83,7 +89,7 @@ check-scan-shift-bad:
 # TOPMETAL2 SPACING
 check-tm2-spacing:
 	python3 scripts/tm2_spacing.py $(addprefix --lef ,$(CHECK_TOP_LEFS)) \
-	  $(call latest_layout,tfb_channel) $(call latest_layout,tfb_core)
+	  $(CHECK_CHANNEL_LAYOUT) $(CHECK_TOP_LAYOUT)
 
 check-tm2-spacing-bad:
 	$(call expect_failure,python3 scripts/tm2_spacing.py tests/cases/tm2_too_close.gds,'4.000 um over 100.0 um')
@@ -101,8 +107,8 @@ utilization = UTIL_LEVEL=$(1) UTIL_DEF=$(2) UTIL_MIN=$(word 1,$(3)) UTIL_MAX=$(w
 
 check-utilization:
 	@mkdir -p $(CHECKS)
-	@$(call utilization,tfb_channel,$(call latest_def,tfb_channel),$(CHANNEL_UTILIZATION),$(CHECK_CELL_LEFS),utilization_tfb_channel)
-	@$(call utilization,tfb_core,$(call latest_def,tfb_core),$(TOP_UTILIZATION),$(CHECK_TOP_LEFS),utilization_tfb_core)
+	@$(call utilization,tfb_channel,$(CHECK_CHANNEL_DEF),$(CHANNEL_UTILIZATION),$(CHECK_CELL_LEFS),utilization_tfb_channel)
+	@$(call utilization,tfb_core,$(CHECK_TOP_DEF),$(TOP_UTILIZATION),$(CHECK_TOP_LEFS),utilization_tfb_core)
 
 check-utilization-bad:
 	$(call expect_failure,$(call utilization,tfb_channel,tests/cases/utilization_dense.def,$(CHANNEL_UTILIZATION),$(CHECK_CELL_LEFS),utilization_dense),'87.1%')
@@ -110,8 +116,10 @@ check-utilization-bad:
 # BUDGET SOURCES
 # The partition's SDCs and the top's read the budget file. The partition's
 # sign-off configuration states the same budgets as port limits.
+BUDGET_CONFIG ?= signoff/tfb_channel.toml
+
 check-budget-sources:
-	python3 scripts/budget_sources.py $(BUDGETS) signoff/tfb_channel.limits.toml signoff/tfb_channel.toml
+	python3 scripts/budget_sources.py $(BUDGETS) signoff/tfb_channel.limits.toml $(BUDGET_CONFIG)
 
 check-budget-sources-bad:
 	$(call expect_failure,python3 scripts/budget_sources.py $(BUDGETS) tests/cases/budget_sources_first.toml,'func cfg_bus: cfg_gain')

@@ -766,14 +766,17 @@ are never limited.
 
 ``ERROR`` bit 3 is set for each bunch whose kick was limited, that is whose
 ``kick`` differs from ``kick16``. For a sample on the ADC port in cycle c it
-is set in cycle c+9, one cycle before the limited kick reaches the DAC port.
-A clear of bit 3 in that same cycle leaves it set, as for bits 0 to 2.
+is set with the edge that puts the limited kick on the DAC port, so it reads
+as 1 from cycle c+10 on. A clear of bit 3 that acts on that same edge leaves
+it set, as for bits 0 to 2.
 Limited kicks do not end the lock, and bit 3 has no other effect.
 
 A write to ``KICK_LIMIT`` follows the rule for register writes above: it
 takes effect from the cycle after the write is acknowledged, and a bunch in
 flight at that moment is limited by the old or by the new value as a whole,
-never by a mix of the two. ``r`` = 0x05 and 0x07 stay unmapped, and read as
+never by a mix of the two. The limit is applied as the kick enters the DAC
+port registers, so a bunch takes the value that ``KICK_LIMIT`` holds in
+cycle c+9. ``r`` = 0x05 and 0x07 stay unmapped, and read as
 0.
 
 The latency (10 cycles), the throughput (one bunch per channel every three

@@ -18,41 +18,49 @@ diff -ruN a/rtl/channel/chan_output.sv b/rtl/channel/chan_output.sv
  );
  
    // CONFIGURATION PORT REGISTERS
-@@ -115,15 +117,30 @@
-     e7_scaled <= gain_product[29:10];
+@@ -141,6 +143,33 @@
+     e8_kick <= e7_sample ? kick_limited : 16'd0;
    end
  
--  // E8 EXCITATION AND SATURATION
-+  // E8 EXCITATION, SATURATION AND LIMIT
-   logic signed [20:0] kick_sum;
-   logic               in_range;
-+  logic [15:0]        kick_saturated;
-+  logic               kick_negative;
-+  logic [14:0]        kick_magnitude;       // magnitude less one for a negative kick
-+  logic               over_limit;
-+  logic [15:0]        limit_kick;
-   logic [15:0]        kick_limited;
-   logic [15:0]        e8_kick;
- 
--  assign kick_sum     = 21'(e7_scaled) + (e7_excite ? 21'(excitation) : 21'sd0);
--  assign in_range     = (kick_sum[20:15] == {6{kick_sum[15]}});
--  assign kick_limited = in_range ? kick_sum[15:0] : {kick_sum[20], {15{~kick_sum[20]}}};
-+  assign kick_sum       = 21'(e7_scaled) + (e7_excite ? 21'(excitation) : 21'sd0);
-+  assign in_range       = (kick_sum[20:15] == {6{kick_sum[15]}});
-+  assign kick_saturated = in_range ? kick_sum[15:0] : {kick_sum[20], {15{~kick_sum[20]}}};
-+
-+  // A negative kick k is over the limit L when ~k >= L, a positive one when
-+  // k > L, so one 16-bit comparison serves both signs, the kick and ERROR
++  // E9 KICK LIMIT
++  // The limit acts on the kick that enters the DAC port registers, after
++  // the saturation. A negative kick k is over the limit L when ~k >= L, a
++  // positive one when k > L, and the one flag limits the kick and sets ERROR
 +  // bit 3. KICK_LIMIT bit 15 turns the limit off.
-+  assign kick_negative  = kick_saturated[15];
-+  assign kick_magnitude = kick_saturated[14:0] ^ {15{kick_negative}};
-+  assign over_limit     = ~kick_limit[15] & ({kick_magnitude, kick_negative} > {kick_limit[14:0], 1'b0});
-+  assign limit_kick     = ({1'b0, kick_limit[14:0]} ^ {16{kick_negative}}) + 16'(kick_negative);
-+  assign kick_limited   = over_limit ? limit_kick : kick_saturated;
-+  assign limit_set      = e7_sample & over_limit;
- 
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
++  logic        kick_negative;
++  logic        over_limit;
++  logic [14:0] lower_set;               // a lower bit of KICK_LIMIT is set
++  logic [15:0] limit_kick;
++  logic [15:0] e9_kick;
++
++  assign kick_negative = e8_kick[15];
++  assign over_limit    = ~kick_limit[15] & (kick_negative ? (e8_kick[14:0] <= ~kick_limit[14:0])
++                                                          : (e8_kick[14:0] > kick_limit[14:0]));
++
++  // -L flips every bit above the lowest one that is set
++  always_comb begin
++    lower_set[0] = 1'b0;
++    for (int i = 1; i < 15; i++) begin
++      lower_set[i] = lower_set[i-1] | kick_limit[i-1];
++    end
++  end
++
++  assign limit_kick = {kick_negative & (|kick_limit[14:0]), kick_limit[14:0] ^ ({15{kick_negative}} & lower_set)};
++  assign e9_kick    = over_limit ? limit_kick : e8_kick;
++  assign limit_set  = e8_live & over_limit;
++
+   // E9 DAC PORT REGISTERS
+   // A kick is held for the whole bunch period and then falls to zero unless
+   // the next bunch replaces it.
+@@ -153,7 +182,7 @@
+       dac_phase <= 1'b0;
+       kick_age  <= 2'd2;
+     end else if (e8_live) begin
+-      dac_kick  <= e8_kick;
++      dac_kick  <= e9_kick;
+       dac_valid <= e8_sample;
+       dac_phase <= 1'b1;
+       kick_age  <= 2'd0;
 diff -ruN a/rtl/channel/chan_regs.sv b/rtl/channel/chan_regs.sv
 --- a/rtl/channel/chan_regs.sv
 +++ b/rtl/channel/chan_regs.sv

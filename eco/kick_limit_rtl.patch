@@ -18,24 +18,26 @@ diff -ruN a/rtl/channel/chan_output.sv b/rtl/channel/chan_output.sv
  );
  
    // CONFIGURATION PORT REGISTERS
-@@ -141,6 +143,33 @@
+@@ -141,6 +143,35 @@
      e8_kick <= e7_sample ? kick_limited : 16'd0;
    end
  
 +  // E9 KICK LIMIT
 +  // The limit acts on the kick that enters the DAC port registers, after
 +  // the saturation. A negative kick k is over the limit L when ~k >= L, a
-+  // positive one when k > L, and the one flag limits the kick and sets ERROR
-+  // bit 3. KICK_LIMIT bit 15 turns the limit off.
++  // positive one when k > L, so one comparison of the magnitude (less one for
++  // a negative kick) with L limits the kick and sets ERROR bit 3. KICK_LIMIT
++  // bit 15 turns the limit off.
 +  logic        kick_negative;
++  logic [14:0] kick_magnitude;
 +  logic        over_limit;
 +  logic [14:0] lower_set;               // a lower bit of KICK_LIMIT is set
 +  logic [15:0] limit_kick;
 +  logic [15:0] e9_kick;
 +
-+  assign kick_negative = e8_kick[15];
-+  assign over_limit    = ~kick_limit[15] & (kick_negative ? (e8_kick[14:0] <= ~kick_limit[14:0])
-+                                                          : (e8_kick[14:0] > kick_limit[14:0]));
++  assign kick_negative  = e8_kick[15];
++  assign kick_magnitude = e8_kick[14:0] ^ {15{kick_negative}};
++  assign over_limit     = ~kick_limit[15] & ({kick_magnitude, kick_negative} > {kick_limit[14:0], 1'b0});
 +
 +  // -L flips every bit above the lowest one that is set
 +  always_comb begin
@@ -52,7 +54,7 @@ diff -ruN a/rtl/channel/chan_output.sv b/rtl/channel/chan_output.sv
    // E9 DAC PORT REGISTERS
    // A kick is held for the whole bunch period and then falls to zero unless
    // the next bunch replaces it.
-@@ -153,7 +182,7 @@
+@@ -153,7 +184,7 @@
        dac_phase <= 1'b0;
        kick_age  <= 2'd2;
      end else if (e8_live) begin

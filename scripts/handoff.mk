@@ -1,7 +1,7 @@
 # HAND-OFF
 # Netlists and parasitics come from the sign-off runs, so the target fails
 # until both runs have judged the layouts and views that it copies.
-.PHONY: handoff handoff-pins
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-changes handoff-pins check-handoff-changes-bad
 
 HANDOFF := build/handoff
 HANDOFF_CHANNEL_SIGNOFF ?= $(CHANNEL_SIGNOFF_OUT)
@@ -22,21 +22,47 @@ HANDOFF_fast_LIBS := $(PDK_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PDK_SRAM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
   $(PDK_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 
-# The views targets write each corner's timing view in a session of its own.
-handoff: $(CHANNEL)/views/tfb_channel.lef $(TOP)/views/tfb_core.lef $(TOP)/final/tfb_core_flat.gds \
-  $(HANDOFF_SDC) $(HANDOFF_BUDGETS) doc/budgets.rst doc/integration.rst
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_ACCEPT="$(HANDOFF_ACCEPT)" \
-	  CHANNEL_SIGNOFF=$(HANDOFF_CHANNEL_SIGNOFF) CORE_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) \
-	  CHANNEL_GDS=$(CHANNEL_FINAL)/tfb_channel.gds CORE_GDS=$(TOP)/final/tfb_core.gds \
-	  CORE_FLAT_GDS=$(TOP)/final/tfb_core_flat.gds \
-	  CHANNEL_VIEWS_DIR=$(CHANNEL)/views CORE_VIEWS_DIR=$(TOP)/views \
-	  CHANNEL_EXTRAS="$(wildcard $(CHANNEL)/views/tfb_channel_share_*.tcl)" \
+# Each release in a folder of its own, release 1.1 beside release 1.0. The
+# views targets write each corner's timing view in a session of its own.
+HANDOFF_1_0 := $(HANDOFF)/release_1_0
+HANDOFF_1_1 := $(HANDOFF)/release_1_1
+
+define handoff_release
+	HANDOFF_DIR=$(1) HANDOFF_ACCEPT="$(HANDOFF_ACCEPT)" \
+	  CHANNEL_SIGNOFF=$(2) CORE_SIGNOFF=$(3) CHANNEL_RUN=$(4) CORE_RUN=$(5) \
+	  CHANNEL_GDS=$(6)/final/tfb_channel.gds CORE_GDS=$(7)/final/tfb_core.gds \
+	  CORE_FLAT_GDS=$(7)/final/tfb_core_flat.gds \
+	  CHANNEL_VIEWS_DIR=$(6)/views CORE_VIEWS_DIR=$(7)/views \
+	  CHANNEL_EXTRAS="$(wildcard $(6)/views/tfb_channel_share_*.tcl)" \
 	  SDC_FILES="$(HANDOFF_SDC)" BUDGET_FILE=$(HANDOFF_BUDGETS) BUDGET_DOC=doc/budgets.rst \
 	  NOTES=doc/integration.rst TECH_LEF=$(CHECK_TECH_LEF) READ_THREADS=$(CHECK_THREADS) \
 	  LIBS_slow="$(HANDOFF_slow_LIBS)" LIBS_typ="$(HANDOFF_typ_LIBS)" LIBS_fast="$(HANDOFF_fast_LIBS)" \
 	  SPEF_slow=slow_1p08V_125C SPEF_typ=typ_1p20V_25C SPEF_fast=fast_1p32V_m40C \
 	  scripts/handoff.sh
+endef
+
+handoff: handoff-1.0 handoff-1.1
+	python3 scripts/handoff_changes.py --check doc/integration.rst $(HANDOFF_1_0) $(HANDOFF_1_1)
+
+handoff-1.0: $(CHANNEL)/views/tfb_channel.lef $(TOP)/views/tfb_core.lef $(TOP)/final/tfb_core_flat.gds \
+  $(HANDOFF_SDC) $(HANDOFF_BUDGETS) doc/budgets.rst doc/integration.rst
+	$(call handoff_release,$(HANDOFF_1_0),$(HANDOFF_CHANNEL_SIGNOFF),$(HANDOFF_TOP_SIGNOFF),tfb_channel,tfb_core,$(CHANNEL),$(TOP))
+
+# The top's own layout is release 1.0's. Its GDS, flat GDS and views carry
+# the ECO's partition.
+handoff-1.1: $(ECO_CHANNEL_LEF) $(ECO_TOP)/views/tfb_core.lef $(ECO_TOP)/final/tfb_core_flat.gds \
+  $(HANDOFF_SDC) $(HANDOFF_BUDGETS) doc/budgets.rst doc/integration.rst
+	$(call handoff_release,$(HANDOFF_1_1),$(ECO_CHANNEL_SIGNOFF_OUT),$(ECO_TOP_SIGNOFF_OUT),tfb_channel_eco,tfb_core_eco,$(ECO_CHANNEL),$(ECO_TOP))
+
+# The integration notes' table of what changed between the releases
+handoff-changes:
+	python3 scripts/handoff_changes.py --write doc/integration.rst $(HANDOFF_1_0) $(HANDOFF_1_1)
 
 # The outline and pin tables of the integration notes, from the LEFs
 handoff-pins: $(TOP)/views/tfb_core.lef $(CHANNEL)/views/tfb_channel.lef
 	python3 scripts/handoff_pins.py doc/integration.rst $^
+
+# A comparison that calls the partition's changed GDS unchanged
+check-handoff-changes-bad:
+	$(call expect_failure,python3 scripts/handoff_changes.py --check tests/cases/handoff_changes/notes.rst \
+	  tests/cases/handoff_changes/release_1_0 tests/cases/handoff_changes/release_1_1,'is not that of the manifests')

@@ -15,9 +15,9 @@ mkdir -p "$readback" "$channel" "$core" "$constraints"
 # SIGN-OFF RUNS
 # Both runs must have judged the layouts and views handed off here.
 signoff_ok=1
-python3 scripts/handoff_signoff.py "$CHANNEL_SIGNOFF/report.json" --level tfb_channel \
+python3 scripts/handoff_signoff.py "$CHANNEL_SIGNOFF/report.json" --level "${CHANNEL_RUN:-tfb_channel}" \
   --accept $HANDOFF_ACCEPT > "$readback/signoff.txt" || signoff_ok=0
-python3 scripts/handoff_signoff.py "$CORE_SIGNOFF/report.json" --level tfb_core \
+python3 scripts/handoff_signoff.py "$CORE_SIGNOFF/report.json" --level "${CORE_RUN:-tfb_core}" \
   --accept $HANDOFF_ACCEPT >> "$readback/signoff.txt" || signoff_ok=0
 cat "$readback/signoff.txt"
 if [ "$signoff_ok" -eq 0 ]; then

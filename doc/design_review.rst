@@ -191,3 +191,54 @@ target.
        channel and judges every kick against the outcomes that the
        specification allows for each bunch in flight.
      - bench ``test=live_writes``
+
+Release 1.1 review
+------------------
+
+The change of release 1.1 (a kick limit brought in as an ECO on release
+1.0's routed partition) was read against the specification, the floor plan
+and the hand-off before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - ``r`` = 0x05 and 0x07 are probed as unmapped by the registers run,
+       so a register at either address breaks an existing run.
+     - medium
+     - ``KICK_LIMIT`` is at ``r`` = 0x06, and both neighbours stay unmapped.
+     - bench ``test=registers``, unchanged in what it probes
+   * - E2
+     - The partition's outline is frozen, and its utilization window ends at
+       52.5%, which leaves about 2,390 um2 over release 1.0's 257,106 um2
+       of cells. The patch's cells, with repair and antenna cells, can push
+       it past the window.
+     - high
+     - The limit folds into the output stage's saturation, with one
+       comparison of the kick's magnitude for the kick and ``ERROR`` bit 3,
+       and the patch reuses the start database's logic. The patch's area is
+       checked on the patched synthesis before any layout work.
+     - the patch-area check, ``make check-utilization`` on the ECO layout
+   * - E3
+     - The top's ``[frozen]`` table keeps its base layers, so a top that
+       needs a new cell cannot pass.
+     - medium
+     - A boundary miss is fixed inside the partition first. A top ECO, if
+       one were needed, keeps ports, pins, outline and placement and lists
+       its added cells.
+     - flat hold after the ECO (``make checks-1.1``)
+   * - E4
+     - The integrator must replace more than the partition's GDS and
+       Liberty: its netlist, its SPEF at every corner and the merged flat
+       GDS change too.
+     - medium
+     - The integration notes list every hand-off file whose checksum
+       differs between the two releases' manifests, from the manifests
+       themselves.
+     - ``make handoff`` of both releases, with its comparison check

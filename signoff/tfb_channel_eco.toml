@@ -1,4 +1,4 @@
-include = "signoff/tfb_channel.limits.toml"
+include = ["signoff/tfb_channel.limits.toml", "signoff/tfb_channel_eco_frozen.toml"]
 name = "tfb_channel_eco"
 design = "designs/tfb_channel_eco.json"
 
@@ -9,11 +9,10 @@ synth = "build/release_1_1/synth/tfb_channel.v"
 def = "build/release_1_1/tfb_channel/final/tfb_channel.def"
 gds = "build/release_1_1/tfb_channel/final/tfb_channel.gds"
 
-[frozen]
-start = "build/tfb_channel/final/tfb_channel.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "the ECO's new cells, and the release 1.0 cells of the replaced logic cones that it removed"
+# The [frozen] table is generated from both releases' routed DEF
+[[rebuilt]]
+committed = "signoff/tfb_channel_eco_frozen.toml"
+built = "build/release_1_1/tfb_channel/frozen.toml"
 
 [[mode]]
 name = "func"

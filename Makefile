@@ -261,7 +261,8 @@ signoff:
 # CONTINUOUS INTEGRATION
 # Each step prints one line, and the run ends with a count of passed steps.
 ci:
-	scripts/ci_steps.sh ci-signoff channel-place early check-floorplan equivalence top-synth top-early-synth
+	scripts/ci_steps.sh ci-signoff ci-signoff-1.1 channel-place early check-floorplan equivalence top-synth \
+	  top-early-synth
 
 # The top is held to its limits on its synthesized netlist, which needs no
 # routed partition.

@@ -42,10 +42,12 @@ ECO_CHANNEL_LEF := $(ECO_CHANNEL)/views/tfb_channel.lef
 -include eco/partition.mk
 
 # TOP
-# The top's routed database is not touched. Its GDS is release 1.0's with the
-# partition's cell drawn again from the ECO's GDS, and its views are written
-# again from its database with the ECO's partition views.
-.PHONY: eco-top-gds eco-flat-gds eco-top-views eco-channel-signoff eco-top-signoff checks-1.1 signoff-1.1
+# The top's routed database is not touched. Its DEF is release 1.0's, read
+# with the ECO's partition abstract and written again, its GDS is release
+# 1.0's with the partition's cell drawn again from the ECO's GDS, and its
+# views are written again from its database with the ECO's partition views.
+.PHONY: eco-top-gds eco-flat-gds eco-top-views eco-channel-signoff eco-top-signoff checks-1.1 signoff-1.1 \
+  ci-signoff-1.1
 
 ECO_TOP := $(ECO)/tfb_core
 ECO_CHANNEL_VIEWS := $(abspath $(ECO_CHANNEL)/views)
@@ -54,11 +56,14 @@ eco-top-gds: $(ECO_TOP)/final/tfb_core.gds
 eco-flat-gds: $(ECO_TOP)/final/tfb_core_flat.gds
 eco-top-views: $(ECO_TOP)/views/tfb_core.lef
 
-$(STAMPS)/eco-top-gds.sha: FORCE $(TOP)/final/tfb_core.gds $(ECO_CHANNEL_GDS)
-	$(call content_stamp,$(TOP)/final/tfb_core.gds $(ECO_CHANNEL_GDS) flow/tfb_core_eco/partition_swap.py)
+$(STAMPS)/eco-top-gds.sha: FORCE $(TOP)/final/tfb_core.gds $(ECO_CHANNEL_GDS) $(ECO_CHANNEL_LEF)
+	$(call content_stamp,$(TOP)/final/tfb_core.def $(TOP)/final/tfb_core.gds $(ECO_CHANNEL_GDS) \
+	  $(ECO_CHANNEL_LEF) flow/tfb_core_eco/partition_swap.py flow/tfb_core_eco/top_def.tcl)
 
 $(ECO_TOP)/final/tfb_core.gds: $(STAMPS)/eco-top-gds.sha
 	@mkdir -p $(@D)
+	CHANNEL_LEF=$(ECO_CHANNEL_LEF) START_DEF=$(TOP)/final/tfb_core.def FINAL_DEF=$(@D)/tfb_core.def \
+	  $(LAYOUT_COMMAND) flow/tfb_core_eco/top_def.tcl > $(@D)/top_def.log 2>&1 || (tail -20 $(@D)/top_def.log; exit 1)
 	klayout -b -r flow/tfb_core_eco/partition_swap.py -rd top=$(TOP)/final/tfb_core.gds \
 	  -rd partition=$(ECO_CHANNEL_GDS) -rd output=$@ > $(@D)/partition_swap.log 2>&1 \
 	  || (tail -20 $(@D)/partition_swap.log; exit 1)
@@ -114,7 +119,7 @@ eco-top-signoff: $(ECO_TOP)/signoff.verdict
 	@grep -q '^SIGNOFF \(PASS\|OPEN\)' $<
 
 $(STAMPS)/eco-top-signoff.sha: FORCE $(ECO_TOP)/final/tfb_core.gds $(ECO_CHANNEL_LEF)
-	$(call content_stamp,$(TOP)/final/tfb_core.def $(ECO_TOP)/final/tfb_core.gds $(TOP)/synth/tfb_core.v \
+	$(call content_stamp,$(ECO_TOP)/final/tfb_core.def $(ECO_TOP)/final/tfb_core.gds $(TOP)/synth/tfb_core.v \
 	  $(ECO_RTL) $(ECO_TB) designs/tfb_core_eco.json $(wildcard constraints/tfb_core*.sdc) $(BUDGETS) \
 	  $(wildcard $(ECO_CHANNEL_VIEWS)/tfb_channel*) $(ECO_CHANNEL_SIGNOFF_OUT)/report.json \
 	  signoff/tfb_core_eco.toml signoff/tfb_core.limits.toml $(wildcard signoff/pending runs/signoff.csv))
@@ -131,7 +136,7 @@ checks-1.1:
 	  FOUR_STATE_DESIGN=designs/tfb_core_eco.json \
 	  SCAN_CHANNEL_NETLIST=$(ECO_CHANNEL)/final/tfb_channel.v SCAN_TOP_NETLIST=$(TOP)/final/tfb_core.v \
 	  CHECK_CHANNEL_LEF=$(ECO_CHANNEL_LEF) \
-	  CHECK_CHANNEL_DEF=$(ECO_CHANNEL)/final/tfb_channel.def CHECK_TOP_DEF=$(TOP)/final/tfb_core.def \
+	  CHECK_CHANNEL_DEF=$(ECO_CHANNEL)/final/tfb_channel.def CHECK_TOP_DEF=$(ECO_TOP)/final/tfb_core.def \
 	  CHECK_CHANNEL_LAYOUT=$(ECO_CHANNEL_GDS) CHECK_TOP_LAYOUT=$(ECO_TOP)/final/tfb_core.gds \
 	  BUDGET_CONFIG=signoff/tfb_channel_eco.toml \
 	  FLAT_CHANNEL_OUT=$(ECO_CHANNEL_SIGNOFF_OUT) FLAT_TOP_OUT=$(ECO_TOP_SIGNOFF_OUT) \
@@ -142,3 +147,9 @@ signoff-1.1:
 	$(MAKE) --no-print-directory eco-channel-signoff $(ECO_CHANNEL_LEF)
 	$(MAKE) --no-print-directory eco-top-signoff eco-top-views eco-flat-gds
 	$(MAKE) --no-print-directory checks-1.1
+
+# CONTINUOUS INTEGRATION
+# Release 1.1's sources and testbench, as CI judges release 1.0's
+ci-signoff-1.1: $(ECO_SRC)/applied
+	signoff run signoff/tfb_channel_eco.toml --only lock,design,bench
+	signoff run signoff/tfb_core_eco.toml --only lock,design,bench,mutants -j 3

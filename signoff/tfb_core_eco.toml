@@ -6,13 +6,14 @@ design = "designs/tfb_core_eco.json"
 # partition of the kick-limit ECO in its cell
 [files]
 synth = "build/tfb_core/synth/tfb_core.v"
-def = "build/tfb_core/final/tfb_core.def"
+def = "build/release_1_1/tfb_core/final/tfb_core.def"
 gds = "build/release_1_1/tfb_core/final/tfb_core.gds"
 
 [frozen]
 start = "build/tfb_core/final/tfb_core.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "via"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "netlist"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+  "TopVia2", "TopMetal2"]
 reason = "the top keeps release 1.0's layout"
 
 # The six extra-rule decks read the flat top, partitions and SRAMs

@@ -149,7 +149,8 @@ signoff-1.1:
 	$(MAKE) --no-print-directory checks-1.1
 
 # CONTINUOUS INTEGRATION
-# Release 1.1's sources and testbench, as CI judges release 1.0's
+# Release 1.1's sources and testbench. Its mutants take ten minutes, which
+# CI's twenty cannot hold beside release 1.0's, so the whole runs judge them.
 ci-signoff-1.1: $(ECO_SRC)/applied
 	signoff run signoff/tfb_channel_eco.toml --only lock,design,bench
-	signoff run signoff/tfb_core_eco.toml --only lock,design,bench,mutants -j 3
+	signoff run signoff/tfb_core_eco.toml --only lock,design,bench

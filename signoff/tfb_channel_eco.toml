@@ -141,3 +141,25 @@ load_ff = 15
 top = "tfb_channel_tb"
 files = ["build/release_1_1/src/tb/tfb_channel_tb.sv"]
 plusargs = ["+seed=1"]
+
+# The zero-start run of test=resets left the twelve-run list for
+# test=kick_limit. Its random-start twin stays there and runs the same
+# checks, and this run keeps the zero start judged as well.
+[[extra_bench]]
+top = "tfb_core_tb"
+files = [
+  "build/release_1_1/src/rtl/common/tfb_sram_512x32.sv",
+  "build/release_1_1/src/rtl/top/core_ahb_slave.sv",
+  "build/release_1_1/src/rtl/top/core_cfg_mem.sv",
+  "build/release_1_1/src/rtl/top/core_clear.sv",
+  "build/release_1_1/src/rtl/top/core_reg_bridge.sv",
+  "build/release_1_1/src/rtl/top/core_serial_multiply.sv",
+  "build/release_1_1/src/rtl/top/core_track_engine.sv",
+  "build/release_1_1/src/rtl/top/core_track_regs.sv",
+  "build/release_1_1/src/rtl/top/core_tune_log.sv",
+  "build/release_1_1/src/rtl/top/core_witness_sum.sv",
+  "build/release_1_1/src/rtl/top/tfb_core.sv",
+  "build/release_1_1/src/tb/tfb_model_pkg.sv",
+  "build/release_1_1/src/tb/tfb_core_tb.sv",
+]
+plusargs = ["+test=resets"]

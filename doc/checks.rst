@@ -199,3 +199,48 @@ The drops of the two levels add, so the 3% limit for each rail is shared as
 ``build/signoff/tfb_core/report.json``. That figure is the worst rail of its
 level, so their sum bounds the drop at any cell of a partition. A missing
 report, an early run or a report without the figure fails.
+
+Release 1.1
+-----------
+
+``make checks-1.1`` runs every check above on release 1.1: the patched RTL
+for the four-state simulation, the ECO's routed partition netlist with
+release 1.0's top netlist for the scan shift, the ECO's partition layout and
+the top's GDS that carries it, and release 1.1's sign-off runs for flat
+timing, clock skew and the IR-drop split. Its results go to
+``build/checks/release_1_1``. Three checks belong to the ECO alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 28 18
+
+   * - Check
+     - What it measures
+     - Bad input
+     - Result on the bad input
+   * - ``eco-patch-area``
+     - The cell area that the patch adds, new cells less removed ones, from
+       the cone comparison of the patched synthesis with release 1.0's
+       database, before any layout work, against the room left by the
+       utilization window (2,390 um2)
+     - the same patch against a budget of 1,000 um2
+       (``eco-patch-area-bad``)
+     - fails, ``FAIL patch area``
+   * - ``eco-lef-check``
+     - Every pin of the ECO's partition abstract (name, direction, use,
+       layer and shape) and its size against release 1.0's abstract
+     - a copy of the ECO's abstract with ``reg_wdata[3]`` moved by one
+       track (``eco-lef-check-bad``)
+     - fails at that pin
+   * - ``handoff-changes``
+     - The integration notes' table of hand-off files that differ between
+       the two releases' manifests, checked by ``make handoff``
+     - ``tests/cases/handoff_changes`` calls a changed GDS unchanged
+       (``check-handoff-changes-bad``)
+     - fails, the table is not that of the manifests
+
+The patch area is measured with new cells at their synthesized size and new
+flip-flops as the scan cell that layout gives them, and removed cells at
+their size in the database. The routed area also holds the repair of the
+new nets, which the patch area leaves out, so the utilization check on the
+routed ECO is the check that binds.

@@ -130,8 +130,9 @@ $(ECO_TOP)/signoff.verdict: $(STAMPS)/eco-top-signoff.sha
 
 # PROJECT CHECKS
 # The same checks as release 1.0's, on release 1.1's sources, layouts and
-# sign-off runs, with their results in a folder of their own.
-checks-1.1:
+# sign-off runs, with their results in a folder of their own, and the
+# partition's pins against release 1.0's.
+checks-1.1: eco-lef-check
 	$(MAKE) --no-print-directory checks CHECKS=build/checks/release_1_1 \
 	  FOUR_STATE_DESIGN=designs/tfb_core_eco.json \
 	  SCAN_CHANNEL_NETLIST=$(ECO_CHANNEL)/final/tfb_channel.v SCAN_TOP_NETLIST=$(TOP)/final/tfb_core.v \

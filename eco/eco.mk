@@ -93,9 +93,12 @@ $(ECO_TOP)/views/tfb_core.lef: $(STAMPS)/eco-top-views.sha
 	done
 
 # SIGN-OFF
-# Each level's whole run, redone when its layout, sources or configuration
-# change. The top's run takes the partition's run as its judgement of the
-# partition, so the partition goes first.
+# Each level's release run, a whole run with the release bars, redone when
+# its layout, sources or configuration change. The top's run takes the
+# partition's run as its judgement of the partition, so the partition goes
+# first. The record of figures is written by a plain whole run
+# (ECO_SIGNOFF_MODE=--record), since a release run only compares with it.
+ECO_SIGNOFF_MODE ?= --release
 ECO_CHANNEL_SIGNOFF_OUT := $(SIGNOFF_OUT)/tfb_channel_eco
 ECO_TOP_SIGNOFF_OUT := $(SIGNOFF_OUT)/tfb_core_eco
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
@@ -105,13 +108,15 @@ eco-channel-signoff: $(ECO_CHANNEL)/signoff.verdict
 	@cat $<
 	@grep -q '^SIGNOFF \(PASS\|OPEN\)' $<
 
-$(STAMPS)/eco-channel-signoff.sha: FORCE $(ECO_CHANNEL_GDS)
+$(STAMPS)/eco-channel-signoff.sha: FORCE $(ECO_CHANNEL_GDS) $(ECO_CHANNEL)/frozen.toml
 	$(call content_stamp,$(ECO)/synth/tfb_channel.v $(ECO_CHANNEL)/final/tfb_channel.def $(ECO_CHANNEL_GDS) \
+	  $(ECO_CHANNEL)/frozen.toml signoff/tfb_channel_eco_frozen.toml \
 	  $(CHANNEL)/final/tfb_channel.def $(ECO_RTL) $(ECO_TB) designs/tfb_channel_eco.json $(CHANNEL_SDC) \
 	  signoff/tfb_channel_eco.toml signoff/tfb_channel.limits.toml $(wildcard signoff/pending runs/signoff.csv))
 
 $(ECO_CHANNEL)/signoff.verdict: $(STAMPS)/eco-channel-signoff.sha
-	signoff run signoff/tfb_channel_eco.toml -j 4 --out $(ECO_CHANNEL_SIGNOFF_OUT) > $(ECO_CHANNEL)/signoff.log 2>&1; \
+	signoff run signoff/tfb_channel_eco.toml -j 4 $(ECO_SIGNOFF_MODE) --out $(ECO_CHANNEL_SIGNOFF_OUT) \
+	  > $(ECO_CHANNEL)/signoff.log 2>&1; \
 	  tail -1 $(ECO_CHANNEL)/signoff.log > $@
 
 eco-top-signoff: $(ECO_TOP)/signoff.verdict
@@ -125,7 +130,8 @@ $(STAMPS)/eco-top-signoff.sha: FORCE $(ECO_TOP)/final/tfb_core.gds $(ECO_CHANNEL
 	  signoff/tfb_core_eco.toml signoff/tfb_core.limits.toml $(wildcard signoff/pending runs/signoff.csv))
 
 $(ECO_TOP)/signoff.verdict: $(STAMPS)/eco-top-signoff.sha
-	signoff run signoff/tfb_core_eco.toml -j 4 --out $(ECO_TOP_SIGNOFF_OUT) > $(ECO_TOP)/signoff.log 2>&1; \
+	signoff run signoff/tfb_core_eco.toml -j 4 $(ECO_SIGNOFF_MODE) --out $(ECO_TOP_SIGNOFF_OUT) \
+	  > $(ECO_TOP)/signoff.log 2>&1; \
 	  tail -1 $(ECO_TOP)/signoff.log > $@
 
 # PROJECT CHECKS
@@ -145,7 +151,7 @@ checks-1.1: eco-lef-check
 
 # WHOLE SIGN-OFF OF RELEASE 1.1
 signoff-1.1:
-	$(MAKE) --no-print-directory eco-channel-signoff $(ECO_CHANNEL_LEF)
+	$(MAKE) --no-print-directory eco-channel-signoff $(ECO_CHANNEL_LEF) eco-picture
 	$(MAKE) --no-print-directory eco-top-signoff eco-top-views eco-flat-gds
 	$(MAKE) --no-print-directory checks-1.1
 

@@ -21,7 +21,7 @@ ECO_AREA_BUDGET := 2390
 # PATCH AREA
 # The connections and arrivals of the start database, the arrivals of the
 # patched netlist, and the patch planned from them.
-$(STAMPS)/eco-start.sha: FORCE
+$(STAMPS)/eco-start.sha: FORCE $(CHANNEL_FINAL)/tfb_channel.gds
 	$(call content_stamp,$(ECO_START_DB) $(ECO_START_SPEF) $(addprefix $(ECO_SCRIPTS)/,start_netlist.tcl \
 	  connections.tcl timing.tcl))
 
@@ -185,7 +185,11 @@ $(ECO_CHANNEL)/frozen.toml: $(ECO_FINAL)/tfb_channel.gds $(ECO_SCRIPTS)/frozen_c
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 # PICTURE
-eco-picture: $(ECO_FINAL)/patch.png
+# The patched region, for the run record
+eco-picture: runs/tfb_channel_eco_patch.png
+
+runs/tfb_channel_eco_patch.png: $(ECO_FINAL)/patch.png
+	cp $< $@
 
 $(ECO_FINAL)/patch.png: $(ECO_FINAL)/tfb_channel.gds $(ECO_SCRIPTS)/picture.tcl
 	PICTURE_LEFS="$(CHANNEL_PICTURE_LEFS)" PICTURE_DEF=$(ECO_FINAL)/tfb_channel.def PICTURE_PNG=$(abspath $@) \

@@ -16,6 +16,23 @@ tfb_channel,setup_slack_ns,0.362955
 tfb_channel,synth_cells,14624
 tfb_channel,timed_endpoints,7671
 tfb_channel,wire_length_um,840140
+tfb_channel_eco,bench_cycles_per_bunch,3
+tfb_channel_eco,bench_kick_latency_cycles,10
+tfb_channel_eco,bench_workload_end_ns,84811
+tfb_channel_eco,bench_workload_start_ns,51074.9
+tfb_channel_eco,cell_area_um2,259454
+tfb_channel_eco,core_area_um2,1.09469e+06
+tfb_channel_eco,die_area_um2,1.11271e+06
+tfb_channel_eco,excepted_endpoints,790
+tfb_channel_eco,exceptions,8
+tfb_channel_eco,hold_slack_ns,0.072608
+tfb_channel_eco,max_delays_ns,12
+tfb_channel_eco,period_ns,8.333
+tfb_channel_eco,power_mw,14.6871
+tfb_channel_eco,setup_slack_ns,0.373852
+tfb_channel_eco,synth_cells,14796
+tfb_channel_eco,timed_endpoints,7775
+tfb_channel_eco,wire_length_um,885530
 tfb_core,bench_cycles_per_bunch,3
 tfb_core,bench_kick_latency_cycles,10
 tfb_core,bench_workload_end_ns,84010.9

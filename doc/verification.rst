@@ -560,3 +560,84 @@ With ``signoff run signoff/tfb_channel.toml --only bench,coverage,mutants
 -j 3`` and the extra bench added, the partition's lines and branches are
 covered to 100% (484 of 484 and 199 of 199), against 99.2% and 98.5% with
 the top's bench alone.
+
+Release 1.1
+-----------
+
+Release 1.1's testbench is release 1.0's with the patch
+``eco/kick_limit_tb.patch``, which the build applies to a copy of ``tb/``
+beside the patched RTL. It was written from the interface specification
+(section Release 1.1: kick limit) without reading the RTL patch.
+
+- The model holds ``KICK_LIMIT`` for each channel (reset 0x8000, read back
+  as written) and limits ``kick16`` by the rule of the specification. A
+  value of 0x8000 or more never binds, and a bunch without a sample is
+  never limited.
+- ``ERROR`` bit 3 is kept per channel, set 10 cycles after the ADC cycle of
+  a limited bunch. A clear that meets a set may leave either value until a
+  read shows which, and every later read must agree with one cycle of the
+  clear, with the set winning in that cycle.
+- Writes of ``KICK_LIMIT`` under traffic are judged as writes of the other
+  settings are: each bunch in flight shows the old or the new limit as a
+  whole.
+- The registers run sweeps ``KICK_LIMIT`` (its reset value, 12 written
+  values from 0 to 0xFFFF, with noise in the upper bus bits) and still
+  probes ``r`` = 0x05 and 0x07 as unmapped on every channel, and writes
+  there must leave ``KICK_LIMIT`` alone. A short limited run then clears
+  each ``ERROR`` bit on its own.
+
+The kick_limit run sets all four channels up with gains over the whole
+range, FIR outputs large enough that kicks saturate at -32768 and +32767,
+and witness bunches excited through ``EXC_AMP``, with missing samples on one
+channel. Under this traffic it writes 13 limits into every channel (0, 1,
+3000, 9000, 12345, 20000, 0x7FFE, 0x7FFF, 0x8000, 0x8001, 0xC000, 0xFFFF),
+each while bunches are in flight, reads ``KICK_LIMIT`` and ``ERROR`` after
+each write, and clears bit 3. A core reset in mid-traffic must return every
+limit and flag to its reset value. Two channels then have one limited bunch
+per turn while a clear of bit 3 is swept across it in one-cycle steps, and
+both outcomes must appear. A kick equal to -L or +L must not set bit 3, and
+a bunch without a sample must not be limited even where its history would
+give a kick. The run fails unless kicks were limited on both signs, at
+-32768, at +32767 and on an excited witness bunch, unless -32768 and +32767
+passed at a limit that does not bind, and unless every binding limit was
+used.
+
+``+kick_limit_fault=1`` makes the model limit at L+1, and
+``+kick_limit_fault=2`` makes it expect the flag in bit 2. With either the
+run fails (16,022 and 202 mismatches), and without them it passes.
+
+The sign-off command allows twelve runs in a design file. Release 1.1's
+list drops the zero-start ``+test=resets`` run for ``+test=kick_limit``. Its
+random-start twin (``+seed=26``) stays and runs the same task and checks, and
+on the patched RTL the zero-start run covered no line, branch or toggle that
+the other runs miss, and caught no mutant in release 1.0's record. It still
+runs as an extra bench of both release 1.1 configurations, and passes.
+
+On the patched RTL (``signoff run signoff/tfb_core_eco.toml --only
+coverage,mutants``, and the same for the partition), all 12 runs pass in
+4.1 s of simulation. Lines and branches are covered at 99.35% and 98.60% at
+the top, and at 100% in the partition with its own testbench. The top's
+draw catches 27 of 30 mutants and 20 of 20 in control logic, with the
+survivors 16, 18 and 21 of release 1.0. The partition's draw catches 29 of
+30 (27 of 30 with the core's testbench alone, which binds at a release),
+with survivor 14 of release 1.0. Every mutant drawn in the new logic in
+these draws, and in six more draws of the partition with other seeds (about
+ten mutants of the limit register, its gate, the comparison and ``ERROR``
+bit 3), was caught, by the kick_limit run or by the registers, relock or
+workload runs. The survivors of the other draws lie in release 1.0's logic.
+
+Weaknesses of these checks:
+
+- The cycle in which a clear of bit 3 acts lies inside the bus transfer at
+  the top, so the bench checks only that the outcomes fit one clear cycle
+  with the set winning. A design in which the clear won the tie would look
+  like one whose clear came a cycle later.
+- For the same reason the cycle in which bit 3 is set is judged only within
+  the window of a read. Models that set it 8, 9, 10 or 11 cycles after the
+  ADC cycle all pass the kick_limit and registers runs.
+- If a coefficient, amplitude or entry written under traffic gave the same
+  kick either way but a different limited flag, the bench would report a
+  fault of its stimulus rather than judge it. ``KICK_LIMIT`` writes alone
+  cannot do that, and live_writes keeps the limit at its reset value.
+- The partition's own testbench ``tfb_channel_tb`` is unchanged, so it runs
+  with ``KICK_LIMIT`` at its reset value only.

@@ -239,3 +239,33 @@ figure was not measured at that stage.
      - -
      - 0 deck
      - -
+   * - release 1.1 patch area, three formulations of the limit
+     - bffe8a6, 46c79a8
+     - tfb_channel
+     - patched synthesis and cone comparison only: 2,610, 2,497 and 2,447 um2 against 2,390
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release 1.1 partition ECO
+     - 336a886
+     - tfb_channel
+     - logic patch, placement with start cells locked, area recovery, incremental route, GDS (35 s)
+     - +0.374
+     - 0
+     - +0.073 (fast)
+     - 0
+     - 0 router
+     - 259,454
+   * - release 1.1 partition, whole sign-off
+     - 0067743
+     - tfb_channel
+     - SIGNOFF PASS (31 checks), frozen with 391 added, 214 removed, 32 resized, 0 moved, 1,293 nets rerouted
+     - +0.374
+     - 0
+     - +0.073 (fast)
+     - -
+     - 0 router, 0 deck
+     - 259,454

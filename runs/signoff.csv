@@ -50,3 +50,20 @@ tfb_core,setup_slack_ns,0.127014
 tfb_core,synth_cells,9845
 tfb_core,timed_endpoints,12171
 tfb_core,wire_length_um,2.18409e+06
+tfb_core_eco,bench_cycles_per_bunch,3
+tfb_core_eco,bench_kick_latency_cycles,10
+tfb_core_eco,bench_workload_end_ns,84811
+tfb_core_eco,bench_workload_start_ns,51074.9
+tfb_core_eco,cell_area_um2,241348
+tfb_core_eco,core_area_um2,6.03324e+06
+tfb_core_eco,die_area_um2,6.57383e+06
+tfb_core_eco,excepted_endpoints,6658
+tfb_core_eco,exceptions,28
+tfb_core_eco,hold_slack_ns,0.10899
+tfb_core_eco,max_delays_ns,1672.83
+tfb_core_eco,period_ns,8.333
+tfb_core_eco,power_mw,71.9347
+tfb_core_eco,setup_slack_ns,0.104357
+tfb_core_eco,synth_cells,9845
+tfb_core_eco,timed_endpoints,12171
+tfb_core_eco,wire_length_um,2.18409e+06

@@ -147,7 +147,8 @@ checks-1.1: eco-lef-check
 	  CHECK_CHANNEL_LAYOUT=$(ECO_CHANNEL_GDS) CHECK_TOP_LAYOUT=$(ECO_TOP)/final/tfb_core.gds \
 	  BUDGET_CONFIG=signoff/tfb_channel_eco.toml \
 	  FLAT_CHANNEL_OUT=$(ECO_CHANNEL_SIGNOFF_OUT) FLAT_TOP_OUT=$(ECO_TOP_SIGNOFF_OUT) \
-	  IR_CHANNEL_REPORT=$(ECO_CHANNEL_SIGNOFF_OUT)/report.json IR_TOP_REPORT=$(ECO_TOP_SIGNOFF_OUT)/report.json
+	  IR_CHANNEL_REPORT=$(ECO_CHANNEL_SIGNOFF_OUT)/report.json IR_TOP_REPORT=$(ECO_TOP_SIGNOFF_OUT)/report.json \
+	  IR_CHANNEL_NAME=tfb_channel_eco IR_TOP_NAME=tfb_core_eco
 
 # WHOLE SIGN-OFF OF RELEASE 1.1
 signoff-1.1:

@@ -205,9 +205,12 @@ check-clock-skew-bad:
 # IR-DROP SPLIT
 IR_CHANNEL_REPORT ?= $(SIGNOFF_OUT)/tfb_channel/report.json
 IR_TOP_REPORT ?= $(SIGNOFF_OUT)/tfb_core/report.json
+IR_CHANNEL_NAME ?= tfb_channel
+IR_TOP_NAME ?= tfb_core
 
 check-ir-split:
-	python3 scripts/ir_split.py --partition $(IR_CHANNEL_REPORT) --top $(IR_TOP_REPORT)
+	python3 scripts/ir_split.py --partition $(IR_CHANNEL_REPORT) --top $(IR_TOP_REPORT) \
+	  --partition-name $(IR_CHANNEL_NAME) --top-name $(IR_TOP_NAME)
 
 check-ir-split-bad:
 	$(call expect_failure,python3 scripts/ir_split.py --partition tests/cases/ir_split_partition.json \

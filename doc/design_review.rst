@@ -220,11 +220,16 @@ and the hand-off before the patch was written.
        of cells. The patch's cells, with repair and antenna cells, can push
        it past the window.
      - high
-     - The limit folds into the output stage's saturation, with one
-       comparison of the kick's magnitude for the kick and ``ERROR`` bit 3,
-       and the patch reuses the start database's logic. The patch's area is
-       checked on the patched synthesis before any layout work.
-     - the patch-area check, ``make check-utilization`` on the ECO layout
+     - The limit acts on the kick as it enters the DAC port registers,
+       with one comparison of the kick's magnitude for the kick and
+       ``ERROR`` bit 3, and the patch reuses the start database's logic.
+       The patch's area is checked on the patched synthesis before any
+       layout work. It came to 2,447 um2 in the best of three formulations,
+       so the layout gives 32 start cells with over 1.5 ns of setup slack
+       the next smaller size in place, and the routed partition is at
+       52.49%. The patch area stays in the pending list.
+     - ``make eco-patch-area`` (fails, 2,447 um2), ``make check-utilization``
+       on the ECO layout (52.49%)
    * - E3
      - The top's ``[frozen]`` table keeps its base layers, so a top that
        needs a new cell cannot pass.
@@ -232,7 +237,8 @@ and the hand-off before the patch was written.
      - A boundary miss is fixed inside the partition first. A top ECO, if
        one were needed, keeps ports, pins, outline and placement and lists
        its added cells.
-     - flat hold after the ECO (``make checks-1.1``)
+     - flat hold after the ECO, +0.061 ns against release 1.0's +0.044 ns
+       (``make checks-1.1``), and the top's frozen check with no change
    * - E4
      - The integrator must replace more than the partition's GDS and
        Liberty: its netlist, its SPEF at every corner and the merged flat

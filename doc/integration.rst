@@ -424,7 +424,8 @@ checked at either level.
 Hand-off views
 --------------
 
-``make handoff`` collects every view in ``build/handoff``. Layouts and
+``make handoff`` collects the views of each release in a folder of its
+own, ``build/handoff/release_1_0`` and ``build/handoff/release_1_1``. Layouts and
 abstracts come from the level flows, and the netlists and parasitics from
 each level's sign-off run. Before it copies anything, the target checks
 that both sign-off reports passed and that every layout and view they read
@@ -495,6 +496,102 @@ The SDCs need these files at run time:
   default). Point it at the hand-off's ``tfb_channel`` folder. Where that
   folder holds no partition Liberty, the top's SDC leaves the partition pins
   without budgets.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the kick limit (interface specification, section Release
+1.1: kick limit) as an ECO inside the partition. The outline, the pins and
+their order, the supply pins and the partition's port budgets are those of
+release 1.0, and so are the top's layout, its outline, pins and LEF, its
+netlist, and every constraint file. The chip needs no change outside the
+core. The partition's GDS, netlist, SPEF and Liberty views change, and with
+them the top's GDS, which carries the partition's cell, the merged flat GDS,
+and the top's Liberty views, which are written with the partition's views.
+The partition's LEF has the same pins, shapes and size, but a new gate of
+the ECO loads the ``chan_ready`` output net, so that pin gains a gate area
+and antenna ratios in the abstract.
+
+The table lists every hand-off file of the two releases with the result of
+comparing its checksum in the two manifests. It is generated from the
+manifests by ``scripts/handoff_changes.py`` (``make handoff-changes``), and
+``make handoff`` fails while it differs from them. A SPEF whose only
+difference is its date line carries the same parasitics. The read-back logs,
+pin lists and origin list describe the hand-off run rather than the design,
+and are left out.
+
+.. begin release comparison from the manifests
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Release 1.1 against 1.0
+   * - ``constraints/budgets.rst``
+     - unchanged
+   * - ``constraints/tfb_channel.sdc``
+     - unchanged
+   * - ``constraints/tfb_channel_budgets.csv``
+     - unchanged
+   * - ``constraints/tfb_channel_budgets.tcl``
+     - unchanged
+   * - ``constraints/tfb_channel_shift.sdc``
+     - unchanged
+   * - ``constraints/tfb_core.sdc``
+     - unchanged
+   * - ``constraints/tfb_core_shift.sdc``
+     - unchanged
+   * - ``integration.rst``
+     - unchanged
+   * - ``tfb_channel/tfb_channel.gds``
+     - changed
+   * - ``tfb_channel/tfb_channel.lef``
+     - changed
+   * - ``tfb_channel/tfb_channel.v``
+     - changed
+   * - ``tfb_channel/tfb_channel_fast.lib``
+     - changed
+   * - ``tfb_channel/tfb_channel_fast.spef``
+     - changed
+   * - ``tfb_channel/tfb_channel_share_func_fast.tcl``
+     - changed
+   * - ``tfb_channel/tfb_channel_share_func_slow.tcl``
+     - changed
+   * - ``tfb_channel/tfb_channel_share_shift_fast.tcl``
+     - changed
+   * - ``tfb_channel/tfb_channel_share_shift_slow.tcl``
+     - changed
+   * - ``tfb_channel/tfb_channel_slow.lib``
+     - changed
+   * - ``tfb_channel/tfb_channel_slow.spef``
+     - changed
+   * - ``tfb_channel/tfb_channel_typ.lib``
+     - changed
+   * - ``tfb_channel/tfb_channel_typ.spef``
+     - changed
+   * - ``tfb_core/tfb_core.gds``
+     - changed
+   * - ``tfb_core/tfb_core.lef``
+     - unchanged
+   * - ``tfb_core/tfb_core.v``
+     - unchanged
+   * - ``tfb_core/tfb_core_fast.lib``
+     - changed
+   * - ``tfb_core/tfb_core_fast.spef``
+     - the date line only
+   * - ``tfb_core/tfb_core_flat.gds``
+     - changed
+   * - ``tfb_core/tfb_core_slow.lib``
+     - changed
+   * - ``tfb_core/tfb_core_slow.spef``
+     - the date line only
+   * - ``tfb_core/tfb_core_typ.lib``
+     - changed
+   * - ``tfb_core/tfb_core_typ.spef``
+     - the date line only
+
+.. end release comparison from the manifests
+
 
 Checks
 ------

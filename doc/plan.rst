@@ -260,6 +260,12 @@ is 1058.88 x 1050.84 um, 1,112,700 um2. A routed figure meets the 52%
 target when it rounds to 52 (51.5% to 52.5%), and the utilization check
 holds it to that window.
 
+Release 1.1. The ECO keeps the outline, so its cells fit between the
+routed 257,106 um2 and 52.5% of the free core (259,499 um2), which leaves
+2,393 um2 for the new cells, their repair and any antenna cells, less the
+cells that the patch removes. The 16 flops of the limit, the flop of
+``ERROR`` bit 3 and the new clock gate take 1,111 um2 of it as scan cells.
+
 Strip. The core is the west strip (19.2 um), four partitions, four
 channels of 28.8 um and the top region (950.4 um) long, and the partition's
 height plus the two corridors (49.14 and 34.02 um) high: 5320.32 by

@@ -166,3 +166,141 @@ With the flow's own constraints, which leave the scan controls free in one
 session, the final report reads -0.122 ns on the reset recovery of
 ``kick_limit`` from ``test_mode``. Each sign-off mode holds ``test_mode``
 constant, and both pass.
+
+The cone copy took ``chan_ready``, which the ``STATUS`` read-back needs, from
+the partition's output net behind its port buffer rather than from the
+register in front of it, so one ECO gate (``eco_170``) hangs on that port
+net. It is the only port net that the patch touched. The abstract therefore
+gives ``chan_ready`` a gate area and antenna ratios that it did not have,
+and the LEF file differs from release 1.0's there, while every pin's shape,
+layer, direction and use, and the size, are equal. The top's sign-off and
+the flat check time the pin with that load, and pass.
+
+A second build of every ECO stage from the patched synthesis, in a folder
+of its own (``make eco-frozen ECO=build/eco_repro``, 74 s), gave a GDS with
+the same checksum (``1e390c3d...ecab3``) and the same frozen table.
+
+Sign-off of the partition
+-------------------------
+
+``signoff run signoff/tfb_channel_eco.toml`` (whole run, ``--record``,
+commit 0067743 with the record written by this run) gave SIGNOFF PASS with
+31 checks, from equivalence with the patched synthesis and with the patched
+RTL to DRC, LVS and IR drop:
+
+::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+    figures: ... setup_slack_ns=0.37385 hold_slack_ns=0.072608 ...
+    SIGNOFF PASS tfb_channel_eco: 31 passed; not applicable: levels, faults, record
+
+The top
+-------
+
+The top's routed database was not opened for change. Its release 1.1 DEF is
+release 1.0's, read in a session with the ECO's partition abstract and
+written again, so that the top's wires must still meet the partition's
+pins. The sign-off command refuses to compare a layout with itself, and
+the written file differs from release 1.0's only in the order of its rows.
+Its GDS is release 1.0's with the partition's cell cleared and drawn again
+from the ECO's GDS. Drawing release 1.0's own partition in the same way
+gives a layout that KLayout's comparison finds equal to release 1.0's top
+GDS. The top's timing views were written again with the ECO's partition
+views.
+
+``signoff run signoff/tfb_core_eco.toml`` (whole run, ``--record``, commit
+9220d04) gave SIGNOFF PASS with 31 checks. Its frozen check keeps ports,
+pins, pin order, outline, placement, base layers, the netlist and every
+metal and via layer from Metal1 to TopMetal2, and finds no change. The
+levels check took the partition's run above.
+
+::
+
+    PASS  frozen       20 of 20 items passed
+    PASS  levels       1 of 1 items passed
+    figures: ... setup_slack_ns=0.10436 hold_slack_ns=0.10899 ...
+    SIGNOFF PASS tfb_core_eco: 31 passed; not applicable: rebuilt, faults, record
+
+No report called for a change of the top, so the top has no ECO of its own.
+
+Both levels
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Run
+   * - Partition setup / hold
+     - +0.363 / +0.060 ns
+     - +0.374 / +0.073 ns
+     - partition sign-off
+   * - Top setup / hold
+     - +0.127 / +0.105 ns
+     - +0.104 / +0.109 ns
+     - top sign-off
+   * - Flat setup, slow corner
+     - +0.237 ns
+     - +0.237 ns
+     - ``make checks-1.1``
+   * - Flat hold, fast corner
+     - +0.044 ns
+     - +0.061 ns
+     - ``make checks-1.1``
+   * - Least margin to a port budget
+     - 0.114 ns (``osc``, ``u_chan1``, fast hold)
+     - 0.113 ns (the same)
+     - ``make checks-1.1``
+   * - Skew across a partition pin
+     - 112 ps slow, 39 ps fast
+     - 109 ps slow, 38 ps fast
+     - ``make checks-1.1``
+   * - IR drop, partition + top
+     - 0.086% + 0.079%
+     - 0.086% + 0.079%
+     - ``make checks-1.1``
+   * - Power, bench workload, both levels
+     - 71.9 mW
+     - 71.9 mW
+     - top sign-off
+   * - Cells over both levels
+     - 66,177
+     - 66,813
+     - top sign-off
+
+The thinnest margin of release 1.0 was flat hold at the fast corner,
++0.044 ns. After the ECO it is +0.061 ns, and every instance's figure lies
+within its revised budget in every group, at both corners in both modes.
+The mean clock arrival at the partition's registers moved by 1 ps at the
+fast corner and 2 to 3 ps at the slow corner (0.563 to 0.564 ns and 1.330
+to 1.332 ns in ``u_chan0``), since the ECO added two leaf buffers and one
+sink to the partition's tree.
+
+``make checks-1.1`` passed every check on release 1.1 (four-state
+simulation, scan shift through 20 chains, TopMetal2 spacing, utilization,
+budget sources, flat timing, clock skew and the IR-drop split, and the
+partition's pins against release 1.0's). Its first run failed the IR-drop
+split on the names of release 1.1's reports, which the check compared with
+release 1.0's names. The check now takes the names as arguments (commit
+e8e2631).
+
+Hand-off
+--------
+
+``make handoff-1.0 handoff-1.1`` in the working checkout collected both
+releases, 62 files each, and every view was read back and linked. Of the 31
+files that are handed off, 10 are unchanged: the constraints, the budget
+file and table, the integration notes, the top's LEF and its netlist.
+Three are the top's SPEF, which differ only in their date line. The other
+18 changed: every view of the partition (its LEF only in the ``chan_ready``
+antenna figures above), the top's GDS, the flat GDS and the top's Liberty.
+The integration notes (section Release 1.1) carry the table.

@@ -1,5 +1,130 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds a programmable limit on each channel's kick and a flag
+that shows when it acted: ``KICK_LIMIT`` at ``r`` = 0x06 and ``ERROR`` bit
+3 (interface specification, section Release 1.1: kick limit). With
+``KICK_LIMIT`` at its reset value every kick is as in release 1.0. The
+latency, the throughput, every port of both levels and the partition's
+port budgets are unchanged. It is built from commit e8e2631 of this
+repository, and later commits change only documents and records.
+
+The change came in as an ECO on release 1.0's routed partition, and the
+top's routed database was not touched (run record of the ECO).
+
+Contents
+~~~~~~~~
+
+- Release 1.0's sources and scripts, unchanged, so that ``make`` still
+  rebuilds release 1.0.
+- The patches ``eco/kick_limit_rtl.patch`` and ``eco/kick_limit_tb.patch``,
+  which the build applies to a copy of ``rtl/`` and ``tb/``.
+- The ECO's stages on the routed partition (``flow/tfb_channel_eco``,
+  ``eco/partition.mk``): patch area, logic patch, placement, area recovery,
+  incremental routing, the final files and the views.
+- The top's release 1.1 files (``flow/tfb_core_eco``, ``eco/eco.mk``): its
+  DEF and GDS with the ECO's partition, the merged flat GDS and its views.
+- A sign-off configuration for each level (``signoff/tfb_channel_eco.toml``,
+  ``signoff/tfb_core_eco.toml``) with the same locked limits and a
+  ``[frozen]`` table against release 1.0's layout.
+
+Targets
+~~~~~~~
+
+The figures come from release 1.1's whole sign-off runs in the working
+checkout and from ``make checks-1.1`` (run record of the ECO). Targets that
+the change does not touch (clocks, I/O budgets, outline, channels between
+partitions, scan, TopMetal2 spacing) hold as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Check
+   * - Core clock, slow corner
+     - 8.333 ns, setup slack at least 0
+     - +0.374 ns partition, +0.104 ns top
+     - sign-off slack
+   * - Hold, fast corner
+     - 50 ps uncertainty, slack at least 0
+     - +0.073 ns partition, +0.109 ns top
+     - sign-off slack
+   * - Flat timing across both levels, all four instances
+     - slack at least 0 at both corners, every figure within its revised
+       budget
+     - setup +0.237 ns, hold +0.061 ns, least margin to a budget 0.113 ns
+     - ``make checks-1.1``
+   * - ADC-to-DAC latency, cycles per bunch
+     - exactly 10, at most 3.0
+     - 10 for every kick, 3.0
+     - every bench run
+   * - Kick limit and ``ERROR`` bit 3
+     - interface specification, section Release 1.1
+     - every kick and every read judged against the model in the
+       kick_limit and registers runs
+     - bench ``test=kick_limit``, ``test=registers``
+   * - Pins and outline
+     - as release 1.0
+     - equal, pin for pin, at both levels
+     - frozen at both levels, ``make eco-lef-check``
+   * - Partition utilization
+     - 52%, window 51.5% to 52.5%
+     - 52.49%
+     - ``make check-utilization`` in ``make checks-1.1``
+   * - Patch area
+     - at most 2,390 um2 over release 1.0's cells
+     - 2,447 um2 (pending)
+     - ``make eco-patch-area``
+   * - Static IR drop
+     - 3% per rail, 1.5% per level
+     - 0.086% partition + 0.079% top
+     - sign-off ir, ``make checks-1.1``
+   * - Coverage
+     - 90% of lines and branches
+     - 99.35% and 98.60% at the top, 100% and 100% in the partition with its
+       own testbench
+     - sign-off coverage
+   * - Mutants
+     - the sign-off bars
+     - 27 of 30 and 20 of 20 at the top, 29 of 30 and 20 of 20 in the
+       partition, with release 1.0's survivors only
+     - sign-off mutants
+   * - Cells over both levels
+     - none
+     - 66,813
+     - top sign-off
+
+What the integrator replaces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's GDS, netlist, SPEF and Liberty change, and so do the top's
+GDS, which carries the partition's cell, the merged flat GDS and the top's
+Liberty. The LEF of both levels, every constraint file and the budgets are
+those of release 1.0. The integration notes (section Release 1.1) list
+every hand-off file with the comparison of its checksum in the two
+releases' manifests.
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+- The patch itself is 2,447 um2 against the 2,390 um2 that the
+  utilization window leaves, in three formulations of the limit (pending
+  list). The routed partition meets the window at 52.49%, because 32 start
+  cells with over 1.5 ns of setup slack took a smaller size in place.
+- The bench judges the cycle in which ``ERROR`` bit 3 is set only within the
+  window of a read, and the partition's own testbench runs with the limit at
+  its reset value (verification plan, section Release 1.1).
+- The items of release 1.0 below that concern the whole design (extra DRC
+  rules at the top, metal density, the balanced clocks of the top's output
+  bounds) hold for release 1.1 as well.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Fulgurite-TFB is the transverse-feedback and tune-tracking
 core of the four-channel damper, signed off at both levels and handed to
@@ -8,7 +133,7 @@ has been frozen since c4511e8 (interface specification, section RTL
 freeze).
 
 Contents
---------
+~~~~~~~~
 
 - The RTL of the partition ``tfb_channel`` and the top ``tfb_core``, the
   reference model and both testbenches.
@@ -25,7 +150,7 @@ are rebuilt from the release commit by ``make signoff`` and collected by
 ``make handoff`` (Hand-off views below).
 
 Release run
------------
+~~~~~~~~~~~
 
 The release was judged by these runs, all from commit b55c50a:
 
@@ -58,7 +183,7 @@ record check's 2%. The run record of the release gives the lines of the
 reports.
 
 Targets
--------
+~~~~~~~
 
 The figures come from the sign-off runs and project checks of the clean
 clone's ``make signoff`` (Release run above).
@@ -147,7 +272,7 @@ clone's ``make signoff`` (Release run above).
      - sign-off power
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make signoff`` builds both levels from a clean checkout to GDS and signs
 them off, and ``make handoff`` then collects every view into
@@ -170,7 +295,7 @@ In the release run ``make handoff`` wrote 62 files, the views above and
 the read-back logs, in 44 seconds (run record of the release).
 
 Open and unchecked
-------------------
+~~~~~~~~~~~~~~~~~~
 
 - The top's whole and release sign-off runs leave out the kit's extra DRC
   rules, whose six decks need 15 to 24 GB each on the flat layout and were

@@ -15,6 +15,41 @@ repository, and later commits change only documents and records.
 The change came in as an ECO on release 1.0's routed partition, and the
 top's routed database was not touched (run record of the ECO).
 
+Release run
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Where
+     - Result
+   * - ``signoff run signoff/tfb_channel_eco.toml``, whole, ``--record``
+     - the working checkout, commit 0067743
+     - SIGNOFF PASS, 31 checks (35 minutes)
+   * - ``signoff run signoff/tfb_core_eco.toml``, whole, ``--record``
+     - the working checkout, commit 9220d04
+     - SIGNOFF PASS, 31 checks (37 minutes)
+   * - ``make signoff``
+     - a clean clone of e8e2631 with ``build/`` empty
+     - release 1.0 rebuilt and signed off with whole runs (SIGNOFF PASS,
+       29 and 30 checks), release 1.1's ECO rebuilt on it and signed off
+       with ``--release`` at both levels (SIGNOFF PASS, 31 checks each,
+       nothing open), and every project check of both releases passed
+       (126 minutes)
+   * - ``make handoff``
+     - the same clone
+     - both releases read back and linked, 62 files in each manifest, and
+       the integration notes' comparison of the manifests holds
+   * - ``bash .ci/run``
+     - a clean clone of 1a3476e with an empty home folder
+     - 8 passed, 0 failed (18 minutes)
+
+The clean clone's partition GDS of release 1.0 has the checksum of release
+1.0's hand-off, and its ECO GDS that of the working checkout's ECO. Its
+views equal the working checkout's in every file of both manifests except
+the SPEF files, whose date lines differ.
+
 Contents
 ~~~~~~~~
 
@@ -35,7 +70,8 @@ Targets
 ~~~~~~~
 
 The figures come from release 1.1's whole sign-off runs in the working
-checkout and from ``make checks-1.1`` (run record of the ECO). Targets that
+checkout and from ``make checks-1.1``, and the clean clone's release runs
+and checks gave the same (run record of the ECO). Targets that
 the change does not touch (clocks, I/O budgets, outline, channels between
 partitions, scan, TopMetal2 spacing) hold as in release 1.0.
 

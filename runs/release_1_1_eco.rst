@@ -304,3 +304,52 @@ Three are the top's SPEF, which differ only in their date line. The other
 18 changed: every view of the partition (its LEF only in the ``chan_ready``
 antenna figures above), the top's GDS, the flat GDS and the top's Liberty.
 The integration notes (section Release 1.1) carry the table.
+
+Clean clone
+-----------
+
+``make signoff`` ran in a fresh clone of e8e2631 whose ``build/`` was an
+empty folder, in 126 minutes (four threads for each sign-off run). The
+clone was made at f905379 and moved forward to e8e2631 before its release
+1.1 steps began, and the only change between the two was the IR-drop
+split's report names in ``checks-1.1``. It rebuilt release 1.0 from
+synthesis to GDS and signed it off, took release 1.1's ECO from that
+database and signed it off with release runs, and ran every project check
+of both releases:
+
+::
+
+    SIGNOFF PASS tfb_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS tfb_core: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    cells added 391, removed 214, resized 32, rewired 37, moved 0
+    SIGNOFF PASS tfb_channel_eco: 31 passed; not applicable: lock, levels, faults
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS tfb_core_eco: 31 passed; not applicable: lock, rebuilt, faults
+    PASS lef-pins: 184 pins and the size equal release 1.0's
+    PASS utilization tfb_channel 52.5% (18008 cells, 259454 um2, ...), limits 51.5% to 52.5%
+    PASS flat-timing 4 corner and mode runs
+    PASS clock-skew within 300 ps in 4 corner and mode runs
+    PASS ir-split partition 0.086 % + top 0.079 % = 0.165 %
+
+The lock check had no locked folder to compare with in the clone, so it
+reads not applicable. The record checks of both release runs matched
+``runs/signoff.csv`` (19 of 19 figures). At the partition's release run
+the mutants are judged by the core's testbench alone, 27 of 30 and 19 of
+20 in control logic (survivors 14, 23, 24 and 107), the same counts as
+release 1.0's release run.
+The rebuilt ECO's GDS has the working checkout's checksum, and the
+partition's GDS of release 1.0 that of release 1.0's hand-off. After the
+run the clone moved forward to b5db46d, which changed only documents, for
+``make handoff``: both releases, 62 files each, and the comparison table
+holds. Every file of both manifests equals the working checkout's except
+the SPEF files, whose date lines differ.
+
+Not run
+-------
+
+- No release run of either level ran in the working checkout. The clean
+  clone's ``make signoff`` ran them.
+- The kit's extra DRC rules were not run on release 1.1's top layout (the
+  top's runs leave them out, and release runs above 10,000 cells do too).
+  The partition's whole run in the working checkout ran them and passed.
+- Metal density was not checked, as for release 1.0.

@@ -269,3 +269,23 @@ figure was not measured at that stage.
      - -
      - 0 router, 0 deck
      - 259,454
+   * - release 1.1 top, whole sign-off
+     - 9220d04
+     - tfb_core
+     - SIGNOFF PASS (31 checks), frozen with no change on any layer, levels on the partition's run
+     - +0.104
+     - 0
+     - +0.109 (fast)
+     - -
+     - 0 router, 0 deck (extra rules not run)
+     - 241,348
+   * - both releases, make signoff on a clean clone
+     - e8e2631
+     - both
+     - release 1.0 whole runs and release 1.1 release runs, SIGNOFF PASS at all four, every project check of both releases, then make handoff (62 files each)
+     - +0.374 / +0.104
+     - 0
+     - +0.073 / +0.109 (fast)
+     - -
+     - 0 router, 0 deck (top: extra rules not run)
+     - 259,454 / 241,348

@@ -29,8 +29,14 @@ routed database with every unchanged cell in its place, and the top's
 layout was not redone. Both levels of release 1.1 are **signed off**: the
 partition (SIGNOFF PASS, 31 checks) and the top (SIGNOFF PASS, 31
 checks), each with a `[frozen]` table against release 1.0's layout.
-`make signoff` on a clean clone of e8e2631, which rebuilds and signs off both releases with release runs for release 1.1, was still running when these figures were written. The figures below come from release 1.1's whole runs
-in the working checkout and `make checks-1.1` (run record of the ECO).
+`make signoff` on a clean clone of e8e2631 with `build/` empty rebuilt
+both releases in 126 minutes. It signed release 1.0 off with whole runs
+(SIGNOFF PASS, 29 and 30 checks) and release 1.1 with release runs
+(SIGNOFF PASS, 31 checks at each level, nothing open), and every project
+check of both releases passed. `make handoff` then collected both
+releases, 62 files each. The figures below come from release 1.1's whole
+runs in the working checkout and `make checks-1.1`, and the clean clone's
+runs gave the same (run record of the ECO).
 
 **Release 1.0** is commit b55c50a, signed off at both levels, with
 `signoff run --release` passed at both (release notes and run record of
@@ -55,11 +61,11 @@ rebuilds it, and `make signoff` signs both releases off.
 | Cells over both levels | about 78,000 placed (estimate) | 66,813 | 66,177 | top sign-off |
 | Power, workload, both levels | none | 71.9 mW | 71.9 mW | top sign-off |
 | Coverage, bench | 90% of lines and branches | 99.35%, 98.60% (top) | 99.35%, 98.58% | sign-off coverage |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels | PASS, release bars passed | sign-off runs |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels, release bars passed | PASS, release bars passed | sign-off runs, release runs in `make signoff` |
 
 Release 1.1's figures come from commit 0067743 (partition) and 9220d04
-(top) for the sign-off runs and e8e2631 for `make checks-1.1`; release
-1.0's from b55c50a.
+(top) for the working sign-off runs, and from the clean clone of e8e2631
+for the release runs and `make checks-1.1`; release 1.0's from b55c50a.
 
 Closed: the specification of both releases and the review table, the
 reference model and testbench (with writes of every setting, the kick limit
@@ -87,9 +93,11 @@ Open or unchecked:
   core with them on passed on release 1.0's top layout; it was not repeated
   on release 1.1's. Metal density was not checked at either level, since no
   metal fill is drawn.
-- Mutant survivors: 16, 18 and 21 at the top and 14 in the partition, the
-  same as release 1.0's, each changing no output that the specification
-  allows (verification plan, section Mutants).
+- Mutant survivors: 16, 18 and 21 at the top, and 14 in the partition with
+  its own testbench (14, 23, 24 and 107 with the core's testbench alone,
+  which binds at a release), the same as release 1.0's, each changing no
+  output that the specification allows (verification plan, section
+  Mutants).
 - The top's bounds on the DAC and scan-output pins take the top's clock as
   balanced with the partition's, and the flat check measures the offset
   (budget table, section Holding the budgets at the top).

@@ -20,8 +20,8 @@ partitions.
 
 ## Status
 
-**Release 1.1** is built from commit e8e2631, whose build inputs no later commit has changed. It adds a programmable limit
-on each channel's kick, `KICK_LIMIT`, and a flag of its action, `ERROR`
+**Release 1.1** is built from commit e8e2631, whose build inputs no later
+commit has changed. It adds a programmable limit on each channel's kick, `KICK_LIMIT`, and a flag of its action, `ERROR`
 bit 3 (interface specification, section Release 1.1: kick limit), as an
 ECO on release 1.0's routed partition: the RTL and testbench changes are
 patches in `eco/`, the partition was patched by scripted stages on its

@@ -21,22 +21,23 @@ partitions.
 ## Status
 
 **Release 1.1** is built from commit e8e2631, whose build inputs no later
-commit has changed. It adds a programmable limit on each channel's kick, `KICK_LIMIT`, and a flag of its action, `ERROR`
-bit 3 (interface specification, section Release 1.1: kick limit), as an
-ECO on release 1.0's routed partition: the RTL and testbench changes are
-patches in `eco/`, the partition was patched by scripted stages on its
-routed database with every unchanged cell in its place, and the top's
-layout was not redone. Both levels of release 1.1 are **signed off**: the
-partition (SIGNOFF PASS, 31 checks) and the top (SIGNOFF PASS, 31
-checks), each with a `[frozen]` table against release 1.0's layout.
-`make signoff` on a clean clone of e8e2631 with `build/` empty rebuilt
-both releases in 126 minutes. It signed release 1.0 off with whole runs
-(SIGNOFF PASS, 29 and 30 checks) and release 1.1 with release runs
-(SIGNOFF PASS, 31 checks at each level, nothing open), and every project
-check of both releases passed. `make handoff` then collected both
-releases, 62 files each. The figures below come from release 1.1's whole
-runs in the working checkout and `make checks-1.1`, and the clean clone's
-runs gave the same (run record of the ECO).
+commit has changed. It adds a programmable limit on each channel's kick,
+`KICK_LIMIT`, and a flag of its action, `ERROR` bit 3 (interface
+specification, section Release 1.1: kick limit), as an ECO on release
+1.0's routed partition: the RTL and testbench changes are patches in
+`eco/`, the partition was patched by scripted stages on its routed
+database with every unchanged cell in its place, and the top's layout was
+not redone. Both levels of release 1.1 are **signed off**: the partition
+(SIGNOFF PASS, 31 checks) and the top (SIGNOFF PASS, 31 checks), each with
+a `[frozen]` table against release 1.0's layout. `make signoff` on a clean
+clone of e8e2631 with `build/` empty rebuilt both releases in 126 minutes.
+It signed release 1.0 off with whole runs (SIGNOFF PASS, 29 and 30 checks)
+and release 1.1 with release runs (SIGNOFF PASS, 31 checks at each level,
+nothing open), and every project check of both releases passed. `make
+handoff` then collected both releases, 62 files each. The figures below
+come from release 1.1's whole runs in the working checkout and `make
+checks-1.1`, and the clean clone's runs gave the same (run record of the
+ECO).
 
 **Release 1.0** is commit b55c50a, signed off at both levels, with
 `signoff run --release` passed at both (release notes and run record of

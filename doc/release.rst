@@ -42,8 +42,8 @@ Release run
      - both releases read back and linked, 62 files in each manifest, and
        the integration notes' comparison of the manifests holds
    * - ``bash .ci/run``
-     - a clean clone of 1a3476e with an empty home folder
-     - 8 passed, 0 failed (18 minutes)
+     - a clean clone of 1277e9b with an empty home folder
+     - 8 passed, 0 failed (17 minutes)
 
 The clean clone's partition GDS of release 1.0 has the checksum of release
 1.0's hand-off, and its ECO GDS that of the working checkout's ECO. Its

@@ -151,8 +151,8 @@ patches are applied), the top's mutants of release 1.0, the partition's
 flow through global placement, its early sign-off, the floorplan check, the
 equivalence of the placed netlist with the RTL, and the top's synthesis and
 early sign-off on its synthesized netlist. It ends with a line `N passed,
-N failed`. `bash .ci/run` passed on a clean clone of 1a3476e with an empty
-home folder (8 passed, 0 failed, 18 minutes).
+N failed`. `bash .ci/run` passed on a clean clone of 1277e9b with an empty
+home folder (8 passed, 0 failed, 17 minutes).
 
 `build/` is a scratch folder that every result is rebuilt into from the
 committed files.

@@ -221,10 +221,12 @@ $(STAMPS)/channel-signoff.sha: FORCE $(CHANNEL_FINAL)/tfb_channel.gds
 	$(call content_stamp,$(CHANNEL_SIGNOFF_INPUTS))
 
 CHANNEL_SIGNOFF_OUT ?= build/signoff/tfb_channel
+# Empty for a working run; --record to renew runs/signoff.csv, --release at a release.
+SIGNOFF_MODE ?=
 
 $(CHANNEL)/signoff.done: $(STAMPS)/channel-signoff.sha
 	rm -f $@
-	signoff run signoff/tfb_channel.toml -j 4 --out $(CHANNEL_SIGNOFF_OUT)
+	signoff run signoff/tfb_channel.toml -j 4 $(SIGNOFF_MODE) --out $(CHANNEL_SIGNOFF_OUT)
 	touch $@
 
 # CHECKS
@@ -251,17 +253,19 @@ $(CHANNEL)/equivalence.passed: $(STAMPS)/channel-equivalence.sha $(CHANNEL)/plac
 # the project's own checks, which read those runs' reports. The top is made
 # in a second call, which reads the partition's views once they exist, and
 # after the partition's run, which the top's run takes as its judgement.
-# Release 1.1's ECO then starts from release 1.0's routed partition.
+# Release 2.0's runs here are release runs (SIGNOFF_MODE), which compare their
+# figures with runs/signoff.csv and allow nothing open. Releases 1.0 and 1.1
+# are then built and signed off in a worktree of their own commit.
 signoff:
-	$(MAKE) --no-print-directory channel-signoff channel-views channel-picture
-	$(MAKE) --no-print-directory top-signoff top-views flat-gds top-pictures
+	$(MAKE) --no-print-directory channel-signoff channel-views channel-picture SIGNOFF_MODE=--release
+	$(MAKE) --no-print-directory top-signoff top-views flat-gds top-pictures SIGNOFF_MODE=--release
 	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory signoff-1.1
+	$(MAKE) --no-print-directory signoff-1x
 
 # CONTINUOUS INTEGRATION
 # Each step prints one line, and the run ends with a count of passed steps.
 ci:
-	scripts/ci_steps.sh ci-signoff ci-signoff-1.1 channel-place early check-floorplan equivalence top-synth \
+	scripts/ci_steps.sh ci-signoff ci-signoff-1x channel-place early check-floorplan equivalence top-synth \
 	  top-early-synth
 
 # The top is held to its limits on its synthesized netlist, which needs no
@@ -275,5 +279,5 @@ ci-signoff:
 
 -include flow/tfb_core/top.mk
 -include scripts/checks.mk
--include eco/eco.mk
 -include scripts/handoff.mk
+-include scripts/releases.mk

@@ -15,7 +15,7 @@ checks: check-four-state check-scan-shift check-tm2-spacing check-utilization \
 
 checks-bad: check-four-state-bad check-scan-shift-bad check-tm2-spacing-bad \
   check-utilization-bad check-budget-sources-bad check-flat-timing-bad check-flat-budgets-bad \
-  check-clock-skew-bad check-ir-split-bad check-handoff-changes-bad eco-patch-area-bad eco-lef-check-bad
+  check-clock-skew-bad check-ir-split-bad check-handoff-changes-bad check-release-1x-bad
 
 # Each check takes up to CHECK_THREADS threads, so they run one at a time,
 # and so do the flat timing sessions.

@@ -1,7 +1,7 @@
 # HAND-OFF
 # Netlists and parasitics come from the sign-off runs, so the target fails
 # until both runs have judged the layouts and views that it copies.
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-changes handoff-pins check-handoff-changes-bad
+.PHONY: handoff handoff-2.0 handoff-changes handoff-pins check-handoff-changes-bad
 
 HANDOFF := build/handoff
 HANDOFF_CHANNEL_SIGNOFF ?= $(CHANNEL_SIGNOFF_OUT)
@@ -22,10 +22,12 @@ HANDOFF_fast_LIBS := $(PDK_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PDK_SRAM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
   $(PDK_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 
-# Each release in a folder of its own, release 1.1 beside release 1.0. The
-# views targets write each corner's timing view in a session of its own.
-HANDOFF_1_0 := $(HANDOFF)/release_1_0
-HANDOFF_1_1 := $(HANDOFF)/release_1_1
+# Release 2.0 in a folder of its own. Release 1.1's hand-off is that of the
+# worktree of its commit (make handoff-1x), against which the integration
+# notes list the files to replace. The views targets write each corner's
+# timing view in a session of its own.
+HANDOFF_2_0 := $(HANDOFF)/release_2_0
+HANDOFF_1_1 := $(RELEASE_1X_TREE)/build/handoff/release_1_1
 
 define handoff_release
 	HANDOFF_DIR=$(1) HANDOFF_ACCEPT="$(HANDOFF_ACCEPT)" \
@@ -41,22 +43,16 @@ define handoff_release
 	  scripts/handoff.sh
 endef
 
-handoff: handoff-1.0 handoff-1.1
-	python3 scripts/handoff_changes.py --check doc/integration.rst $(HANDOFF_1_0) $(HANDOFF_1_1)
+handoff: handoff-2.0
+	python3 scripts/handoff_changes.py --check doc/integration.rst $(HANDOFF_1_1) $(HANDOFF_2_0)
 
-handoff-1.0: $(CHANNEL)/views/tfb_channel.lef $(TOP)/views/tfb_core.lef $(TOP)/final/tfb_core_flat.gds \
+handoff-2.0: $(CHANNEL)/views/tfb_channel.lef $(TOP)/views/tfb_core.lef $(TOP)/final/tfb_core_flat.gds \
   $(HANDOFF_SDC) $(HANDOFF_BUDGETS) doc/budgets.rst doc/integration.rst
-	$(call handoff_release,$(HANDOFF_1_0),$(HANDOFF_CHANNEL_SIGNOFF),$(HANDOFF_TOP_SIGNOFF),tfb_channel,tfb_core,$(CHANNEL),$(TOP))
+	$(call handoff_release,$(HANDOFF_2_0),$(HANDOFF_CHANNEL_SIGNOFF),$(HANDOFF_TOP_SIGNOFF),tfb_channel,tfb_core,$(CHANNEL),$(TOP))
 
-# The top's own layout is release 1.0's. Its GDS, flat GDS and views carry
-# the ECO's partition.
-handoff-1.1: $(ECO_CHANNEL_LEF) $(ECO_TOP)/views/tfb_core.lef $(ECO_TOP)/final/tfb_core_flat.gds \
-  $(HANDOFF_SDC) $(HANDOFF_BUDGETS) doc/budgets.rst doc/integration.rst
-	$(call handoff_release,$(HANDOFF_1_1),$(ECO_CHANNEL_SIGNOFF_OUT),$(ECO_TOP_SIGNOFF_OUT),tfb_channel_eco,tfb_core_eco,$(ECO_CHANNEL),$(ECO_TOP))
-
-# The integration notes' table of what changed between the releases
+# The integration notes' table of the files that changed against release 1.1
 handoff-changes:
-	python3 scripts/handoff_changes.py --write doc/integration.rst $(HANDOFF_1_0) $(HANDOFF_1_1)
+	python3 scripts/handoff_changes.py --write doc/integration.rst $(HANDOFF_1_1) $(HANDOFF_2_0)
 
 # The outline and pin tables of the integration notes, from the LEFs
 handoff-pins: $(TOP)/views/tfb_core.lef $(CHANNEL)/views/tfb_channel.lef

@@ -21,7 +21,8 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# Outline at 52% utilization: standard cells over the core less the four SRAMs
+# Outline at 52% utilization: standard cells, spare cells included, over the
+# core less the four SRAMs
 [[goal]]
 figure = "die_area_um2"
-max = 1125000
+max = 1140000

@@ -59,4 +59,4 @@ max = 10
 # Outline from four partitions at 52% utilization, 30 um channels and the top region
 [[goal]]
 figure = "die_area_um2"
-max = 6625000
+max = 6720000

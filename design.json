@@ -71,10 +71,10 @@
       "+test=tracker",
       "+test=short_turn",
       "+test=relock",
-      "+test=resets",
       "+test=resets +seed=26 +verilator+rand+reset+2 +verilator+seed+26",
       "+test=registers",
-      "+test=live_writes"
+      "+test=live_writes",
+      "+test=kick_limit"
     ]
   },
   "spec": "doc/interface.rst",

@@ -133,3 +133,25 @@ load_ff = 15
 top = "tfb_channel_tb"
 files = ["tb/tfb_channel_tb.sv"]
 plusargs = ["+seed=1"]
+
+# The zero-start run of test=resets left the twelve-run list for
+# test=kick_limit. Its random-start twin stays there and runs the same
+# checks, and this run keeps the zero start judged as well.
+[[extra_bench]]
+top = "tfb_core_tb"
+files = [
+  "rtl/common/tfb_sram_512x32.sv",
+  "rtl/top/core_ahb_slave.sv",
+  "rtl/top/core_cfg_mem.sv",
+  "rtl/top/core_clear.sv",
+  "rtl/top/core_reg_bridge.sv",
+  "rtl/top/core_serial_multiply.sv",
+  "rtl/top/core_track_engine.sv",
+  "rtl/top/core_track_regs.sv",
+  "rtl/top/core_tune_log.sv",
+  "rtl/top/core_witness_sum.sv",
+  "rtl/top/tfb_core.sv",
+  "tb/tfb_model_pkg.sv",
+  "tb/tfb_core_tb.sv",
+]
+plusargs = ["+test=resets"]

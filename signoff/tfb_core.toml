@@ -115,3 +115,14 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
+
+# The zero-start run of test=resets left the twelve-run list for
+# test=kick_limit. Its random-start twin stays there and runs the same
+# checks, and this run keeps the zero start judged as well.
+[[extra_bench]]
+top = "tfb_core_tb"
+files = [
+  "tb/tfb_model_pkg.sv",
+  "tb/tfb_core_tb.sv",
+]
+plusargs = ["+test=resets"]

@@ -730,7 +730,8 @@ module tfb_core_tb;
     if (t.address >= ADDR_CHANNEL && t.address < ADDR_CHANNEL + 'h1000) begin
       k = (t.address - ADDR_CHANNEL) / 'h400;
       r = ((t.address - ADDR_CHANNEL) % 'h400) / 4;
-      if ((r == REG_PH_SHIFT || r == REG_EXC_AMP || (r >= REG_COEF && r < REG_COEF + FIR_TAPS)) && model.last_valid_at[k] >= from - 12)
+      if ((r == REG_PH_SHIFT || r == REG_EXC_AMP || r == REG_KICK_LIMIT || (r >= REG_COEF && r < REG_COEF + FIR_TAPS))
+          && model.last_valid_at[k] >= from - 12)
         fail($sformatf("bench stimulus: channel %0d register %0h written under traffic", k, r));
       // A new turn length may be written while locked if the slot count is
       // far from the end of the turn under both lengths.
@@ -1038,6 +1039,14 @@ module tfb_core_tb;
         excite = s % 64 == 5;
         return {witness, excite, s % 2 == 1 ? -gain : gain};
       end
+      8: begin
+        witness = s % 8 == 3;
+        excite = witness && s % 16 == 3;
+        gain = witness ? 14'((s * 37 + b * 59) % 400 - 200) : 14'((s * 2731 + b * 977) % 16383 - 8191);
+        return {witness, excite, gain};
+      end
+      9: return {2'b00, s == 40 ? 14'd8191 : s == 2 ? -14'd1024 : 14'd0};
+      10: return {2'b00, s == 40 ? 14'd8191 : 14'd0};
       default: return {2'b00, 14'd1024};
     endcase
   endfunction
@@ -1067,8 +1076,9 @@ module tfb_core_tb;
   endtask
 
   // REGISTER MAP SWEEP
-  int channel_registers [$] = '{REG_STATUS, REG_ERROR, REG_TURN_LENGTH, REG_PH_SHIFT, REG_EXC_AMP, REG_COEF, REG_COEF + 1,
-                                REG_COEF + 2, REG_COEF + 3, REG_COEF + 4, REG_FREQ_LO, REG_FREQ_HI, REG_PHASE, REG_MEM_ADDR};
+  int channel_registers [$] = '{REG_STATUS, REG_ERROR, REG_TURN_LENGTH, REG_PH_SHIFT, REG_EXC_AMP, REG_KICK_LIMIT, REG_COEF,
+                                REG_COEF + 1, REG_COEF + 2, REG_COEF + 3, REG_COEF + 4, REG_FREQ_LO, REG_FREQ_HI, REG_PHASE,
+                                REG_MEM_ADDR};
 
   task automatic check_register_map();
     check32(ADDR_ID);
@@ -1810,6 +1820,7 @@ module tfb_core_tb;
   task automatic run_registers();
     ahb_transfer t;
     int lengths [$];
+    int limits [$];
     int unmapped [$];
     int read_only [$];
     logic [31:0] data;
@@ -1833,6 +1844,11 @@ module tfb_core_tb;
       channel_write(i % 4, REG_TURN_LENGTH, 32'(lengths[i]));
       channel_check(i % 4, REG_TURN_LENGTH);
     end
+    limits = '{0, 1, 'h1234, 'h7FFE, 'h7FFF, 'h8000, 'h8001, 'hC000, 'hFFFF, 'h5A5A, 'hA5A5, 'h4000};
+    foreach (limits[i]) begin
+      channel_write(i % 4, REG_KICK_LIMIT, 32'(limits[i]) | (32'(i) << 20));
+      channel_check(i % 4, REG_KICK_LIMIT);
+    end
     for (int a = ADDR_TRK_CTRL; a <= ADDR_LOG_CTRL; a += 4) begin
       write32(a, 32'(a * 'h01010101 + 'h00A5));
       check32(a);
@@ -1850,10 +1866,20 @@ module tfb_core_tb;
     end
     unmapped = '{'h0008, 'h00FC, 'h0164, 'h0180, 'h0FFC, 'h2000, 'h3FFC, 'h5000, 'h7FFC, 'hA000, 'hFFFC,
                  channel_address(0, 5), channel_address(1, 7), channel_address(2, 'h13), channel_address(3, 'h30),
-                 channel_address(3, 'hFF)};
+                 channel_address(3, 'hFF), channel_address(2, 7), channel_address(3, 5)};
     foreach (unmapped[i]) begin
       write32(unmapped[i], 32'hFFFFFFFF);
       check32(unmapped[i]);
+    end
+
+    // the neighbours of KICK_LIMIT leave it alone
+    for (int k = 0; k < 4; k++) begin
+      channel_write(k, REG_KICK_LIMIT, 32'('h0123 * (k + 1)));
+      channel_write(k, 5, 32'h0000FFFF);
+      channel_write(k, 7, 32'h00007FFF);
+      channel_check(k, REG_KICK_LIMIT);
+      channel_check(k, 5);
+      channel_check(k, 7);
     end
 
     // configuration memory and tune log
@@ -1963,6 +1989,28 @@ module tfb_core_tb;
         await(t);
         channel_check(k, REG_MEM_ADDR);
       end
+    end
+
+    // ERROR bit 3 beside bits 2:0: a short run with kicks limited in every
+    // channel, ended by a phase error, then each bit cleared on its own
+    for (int k = 0; k < 4; k++) begin
+      setup_channel(k, 64, 2, 0, 16384, 0, 0, 0, 0);
+      channel_write(k, REG_KICK_LIMIT, 32'(100 * k));
+    end
+    write_config(0, 64, 1);
+    write_config(1, 64, 1);
+    start_beams(64, PATTERN_RANDOM, 0, 1, 2, 3);
+    wait_turns(0, 2);
+    stop_all();
+    for (int k = 0; k < 4; k++) begin
+      channel_check(k, REG_ERROR);
+      channel_write(k, REG_ERROR, k % 2 == 0 ? 32'h7 : 32'h8);
+      channel_check(k, REG_ERROR);
+      channel_write(k, REG_ERROR, 32'h0);
+      channel_check(k, REG_ERROR);
+      channel_write(k, REG_ERROR, k < 2 ? 32'hFFFFFFFF : 32'hFFF0);
+      channel_check(k, REG_ERROR);
+      channel_check(k, REG_STATUS);
     end
     read32(ADDR_STATUS, data);
   endtask
@@ -2100,6 +2148,151 @@ module tfb_core_tb;
     end
   endtask
 
+  // Clears of ERROR bit 3 swept in steps of one cycle across the one limited
+  // bunch of each turn (slot 40). A read after each clear shows which side of
+  // the set it acted on, and a read early in the next turn shows that slot 2,
+  // whose kick is exactly at the limit, left the bit alone.
+  task automatic sweep_flag_clear(int k);
+    longint kept;
+    longint cleared;
+    kept = model.limited_flag[k].races_kept;
+    cleared = model.limited_flag[k].races_cleared;
+    for (int delay = 12; delay < 60; delay++) begin
+      wait_slot(k, 8);
+      channel_check(k, REG_ERROR);
+      wait_slot(k, 24);
+      core_cycles(delay);
+      channel_write(k, REG_ERROR, 32'h8);
+      channel_check(k, REG_ERROR);
+    end
+    kept = model.limited_flag[k].races_kept - kept;
+    cleared = model.limited_flag[k].races_cleared - cleared;
+    note($sformatf("channel %0d: clears that met the set left bit 3 set %0d times and cleared it %0d times", k, kept, cleared));
+    if (kept == 0 || cleared == 0) fail($sformatf("bench stimulus: the clears of channel %0d never met the set on both sides", k));
+  endtask
+
+  // Kick limits written under traffic in every channel, ERROR bit 3 and its clear
+  task automatic run_kick_limit();
+    int limits [$];
+    int slots [$];
+    longint old_count;
+    longint new_count;
+    longint same_count;
+    string missing;
+    power_up();
+    check_register_map();
+    for (int k = 0; k < 4; k++) setup_channel(k, 128, 2, 12000 + 6000 * k, 24000, -6000, 3000, 0, 0);
+    write_config(0, 128, 8);
+    write_config(1, 128, 8);
+    for (int k = 0; k < 4; k++) write32(ADDR_CH_FREQ + 4 * k, 'h2F5C29 + k * 'h13579);
+    start_beams(128, PATTERN_BETATRON, 5000, 1, 5, 7);
+    stream[1].gap_percent = 10;
+    stream[2].tune = 24'h52F1A9;
+    stream[3].tune = 24'h52F1A9;
+    stream[3].amplitude = 7000;
+    wait_turns(0, 2);
+
+    // every limit in every channel, each channel from its own place in the
+    // list, with noise in the upper bus bits
+    limits = '{20000, 0, 1, 'h7FFF, 'h8000, 9000, 'hFFFF, 'h7FFE, 3000, 'h8001, 'hC000, 12345, 'h8000};
+    for (int i = 0; i < limits.size(); i++) begin
+      for (int k = 0; k < 4; k++) begin
+        live_write(channel_address(k, REG_KICK_LIMIT), 32'(limits[(i + k) % limits.size()]) | (32'($urandom) << 16));
+        core_cycles(60);
+        channel_check(k, REG_KICK_LIMIT);
+        channel_check(k, REG_ERROR);
+        channel_write(k, REG_ERROR, 32'h8);
+        channel_check(k, REG_ERROR);
+        channel_check(k, REG_STATUS);
+      end
+    end
+
+    // a core reset in mid-traffic returns every limit and flag to its reset value
+    for (int k = 0; k < 4; k++) check_channel_status(k);
+    assert_core_reset();
+    suppress_markers = 1;
+    core_cycles(3);
+    release_core_reset();
+    wait_core_ready();
+    suppress_markers = 0;
+    check_register_map();
+    wait_turns(0, 2);
+    stop_all();
+    for (int k = 0; k < 4; k++) begin
+      check_channel_status(k);
+      channel_write(k, REG_ERROR, 32'hF);
+      check_channel_status(k);
+    end
+
+    // One limited bunch per turn (slot 40, gain 8191) in channels 0 and 3.
+    // The kick of slot 2 is minus the sample, exactly at the limit.
+    for (int k = 0; k < 4; k++) setup_channel(k, 64, 2, 0, 16384, 0, 0, 0, 0);
+    write_config(0, 64, 9);
+    write_config(1, 64, 9);
+    channel_write(0, REG_KICK_LIMIT, 5000);
+    channel_write(3, REG_KICK_LIMIT, 6000);
+    start_stream(0, cycle + 20, 64, PATTERN_CONSTANT, 5000);
+    start_stream(3, cycle + 26, 64, PATTERN_CONSTANT, -6000);
+    wait_turns(0, 1);
+    sweep_flag_clear(0);
+    sweep_flag_clear(3);
+    stop_all();
+    for (int k = 0; k < 4; k++) channel_write(k, REG_ERROR, 32'hF);
+
+    // A bunch without a sample is never limited, even where its history
+    // would give a kick. Slot 40 of channel 1 takes its kick from the turn
+    // before alone, and turn 3 has no sample there.
+    setup_channel(1, 64, 2, 0, 0, 16384, 0, 0, 0);
+    write_config(0, 64, 10);
+    channel_write(1, REG_KICK_LIMIT, 0);
+    gap_range(1, 3, 40, 40);
+    stream[1].gap_percent = 0;
+    @(negedge clk_core);
+    start_stream(1, cycle + 20, 64, PATTERN_CONSTANT, 5000);
+    for (int turn = 0; turn < 6; turn++) begin
+      wait_slot(1, 50);
+      channel_check(1, REG_ERROR);
+      channel_write(1, REG_ERROR, 32'h8);
+      channel_check(1, REG_ERROR);
+    end
+    stop_all();
+    check_channel_status(1);
+
+    // every write met traffic, and the traffic showed both sides
+    old_count = 0;
+    new_count = 0;
+    same_count = 0;
+    foreach (model.live[i]) begin
+      old_count += model.live[i].seen_old;
+      new_count += model.live[i].seen_new;
+      same_count += model.live[i].seen_same;
+    end
+    note($sformatf("%0d live writes, bunches in doubt that showed the old value %0d, the new value %0d, a kick both give %0d",
+                   model.live.size(), old_count, new_count, same_count));
+    if (old_count == 0 || new_count == 0) fail("bench stimulus: the writes under traffic never showed both values");
+
+    // the limits that were meant to bind did so, on both signs and from both ends of the range
+    missing = "";
+    foreach (limits[i]) begin
+      if (limits[i] < LIMIT_RESET && !model.limited_under.exists(longint'(limits[i]))) missing = {missing, $sformatf(" %0h", limits[i])};
+    end
+    $display("LIMIT limited %0d/%0d, from -32768 %0d, from 32767 %0d, -32768 and 32767 passed %0d/%0d, excited %0d",
+             model.kicks_limited[0], model.kicks_limited[1], model.limited_at_extreme[0], model.limited_at_extreme[1],
+             model.passed_at_extreme[0], model.passed_at_extreme[1], model.limited_excited);
+    if (missing.len() > 0) fail({"bench stimulus: no kick was limited by", missing});
+    if (model.kicks_limited[0] == 0 || model.kicks_limited[1] == 0 || model.limited_at_extreme[0] == 0
+        || model.limited_at_extreme[1] == 0 || model.passed_at_extreme[0] == 0 || model.passed_at_extreme[1] == 0
+        || model.limited_excited == 0)
+      fail("bench stimulus: some kind of limited kick was never seen");
+
+    for (int k = 0; k < 4; k++) begin
+      foreach (channel_registers[i]) channel_check(k, channel_registers[i]);
+    end
+    slots = '{3, 19, 40, 41, 100};
+    check_rows(1, 0, slots);
+    check_rows(2, 1, slots);
+  endtask
+
   // MAIN
   initial begin
     model = new();
@@ -2117,6 +2310,7 @@ module tfb_core_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
     live_early = $test$plusargs("live_early");
+    void'($value$plusargs("kick_limit_fault=%d", model.limit_fault));
     void'($urandom(seed));
     fabric_offset = real'($urandom_range(1000)) / 1000.0 * fabric_period;
     cancel_after_error = 0;
@@ -2179,6 +2373,7 @@ module tfb_core_tb;
       "resets": run_resets();
       "registers": run_registers();
       "live_writes": run_live_writes();
+      "kick_limit": run_kick_limit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

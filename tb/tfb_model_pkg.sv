@@ -29,6 +29,7 @@ package tfb_model_pkg;
   localparam int REG_TURN_LENGTH = 'h02;
   localparam int REG_PH_SHIFT    = 'h03;
   localparam int REG_EXC_AMP     = 'h04;
+  localparam int REG_KICK_LIMIT  = 'h06;
   localparam int REG_COEF        = 'h08;
   localparam int REG_FREQ_LO     = 'h10;
   localparam int REG_FREQ_HI     = 'h11;
@@ -37,6 +38,8 @@ package tfb_model_pkg;
   localparam int REG_MEM_DATA    = 'h21;
 
   localparam int FIR_TAPS = 5;
+  localparam longint LIMIT_RESET = 'h8000;
+  localparam longint FLAG_DELAY = 10;  // ERROR bit 3 reads as 1 this many cycles after the ADC edge
   localparam int SLOTS = 1024;
   localparam longint BLANK_CYCLES = 48;
 
@@ -158,6 +161,126 @@ package tfb_model_pkg;
     endfunction
   endclass
 
+  // ERROR bit 3 of one channel. Sets come at known cycles, but a clear acts in
+  // some cycle of its bus transfer, so after a clear that met a set the bit may
+  // be either value until a read shows which. The masks hold bit 0 where the
+  // flag may read 0 and bit 1 where it may read 1.
+  typedef enum {FLAG_SET, FLAG_MAYBE, FLAG_CLEAR, FLAG_SEEN} flag_kind_t;
+
+  typedef struct {
+    flag_kind_t kind;
+    longint     at;
+    longint     upto;    // last cycle in which a clear may act
+    bit         value;   // what a read showed
+  } flag_event_t;
+
+  class limit_flag;
+    flag_event_t events [$];
+    int          base;
+    longint      races_kept;
+    longint      races_cleared;
+
+    function new();
+      races_kept = 0;
+      races_cleared = 0;
+      reset();
+    endfunction
+
+    function void reset();
+      events.delete();
+      base = 1;
+    endfunction
+
+    function void add(flag_kind_t kind, longint at, longint upto = 0, bit value = 0);
+      flag_event_t one;
+      int place;
+      one = '{kind: kind, at: at, upto: kind == FLAG_CLEAR ? upto : at, value: value};
+      place = events.size();
+      while (place > 0 && events[place - 1].at > at) place--;
+      events.insert(place, one);
+      fold(at - 4000);
+    endfunction
+
+    // Events that ended long ago are folded into the base mask.
+    function void fold(longint horizon);
+      int count;
+      longint last;
+      count = 0;
+      last = 0;
+      while (count < events.size() && events[count].upto < horizon) begin
+        if (events[count].upto > last) last = events[count].upto;
+        count++;
+      end
+      if (count < 64) return;
+      while (count < events.size() && events[count].at <= last) count++;
+      base = mask_at(last);
+      for (int i = 0; i < count; i++) void'(events.pop_front());
+    endfunction
+
+    function void settle(longint at, bit limited);
+      foreach (events[i]) begin
+        if (events[i].kind == FLAG_MAYBE && events[i].at == at) begin
+          if (limited) events[i].kind = FLAG_SET;
+          else events.delete(i);
+          return;
+        end
+      end
+    endfunction
+
+    function int mask_at(longint t);
+      int mask;
+      int i;
+      int j;
+      bit any_set;
+      bit last_set;
+      mask = base;
+      i = 0;
+      while (i < events.size() && events[i].at <= t) begin
+        case (events[i].kind)
+          FLAG_SET: mask = 2;
+          FLAG_MAYBE: mask |= 2;
+          FLAG_SEEN: mask = events[i].value ? 2 : 1;
+          default: begin
+            any_set = 0;
+            last_set = 0;
+            j = i + 1;
+            while (j < events.size() && events[j].at <= events[i].upto && events[j].kind != FLAG_CLEAR) begin
+              if (events[j].at <= t && events[j].kind != FLAG_SEEN) begin
+                any_set = 1;
+                if (events[j].at == events[i].upto && events[j].kind == FLAG_SET) last_set = 1;
+              end
+              j++;
+            end
+            if (t < events[i].upto) return mask | 1 | (any_set ? 2 : 0);
+            mask = last_set ? 2 : any_set ? 3 : 1;
+            i = j - 1;
+          end
+        endcase
+        i++;
+      end
+      return mask;
+    endfunction
+
+    function int allowed(longint from, longint upto);
+      int mask;
+      mask = 0;
+      for (longint t = from; t <= upto; t++) mask |= mask_at(t);
+      return mask;
+    endfunction
+
+    // A read that fell wholly after a clear in doubt shows how the clear went.
+    function void seen(longint from, longint upto, bit value);
+      foreach (events[i]) if (events[i].upto >= from && events[i].at <= upto) return;
+      if (mask_at(from) != 3 || mask_at(upto) != 3) return;
+      foreach (events[i]) begin
+        if (events[i].kind == FLAG_MAYBE && events[i].at < from) return;
+      end
+      if (value) races_kept++;
+      else races_cleared++;
+      add(FLAG_SEEN, from, 0, value);
+    endfunction
+  endclass
+
   // Outcome of one core cycle at a channel's ADC port.
   typedef struct {
     bit     processed;   // a locked bunch period, which gives a kick
@@ -197,6 +320,10 @@ package tfb_model_pkg;
     bit          report_unsure;
     bit          fir_saturated;
     bit          kick_saturated;
+    longint      kick16;
+    longint      limit;
+    bit          limited;
+    bit          excited;
   } outcome_t;
 
   class core_model;
@@ -205,6 +332,7 @@ package tfb_model_pkg;
     longint     turn_length [4];
     longint     ph_shift [4];
     longint     exc_amp [4];
+    longint     kick_limit [4];
     longint coef [4][FIR_TAPS];
     longint     mem_addr [4];
     logic [63:0] mem_word [4];
@@ -227,6 +355,7 @@ package tfb_model_pkg;
     int     slot [4];
     int     turns_since_lock [4];
     longint     error_bits [4];
+    limit_flag  limited_flag [4];
 
     // OSCILLATOR
     logic [23:0] freq [4];
@@ -293,6 +422,12 @@ package tfb_model_pkg;
     longint kicks_valid;
     longint fir_saturated;
     longint kicks_saturated;
+    longint kicks_limited [2];        // limited to +L and to -L
+    longint limited_at_extreme [2];   // limited from -32768 and from +32767
+    longint passed_at_extreme [2];    // left at -32768 and +32767 by a limit that does not bind
+    longint limited_excited;
+    longint limited_under [longint];  // limited kicks by the limit that acted on them
+    int     limit_fault;              // deliberate fault: 1 limits at L + 1, 2 shows the flag in bit 2
     longint last_valid_at [4];
     longint last_bunch_at [4];
     longint last_closing_at [4];
@@ -311,6 +446,7 @@ package tfb_model_pkg;
         channel_status_seen[k] = new(0);
         error_seen[k] = new(0);
         phase_seen[k] = new(0);
+        limited_flag[k] = new();
       end
       status_seen = new(0);
       for (int b = 0; b < 2; b++) log_ptr_seen[b] = new(0);
@@ -318,6 +454,13 @@ package tfb_model_pkg;
       kicks_valid = 0;
       fir_saturated = 0;
       kicks_saturated = 0;
+      for (int i = 0; i < 2; i++) begin
+        kicks_limited[i] = 0;
+        limited_at_extreme[i] = 0;
+        passed_at_extreme[i] = 0;
+      end
+      limited_excited = 0;
+      limit_fault = 0;
       engine_runs = 0;
       engine_holds = 0;
       engine_updates = 0;
@@ -334,6 +477,8 @@ package tfb_model_pkg;
         turn_length[k] = 1024;
         ph_shift[k] = 4;
         exc_amp[k] = 0;
+        kick_limit[k] = LIMIT_RESET;
+        limited_flag[k].reset();
         for (int j = 0; j < FIR_TAPS; j++) coef[k][j] = 0;
         mem_addr[k] = 0;
         mem_word[k] = 0;
@@ -593,7 +738,7 @@ package tfb_model_pkg;
 
     // BUNCH ARITHMETIC
     function outcome_t evaluate(int k, int s, bit valid, longint taps [FIR_TAPS], longint coefs [FIR_TAPS],
-                                logic [15:0] config_entry, longint amplitude, longint shift);
+                                logic [15:0] config_entry, longint amplitude, longint shift, longint limit);
       outcome_t result;
       longint gain;
       bit excite;
@@ -617,9 +762,13 @@ package tfb_model_pkg;
       excitation = (amplitude * sine[k]) >>> 15;
       total = ((fir_out * gain) >>> 10) + (excite ? excitation : 0);
       result.valid = valid;
-      result.kick = valid ? sat16(total) : 0;
+      result.kick16 = valid ? sat16(total) : 0;
+      result.kick = clamp(result.kick16, -limit, limit);
+      result.limit = limit;
+      result.limited = result.kick != result.kick16;
+      result.excited = excite;
       result.fir_saturated = valid && fir_out != fir_sum >>> 14;
-      result.kick_saturated = valid && result.kick != total;
+      result.kick_saturated = valid && result.kick16 != total;
       if (!valid) return result;
 
       // phasor row and witness report, from each candidate of the row
@@ -649,11 +798,30 @@ package tfb_model_pkg;
       return result;
     endfunction
 
+    // A limit of 0x8000 or more cannot bind, since no kick is below -32768.
+    function longint limit_of(longint value);
+      if (limit_fault == 1 && value < LIMIT_RESET) return value + 1;
+      return value < LIMIT_RESET ? value : LIMIT_RESET;
+    endfunction
+
+    function void count_limit(outcome_t outcome);
+      if (!outcome.valid) return;
+      if (outcome.kick16 == -32768 || outcome.kick16 == 32767) begin
+        if (outcome.limited) limited_at_extreme[outcome.kick16 > 0]++;
+        else if (outcome.limit >= LIMIT_RESET) passed_at_extreme[outcome.kick16 > 0]++;
+      end
+      if (!outcome.limited) return;
+      limited_under[outcome.limit]++;
+      kicks_limited[outcome.kick < 0]++;
+      if (outcome.excited) limited_excited++;
+    endfunction
+
     function bunch_t process(int k, longint at, bit valid, longint data);
       bunch_t result;
       int b;
       int s;
       int doubt;
+      longint limit;
       longint taps [FIR_TAPS];
       longint coefs [FIR_TAPS];
       logic [15:0] config_entry;
@@ -671,7 +839,8 @@ package tfb_model_pkg;
       config_entry = entry[b][s];
       amplitude = exc_amp[k];
       shift = ph_shift[k];
-      now = evaluate(k, s, valid, taps, coefs, config_entry, amplitude, shift);
+      limit = limit_of(kick_limit[k]);
+      now = evaluate(k, s, valid, taps, coefs, config_entry, amplitude, shift, limit);
       if (now.fir_saturated) fir_saturated++;
       if (now.kick_saturated) kicks_saturated++;
       last_bunch_at[k] = at;
@@ -693,6 +862,8 @@ package tfb_model_pkg;
 
       doubt = find_live(k, s);
       if (doubt < 0) begin
+        if (now.limited) limited_flag[k].add(FLAG_SET, at + FLAG_DELAY);
+        count_limit(now);
         apply(k, at, now);
         report(k, now);
         return result;
@@ -706,10 +877,12 @@ package tfb_model_pkg;
         case (((live[doubt].address - ADDR_CHANNEL) % 'h400) / 4)
           REG_EXC_AMP: amplitude = longint'(live[doubt].data[14:0]);
           REG_PH_SHIFT: shift = longint'(live[doubt].data[3:0]);
+          REG_KICK_LIMIT: limit = limit_of(longint'(live[doubt].data[15:0]));
           default: coefs[((live[doubt].address - ADDR_CHANNEL) % 'h400) / 4 - REG_COEF] = wrap(longint'(live[doubt].data[15:0]), 16);
         endcase
       end
-      other = evaluate(k, s, valid, taps, coefs, config_entry, amplitude, shift);
+      other = evaluate(k, s, valid, taps, coefs, config_entry, amplitude, shift, limit);
+      if (now.limited || other.limited) limited_flag[k].add(now.limited == other.limited ? FLAG_SET : FLAG_MAYBE, at + FLAG_DELAY);
       result.doubt = doubt;
       result.new_kick = other.kick;
       held_old[at * 4 + longint'(k)] = now;
@@ -727,7 +900,7 @@ package tfb_model_pkg;
         return (address - ADDR_CONFIG) / 'h800 == k / 2 && ((address - ADDR_CONFIG) % 'h800) / 4 == s / 2;
       if (address < ADDR_CHANNEL + 'h400 * k || address >= ADDR_CHANNEL + 'h400 * (k + 1)) return 0;
       r = ((address - ADDR_CHANNEL) % 'h400) / 4;
-      return r == REG_PH_SHIFT || r == REG_EXC_AMP || (r >= REG_COEF && r < REG_COEF + FIR_TAPS);
+      return r == REG_PH_SHIFT || r == REG_EXC_AMP || r == REG_KICK_LIMIT || (r >= REG_COEF && r < REG_COEF + FIR_TAPS);
     endfunction
 
     function int find_live(int k, int s);
@@ -784,6 +957,11 @@ package tfb_model_pkg;
       held_old.delete(key);
       held_new.delete(key);
       kept = choice == 1 ? new_one : old_one;
+      if (old_one.limited != new_one.limited) begin
+        if (choice == 2) faults.push_back($sformatf("the kick of channel %0d slot %0d cannot show whether it was limited", k, kept.slot));
+        else limited_flag[k].settle(at + FLAG_DELAY, kept.limited);
+      end
+      count_limit(kept);
       if (choice == 2) begin
         add_row(rows, old_one.row);
         add_row(rows, old_one.row_other);
@@ -828,7 +1006,9 @@ package tfb_model_pkg;
           REG_ERROR: begin
             error_bits[k] &= ~longint'(data[2:0]);
             error_seen[k].set(upto, error_bits[k]);
+            if (data[3]) limited_flag[k].add(FLAG_CLEAR, from, upto);
           end
+          REG_KICK_LIMIT: kick_limit[k] = longint'(data[15:0]);
           REG_TURN_LENGTH: turn_length[k] = clamp(longint'(data[10:0]), 64, 1024);
           REG_PH_SHIFT: ph_shift[k] = longint'(data[3:0]);
           REG_EXC_AMP: exc_amp[k] = longint'(data[14:0]);
@@ -898,6 +1078,7 @@ package tfb_model_pkg;
           REG_TURN_LENGTH: return 32'(turn_length[k]);
           REG_PH_SHIFT: return 32'(ph_shift[k]);
           REG_EXC_AMP: return 32'(exc_amp[k]);
+          REG_KICK_LIMIT: return 32'(kick_limit[k]);
           REG_FREQ_LO: return 32'(freq[k][15:0]);
           REG_FREQ_HI: return 32'(freq[k][23:16]);
           REG_PHASE: return 32'(phase_now[k][23:8]);
@@ -955,10 +1136,11 @@ package tfb_model_pkg;
         r = ((address - ADDR_CHANNEL) % 'h400) / 4;
         case (r)
           REG_STATUS: return timed_ok(channel_status_seen[k], seen, from - CHANNEL_SLACK, upto, expected);
-          REG_ERROR: return timed_ok(error_seen[k], seen, from - CHANNEL_SLACK, upto, expected);
+          REG_ERROR: return error_ok(k, seen, from, upto, expected);
           REG_TURN_LENGTH: exact = turn_length[k];
           REG_PH_SHIFT: exact = ph_shift[k];
           REG_EXC_AMP: exact = exc_amp[k];
+          REG_KICK_LIMIT: exact = kick_limit[k];
           REG_FREQ_LO: return timed_ok(freq_seen[k], seen, from - ENGINE_SLACK, upto, expected, 'hFFFF, 0);
           REG_FREQ_HI: return timed_ok(freq_seen[k], seen, from - ENGINE_SLACK, upto, expected, 'hFF, 16);
           REG_PHASE: return timed_ok(phase_seen[k], seen, from - CHANNEL_SLACK, upto, expected);
@@ -1021,6 +1203,30 @@ package tfb_model_pkg;
       end
       expected = $sformatf("%0h", exact);
       return have_exact && seen == 32'(exact);
+    endfunction
+
+    // Bits 2:0 follow the input stage within a few cycles, and bit 3 is
+    // judged to the cycle.
+    function bit error_ok(int k, logic [31:0] seen, longint from, longint upto, output string expected);
+      int flag_bit;
+      int mask;
+      bit flag;
+      logic [31:0] rest;
+      bit rest_ok;
+      string rest_expected;
+      string flag_expected;
+      flag_bit = limit_fault == 2 ? 2 : 3;
+      flag = seen[flag_bit];
+      rest = seen;
+      rest[flag_bit] = 0;
+      rest_ok = timed_ok(error_seen[k], rest, from - CHANNEL_SLACK, upto, rest_expected);
+      mask = limited_flag[k].allowed(from, upto);
+      if (mask == 3) flag_expected = "0 or 1";
+      else flag_expected = mask == 2 ? "1" : "0";
+      expected = $sformatf("%s with bit %0d at %s", rest_expected, flag_bit, flag_expected);
+      if (!rest_ok || !mask[flag]) return 0;
+      if (mask == 3) limited_flag[k].seen(from, upto, flag);
+      return 1;
     endfunction
 
     // A timed value is shown as (value >> shift) & mask, and bits outside care are not judged.

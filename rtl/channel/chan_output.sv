@@ -10,13 +10,15 @@ module chan_output (
   input  logic               e5_sample,
   input  logic signed [15:0] e5_fir,
   input  logic signed [15:0] excitation,
+  input  logic [15:0]        kick_limit,
   output logic [15:0]        dac_kick,
   output logic               dac_valid,
   output logic               dac_phase,
   output logic               e7_sample,
   output logic               e8_live,
   output logic               e8_sample,
-  output logic               e8_witness
+  output logic               e8_witness,
+  output logic               limit_set
 );
 
   // CONFIGURATION PORT REGISTERS
@@ -141,6 +143,35 @@ module chan_output (
     e8_kick <= e7_sample ? kick_limited : 16'd0;
   end
 
+  // E9 KICK LIMIT
+  // The limit acts on the kick that enters the DAC port registers, after
+  // the saturation. A negative kick k is over the limit L when ~k >= L, a
+  // positive one when k > L, so one comparison of the magnitude (less one for
+  // a negative kick) with L limits the kick and sets ERROR bit 3. KICK_LIMIT
+  // bit 15 turns the limit off.
+  logic        kick_negative;
+  logic [14:0] kick_magnitude;
+  logic        over_limit;
+  logic [14:0] lower_set;               // a lower bit of KICK_LIMIT is set
+  logic [15:0] limit_kick;
+  logic [15:0] e9_kick;
+
+  assign kick_negative  = e8_kick[15];
+  assign kick_magnitude = e8_kick[14:0] ^ {15{kick_negative}};
+  assign over_limit     = ~kick_limit[15] & ({kick_magnitude, kick_negative} > {kick_limit[14:0], 1'b0});
+
+  // -L flips every bit above the lowest one that is set
+  always_comb begin
+    lower_set[0] = 1'b0;
+    for (int i = 1; i < 15; i++) begin
+      lower_set[i] = lower_set[i-1] | kick_limit[i-1];
+    end
+  end
+
+  assign limit_kick = {kick_negative & (|kick_limit[14:0]), kick_limit[14:0] ^ ({15{kick_negative}} & lower_set)};
+  assign e9_kick    = over_limit ? limit_kick : e8_kick;
+  assign limit_set  = e8_live & over_limit;
+
   // E9 DAC PORT REGISTERS
   // A kick is held for the whole bunch period and then falls to zero unless
   // the next bunch replaces it.
@@ -153,7 +184,7 @@ module chan_output (
       dac_phase <= 1'b0;
       kick_age  <= 2'd2;
     end else if (e8_live) begin
-      dac_kick  <= e8_kick;
+      dac_kick  <= e9_kick;
       dac_valid <= e8_sample;
       dac_phase <= 1'b1;
       kick_age  <= 2'd0;

@@ -17,6 +17,7 @@ module chan_regs #(
   input  logic                      locked,
   input  logic [2:0]                turns,
   input  logic [2:0]                error_set,
+  input  logic                      limit_set,
   input  logic [23:0]               frequency,
   input  logic [15:0]               turn_phase,
   input  logic [55:0]               history_even,
@@ -31,6 +32,7 @@ module chan_regs #(
   output logic [10:0]               turn_length,
   output logic [3:0]                phasor_shift,
   output logic [14:0]               excite_amplitude,
+  output logic [15:0]               kick_limit,
   output logic [FIR_TAPS-1:0][15:0] coef
 );
 
@@ -39,6 +41,7 @@ module chan_regs #(
   localparam logic [7:0] ADDR_TURN_LENGTH = 8'h02;
   localparam logic [7:0] ADDR_PH_SHIFT    = 8'h03;
   localparam logic [7:0] ADDR_EXC_AMP     = 8'h04;
+  localparam logic [7:0] ADDR_KICK_LIMIT  = 8'h06;
   localparam logic [7:0] ADDR_COEF        = 8'h08;
   localparam logic [7:0] ADDR_FREQ_LO     = 8'h10;
   localparam logic [7:0] ADDR_FREQ_HI     = 8'h11;
@@ -88,6 +91,7 @@ module chan_regs #(
   logic        turn_length_clock;
   logic        shift_clock;
   logic        amplitude_clock;
+  logic        limit_clock;
   logic [10:0] length_written;
 
   tfb_clock_gate u_turn_length_gate (
@@ -109,6 +113,13 @@ module chan_regs #(
     .enable      (bank_reset | (write_request & (addr_pin == ADDR_EXC_AMP))),
     .test_enable (scan_en),
     .gclk        (amplitude_clock)
+  );
+
+  tfb_clock_gate u_limit_gate (
+    .clk         (clk),
+    .enable      (bank_reset | (write_request & (addr_pin == ADDR_KICK_LIMIT))),
+    .test_enable (scan_en),
+    .gclk        (limit_clock)
   );
 
   always_comb begin
@@ -145,6 +156,14 @@ module chan_regs #(
     end
   end
 
+  always_ff @(posedge limit_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      kick_limit <= 16'h8000;
+    end else begin
+      kick_limit <= wdata_pin;
+    end
+  end
+
   for (genvar j = 0; j < FIR_TAPS; j++) begin : g_coef
     logic        coef_clock;
     logic [15:0] coef_word;
@@ -169,16 +188,16 @@ module chan_regs #(
 
   // ERROR FLAGS
   // A new error wins over a clear in the same cycle.
-  logic [2:0] error_flags;
-  logic [2:0] error_clear;
+  logic [3:0] error_flags;
+  logic [3:0] error_clear;
 
-  assign error_clear = (write_request && addr_pin == ADDR_ERROR) ? wdata_pin[2:0] : 3'd0;
+  assign error_clear = (write_request && addr_pin == ADDR_ERROR) ? wdata_pin[3:0] : 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_flags <= 3'd0;
+      error_flags <= 4'd0;
     end else begin
-      error_flags <= (error_flags & ~error_clear) | error_set;
+      error_flags <= (error_flags & ~error_clear) | {limit_set, error_set};
     end
   end
 
@@ -241,10 +260,11 @@ module chan_regs #(
     read_value = 16'd0;
     case (addr_pin)
       ADDR_STATUS:      read_value = {9'd0, turns, id_pin, locked, ready};
-      ADDR_ERROR:       read_value = {13'd0, error_flags};
+      ADDR_ERROR:       read_value = {12'd0, error_flags};
       ADDR_TURN_LENGTH: read_value = {5'd0, turn_length};
       ADDR_PH_SHIFT:    read_value = {12'd0, phasor_shift};
       ADDR_EXC_AMP:     read_value = {1'b0, excite_amplitude};
+      ADDR_KICK_LIMIT:  read_value = kick_limit;
       ADDR_FREQ_LO:     read_value = frequency[15:0];
       ADDR_FREQ_HI:     read_value = {8'd0, frequency[23:16]};
       ADDR_PHASE:       read_value = turn_phase;

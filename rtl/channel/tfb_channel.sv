@@ -197,6 +197,8 @@ module tfb_channel #(
   logic e8_live;
   logic e8_sample;
   logic e8_witness;
+  logic [15:0] kick_limit;
+  logic        limit_set;
 
   chan_output u_output (
     .clk         (clk_core),
@@ -209,13 +211,15 @@ module tfb_channel #(
     .e5_sample   (e5_sample),
     .e5_fir      (e5_fir),
     .excitation  (excitation),
+    .kick_limit  (kick_limit),
     .dac_kick    (dac_kick),
     .dac_valid   (dac_valid),
     .dac_phase   (dac_phase),
     .e7_sample   (e7_sample),
     .e8_live     (e8_live),
     .e8_sample   (e8_sample),
-    .e8_witness  (e8_witness)
+    .e8_witness  (e8_witness),
+    .limit_set   (limit_set)
   );
 
   // DEMODULATOR AND PHASOR MEMORY
@@ -282,6 +286,7 @@ module tfb_channel #(
     .locked           (locked),
     .turns            (turns),
     .error_set        (error_set),
+    .limit_set        (limit_set),
     .frequency        (frequency),
     .turn_phase       (turn_phase),
     .history_even     (history_even),
@@ -296,6 +301,7 @@ module tfb_channel #(
     .turn_length      (turn_length),
     .phasor_shift     (phasor_shift),
     .excite_amplitude (excite_amplitude),
+    .kick_limit       (kick_limit),
     .coef             (coef)
   );
 

@@ -31,7 +31,7 @@ CHANNEL_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CHANNEL_CONFIG) WORK_HOME=$(CHANNEL_WORK)
 CHANNEL_SCRIPTS := $(CHANNEL_CONFIG) $(addprefix flow/tfb_channel/,tracks.tcl pins.tcl \
   scan_swap.tcl macros.tcl ties.tcl rows.tcl grid.tcl scan_stitch.tcl global_place_repair.tcl \
-  parasitics.tcl export.tcl)
+  parasitics.tcl export.tcl) flow/spare_cells.tcl flow/spare_grid.py
 BUDGETS := constraints/tfb_channel_budgets.tcl
 CHANNEL_SDC := constraints/tfb_channel.sdc constraints/tfb_channel_shift.sdc $(BUDGETS)
 

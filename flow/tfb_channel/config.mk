@@ -29,8 +29,8 @@ export REMOVE_ABC_BUFFERS = 1
 # The outline gives 52% utilization once routed, with the core on the row
 # and site grid (3.78 um by 0.48 um). The plan derives the width from the
 # routed cell area.
-export DIE_AREA = 0 0 1058.88 1050.84
-export CORE_AREA = 4.8 3.78 1054.08 1047.06
+export DIE_AREA = 0 0 1074.72 1050.84
+export CORE_AREA = 4.8 3.78 1069.92 1047.06
 export MAKE_TRACKS = $(CHANNEL_FLOW_DIR)/tracks.tcl
 export FOOTPRINT_TCL = $(CHANNEL_FLOW_DIR)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
@@ -48,6 +48,11 @@ export MAX_ROUTING_LAYER = Metal5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CHANNEL_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW_DIR)/global_place_repair.tcl
 export PLACE_DENSITY = 0.62
+# Spare modules: one for each square of 150 um that holds rows, and more
+# where a row point would be over 100 um from every module
+# (flow/spare_cells.tcl).
+export SPARE_PITCH = 150
+export SPARE_REACH = 100
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

@@ -62,3 +62,5 @@ utl::info FLW 941 "$moved port buffers moved to their pins, $resized output buff
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
+
+source [file join $::env(PROJECT_DIR) flow spare_cells.tcl]

@@ -304,16 +304,46 @@ result supply_connections [expr {![llength $floating] && ![llength $unfed]}] \
 # SCAN CHAINS
 # Follow each chain from its scan_in port, flop by flop through the scan data
 # pins, to the scan_out port it must end on.
+
+# Spare flops with their clock pin on a tie cell are in no chain and are left
+# out. A spare flop that is clocked counts like any other flop.
+proc tied_clock {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match {sg13g2_tie*} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops {}
 set plain_flops {}
+set tied_spares 0
+set clocked_spares {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  set scan [expr {[$inst findITerm SCD] ne "NULL"}]
+  if {!$scan && ![string match {sg13g2_dfrbp*} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    if {[tied_clock $inst]} {
+      incr tied_spares
+      continue
+    }
+    lappend clocked_spares $inst
+  }
+  if {$scan} {
     lappend scan_flops $inst
-  } elseif {[string match {sg13g2_dfrbp*} [[$inst getMaster] getName]]} {
+  } else {
     lappend plain_flops [$inst getName]
   }
 }
-result scan_flops [expr {![llength $plain_flops]}] "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops left"
+result scan_flops [expr {![llength $plain_flops]}] \
+  "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops left, $tied_spares spare flops with tied clocks left out"
 
 # Repair may have put buffers and inverter pairs into a chain, so a step
 # follows them.
@@ -346,6 +376,7 @@ proc scan_step {net} {
 set chained 0
 set chain_report {}
 set chain_faults {}
+set on_chain {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
@@ -356,6 +387,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     set last [lindex $flops 0]
+    dict set on_chain [$last getName] 1
     incr length
     set net [[$last findITerm Q] getNet]
   }
@@ -367,6 +399,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   incr chained $length
   lappend chain_report $length
+}
+foreach inst $clocked_spares {
+  if {![dict exists $on_chain [$inst getName]]} {
+    lappend chain_faults "spare flop [$inst getName] is clocked but on no chain"
+  }
 }
 result scan_chains [expr {![llength $chain_faults] && $chained == [llength $scan_flops]}] \
   "lengths [join $chain_report /] of [llength $scan_flops] flops; [join $chain_faults {; }]"

@@ -3,8 +3,8 @@
 # miss, and each has a bad input in tests/cases whose failure is expected.
 .PHONY: checks checks-bad check-four-state check-scan-shift check-tm2-spacing \
   check-utilization check-flat-timing check-clock-skew check-ir-split check-budget-sources \
-  check-four-state-bad check-scan-shift-bad check-tm2-spacing-bad \
-  check-utilization-bad check-flat-timing-bad check-clock-skew-bad check-ir-split-bad \
+  check-four-state-bad check-scan-shift-bad check-scan-shift-spare-bad check-floorplan-spare-bad \
+  check-tm2-spacing-bad check-utilization-bad check-flat-timing-bad check-clock-skew-bad check-ir-split-bad \
   check-flat-budgets-bad check-budget-sources-bad
 
 CHECKS := build/checks
@@ -13,8 +13,9 @@ CHECK_THREADS := 3
 checks: check-four-state check-scan-shift check-tm2-spacing check-utilization \
   check-budget-sources check-flat-timing check-clock-skew check-ir-split
 
-checks-bad: check-four-state-bad check-scan-shift-bad check-tm2-spacing-bad \
-  check-utilization-bad check-budget-sources-bad check-flat-timing-bad check-flat-budgets-bad \
+checks-bad: check-four-state-bad check-scan-shift-bad check-scan-shift-spare-bad \
+  check-floorplan-spare-bad check-tm2-spacing-bad check-utilization-bad check-budget-sources-bad \
+  check-flat-timing-bad check-flat-budgets-bad \
   check-clock-skew-bad check-ir-split-bad check-handoff-changes-bad check-release-1x-bad
 
 # Each check takes up to CHECK_THREADS threads, so they run one at a time,
@@ -52,6 +53,7 @@ CHECK_CHANNEL_DEF ?= $(call latest_def,tfb_channel)
 CHECK_TOP_DEF ?= $(call latest_def,tfb_core)
 CHECK_CHANNEL_LAYOUT ?= $(call latest_layout,tfb_channel)
 CHECK_TOP_LAYOUT ?= $(call latest_layout,tfb_core)
+PLACED_CHANNEL_DEF ?= build/tfb_channel/place/tfb_channel.def
 
 # FOUR-STATE SIMULATION
 # The RTL from power-up with both resets at their minimum lengths.
@@ -80,11 +82,26 @@ check-scan-shift:
 	scripts/scan_shift.sh $(CHECKS)/scan $(SCAN_CHANNEL_NETLIST) $(SCAN_TOP_NETLIST)
 
 # The partition with the scan input of its first stitched flop tied low.
+# Spare flops are passed over, since their scan inputs are tied already.
 check-scan-shift-bad:
 	mkdir -p $(CHECKS)/scan_bad
-	sed -f tests/cases/scan_cut_link.sed $(SCAN_CHANNEL_NETLIST) > $(CHECKS)/scan_bad/tfb_channel_cut.v
+	sed -f tests/cases/scan_cut_functional_link.sed $(SCAN_CHANNEL_NETLIST) > $(CHECKS)/scan_bad/tfb_channel_cut.v
 	$(call expect_failure,scripts/scan_shift.sh $(CHECKS)/scan_bad/run $(CHECKS)/scan_bad/tfb_channel_cut.v \
 	  $(SCAN_TOP_NETLIST),'no bit of the pattern came out')
+
+# One spare flop of the partition clocked from clk_core and left off the
+# chains, in the netlist and in the placed DEF of the floorplan check.
+check-scan-shift-spare-bad:
+	mkdir -p $(CHECKS)/scan_spare_bad
+	sed -f tests/cases/spare_flop_clocked.sed $(SCAN_CHANNEL_NETLIST) > $(CHECKS)/scan_spare_bad/tfb_channel_clocked.v
+	$(call expect_failure,scripts/scan_shift.sh $(CHECKS)/scan_spare_bad/run $(CHECKS)/scan_spare_bad/tfb_channel_clocked.v \
+	  $(SCAN_TOP_NETLIST),'clocked spare flops: spare_m000_sdff_0')
+
+check-floorplan-spare-bad:
+	mkdir -p $(CHECKS)/floorplan_spare_bad
+	sed -f tests/cases/spare_flop_clocked_def.sed $(PLACED_CHANNEL_DEF) > $(CHECKS)/floorplan_spare_bad/tfb_channel.def
+	$(call expect_failure,PLACED_DEF=$(CHECKS)/floorplan_spare_bad/tfb_channel.def FLOW_CONFIG=flow/tfb_channel/config.mk \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl,'spare flop spare_m000_sdff_0 is clocked but on no chain')
 
 # TOPMETAL2 SPACING
 check-tm2-spacing:

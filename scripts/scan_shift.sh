@@ -43,10 +43,48 @@ verilator --binary --timing -j 3 --Mdir "$work/obj" --top-module scan_shift_tb \
   || { tail -20 "$work/run.log"; echo "FAIL scan-shift: the run stopped"; exit 1; }
 grep "^CHAIN" "$work/run.log" || true
 
-# Each level's chains must hold every scan flop of that level once.
-top_flops=$(grep -cE '^\s*sg13g2_sdf' "$top")
-channel_flops=$(grep -cE '^\s*sg13g2_sdf' "$channel")
-awk -v top="$top_flops" -v channel="$channel_flops" '
+# COUNTS
+# Each level's chains must hold every scan flop of that level once. Spare
+# flops with their clock pin on a tie cell or a constant are in no chain and
+# stay out of the count. A clocked spare flop is counted, and named.
+count_flops() {
+  awk '
+    BEGIN { RS = ";" }
+    $1 ~ /^sg13g2_tie/ {
+      net = $0
+      sub(/.*\.L_(LO|HI)\(/, "", net)
+      sub(/\).*/, "", net)
+      gsub(/[ \t\n]/, "", net)
+      tied[net] = 1
+    }
+    $1 ~ /^sg13g2_sdf/ {
+      net = $0
+      sub(/.*\.CLK\(/, "", net)
+      sub(/\).*/, "", net)
+      gsub(/[ \t\n]/, "", net)
+      flops++
+      name[flops] = $2
+      clock[flops] = net
+    }
+    END {
+      count = 0
+      clocked = ""
+      for (k = 1; k <= flops; k++) {
+        spare = name[k] ~ /^\\?spare_/
+        if (spare && (clock[k] in tied || clock[k] ~ /^1\047b/))
+          continue
+        count++
+        if (spare)
+          clocked = clocked " " name[k]
+      }
+      print count clocked
+    }' "$1"
+}
+read -r top_flops top_spares <<< "$(count_flops "$top")"
+read -r channel_flops channel_spares <<< "$(count_flops "$channel")"
+
+awk -v top="$top_flops" -v channel="$channel_flops" -v top_spares="$top_spares" \
+  -v channel_spares="$channel_spares" '
   /^CHAIN [0-9]+ length/ { length_of[$2] = $4; found++ }
   /^SCAN PASS/ { passed = 1 }
   END {
@@ -56,12 +94,14 @@ awk -v top="$top_flops" -v channel="$channel_flops" '
       exit 1
     }
     sum = length_of[0] + length_of[1] + length_of[2] + length_of[3]
-    printf "top chains 0-3: %d flops, netlist has %d\n", sum, top
+    if (top_spares != "") top_note = " (clocked spare flops: " top_spares ")"
+    if (channel_spares != "") channel_note = " (clocked spare flops: " channel_spares ")"
+    printf "top chains 0-3: %d flops, netlist has %d%s\n", sum, top, top_note
     if (sum != top) failures++
     for (k = 0; k < 4; k++) {
       base = 4 * k + 4
       sum = length_of[base] + length_of[base + 1] + length_of[base + 2] + length_of[base + 3]
-      printf "u_chan%d chains %d-%d: %d flops, netlist has %d\n", k, base, base + 3, sum, channel
+      printf "u_chan%d chains %d-%d: %d flops, netlist has %d%s\n", k, base, base + 3, sum, channel, channel_note
       if (sum != channel) failures++
     }
     if (failures) {

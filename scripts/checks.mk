@@ -2,20 +2,23 @@
 # What the sign-off command does not measure. Each check exits non-zero on a
 # miss, and each has a bad input in tests/cases whose failure is expected.
 .PHONY: checks checks-bad check-four-state check-scan-shift check-tm2-spacing \
-  check-utilization check-flat-timing check-clock-skew check-ir-split check-budget-sources \
+  check-utilization check-spare-cells check-flat-timing check-clock-skew \
+  check-ir-split check-budget-sources \
   check-four-state-bad check-scan-shift-bad check-scan-shift-spare-bad check-floorplan-spare-bad \
-  check-tm2-spacing-bad check-utilization-bad check-flat-timing-bad check-clock-skew-bad check-ir-split-bad \
+  check-tm2-spacing-bad check-utilization-bad check-spare-cells-bad \
+  check-flat-timing-bad check-clock-skew-bad check-ir-split-bad \
   check-flat-budgets-bad check-budget-sources-bad
 
 CHECKS := build/checks
 CHECK_THREADS := 3
 
 checks: check-four-state check-scan-shift check-tm2-spacing check-utilization \
-  check-budget-sources check-flat-timing check-clock-skew check-ir-split
+  check-spare-cells check-budget-sources check-flat-timing check-clock-skew \
+  check-ir-split
 
 checks-bad: check-four-state-bad check-scan-shift-bad check-scan-shift-spare-bad \
-  check-floorplan-spare-bad check-tm2-spacing-bad check-utilization-bad check-budget-sources-bad \
-  check-flat-timing-bad check-flat-budgets-bad \
+  check-floorplan-spare-bad check-tm2-spacing-bad check-utilization-bad check-spare-cells-bad \
+  check-budget-sources-bad check-flat-timing-bad check-flat-budgets-bad \
   check-clock-skew-bad check-ir-split-bad check-handoff-changes-bad check-release-1x-bad
 
 # Each check takes up to CHECK_THREADS threads, so they run one at a time,
@@ -53,6 +56,8 @@ CHECK_CHANNEL_DEF ?= $(call latest_def,tfb_channel)
 CHECK_TOP_DEF ?= $(call latest_def,tfb_core)
 CHECK_CHANNEL_LAYOUT ?= $(call latest_layout,tfb_channel)
 CHECK_TOP_LAYOUT ?= $(call latest_layout,tfb_core)
+FINAL_CHANNEL_DEF ?= build/tfb_channel/final/tfb_channel.def
+FINAL_TOP_DEF ?= build/tfb_core/final/tfb_core.def
 PLACED_CHANNEL_DEF ?= build/tfb_channel/place/tfb_channel.def
 
 # FOUR-STATE SIMULATION
@@ -129,6 +134,26 @@ check-utilization:
 
 check-utilization-bad:
 	$(call expect_failure,$(call utilization,tfb_channel,tests/cases/utilization_dense.def,$(CHANNEL_UTILIZATION),$(CHECK_CELL_LEFS),utilization_dense),'87.1%')
+
+# SPARE CELLS
+# Each level's routed DEF. The list of spare cells that the hand-off copies
+# is written to $(CHECKS)/spare_cells_<level>.csv.
+SPARE_REACH_LIMIT := 110
+
+check-spare-cells:
+	python3 scripts/spare_cells.py $(addprefix --lef ,$(CHECK_TOP_LEFS)) --limit $(SPARE_REACH_LIMIT) \
+	  --csv-dir $(CHECKS) $(FINAL_CHANNEL_DEF) $(FINAL_TOP_DEF)
+
+# The partition with module spare_m002 taken out, and the output of a spare
+# inverter of spare_m004 wired to a NAND2 input of spare_m003.
+check-spare-cells-bad:
+	mkdir -p $(CHECKS)/spare_bad
+	sed -f tests/cases/spare_cells_faults.sed $(FINAL_CHANNEL_DEF) > $(CHECKS)/spare_bad/tfb_channel.def
+	$(call expect_failure,python3 scripts/spare_cells.py $(addprefix --lef ,$(CHECK_CELL_LEFS)) --limit $(SPARE_REACH_LIMIT) \
+	  --csv-dir $(CHECKS)/spare_bad $(CHECKS)/spare_bad/tfb_channel.def,'over $(SPARE_REACH_LIMIT) um')
+	@grep -q 'spare output spare_m004_inv_0/Y drives' $(CHECKS)/$@.log \
+	  && grep -q 'spare input spare_m003_nand2_0/A is not on a tie cell of spare_m003' $(CHECKS)/$@.log \
+	  || { echo "WRONG FAILURE $@, wanted the wired spare output and input too"; exit 1; }
 
 # BUDGET SOURCES
 # The partition's SDCs and the top's read the budget file. The partition's

@@ -2,10 +2,10 @@
 # What the sign-off command does not measure. Each check exits non-zero on a
 # miss, and each has a bad input in tests/cases whose failure is expected.
 .PHONY: checks checks-bad check-four-state check-scan-shift check-tm2-spacing \
-  check-utilization check-spare-cells check-flat-timing check-clock-skew \
+  check-utilization check-spare-cells check-port-nets check-flat-timing check-clock-skew \
   check-ir-split check-budget-sources \
   check-four-state-bad check-scan-shift-bad check-scan-shift-spare-bad check-floorplan-spare-bad \
-  check-tm2-spacing-bad check-utilization-bad check-spare-cells-bad \
+  check-tm2-spacing-bad check-utilization-bad check-spare-cells-bad check-port-nets-bad \
   check-flat-timing-bad check-clock-skew-bad check-ir-split-bad \
   check-flat-budgets-bad check-budget-sources-bad
 
@@ -13,12 +13,12 @@ CHECKS := build/checks
 CHECK_THREADS := 3
 
 checks: check-four-state check-scan-shift check-tm2-spacing check-utilization \
-  check-spare-cells check-budget-sources check-flat-timing check-clock-skew \
+  check-spare-cells check-port-nets check-budget-sources check-flat-timing check-clock-skew \
   check-ir-split
 
 checks-bad: check-four-state-bad check-scan-shift-bad check-scan-shift-spare-bad \
   check-floorplan-spare-bad check-tm2-spacing-bad check-utilization-bad check-spare-cells-bad \
-  check-budget-sources-bad check-flat-timing-bad check-flat-budgets-bad \
+  check-port-nets-bad check-budget-sources-bad check-flat-timing-bad check-flat-budgets-bad \
   check-clock-skew-bad check-ir-split-bad check-handoff-changes-bad check-release-1x-bad
 
 # Each check takes up to CHECK_THREADS threads, so they run one at a time,
@@ -154,6 +154,25 @@ check-spare-cells-bad:
 	@grep -q 'spare output spare_m004_inv_0/Y drives' $(CHECKS)/$@.log \
 	  && grep -q 'spare input spare_m003_nand2_0/A is not on a tie cell of spare_m003' $(CHECKS)/$@.log \
 	  || { echo "WRONG FAILURE $@, wanted the wired spare output and input too"; exit 1; }
+
+# PORT NETS
+# The placer buffers every port but the clocks and the ports that the
+# constraints hold constant, so each level's constraints go with its DEF.
+PORT_NETS_SDCS := tfb_channel=constraints/tfb_channel.sdc tfb_core=constraints/tfb_core.sdc
+
+check-port-nets:
+	python3 scripts/port_nets.py $(addprefix --lef ,$(CHECK_TOP_LEFS)) $(addprefix --sdc ,$(PORT_NETS_SDCS)) \
+	  $(FINAL_CHANNEL_DEF) $(FINAL_TOP_DEF)
+
+# The partition with a spare NAND2 input on the chan_ready net between the
+# port buffer and the pin, and a spare NOR2 input on the cfg_valid port net.
+check-port-nets-bad:
+	mkdir -p $(CHECKS)/port_nets_bad
+	sed -f tests/cases/port_nets_faults.sed $(FINAL_CHANNEL_DEF) > $(CHECKS)/port_nets_bad/tfb_channel.def
+	$(call expect_failure,python3 scripts/port_nets.py $(addprefix --lef ,$(CHECK_CELL_LEFS)) $(addprefix --sdc ,$(PORT_NETS_SDCS)) \
+	  $(CHECKS)/port_nets_bad/tfb_channel.def,'output chan_ready: spare_m000_nand2_0/A')
+	@grep -q 'input cfg_valid: spare_m000_nor2_0/A' $(CHECKS)/$@.log \
+	  || { echo "WRONG FAILURE $@, wanted the cfg_valid load too"; exit 1; }
 
 # BUDGET SOURCES
 # The partition's SDCs and the top's read the budget file. The partition's

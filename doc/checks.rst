@@ -30,9 +30,12 @@ seen. ``make checks-bad`` runs all of them.
    * - ``check-scan-shift``
      - A pattern shifted through all 20 chains of the stitched netlists,
        with each chain's length measured at its output
-     - ``scan_cut_link.sed`` ties the scan input of the partition's first
-       stitched flop low
-     - fails, chains 5, 9, 13 and 17 pass no bit
+     - ``scan_cut_functional_link.sed`` ties the scan input of the
+       partition's first stitched flop low, and ``spare_flop_clocked.sed``
+       clocks ``spare_m000_sdff_0`` from ``clk_core``
+       (``check-scan-shift-spare-bad``)
+     - fails, chains 5, 9, 13 and 17 pass no bit, and each instance has
+       1,635 flops against chains of 1,634
    * - ``check-tm2-spacing``
      - Space beside TopMetal2 lines wider than 5 um (the kit's TM2.bR) in the
        GDS of each level, or its DEF before the GDS exists
@@ -43,6 +46,18 @@ seen. ``make checks-bad`` runs all of them.
        of each level, or the placed one before routing
      - ``utilization_dense.def`` is a two-row block at 87.1%
      - fails, 87.1% against 52.5%
+   * - ``check-spare-cells``
+     - Spare modules of each level's routed DEF, the largest distance from
+       a standard cell to a module, the spare inputs' tie cells and the
+       spare outputs
+     - ``spare_cells_faults.sed`` takes out module ``spare_m002`` and wires
+       a spare inverter's output to a spare NAND2 input of another module
+     - fails at 178.6 um, on the wired input and on the wired output
+   * - ``check-port-nets``
+     - The cells on each port net of each level's routed DEF
+     - ``port_nets_faults.sed`` puts a spare NAND2 input on the
+       ``chan_ready`` net and a spare NOR2 input on the ``cfg_valid`` net
+     - fails on both nets
    * - ``check-budget-sources``
      - The port limits of the partition's sign-off configuration against
        the budget file, port group by port group, in both modes
@@ -110,8 +125,35 @@ one. The cycle in which that one leaves the chain gives its length, and
 every later bit must match. The lengths of each level's chains must add up
 to the level's count of scan flops, so no flop is left out of a chain.
 
-The routed netlists give chains of 589, 589, 589 and 89 flops at the top
-(1,856 flops) and 404, 404, 404 and 405 in each partition instance (1,617).
+Spare flops (``spare_*``) whose clock pin is on a tie cell or a constant
+are in no chain, so they are left out of the count. A spare flop that is
+clocked is counted like any other flop and named in the report, so a
+metal-only change that clocks a spare flop without stitching it fails here.
+
+The routed netlists of release 2.0 give chains of 589, 589, 589 and 89
+flops at the top (1,856 flops, 204 tied spare flops left out) and 408, 409,
+408 and 409 in each partition instance (1,634 flops, 52 tied spare flops
+left out). With ``spare_flop_clocked.sed`` the partition netlist holds
+1,635 counted flops and the check fails on every instance. The cut link now
+passes over the spare flops, whose scan inputs are tied already, and still
+stops chains 5, 9, 13 and 17.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` runs in CI on the placed partition
+(``make check-floorplan``) and holds it to the floorplan and scan targets.
+Its scan items leave out spare flops whose clock pin is driven by a tie
+cell, so that the scan flops, the plain flops and the chain total count
+functional flops only. A spare flop whose clock pin is on any other net
+must be found on a chain, or the chain item fails and names it.
+
+On the placed partition of release 2.0 the chains hold 408, 409, 408 and
+409 of 1,634 scan flops, and 52 spare flops are left out. The bad case
+(``check-floorplan-spare-bad``) moves the clock pin of ``spare_m000_sdff_0``
+from its tie-low net onto ``clk_core`` with ``spare_flop_clocked_def.sed``.
+The check then counts 1,635 scan flops and fails with ``spare flop
+spare_m000_sdff_0 is clocked but on no chain``.
 
 TopMetal2 spacing
 -----------------
@@ -134,6 +176,115 @@ core is the box around all rows. The partition fails outside 51.5% to
 52.5%, the figures that round to its 52% target, since its outline is
 derived from the routed cell area (plan, section Sizes). The top's core is
 set by the strip that the partitions fill, so it only has the upper limit of 60%.
+
+Spare cells
+-----------
+
+``scripts/spare_cells.py`` reads the routed DEF of each level with the cell,
+SRAM and partition LEF files, which give the pin directions. A spare cell is
+named ``spare_m<module>_<kind>_<k>``, and every component with the
+``spare_`` prefix must follow that form. For each level it reports the count
+of modules and of cells of each kind, and it fails on:
+
+- a standard cell more than 110 um from the nearest module, measured between
+  centres, where a module's centre is the mean of its cells' centres and
+  standard cells exclude spare, fill, decap, tap and antenna cells and every
+  macro and partition;
+- a spare input that is open or whose net is not driven by exactly one tie
+  cell of its own module;
+- a spare output whose net reaches any other pin;
+- a spare tie cell with more than 8 loads, the fanout limit of the kit's
+  Liberty.
+
+It also writes the list of spare cells for the integration notes, which
+the hand-off copies, to ``build/checks/spare_cells_<level>.csv``. It has one
+row for each cell with the level, instance, cell, placement point (um) and
+orientation. The partition's list is in partition coordinates.
+
+A metal-only change that uses a spare cell moves its inputs off the tie
+cells, and the check then fails on that cell.
+
+Our run of ``make check-spare-cells`` on the routed partition and top of
+release 2.0 took about two seconds for both levels and passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Modules
+     - Spare cells
+     - Standard cells
+     - Largest distance
+     - Inputs and outputs checked
+   * - ``tfb_channel``
+     - 26
+     - 520
+     - 17,813
+     - 104.4 um (``spare_m002``)
+     - 936 and 390
+   * - ``tfb_core``
+     - 102
+     - 2,040
+     - 14,968
+     - 100.8 um (``spare_m014``)
+     - 3,672 and 1,530
+
+Each module holds 2 NAND2, 2 NOR2, 2 inverters, an AND2, an OR2, an XOR2, a
+MUX2, an AOI21, an OAI21, a buffer, 2 scan flops, a tie-high cell and four
+tie-low cells. With ``spare_cells_faults.sed`` (``check-spare-cells-bad``)
+the partition has 25 modules, a cell lies 178.6 um from the nearest one, and
+the check fails on that distance, on ``spare_m003_nand2_0/A`` (not on a tie
+cell of ``spare_m003``) and on ``spare_m004_inv_0/Y`` (drives a load).
+
+Port nets
+---------
+
+No gate may load a port net behind its port buffer, so that a change inside
+a level leaves its abstract as it is. ``scripts/port_nets.py`` reads the
+routed DEF of each level with the LEF files and looks at every connection of
+each port's net:
+
+- an output port's net holds the port and one driver, which must be a
+  buffer;
+- an input port's net holds the port and the buffers that it feeds, and no
+  other cell.
+
+A buffer here is any cell with one signal input and one signal output, since
+hold and timing repair swap the flow's port buffers for other buffers,
+inverters and delay cells. Antenna diodes are allowed on every port net.
+
+The placer buffers every port except the clock inputs and the ports that the
+level's constraints hold constant with ``set_case_analysis``. The clock
+ports then feed the root buffer of the clock tree, which passes the input
+rule. The constant ports (``scan_en`` and ``test_mode`` at both levels) are
+read from ``constraints/tfb_channel.sdc`` and ``constraints/tfb_core.sdc``
+and left out, and the report lists how many cells each one loads. In the
+partition, ``test_mode`` drives a MUX2 select and an inverter directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Inputs checked
+     - Outputs checked
+     - Left out
+     - Result
+   * - ``tfb_channel``
+     - 94
+     - 86
+     - ``scan_en`` (1 cell), ``test_mode`` (2 cells)
+     - pass
+   * - ``tfb_core``
+     - 148
+     - 126
+     - ``scan_en`` (1 cell), ``test_mode`` (1 cell)
+     - pass, ``ahb_htrans[0]`` has no load
+
+These are the routed layouts of release 2.0, the same as for the spare
+cells. With ``port_nets_faults.sed`` (``check-port-nets-bad``) the check fails
+on ``chan_ready``, where a spare NAND2 input sits between the port buffer and
+the pin as in release 1.1's ECO, and on ``cfg_valid``, whose port net loads
+a spare NOR2 input.
 
 Flat timing
 -----------

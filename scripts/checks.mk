@@ -141,7 +141,7 @@ check-utilization-bad:
 SPARE_REACH_LIMIT := 110
 
 check-spare-cells:
-	python3 scripts/spare_cells.py $(addprefix --lef ,$(CHECK_TOP_LEFS)) --limit $(SPARE_REACH_LIMIT) \
+	python3 -B scripts/spare_cells.py $(addprefix --lef ,$(CHECK_TOP_LEFS)) --limit $(SPARE_REACH_LIMIT) \
 	  --csv-dir $(CHECKS) $(FINAL_CHANNEL_DEF) $(FINAL_TOP_DEF)
 
 # The partition with module spare_m002 taken out, and the output of a spare
@@ -149,7 +149,7 @@ check-spare-cells:
 check-spare-cells-bad:
 	mkdir -p $(CHECKS)/spare_bad
 	sed -f tests/cases/spare_cells_faults.sed $(FINAL_CHANNEL_DEF) > $(CHECKS)/spare_bad/tfb_channel.def
-	$(call expect_failure,python3 scripts/spare_cells.py $(addprefix --lef ,$(CHECK_CELL_LEFS)) --limit $(SPARE_REACH_LIMIT) \
+	$(call expect_failure,python3 -B scripts/spare_cells.py $(addprefix --lef ,$(CHECK_CELL_LEFS)) --limit $(SPARE_REACH_LIMIT) \
 	  --csv-dir $(CHECKS)/spare_bad $(CHECKS)/spare_bad/tfb_channel.def,'over $(SPARE_REACH_LIMIT) um')
 	@grep -q 'spare output spare_m004_inv_0/Y drives' $(CHECKS)/$@.log \
 	  && grep -q 'spare input spare_m003_nand2_0/A is not on a tie cell of spare_m003' $(CHECKS)/$@.log \
@@ -161,7 +161,7 @@ check-spare-cells-bad:
 PORT_NETS_SDCS := tfb_channel=constraints/tfb_channel.sdc tfb_core=constraints/tfb_core.sdc
 
 check-port-nets:
-	python3 scripts/port_nets.py $(addprefix --lef ,$(CHECK_TOP_LEFS)) $(addprefix --sdc ,$(PORT_NETS_SDCS)) \
+	python3 -B scripts/port_nets.py $(addprefix --lef ,$(CHECK_TOP_LEFS)) $(addprefix --sdc ,$(PORT_NETS_SDCS)) \
 	  $(FINAL_CHANNEL_DEF) $(FINAL_TOP_DEF)
 
 # The partition with a spare NAND2 input on the chan_ready net between the
@@ -169,7 +169,7 @@ check-port-nets:
 check-port-nets-bad:
 	mkdir -p $(CHECKS)/port_nets_bad
 	sed -f tests/cases/port_nets_faults.sed $(FINAL_CHANNEL_DEF) > $(CHECKS)/port_nets_bad/tfb_channel.def
-	$(call expect_failure,python3 scripts/port_nets.py $(addprefix --lef ,$(CHECK_CELL_LEFS)) $(addprefix --sdc ,$(PORT_NETS_SDCS)) \
+	$(call expect_failure,python3 -B scripts/port_nets.py $(addprefix --lef ,$(CHECK_CELL_LEFS)) $(addprefix --sdc ,$(PORT_NETS_SDCS)) \
 	  $(CHECKS)/port_nets_bad/tfb_channel.def,'output chan_ready: spare_m000_nand2_0/A')
 	@grep -q 'input cfg_valid: spare_m000_nor2_0/A' $(CHECKS)/$@.log \
 	  || { echo "WRONG FAILURE $@, wanted the cfg_valid load too"; exit 1; }

@@ -213,7 +213,7 @@ it holds ``u_chan0``, ``u_chan1``, the top region, ``u_chan2`` and
 top-facing edge faces the centre while its ADC pins stay north and its DAC
 pins south, directly over and under the partition, in channel order.
 
-Partition. About 1.06 mm by 1.05 mm, sized to 52% utilization (standard
+Partition. About 1.07 mm by 1.05 mm, sized to 52% utilization (standard
 cells over the core less the macros, derived in Sizes). The four SRAMs stand in one column on
 the edge away from the top, with their pin edges horizontal. The two history
 SRAMs face each other across one logic band holding the input stage, history
@@ -243,22 +243,31 @@ Sizes
      - Core
    * - ``tfb_channel``
      - 4 x 150,100 um2 = 600,400 um2
-     - 1049.28 x 1043.28 um = 1.095 mm2
+     - 1065.12 x 1043.28 um = 1.111 mm2 (release 1.0: 1049.28 um wide)
    * - ``tfb_core`` own region
      - 2 x 150,100 + 2 x 79,700 um2 = 459,600 um2
      - 950.4 um wide
 
 Partition outline. Utilization is the routed standard-cell area (fillers
-and taps left out) over the core less the SRAMs. The height stays at
-1043.28 um (276 rows), which holds the SRAM column and the two logic bands,
-and the width follows from the routed cell area at 52%. The routed area
-moves with the outline, because a tighter core needs more repair: over
-widths of 1046 to 1058 um it was 255,400 to 258,000 um2. At 1049.28 um
-(2,186 sites) the routed partition has 257,106 um2 of cells over
-494,283 um2 of free core, which is 52.0%. With the ring's margins the die
-is 1058.88 x 1050.84 um, 1,112,700 um2. A routed figure meets the 52%
-target when it rounds to 52 (51.5% to 52.5%), and the utilization check
-holds it to that window.
+and taps left out, spare cells counted) over the core less the SRAMs. The
+height stays at 1043.28 um (276 rows), which holds the SRAM column and the
+two logic bands, and the width follows from the routed cell area at 52%.
+Release 1.0's partition had 257,106 um2 of cells on a core 1049.28 um wide
+(52.0%). Release 2.0 adds the kick limit and 26 spare modules of 288 um2
+each (7,485 um2), so the routed cells came to 266,009 um2, and 52% of that
+needs about 16,400 um2 more free core, 15.7 um of width at this height. The
+core is 33 sites (15.84 um) wider, 1065.12 um, and the routed partition is
+at 52.1% (flow run of the release 2.0 partition). The routed area moves a
+little with the outline, because a tighter core needs more repair, and a
+routed figure meets the 52% target when it rounds to 52 (51.5% to 52.5%),
+which the utilization check holds. With the ring's margins the die is
+1074.72 x 1050.84 um, 1,129,371 um2, under the goal of 1,140,000 um2. The
+east edge moves out, so the pins keep their order and edges.
+
+Release 1.0's outline was set the same way. Over widths of 1046 to
+1058 um its routed area was 255,400 to 258,000 um2, and at 1049.28 um
+(2,186 sites) it had 257,106 um2 of cells over 494,283 um2 of free core,
+52.0%, on a die of 1058.88 x 1050.84 um (1,112,700 um2).
 
 Release 1.1. The ECO keeps the outline, so its cells fit between the
 routed 257,106 um2 and 52.5% of the free core (259,499 um2), which leaves
@@ -268,8 +277,26 @@ cells that the patch removes. The 16 flops of the limit, the flop of
 
 Strip. The core is the west strip (19.2 um), four partitions, four
 channels of 28.8 um and the top region (950.4 um) long, and the partition's
-height plus the two corridors (49.14 and 34.02 um) high: 5320.32 by
-1134.0 um. With the ring the die is 5400.96 by 1217.16 um, 6,573,700 um2.
+height plus the two corridors (49.14 and 34.02 um) high. In release 2.0
+that is 5383.68 by 1134.0 um, and with the ring the die is 5464.32 by
+1217.16 um, 6,650,933 um2, under the goal of 6,720,000 um2 (release 1.0:
+5320.32 um long, 6,573,700 um2). The top region keeps its width, so its
+logic and the spare modules over it and the corridors raise only its own
+utilization, which has no target.
+
+Spare modules. One module of 20 cells and 288 um2 stands on a grid over
+every block of rows (a run of equal rows between macros), with one side of
+the grid at 150 um and the other stretched until a point of the block is
+100 um from its module, so that no standard cell is over 110 um from one
+after legalization. A long, low block therefore gets a pitch of up to
+200 um along it. The partition gets 26 modules (7,485 um2, 2.8% of its
+cells). The top's corridors alone, two rows of blocks 5.3 mm long and 30
+to 49 um high, need about 55 modules at that reach, and with the west
+strip and the top region the top gets 102 (29,370 um2), against the plan's
+estimate of about 50, which a 150 um pitch over 110 um of reach cannot
+give. The tie cells take one tie-high and four tie-low cells a module in
+place of one each, because the 36 inputs of a module would break
+Liberty's fanout limit of 8 on two tie cells.
 
 Sign-off size ceiling. The sign-off configuration's ``cells`` setting
 (33,000 for the partition, 24,000 for the top) is the ceiling that the size

@@ -9,8 +9,11 @@ least count for which no point of a cell lies over REACH um from its centre
 (or the same with the roles of W and H swapped, whichever needs fewer). A
 long corridor thus gets a pitch of up to 2 REACH along it. Where a row point
 is still farther than REACH um from every module, a module is added there.
-The last line is a comment with the count of grid and added modules and the
-largest distance over the row points.
+Rows that the macros cut into slivers would each get a module of their own,
+so a module is then dropped where every row point stays within REACH of
+another one, those of the smallest blocks first. The last line is a comment
+with the count of grid, added and dropped modules and the largest distance
+over the row points.
 
 Usage: spare_grid.py ROWS PITCH REACH OUTPUT
 """
@@ -18,6 +21,7 @@ import math
 import sys
 
 SAMPLE = 5.0  # um between the row points that are measured
+ROW_SLACK = 4.0  # um
 
 
 def read_rows(path):
@@ -62,6 +66,23 @@ def blocks(rows):
                 bottom = y0
             top = max(top, y1)
         found.append((left, right, bottom, top))
+
+    # Neighbours in a row whose spans differ by a row or less are one block,
+    # so that a corridor cut by the channels keeps one pitch.
+    merged = True
+    while merged:
+        merged = False
+        for a in found:
+            for b in found:
+                if a is not b and abs(a[1] - b[0]) < 1e-3 and abs(a[2] - b[2]) <= ROW_SLACK \
+                        and abs(a[3] - b[3]) <= ROW_SLACK:
+                    found.remove(a)
+                    found.remove(b)
+                    found.append((a[0], b[1], min(a[2], b[2]), max(a[3], b[3])))
+                    merged = True
+                    break
+            if merged:
+                break
     return found
 
 
@@ -92,7 +113,7 @@ def main():
     right = max(row[2] for row in rows)
     top = max(row[3] for row in rows)
     modules = []
-    for x0, x1, y0, y1 in blocks(rows):
+    for x0, x1, y0, y1 in sorted(blocks(rows), key=lambda block: (block[1] - block[0]) * (block[3] - block[2])):
         nx, ny = grid_counts(x1 - x0, y1 - y0, pitch, reach)
         for j in range(ny):
             for i in range(nx):
@@ -108,12 +129,23 @@ def main():
         modules.append(added)
         nearest = [min(d, math.hypot(x - added[0], y - added[1])) for d, (x, y) in zip(nearest, points)]
 
+    dropped = 0
+    for candidate in list(modules):
+        others = [module for module in modules if module != candidate]
+        served = [(x, y) for (x, y), d in zip(points, nearest)
+                  if math.hypot(x - candidate[0], y - candidate[1]) <= d + 1e-6]
+        if all(min(math.hypot(x - mx, y - my) for mx, my in others) <= reach for x, y in served):
+            modules = others
+            dropped += 1
+            nearest = [min(math.hypot(x - mx, y - my) for mx, my in modules) for x, y in points]
+
     with open(sys.argv[4], "w") as handle:
         for x, y in modules:
             handle.write("%.3f %.3f\n" % (x, y))
-        handle.write("# %d grid modules, %d added, largest distance %.1f um over %d row points "
-                     "(core rows %.1f to %.1f by %.1f to %.1f)\n"
-                     % (grid, len(modules) - grid, max(nearest), len(points), left, right, bottom, top))
+        handle.write("# %d modules: %d on the grid, %d added, %d dropped; largest distance %.1f um "
+                     "over %d row points (core rows %.1f to %.1f by %.1f to %.1f)\n"
+                     % (len(modules), grid, len(modules) + dropped - grid, dropped, max(nearest),
+                        len(points), left, right, bottom, top))
 
 
 if __name__ == "__main__":

@@ -40,3 +40,5 @@ foreach region [$block getRegions] {
 }
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+source [file join $::env(PROJECT_DIR) flow spare_cells.tcl]

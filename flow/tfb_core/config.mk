@@ -52,6 +52,10 @@ export POST_PDN_TCL = $(TFB_FLOW)/ring_keepout.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# Spare modules over every row, corridors and west strip included
+# (flow/spare_cells.tcl)
+export SPARE_PITCH = 150
+export SPARE_REACH = 100
 export PRE_GLOBAL_PLACE_TCL = $(TFB_FLOW)/boundary_wires.tcl
 export POST_GLOBAL_PLACE_TCL = $(TFB_FLOW)/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TFB_FLOW)/place_repair.tcl

@@ -15,6 +15,7 @@ module tfb_core_tb;
     bit          other_slave;   // a transfer to another slave on the same bus
     int          other_waits;
     bit          checked;       // judged by the bench against the model
+    bit          timed;         // taken while clk_fabric was locked to clk_core
     int          live;          // index of a setting written under traffic, else -1
     bit          done;
     bit          error;
@@ -38,6 +39,7 @@ module tfb_core_tb;
       this.other_slave = 0;
       this.other_waits = 0;
       this.checked = checked;
+      this.timed = 0;
       this.live = -1;
       this.done = 0;
       this.error = 0;
@@ -71,6 +73,9 @@ module tfb_core_tb;
   real   core_period;
   real   fabric_period;
   real   fabric_offset;
+  bit    fabric_locked;
+  int    fabric_grid;
+  longint locked_since;   // first clk_fabric cycle of the present lock
   int    errors;
   int    notes;
 
@@ -179,12 +184,24 @@ module tfb_core_tb;
     end
   end
 
+  // A locked clk_fabric rises a quarter period after every third clk_core
+  // edge, with the edge count at fabric_grid modulo 3. It then runs at 40 MHz.
   initial begin
     clk_fabric = 0;
     #(fabric_offset);
     forever begin
-      #(fabric_period / 2.0);
-      clk_fabric = ~clk_fabric;
+      if (!fabric_locked || clk_fabric) begin
+        #(fabric_period / 2.0);
+        clk_fabric = ~clk_fabric;
+      end else begin
+        @(posedge clk_core);
+        #(core_period / 4.0);
+        if (cycle % 3 == longint'(fabric_grid)) begin
+          clk_fabric = 1;
+          #(core_period * 1.5);
+          clk_fabric = 0;
+        end
+      end
     end
   end
   /* verilator lint_on ZERODLY */
@@ -305,6 +322,37 @@ module tfb_core_tb;
   localparam longint LIVE_LEAD = SETTING_REACH + 6;  // a write is announced this long before it is issued
   bit live_early;   // deliberate fault: the model takes each write one bunch before its window
 
+  // WRITE EDGE
+  // With clk_fabric locked, a channel register write takes effect a fixed
+  // number of cycles after its address phase. A bunch that took the new
+  // value of a write taken d cycles before its ADC edge bounds that number
+  // from above by d + 9, one that kept the old value from below by d + 10.
+  // A clear of ERROR takes the same path, so a timed clear is placed to the
+  // cycle once the number is pinned.
+  longint edge_low [4];
+  longint edge_high [4];
+  int     clear_offsets [longint];   // key: channel * 64 + 32 + clear cycle - set cycle
+
+  function automatic void note_edge(int k, longint lead, bit took_new);
+    if (took_new && lead + 9 < edge_high[k]) edge_high[k] = lead + 9;
+    if (!took_new && lead + 10 > edge_low[k]) edge_low[k] = lead + 10;
+  endfunction
+
+  function automatic int clears_at(int k, longint offset);
+    longint key;
+    key = longint'(k) * 64 + 32 + offset;
+    return clear_offsets.exists(key) ? clear_offsets[key] : 0;
+  endfunction
+
+  function automatic longint clear_edge(ahb_transfer t);
+    int k;
+    if (!t.timed || !t.write || t.address < ADDR_CHANNEL || t.address >= ADDR_CHANNEL + 'h1000) return -1;
+    if (((t.address - ADDR_CHANNEL) % 'h400) / 4 != REG_ERROR) return -1;
+    k = (t.address - ADDR_CHANNEL) / 'h400;
+    if (edge_low[k] != edge_high[k]) return -1;
+    return t.taken_at + edge_low[k];
+  endfunction
+
   // The kick of a bunch that a write in flight may have reached must be the
   // old or the new outcome as a whole. The old one is excluded once the
   // transfer had ended before the ADC edge, the new one while the transfer
@@ -353,6 +401,8 @@ module tfb_core_tb;
                      write.data, write.address, write.taken_at, write.done ? write.done_at : longint'(-1)));
       chosen = longint'($signed(dac_kick[k]));
     end
+    if (choice != 2 && write.timed && write.address >= ADDR_CHANNEL + 'h400 * k && write.address < ADDR_CHANNEL + 'h400 * (k + 1))
+      note_edge(k, at - write.taken_at, choice == 1);
     model.settle(k, at, choice);
     for (longint i = 1; i < 3; i++) begin
       if (expected.exists((cycle + i) * 4 + longint'(k))) begin
@@ -620,7 +670,11 @@ module tfb_core_tb;
           address_phase.taken_at = cycle;
           address_phase.taken_time = $realtime;
           address_phase.taken_fabric = fabric_cycle;
-          if (address_phase.live >= 0) model.live[address_phase.live].taken_at = cycle;
+          address_phase.timed = fabric_locked && fabric_cycle >= locked_since;
+          if (address_phase.live >= 0) begin
+            model.live[address_phase.live].taken_at = cycle;
+            model.live[address_phase.live].timed = address_phase.timed;
+          end
           if (address_phase.is_transfer()) begin
             data_phase = address_phase;
           end else if (address_phase.other_slave) begin
@@ -685,6 +739,9 @@ module tfb_core_tb;
     int possible;
     string want;
     bit wiped;
+    longint acted_at;
+    longint offset;
+    int k;
     if (t.size != 3'd2 || t.address % 4 != 0) begin
       if (!t.error) fail($sformatf("transfer to %04h with size %0d gives OKAY, expected ERROR", t.address, t.size));
       return;
@@ -713,7 +770,15 @@ module tfb_core_tb;
     if (wiped) return;
     if (t.write) begin
       if (t.live < 0) check_race(t);
-      model.bus_write(t.address, t.data, t.taken_at, t.done_at);
+      acted_at = clear_edge(t);
+      if (acted_at >= 0) begin
+        k = (t.address - ADDR_CHANNEL) / 'h400;
+        offset = acted_at - model.last_limited_at[k] - FLAG_DELAY;
+        if (t.data[3] && offset > -32 && offset < 32) clear_offsets[longint'(k) * 64 + 32 + offset]++;
+        model.bus_write(t.address, t.data, acted_at, acted_at);
+      end else begin
+        model.bus_write(t.address, t.data, t.taken_at, t.done_at);
+      end
     end else if (!model.bus_read_ok(t.address, t.rdata, t.taken_at, t.done_at, want)) begin
       fail($sformatf("read of %04h returns %08h, expected%s%s", t.address, t.rdata, want.len() > 0 && want[0] == " " ? "" : " ", want));
     end
@@ -2021,7 +2086,7 @@ module tfb_core_tb;
     ahb_transfer t;
     live_write_t record;
     @(negedge clk_core);
-    record = '{address: address, data: data, first_at: cycle + 2, taken_at: -1, done_at: -1, done: 0, switched: 0,
+    record = '{address: address, data: data, first_at: cycle + 2, taken_at: -1, done_at: -1, done: 0, switched: 0, timed: 0,
                seen_old: 0, seen_new: 0, seen_same: 0};
     t = transfer(address, 1, data);
     t.live = model.live.size();
@@ -2171,6 +2236,43 @@ module tfb_core_tb;
     if (kept == 0 || cleared == 0) fail($sformatf("bench stimulus: the clears of channel %0d never met the set on both sides", k));
   endtask
 
+  // FABRIC LOCK
+  task automatic lock_fabric(int grid);
+    fabric_grid = grid;
+    fabric_locked = 1;
+    repeat (4) @(posedge clk_fabric);
+    locked_since = fabric_cycle + 1;
+  endtask
+
+  task automatic free_fabric();
+    fabric_locked = 0;
+    repeat (4) @(posedge clk_fabric);
+  endtask
+
+  // Limit writes swept in steps of one fabric cycle across the limited bunch
+  // of slot 40, each turning the limit on or off, so that the kicks pin the
+  // edge of a timed write.
+  task automatic sweep_limit_edge(int k, int limit);
+    for (int delay = 45; delay < 87; delay += 3) begin
+      wait_slot(k, 8);
+      core_cycles(delay);
+      live_write(channel_address(k, REG_KICK_LIMIT), model.kick_limit[k] == longint'(limit) ? 32'(LIMIT_RESET) : 32'(limit));
+    end
+  endtask
+
+  // Timed clears of bit 3 swept across the set in steps of one fabric cycle.
+  // Each read must show the outcome of the one cycle in which the clear acts.
+  task automatic sweep_flag_edge(int k);
+    for (int delay = 15; delay < 57; delay += 3) begin
+      wait_slot(k, 8);
+      channel_check(k, REG_ERROR);
+      wait_slot(k, 24);
+      core_cycles(delay);
+      channel_write(k, REG_ERROR, 32'h8);
+      channel_check(k, REG_ERROR);
+    end
+  endtask
+
   // Kick limits written under traffic in every channel, ERROR bit 3 and its clear
   task automatic run_kick_limit();
     int limits [$];
@@ -2236,6 +2338,32 @@ module tfb_core_tb;
     wait_turns(0, 1);
     sweep_flag_clear(0);
     sweep_flag_clear(3);
+
+    // ERROR bit 3 to the cycle: the edge of a timed write from the kicks,
+    // on each of the three fabric phases against the bunch, then timed clears
+    for (int grid = 0; grid < 3; grid++) begin
+      lock_fabric(grid);
+      sweep_limit_edge(0, 5000);
+      sweep_limit_edge(3, 6000);
+    end
+    for (int k = 0; k < 4; k += 3) begin
+      $display("EDGE channel %0d: a timed write takes effect from %0d to %0d cycles after its address phase", k, edge_low[k], edge_high[k]);
+      if (edge_low[k] != edge_high[k]) fail($sformatf("bench stimulus: the limit writes of channel %0d did not pin the edge of a timed write", k));
+    end
+    if (model.kick_limit[0] != 5000) live_write(channel_address(0, REG_KICK_LIMIT), 5000);
+    if (model.kick_limit[3] != 6000) live_write(channel_address(3, REG_KICK_LIMIT), 6000);
+    for (int grid = 0; grid < 3; grid++) begin
+      lock_fabric(grid);
+      sweep_flag_edge(0);
+      sweep_flag_edge(3);
+    end
+    free_fabric();
+    for (int k = 0; k < 4; k += 3) begin
+      $display("FLAG channel %0d: timed clears one cycle before the set %0d, with it %0d, one and two cycles after it %0d and %0d",
+               k, clears_at(k, -1), clears_at(k, 0), clears_at(k, 1), clears_at(k, 2));
+      if (clears_at(k, 0) == 0 || clears_at(k, 1) == 0)
+        fail($sformatf("bench stimulus: no timed clear of channel %0d acted with the set or one cycle after it", k));
+    end
     stop_all();
     for (int k = 0; k < 4; k++) channel_write(k, REG_ERROR, 32'hF);
 
@@ -2294,6 +2422,8 @@ module tfb_core_tb;
   endtask
 
   // MAIN
+  int fault;
+
   initial begin
     model = new();
     errors = 0;
@@ -2310,11 +2440,16 @@ module tfb_core_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
     live_early = $test$plusargs("live_early");
-    void'($value$plusargs("kick_limit_fault=%d", model.limit_fault));
+    fault = 0;
+    void'($value$plusargs("kick_limit_fault=%d", fault));
+    model.set_fault(fault);
     void'($urandom(seed));
     fabric_offset = real'($urandom_range(1000)) / 1000.0 * fabric_period;
     cancel_after_error = 0;
     target_race_allowed = 0;
+    fabric_locked = 0;
+    fabric_grid = 0;
+    locked_since = 0;
     reset_asserted_time = 0.0;
     reset_released_time = -1.0;
     ready_seen_time = NEVER;
@@ -2348,6 +2483,8 @@ module tfb_core_tb;
       measure_first[k] = 0;
       measure_last[k] = 0;
       measure_count[k] = 0;
+      edge_low[k] = -(longint'(1) << 40);
+      edge_high[k] = longint'(1) << 40;
     end
     ahb_hsel = 0;
     ahb_haddr = 0;

@@ -195,8 +195,9 @@ package tfb_model_pkg;
       flag_event_t one;
       int place;
       one = '{kind: kind, at: at, upto: kind == FLAG_CLEAR ? upto : at, value: value};
+      // A clear goes ahead of a set of its own cycle, which then wins.
       place = events.size();
-      while (place > 0 && events[place - 1].at > at) place--;
+      while (place > 0 && (events[place - 1].at > at || (kind == FLAG_CLEAR && events[place - 1].at == at))) place--;
       events.insert(place, one);
       fold(at - 4000);
     endfunction
@@ -301,6 +302,7 @@ package tfb_model_pkg;
     longint      done_at;
     bit          done;
     bit [3:0]    switched;    // channel k has shown the new value
+    bit          timed;       // taken while clk_fabric was locked to clk_core
     longint      seen_old;
     longint      seen_new;
     longint      seen_same;
@@ -427,7 +429,9 @@ package tfb_model_pkg;
     longint passed_at_extreme [2];    // left at -32768 and +32767 by a limit that does not bind
     longint limited_excited;
     longint limited_under [longint];  // limited kicks by the limit that acted on them
-    int     limit_fault;              // deliberate fault: 1 limits at L + 1, 2 shows the flag in bit 2
+    int     limit_fault;              // deliberate fault: 1 limits at L + 1, 2 shows the flag in bit 2, 3 and 4 set it a cycle early or late
+    longint flag_delay;
+    longint last_limited_at [4];
     longint last_valid_at [4];
     longint last_bunch_at [4];
     longint last_closing_at [4];
@@ -461,6 +465,7 @@ package tfb_model_pkg;
       end
       limited_excited = 0;
       limit_fault = 0;
+      flag_delay = FLAG_DELAY;
       engine_runs = 0;
       engine_holds = 0;
       engine_updates = 0;
@@ -469,6 +474,12 @@ package tfb_model_pkg;
       integ_limits[0] = 0;
       integ_limits[1] = 0;
       reset(0);
+    endfunction
+
+    function void set_fault(int fault);
+      limit_fault = fault;
+      if (fault == 3) flag_delay = FLAG_DELAY - 1;
+      if (fault == 4) flag_delay = FLAG_DELAY + 1;
     endfunction
 
     // RESET
@@ -509,6 +520,7 @@ package tfb_model_pkg;
         last_valid_at[k] = -(longint'(1) << 40);
         last_bunch_at[k] = -(longint'(1) << 40);
         last_closing_at[k] = -(longint'(1) << 40);
+        last_limited_at[k] = -(longint'(1) << 40);
         sum_i[k] = 0;
         sum_q[k] = 0;
         count[k] = 0;
@@ -862,7 +874,10 @@ package tfb_model_pkg;
 
       doubt = find_live(k, s);
       if (doubt < 0) begin
-        if (now.limited) limited_flag[k].add(FLAG_SET, at + FLAG_DELAY);
+        if (now.limited) begin
+          limited_flag[k].add(FLAG_SET, at + flag_delay);
+          last_limited_at[k] = at;
+        end
         count_limit(now);
         apply(k, at, now);
         report(k, now);
@@ -882,7 +897,10 @@ package tfb_model_pkg;
         endcase
       end
       other = evaluate(k, s, valid, taps, coefs, config_entry, amplitude, shift, limit);
-      if (now.limited || other.limited) limited_flag[k].add(now.limited == other.limited ? FLAG_SET : FLAG_MAYBE, at + FLAG_DELAY);
+      if (now.limited || other.limited) begin
+        limited_flag[k].add(now.limited == other.limited ? FLAG_SET : FLAG_MAYBE, at + flag_delay);
+        last_limited_at[k] = at;
+      end
       result.doubt = doubt;
       result.new_kick = other.kick;
       held_old[at * 4 + longint'(k)] = now;
@@ -959,7 +977,7 @@ package tfb_model_pkg;
       kept = choice == 1 ? new_one : old_one;
       if (old_one.limited != new_one.limited) begin
         if (choice == 2) faults.push_back($sformatf("the kick of channel %0d slot %0d cannot show whether it was limited", k, kept.slot));
-        else limited_flag[k].settle(at + FLAG_DELAY, kept.limited);
+        else limited_flag[k].settle(at + flag_delay, kept.limited);
       end
       count_limit(kept);
       if (choice == 2) begin

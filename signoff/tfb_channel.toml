@@ -131,7 +131,7 @@ load_ff = 15
 # partition's ports allow, which the top never does
 [[extra_bench]]
 top = "tfb_channel_tb"
-files = ["tb/tfb_channel_tb.sv"]
+files = ["tb/tfb_model_pkg.sv", "tb/tfb_channel_tb.sv"]
 plusargs = ["+seed=1"]
 
 # The zero-start run of test=resets left the twelve-run list for

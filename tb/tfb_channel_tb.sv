@@ -2,21 +2,27 @@
 `timescale 1ns/1ps
 
 module tfb_channel_tb;
+  import tfb_model_pkg::limit_flag;
+  import tfb_model_pkg::FLAG_SET;
+  import tfb_model_pkg::FLAG_CLEAR;
 
   localparam int          TURN_SLOTS = 64;
   localparam int          RUN_TURNS  = 4;
   localparam logic [1:0]  CHANNEL    = 2'd2;
   localparam logic [23:0] TUNE       = 24'h2A7D31;
-  localparam logic [14:0] AMPLITUDE  = 15'h3000;
   localparam int          SHIFT      = 4;            // PH_SHIFT left at its reset value
+  localparam int          LIMIT_TURNS = 6;
+  localparam int          PROBES [4] = '{6, 22, 33, 44};   // the slots that the limit run drives to full scale
 
-  localparam logic [15:0] COEF_VALUE [5] = '{16'h4000, 16'hE000, 16'h0000, 16'h0000, 16'h0000};
+  logic [14:0] amplitude;
+  logic [15:0] coef_value [5];
 
   localparam logic [7:0] REG_STATUS      = 8'h00;
   localparam logic [7:0] REG_ERROR       = 8'h01;
   localparam logic [7:0] REG_TURN_LENGTH = 8'h02;
   localparam logic [7:0] REG_PH_SHIFT    = 8'h03;
   localparam logic [7:0] REG_EXC_AMP     = 8'h04;
+  localparam logic [7:0] REG_KICK_LIMIT  = 8'h06;
   localparam logic [7:0] REG_COEF        = 8'h08;
   localparam logic [7:0] REG_FREQ_LO     = 8'h10;
   localparam logic [7:0] REG_FREQ_HI     = 8'h11;
@@ -188,7 +194,8 @@ module tfb_channel_tb;
   typedef struct {
     bit          phase;
     bit          valid;
-    logic [15:0] kick;
+    logic [15:0] kick;     // before the limit in the cycle of the strobe
+    longint      source;   // ADC cycle of the bunch
   } dac_cycle_t;
 
   typedef struct {
@@ -213,8 +220,9 @@ module tfb_channel_tb;
   logic [31:0] average_i [TURN_SLOTS];
   logic [31:0] average_q [TURN_SLOTS];
 
-  // Model of one locked bunch with its sample on the port in cycle now.
-  task automatic expect_bunch(longint now, int turn, int slot, bit valid, logic signed [13:0] x);
+  // Model of one locked bunch with its sample on the port in cycle now, in
+  // the turn of the given marker and the given turn since the lock.
+  task automatic expect_bunch(longint now, int marker, int turn, int slot, bit valid, logic signed [13:0] x);
     logic [55:0] word;
     longint      taps [5];
     longint      sum;
@@ -232,18 +240,18 @@ module tfb_channel_tb;
     taps[0] = valid ? longint'(x) : 0;
     for (int j = 1; j < 5; j++) taps[j] = (j <= turn) ? field(word, j - 1) : 0;
     sum = 0;
-    for (int j = 0; j < 5; j++) sum += longint'($signed(COEF_VALUE[j])) * taps[j];
+    for (int j = 0; j < 5; j++) sum += longint'($signed(coef_value[j])) * taps[j];
     fir = sat16(sum >>> 14);
 
-    rotate(turn_phase(turn), cosine, sine);
-    excitation = (longint'(AMPLITUDE) * sine) >>> 15;
+    rotate(turn_phase(marker), cosine, sine);
+    excitation = (longint'(amplitude) * sine) >>> 15;
     kick = sat16(((fir * longint'(entry_gain(slot))) >>> 10)
                  + ((entry_witness(slot) && entry_excite(slot)) ? excitation : 0));
 
     // kick held for three cycles from c+10
-    dac_plan[now + 10] = '{phase: 1'b1, valid: valid, kick: valid ? 16'(kick) : 16'd0};
-    dac_plan[now + 11] = '{phase: 1'b0, valid: valid, kick: valid ? 16'(kick) : 16'd0};
-    dac_plan[now + 12] = '{phase: 1'b0, valid: valid, kick: valid ? 16'(kick) : 16'd0};
+    dac_plan[now + 10] = '{phase: 1'b1, valid: valid, kick: valid ? 16'(kick) : 16'd0, source: now};
+    dac_plan[now + 11] = '{phase: 1'b0, valid: valid, kick: valid ? 16'(kick) : 16'd0, source: now};
+    dac_plan[now + 12] = '{phase: 1'b0, valid: valid, kick: valid ? 16'(kick) : 16'd0, source: now};
     bunches.push_back('{slot: slot, first: slot == 0});
 
     history[slot] = {word[41:0], 14'(taps[0])};
@@ -262,6 +270,90 @@ module tfb_channel_tb;
     end
   endtask
 
+  // KICK LIMIT
+  // A KICK_LIMIT write asked in cycle m is registered at the pin, so its new
+  // value is held from cycle m+2 at the earliest and from the cycle after its
+  // answer at the latest. A bunch with its sample in cycle c takes the value
+  // held in cycle c+9, and a kick that both values give alike leaves the
+  // write's cycle open. The kicks narrow it, and the narrowed span over all
+  // writes (edge_low, edge_high, counted from the request) places every write
+  // once it is one cycle wide. A clear of ERROR takes the same path.
+  typedef struct {
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    longint      asked;
+    longint      from;   // first cycle that may hold the new value
+    longint      upto;   // first cycle that surely holds it
+  } limit_write_t;
+
+  limit_write_t limit_writes [$];
+  logic [15:0]  limit_value;
+  longint       edge_low;
+  longint       edge_high;
+  limit_flag    flag;
+  longint       flag_delay;       // ERROR bit 3 reads as 1 this many cycles after the ADC cycle
+  int           kick_limit_fault; // deliberate fault: 1 limits at L + 1, 3 and 4 set the flag a cycle early or late
+  longint       limited_kicks [2];
+  longint       last_limited;
+  int           exact_reads [2];  // one-cycle reads of ERROR in the cycle before the set and in its cycle
+  int           timed_clears [2]; // clears placed in the cycle of the set and in the cycle after it
+
+  function automatic longint limit_of(logic [15:0] value);
+    if (value >= 16'h8000) return 32768;
+    return kick_limit_fault == 1 ? longint'(value) + 1 : longint'(value);
+  endfunction
+
+  function automatic longint limited(longint kick, logic [15:0] value);
+    longint bound;
+    bound = limit_of(value);
+    return kick > bound ? bound : kick < -bound ? -bound : kick;
+  endfunction
+
+  function automatic bit edge_known();
+    return edge_low == edge_high;
+  endfunction
+
+  // The kick of the bunch of cycle c, shown in cycle c+10. It decides which
+  // limit the bunch took, narrows the write in doubt, and sets the flag.
+  function automatic logic [15:0] limit_kick(longint c, logic [15:0] kick_bits);
+    longint kick;
+    longint older;
+    longint newer;
+    longint chosen;
+    longint t;
+    int     last;
+    kick = longint'($signed(kick_bits));
+    t = c + 9;
+    last = -1;
+    foreach (limit_writes[i]) if (limit_writes[i].from <= t) last = i;
+    if (last < 0) begin
+      chosen = limited(kick, 16'h8000);
+    end else if (t >= limit_writes[last].upto) begin
+      chosen = limited(kick, limit_writes[last].new_value);
+    end else begin
+      older = limited(kick, limit_writes[last].old_value);
+      newer = limited(kick, limit_writes[last].new_value);
+      chosen = older;
+      if (older != newer && dac_kick == 16'(newer)) begin
+        chosen = newer;
+        limit_writes[last].upto = t;
+        if (t - limit_writes[last].asked < edge_high) edge_high = t - limit_writes[last].asked;
+      end else if (older != newer && dac_kick == 16'(older)) begin
+        limit_writes[last].from = t + 1;
+        if (t + 1 - limit_writes[last].asked > edge_low) edge_low = t + 1 - limit_writes[last].asked;
+      end
+    end
+    if (chosen != kick) begin
+      flag.add(FLAG_SET, c + flag_delay);
+      limited_kicks[kick < 0]++;
+      last_limited = c;
+    end
+    for (longint i = 1; i < 3; i++) begin
+      if (dac_plan.exists(cycle + i)) dac_plan[cycle + i].kick = 16'(chosen);
+    end
+    return 16'(chosen);
+  endfunction
+
   // OUTPUT MONITOR
   // Outputs are sampled at the rising edge that ends their cycle.
   bit          request_open;
@@ -275,10 +367,11 @@ module tfb_channel_tb;
 
   always @(posedge clk_core) begin
     if (checking) begin
-      dac_expected = '{phase: 1'b0, valid: 1'b0, kick: 16'd0};
+      dac_expected = '{phase: 1'b0, valid: 1'b0, kick: 16'd0, source: 0};
       if (dac_plan.exists(cycle)) begin
         dac_expected = dac_plan[cycle];
         dac_plan.delete(cycle);
+        if (dac_expected.phase && dac_expected.valid) dac_expected.kick = limit_kick(dac_expected.source, dac_expected.kick);
       end
       if (dac_phase === 1'b1 && dac_kick !== 16'd0) kicks_seen++;
       if (dac_phase !== dac_expected.phase || dac_valid !== dac_expected.valid || dac_kick !== dac_expected.kick)
@@ -395,6 +488,64 @@ module tfb_channel_tb;
     check_register(REG_MEM_DATA + 8'((index + 1) % 4), 16'hFFFF, word[16*((index + 1) % 4) +: 16]);
   endtask
 
+  task automatic wait_cycle(longint at);
+    while (cycle < at) @(negedge clk_core);
+  endtask
+
+  task automatic write_limit(logic [15:0] value);
+    limit_write_t one;
+    int last;
+    one = '{old_value: limit_value, new_value: value, asked: cycle, from: cycle + 2, upto: cycle + 100000};
+    if (edge_known()) begin
+      one.from = cycle + edge_low;
+      one.upto = cycle + edge_low;
+    end
+    limit_writes.push_back(one);
+    if (limit_writes.size() > 8) void'(limit_writes.pop_front());
+    limit_value = value;
+    write_register(REG_KICK_LIMIT, value);
+    last = limit_writes.size() - 1;
+    if (request_cycle + answer_delay + 1 < limit_writes[last].upto) limit_writes[last].upto = request_cycle + answer_delay + 1;
+    if (answer_delay + 1 < edge_high) edge_high = answer_delay + 1;
+  endtask
+
+  // A clear of bit 3 is placed to the cycle once the edge is known.
+  task automatic write_error(logic [15:0] data);
+    longint asked;
+    longint offset;
+    asked = cycle;
+    write_register(REG_ERROR, data);
+    if (!data[3]) return;
+    if (edge_known()) begin
+      flag.add(FLAG_CLEAR, asked + edge_low, asked + edge_low);
+      offset = asked + edge_low - last_limited - 10;
+      if (offset == 0 || offset == 1) timed_clears[offset]++;
+    end else begin
+      flag.add(FLAG_CLEAR, asked + 2, asked + answer_delay + 1);
+    end
+  endtask
+
+  // Bits 2:0 as given. Bit 3 is read in one of the cycles between the
+  // request's pin register and the answer's, which is one cycle when the
+  // answer comes two cycles after the request.
+  task automatic check_error(logic [2:0] low);
+    logic [15:0] value;
+    longint from;
+    longint upto;
+    int mask;
+    string shown;
+    access(1'b0, REG_ERROR, 16'($urandom), value);
+    from = request_cycle + 1;
+    upto = request_cycle + answer_delay - 1;
+    mask = flag.allowed(from, upto);
+    if (mask == 3) shown = "0 or 1";
+    else shown = mask == 2 ? "1" : "0";
+    if (value[2:0] !== low || value[15:4] !== 12'd0 || $isunknown(value[3]) || !mask[value[3]])
+      fail($sformatf("ERROR reads 0x%h in cycles %0d to %0d, expected bits 2:0 %b and bit 3 %s", value, from, upto, low, shown));
+    if (mask == 3) flag.seen(from, upto, value[3]);
+    if (from == upto && (from == last_limited + 9 || from == last_limited + 10)) exact_reads[from - last_limited - 9]++;
+  endtask
+
   // ADC STREAM
   int stream_turn;
   int stream_slot;
@@ -428,7 +579,7 @@ module tfb_channel_tb;
         stream_slot = slot;
         if (has_sample(turn, slot)) drive_adc(1'b1, slot == 0, 1'b1, sample(turn, slot));
         else drive_adc(1'b1, slot == 0, 1'b0, 14'($urandom));
-        expect_bunch(cycle, turn, slot, has_sample(turn, slot), sample(turn, slot));
+        expect_bunch(cycle, turn, turn, slot, has_sample(turn, slot), sample(turn, slot));
         repeat (2) begin
           @(negedge clk_core);
           idle_adc();
@@ -457,6 +608,58 @@ module tfb_channel_tb;
     while (stream_turn < turn || (stream_turn == turn && stream_slot < slot)) @(negedge clk_core);
   endtask
 
+  // LIMIT RUN
+  // Small samples everywhere but the probe slots, which are driven to full
+  // scale with both signs, so that a limit of 3000 binds there alone.
+  int     limit_turn;
+  longint limit_origin;
+  bit     limit_start;
+
+  function automatic bit is_probe(int slot);
+    foreach (PROBES[i]) if (PROBES[i] == slot) return 1;
+    return 0;
+  endfunction
+
+  function automatic logic signed [13:0] limit_sample(int turn, int slot);
+    if (turn == LIMIT_TURNS - 1 && (slot == 33 || slot == 34)) return 14'sd8000;
+    if (is_probe(slot)) return (turn + slot) % 2 == 0 ? 14'sd8000 : -14'sd8000;
+    return 14'((turn * 37 + slot * 53) % 401 - 200);
+  endfunction
+
+  function automatic bit limit_has_sample(int turn, int slot);
+    return !(slot == 7 || (turn == LIMIT_TURNS - 1 && slot == 22));
+  endfunction
+
+  function automatic longint probe_cycle(int turn, int slot);
+    return limit_origin + 3 * (longint'(turn) * TURN_SLOTS + longint'(slot));
+  endfunction
+
+  task automatic run_limit_stream();
+    limit_origin = cycle;
+    for (int turn = 0; turn < LIMIT_TURNS; turn++) begin
+      for (int slot = 0; slot < TURN_SLOTS; slot++) begin
+        limit_turn = turn;
+        if (limit_has_sample(turn, slot)) drive_adc(1'b1, slot == 0, 1'b1, limit_sample(turn, slot));
+        else drive_adc(1'b1, slot == 0, 1'b0, 14'($urandom));
+        expect_bunch(cycle, RUN_TURNS + turn, turn, slot, limit_has_sample(turn, slot), limit_sample(turn, slot));
+        repeat (2) begin
+          @(negedge clk_core);
+          idle_adc();
+        end
+        @(negedge clk_core);
+      end
+    end
+    limit_turn = LIMIT_TURNS;
+    idle_adc();
+  endtask
+
+  initial begin
+    limit_start = 1'b0;
+    wait (limit_start);
+    @(negedge clk_core);
+    run_limit_stream();
+  end
+
   // WATCHDOG
   initial begin
     #2ms;
@@ -478,11 +681,27 @@ module tfb_channel_tb;
   logic [63:0] phasor_word;
   int          waited;
   int          seed;
+  longint      c;
 
   initial begin
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    kick_limit_fault = 0;
+    void'($value$plusargs("kick_limit_fault=%d", kick_limit_fault));
+    flag_delay = kick_limit_fault == 3 ? 9 : kick_limit_fault == 4 ? 11 : 10;
+    flag = new();
+    limit_value  = 16'h8000;
+    edge_low     = 2;
+    edge_high    = longint'(1) << 40;
+    last_limited = -(longint'(1) << 40);
+    limit_turn   = -1;
+    limit_origin = -1;
+    foreach (limited_kicks[i]) limited_kicks[i] = 0;
+    foreach (exact_reads[i]) exact_reads[i] = 0;
+    foreach (timed_clears[i]) timed_clears[i] = 0;
+    coef_value = '{16'h4000, 16'hE000, 16'h0000, 16'h0000, 16'h0000};
+    amplitude  = 15'h3000;
     errors          = 0;
     cycle           = 0;
     checking        = 1'b0;
@@ -531,11 +750,14 @@ module tfb_channel_tb;
     check_register(REG_TURN_LENGTH, 16'hFFFF, 16'd1024);
     check_register(REG_PH_SHIFT, 16'hFFFF, 16'(SHIFT));
     check_register(REG_EXC_AMP, 16'hFFFF, 16'd0);
+    check_register(REG_KICK_LIMIT, 16'hFFFF, 16'h8000);
+    check_register(8'h05, 16'hFFFF, 16'd0);
+    check_register(8'h07, 16'hFFFF, 16'd0);
     write_register(REG_TURN_LENGTH, 16'd20);
     check_register(REG_TURN_LENGTH, 16'hFFFF, 16'(TURN_SLOTS));
-    for (int j = 0; j < 5; j++) write_register(REG_COEF + 8'(j), COEF_VALUE[j]);
-    check_register(REG_COEF + 8'd1, 16'hFFFF, COEF_VALUE[1]);
-    write_register(REG_EXC_AMP, {1'b0, AMPLITUDE});
+    for (int j = 0; j < 5; j++) write_register(REG_COEF + 8'(j), coef_value[j]);
+    check_register(REG_COEF + 8'd1, 16'hFFFF, coef_value[1]);
+    write_register(REG_EXC_AMP, {1'b0, amplitude});
 
     osc_load = 1'b1;
     osc_freq = TUNE;
@@ -569,14 +791,92 @@ module tfb_channel_tb;
     phasor_word = {average_q[41], average_i[41]};
     for (int index = 0; index < 4; index++) check_memory(16'h8000 | 16'd41, phasor_word, index);
 
+    // LIMITED RUN
+    // One tap and a small excitation, so that only the probe slots reach the
+    // limit of 3000. The neighbours of KICK_LIMIT leave it alone.
+    coef_value[1] = 16'h0000;
+    write_register(REG_COEF + 8'd1, coef_value[1]);
+    amplitude = 15'h0400;
+    write_register(REG_EXC_AMP, {1'b0, amplitude});
+    write_limit(16'd3000);
+    write_register(8'h05, 16'hFFFF);
+    write_register(8'h07, 16'h7FFF);
+    check_register(REG_KICK_LIMIT, 16'hFFFF, 16'd3000);
+    check_register(8'h05, 16'hFFFF, 16'd0);
+    check_register(8'h07, 16'hFFFF, 16'd0);
+    limit_start = 1'b1;
+    wait (limit_origin >= 0);
+
+    // bit 3 read in single cycles from c+8 to c+11 around each probe, cleared before it
+    for (int turn = 0; turn < 2; turn++) begin
+      foreach (PROBES[i]) begin
+        c = probe_cycle(turn, PROBES[i]);
+        wait_cycle(c - 12);
+        write_error(16'h0008);
+        wait_cycle(c + 7 + (turn == 0 ? i : 3 - i));
+        check_error(3'd0);
+        wait_cycle(c + 15);
+        check_error(3'd0);
+      end
+    end
+
+    // limit writes swept across the probes in steps of one cycle, each
+    // turning the limit off or on, until the kicks pin the write's edge
+    for (int j = 0; j < 8; j++) begin
+      c = probe_cycle(2 + j / 4, PROBES[j % 4]);
+      wait_cycle(c + 9 - j);
+      write_limit(limit_value == 16'd3000 ? 16'h8000 : 16'd3000);
+      wait_cycle(c + 12);
+      check_register(REG_KICK_LIMIT, 16'hFFFF, limit_value);
+    end
+    if (!edge_known()) fail($sformatf("bench stimulus: the limit writes leave their edge between %0d and %0d cycles", edge_low, edge_high));
+
+    // clears placed one cycle before the set, in its cycle, and one and two cycles after it
+    foreach (PROBES[i]) begin
+      c = probe_cycle(4, PROBES[i]);
+      wait_cycle(c + 9 + i - edge_low);
+      write_error(16'h0008);
+      wait_cycle(c + 15);
+      check_error(3'd0);
+    end
+
+    // a probe without a sample is never limited; 0x7FFF limits -32768 and
+    // passes 32767 (slots 34 and 33); 0 makes every kick 0; 0xFFFF binds nowhere
+    c = probe_cycle(5, 22);
+    wait_cycle(c - 12);
+    write_error(16'h0008);
+    wait_cycle(c + 15);
+    check_error(3'd0);
+    write_limit(16'h7FFF);
+    check_register(REG_KICK_LIMIT, 16'hFFFF, 16'h7FFF);
+    wait_cycle(probe_cycle(5, 36));
+    write_limit(16'h0000);
+    check_register(REG_KICK_LIMIT, 16'hFFFF, 16'h0000);
+    wait_cycle(probe_cycle(5, 56));
+    write_limit(16'hFFFF);
+    check_register(REG_KICK_LIMIT, 16'hFFFF, 16'hFFFF);
+    wait (limit_turn == LIMIT_TURNS);
+
+    // the missing strobe after the run sets bit 0 beside bit 3
+    repeat (30) @(negedge clk_core);
+    check_error(3'b001);
+    write_error(16'h000F);
+    check_error(3'b000);
+    if (limited_kicks[0] == 0 || limited_kicks[1] == 0) fail("bench stimulus: kicks were not limited on both signs");
+    if (exact_reads[0] == 0 || exact_reads[1] == 0) fail("bench stimulus: no one-cycle read of ERROR fell just before the set and in its cycle");
+    if (timed_clears[0] == 0 || timed_clears[1] == 0) fail("bench stimulus: no clear of bit 3 was placed in the cycle of the set and in the one after it");
+
     // END OF RUN
     repeat (20) @(negedge clk_core);
     if (bunches.size() != 0) fail($sformatf("%0d bunches never reported", bunches.size()));
     if (witnesses.size() != 0) fail($sformatf("%0d witness phasors never reported", witnesses.size()));
     if (dac_plan.size() != 0) fail($sformatf("%0d DAC cycles never checked", dac_plan.size()));
-    if (turn_reports != RUN_TURNS) fail($sformatf("%0d start-of-turn reports, expected %0d", turn_reports, RUN_TURNS));
+    if (turn_reports != RUN_TURNS + LIMIT_TURNS)
+      fail($sformatf("%0d start-of-turn reports, expected %0d", turn_reports, RUN_TURNS + LIMIT_TURNS));
     $display("SUMMARY cycles=%0d kicks=%0d witness=%0d turns=%0d late_reads=%0d errors=%0d", cycle, kicks_seen,
              witness_reports, turn_reports, late_reads, errors);
+    $display("LIMIT limited kicks %0d positive and %0d negative, write edge %0d to %0d cycles after the request, one-cycle reads %0d/%0d, placed clears %0d/%0d",
+             limited_kicks[0], limited_kicks[1], edge_low, edge_high, exact_reads[0], exact_reads[1], timed_clears[0], timed_clears[1]);
     finish_run();
   end
 

@@ -1,7 +1,7 @@
 # RELEASES 1.0 AND 1.1
-# Both are built in a worktree of release 1.1's commit, with a build folder
-# of their own inside it, by that commit's own make rules: release 1.0 by
-# whole sign-off runs, release 1.1 by its ECO on release 1.0's routed
+# Both are built in a worktree of release 1.1's commit (a shallow clone
+# fetches its history first), with a build folder of their own inside it,
+# by that commit's own make rules: release 1.0 by whole sign-off runs, release 1.1 by its ECO on release 1.0's routed
 # partition and release runs, then the project's checks of both and the
 # hand-off of both. Nothing of release 2.0 is read there.
 RELEASE_1X_COMMIT := e8e2631
@@ -14,6 +14,9 @@ RELEASE_1X_MAKE := $(MAKE) --no-print-directory -C $(RELEASE_1X_TREE)
 release-1x-tree: $(RELEASE_1X)/tree.done
 
 $(RELEASE_1X)/tree.done:
+	git rev-parse --verify --quiet $(RELEASE_1X_COMMIT)^{commit} >/dev/null \
+	  || { test "$$(git rev-parse --is-shallow-repository)" = true && git fetch --quiet --unshallow; } \
+	  || true
 	git rev-parse --verify --quiet $(RELEASE_1X_COMMIT)^{commit} >/dev/null \
 	  || { echo "commit $(RELEASE_1X_COMMIT) is not in this clone: fetch the whole history"; exit 1; }
 	rm -rf $(RELEASE_1X_TREE)

@@ -1,7 +1,7 @@
 # HAND-OFF
 # Netlists and parasitics come from the sign-off runs, so the target fails
 # until both runs have judged the layouts and views that it copies.
-.PHONY: handoff handoff-2.0 handoff-changes handoff-pins check-handoff-changes-bad
+.PHONY: handoff handoff-2.0 handoff-changes handoff-pins handoff-spares check-handoff-changes-bad
 
 HANDOFF := build/handoff
 HANDOFF_CHANNEL_SIGNOFF ?= $(CHANNEL_SIGNOFF_OUT)
@@ -27,7 +27,16 @@ HANDOFF_fast_LIBS := $(PDK_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # notes list the files to replace. The views targets write each corner's
 # timing view in a session of its own.
 HANDOFF_2_0 := $(HANDOFF)/release_2_0
-HANDOFF_1_1 := $(RELEASE_1X_TREE)/build/handoff/release_1_1
+
+# Expanded late, because the worktree's folder is set in the releases'
+# include after this one.
+HANDOFF_1_1 = $(RELEASE_1X_TREE)/build/handoff/release_1_1
+
+# Each level's spare-cell list, and the notes' list of both
+HANDOFF_CHANNEL_SPARES := $(CHECKS)/spare_cells_tfb_channel.csv
+HANDOFF_CORE_SPARES := $(CHECKS)/spare_cells_tfb_core.csv
+HANDOFF_SPARES := $(HANDOFF_CHANNEL_SPARES) $(HANDOFF_CORE_SPARES)
+SPARE_LIST := doc/spare_cells.csv
 
 define handoff_release
 	HANDOFF_DIR=$(1) HANDOFF_ACCEPT="$(HANDOFF_ACCEPT)" \
@@ -37,7 +46,9 @@ define handoff_release
 	  CHANNEL_VIEWS_DIR=$(6)/views CORE_VIEWS_DIR=$(7)/views \
 	  CHANNEL_EXTRAS="$(wildcard $(6)/views/tfb_channel_share_*.tcl)" \
 	  SDC_FILES="$(HANDOFF_SDC)" BUDGET_FILE=$(HANDOFF_BUDGETS) BUDGET_DOC=doc/budgets.rst \
-	  NOTES=doc/integration.rst TECH_LEF=$(CHECK_TECH_LEF) READ_THREADS=$(CHECK_THREADS) \
+	  NOTES=doc/integration.rst SPARE_LIST=$(SPARE_LIST) \
+	  CHANNEL_SPARES=$(HANDOFF_CHANNEL_SPARES) CORE_SPARES=$(HANDOFF_CORE_SPARES) \
+	  TECH_LEF=$(CHECK_TECH_LEF) READ_THREADS=$(CHECK_THREADS) \
 	  LIBS_slow="$(HANDOFF_slow_LIBS)" LIBS_typ="$(HANDOFF_typ_LIBS)" LIBS_fast="$(HANDOFF_fast_LIBS)" \
 	  SPEF_slow=slow_1p08V_125C SPEF_typ=typ_1p20V_25C SPEF_fast=fast_1p32V_m40C \
 	  scripts/handoff.sh
@@ -47,8 +58,19 @@ handoff: handoff-2.0
 	python3 scripts/handoff_changes.py --check doc/integration.rst $(HANDOFF_1_1) $(HANDOFF_2_0)
 
 handoff-2.0: $(CHANNEL)/views/tfb_channel.lef $(TOP)/views/tfb_core.lef $(TOP)/final/tfb_core_flat.gds \
-  $(HANDOFF_SDC) $(HANDOFF_BUDGETS) doc/budgets.rst doc/integration.rst
+  $(HANDOFF_SDC) $(HANDOFF_BUDGETS) doc/budgets.rst doc/integration.rst $(HANDOFF_SPARES)
 	$(call handoff_release,$(HANDOFF_2_0),$(HANDOFF_CHANNEL_SIGNOFF),$(HANDOFF_TOP_SIGNOFF),tfb_channel,tfb_core,$(CHANNEL),$(TOP))
+
+# SPARE CELLS
+# The spare-cell check writes each level's list from its routed DEF, and runs
+# again when a DEF is newer than its list. A failed check leaves no list.
+$(HANDOFF_SPARES) &: $(FINAL_CHANNEL_DEF) $(FINAL_TOP_DEF)
+	$(MAKE) --no-print-directory check-spare-cells || { rm -f $(HANDOFF_SPARES); exit 1; }
+
+# The integration notes' list of every spare cell, both levels in one table
+handoff-spares: $(HANDOFF_SPARES)
+	awk 'NR == 1 || FNR > 1' $^ > $(SPARE_LIST)
+	@echo "$(SPARE_LIST): $$(($$(wc -l < $(SPARE_LIST)) - 1)) spare cells"
 
 # The integration notes' table of the files that changed against release 1.1
 handoff-changes:

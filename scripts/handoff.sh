@@ -51,6 +51,17 @@ for extra in $CHANNEL_EXTRAS; do
   take "$extra" "$channel/$(basename "$extra")"
 done
 
+# SPARE CELLS
+# Each level's list from the spare-cell check, and the notes' list of both
+for list in "$CHANNEL_SPARES" "$CORE_SPARES" "$SPARE_LIST"; do
+  if [ ! -s "$list" ]; then
+    echo "FAIL handoff: the spare-cell list $list is missing, so run make check-spare-cells and make handoff-spares"
+    exit 1
+  fi
+done
+take "$CHANNEL_SPARES" "$channel/tfb_channel_spare_cells.csv"
+take "$CORE_SPARES" "$core/tfb_core_spare_cells.csv"
+
 # CONSTRAINTS
 for sdc in $SDC_FILES "$BUDGET_FILE" "$BUDGET_DOC"; do
   take "$sdc" "$constraints/$(basename "$sdc")"
@@ -59,6 +70,7 @@ budget_csv=$constraints/$(basename "$BUDGET_FILE" .tcl).csv
 tclsh scripts/handoff_budgets.tcl "$BUDGET_FILE" "$budget_csv"
 echo "${budget_csv#$out/} <- $BUDGET_FILE (budget table)" >> "$origin"
 take "$NOTES" "$out/$(basename "$NOTES")"
+take "$SPARE_LIST" "$out/$(basename "$SPARE_LIST")"
 
 # What each SDC reads at run time
 for sdc in $SDC_FILES; do
@@ -142,7 +154,7 @@ for level in tfb_channel tfb_core; do
     else
       failed=$((failed + 1))
       echo "FAIL $level: $(basename "$list" .txt) and the LEF name different pins"
-      diff "$readback/pins_lef_$level.txt" "$list" | head -5
+      diff "$readback/pins_lef_$level.txt" "$list" | head -5 || true
     fi
   done
 done
@@ -153,6 +165,33 @@ if python3 scripts/handoff_pins.py --check "$NOTES" "$CORE_VIEWS_DIR/tfb_core.le
 else
   failed=$((failed + 1))
   echo "FAIL notes: the pin tables are not those of the LEF, so run make handoff-pins"
+fi
+
+# SPARE-CELL LISTS
+# Each level's list names exactly the spare instances of its netlist, and the
+# notes' list is both levels' lists in one.
+for level in tfb_channel tfb_core; do
+  awk -F, -v level=$level 'NR > 1 { print ($1 == level ? "" : "level " $1 " of ") $3 " " $2 }' \
+    "$out/$level/${level}_spare_cells.csv" | sort > "$readback/spares_list_$level.txt"
+  sed -n -E 's/^\s*([A-Za-z0-9_]+)\s+(spare_m[0-9]+_[a-z0-9]+_[0-9]+)\s*\(.*$/\1 \2/p' "$out/$level/$level.v" \
+    | sort > "$readback/spares_netlist_$level.txt"
+  if [ ! -s "$readback/spares_netlist_$level.txt" ]; then
+    failed=$((failed + 1))
+    echo "FAIL $level: the netlist holds no spare cell"
+  elif diff -q "$readback/spares_netlist_$level.txt" "$readback/spares_list_$level.txt" > /dev/null; then
+    echo "PASS $level: the spare-cell list names the netlist's $(wc -l < "$readback/spares_list_$level.txt") spare cells"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $level: the spare-cell list and the netlist name different spare cells"
+    diff "$readback/spares_netlist_$level.txt" "$readback/spares_list_$level.txt" | head -5 || true
+  fi
+done
+if awk 'NR == 1 || FNR > 1' "$channel/tfb_channel_spare_cells.csv" "$core/tfb_core_spare_cells.csv" \
+    | cmp -s - "$out/$(basename "$SPARE_LIST")"; then
+  echo "PASS notes: the spare-cell list is both levels' lists"
+else
+  failed=$((failed + 1))
+  echo "FAIL notes: the spare-cell list is not both levels' lists, so run make handoff-spares"
 fi
 
 if [ "$failed" -gt 0 ]; then

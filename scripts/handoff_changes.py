@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import sys
 
 BEGIN = ".. begin release comparison from the manifests"
@@ -13,7 +14,7 @@ DATE_PREFIXES = {".spef": ("*DATE ",)}
 def read_manifest(folder):
     path = os.path.join(folder, "manifest.txt")
     if not os.path.isfile(path):
-        sys.exit(f"FAIL handoff-changes: {path} is missing, so run make handoff first")
+        sys.exit(f"FAIL handoff-changes: {path} is missing, so hand that release off first")
     entries = {}
     with open(path) as handle:
         for line in handle:
@@ -35,7 +36,15 @@ def handed_off(name):
     return not name.startswith("readback/") and name != "origin.txt"
 
 
-def compare(old_folder, new_folder):
+# A hand-off folder is named release_<major>_<minor>.
+def release_of(folder):
+    match = re.fullmatch(r"release_(\d+)_(\d+)", os.path.basename(os.path.normpath(folder)))
+    if not match:
+        sys.exit(f"FAIL handoff-changes: {folder} is not named release_<major>_<minor>, so name its release")
+    return ".".join(match.groups())
+
+
+def compare(old_folder, new_folder, new_release):
     old = read_manifest(old_folder)
     new = read_manifest(new_folder)
     rows = []
@@ -43,9 +52,9 @@ def compare(old_folder, new_folder):
         if not handed_off(name):
             continue
         if name not in old:
-            rows.append((name, "new in release 1.1"))
+            rows.append((name, f"new in release {new_release}"))
         elif name not in new:
-            rows.append((name, "not in release 1.1"))
+            rows.append((name, f"not in release {new_release}"))
         elif old[name] == new[name]:
             rows.append((name, "unchanged"))
         elif os.path.splitext(name)[1] in DATE_PREFIXES and \
@@ -56,8 +65,9 @@ def compare(old_folder, new_folder):
     return rows
 
 
-def table(rows):
-    lines = [BEGIN, "", ".. list-table::", "   :header-rows: 1", "", "   * - File", "     - Release 1.1 against 1.0"]
+def table(rows, old_release, new_release):
+    lines = [BEGIN, "", ".. list-table::", "   :header-rows: 1", "",
+             "   * - File", f"     - Release {new_release} against {old_release}"]
     for name, change in rows:
         lines += [f"   * - ``{name}``", f"     - {change}"]
     lines += ["", END]
@@ -69,11 +79,15 @@ def main():
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--check", metavar="NOTES", help="fail unless the notes hold this table")
     action.add_argument("--write", metavar="NOTES", help="write the table into the notes")
-    parser.add_argument("old", help="release 1.0's hand-off folder")
-    parser.add_argument("new", help="release 1.1's hand-off folder")
+    parser.add_argument("--old-release", help="the earlier release, by default from its folder's name")
+    parser.add_argument("--new-release", help="the later release, by default from its folder's name")
+    parser.add_argument("old", help="the earlier release's hand-off folder")
+    parser.add_argument("new", help="the later release's hand-off folder")
     args = parser.parse_args()
 
-    rows = compare(args.old, args.new)
+    old_release = args.old_release or release_of(args.old)
+    new_release = args.new_release or release_of(args.new)
+    rows = compare(args.old, args.new, new_release)
     notes = args.check or args.write
     with open(notes) as handle:
         text = handle.read()
@@ -81,7 +95,7 @@ def main():
         sys.exit(f"FAIL handoff-changes: {notes} has no release comparison between its markers")
     start = text.index(BEGIN)
     stop = text.index(END) + len(END)
-    wanted = table(rows)
+    wanted = table(rows, old_release, new_release)
     changed = sum(1 for _, change in rows if change != "unchanged")
 
     if args.write:

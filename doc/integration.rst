@@ -8,6 +8,12 @@ holds the partitions ``u_chan0`` and ``u_chan1``, the top's own region, and
 ``u_chan2`` and ``u_chan3``, all four instances of ``tfb_channel``. Ports,
 registers and their behaviour are in the interface specification.
 
+These notes describe release 2.0. It holds the kick limit of release 1.1
+(interface specification, section Release 1.1: kick limit) in its own
+source, and spare cells at both levels for later metal-only changes. What
+an integrator coming from release 1.0 or 1.1 must change is listed under
+Changes from releases 1.0 and 1.1.
+
 Outline and pins
 ----------------
 
@@ -27,10 +33,10 @@ the first and last pin of each group.
      - Width (um)
      - Height (um)
    * - ``tfb_core``
-     - 5400.96
+     - 5464.32
      - 1217.16
    * - ``tfb_channel``
-     - 1058.88
+     - 1074.72
      - 1050.84
 
 .. list-table::
@@ -181,22 +187,22 @@ the first and last pin of each group.
      - 17
      - Metal2
      - 0.20 x 1.00
-     - 1977.12
-     - 2046.24
+     - 1992.96
+     - 2062.08
    * - north
      - ``adc2_*``
      - 17
      - Metal2
      - 0.20 x 1.00
-     - 3373.92
-     - 3443.04
+     - 3421.44
+     - 3490.56
    * - north
      - ``adc3_*``
      - 17
      - Metal2
      - 0.20 x 1.00
-     - 4461.60
-     - 4530.72
+     - 4524.96
+     - 4594.08
    * - south
      - ``dac0_*``
      - 18
@@ -209,22 +215,22 @@ the first and last pin of each group.
      - 18
      - Metal2
      - 0.20 x 1.00
-     - 1977.12
-     - 2050.56
+     - 1992.96
+     - 2066.40
    * - south
      - ``dac2_*``
      - 18
      - Metal2
      - 0.20 x 1.00
-     - 3369.60
-     - 3443.04
+     - 3417.12
+     - 3490.56
    * - south
      - ``dac3_*``
      - 18
      - Metal2
      - 0.20 x 1.00
-     - 4457.28
-     - 4530.72
+     - 4520.64
+     - 4594.08
 
 .. list-table::
    :header-rows: 1
@@ -241,28 +247,28 @@ the first and last pin of each group.
      - 137
      - vertical
      - 2.00, 4.00, 10.00
-     - 10.32 to 5390.64
+     - 10.32 to 5454.00
      - 11.58 to 1205.58
    * - ``VDD``
      - TopMetal2
      - 10
      - horizontal
      - 5.00, 10.00
-     - 10.32 to 5390.64
+     - 10.32 to 5454.00
      - 11.58 to 1205.58
    * - ``VSS``
      - TopMetal1
      - 132
      - vertical
      - 2.00, 4.00, 10.00
-     - 25.32 to 5375.64
+     - 25.32 to 5439.00
      - 11.58 to 1205.58
    * - ``VSS``
      - TopMetal2
      - 10
      - horizontal
      - 5.00, 10.00
-     - 10.32 to 5390.64
+     - 10.32 to 5454.00
      - 26.58 to 1190.58
 
 .. end tables from the LEF
@@ -287,23 +293,23 @@ whole length.
 The specification allows a static IR drop of 3% per rail. Because the drops
 of the two levels add, we split it into 1.5% for the top's ring and straps
 and 1.5% inside each partition, and ``make check-ir-split`` holds each level
-to its share. The sign-off runs of release 1.0 measured:
+to its share. Both figures count from the ring, so the drop of the chip's
+own grid up to the ring is not part of these 3%. Release 2.0's grid is drawn
+by the same scripts over the wider outline, and its sign-off runs apply the
+same limits. The table gives the figures of release 1.0's sign-off runs:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share
-     - Worst rail
+     - Worst rail, release 1.0
    * - ``tfb_core`` (ring and straps)
      - 1.5%
      - 0.079% (0.94 mV)
    * - ``tfb_channel``
      - 1.5%
      - 0.086% (1.03 mV)
-
-Both figures count from the ring, so the drop of the chip's own grid up to
-the ring is not part of these 3%.
 
 Clocks and the bunch phase
 --------------------------
@@ -372,10 +378,13 @@ The partition is closed once for all four placements. Each of its pins has a
 budget for the delay outside it, given in Port budgets of the channel
 partition, section Budget table, and the top's constraints hold every pin of
 every instance to it. The hand-off gives the same table as a CSV file for
-scripts. In the second flat timing run two groups of ``u_chan0`` were over
-their revised budget (``cfg_valid`` and the configuration entry) while flat
-timing passed. A chip that reuses the partition in another placement should
-hold its own top to the budgets.
+scripts. A chip that reuses the partition in another placement should hold
+its own top to the budgets.
+
+No gate loads a port net of either level behind its port buffer, apart
+from ``scan_en`` and ``test_mode``, which the constraints hold constant. A
+pin's gate area and antenna figures in the LEF are therefore those of its
+buffer, and a change inside a level leaves its abstract as it is.
 
 Test
 ----
@@ -385,6 +394,8 @@ Test
   Every chain holds one clock domain.
 - ``test_mode`` bypasses the core's reset synchronizers and disables every
   SRAM, and ``scan_en`` selects shift. Both must be 0 in functional mode.
+- The spare flops are on no chain (see Spare cells), so the chains hold the
+  functional flops only.
 - There is no memory BIST. Memory test is by functional access through the
   register port.
 
@@ -424,16 +435,19 @@ checked at either level.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of each release in a folder of its
-own, ``build/handoff/release_1_0`` and ``build/handoff/release_1_1``. Layouts and
-abstracts come from the level flows, and the netlists and parasitics from
-each level's sign-off run. Before it copies anything, the target checks
-that both sign-off reports passed and that every layout and view they read
-is unchanged, so the views are those of the signed-off databases. It then
-reads each view back, and only then writes ``manifest.txt`` with the SHA-256
-checksum of every file in the folder (``sha256sum -c manifest.txt`` checks
-a copy). ``origin.txt`` gives the source of each file and what each SDC
-reads at run time.
+``make handoff`` collects the views of release 2.0 in
+``build/handoff/release_2_0``. Layouts and abstracts come from the level
+flows, the netlists and parasitics from each level's sign-off run, and the
+spare-cell lists from the spare-cell check on each level's routed DEF.
+Before it copies anything, the target checks that both sign-off reports
+passed and that every layout and view they read is unchanged, so the views
+are those of the signed-off databases. It then reads each view back, and
+only then writes ``manifest.txt`` with the SHA-256 checksum of every file in
+the folder (``sha256sum -c manifest.txt`` checks a copy). ``origin.txt``
+gives the source of each file and what each SDC reads at run time.
+
+Releases 1.0 and 1.1 are handed off by their own commit in a worktree of
+it (``make handoff-1x``), into ``build/release_1x/tree/build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -457,13 +471,20 @@ reads at run time.
    * - SPEF (slow, typ, fast)
      - ``tfb_core/tfb_core_CORNER.spef``
      - ``tfb_channel/tfb_channel_CORNER.spef``
+   * - Spare cells
+     - ``tfb_core/tfb_core_spare_cells.csv``
+     - ``tfb_channel/tfb_channel_spare_cells.csv``
    * - Constraints
      - ``constraints/tfb_core.sdc`` (functional), ``tfb_core_shift.sdc``
      - ``constraints/tfb_channel.sdc``, ``tfb_channel_shift.sdc``
    * - Budgets
-     - 
+     -
      - ``constraints/tfb_channel_budgets.tcl``, ``tfb_channel_budgets.csv``
        (group, direction, max_ns, min_ns, ports) and ``budgets.rst``
+
+These notes are handed off beside the views as ``integration.rst``, with
+the list of both levels' spare cells that they include,
+``spare_cells.csv``.
 
 The netlists are the ones that sign-off judged. Each run writes its netlist
 from the routed database that it times, with the cells that have no signal
@@ -497,28 +518,84 @@ The SDCs need these files at run time:
   folder holds no partition Liberty, the top's SDC leaves the partition pins
   without budgets.
 
-Release 1.1
------------
+Checks
+------
 
-Release 1.1 adds the kick limit (interface specification, section Release
-1.1: kick limit) as an ECO inside the partition. The outline, the pins and
-their order, the supply pins and the partition's port budgets are those of
-release 1.0, and so are the top's layout, its outline, pins and LEF, its
-netlist, and every constraint file. The chip needs no change outside the
-core. The partition's GDS, netlist, SPEF and Liberty views change, and with
-them the top's GDS, which carries the partition's cell, the merged flat GDS,
-and the top's Liberty views, which are written with the partition's views.
-The partition's LEF has the same pins, shapes and size, but a new gate of
-the ECO loads the ``chan_ready`` output net, so that pin gains a gate area
-and antenna ratios in the abstract.
+``make handoff`` reads every view back in a fresh session of the open
+timing tool or OpenROAD, and fails without a manifest if one cannot be read:
 
-The table lists every hand-off file of the two releases with the result of
-comparing its checksum in the two manifests. It is generated from the
-manifests by ``scripts/handoff_changes.py`` (``make handoff-changes``), and
-``make handoff`` fails while it differs from them. A SPEF whose only
-difference is its date line carries the same parasitics. The read-back logs,
-pin lists and origin list describe the hand-off run rather than the design,
-and are left out.
+- every Liberty view, which must hold exactly the block's cell;
+- every LEF, read after the technology LEF, which must hold a block with a
+  shape on every pin and both supplies;
+- each netlist with its SPEF at every corner and the kit's libraries of that
+  corner, with no unresolved cell and no loaded net without parasitics;
+- the top linked with the partition's Liberty at each corner, with every pin
+  of ``u_chan0`` to ``u_chan3`` connected;
+- both netlists linked flat at the slow corner, with the partition's SPEF
+  under each instance;
+- each SDC on its level's netlist at the slow corner;
+- the pin names of each level's Liberty views, LEF and netlist, which must
+  agree, and the pin tables of these notes against the LEF;
+- each level's spare-cell list, which must name exactly the spare instances
+  of its netlist with their cells, and the list in these notes, which must
+  be both levels' lists. A missing list fails the hand-off.
+
+After the hand-off of release 2.0, ``make handoff`` compares its manifest
+with release 1.1's and fails while the table under Changes from releases
+1.0 and 1.1 differs from that comparison.
+
+Each level's sign-off run (setup and hold at the slow and fast corners, DRC,
+LVS, antennas, power grid and IR drop) and the flat timing run across both
+levels are the checks of the design itself. The hand-off does not repeat
+them. These were not checked:
+
+- metal density, since no fill is drawn;
+- the merged flat GDS as a whole, since the top's DRC and LVS take the
+  partition as a black box that passed its own run;
+- the kit's extra DRC rules at the top, which the whole run leaves out for
+  memory, and which passed in a run of their own on release 1.0's layout;
+- timing with the hand-off's SDCs, which the read-back only loads;
+- the GDS files, which the hand-off copies and checksums but does not read;
+- the locations in the spare-cell lists, which the spare-cell check takes
+  from the routed DEF and the hand-off does not compare with the GDS.
+
+Changes from releases 1.0 and 1.1
+---------------------------------
+
+Release 2.0 may change every mask. Against release 1.1 the chip sees these
+changes:
+
+- The kick limit is ordinary logic of the partition. ``KICK_LIMIT`` at
+  ``r`` = 0x06 and ``ERROR`` bit 3 behave as in release 1.1, so software
+  written for release 1.1 needs no change. For release 1.0 they are new
+  (interface specification, section Release 1.1: kick limit).
+- The partition is 15.84 um wider (1074.72 um against 1058.88 um), and the
+  core 63.36 um longer (5464.32 um against 5400.96 um), with both heights
+  unchanged. The west edge and the pins of channel 0 stay where they were.
+  The ``adc<k>_*`` and ``dac<k>_*`` groups of channels 1, 2 and 3 move east
+  with their partitions, by 15.84, 47.52 and 63.36 um, and the supply
+  straps reach the new east edge. Pin names, order, layers and shapes are
+  unchanged.
+- In release 1.1 a gate of the ECO loaded the partition's ``chan_ready``
+  net behind its port buffer, which gave that pin a gate area and antenna
+  ratios in the LEF. In release 2.0 only the port buffer loads it, as in
+  release 1.0.
+- Both levels hold spare cells (Spare cells below), and the hand-off
+  carries their lists.
+
+The table below lists every hand-off file of releases 1.1 and 2.0 with
+the result of comparing its checksum in the two manifests. The integrator
+must replace every file marked changed and add every file marked new. A
+SPEF whose only difference is its date line carries the same parasitics.
+The read-back logs, pin lists and origin list describe the hand-off run
+rather than the design, and are left out. The table is generated from the
+manifests by ``scripts/handoff_changes.py`` (``make handoff-changes``),
+which takes the release names from the hand-off folders, and ``make
+handoff`` fails while it differs from them.
+
+The constraint files are the same in releases 1.0, 1.1 and 2.0, and every
+view that changed from release 1.0 to 1.1 changes again, so an integrator
+coming from release 1.0 replaces the same files.
 
 .. begin release comparison from the manifests
 
@@ -526,7 +603,7 @@ and are left out.
    :header-rows: 1
 
    * - File
-     - Release 1.1 against 1.0
+     - Release 2.0 against 1.1
    * - ``constraints/budgets.rst``
      - unchanged
    * - ``constraints/tfb_channel.sdc``
@@ -542,7 +619,9 @@ and are left out.
    * - ``constraints/tfb_core_shift.sdc``
      - unchanged
    * - ``integration.rst``
-     - unchanged
+     - changed
+   * - ``spare_cells.csv``
+     - new in release 2.0
    * - ``tfb_channel/tfb_channel.gds``
      - changed
    * - ``tfb_channel/tfb_channel.lef``
@@ -565,6 +644,8 @@ and are left out.
      - changed
    * - ``tfb_channel/tfb_channel_slow.spef``
      - changed
+   * - ``tfb_channel/tfb_channel_spare_cells.csv``
+     - new in release 2.0
    * - ``tfb_channel/tfb_channel_typ.lib``
      - changed
    * - ``tfb_channel/tfb_channel_typ.spef``
@@ -572,55 +653,157 @@ and are left out.
    * - ``tfb_core/tfb_core.gds``
      - changed
    * - ``tfb_core/tfb_core.lef``
-     - unchanged
+     - changed
    * - ``tfb_core/tfb_core.v``
-     - unchanged
+     - changed
    * - ``tfb_core/tfb_core_fast.lib``
      - changed
    * - ``tfb_core/tfb_core_fast.spef``
-     - the date line only
+     - changed
    * - ``tfb_core/tfb_core_flat.gds``
      - changed
    * - ``tfb_core/tfb_core_slow.lib``
      - changed
    * - ``tfb_core/tfb_core_slow.spef``
-     - the date line only
+     - changed
+   * - ``tfb_core/tfb_core_spare_cells.csv``
+     - new in release 2.0
    * - ``tfb_core/tfb_core_typ.lib``
      - changed
    * - ``tfb_core/tfb_core_typ.spef``
-     - the date line only
+     - changed
 
 .. end release comparison from the manifests
 
+Spare cells
+-----------
 
-Checks
-------
+Each level holds spare modules for a later metal-only change. A module is
+placed on a regular grid over the level's standard-cell rows, and every
+standard cell of the level lies within 110 um of a module's centre, which
+the spare-cell check (``make check-spare-cells``) measures on each routed
+level. The partition holds 26 modules and the top 102, which cover its
+region, the corridors beside the partitions and the west strip. A module
+takes 288 um2 and holds these 20 cells:
 
-``make handoff`` reads every view back in a fresh session of the open
-timing tool or OpenROAD, and fails without a manifest if one cannot be read:
+.. list-table::
+   :header-rows: 1
 
-- every Liberty view, which must hold exactly the block's cell;
-- every LEF, read after the technology LEF, which must hold a block with a
-  shape on every pin and both supplies;
-- each netlist with its SPEF at every corner and the kit's libraries of that
-  corner, with no unresolved cell and no loaded net without parasitics;
-- the top linked with the partition's Liberty at each corner, with every pin
-  of ``u_chan0`` to ``u_chan3`` connected;
-- both netlists linked flat at the slow corner, with the partition's SPEF
-  under each instance;
-- each SDC on its level's netlist at the slow corner;
-- the pin names of each level's Liberty views, LEF and netlist, which must
-  agree, and the pin tables of these notes against the LEF.
+   * - Kind
+     - Cell
+     - In a module
+     - Partition
+     - Top
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - 52
+     - 204
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 52
+     - 204
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 52
+     - 204
+   * - ``and2``
+     - ``sg13g2_and2_1``
+     - 1
+     - 26
+     - 102
+   * - ``or2``
+     - ``sg13g2_or2_1``
+     - 1
+     - 26
+     - 102
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - 26
+     - 102
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 26
+     - 102
+   * - ``aoi21``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 26
+     - 102
+   * - ``oai21``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 26
+     - 102
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 1
+     - 26
+     - 102
+   * - ``sdff``
+     - ``sg13g2_sdfrbpq_1`` (scan flop, asynchronous reset)
+     - 2
+     - 52
+     - 204
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 1
+     - 26
+     - 102
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 4
+     - 104
+     - 408
 
-Each level's sign-off run (setup and hold at the slow and fast corners, DRC,
-LVS, antennas, power grid and IR drop) and the flat timing run across both
-levels are the checks of the design itself. The hand-off does not repeat
-them. These were not checked:
+A spare cell is named ``spare_m<module>_<kind>_<k>``, for example
+``spare_m014_nand2_1``. Every input is on a tie cell of its own module and
+every output is open. A module has one tie-high and four tie-low cells
+because the kit's Liberty fanout limit of 8 holds for tie cells too, and a
+module's gates and flops have 36 inputs. The flops have ``CLK``, ``D``,
+``SCD`` and ``SCE`` tied low and ``RESET_B`` tied high, so they are in no
+clock tree and on no scan chain. The gates and tie cells are
+``dont_touch``. The flops are not, because the clock tree builder stops at
+a ``dont_touch`` flop.
 
-- metal density, since no fill is drawn;
-- the merged flat GDS as a whole, since the top's DRC and LVS take the
-  partition as a black box that passed its own run;
-- the kit's extra DRC rules at the top in the whole run, which passed in a
-  drc run of their own on the release's layout;
-- timing with the hand-off's SDCs, which the read-back only loads;
-- the GDS files, which the hand-off copies and checksums but does not read.
+Using a spare cell
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change keeps every cell in its place and rewires spare cells
+into the logic:
+
+- The change moves each used spare's inputs from its tie cells onto the
+  logic and connects its output. The tie cells stay, with their other
+  loads.
+- The change's sign-off configuration keeps the layout in its ``[frozen]``
+  table, and the table's except list names every spare that the change
+  uses, by its instance name.
+- A spare flop that the change clocks is stitched into a scan chain of its
+  clock domain in the same change. The scan-shift and floorplan checks fail
+  on a clocked spare flop that is on no chain.
+- The spare-cell check fails on a used spare, since its inputs are no longer
+  on its tie cells and its output drives a load. The change must therefore
+  give the check the list of the spares that it uses.
+- A change of the partition is a change of all four instances, which are
+  one cell.
+
+Spare-cell list
+~~~~~~~~~~~~~~~
+
+The list below gives every spare cell of both levels with its placement
+point (the lower-left corner of the placed cell, in um) and orientation.
+The partition's cells are in the partition's own coordinates, which hold
+for each of its four instances in the orientation of that instance
+(``u_chan2`` and ``u_chan3`` are mirrored about the vertical axis), and the
+top's cells in the core's coordinates. The list is generated, by ``make
+handoff-spares``, from the lists that the spare-cell check writes for each
+level, and ``make handoff`` fails while it differs from the handed-off
+lists.
+
+.. csv-table:: Spare cells of release 2.0
+   :file: spare_cells.csv
+   :header-rows: 1

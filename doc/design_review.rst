@@ -227,9 +227,10 @@ and the hand-off before the patch was written.
        layout work. It came to 2,447 um2 in the best of three formulations,
        so the layout gives 32 start cells with over 1.5 ns of setup slack
        the next smaller size in place, and the routed partition is at
-       52.49%. The patch area stays in the pending list.
-     - ``make eco-patch-area`` (fails, 2,447 um2), ``make check-utilization``
-       on the ECO layout (52.49%)
+       52.49%. The patch area stays in release 1.1's pending list.
+     - release 1.1's ``make eco-patch-area`` (fails, 2,447 um2) and ``make
+       check-utilization`` on the ECO layout (52.49%), run in the worktree
+       of release 1.1's commit
    * - E3
      - The top's ``[frozen]`` table keeps its base layers, so a top that
        needs a new cell cannot pass.
@@ -238,7 +239,8 @@ and the hand-off before the patch was written.
        one were needed, keeps ports, pins, outline and placement and lists
        its added cells.
      - flat hold after the ECO, +0.061 ns against release 1.0's +0.044 ns
-       (``make checks-1.1``), and the top's frozen check with no change
+       (release 1.1's ``make checks-1.1``, run in its worktree), and the
+       top's frozen check with no change
    * - E4
      - The integrator must replace more than the partition's GDS and
        Liberty: its netlist, its SPEF at every corner and the merged flat
@@ -247,4 +249,79 @@ and the hand-off before the patch was written.
      - The integration notes list every hand-off file whose checksum
        differs between the two releases' manifests, from the manifests
        themselves.
-     - ``make handoff`` of both releases, with its comparison check
+     - release 1.1's ``make handoff-1.0 handoff-1.1``, run in its
+       worktree, and the comparison of both manifests in release 1.1's run
+       record
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0 (the kick limit in the source, spare cells at both
+levels, releases 1.0 and 1.1 built beside it) was read against the
+requirements, the plan, release 1.1's run record and the project's make
+rules and checks before the spare cells were placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Spare scan flops sit on no chain, and the scan-shift and floorplan
+       checks counted every scan flop of a level. Each partition would show
+       its spare flops outside the chains, so ``make checks`` and CI fail,
+       and plain flops as spares would fail the floorplan check's plain-flop
+       item.
+     - medium
+     - Both checks leave out ``spare_`` flops whose clock pin is tied and
+       fail on a clocked ``spare_`` flop on no chain. A metal-only change
+       that clocks a spare flop stitches it into a chain in the same change.
+     - ``make check-scan-shift`` passes on release 2.0 (top chains 589, 589,
+       589 and 89 with 204 tied spare flops left out, partition 408, 409,
+       408 and 409 with 52), and so does the floorplan check (1,634 scan
+       flops, 52 spare flops left out). ``check-scan-shift-spare-bad`` and
+       ``check-floorplan-spare-bad`` clock ``spare_m000_sdff_0`` from
+       ``clk_core`` and fail as expected (1,635 flops against chains of
+       1,634, and ``spare flop spare_m000_sdff_0 is clocked but on no
+       chain``)
+   * - S2
+     - With the kick limit in ``rtl/``, release 1.1's build applies its
+       patches to code that already holds them and fails. Release 1.0
+       rebuilt with release 2.0's flow settings loses its hand-off
+       checksum, release 1.1's configurations would take release 2.0's
+       databases from the shared build folders, and the record rows and
+       integration notes can hold one release each.
+     - high
+     - Releases 1.0 and 1.1 are built in a worktree of e8e2631 with a build
+       folder of its own, by that commit's ``make signoff`` and ``make
+       handoff``, which the main ``make signoff`` calls. Release 2.0 owns
+       the level names, build folders, record rows and ``eco/``.
+     - ``make signoff-1x`` checks release 1.0's partition GDS checksum
+       (450f0867...5448c6), release 1.1's ECO GDS checksum (1e390c3d...),
+       its frozen counts (214 placement and 674 netlist changes) and the
+       four sign-off verdicts. The check passed on the build folder of
+       release 1.1's clean-clone run, and ``check-release-1x-bad`` fails on
+       an altered GDS with 3 differences. ``make signoff`` on a clean clone
+       and the time of the CI run are to be run.
+   * - S3
+     - Ten to fourteen spare modules at the top's centre leave the corridors
+       beside the partitions and the west strip, about 2.2 mm on each side,
+       with no spare within 1 mm, so a metal-only fix on a corridor path
+       (the configuration bus of ``u_chan0``, the register-port wires) has
+       nothing to use.
+     - medium
+     - The top's modules cover every block of rows at the partition's reach,
+       the corridors and the west strip included: 102 modules where the plan
+       had about 50.
+     - ``make check-spare-cells`` passed with 26 modules in the partition
+       (largest distance 104.4 um) and 102 at the top (100.8 um) against
+       110 um, and ``check-spare-cells-bad`` (``spare_m002`` taken out, a
+       spare output wired to a spare input) fails at 178.6 um and on both
+       wires (Project checks, section Spare cells). Our rerun on the
+       partition routed with 0.05 ns more hold margin at the SRAM clock
+       pins fails at 111.1 um (``u_phasor.u_even.u_macro_2939``, nearest
+       ``spare_m001``), which is open.

@@ -26,14 +26,16 @@ $(RELEASE_1X)/tree.done:
 	touch $@
 
 # Whole sign-off of both releases, their checks and their hand-off, then the
-# figures that release 2.0 must not disturb.
+# figures that release 2.0 must not disturb. That commit's own 'make handoff'
+# ends on a comparison table that its integration notes gained only in a
+# later commit, so the two releases' hand-off rules are called alone.
 signoff-1x: release-1x-tree
 	$(RELEASE_1X_MAKE) signoff
-	$(RELEASE_1X_MAKE) handoff
+	$(RELEASE_1X_MAKE) handoff-1.0 handoff-1.1
 	$(MAKE) --no-print-directory check-release-1x
 
 handoff-1x: release-1x-tree
-	$(RELEASE_1X_MAKE) handoff
+	$(RELEASE_1X_MAKE) handoff-1.0 handoff-1.1
 
 check-release-1x:
 	python3 scripts/release_1x_check.py $(RELEASE_1X_TREE)

@@ -18,11 +18,43 @@ set core [$block getCoreArea]
 
 set spare_rows [file join $::env(RESULTS_DIR) spare_rows.txt]
 set spare_anchors [file join $::env(RESULTS_DIR) spare_modules.txt]
+# Rows less the placement blockages over them, so that no module is locked
+# inside an SRAM's halo.
+set row_pieces {}
 set handle [open $spare_rows w]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  puts $handle [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] \
-    [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set cut [$blockage getBBox]
+    if {[$cut yMin] >= [$box yMax] || [$cut yMax] <= [$box yMin]} {
+      continue
+    }
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece x0 x1
+      if {[$cut xMin] > $x0} {
+        lappend kept [list $x0 [expr {min($x1, [$cut xMin])}]]
+      }
+      if {[$cut xMax] < $x1} {
+        lappend kept [list [expr {max($x0, [$cut xMax])}] $x1]
+      }
+    }
+    set pieces {}
+    foreach piece $kept {
+      if {[lindex $piece 1] > [lindex $piece 0]} {
+        lappend pieces $piece
+      }
+    }
+  }
+  foreach piece $pieces {
+    dict lappend row_pieces [$box yMin] $piece
+    puts $handle [format "%.3f %.3f %.3f %.3f" [expr {[lindex $piece 0] / double($dbu)}] \
+      [expr {[$box yMin] / double($dbu)}] [expr {[lindex $piece 1] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
 }
 close $handle
 exec python3 [file join $::env(PROJECT_DIR) flow spare_grid.py] $spare_rows \
@@ -49,9 +81,15 @@ proc spare_pin_high {kind pin} {
 
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
 set module_width [expr {round(40.0 * $dbu)}]
 set module 0
 set cells 0
+set locked 0
+set taken {}
 set handle [open $spare_anchors r]
 foreach line [split [read $handle] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} {
@@ -60,7 +98,7 @@ foreach line [split [read $handle] "\n"] {
     }
     continue
   }
-  lassign $line anchor_x anchor_y
+  lassign $line anchor_x anchor_y block_x0 block_x1 block_y0 block_y1
   set prefix [format "spare_m%03d" $module]
   incr module
 
@@ -99,28 +137,76 @@ foreach line [split [read $handle] "\n"] {
     }
   }
 
-  # The module's cells in rows of about 40 um, centred on its anchor.
-  set x0 [expr {round($anchor_x * $dbu - $module_width / 2)}]
-  set y0 [expr {round($anchor_y * $dbu) - $row_height}]
-  set x $x0
-  set y $y0
+  # LAYOUT
+  # The module's cells go in rows of up to 40 um inside its block of rows,
+  # centred on the anchor, and are locked there, so that detailed placement
+  # legalizes the logic around them. A module that would overlap another is
+  # left to the legalizer.
+  set left [expr {round($block_x0 * $dbu)}]
+  set left [expr {[$core xMin] + (($left - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+  set right [expr {round($block_x1 * $dbu)}]
+  set right [expr {[$core xMin] + (($right - [$core xMin]) / $site_width) * $site_width}]
+  set bottom [expr {round($block_y0 * $dbu)}]
+  set top [expr {round($block_y1 * $dbu)}]
+  set width [expr {min($module_width, (($right - $left) / $site_width) * $site_width)}]
+  set spots {}
+  set x 0
+  set y 0
   foreach inst $members {
-    set width [[$inst getMaster] getWidth]
-    if {$x > $x0 && $x + $width > $x0 + $module_width} {
-      set x $x0
+    set cell_width [[$inst getMaster] getWidth]
+    if {$x > 0 && $x + $cell_width > $width} {
+      set x 0
       incr y $row_height
     }
-    set place_x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
-    set place_x [expr {[$core xMin] + (($place_x - [$core xMin]) / $site_width) * $site_width}]
-    set place_y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
-    set place_y [expr {[$core yMin] + (($place_y - [$core yMin]) / $row_height) * $row_height}]
-    $inst setLocation $place_x $place_y
-    $inst setPlacementStatus PLACED
+    lappend spots [list $x $y]
+    incr x $cell_width
+  }
+  set height [expr {$y + $row_height}]
+  set origin_x [expr {round($anchor_x * $dbu) - $width / 2}]
+  set origin_x [expr {min(max($origin_x, $left), $right - $width)}]
+  set origin_x [expr {$left + (($origin_x - $left) / $site_width) * $site_width}]
+  set origin_y [expr {round($anchor_y * $dbu) - $height / 2}]
+  set origin_y [expr {min(max($origin_y, $bottom), $top - $height)}]
+  set origin_y [expr {$bottom + (($origin_y - $bottom) / $row_height) * $row_height}]
+  set box [list $origin_x $origin_y [expr {$origin_x + $width}] [expr {$origin_y + $height}]]
+  set status LOCKED
+  foreach other $taken {
+    if {[lindex $box 0] < [lindex $other 2] && [lindex $other 0] < [lindex $box 2] &&
+        [lindex $box 1] < [lindex $other 3] && [lindex $other 1] < [lindex $box 3]} {
+      set status PLACED
+    }
+  }
+  if {$height > $top - $bottom} {
+    set status PLACED
+  }
+  foreach inst $members spot $spots {
+    set x [expr {$origin_x + [lindex $spot 0]}]
+    set y [expr {$origin_y + [lindex $spot 1]}]
+    set inside 0
+    if {[dict exists $row_pieces $y]} {
+      foreach piece [dict get $row_pieces $y] {
+        if {[lindex $piece 0] <= $x && $x + [[$inst getMaster] getWidth] <= [lindex $piece 1]} {
+          set inside 1
+        }
+      }
+    }
+    if {!$inside} {
+      set status PLACED
+    }
+  }
+  lappend taken $box
+  foreach inst $members spot $spots {
+    set y [expr {$origin_y + [lindex $spot 1]}]
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation [expr {$origin_x + [lindex $spot 0]}] $y
+    $inst setPlacementStatus $status
     if {![string match *_sdff_* [$inst getName]]} {
       $inst setDoNotTouch 1
     }
-    incr x $width
     incr cells
+  }
+  if {$status eq "LOCKED"} {
+    incr locked
   }
   foreach net [concat [list $high] $low_nets] {
     $net setDoNotTouch 1
@@ -128,4 +214,4 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 global_connect
-utl::info FLW 951 "Spare cells: $module modules, $cells cells"
+utl::info FLW 951 "Spare cells: $module modules, $cells cells, $locked modules locked in place"

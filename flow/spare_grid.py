@@ -2,7 +2,7 @@
 """Places spare modules on a regular grid over a level's standard-cell rows.
 
 Reads the rows (one 'x0 y0 x1 y1' line each, in um) and writes one module
-anchor 'x y' a line. The rows are cut at every row end into blocks of equal
+a line: its anchor 'x y' and the block of rows that holds it 'x0 x1 y0 y1'. The rows are cut at every row end into blocks of equal
 rows, one above the other. A block of W by H um gets a grid of nx by ny
 modules at the centres of equal cells, with ny = ceil(H / PITCH) and nx the
 least count for which no point of a cell lies over REACH um from its centre
@@ -22,6 +22,7 @@ import sys
 
 SAMPLE = 5.0  # um between the row points that are measured
 ROW_SLACK = 4.0  # um
+NARROWEST = 16.8  # um, the width of the scan flop, the widest spare cell
 
 
 def read_rows(path):
@@ -113,7 +114,10 @@ def main():
     right = max(row[2] for row in rows)
     top = max(row[3] for row in rows)
     modules = []
-    for x0, x1, y0, y1 in sorted(blocks(rows), key=lambda block: (block[1] - block[0]) * (block[3] - block[2])):
+    found = sorted(blocks(rows), key=lambda block: (block[1] - block[0]) * (block[3] - block[2]))
+    found = [block for block in found if block[1] - block[0] >= NARROWEST - 1e-6]
+    wide = [point for point in points if any(b[0] <= point[0] <= b[1] and b[2] <= point[1] <= b[3] for b in found)]
+    for x0, x1, y0, y1 in found:
         nx, ny = grid_counts(x1 - x0, y1 - y0, pitch, reach)
         for j in range(ny):
             for i in range(nx):
@@ -125,7 +129,9 @@ def main():
         worst = max(range(len(points)), key=nearest.__getitem__)
         if nearest[worst] <= reach:
             break
-        added = points[worst]
+        added = min(wide, key=lambda p: math.hypot(p[0] - points[worst][0], p[1] - points[worst][1]))
+        if added in modules:
+            break
         modules.append(added)
         nearest = [min(d, math.hypot(x - added[0], y - added[1])) for d, (x, y) in zip(nearest, points)]
 
@@ -141,7 +147,9 @@ def main():
 
     with open(sys.argv[4], "w") as handle:
         for x, y in modules:
-            handle.write("%.3f %.3f\n" % (x, y))
+            block = max(found, key=lambda b: (b[0] - 1e-3 <= x <= b[1] + 1e-3 and b[2] - 1e-3 <= y <= b[3] + 1e-3,
+                                              (b[1] - b[0]) * (b[3] - b[2])))
+            handle.write("%.3f %.3f %.3f %.3f %.3f %.3f\n" % ((x, y) + block))
         handle.write("# %d modules: %d on the grid, %d added, %d dropped; largest distance %.1f um "
                      "over %d row points (core rows %.1f to %.1f by %.1f to %.1f)\n"
                      % (len(modules), grid, len(modules) + dropped - grid, dropped, max(nearest),

@@ -195,7 +195,7 @@ CHANNEL_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-channel-picture: runs/tfb_channel.png
+channel-picture: runs/tfb_channel.png runs/tfb_channel_spares.png
 
 runs/tfb_channel.png: $(CHANNEL_FINAL)/tfb_channel.png
 	cp $< $@
@@ -204,6 +204,16 @@ $(CHANNEL_FINAL)/tfb_channel.png: $(CHANNEL_FINAL)/tfb_channel.gds flow/tfb_chan
 	PICTURE_LEFS="$(CHANNEL_PICTURE_LEFS)" PICTURE_DEF=$(CHANNEL_FINAL)/tfb_channel.def PICTURE_PNG=$(abspath $@) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/tfb_channel/picture.tcl > $(CHANNEL_FINAL)/picture.log 2>&1 \
 	  || { tail -20 $(CHANNEL_FINAL)/picture.log; exit 1; }
+
+# The routed partition with its spare modules in red
+comma := ,
+SPARE_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+spare_picture = klayout -b -r flow/spare_picture.py -rd gds=$(1) -rd def_file=$(2) -rd lefs=$(SPARE_PICTURE_LEFS) \
+  -rd output=$(3) -rd width=$(4) -rd margin=$(5) -rd layers=$(6)
+
+runs/tfb_channel_spares.png: $(CHANNEL_FINAL)/tfb_channel.gds flow/spare_picture.py
+	$(call spare_picture,$<,$(CHANNEL_FINAL)/tfb_channel.def,$@,1000,3,Activ.drawing) > $(CHANNEL_FINAL)/spare_picture.log 2>&1 \
+	  || { tail -20 $(CHANNEL_FINAL)/spare_picture.log; exit 1; }
 
 # CHANNEL SIGN-OFF
 # The whole run takes tens of minutes. channel-timing runs the slack and

@@ -171,7 +171,12 @@ $(TOP)/floorplan.png: $(TOP)/place/tfb_core.def flow/tfb_core/picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/tfb_core/picture.tcl > $(TOP)/picture.log 2>&1
 
 # The routed strip from the flat GDS, for the run records and the README.
-top-pictures: runs/tfb_core.png runs/tfb_core_small.png
+top-pictures: runs/tfb_core.png runs/tfb_core_small.png runs/tfb_core_spares.png
+
+# The strip with the top's own spare modules in red
+runs/tfb_core_spares.png: $(TOP)/final/tfb_core_flat.gds flow/spare_picture.py
+	$(call spare_picture,$<,$(TOP)/final/tfb_core.def,$@,3000,8,Activ.drawing$(comma)TopMetal2.drawing) \
+	  > $(TOP)/spare_picture.log 2>&1 || { tail -20 $(TOP)/spare_picture.log; exit 1; }
 
 runs/tfb_core.png: $(TOP)/final/tfb_core_flat.gds flow/tfb_core/strip_picture.py
 	klayout -b -r flow/tfb_core/strip_picture.py -rd gds=$< -rd output=$@ -rd width=3000 \

@@ -77,6 +77,11 @@ export TOP_CONSTRAINTS = $(TFB_ROOT)/constraints/tfb_core.sdc
 # extraction, so hold is repaired with 0.2 ns in hand.
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.2
+# Electrical repair keeps 10% under the limits, as in the partition: the
+# configuration SRAMs' address pins, driven by an o21ai_1 over 14 um of
+# wire, read 0.605 and 0.629 ns of slew at sign-off against 0.595 ns.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(TFB_FLOW)/before_global_route.tcl

@@ -1,4 +1,4 @@
-.PHONY: top-floorplan top-place top-congestion top-picture top-early top-cts top-route top-gds \
+.PHONY: top-floorplan top-place top-congestion top-picture top-early top-cts top-route top-gds top-extra-drc \
   top-views flat-gds top-pictures top-signoff
 
 STAMPS ?= build/stamps
@@ -207,3 +207,14 @@ $(STAMPS)/top-signoff.sha: FORCE $(TOP)/final/tfb_core.gds
 
 $(TOP)/signoff.verdict: $(STAMPS)/top-signoff.sha
 	signoff run signoff/tfb_core.toml -j 4 $(SIGNOFF_MODE) > $(TOP)/signoff.log 2>&1; tail -1 $(TOP)/signoff.log > $@
+
+# EXTRA DRC RULES
+# The whole runs leave the kit's extra rules out at the top (see the
+# sign-off configuration). This drc run alone turns them on in a copy of the
+# configuration and takes one core, which runs the rules as one deck.
+top-extra-drc: $(TOP)/signoff.verdict
+	@mkdir -p build/signoff_top_extra
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/tfb_core.toml > build/signoff_top_extra/tfb_core.toml
+	grep -q '^extra_rules = true' build/signoff_top_extra/tfb_core.toml
+	signoff run build/signoff_top_extra/tfb_core.toml --only drc -j 1 --out build/signoff_top_extra/run \
+	  > build/signoff_top_extra/drc.log 2>&1; status=$$?; tail -4 build/signoff_top_extra/drc.log; exit $$status

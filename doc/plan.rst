@@ -285,18 +285,20 @@ logic and the spare modules over it and the corridors raise only its own
 utilization, which has no target.
 
 Spare modules. One module of 20 cells and 288 um2 stands on a grid over
-every block of rows (a run of equal rows between macros), with one side of
-the grid at 150 um and the other stretched until a point of the block is
-100 um from its module, so that no standard cell is over 110 um from one
-after legalization. A long, low block therefore gets a pitch of up to
-200 um along it. The partition gets 26 modules (7,485 um2, 2.8% of its
-cells). The top's corridors alone, two rows of blocks 5.3 mm long and 30
-to 49 um high, need about 55 modules at that reach, and with the west
-strip and the top region the top gets 102 (29,370 um2), against the plan's
-estimate of about 50, which a 150 um pitch over 110 um of reach cannot
-give. The tie cells take one tie-high and four tie-low cells a module in
-place of one each, because the 36 inputs of a module would break
-Liberty's fanout limit of 8 on two tie cells.
+every block of rows (a run of equal rows between macros and their halos),
+with one side of the grid at 150 um and the other stretched until a point
+of the block is 100 um from its module, so that no standard cell is over
+110 um from one. A long, low block therefore gets a pitch of up to 200 um
+along it. Each module is locked in place in its block before detailed
+placement, so that legalization moves the logic and not the module. The
+partition gets 26 modules (7,485 um2, 2.8% of its cells). The top's
+corridors alone, two rows of blocks 5.3 mm long and 30 to 49 um high, need
+about 55 modules at that reach, and with the west strip and the top region
+the top gets 97 (27,930 um2), against the plan's estimate of about 50,
+which a 150 um pitch over 110 um of reach cannot give. The tie cells take
+one tie-high and four tie-low cells a module in place of one each, because
+the 36 inputs of a module would break Liberty's fanout limit of 8 on two
+tie cells.
 
 Sign-off size ceiling. The sign-off configuration's ``cells`` setting
 (33,000 for the partition, 24,000 for the top) is the ceiling that the size

@@ -292,7 +292,7 @@ module tfb_channel_tb;
   longint       edge_high;
   limit_flag    flag;
   longint       flag_delay;       // ERROR bit 3 reads as 1 this many cycles after the ADC cycle
-  int           kick_limit_fault; // deliberate fault: 1 limits at L + 1, 3 and 4 set the flag a cycle early or late
+  int           kick_limit_fault; // deliberate fault: 1 limits at L + 1, 3 and 4 set the flag a cycle early or late, 5 lets a clear win
   longint       limited_kicks [2];
   longint       last_limited;
   int           exact_reads [2];  // one-cycle reads of ERROR in the cycle before the set and in its cycle
@@ -691,6 +691,7 @@ module tfb_channel_tb;
     void'($value$plusargs("kick_limit_fault=%d", kick_limit_fault));
     flag_delay = kick_limit_fault == 3 ? 9 : kick_limit_fault == 4 ? 11 : 10;
     flag = new();
+    flag.clear_wins = kick_limit_fault == 5;
     limit_value  = 16'h8000;
     edge_low     = 2;
     edge_high    = longint'(1) << 40;

@@ -179,10 +179,12 @@ package tfb_model_pkg;
     int          base;
     longint      races_kept;
     longint      races_cleared;
+    bit          clear_wins;   // deliberate fault: a clear beats a set of its own cycle
 
     function new();
       races_kept = 0;
       races_cleared = 0;
+      clear_wins = 0;
       reset();
     endfunction
 
@@ -197,7 +199,7 @@ package tfb_model_pkg;
       one = '{kind: kind, at: at, upto: kind == FLAG_CLEAR ? upto : at, value: value};
       // A clear goes ahead of a set of its own cycle, which then wins.
       place = events.size();
-      while (place > 0 && (events[place - 1].at > at || (kind == FLAG_CLEAR && events[place - 1].at == at))) place--;
+      while (place > 0 && (events[place - 1].at > at || (kind == FLAG_CLEAR && !clear_wins && events[place - 1].at == at))) place--;
       events.insert(place, one);
       fold(at - 4000);
     endfunction
@@ -248,7 +250,7 @@ package tfb_model_pkg;
             while (j < events.size() && events[j].at <= events[i].upto && events[j].kind != FLAG_CLEAR) begin
               if (events[j].at <= t && events[j].kind != FLAG_SEEN) begin
                 any_set = 1;
-                if (events[j].at == events[i].upto && events[j].kind == FLAG_SET) last_set = 1;
+                if (events[j].at == events[i].upto && events[j].kind == FLAG_SET && !clear_wins) last_set = 1;
               end
               j++;
             end
@@ -429,7 +431,7 @@ package tfb_model_pkg;
     longint passed_at_extreme [2];    // left at -32768 and +32767 by a limit that does not bind
     longint limited_excited;
     longint limited_under [longint];  // limited kicks by the limit that acted on them
-    int     limit_fault;              // deliberate fault: 1 limits at L + 1, 2 shows the flag in bit 2, 3 and 4 set it a cycle early or late
+    int     limit_fault;              // deliberate fault: 1 limits at L + 1, 2 shows the flag in bit 2, 3 and 4 set it a cycle early or late, 5 lets a clear win
     longint flag_delay;
     longint last_limited_at [4];
     longint last_valid_at [4];
@@ -480,6 +482,7 @@ package tfb_model_pkg;
       limit_fault = fault;
       if (fault == 3) flag_delay = FLAG_DELAY - 1;
       if (fault == 4) flag_delay = FLAG_DELAY + 1;
+      for (int k = 0; k < 4; k++) limited_flag[k].clear_wins = fault == 5;
     endfunction
 
     // RESET

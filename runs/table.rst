@@ -289,3 +289,93 @@ figure was not measured at that stage.
      - -
      - 0 router, 0 deck (top: extra rules not run)
      - 259,454 / 241,348
+   * - release 2.0 partition, spares at release 1.0's outline
+     - 2ed9568
+     - tfb_channel
+     - flow to GDS (28 s), 24 spare modules; utilization 53.7%, over the window
+     - +0.216 (flow)
+     - 0
+     - +0.031 (fast, flow)
+     - 0
+     - 0 router
+     - 265,510
+   * - release 2.0 partition, core 15.84 um wider
+     - 2ed9568
+     - tfb_channel
+     - flow to GDS, 26 spare modules, utilization 52.1%; slack and electrical alone at sign-off
+     - +0.589
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0 router
+     - 266,009
+   * - release 2.0 top, first layout with spares
+     - 5724b05
+     - tfb_core
+     - flow to GDS, 102 spare modules; slack, electrical, structure and equivalence alone at sign-off, then the layout checks alone
+     - +0.253
+     - 0
+     - +0.103 (fast)
+     - 0
+     - 0 router
+     - 274,288
+   * - release 2.0 flat timing, first layouts
+     - 5724b05
+     - both
+     - make check-flat-timing on the runs above; hold +0.019 ns at the phasor SRAM's A_DIN[0] in u_chan0
+     - +0.228
+     - 0
+     - +0.019 (fast)
+     - -
+     - -
+     - -
+   * - release 2.0 top, after the partition's SRAM hold margin
+     - 3a02ffa
+     - tfb_core
+     - electrical failed: slew 0.629 and 0.605 ns at the configuration SRAMs' A_ADDR[6], limit 0.595 ns
+     - +0.227
+     - 0
+     - +0.100 (fast)
+     - 0
+     - -
+     - -
+   * - release 2.0 partition, spare modules legalized freely
+     - 3a02ffa
+     - tfb_channel
+     - spare-cell check failed: a cell 111.1 um from its nearest module, modules moved up to 77 um by legalization
+     - +0.489
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0 router
+     - 266,408
+   * - release 2.0 partition, spare modules locked
+     - 59d7c43
+     - tfb_channel
+     - flow to GDS; every layout and timing check alone at sign-off passed, spare distance 98.9 um, utilization 52.2%
+     - +0.460
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 266,838
+   * - release 2.0 top, spares locked, repair 10% under the limits
+     - c1d7266
+     - tfb_core
+     - flow to GDS, 97 spare modules; slack, electrical, clocks and placement alone at sign-off passed
+     - +0.201
+     - 0
+     - +0.105 (fast)
+     - 0
+     - -
+     - 272,688
+   * - release 2.0 flat timing, locked spares
+     - c1d7266
+     - both
+     - make check-flat-timing and check-clock-skew passed; least budget margin 0.120 ns, skew 135 ps (slow) and 57 ps (fast)
+     - +0.176
+     - 0
+     - +0.045 (fast)
+     - -
+     - -
+     - -

@@ -77,6 +77,7 @@ module tfb_channel_tb;
   logic        reg_ack;
   logic [15:0] reg_rdata;
   logic        chan_ready;
+  logic        test_mode;
   logic [3:0]  scan_out;
 
   tfb_channel dut (
@@ -112,7 +113,7 @@ module tfb_channel_tb;
     .chan_ready  (chan_ready),
     .chan_id     (CHANNEL),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (4'd0),
     .scan_out    (scan_out)
   );
@@ -720,6 +721,7 @@ module tfb_channel_tb;
       average_q[s] = 32'd0;
     end
     rst_core_n = 1'b1;
+    test_mode  = 1'b0;
     drive_adc(1'b0, 1'b0, 1'b0, 14'd0);
     osc_load  = 1'b0;
     osc_freq  = 24'd0;
@@ -866,6 +868,33 @@ module tfb_channel_tb;
     if (limited_kicks[0] == 0 || limited_kicks[1] == 0) fail("bench stimulus: kicks were not limited on both signs");
     if (exact_reads[0] == 0 || exact_reads[1] == 0) fail("bench stimulus: no one-cycle read of ERROR fell just before the set and in its cycle");
     if (timed_clears[0] == 0 || timed_clears[1] == 0) fail("bench stimulus: no clear of bit 3 was placed in the cycle of the set and in the one after it");
+
+    // TEST MODE RESET
+    // In test_mode the core reset bypasses the synchronizer. test_mode is
+    // held until the reset has been released for four cycles, so that only
+    // the bypass can reset the registers.
+    write_register(REG_TURN_LENGTH, 16'd100);
+    write_limit(16'h1234);
+    check_register(REG_KICK_LIMIT, 16'hFFFF, 16'h1234);
+    test_mode = 1'b1;
+    repeat (2) @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (4) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (4) @(negedge clk_core);
+    test_mode = 1'b0;
+    limit_value = 16'h8000;
+    limit_writes.delete();
+    flag.reset();
+    waited = 0;
+    while (chan_ready !== 1'b1 && waited < 1000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (chan_ready !== 1'b1) fail("chan_ready never rose after the reset in test_mode");
+    check_register(REG_TURN_LENGTH, 16'hFFFF, 16'd1024);
+    check_register(REG_KICK_LIMIT, 16'hFFFF, 16'h8000);
+    check_error(3'b000);
 
     // END OF RUN
     repeat (20) @(negedge clk_core);

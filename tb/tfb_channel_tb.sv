@@ -732,13 +732,20 @@ module tfb_channel_tb;
     reg_wdata = 16'd0;
 
     // RESET AND CLEAR
+    // A frequency word offered until the second edge after the release, while
+    // the synchronizer still holds the channel in reset, must not be loaded.
     repeat (2) @(negedge clk_core);
     rst_core_n = 1'b0;
+    osc_load = 1'b1;
+    osc_freq = 24'h5A5A5A;
     repeat (2) @(negedge clk_core);
     checking = 1'b1;
     repeat (6) @(negedge clk_core);
     rst_core_n = 1'b1;
-    waited = 0;
+    repeat (2) @(negedge clk_core);
+    osc_load = 1'b0;
+    osc_freq = 24'($urandom);
+    waited = 2;
     while (chan_ready !== 1'b1 && waited < 1000) begin
       @(negedge clk_core);
       idle_adc();
@@ -753,6 +760,8 @@ module tfb_channel_tb;
     check_register(REG_TURN_LENGTH, 16'hFFFF, 16'd1024);
     check_register(REG_PH_SHIFT, 16'hFFFF, 16'(SHIFT));
     check_register(REG_EXC_AMP, 16'hFFFF, 16'd0);
+    check_register(REG_FREQ_LO, 16'hFFFF, 16'd0);
+    check_register(REG_FREQ_HI, 16'hFFFF, 16'd0);
     check_register(REG_KICK_LIMIT, 16'hFFFF, 16'h8000);
     check_register(8'h05, 16'hFFFF, 16'd0);
     check_register(8'h07, 16'hFFFF, 16'd0);

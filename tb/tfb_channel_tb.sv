@@ -683,6 +683,7 @@ module tfb_channel_tb;
   int          waited;
   int          seed;
   longint      c;
+  logic [7:0]  unmapped [4] = '{8'h25, 8'h28, 8'h30, 8'h34};
 
   initial begin
     seed = 1;
@@ -802,6 +803,12 @@ module tfb_channel_tb;
     end
     phasor_word = {average_q[41], average_i[41]};
     for (int index = 0; index < 4; index++) check_memory(16'h8000 | 16'd41, phasor_word, index);
+
+    // unmapped addresses beside MEM_DATA read 0 while the indirect read is busy
+    foreach (unmapped[i]) begin
+      write_register(REG_MEM_ADDR, 16'd3);
+      check_register(unmapped[i], 16'hFFFF, 16'd0);
+    end
 
     // LIMITED RUN
     // One tap and a small excitation, so that only the probe slots reach the

@@ -254,15 +254,16 @@ height stays at 1043.28 um (276 rows), which holds the SRAM column and the
 two logic bands, and the width follows from the routed cell area at 52%.
 Release 1.0's partition had 257,106 um2 of cells on a core 1049.28 um wide
 (52.0%). Release 2.0 adds the kick limit and 26 spare modules of 288 um2
-each (7,485 um2), so the routed cells came to 266,009 um2, and 52% of that
-needs about 16,400 um2 more free core, 15.7 um of width at this height. The
-core is 33 sites (15.84 um) wider, 1065.12 um, and the routed partition is
-at 52.1% (flow run of the release 2.0 partition). The routed area moves a
-little with the outline, because a tighter core needs more repair, and a
-routed figure meets the 52% target when it rounds to 52 (51.5% to 52.5%),
-which the utilization check holds. With the ring's margins the die is
-1074.72 x 1050.84 um, 1,129,371 um2, under the goal of 1,140,000 um2. The
-east edge moves out, so the pins keep their order and edges.
+each (7,485 um2), about 8,900 um2 with the limit's logic and repair, and
+52% of that needs about 17,100 um2 more free core, 16.4 um of width at
+this height. The core is 33 sites (15.84 um) wider, 1065.12 um, and the
+routed partition has 266,838 um2 of cells, 52.2% (partition sign-off of
+release 2.0). The routed area moves a little with the outline, because a
+tighter core needs more repair, and a routed figure meets the 52% target
+when it rounds to 52 (51.5% to 52.5%), which the utilization check
+holds. With the ring's margins the die is 1074.72 x 1050.84 um,
+1,129,359 um2, under the goal of 1,140,000 um2. The east edge moves out,
+so the pins keep their order and edges.
 
 Release 1.0's outline was set the same way. Over widths of 1046 to
 1058 um its routed area was 255,400 to 258,000 um2, and at 1049.28 um
@@ -279,7 +280,7 @@ Strip. The core is the west strip (19.2 um), four partitions, four
 channels of 28.8 um and the top region (950.4 um) long, and the partition's
 height plus the two corridors (49.14 and 34.02 um) high. In release 2.0
 that is 5383.68 by 1134.0 um, and with the ring the die is 5464.32 by
-1217.16 um, 6,650,933 um2, under the goal of 6,720,000 um2 (release 1.0:
+1217.16 um, 6,650,952 um2, under the goal of 6,720,000 um2 (release 1.0:
 5320.32 um long, 6,573,700 um2). The top region keeps its width, so its
 logic and the spare modules over it and the corridors raise only its own
 utilization, which has no target.

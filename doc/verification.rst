@@ -22,15 +22,17 @@ The model is stepped once per ``clk_core`` cycle with exactly the values on
 the ADC ports. It holds the lock state, slot and turns-since-lock count of
 every channel, both channel memories, the oscillator and its CORDIC, the
 configuration memories, the witness sums, the tracker engine with its hold
-rules, the tune log and every register. Register writes reach the model when
-their transfer completes.
+rules, the tune log and every register, with each channel's kick limit and
+``ERROR`` bit 3. Register writes reach the model when their transfer
+completes.
 
 We check the following:
 
 - Every cycle of every DAC port, including the two hold cycles of each kick
   and the zeros of unlocked channels. ``dac_phase`` is matched to the bunch
   that caused it, so the latency of every kick is measured, and it must be
-  exactly 10 cycles.
+  exactly 10 cycles. Each kick is limited by the ``KICK_LIMIT`` value that
+  its bunch meets.
 - Every AHB transfer. Illegal size or alignment must end with the two-cycle
   ERROR. Fabric registers must answer with no wait state. Core-domain
   addresses must give OKAY while core ready is high and ERROR while it is low.
@@ -40,7 +42,8 @@ We check the following:
   ``ERROR``, ``FREQ_LO``, ``FREQ_HI``, ``PHASE``). A read is accepted when it
   equals a value that the model held while the read was open, widened by 200
   cycles for the engine (the specification allows 160) and 40 cycles for the
-  channel's input stage.
+  channel's input stage. ``ERROR`` bit 3 is judged as described in Kick
+  limit.
 - Memory rows through ``MEM_ADDR`` and ``MEM_DATA``, configuration words and
   tune log rows.
 - The AHB-Lite rules on the slave's side: ``ahb_hreadyout`` high when no
@@ -75,9 +78,11 @@ outcome:
   give the word and integrator of the old target or of the new one. The
   specification gives ``E`` from one value of ``TRK_TARGET[k]`` and does not
   say which, so the bench accepts both and follows the one it reads;
-- in the live_writes run, a bunch that a coefficient, ``EXC_AMP``,
-  ``PH_SHIFT`` or configuration write may reach shows the old or the new
-  outcome as a whole (see Writes under traffic).
+- in the live_writes and kick_limit runs, a bunch that a coefficient,
+  ``EXC_AMP``, ``PH_SHIFT``, ``KICK_LIMIT`` or configuration write may reach
+  shows the old or the new outcome as a whole (see Writes under traffic);
+- a clear of ``ERROR`` bit 3 that meets a set while ``clk_fabric`` runs free
+  may leave either value (see Kick limit).
 
 Runs
 ----
@@ -141,7 +146,7 @@ are 64 or 128 slots except where a case needs 1,024.
        inside the blanking, lost markers with relock and masking, extra,
        missing and shifted strobes, random values outside the strobe,
        excitation at slots 0 and 63, ``ERROR`` clear by bit.
-   * - ``+test=resets``
+   * - ``+test=resets`` (extra bench)
      - 64
      - Reset values of every register and sample memory rows after power-up.
        Fabric reset alone and core reset alone under traffic, both together
@@ -167,6 +172,21 @@ are 64 or 128 slots except where a case needs 1,024.
        in flight, then ``TRK_KP``, ``TRK_KI`` and ``CH_FREQ`` away from the
        engine's work. Log, registers, configuration and memory rows read
        back at the end.
+   * - ``+test=kick_limit``
+     - 128, 64
+     - Limits written under traffic into every channel, a core reset in
+       mid-traffic, clears of ``ERROR`` bit 3 swept across a limited bunch,
+       then the same with ``clk_fabric`` locked to ``clk_core`` so that the
+       set is judged to the cycle, and a bunch without a sample under a limit
+       of 0 (see Kick limit).
+
+The sign-off command allows twelve runs in a design file. The zero-start
+``+test=resets`` run left that list for ``+test=kick_limit``. Its
+random-start twin (``+seed=26``) stays in the list and runs the same task and
+checks, and the zero-start run covered no line, branch or toggle that the
+other runs miss and caught no mutant in release 1.0's record. It runs as an
+extra bench of both sign-off configurations, which counts for coverage and
+mutants.
 
 Writes under traffic
 ~~~~~~~~~~~~~~~~~~~~
@@ -203,6 +223,106 @@ witness report undecided is reported as a bench fault.
 The witness phasors reach the ports through the tracker. With the tracker
 on in every channel, each turn's witness sums give the frequency word that
 the log keeps, and the run reads every log row at the end.
+
+Kick limit
+~~~~~~~~~~
+
+The model holds ``KICK_LIMIT`` for each channel (reset 0x8000, read back as
+written) and limits ``kick16`` by the rule of the Interface specification
+(section Release 1.1: kick limit). A value of 0x8000 or more never binds, and
+a bunch without a sample is never limited. ``KICK_LIMIT`` writes under
+traffic are judged as the other settings are (see Writes under traffic), so
+a bunch in flight shows the old or the new limit as a whole.
+
+``ERROR`` bit 3 is kept for each channel as a list of sets and clears. A
+limited bunch of ADC cycle c sets it from cycle c+10, and a clear that acts
+in the cycle of a set leaves it set. A read or a clear of ``ERROR`` acts in
+some cycle of its bus transfer, which the ports do not show. While
+``clk_fabric`` runs free, a read is therefore accepted when it equals a value
+that bit 3 held while the read was open, and a clear that meets a set may
+leave either value until a later read shows which. Every later read must
+agree with one cycle of the clear, with the set winning in that cycle.
+
+To judge the set to the cycle, the last part of the kick_limit run locks
+``clk_fabric`` to ``clk_core``. The fabric clock then rises a quarter period
+after every third core edge (40 MHz), so a write to a channel register takes
+effect a fixed number of cycles after its address phase. We measure that
+number from the kicks:
+
+- Limit writes that turn the limit of one bunch per turn on and off are swept
+  across that bunch in steps of one fabric cycle, on each of the three core
+  edges that the fabric edge can follow. A bunch that took the new limit
+  bounds the number from above, and one that kept the old limit bounds it
+  from below. The run fails unless the bounds meet. On the RTL every such
+  write takes effect 10 cycles after its address phase, in both channels
+  swept (0 and 3).
+- Clears of bit 3 swept in the same way are then placed in exactly that
+  cycle. A clear one cycle before the set or in its cycle leaves bit 3 set,
+  and one a cycle after the set clears it. Every read after them is judged
+  against one value, and the run fails unless clears fell in the cycle of the
+  set and in the cycle after it.
+
+This rests on one assumption that the specification does not state: a write
+to ``ERROR`` and a write to ``KICK_LIMIT`` of the same channel, taken at the
+same place against ``clk_core``, act in the same cycle. The bench checks that
+all limit writes agree, but it cannot check ``ERROR`` writes apart from the
+flag itself.
+
+The registers run sweeps ``KICK_LIMIT`` (its reset value and 12 written
+values from 0 to 0xFFFF, with noise in the upper bus bits), probes ``r`` =
+0x05 and 0x07 as unmapped on every channel, and checks that writes there
+leave ``KICK_LIMIT`` alone. A short limited run then clears each ``ERROR``
+bit on its own.
+
+The kick_limit run sets all four channels up with gains over the whole range,
+FIR outputs large enough that kicks saturate at -32768 and +32767, and
+witness bunches excited through ``EXC_AMP``, with missing samples on one
+channel. Under this traffic it writes 13 limits into every channel (0, 1,
+3000, 9000, 12345, 20000, 0x7FFE, 0x7FFF, 0x8000, 0x8001, 0xC000, 0xFFFF),
+each while bunches are in flight, reads ``KICK_LIMIT`` and ``ERROR`` after
+each write, and clears bit 3. A core reset in mid-traffic must return every
+limit and flag to its reset value. Channels 0 and 3 then have one limited
+bunch per turn (slot 40), while a clear of bit 3 is swept across it in
+one-cycle steps with the fabric clock free and both outcomes must appear,
+and then with it locked as above. A kick equal to -L or +L must not set
+bit 3, and a bunch without a sample must not be limited even where its
+history would give a kick. The run fails unless kicks were limited on both
+signs, at -32768, at +32767 and on an excited witness bunch, unless -32768
+and +32767 passed at a limit that does not bind, and unless every binding
+limit was used.
+
+Faults in the model show that these checks bite. Each switch below makes the
+kick_limit run fail, and the run passes without it. The counts come from the
+sign-off build of the bench at commit 795c681 (``+seed=1``), and for the last
+switch from a build with the same options at commit 0d1f1a7, which gives the
+same counts for the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - Model fault
+     - Mismatches
+   * - ``+kick_limit_fault=1``
+     - limits at L+1
+     - 16,836
+   * - ``+kick_limit_fault=2``
+     - expects the flag in bit 2
+     - 326
+   * - ``+kick_limit_fault=3``
+     - sets bit 3 in cycle c+9
+     - 4
+   * - ``+kick_limit_fault=4``
+     - sets bit 3 in cycle c+11
+     - 4
+   * - ``+kick_limit_fault=5``
+     - lets a clear beat a set of its own cycle
+     - 4
+
+Switches 3, 4 and 5 fail only in the locked part, on the reads that follow
+the clears placed in the cycle of the set (3 and 5) or in the cycle after it
+(4). With the fabric clock free, models that set bit 3 one cycle early or
+late, or let the clear win, pass.
 
 Cases
 -----
@@ -259,6 +379,17 @@ onto the runs as follows.
      - registers
    * - Coefficient, amplitude, shift and configuration writes under traffic
      - live_writes
+   * - ``KICK_LIMIT`` reset value, read-back, unmapped neighbours
+     - registers, resets
+   * - Kicks limited on both signs, at -32768 and +32767, on excited witness
+       bunches, ``L`` = 0, limits of 0x8000 and more that never bind
+     - kick_limit
+   * - ``KICK_LIMIT`` written under traffic, old or new limit as a whole
+     - kick_limit
+   * - ``ERROR`` bit 3 set in cycle c+10, a clear in the same cycle left set
+     - kick_limit, partition testbench
+   * - A bunch without a sample is never limited
+     - kick_limit, partition testbench
 
 Running
 -------
@@ -266,7 +397,8 @@ Running
 The bench runs under the sign-off command's ``bench`` check
 (``signoff run signoff/tfb_core.toml --only design,bench``), which appends
 ``+period_ns=8.333``. ``clk_fabric`` runs at 20 ns with a random phase to
-``clk_core`` (``+seed=N``). The same files also run four-state in the
+``clk_core`` (``+seed=N``), except in the locked part of the kick_limit run,
+where it runs at three core periods. The same files also run four-state in the
 simulator, with the kit's cell and SRAM models added to the file list and
 ``FUNCTIONAL`` defined.
 
@@ -276,8 +408,11 @@ workload_end_ns``, which bound the sustained traffic for the power window.
 Results
 -------
 
-On the RTL as it stands, with Verilator under the sign-off command
-(``signoff run signoff/tfb_core.toml --only bench,coverage,mutants -j 2``):
+On the RTL as it stands, at commit eede8f8, with Verilator under the
+sign-off command (``signoff run signoff/tfb_core.toml --only
+design,bench,coverage,mutants -j 4``). The CPU seconds were taken on a
+loaded machine, and an earlier run of the same bench at commit 795c681 took
+4.67 seconds in all:
 
 .. list-table::
    :header-rows: 1
@@ -286,43 +421,43 @@ On the RTL as it stands, with Verilator under the sign-off command
      - CPU seconds
      - Result
    * - workload
-     - 0.17
+     - 0.20
      - pass
    * - offsets
-     - 0.09
+     - 0.15
      - pass
    * - gaps
-     - 0.33
+     - 0.53
      - pass
    * - core_reset
-     - 0.70
+     - 1.22
      - pass
    * - fabric_reset
-     - 0.19
+     - 0.30
      - pass
    * - tracker
-     - 0.51
+     - 0.55
      - pass
    * - short_turn
-     - 1.02
+     - 1.35
      - pass
    * - relock
-     - 0.09
-     - pass
-   * - resets
-     - 0.12
+     - 0.11
      - pass
    * - resets, random start
-     - 0.12
-     - pass
-   * - registers
      - 0.23
      - pass
+   * - registers
+     - 0.47
+     - pass
    * - live_writes
-     - 0.33
+     - 0.35
+     - pass
+   * - kick_limit
+     - 0.63
      - pass
    * - all runs
-     - 3.56
+     - 6.10
      -
 
 .. list-table::
@@ -338,22 +473,32 @@ On the RTL as it stands, with Verilator under the sign-off command
      - at most 10, every kick exactly 10
      - 10
 
-The live_writes row comes from a later bench run (``signoff run
-signoff/tfb_core.toml --only bench -j 4`` with the run added to the bench's
-list), in which all twelve runs passed in 4.89 CPU seconds together. The
-live_writes run takes 31,245 core cycles (260 us simulated) and checks
-7,054 kicks. Its 36 writes left 373 bunches in doubt, of which 163 showed
-the old value, 112 the new value and 98 a kick that both give.
+The live_writes run takes 31,341 core cycles and checks 7,054 kicks. Its 36
+writes left 373 bunches in doubt, of which 163 showed the old value, 112 the
+new value and 98 a kick that both give.
 
-The resets run also passes from 30 other random start states (``+seed=N
-+verilator+rand+reset+2`` for N = 1 to 30). Every run passes four-state in
-the simulator as well.
+The kick_limit run takes 80,844 core cycles and checks 52,583 kicks, of
+which 5,794 were limited (2,451 of them to -L, the rest to +L or to 0),
+1,349 from -32768, 1,179 from +32767 and 288 on excited witness bunches. At limits that do not
+bind, 916 kicks of -32768 and 927 of +32767 passed. Its 136 writes under
+traffic left bunches in doubt that showed the old limit 200 times and the
+new one 246 times. In the free sweep the clears that met a set left bit 3
+set 10 and 9 times in channels 0 and 3, and cleared it 9 and 10 times. In
+the locked part both channels' writes took effect 10 cycles after their
+address phase, and one clear of each channel fell one cycle before the set,
+one in its cycle and one a cycle after it.
+
+With the sign-off build of the bench at commit 795c681, the zero-start
+resets run passes, and so does the resets run from 30 other random start
+states (``+seed=N
++verilator+rand+reset+2 +verilator+seed+N`` for N = 1 to 30). Every run,
+the zero-start resets run included, also passes four-state in the simulator.
 
 Coverage
 ~~~~~~~~
 
-The runs cover 99.3% of the RTL's lines (911 of 917) and 98.6% of its
-branches (418 of 424). In functional mode no input sequence at the ports
+The runs cover 99.4% of the RTL's lines (922 of 928) and 98.6% of its
+branches (423 of 429). In functional mode no input sequence at the ports
 reaches what is left:
 
 .. list-table::
@@ -361,7 +506,7 @@ reaches what is left:
 
    * - Place
      - Why it is not reached
-   * - ``chan_regs.sv`` lines 281 to 294, the late answer of a
+   * - ``chan_regs.sv`` lines 301 to 314, the late answer of a
        ``MEM_DATA`` read
      - The indirect read is done within about seven cycles of the
        ``MEM_ADDR`` write, and the next channel request from the register
@@ -408,8 +553,96 @@ levels.
      - 20 of 20 (100%)
      - 3
 
-With live_writes added to the runs, the top's draw gives the same figures
-(``--only mutants``, 27 of 30 and 20 of 20, with 16, 18 and 21 surviving).
+These figures come from the run at commit eede8f8 named in Results, and
+from the same run of the partition's configuration at commit 3d4f624
+(``signoff run signoff/tfb_channel.toml --only
+design,bench,coverage,mutants -j 4``). The runs at commit 795c681, before
+the partition testbench's last three tests, gave the same figures. In both
+draws the survivors are those of release 1.0, and every mutant of the
+kick limit was caught: one bit of the limited kick in the top's draw, and in
+the partition's the address decode of ``KICK_LIMIT`` and two bits of the
+comparison with the limit.
+
+To probe the limit's logic further, the partition was drawn with four other
+seeds (``signoff run signoff/tfb_channel.toml --only mutants --seed N -j 3``
+for N = 2 to 5, at commit 795c681). Draws 2 and 5 held two mutants of the
+limit each (the clock gate of ``KICK_LIMIT`` open in every cycle, in two
+ways, and one bit of the comparison and one term of the limited kick), draws
+3 and 4 none, and every one was caught. No draw placed a mutant in the set
+or clear of ``ERROR`` bit 3. The draws caught 25, 27, 30 and 27 of 30 over all
+modules and 20, 18, 18 and 20 of 20 in control logic, so draw 2 missed the
+bar of 26. Three of their survivors got new tests in ``tfb_channel_tb``, and
+draw 2 then stands at 26 of 30 by the count of the survivors that remain
+(the draw was not run again). The others cannot be shown at any output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Change
+     - Outcome
+   * - 2
+     - 6
+     - the clock gate of ``PH_SHIFT`` gets the inverted clock
+     - survives, as mutant 18 of the top. The register loads half a cycle
+       early, and the Interface specification names no stage at which a new
+       shift acts, so either bunch may take it.
+   * - 2
+     - 7
+     - the output stage's E7 live flag loses its reset
+     - survives. It is loaded in every cycle from a flag that is reset, so it
+       is 0 well within the four cycles of the shortest reset.
+   * - 2
+     - 12
+     - the synchronizer's bypass in ``test_mode`` is stuck released
+     - caught by ``tfb_channel_tb``, which now resets the partition in
+       ``test_mode``
+   * - 2, 3, 4
+     - 14; 98, 101; 92
+     - a request is taken as a read while ``reg_rd`` and ``reg_wr`` are both
+       high, or while neither is
+     - survives. A request has exactly one of the two high, as the Interface
+       specification states.
+   * - 2
+     - 15
+     - one bit of the history memory's row inverted for every bunch and
+       register access, but not for the clear
+     - survives. Every access meets the same row, and the clear writes every
+       row, so no output can show the change.
+   * - 3
+     - 2
+     - ``bunch_valid`` loses its reset
+     - survives, as mutant 7 of draw 2
+   * - 3
+     - 6
+     - the pin register of ``osc_load`` loses its reset
+     - caught by ``tfb_channel_tb``, which now offers a frequency word until
+       the synchronizer releases the channel
+   * - 3
+     - 21
+     - the three-stage record of indirect reads in flight loses its reset
+     - survives. It shifts in every cycle and is empty within the four
+       cycles of the shortest reset.
+   * - 4
+     - 95
+     - the history memory is enabled in every cycle
+     - survives. The extra cycles read the row of the last indirect request,
+       whose data nothing takes but that request.
+   * - 5
+     - 8
+     - the odd phasor SRAM has its read enable on during writes
+     - survives, as mutant 21 of the top
+   * - 5
+     - 22
+     - the pin register of ``cfg_valid`` loses its reset
+     - survives. An entry taken during the reset is replaced by the first
+       bunch's own entry before the output stage reads it.
+   * - 5
+     - 29
+     - unmapped addresses up to 0x34 are taken as ``MEM_DATA`` reads
+     - caught by ``tfb_channel_tb``, which now reads unmapped addresses beside
+       ``MEM_DATA`` while the indirect read is busy
 
 The survivors of earlier runs got the tests named here, or cannot be shown at
 any output:
@@ -529,11 +762,14 @@ The partition's sign-off also runs ``tfb_channel_tb``
 (``tb/tfb_channel_tb.sv``) as an extra bench, which counts for coverage
 and mutants but not at a release. It drives one ``tfb_channel`` on its own
 ports, at the pace that the register bus and the configuration entry allow
-and the top never uses. Its one directed run (``+seed=1``, about 1,600
+and the top never uses. Its one directed run (``+seed=1``, about 3,400
 cycles) holds:
 
 - a core reset of eight cycles, with ``chan_ready`` no earlier than 512 cycles
-  after the release, then the reset values and the ``TURN_LENGTH`` clamp
+  after the release, then the reset values and the ``TURN_LENGTH`` clamp.
+  A frequency word is offered on ``osc_load`` until the second edge after
+  the release, while the synchronizer still holds the channel in reset, and
+  ``FREQ_LO`` and ``FREQ_HI`` must then read 0
 - four locked turns of 64 slots with two FIR taps, a gain for every slot,
   witness and excitation flags, a loaded frequency word, two missing samples
   and noise on data, valid and marker outside the strobe
@@ -545,99 +781,76 @@ cycles) holds:
 - every ``MEM_DATA`` word of two history rows and one phasor row, each read
   in the cycle after the ``MEM_ADDR`` write is answered, so that it reaches
   the channel while the indirect read is busy (one history row is read this
-  way while the channel is locked)
+  way while the channel is locked), and unmapped addresses beside
+  ``MEM_DATA`` (0x25, 0x28, 0x30, 0x34) read in the same way, which must
+  give 0
+- a limited run of six more turns with one FIR tap and a small excitation,
+  in which only four probe slots per turn (6, 22, 33 and 44) reach the limit
+  of 3000, with both signs and one excited witness among them
+- ``ERROR`` bit 3 cleared before each probe and read in single cycles from
+  c+8 to c+11 around its set, then again at c+15
+- ``KICK_LIMIT`` writes swept across the probes in one-cycle steps, each
+  turning the limit off or on, then clears placed from one cycle before the
+  set to two cycles after it
+- a probe without a sample under the limit, limits of 0x7FFF (which limits
+  -32768 to -32767 and passes +32767), 0 and 0xFFFF, each written under
+  traffic and read back, and writes to ``r`` = 0x05 and 0x07, which read 0
+- a core reset in ``test_mode``, held until four cycles after the release,
+  which must return ``TURN_LENGTH`` and ``KICK_LIMIT`` to their reset values
+  through the synchronizer's bypass
 
 The bench computes the answers from the Interface specification alone. It
 checks every DAC cycle, the slot and marker of every bunch report, every
 witness phasor and start-of-turn report, and every register answer. It ends
 with ``BENCH PASS``, or with ``BENCH FAIL`` and an ``$error``. The run
 passes in Verilator and four-state in the simulator, and takes a few
-milliseconds. It fails in both on copies of ``chan_regs.sv`` with mutant 23,
-24 or 107 made by hand, and the sign-off's repeat of each of these mutant
-runs fails as well.
+milliseconds. In the partition's draw it alone catches mutants 23, 24 and
+107.
 
-With ``signoff run signoff/tfb_channel.toml --only bench,coverage,mutants
--j 3`` and the extra bench added, the partition's lines and branches are
-covered to 100% (484 of 484 and 199 of 199), against 99.2% and 98.5% with
-the top's bench alone.
+Its limit model follows the top's. Every port is registered at its pin, so a
+read asked in cycle m shows ``ERROR`` as it was in one cycle from m+1 to the
+cycle before the answer, and a write holds its new value from m+2 at the
+earliest and from the cycle after its answer at the latest. The partition
+answers two cycles after the request, so each read of bit 3 is judged in one
+cycle. A ``KICK_LIMIT`` write whose span meets a bunch's cycle c+9 may give
+either limit, and the kick narrows the span. Over the sweep the kicks pin
+the write's edge at two cycles after the request, and the clears that
+follow are placed there, with the assumption stated in Kick limit. The run
+fails unless kicks were limited on both signs, unless single-cycle reads fell
+in the cycle before the set and in its cycle, and unless clears were placed
+in the cycle of the set and in the cycle after it.
 
-Release 1.1
------------
+The top's switches 1, 3, 4 and 5 make the run fail, with 111, 3, 3 and 1
+mismatches in Verilator, and switches 1, 3 and 4 were also seen to fail
+four-state in the simulator.
 
-Release 1.1's testbench is release 1.0's with the patch
-``eco/kick_limit_tb.patch``, which the build applies to a copy of ``tb/``
-beside the patched RTL. It was written from the interface specification
-(section Release 1.1: kick limit) without reading the RTL patch.
+In the partition's runs at commits 795c681 and 3d4f624, the partition's
+lines and branches are covered to 100% (495 of 495 and 204 of 204), against
+99.2% and 98.5% with the top's bench alone.
 
-- The model holds ``KICK_LIMIT`` for each channel (reset 0x8000, read back
-  as written) and limits ``kick16`` by the rule of the specification. A
-  value of 0x8000 or more never binds, and a bunch without a sample is
-  never limited.
-- ``ERROR`` bit 3 is kept per channel, set 10 cycles after the ADC cycle of
-  a limited bunch. A clear that meets a set may leave either value until a
-  read shows which, and every later read must agree with one cycle of the
-  clear, with the set winning in that cycle.
-- Writes of ``KICK_LIMIT`` under traffic are judged as writes of the other
-  settings are: each bunch in flight shows the old or the new limit as a
-  whole.
-- The registers run sweeps ``KICK_LIMIT`` (its reset value, 12 written
-  values from 0 to 0xFFFF, with noise in the upper bus bits) and still
-  probes ``r`` = 0x05 and 0x07 as unmapped on every channel, and writes
-  there must leave ``KICK_LIMIT`` alone. A short limited run then clears
-  each ``ERROR`` bit on its own.
+Weaknesses
+----------
 
-The kick_limit run sets all four channels up with gains over the whole
-range, FIR outputs large enough that kicks saturate at -32768 and +32767,
-and witness bunches excited through ``EXC_AMP``, with missing samples on one
-channel. Under this traffic it writes 13 limits into every channel (0, 1,
-3000, 9000, 12345, 20000, 0x7FFE, 0x7FFF, 0x8000, 0x8001, 0xC000, 0xFFFF),
-each while bunches are in flight, reads ``KICK_LIMIT`` and ``ERROR`` after
-each write, and clears bit 3. A core reset in mid-traffic must return every
-limit and flag to its reset value. Two channels then have one limited bunch
-per turn while a clear of bit 3 is swept across it in one-cycle steps, and
-both outcomes must appear. A kick equal to -L or +L must not set bit 3, and
-a bunch without a sample must not be limited even where its history would
-give a kick. The run fails unless kicks were limited on both signs, at
--32768, at +32767 and on an excited witness bunch, unless -32768 and +32767
-passed at a limit that does not bind, and unless every binding limit was
-used.
-
-``+kick_limit_fault=1`` makes the model limit at L+1, and
-``+kick_limit_fault=2`` makes it expect the flag in bit 2. With either the
-run fails (16,022 and 202 mismatches), and without them it passes.
-
-The sign-off command allows twelve runs in a design file. Release 1.1's
-list drops the zero-start ``+test=resets`` run for ``+test=kick_limit``. Its
-random-start twin (``+seed=26``) stays and runs the same task and checks, and
-on the patched RTL the zero-start run covered no line, branch or toggle that
-the other runs miss, and caught no mutant in release 1.0's record. It still
-runs as an extra bench of both release 1.1 configurations, and passes.
-
-On the patched RTL (``signoff run signoff/tfb_core_eco.toml --only
-coverage,mutants``, and the same for the partition), all 12 runs pass in
-4.1 s of simulation. Lines and branches are covered at 99.35% and 98.60% at
-the top, and at 100% in the partition with its own testbench. The top's
-draw catches 27 of 30 mutants and 20 of 20 in control logic, with the
-survivors 16, 18 and 21 of release 1.0. The partition's draw catches 29 of
-30 (27 of 30 with the core's testbench alone, which binds at a release),
-with survivor 14 of release 1.0. Every mutant drawn in the new logic in
-these draws, and in six more draws of the partition with other seeds (about
-ten mutants of the limit register, its gate, the comparison and ``ERROR``
-bit 3), was caught, by the kick_limit run or by the registers, relock or
-workload runs. The survivors of the other draws lie in release 1.0's logic.
-
-Weaknesses of these checks:
-
-- The cycle in which a clear of bit 3 acts lies inside the bus transfer at
-  the top, so the bench checks only that the outcomes fit one clear cycle
-  with the set winning. A design in which the clear won the tie would look
-  like one whose clear came a cycle later.
-- For the same reason the cycle in which bit 3 is set is judged only within
-  the window of a read. Models that set it 8, 9, 10 or 11 cycles after the
-  ADC cycle all pass the kick_limit and registers runs.
+- The set of bit 3 and its tie with a clear are judged to the cycle only in
+  the locked part of the kick_limit run, at one clock ratio (``clk_fabric``
+  at three core periods) and in channels 0 and 3. With both clocks free, as
+  in every other run, they are judged only within the window of a read or a
+  transfer.
+- That judgement rests on the assumption, which the specification does not
+  state, that a write to ``ERROR`` acts the same number of cycles after its
+  address phase as a write to ``KICK_LIMIT`` of the same channel. A design
+  whose ``ERROR`` writes acted one cycle earlier or later would fail the
+  locked part, although it might meet the specification. The partition
+  testbench rests on the same assumption at its own ports.
+- The partition testbench reads bit 3 in one cycle only because the
+  partition answers two cycles after the request. A slower answer would
+  widen the read, and the run would then fail its stimulus check rather than
+  judge less.
 - If a coefficient, amplitude or entry written under traffic gave the same
   kick either way but a different limited flag, the bench would report a
   fault of its stimulus rather than judge it. ``KICK_LIMIT`` writes alone
   cannot do that, and live_writes keeps the limit at its reset value.
-- The partition's own testbench ``tfb_channel_tb`` is unchanged, so it runs
-  with ``KICK_LIMIT`` at its reset value only.
+- No mutant of any draw fell in the set or the clear of ``ERROR`` bit 3, so
+  these were checked only against the model faults above.
+- Draw 2 of the partition, which missed the mutant bar, was not run again
+  after its survivor 12 got a test.

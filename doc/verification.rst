@@ -565,15 +565,15 @@ comparison with the limit.
 
 To probe the limit's logic further, the partition was drawn with four other
 seeds (``signoff run signoff/tfb_channel.toml --only mutants --seed N -j 3``
-for N = 2 to 5, at commit 795c681). Draws 2 and 5 held two mutants of the
-limit each (the clock gate of ``KICK_LIMIT`` open in every cycle, in two
-ways, and one bit of the comparison and one term of the limited kick), draws
-3 and 4 none, and every one was caught. No draw placed a mutant in the set
+for N = 2 to 5, at commit 795c681). Draw 2 held two mutants of the limit
+(the clock gate of ``KICK_LIMIT`` held open, in two ways), draw 5 two more
+(one bit of the comparison and one term of the limited kick), draws 3 and 4
+none, and every one was caught. No draw placed a mutant in the set
 or clear of ``ERROR`` bit 3. The draws caught 25, 27, 30 and 27 of 30 over all
 modules and 20, 18, 18 and 20 of 20 in control logic, so draw 2 missed the
-bar of 26. Three of their survivors got new tests in ``tfb_channel_tb``, and
-draw 2 then stands at 26 of 30 by the count of the survivors that remain
-(the draw was not run again). The others cannot be shown at any output:
+bar of 26. Three of their survivors got new tests in ``tfb_channel_tb``. Draw
+2 run again at commit 3d4f624 catches 26 of 30, with mutant 12 caught by
+``tfb_channel_tb``. The other survivors cannot be shown at any output:
 
 .. list-table::
    :header-rows: 1
@@ -852,5 +852,6 @@ Weaknesses
   cannot do that, and live_writes keeps the limit at its reset value.
 - No mutant of any draw fell in the set or the clear of ``ERROR`` bit 3, so
   these were checked only against the model faults above.
-- Draw 2 of the partition, which missed the mutant bar, was not run again
-  after its survivor 12 got a test.
+- Draw 2 of the partition meets the mutant bar only with ``tfb_channel_tb``,
+  which does not count at a release. The top's bench alone catches 25 of its
+  30 mutants.

@@ -768,7 +768,9 @@ are never limited.
 ``kick`` differs from ``kick16``. For a sample on the ADC port in cycle c it
 is set with the edge that puts the limited kick on the DAC port, so it reads
 as 1 from cycle c+10 on. A clear of bit 3 that acts on that same edge leaves
-it set, as for bits 0 to 2.
+it set, as for bits 0 to 2. A write of 1 to ``ERROR`` follows the rule for
+register writes above, so it acts on the same edge as a write of
+``KICK_LIMIT`` made the same way.
 Limited kicks do not end the lock, and bit 3 has no other effect.
 
 A write to ``KICK_LIMIT`` follows the rule for register writes above: it

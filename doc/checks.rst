@@ -204,7 +204,7 @@ orientation. The partition's list is in partition coordinates.
 A metal-only change that uses a spare cell moves its inputs off the tie
 cells, and the check then fails on that cell.
 
-Our run of ``make check-spare-cells`` on the routed partition and top of
+Our run of ``make check-spare-cells`` on the signed-off partition and top of
 release 2.0 took about two seconds for both levels and passed:
 
 .. list-table::
@@ -219,20 +219,20 @@ release 2.0 took about two seconds for both levels and passed:
    * - ``tfb_channel``
      - 26
      - 520
-     - 17,813
-     - 104.4 um (``spare_m002``)
+     - 17,748
+     - 98.9 um (``spare_m007``)
      - 936 and 390
    * - ``tfb_core``
-     - 102
-     - 2,040
-     - 14,968
-     - 100.8 um (``spare_m014``)
-     - 3,672 and 1,530
+     - 97
+     - 1,940
+     - 14,972
+     - 98.4 um (``spare_m096``)
+     - 3,492 and 1,455
 
 Each module holds 2 NAND2, 2 NOR2, 2 inverters, an AND2, an OR2, an XOR2, a
 MUX2, an AOI21, an OAI21, a buffer, 2 scan flops, a tie-high cell and four
 tie-low cells. With ``spare_cells_faults.sed`` (``check-spare-cells-bad``)
-the partition has 25 modules, a cell lies 178.6 um from the nearest one, and
+the partition has 25 modules, a cell lies 168.1 um from the nearest one, and
 the check fails on that distance, on ``spare_m003_nand2_0/A`` (not on a tie
 cell of ``spare_m003``) and on ``spare_m004_inv_0/Y`` (drives a load).
 

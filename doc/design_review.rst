@@ -315,13 +315,14 @@ rules and checks before the spare cells were placed.
        nothing to use.
      - medium
      - The top's modules cover every block of rows at the partition's reach,
-       the corridors and the west strip included: 102 modules where the plan
-       had about 50.
-     - ``make check-spare-cells`` passed with 26 modules in the partition
-       (largest distance 104.4 um) and 102 at the top (100.8 um) against
-       110 um, and ``check-spare-cells-bad`` (``spare_m002`` taken out, a
-       spare output wired to a spare input) fails at 178.6 um and on both
-       wires (Project checks, section Spare cells). Our rerun on the
-       partition routed with 0.05 ns more hold margin at the SRAM clock
-       pins fails at 111.1 um (``u_phasor.u_even.u_macro_2939``, nearest
-       ``spare_m001``), which is open.
+       the corridors and the west strip included: 97 modules where the plan
+       had about 50. Each module is locked in its place before detailed
+       placement.
+     - ``make check-spare-cells`` on the signed-off layouts passed with 26
+       modules in the partition (largest distance 98.9 um) and 97 at the
+       top (98.4 um) against 110 um, and ``check-spare-cells-bad``
+       (``spare_m002`` taken out, a spare output wired to a spare input)
+       fails on the distance and on both wires (Project checks, section
+       Spare cells). Before the modules were locked, legalization moved
+       them up to 77 um and one cell came out 111.1 um from a module (run
+       record of release 2.0).

@@ -682,8 +682,9 @@ Each level holds spare modules for a later metal-only change. A module is
 placed on a regular grid over the level's standard-cell rows, and every
 standard cell of the level lies within 110 um of a module's centre, which
 the spare-cell check (``make check-spare-cells``) measures on each routed
-level. The partition holds 26 modules and the top 102, which cover its
-region, the corridors beside the partitions and the west strip. A module
+level. The partition holds 26 modules and the top 97, which cover its
+region, the corridors beside the partitions and the west strip. Each
+module is locked in its place, so that the logic was legalized around it. A module
 takes 288 um2 and holds these 20 cells:
 
 .. list-table::
@@ -698,67 +699,67 @@ takes 288 um2 and holds these 20 cells:
      - ``sg13g2_nand2_1``
      - 2
      - 52
-     - 204
+     - 194
    * - ``nor2``
      - ``sg13g2_nor2_1``
      - 2
      - 52
-     - 204
+     - 194
    * - ``inv``
      - ``sg13g2_inv_1``
      - 2
      - 52
-     - 204
+     - 194
    * - ``and2``
      - ``sg13g2_and2_1``
      - 1
      - 26
-     - 102
+     - 97
    * - ``or2``
      - ``sg13g2_or2_1``
      - 1
      - 26
-     - 102
+     - 97
    * - ``xor2``
      - ``sg13g2_xor2_1``
      - 1
      - 26
-     - 102
+     - 97
    * - ``mux2``
      - ``sg13g2_mux2_1``
      - 1
      - 26
-     - 102
+     - 97
    * - ``aoi21``
      - ``sg13g2_a21oi_1``
      - 1
      - 26
-     - 102
+     - 97
    * - ``oai21``
      - ``sg13g2_o21ai_1``
      - 1
      - 26
-     - 102
+     - 97
    * - ``buf``
      - ``sg13g2_buf_4``
      - 1
      - 26
-     - 102
+     - 97
    * - ``sdff``
      - ``sg13g2_sdfrbpq_1`` (scan flop, asynchronous reset)
      - 2
      - 52
-     - 204
+     - 194
    * - ``tiehi``
      - ``sg13g2_tiehi``
      - 1
      - 26
-     - 102
+     - 97
    * - ``tielo``
      - ``sg13g2_tielo``
      - 4
      - 104
-     - 408
+     - 388
 
 A spare cell is named ``spare_m<module>_<kind>_<k>``, for example
 ``spare_m014_nand2_1``. Every input is on a tie cell of its own module and

@@ -52,7 +52,7 @@ seen. ``make checks-bad`` runs all of them.
        spare outputs
      - ``spare_cells_faults.sed`` takes out module ``spare_m002`` and wires
        a spare inverter's output to a spare NAND2 input of another module
-     - fails at 178.6 um, on the wired input and on the wired output
+     - fails at 168.1 um, on the wired input and on the wired output
    * - ``check-port-nets``
      - The cells on each port net of each level's routed DEF
      - ``port_nets_faults.sed`` puts a spare NAND2 input on the

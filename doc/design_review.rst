@@ -303,10 +303,13 @@ rules and checks before the spare cells were placed.
      - ``make signoff-1x`` checks release 1.0's partition GDS checksum
        (450f0867...5448c6), release 1.1's ECO GDS checksum (1e390c3d...),
        its frozen counts (214 placement and 674 netlist changes) and the
-       four sign-off verdicts. The check passed on the build folder of
-       release 1.1's clean-clone run, and ``check-release-1x-bad`` fails on
-       an altered GDS with 3 differences. ``make signoff`` on a clean clone
-       and the time of the CI run are to be run.
+       four sign-off verdicts. ``make signoff-1x`` in the working checkout
+       rebuilt both releases in the worktree from an empty build folder
+       (133 minutes), with four SIGNOFF PASS, every check of both
+       releases, and the checksums and frozen counts kept, and
+       ``check-release-1x-bad`` fails on an altered GDS. ``bash .ci/run``
+       passed in 32 minutes on a loaded machine (release 1.1's step 9
+       minutes). ``make signoff`` on a clean clone has not been run.
    * - S3
      - Ten to fourteen spare modules at the top's centre leave the corridors
        beside the partitions and the west strip, about 2.2 mm on each side,

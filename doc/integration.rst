@@ -295,20 +295,24 @@ of the two levels add, we split it into 1.5% for the top's ring and straps
 and 1.5% inside each partition, and ``make check-ir-split`` holds each level
 to its share. Both figures count from the ring, so the drop of the chip's
 own grid up to the ring is not part of these 3%. Release 2.0's grid is drawn
-by the same scripts over the wider outline, and its sign-off runs apply the
-same limits. The table gives the figures of release 1.0's sign-off runs:
+by the same scripts over the wider outline, and its sign-off runs applied
+the same limits. The table gives the figures of release 2.0's sign-off runs,
+with release 1.0's beside them:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share
-     - Worst rail, release 1.0
+     - Worst rail, release 2.0
+     - Release 1.0
    * - ``tfb_core`` (ring and straps)
      - 1.5%
+     - 0.061% (0.73 mV)
      - 0.079% (0.94 mV)
    * - ``tfb_channel``
      - 1.5%
+     - 0.114% (1.37 mV)
      - 0.086% (1.03 mV)
 
 Clocks and the bunch phase

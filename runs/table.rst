@@ -379,3 +379,53 @@ figure was not measured at that stage.
      - -
      - -
      - -
+   * - releases 1.0 and 1.1, make signoff-1x in a worktree of e8e2631
+     - 7aec686
+     - both
+     - from an empty build folder: release 1.0 whole runs and release 1.1 release runs, SIGNOFF PASS at all four, every check of both, checksums and frozen counts kept (133 minutes)
+     - +0.363 / +0.127 (1.0)
+     - 0
+     - +0.060 / +0.105 (1.0, fast)
+     - -
+     - 0 router, 0 deck
+     - 257,106 / 241,348 (1.0)
+   * - release 2.0 partition, whole sign-off with --record
+     - cc3fe36
+     - tfb_channel
+     - SIGNOFF PASS (29 checks), 42 minutes
+     - +0.460
+     - 0
+     - +0.058 (fast)
+     - -
+     - 0 router, 0 deck
+     - 266,838
+   * - release 2.0 top, whole sign-off with --record
+     - 3d4f624
+     - tfb_core
+     - SIGNOFF PASS (30 checks), levels on the partition's run, 41 minutes
+     - +0.201
+     - 0
+     - +0.105 (fast)
+     - -
+     - 0 router, 0 deck (extra rules not run)
+     - 272,688
+   * - release 2.0, make checks on the whole runs
+     - b4f7502
+     - both
+     - every check passed; flat least budget margin 0.120 ns, IR 0.114% + 0.061%
+     - +0.176 (flat)
+     - 0
+     - +0.045 (flat, fast)
+     - -
+     - -
+     - -
+   * - release 2.0 partition, release run
+     - b4f7502
+     - tfb_channel
+     - SIGNOFF PASS (30 checks, record matched), nothing open, 35 minutes
+     - +0.460
+     - 0
+     - +0.058 (fast)
+     - -
+     - 0 router, 0 deck
+     - 266,838

@@ -429,3 +429,13 @@ figure was not measured at that stage.
      - -
      - 0 router, 0 deck
      - 266,838
+   * - release 2.0 top, release run
+     - 525fb63
+     - tfb_core
+     - SIGNOFF PASS (31 checks, record matched, levels on the partition's run), nothing open, 43 minutes
+     - +0.201
+     - 0
+     - +0.105 (fast)
+     - -
+     - 0 router, 0 deck (extra rules not run)
+     - 272,688

@@ -1,6 +1,198 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is the all-layer revision that the next tape-out starts from.
+Its targets are those of the requirements, unchanged, and its locked
+die-area goals count the spare cells: 1,140,000 um2 for the partition and
+6,720,000 um2 for the core. It brings release 1.1's kick limit
+(``KICK_LIMIT`` and ``ERROR`` bit 3, interface specification, section
+Release 1.1: kick limit) into ``rtl/`` and ``tb/`` as ordinary source, adds
+spare cells at both levels so that a later functional fix can be made in
+metal only, and widens the partition to keep 52% utilization with them.
+Every mask changes against releases 1.0 and 1.1. The plan's section
+Release 2.0 and its review (S1 to S3 in the review table) give the
+reasons.
+
+Contents
+~~~~~~~~
+
+- The kick limit in ``chan_regs``, ``chan_output`` and ``tfb_channel``, in
+  the reference model, the core's testbench and the partition's own
+  testbench, which now judges the cycle in which ``ERROR`` bit 3 is set.
+- Spare modules made after global placement and locked before detailed
+  placement (``flow/spare_cells.tcl``, ``flow/spare_grid.py``): 26 in the
+  partition and 97 at the top, 20 cells each, listed in the integration
+  notes.
+- The partition's core 15.84 um wider (1065.12 x 1043.28 um), the strip
+  with it (core 5383.68 x 1134.0 um), and pins in release 1.0's order and
+  on its edges.
+- The flow's hold repair keeps 0.05 ns more at the partition's SRAM clock
+  pins, and the top's electrical repair keeps 10% under the limits.
+- The project's checks of spare cells and port nets, and the scan-shift
+  and floor-plan checks with tied spare flops left out.
+- Releases 1.0 and 1.1 leave the main tree. ``make signoff-1x`` builds
+  and signs them off in a worktree of e8e2631 with its own build folder,
+  by that commit's own make rules, and checks that their checksums and
+  frozen counts are kept.
+
+Release run
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Where
+     - Result
+   * - ``make channel-signoff SIGNOFF_MODE=--record``, whole
+     - the working checkout, commit cc3fe36
+     - SIGNOFF PASS, 29 checks (42 minutes)
+   * - ``make top-signoff SIGNOFF_MODE=--record``, whole
+     - the working checkout, commit 3d4f624
+     - SIGNOFF PASS, 30 checks (41 minutes)
+   * - ``signoff run signoff/tfb_channel.toml --release``
+     - the working checkout, commit b4f7502
+     - SIGNOFF PASS, 30 checks, nothing open (35 minutes)
+   * - ``signoff run signoff/tfb_core.toml --release``
+     - the working checkout, commit 525fb63
+     - SIGNOFF PASS, 31 checks, nothing open (43 minutes)
+   * - ``make checks``
+     - the working checkout, on the whole runs
+     - every check passed
+   * - ``make handoff``
+     - the working checkout, on the whole runs
+     - 69 files, every view read back, the spare-cell lists equal to both
+       netlists, the comparison with release 1.1's hand-off checked
+   * - ``make signoff-1x``
+     - the working checkout, in a worktree of e8e2631 with an empty build
+       folder
+     - releases 1.0 and 1.1 signed off again (four SIGNOFF PASS), their
+       checks passed, and their checksums and frozen counts kept
+       (133 minutes)
+   * - ``bash .ci/run``
+     - a clean clone of 525fb63 with an empty home folder
+     - 8 passed, 0 failed (32 minutes, beside a release run and the extra
+       DRC run: the lock, design, bench and mutant step 23 minutes,
+       release 1.1's step in its worktree 9 minutes)
+   * - ``make signoff``
+     - a clean clone
+     - not run yet
+
+Targets
+~~~~~~~
+
+The figures come from the whole runs and ``make checks`` above (run
+record of release 2.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Check
+   * - Core clock, slow corner
+     - 8.333 ns, setup slack at least 0
+     - +0.460 ns partition, +0.201 ns top
+     - sign-off slack
+   * - Hold, fast corner
+     - 50 ps uncertainty, slack at least 0
+     - +0.058 ns partition, +0.105 ns top
+     - sign-off slack
+   * - Flat timing across both levels, all four instances
+     - slack at least 0 at both corners, every figure within its revised
+       budget
+     - setup +0.176 ns, hold +0.045 ns, least margin to a budget 0.120 ns
+     - ``make check-flat-timing``
+   * - ADC-to-DAC latency, cycles per bunch
+     - exactly 10, at most 3.0
+     - 10 for every kick, 3.0
+     - every bench run
+   * - Kick limit and ``ERROR`` bit 3
+     - interface specification, section Release 1.1: kick limit
+     - every kick and every read judged, the set of bit 3 at c+10 judged
+       to the cycle
+     - bench ``test=kick_limit``, the partition's testbench
+   * - Spare cells
+     - every standard cell within 110 um of a module
+     - 26 modules, 98.9 um; 97 at the top, 98.4 um
+     - ``make check-spare-cells``
+   * - Partition utilization
+     - 52%, window 51.5% to 52.5%, spares counted
+     - 52.2%
+     - ``make check-utilization``
+   * - Outline goals
+     - partition at most 1,140,000 um2, core at most 6,720,000 um2
+     - 1,129,359 um2 and 6,650,952 um2
+     - sign-off goals
+   * - Channels between partitions
+     - at most 30 um
+     - 28.8 um
+     - top floor plan
+   * - Static IR drop
+     - 3% per rail, 1.5% per level
+     - 0.114% partition + 0.061% top = 0.175%
+     - sign-off ir, ``make check-ir-split``
+   * - Clock skew across the levels
+     - 300 ps at a partition pin
+     - 135 ps slow, 57 ps fast
+     - ``make check-clock-skew``
+   * - Scan
+     - four chains per partition and four at the top
+     - 20 chains shift a pattern through, spare flops on none
+     - ``make check-scan-shift``
+   * - Port nets
+     - no gate loads a port net behind its port buffer
+     - met at both levels
+     - ``make check-port-nets``
+   * - Coverage
+     - 90% of lines and branches
+     - 99.35% and 98.60% at the top, 100% and 100% in the partition with
+       its own testbench
+     - sign-off coverage
+   * - Mutants
+     - the sign-off bars
+     - 27 of 30 and 20 of 20 at the top, 29 of 30 and 20 of 20 in the
+       partition, with release 1.0's survivors only
+     - sign-off mutants
+   * - Power, bench workload, both levels
+     - none
+     - 70.9 mW
+     - top sign-off
+
+What the integrator replaces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every mask changes, so every view of both levels changes against release
+1.1, and only the constraint files and budgets stay as they were. Each
+level's hand-off adds its list of spare cells. The integration notes list
+every hand-off file with the comparison of its checksum in the two
+releases' manifests, and every spare cell.
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+- ``make signoff`` on a clean clone, which must rebuild all three releases
+  and pass all six sign-off runs and every project check, has not been run.
+  Until it has, release 2.0 is signed off in the working checkout only.
+- The kit's extra DRC rules at the top. The whole and release runs leave
+  them out, and a drc run of their own on release 2.0's top layout (``make
+  top-extra-drc``, one core) had not ended when these notes were written:
+  the extra-rule deck alone took three hours and over 40 GB beside the
+  other runs. They passed on release 1.0's layout.
+- Metal density was not checked at either level, because neither draws
+  metal fill.
+- The top holds 97 spare modules, not the plan's 50, because the 110 um
+  reach over the 5.3 mm corridors needs about 55 there alone (plan,
+  section Sizes).
+- The bench judges the set cycle of ``ERROR`` bit 3 exactly only while the
+  fabric clock is locked to the core clock, on channels 0 and 3, and no
+  mutant drawn so far fell in bit 3's own logic (verification plan,
+  section Weaknesses).
+
 Release 1.1
 -----------
 
@@ -10,7 +202,9 @@ that shows when it acted: ``KICK_LIMIT`` at ``r`` = 0x06 and ``ERROR`` bit
 ``KICK_LIMIT`` at its reset value every kick is as in release 1.0. The
 latency, the throughput, every port of both levels and the partition's
 port budgets are unchanged. It is built from commit e8e2631 of this
-repository, and later commits change only documents and records.
+repository. Since release 2.0 its files are no longer in the main tree,
+and ``make signoff-1x`` builds it, with release 1.0, in a worktree of that
+commit.
 
 The change came in as an ECO on release 1.0's routed partition, and the
 top's routed database was not touched (run record of the ECO).
@@ -52,6 +246,8 @@ the SPEF files, whose date lines differ.
 
 Contents
 ~~~~~~~~
+
+The files below are those of commit e8e2631.
 
 - Release 1.0's sources and scripts, unchanged, so that ``make`` still
   rebuilds release 1.0.
@@ -164,8 +360,9 @@ Release 1.0
 
 Release 1.0 of Fulgurite-TFB is the transverse-feedback and tune-tracking
 core of the four-channel damper, signed off at both levels and handed to
-chip integration. It is commit b55c50a of this repository. The RTL
-has been frozen since c4511e8 (interface specification, section RTL
+chip integration. It is commit b55c50a of this repository, and commit
+e8e2631 still rebuilds it unchanged (``make signoff-1x``). The RTL
+had been frozen since c4511e8 (interface specification, section RTL
 freeze).
 
 Contents

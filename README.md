@@ -20,85 +20,91 @@ partitions.
 
 ## Status
 
-**Release 1.1** is built from commit e8e2631, whose build inputs no later
-commit has changed. It adds a programmable limit on each channel's kick,
-`KICK_LIMIT`, and a flag of its action, `ERROR` bit 3 (interface
-specification, section Release 1.1: kick limit), as an ECO on release
-1.0's routed partition: the RTL and testbench changes are patches in
-`eco/`, the partition was patched by scripted stages on its routed
-database with every unchanged cell in its place, and the top's layout was
-not redone. Both levels of release 1.1 are **signed off**: the partition
-(SIGNOFF PASS, 31 checks) and the top (SIGNOFF PASS, 31 checks), each with
-a `[frozen]` table against release 1.0's layout. `make signoff` on a clean
-clone of e8e2631 with `build/` empty rebuilt both releases in 126 minutes.
-It signed release 1.0 off with whole runs (SIGNOFF PASS, 29 and 30 checks)
-and release 1.1 with release runs (SIGNOFF PASS, 31 checks at each level,
-nothing open), and every project check of both releases passed. `make
-handoff` then collected both releases, 62 files each. The figures below
-come from release 1.1's whole runs in the working checkout and `make
-checks-1.1`, and the clean clone's runs gave the same (run record of the
-ECO).
+**Release 2.0** is the all-layer revision for the next tape-out (release
+notes, section Release 2.0). It brings release 1.1's kick limit into the
+RTL and testbench as ordinary source, adds spare cells at both levels for
+metal-only fixes (26 modules of 20 cells in each partition, 97 at the top,
+every standard cell within 110 um of one), and widens the partition by
+15.84 um to keep 52% utilization with them. Both levels of release 2.0 were
+signed off in the working checkout by whole runs with the figures recorded
+and then by release runs (figures below, commit given per row). `make
+signoff` of release 2.0 on a clean clone has **not been run yet**, so the
+release is not handed over until it has.
 
-**Release 1.0** is commit b55c50a, signed off at both levels, with
-`signoff run --release` passed at both (release notes and run record of
-release 1.0). Its RTL, testbench and scripts are unchanged, so `make`
-rebuilds it, and `make signoff` signs both releases off.
+**Releases 1.0 and 1.1** now live in a worktree of their commit e8e2631
+(`make signoff-1x`). In the working checkout that build rebuilt both from
+an empty build folder in 133 minutes: release 1.0 by whole runs (SIGNOFF
+PASS, 29 and 30 checks) with its partition GDS checksum kept
+(450f0867...5448c6), release 1.1's ECO on it with its GDS checksum kept
+(1e390c3d...) and the same frozen counts, signed off by release runs
+(SIGNOFF PASS, 31 checks at each level), and every project check of both
+passed.
 
-| Target | Specification | Release 1.1 | Release 1.0 | Run |
-|---|---|---|---|---|
-| Core clock, slow corner, partition | 8.333 ns, setup slack >= 0 | +0.374 ns | +0.363 ns | partition sign-off |
-| Hold, fast corner, partition | 50 ps uncertainty, slack >= 0 | +0.073 ns | +0.060 ns | partition sign-off |
-| Core and fabric clocks, top | setup and hold slack >= 0 | setup +0.104 ns, hold +0.109 ns | setup +0.127 ns, hold +0.105 ns | top sign-off |
-| Flat timing, both levels, all four instances | slack >= 0 at both corners, every figure within its revised budget | setup +0.237 ns, hold +0.061 ns; least margin 0.113 ns | setup +0.237 ns, hold +0.044 ns; least margin 0.114 ns | `make check-flat-timing` |
-| Cycles per bunch | at most 3.0 | 3.0 | 3.0 | bench `test=workload` |
-| ADC-to-DAC latency | exactly 10 for every kick | 10 | 10 | every bench run |
-| Kick limit and ERROR bit 3 | interface specification | every kick and read judged | - | bench `test=kick_limit` |
-| Pins and outline | unchanged by the ECO | equal at both levels | - | frozen, `make eco-lef-check` |
-| Partition utilization | 52% (51.5% to 52.5%) | 52.49% | 52.0% | `make check-utilization` |
-| Patch area | at most 2,390 um2 | 2,447 um2 (open) | - | `make eco-patch-area` |
-| Outline | partition at most 1,125,000 um2, core at most 6,625,000 um2 | 1,112,713 and 6,573,832 um2 | the same | both sign-off runs |
-| Static IR drop, partition + top | 3% per rail, 1.5% per level | 0.086% + 0.079% | 0.086% + 0.079% | `make check-ir-split` |
-| Clock skew across the levels | 300 ps at a partition pin | 109 ps (slow), 38 ps (fast) | 112 ps, 39 ps | `make check-clock-skew` |
-| Cells over both levels | about 78,000 placed (estimate) | 66,813 | 66,177 | top sign-off |
-| Power, workload, both levels | none | 71.9 mW | 71.9 mW | top sign-off |
-| Coverage, bench | 90% of lines and branches | 99.35%, 98.60% (top) | 99.35%, 98.58% | sign-off coverage |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels, release bars passed | PASS, release bars passed | sign-off runs, release runs in `make signoff` |
+| Target | Specification | Release 2.0 | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|---|
+| Core clock, slow corner, partition | 8.333 ns, setup slack >= 0 | +0.460 ns | +0.374 ns | +0.363 ns | partition sign-off |
+| Hold, fast corner, partition | 50 ps uncertainty, slack >= 0 | +0.058 ns | +0.073 ns | +0.060 ns | partition sign-off |
+| Core and fabric clocks, top | setup and hold slack >= 0 | setup +0.201 ns, hold +0.105 ns | setup +0.104 ns, hold +0.109 ns | setup +0.127 ns, hold +0.105 ns | top sign-off |
+| Flat timing, both levels, all four instances | slack >= 0 at both corners, every figure within its revised budget | setup +0.176 ns, hold +0.045 ns; least margin 0.120 ns | setup +0.237 ns, hold +0.061 ns; least margin 0.113 ns | setup +0.237 ns, hold +0.044 ns; least margin 0.114 ns | `make check-flat-timing` |
+| Cycles per bunch | at most 3.0 | 3.0 | 3.0 | 3.0 | bench `test=workload` |
+| ADC-to-DAC latency | exactly 10 for every kick | 10 | 10 | 10 | every bench run |
+| Kick limit and ERROR bit 3 | interface specification | every kick judged, bit 3 set exactly at c+10 | every kick judged, bit 3 within a read | - | bench `test=kick_limit`, partition testbench |
+| Spare cells | every standard cell within 110 um of a module | 26 modules (98.9 um), 97 at the top (98.4 um) | none | none | `make check-spare-cells` |
+| Partition utilization | 52% (51.5% to 52.5%), spares counted | 52.2% | 52.49% | 52.0% | `make check-utilization` |
+| Outline | release 2.0: partition at most 1,140,000 um2, core at most 6,720,000 um2 | 1,129,359 and 6,650,952 um2 | 1,112,713 and 6,573,832 um2 | the same as 1.1 | both sign-off runs |
+| Static IR drop, partition + top | 3% per rail, 1.5% per level | 0.114% + 0.061% | 0.086% + 0.079% | 0.086% + 0.079% | `make check-ir-split` |
+| Clock skew across the levels | 300 ps at a partition pin | 135 ps (slow), 57 ps (fast) | 109 ps, 38 ps | 112 ps, 39 ps | `make check-clock-skew` |
+| Cells over both levels | about 78,000 placed (estimate) | 66,743 | 66,813 | 66,177 | top sign-off |
+| Power, workload, both levels | none | 70.9 mW | 71.9 mW | 71.9 mW | top sign-off |
+| Coverage, bench | 90% of lines and branches | 99.35%, 98.60% (top); 100%, 100% (partition) | 99.35%, 98.60% | 99.35%, 98.58% | sign-off coverage |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels, whole and release runs | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
 
-Release 1.1's figures come from commit 0067743 (partition) and 9220d04
-(top) for the working sign-off runs, and from the clean clone of e8e2631
-for the release runs and `make checks-1.1`; release 1.0's from b55c50a.
+Release 2.0's figures come from its whole sign-off runs in the working
+checkout, at commit cc3fe36 (partition) and 3d4f624 (top), from the
+release runs at b4f7502 (partition) and 525fb63 (top), and from `make checks` on those runs (run
+record of release 2.0). Release 2.0 is built from 3d4f624: later commits
+add only the recorded figures (`runs/signoff.csv`), the spare-cell list of
+the integration notes, and documents. Release 1.1's and 1.0's figures
+come from their release records, which the worktree build of e8e2631
+described above matched.
 
-Closed: the specification of both releases and the review table, the
-reference model and testbench (with writes of every setting, the kick limit
-included, under traffic), constraints by mode with one budget file for both
-levels, both levels from RTL to signed-off GDS with the merged flat GDS,
-release 1.1's ECO on the routed partition with the top's layout kept, the
-hand-off views of both releases (`make handoff`), with the files that differ
-between them listed in the integration notes, and the project's own checks
-on both releases, each seen to fail once on a bad input.
+Closed: the specification of all three releases and the review table, the
+reference model and testbench (writes of every setting, the kick limit
+included, under traffic, and the set cycle of `ERROR` bit 3 judged
+exactly at both levels), constraints by mode with one budget file for both
+levels, both levels from RTL to signed-off GDS with spare cells and the
+merged flat GDS, the hand-off views with the spare-cell lists, and the
+project's own checks, each seen to fail once on a bad input.
 
 Open or unchecked:
-- The patch of release 1.1 adds 2,447 um2 of cells, over the 2,390 um2
-  that the utilization window leaves, in the best of three formulations of
-  the limit (pending list). The routed partition meets the window at
-  52.49% because 32 unchanged cells with over 1.5 ns of setup slack took
-  a smaller size in place.
-- An ECO gate reads `chan_ready` from the partition's output net, so that
-  pin's antenna figures in the partition's LEF differ from release 1.0's.
-  Its pins, shapes and size are equal.
-- The bench judges the cycle in which `ERROR` bit 3 is set only within the
-  window of a register read, and the partition's own testbench runs with
-  the limit at its reset value (verification plan, section Release 1.1).
-- The top's whole sign-off runs leave out the kit's extra DRC rules, whose
-  six decks need 15 to 24 GB each on the flat layout. A drc run alone on one
-  core with them on passed on release 1.0's top layout; it was not repeated
-  on release 1.1's. Metal density was not checked at either level, since no
-  metal fill is drawn.
+- `make signoff` on a clean clone has not been run for release 2.0. It
+  must rebuild all three releases (release 2.0 with release runs, then
+  releases 1.0 and 1.1 in their worktree) and pass all six sign-off runs
+  and every project check. The pieces ran in the working checkout, as
+  above, but not as one run from committed files.
+- The top's whole runs leave out the kit's extra DRC rules, which need
+  over 40 GB on the flat layout. A drc run of their own on release 2.0's
+  top layout (`make top-extra-drc`, one core) finished the extra-rule deck
+  after three hours beside the other runs and was still running the base
+  decks when this was written, so its verdict is not recorded here; it
+  passed on release 1.0's layout.
+- Metal density was not checked at either level, since no metal fill is
+  drawn.
+- The top holds 97 spare modules where the plan estimated 50: the 110 um
+  reach over the 5.3 mm corridors alone needs about 55 (plan, section
+  Sizes). A metal-only change that uses spares must list them for the
+  spare-cell check, which has no option for that yet.
+- Flat setup fell from +0.237 ns (release 1.0) to +0.176 ns, on a path
+  from a tune-log SRAM to its read-data registers inside the top region,
+  and the partition's hold from +0.060 to +0.058 ns; the run record of
+  release 2.0 gives what is known of the causes.
+- The bench judges the set cycle of `ERROR` bit 3 exactly only with the
+  fabric clock locked to the core clock, on channels 0 and 3, and no
+  mutant drawn so far fell in bit 3's own logic (verification plan,
+  section Weaknesses).
 - Mutant survivors: 16, 18 and 21 at the top, and 14 in the partition with
-  its own testbench (14, 23, 24 and 107 with the core's testbench alone,
-  which binds at a release), the same as release 1.0's, each changing no
-  output that the specification allows (verification plan, section
-  Mutants).
+  its own testbench, the same as release 1.0's, each changing no output
+  that the specification allows (verification plan, section Mutants).
 - The top's bounds on the DAC and scan-output pins take the top's clock as
   balanced with the partition's, and the flat check measures the offset
   (budget table, section Holding the budgets at the top).
@@ -110,11 +116,10 @@ Open or unchecked:
 | `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, synchronizers), `channel/`, `top/` |
 | `tb/` | reference model, the self-checking testbench of the core and the partition's own testbench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, placement and later stages of each level, and release 1.1's ECO stages |
-| `eco/` | release 1.1's RTL and testbench patches and the make rules of its ECO |
+| `flow/` | floorplan, power grid, scan, spare cells, placement and later stages of each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configuration and locked limits of each level, and the pending list |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the hand-off and the build of releases 1.0 and 1.1 |
 | `doc/` | plan, interface specification, budgets, review table, verification plan |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
@@ -129,30 +134,30 @@ in `tools/README.rst`.
 ## Building and testing
 
     make synth            # both levels
-    make channel-place    # partition through global placement
+    make channel-place    # partition through global placement, spare cells included
     make top-place        # top through global placement
     make early            # early sign-off of the placed partition
-    make channel-signoff  # partition to GDS and its sign-off
+    make channel-signoff  # partition to GDS and its sign-off (SIGNOFF_MODE=--record or --release)
     make channel-views    # partition's LEF and timing views
     make top-signoff      # top to GDS and its sign-off
     make top-views        # core's LEF, timing views and SPEF
     make flat-gds         # the merged flat GDS
+    make top-extra-drc    # the top's drc run with the kit's extra rules, on one core
     make checks           # the project's own checks
-    make eco-synth        # release 1.1's RTL, patched in a copy, synthesized
-    make eco-gds          # release 1.1's ECO on the routed partition, to GDS
-    make checks-1.1       # the project's checks on release 1.1
-    make handoff          # both releases' views in build/handoff, read back, with checksums
-    make signoff          # both releases from a clean checkout, and the checks
+    make handoff          # release 2.0's views in build/handoff, read back, with checksums
+    make signoff-1x       # releases 1.0 and 1.1 rebuilt and signed off in a worktree of e8e2631
+    make signoff          # release 2.0 from a clean checkout with release runs, its checks, then signoff-1x
     make ci               # the test command
 
 The test command is `make ci`. It runs the sign-off command's lock, design
-and bench checks at both levels of both releases (release 1.1's after its
-patches are applied), the top's mutants of release 1.0, the partition's
-flow through global placement, its early sign-off, the floorplan check, the
-equivalence of the placed netlist with the RTL, and the top's synthesis and
-early sign-off on its synthesized netlist. It ends with a line `N passed,
-N failed`. `bash .ci/run` passed on a clean clone of 1277e9b with an empty
-home folder (8 passed, 0 failed, 17 minutes).
+and bench checks at both levels, the top's mutants, release 1.1's own
+continuous-integration step in its worktree, the partition's flow through
+global placement, its early sign-off, the floorplan check, the equivalence
+of the placed netlist with the RTL, and the top's synthesis and early
+sign-off on its synthesized netlist. It ends with a line `N passed, N
+failed`. `bash .ci/run` passed on a clean clone of 525fb63 with an empty
+home folder (8 passed, 0 failed, 32 minutes while a release run and the
+extra DRC run shared the machine, so an idle run should take less).
 
 `build/` is a scratch folder that every result is rebuilt into from the
 committed files.

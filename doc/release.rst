@@ -337,7 +337,8 @@ What the integrator replaces
 The partition's GDS, netlist, SPEF and Liberty change, and so do the top's
 GDS, which carries the partition's cell, the merged flat GDS and the top's
 Liberty. The LEF of both levels, every constraint file and the budgets are
-those of release 1.0. The integration notes (section Release 1.1) list
+those of release 1.0. The integration notes of commit e8e2631 (section
+Release 1.1) list
 every hand-off file with the comparison of its checksum in the two
 releases' manifests.
 
@@ -350,7 +351,8 @@ Open and unchecked
   cells with over 1.5 ns of setup slack took a smaller size in place.
 - The bench judges the cycle in which ``ERROR`` bit 3 is set only within the
   window of a read, and the partition's own testbench runs with the limit at
-  its reset value (verification plan, section Release 1.1).
+  its reset value (verification plan of commit e8e2631, section Release
+  1.1). Release 2.0 closes both.
 - The items of release 1.0 below that concern the whole design (extra DRC
   rules at the top, metal density, the balanced clocks of the top's output
   bounds) hold for release 1.1 as well.

@@ -303,7 +303,8 @@ file and table, the integration notes, the top's LEF and its netlist.
 Three are the top's SPEF, which differ only in their date line. The other
 18 changed: every view of the partition (its LEF only in the ``chan_ready``
 antenna figures above), the top's GDS, the flat GDS and the top's Liberty.
-The integration notes (section Release 1.1) carry the table.
+The integration notes of commit e8e2631 (section Release 1.1) carry the
+table.
 
 Clean clone
 -----------

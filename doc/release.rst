@@ -338,9 +338,8 @@ The partition's GDS, netlist, SPEF and Liberty change, and so do the top's
 GDS, which carries the partition's cell, the merged flat GDS and the top's
 Liberty. The LEF of both levels, every constraint file and the budgets are
 those of release 1.0. The integration notes of commit e8e2631 (section
-Release 1.1) list
-every hand-off file with the comparison of its checksum in the two
-releases' manifests.
+Release 1.1) list every hand-off file with the comparison of its checksum
+in the two releases' manifests.
 
 Open and unchecked
 ~~~~~~~~~~~~~~~~~~

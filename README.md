@@ -84,10 +84,10 @@ Open or unchecked:
   above, but not as one run from committed files.
 - The top's whole runs leave out the kit's extra DRC rules, which need
   over 40 GB on the flat layout. A drc run of their own on release 2.0's
-  top layout (`make top-extra-drc`, one core) finished the extra-rule deck
-  after three hours beside the other runs and was still running the base
-  decks when this was written, so its verdict is not recorded here; it
-  passed on release 1.0's layout.
+  top layout (`make top-extra-drc`, one core) spent three hours in the
+  extra-rule deck beside the other runs and was still running the base
+  decks when this was written, so it has no verdict here. It passed on
+  release 1.0's layout.
 - Metal density was not checked at either level, since no metal fill is
   drawn.
 - The top holds 97 spare modules where the plan estimated 50: the 110 um

@@ -179,10 +179,11 @@ Open and unchecked
   and pass all six sign-off runs and every project check, has not been run.
   Until it has, release 2.0 is signed off in the working checkout only.
 - The kit's extra DRC rules at the top. The whole and release runs leave
-  them out, and a drc run of their own on release 2.0's top layout (``make
-  top-extra-drc``, one core) had not ended when these notes were written:
-  the extra-rule deck alone took three hours and over 40 GB beside the
-  other runs. They passed on release 1.0's layout.
+  them out, and the drc run of their own on release 2.0's top layout
+  (``make top-extra-drc``, one core) failed to finish: its extra-rule deck
+  hit the sign-off command's 180-minute time-out at about 40 GB while
+  other runs shared the machine. The base decks of that run passed. It
+  must be run again alone. The rules passed on release 1.0's layout.
 - Metal density was not checked at either level, because neither draws
   metal fill.
 - The top holds 97 spare modules, not the plan's 50, because the 110 um

@@ -143,9 +143,9 @@ Sign-off
      - SIGNOFF PASS, 31 checks, nothing open (43 minutes)
    * - ``make top-extra-drc`` (the kit's extra rules, one core)
      - 301876c (layout of c1d7266)
-     - not ended when this record was written: the extra-rule deck ran
-       from 16:28 to 19:28 and grew to 40 GB, then the base decks began
-       on one core
+     - SIGNOFF FAIL: the extra-rule deck hit the 180-minute time-out
+       (16:28 to 19:28, about 40 GB, beside the other runs); the base
+       decks then passed (2 of 3 items, 0 violations in ``front``)
    * - ``bash .ci/run``, clean clone, empty home folder
      - 525fb63
      - 8 passed, 0 failed (32 minutes beside a release run)
@@ -349,5 +349,12 @@ Not checked
 - The clean clone's ``make signoff`` of all three releases has not been
   run, so the release is not yet judged from committed files alone.
 - The kit's extra DRC rules on release 2.0's top layout: the drc run of
-  their own had not ended when this record was written (Sign-off above).
+  their own timed out in the extra-rule deck (Sign-off above), so they are
+  unchecked until a run alone on the machine finishes:
+
+  ::
+
+      ERROR drc          2 of 3 items passed, 20080 s
+              error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+      SIGNOFF FAIL tfb_core (not signed off): 0 passed; failed: drc
 - Metal density at either level, since no metal fill is drawn.

@@ -439,3 +439,13 @@ figure was not measured at that stage.
      - -
      - 0 router, 0 deck (extra rules not run)
      - 272,688
+   * - release 2.0 top, drc with the kit's extra rules, one core
+     - 301876c
+     - tfb_core
+     - SIGNOFF FAIL: the extra-rule deck timed out after 180 minutes at about 40 GB beside other runs; base decks passed
+     - -
+     - -
+     - -
+     - -
+     - base decks 0, extra rules not finished
+     - -

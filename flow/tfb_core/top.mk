@@ -211,10 +211,15 @@ $(TOP)/signoff.verdict: $(STAMPS)/top-signoff.sha
 # EXTRA DRC RULES
 # The whole runs leave the kit's extra rules out at the top (see the
 # sign-off configuration). This drc run alone turns them on in a copy of the
-# configuration and takes one core, which runs the rules as one deck.
+# configuration and takes one core, which runs the rules as one deck. The
+# deck had not ended after the default 180 minutes on release 2.0's top
+# beside other runs (release 1.0's took 55 minutes alone), so the copy
+# multiplies every time-out by 8 in place of 3.
 top-extra-drc: $(TOP)/signoff.verdict
 	@mkdir -p build/signoff_top_extra
-	sed 's/^extra_rules = false/extra_rules = true/' signoff/tfb_core.toml > build/signoff_top_extra/tfb_core.toml
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e '/^design = /a patience = 8' \
+	  signoff/tfb_core.toml > build/signoff_top_extra/tfb_core.toml
 	grep -q '^extra_rules = true' build/signoff_top_extra/tfb_core.toml
+	grep -q '^patience = 8' build/signoff_top_extra/tfb_core.toml
 	signoff run build/signoff_top_extra/tfb_core.toml --only drc -j 1 --out build/signoff_top_extra/run \
 	  > build/signoff_top_extra/drc.log 2>&1; status=$$?; tail -4 build/signoff_top_extra/drc.log; exit $$status

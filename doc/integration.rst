@@ -556,8 +556,10 @@ them. These were not checked:
 - metal density, since no fill is drawn;
 - the merged flat GDS as a whole, since the top's DRC and LVS take the
   partition as a black box that passed its own run;
-- the kit's extra DRC rules at the top, which the whole run leaves out for
-  memory, and which passed in a run of their own on release 1.0's layout;
+- the kit's extra DRC rules at the top in the whole and release runs,
+  which leave them out; they passed in a drc run of their own on release
+  2.0's top layout (run record of release 2.0, section Sign-off), as on
+  release 1.0's;
 - timing with the hand-off's SDCs, which the read-back only loads;
 - the GDS files, which the hand-off copies and checksums but does not read;
 - the locations in the spare-cell lists, which the spare-cell check takes

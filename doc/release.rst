@@ -178,12 +178,12 @@ Open and unchecked
 - ``make signoff`` on a clean clone, which must rebuild all three releases
   and pass all six sign-off runs and every project check, has not been run.
   Until it has, release 2.0 is signed off in the working checkout only.
-- The kit's extra DRC rules at the top. The whole and release runs leave
-  them out, and the drc run of their own on release 2.0's top layout
-  (``make top-extra-drc``, one core) failed to finish: its extra-rule deck
-  hit the sign-off command's 180-minute time-out at about 40 GB while
-  other runs shared the machine. The base decks of that run passed. It
-  must be run again alone. The rules passed on release 1.0's layout.
+- The kit's extra DRC rules at the top are left out of the whole and
+  release runs. A drc run of their own on release 2.0's top layout
+  (``make top-extra-drc``, one core, every time-out eight times the
+  default) passed at ceba3bf in 60 minutes, with 0 violations in the
+  extra-rule deck. A first run with the default time-outs had not ended
+  after 180 minutes beside other runs.
 - Metal density was not checked at either level, because neither draws
   metal fill.
 - The top holds 97 spare modules, not the plan's 50, because the 110 um

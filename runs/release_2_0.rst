@@ -144,8 +144,13 @@ Sign-off
    * - ``make top-extra-drc`` (the kit's extra rules, one core)
      - 301876c (layout of c1d7266)
      - SIGNOFF FAIL: the extra-rule deck hit the 180-minute time-out
-       (16:28 to 19:28, about 40 GB, beside the other runs); the base
-       decks then passed (2 of 3 items, 0 violations in ``front``)
+       (16:28 to 19:28, beside the other runs); the base decks then
+       passed (2 of 3 items, 0 violations in ``front``)
+   * - ``make top-extra-drc`` again, time-outs times 8, beside the clean
+       clone's ``make signoff``
+     - ceba3bf (layout of c1d7266)
+     - drc PASS, 3 of 3 items (60 minutes); the extra-rule deck ended in
+       36 minutes at 2.6 GB with 0 violations
    * - ``bash .ci/run``, clean clone, empty home folder
      - 525fb63
      - 8 passed, 0 failed (32 minutes beside a release run)
@@ -348,13 +353,27 @@ Not checked
 
 - The clean clone's ``make signoff`` of all three releases has not been
   run, so the release is not yet judged from committed files alone.
-- The kit's extra DRC rules on release 2.0's top layout: the drc run of
-  their own timed out in the extra-rule deck (Sign-off above), so they are
-  unchecked until a run alone on the machine finishes:
+- The kit's extra DRC rules on release 2.0's top layout ran in a drc run of
+  their own twice. The first timed out in the extra-rule deck beside other
+  runs:
 
   ::
 
       ERROR drc          2 of 3 items passed, 20080 s
               error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
       SIGNOFF FAIL tfb_core (not signed off): 0 passed; failed: drc
+
+  The second, at ceba3bf with every time-out eight times the default,
+  passed (excerpt of its log; the deck's own log reads
+  ``Number of DRC errors for maximum rule set: 0`` after 2153 s):
+
+  ::
+
+      PASS  drc          3 of 3 items passed, 3589 s
+              note: black boxes, not checked inside: tfb_channel (passed in build/signoff/tfb_channel/report.json)
+              note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+              note: density was not checked
+
+  The partitions are black boxes in that run; each partition's own
+  sign-off runs the extra rules on its GDS.
 - Metal density at either level, since no metal fill is drawn.

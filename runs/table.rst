@@ -442,10 +442,20 @@ figure was not measured at that stage.
    * - release 2.0 top, drc with the kit's extra rules, one core
      - 301876c
      - tfb_core
-     - SIGNOFF FAIL: the extra-rule deck timed out after 180 minutes at about 40 GB beside other runs; base decks passed
+     - SIGNOFF FAIL: the extra-rule deck timed out after 180 minutes beside other runs; base decks passed
      - -
      - -
      - -
      - -
      - base decks 0, extra rules not finished
+     - -
+   * - release 2.0 top, drc with the kit's extra rules, one core, time-outs times 8
+     - ceba3bf
+     - tfb_core
+     - drc PASS, 3 of 3 items (60 minutes; extra-rule deck 36 minutes, 2.6 GB)
+     - -
+     - -
+     - -
+     - -
+     - 0 deck, extra rules included
      - -

@@ -82,13 +82,11 @@ Open or unchecked:
   releases 1.0 and 1.1 in their worktree) and pass all six sign-off runs
   and every project check. The pieces ran in the working checkout, as
   above, but not as one run from committed files.
-- The top's whole runs leave out the kit's extra DRC rules, which need
-  over 40 GB on the flat layout. A drc run of their own on release 2.0's
-  top layout (`make top-extra-drc`, one core) failed to finish: the
-  extra-rule deck hit the sign-off command's 180-minute time-out at about
-  40 GB while other runs shared the machine, and the base decks of the
-  same run passed (2 of 3 items). It must be run again alone. It passed on
-  release 1.0's layout in 55 minutes alone.
+- The top's whole and release runs leave out the kit's extra DRC rules.
+  They ran in a drc run of their own on release 2.0's top layout (`make
+  top-extra-drc`, one core, at ceba3bf): drc PASS in 60 minutes, 0
+  violations in the extra-rule deck (run record of release 2.0, section
+  Sign-off).
 - Metal density was not checked at either level, since no metal fill is
   drawn.
 - The top holds 97 spare modules where the plan estimated 50: the 110 um

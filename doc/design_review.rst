@@ -309,7 +309,11 @@ rules and checks before the spare cells were placed.
        releases, and the checksums and frozen counts kept, and
        ``check-release-1x-bad`` fails on an altered GDS. ``bash .ci/run``
        passed in 32 minutes on a loaded machine (release 1.1's step 9
-       minutes). ``make signoff`` on a clean clone has not been run.
+       minutes). ``make signoff`` on a clean clone of ceba3bf rebuilt all
+       three releases in 3 h 56 min, the worktree's part in 159 minutes,
+       with six SIGNOFF PASS, every check of the three releases, and the
+       checksums and frozen counts kept (run record of release 2.0, section
+       Clean clone).
    * - S3
      - Ten to fourteen spare modules at the top's centre leave the corridors
        beside the partitions and the west strip, about 2.2 mm on each side,

@@ -77,15 +77,38 @@ Release run
      - 8 passed, 0 failed (32 minutes, beside a release run and the extra
        DRC run: the lock, design, bench and mutant step 23 minutes,
        release 1.1's step in its worktree 9 minutes)
+   * - ``make top-extra-drc`` (the kit's extra DRC rules, one core)
+     - the working checkout, commit ceba3bf (the layout of c1d7266)
+     - drc PASS, 3 of 3 items, 0 violations in the extra-rule deck
+       (60 minutes)
    * - ``make signoff``
-     - a clean clone
-     - not run yet
+     - a clean clone of ceba3bf with ``build/`` empty
+     - release 2.0: SIGNOFF PASS at both levels in release runs (29 and 30
+       checks; the lock check not applicable there), partition and top
+       GDS equal to the working checkout's, every project check passed
+       (74 minutes); then ``make signoff-1x``: releases 1.0 and 1.1 with
+       four SIGNOFF PASS, release 1.0's partition GDS checksum, release
+       1.1's ECO GDS checksum and frozen counts kept (159 minutes);
+       3 h 56 min in all
+   * - ``make handoff``
+     - the same clean clone
+     - 69 files, every view read back, the comparison with release 1.1's
+       hand-off checked; the manifest equals the working checkout's but for
+       the six SPEF files, whose date lines differ
+   * - ``signoff run --only lock``
+     - the working checkout, commit ceba3bf
+     - lock PASS at both levels (2 of 2 items each)
+
+Release 2.0 is signed off by the clean clone's run. Its GDS files are
+those of the working checkout's runs above.
 
 Targets
 ~~~~~~~
 
 The figures come from the whole runs and ``make checks`` above (run
-record of release 2.0).
+record of release 2.0); the clean clone's release runs and checks gave the
+same setup, hold, flat, skew, IR-drop, utilization, spare-cell and power
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -175,15 +198,13 @@ releases' manifests, and every spare cell.
 Open and unchecked
 ~~~~~~~~~~~~~~~~~~
 
-- ``make signoff`` on a clean clone, which must rebuild all three releases
-  and pass all six sign-off runs and every project check, has not been run.
-  Until it has, release 2.0 is signed off in the working checkout only.
+- The lock check of the sign-off command was not applicable in the clean
+  clone, where no locked limits lie beside the checkout to compare with.
+  It passed in the working checkout at the same commit.
 - The kit's extra DRC rules at the top are left out of the whole and
-  release runs. A drc run of their own on release 2.0's top layout
-  (``make top-extra-drc``, one core, every time-out eight times the
-  default) passed at ceba3bf in 60 minutes, with 0 violations in the
-  extra-rule deck. A first run with the default time-outs had not ended
-  after 180 minutes beside other runs.
+  release runs. They ran in a drc run of their own (above); a first such
+  run with the default time-outs had not ended after 180 minutes beside
+  other runs.
 - Metal density was not checked at either level, because neither draws
   metal fill.
 - The top holds 97 spare modules, not the plan's 50, because the 110 um

@@ -4,17 +4,84 @@ Release 2.0: kick limit in the source, spare cells at both levels
 Release 2.0 rebuilds both levels from the RTL with release 1.1's kick limit
 in ``rtl/`` and ``tb/``, spare cells at both levels and a partition widened
 to keep 52% utilization. Releases 1.0 and 1.1 moved to a worktree of
-e8e2631, and were rebuilt there from an empty build folder. The runs below
-were made in the working checkout. The clean clone's ``make signoff`` of
-release 2.0 has not been run.
+e8e2631, and were rebuilt there from an empty build folder. The layout
+work and the first sign-off runs below were made in the working checkout;
+the release was then signed off by ``make signoff`` on a clean clone of
+ceba3bf (next section).
+
+Clean clone
+-----------
+
+A clone of ceba3bf with no ``build/`` folder ran ``make signoff`` from
+22:04 to 01:57 (3 h 56 min; sign-off runs on four threads, layout on
+four): release 2.0's partition and top to GDS and their release runs, its
+``make checks``, then ``make signoff-1x``. Its six sign-off verdicts, in
+the order of the run:
+
+::
+
+    SIGNOFF PASS tfb_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS tfb_core: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS tfb_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS tfb_core: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS tfb_channel_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS tfb_core_eco: 31 passed; not applicable: lock, rebuilt, faults
+
+The first two are release 2.0's release runs (``--release``), the next
+two release 1.0's whole runs and the last two release 1.1's release runs,
+both in the worktree. Release 2.0's part took 74 minutes to the end of its
+checks, the worktree's 159. Release 2.0's partition and top GDS and DEF
+have the checksums of the working checkout's (partition GDS
+``5f3c1d8c...0787073cd1``, top GDS ``f39939e6...8313dcf6``), so the
+layouts of the runs below and of the extra-rule drc run are the clean
+clone's. The release runs gave the whole runs' figures: setup +0.460 and
++0.201 ns, hold +0.058 and +0.105 ns, IR drop 0.114% and 0.061%, power
+70.9 mW. They judge the partition with the core's bench alone: coverage
+99.19% of lines and 98.53% of branches, mutants 27 of 30 and 19 of 20,
+whose survivors the partition's own testbench catches in the whole run
+(verification plan, section Mutants).
+
+The lock check is not applicable in the clone, which has no locked limits
+beside it to compare with. In the working checkout at ceba3bf, whose
+``signoff/`` the clone holds, ``signoff run signoff/tfb_channel.toml
+--only lock`` and the same for ``tfb_core`` gave ``PASS  lock  2 of 2
+items passed`` at both levels.
+
+Every check of ``make checks`` passed in the clone (four-state, scan shift
+through 20 chains, TopMetal2 spacing, utilization 52.2% and 24.2%, spare
+cells 26 and 97 modules, port nets, budget sources, flat timing with setup
++0.176 and hold +0.045 ns, clock skew 135 and 57 ps, IR-drop split
+0.175%), and so did ``make check-release-1x`` at its end:
+
+::
+
+    PASS checksum of release 1.0's partition GDS 450f086785e2e734aa3ef257d1b444ccde3131f3df649ea1c99675e0375448c6
+    PASS checksum of release 1.1's ECO GDS 1e390c3d9461792349eb27c72dea76c731d6f76577e0d038635ab2ecce9ecab3
+    PASS tfb_channel: SIGNOFF PASS, 29 checks
+    PASS tfb_core: SIGNOFF PASS, 30 checks
+    PASS tfb_channel_eco: SIGNOFF PASS, 31 checks, release run
+    PASS tfb_core_eco: SIGNOFF PASS, 31 checks, release run
+    PASS release 1.1's frozen counts: placement: frozen.except allows 214 changes; netlist: frozen.except allows 674 changes
+    PASS releases 1.0 and 1.1
+
+``make handoff`` in the clone then took 46 s:
+
+::
+
+    PASS handoff: 69 files in build/handoff/release_2_0/manifest.txt
+    PASS handoff-changes: doc/integration.rst lists 34 files, 27 of them not unchanged
+
+Its manifest equals the working checkout's in every file but the six
+SPEF files, whose ``*DATE`` lines differ and whose bodies are equal.
 
 Releases 1.0 and 1.1 in their worktree
 --------------------------------------
 
 ``make signoff-1x`` added the worktree of e8e2631 under ``build/release_1x``
 and ran that commit's ``make signoff`` there, on an empty build folder of
-its own. It took 133 minutes to the hand-off, with four sign-off runs on
-four threads each:
+its own. In the working checkout it took 133 minutes to the hand-off, and
+159 minutes in the clean clone above, with four sign-off runs on four
+threads each and the same verdicts:
 
 ::
 
@@ -348,32 +415,39 @@ budgets, clock skew, IR-drop split, hand-off comparison and the releases
 checks`` and failed to start in a separate check folder without them; it
 was then run in the folder of ``make checks`` and failed as expected.
 
+Extra DRC rules at the top
+--------------------------
+
+The kit's extra DRC rules on release 2.0's top layout ran in a drc run of
+their own twice (``make top-extra-drc``, one core). The first, at 301876c,
+timed out in the extra-rule deck beside other runs:
+
+::
+
+    ERROR drc          2 of 3 items passed, 20080 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+    SIGNOFF FAIL tfb_core (not signed off): 0 passed; failed: drc
+
+The second, at ceba3bf with every time-out eight times the default and
+beside the clean clone's ``make signoff``, passed in 60 minutes (excerpt of
+its log; the deck's own log reads ``Number of DRC errors for maximum rule
+set: 0`` after 2153 s, at 2.6 GB):
+
+::
+
+    PASS  drc          3 of 3 items passed, 3589 s
+            note: black boxes, not checked inside: tfb_channel (passed in build/signoff/tfb_channel/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The partitions are black boxes in that run; each partition's own sign-off
+runs the extra rules on its GDS. The layout is the clean clone's (same
+checksums).
+
 Not checked
 -----------
 
-- The clean clone's ``make signoff`` of all three releases has not been
-  run, so the release is not yet judged from committed files alone.
-- The kit's extra DRC rules on release 2.0's top layout ran in a drc run of
-  their own twice. The first timed out in the extra-rule deck beside other
-  runs:
-
-  ::
-
-      ERROR drc          2 of 3 items passed, 20080 s
-              error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
-      SIGNOFF FAIL tfb_core (not signed off): 0 passed; failed: drc
-
-  The second, at ceba3bf with every time-out eight times the default,
-  passed (excerpt of its log; the deck's own log reads
-  ``Number of DRC errors for maximum rule set: 0`` after 2153 s):
-
-  ::
-
-      PASS  drc          3 of 3 items passed, 3589 s
-              note: black boxes, not checked inside: tfb_channel (passed in build/signoff/tfb_channel/report.json)
-              note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
-              note: density was not checked
-
-  The partitions are black boxes in that run; each partition's own
-  sign-off runs the extra rules on its GDS.
 - Metal density at either level, since no metal fill is drawn.
+- The lock check inside the clean clone's runs, which found no locked
+  limits beside the clone (Clean clone above); it passed in the working
+  checkout at the same commit.

@@ -449,6 +449,16 @@ figure was not measured at that stage.
      - -
      - base decks 0, extra rules not finished
      - -
+   * - all three releases, make signoff on a clean clone
+     - ceba3bf
+     - both
+     - release 2.0 release runs SIGNOFF PASS at both levels, its checks, then releases 1.0 and 1.1 in their worktree (four SIGNOFF PASS, checksums and frozen counts kept), 3 h 56 min; then make handoff (69 files)
+     - +0.460 / +0.201
+     - 0
+     - +0.058 / +0.105 (fast)
+     - -
+     - 0 router, 0 deck (top: extra rules not run)
+     - 266,838 / 272,688
    * - release 2.0 top, drc with the kit's extra rules, one core, time-outs times 8
      - ceba3bf
      - tfb_core

@@ -25,20 +25,24 @@ notes, section Release 2.0). It brings release 1.1's kick limit into the
 RTL and testbench as ordinary source, adds spare cells at both levels for
 metal-only fixes (26 modules of 20 cells in each partition, 97 at the top,
 every standard cell within 110 um of one), and widens the partition by
-15.84 um to keep 52% utilization with them. Both levels of release 2.0 were
-signed off in the working checkout by whole runs with the figures recorded
-and then by release runs (figures below, commit given per row). `make
-signoff` of release 2.0 on a clean clone has **not been run yet**, so the
-release is not handed over until it has.
+15.84 um to keep 52% utilization with them. Release 2.0 is **signed off**:
+`make signoff` on a clean clone of commit ceba3bf, with `build/` empty,
+rebuilt all three releases in 3 h 56 min and passed (run record of release
+2.0, section Clean clone). Release 2.0's release runs gave SIGNOFF PASS at
+both levels, its partition and top GDS came out equal, bit for bit, to
+those of the working checkout's runs, and every project check passed;
+then releases 1.0 and 1.1 passed in their worktree as below. `make
+handoff` on that clone wrote release 2.0's 69 files and read every view
+back.
 
 **Releases 1.0 and 1.1** now live in a worktree of their commit e8e2631
-(`make signoff-1x`). In the working checkout that build rebuilt both from
-an empty build folder in 133 minutes: release 1.0 by whole runs (SIGNOFF
-PASS, 29 and 30 checks) with its partition GDS checksum kept
-(450f0867...5448c6), release 1.1's ECO on it with its GDS checksum kept
-(1e390c3d...) and the same frozen counts, signed off by release runs
-(SIGNOFF PASS, 31 checks at each level), and every project check of both
-passed.
+(`make signoff-1x`). In the clean clone's `make signoff` that build
+rebuilt both from an empty build folder in 159 minutes: release 1.0 by
+whole runs (SIGNOFF PASS, 29 and 30 checks) with its partition GDS
+checksum kept (450f0867...5448c6), release 1.1's ECO on it with its GDS
+checksum kept (1e390c3d...) and the same frozen counts, signed off by
+release runs (SIGNOFF PASS, 31 checks at each level), and every project
+check of both passed.
 
 | Target | Specification | Release 2.0 | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|---|
@@ -56,37 +60,37 @@ passed.
 | Clock skew across the levels | 300 ps at a partition pin | 135 ps (slow), 57 ps (fast) | 109 ps, 38 ps | 112 ps, 39 ps | `make check-clock-skew` |
 | Cells over both levels | about 78,000 placed (estimate) | 66,743 | 66,813 | 66,177 | top sign-off |
 | Power, workload, both levels | none | 70.9 mW | 71.9 mW | 71.9 mW | top sign-off |
-| Coverage, bench | 90% of lines and branches | 99.35%, 98.60% (top); 100%, 100% (partition) | 99.35%, 98.60% | 99.35%, 98.58% | sign-off coverage |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels, whole and release runs | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
+| Coverage, bench | 90% of lines and branches | 99.35%, 98.60% (top); partition 99.19%, 98.53% with the core's bench (release run), 100%, 100% with its own testbench as well (whole run) | 99.35%, 98.60% | 99.35%, 98.58% | sign-off coverage |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels, release runs on a clean clone of ceba3bf | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
 
-Release 2.0's figures come from its whole sign-off runs in the working
-checkout, at commit cc3fe36 (partition) and 3d4f624 (top), from the
-release runs at b4f7502 (partition) and 525fb63 (top), and from `make checks` on those runs (run
-record of release 2.0). Release 2.0 is built from 3d4f624: later commits
-add only the recorded figures (`runs/signoff.csv`), the spare-cell list of
-the integration notes, and documents. Release 1.1's and 1.0's figures
-come from their release records, which the worktree build of e8e2631
-described above matched.
+Release 2.0's figures come from `make signoff` on the clean clone of
+ceba3bf: its release runs at both levels and its `make checks` (run record
+of release 2.0, section Clean clone). The partition's coverage with its own
+testbench comes from the whole run at cc3fe36 on the same layout, since the
+release run judges the partition with the core's bench alone. The design
+inputs are those of 3d4f624 (layout of c1d7266); later commits change only
+the recorded figures (`runs/signoff.csv`), the spare-cell list of the
+integration notes, the top's extra-rule drc rule and documents. Release
+1.1's and 1.0's figures come from their release records, which the
+worktree build of e8e2631 matched.
 
 Closed: the specification of all three releases and the review table, the
 reference model and testbench (writes of every setting, the kick limit
 included, under traffic, and the set cycle of `ERROR` bit 3 judged
 exactly at both levels), constraints by mode with one budget file for both
 levels, both levels from RTL to signed-off GDS with spare cells and the
-merged flat GDS, the hand-off views with the spare-cell lists, and the
-project's own checks, each seen to fail once on a bad input.
+merged flat GDS, the clean clone's `make signoff` of all three releases
+(six SIGNOFF PASS), the kit's extra DRC rules on the top's layout in a drc
+run of their own (`make top-extra-drc` at ceba3bf: drc PASS in 60
+minutes, 0 violations in the extra-rule deck), the hand-off views with the
+spare-cell lists, and the project's own checks, each seen to fail once on
+a bad input.
 
 Open or unchecked:
-- `make signoff` on a clean clone has not been run for release 2.0. It
-  must rebuild all three releases (release 2.0 with release runs, then
-  releases 1.0 and 1.1 in their worktree) and pass all six sign-off runs
-  and every project check. The pieces ran in the working checkout, as
-  above, but not as one run from committed files.
-- The top's whole and release runs leave out the kit's extra DRC rules.
-  They ran in a drc run of their own on release 2.0's top layout (`make
-  top-extra-drc`, one core, at ceba3bf): drc PASS in 60 minutes, 0
-  violations in the extra-rule deck (run record of release 2.0, section
-  Sign-off).
+- The sign-off command's lock check was not applicable in the clean clone,
+  which has no locked limits beside it to compare with. `signoff run
+  --only lock` passed at both levels in the working checkout at ceba3bf,
+  whose `signoff/` is the clone's.
 - Metal density was not checked at either level, since no metal fill is
   drawn.
 - The top holds 97 spare modules where the plan estimated 50: the 110 um
@@ -145,7 +149,7 @@ in `tools/README.rst`.
     make checks           # the project's own checks
     make handoff          # release 2.0's views in build/handoff, read back, with checksums
     make signoff-1x       # releases 1.0 and 1.1 rebuilt and signed off in a worktree of e8e2631
-    make signoff          # release 2.0 from a clean checkout with release runs, its checks, then signoff-1x
+    make signoff          # release 2.0 with release runs, its checks, then signoff-1x (3 h 56 min on a clean clone)
     make ci               # the test command
 
 The test command is `make ci`. It runs the sign-off command's lock, design

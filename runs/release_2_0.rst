@@ -74,6 +74,10 @@ cells 26 and 97 modules, port nets, budget sources, flat timing with setup
 Its manifest equals the working checkout's in every file but the six
 SPEF files, whose ``*DATE`` lines differ and whose bodies are equal.
 
+``make -k checks-bad`` in the clone after the hand-off took 5 minutes, and
+all 15 bad inputs failed as expected (``EXPECTED FAIL`` from
+``check-four-state-bad`` to ``check-release-1x-bad``).
+
 Releases 1.0 and 1.1 in their worktree
 --------------------------------------
 

@@ -53,6 +53,15 @@ seen. ``make checks-bad`` runs all of them.
      - ``spare_cells_faults.sed`` takes out module ``spare_m002`` and wires
        a spare inverter's output to a spare NAND2 input of another module
      - fails at 168.1 um, on the wired input and on the wired output
+   * - ``check-spare-cells`` with ``SPARE_USED``
+     - The same, with the spares that a metal-only change uses left out of
+       the tie and open-output items
+     - ``spare_cells_wired.sed`` wires the same inverter to the same NAND2
+       input; ``spare_cells_used_bad.txt`` lists the inverter but not the
+       NAND2, and ``spare_m999_inv_0``, which is no spare
+       (``check-spare-cells-used-bad``)
+     - passes with both wired cells listed (``spare_cells_used.txt``);
+       fails on the unlisted NAND2 input and on the unknown name
    * - ``check-port-nets``
      - The cells on each port net of each level's routed DEF
      - ``port_nets_faults.sed`` puts a spare NAND2 input on the
@@ -202,7 +211,23 @@ row for each cell with the level, instance, cell, placement point (um) and
 orientation. The partition's list is in partition coordinates.
 
 A metal-only change that uses a spare cell moves its inputs off the tie
-cells, and the check then fails on that cell.
+cells, and the check would then fail on that cell. The change names the
+spares that it uses, one instance name a line, in a file that it gives as
+``make check-spare-cells SPARE_USED=file`` (option ``--used``). The tie
+and open-output items leave those cells out, the distance item still
+counts their modules, the check prints the cells in use, and it fails on a
+listed name that is a spare cell at no level checked.
+``check-spare-cells-used-bad`` passes on a wired partition DEF with both
+wired spares listed, and fails with one of them left off the list and an
+unknown name on it:
+
+::
+
+      2 spare cells in use: spare_m003_nand2_0 spare_m004_inv_0
+    PASS spare-cells tfb_channel
+    FAIL spare-cells tfb_channel: spare input spare_m003_nand2_0/A is not on a tie cell of spare_m003 (spare_eco_net driven by spare_m004_inv_0)
+    FAIL spare-cells: listed spare spare_m999_inv_0 is a spare cell at no level checked
+    EXPECTED FAIL check-spare-cells-used-bad
 
 Our run of ``make check-spare-cells`` on the signed-off partition and top of
 release 2.0 took about two seconds for both levels and passed:

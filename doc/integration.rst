@@ -793,8 +793,10 @@ into the logic:
   clock domain in the same change. The scan-shift and floorplan checks fail
   on a clocked spare flop that is on no chain.
 - The spare-cell check fails on a used spare, since its inputs are no longer
-  on its tie cells and its output drives a load. The change must therefore
-  give the check the list of the spares that it uses.
+  on its tie cells and its output drives a load. The change therefore gives
+  the check the list of the spares that it uses (``make check-spare-cells
+  SPARE_USED=file``, one instance name a line; Project checks, section
+  Spare cells).
 - A change of the partition is a change of all four instances, which are
   one cell.
 

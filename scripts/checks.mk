@@ -5,7 +5,7 @@
   check-utilization check-spare-cells check-port-nets check-flat-timing check-clock-skew \
   check-ir-split check-budget-sources \
   check-four-state-bad check-scan-shift-bad check-scan-shift-spare-bad check-floorplan-spare-bad \
-  check-tm2-spacing-bad check-utilization-bad check-spare-cells-bad check-port-nets-bad \
+  check-tm2-spacing-bad check-utilization-bad check-spare-cells-bad check-spare-cells-used-bad check-port-nets-bad \
   check-flat-timing-bad check-clock-skew-bad check-ir-split-bad \
   check-flat-budgets-bad check-budget-sources-bad
 
@@ -18,7 +18,7 @@ checks: check-four-state check-scan-shift check-tm2-spacing check-utilization \
 
 checks-bad: check-four-state-bad check-scan-shift-bad check-scan-shift-spare-bad \
   check-floorplan-spare-bad check-tm2-spacing-bad check-utilization-bad check-spare-cells-bad \
-  check-port-nets-bad check-budget-sources-bad check-flat-timing-bad check-flat-budgets-bad \
+  check-spare-cells-used-bad check-port-nets-bad check-budget-sources-bad check-flat-timing-bad check-flat-budgets-bad \
   check-clock-skew-bad check-ir-split-bad check-handoff-changes-bad check-release-1x-bad
 
 # Each check takes up to CHECK_THREADS threads, so they run one at a time,
@@ -140,9 +140,13 @@ check-utilization-bad:
 # is written to $(CHECKS)/spare_cells_<level>.csv.
 SPARE_REACH_LIMIT := 110
 
+# A metal-only change that wires spares in names them, one a line, in a file
+# given as SPARE_USED; the tie and open-output items then leave them out.
+SPARE_USED ?=
+
 check-spare-cells:
 	python3 -B scripts/spare_cells.py $(addprefix --lef ,$(CHECK_TOP_LEFS)) --limit $(SPARE_REACH_LIMIT) \
-	  --csv-dir $(CHECKS) $(FINAL_CHANNEL_DEF) $(FINAL_TOP_DEF)
+	  --csv-dir $(CHECKS) $(if $(SPARE_USED),--used $(SPARE_USED)) $(FINAL_CHANNEL_DEF) $(FINAL_TOP_DEF)
 
 # The partition with module spare_m002 taken out, and the output of a spare
 # inverter of spare_m004 wired to a NAND2 input of spare_m003.
@@ -154,6 +158,21 @@ check-spare-cells-bad:
 	@grep -q 'spare output spare_m004_inv_0/Y drives' $(CHECKS)/$@.log \
 	  && grep -q 'spare input spare_m003_nand2_0/A is not on a tie cell of spare_m003' $(CHECKS)/$@.log \
 	  || { echo "WRONG FAILURE $@, wanted the wired spare output and input too"; exit 1; }
+
+# The partition with the output of a spare inverter of spare_m004 wired to
+# a NAND2 input of spare_m003. Listed as used, both pass; with the NAND2
+# left off the list and a name that is no spare, the check fails on both.
+check-spare-cells-used-bad:
+	mkdir -p $(CHECKS)/spare_used
+	sed -f tests/cases/spare_cells_wired.sed $(FINAL_CHANNEL_DEF) > $(CHECKS)/spare_used/tfb_channel.def
+	python3 -B scripts/spare_cells.py $(addprefix --lef ,$(CHECK_CELL_LEFS)) --limit $(SPARE_REACH_LIMIT) \
+	  --csv-dir $(CHECKS)/spare_used --used tests/cases/spare_cells_used.txt $(CHECKS)/spare_used/tfb_channel.def \
+	  > $(CHECKS)/spare_used/listed.log 2>&1 || { cat $(CHECKS)/spare_used/listed.log; echo "UNEXPECTED FAIL $@ with both spares listed"; exit 1; }
+	grep -e 'in use' -e '^PASS' $(CHECKS)/spare_used/listed.log
+	$(call expect_failure,python3 -B scripts/spare_cells.py $(addprefix --lef ,$(CHECK_CELL_LEFS)) --limit $(SPARE_REACH_LIMIT) \
+	  --csv-dir $(CHECKS)/spare_used --used tests/cases/spare_cells_used_bad.txt $(CHECKS)/spare_used/tfb_channel.def,'spare_m999_inv_0 is a spare cell at no level')
+	@grep -q 'spare input spare_m003_nand2_0/A is not on a tie cell of spare_m003' $(CHECKS)/$@.log \
+	  || { echo "WRONG FAILURE $@, wanted the unlisted NAND2 input too"; exit 1; }
 
 # PORT NETS
 # The placer buffers every port but the clocks and the ports that the

@@ -21,7 +21,18 @@ def is_standard_cell(component, macro):
             and not NOT_LOGIC.search(component.master))
 
 
-def check_level(design_path, macros, limit, csv_dir):
+def read_used(path):
+    # One instance name a line; '#' starts a comment.
+    names = []
+    with open(path) as handle:
+        for line in handle:
+            name = line.split("#", 1)[0].strip()
+            if name:
+                names.append(name)
+    return names
+
+
+def check_level(design_path, macros, limit, csv_dir, used_names):
     design = read_def(design_path)
     level = design.name
     faults = []
@@ -51,6 +62,15 @@ def check_level(design_path, macros, limit, csv_dir):
         print(f"  {kind:6s} {sum(kinds[kind].values()):5d}  ({masters})")
     if not modules:
         faults.append("no spare module")
+
+    # SPARES IN USE
+    # A metal-only change lists the spares that it wires in. Their inputs
+    # and outputs are its own, so the tie and open-output items leave them
+    # out. A listed name that is a spare cell at no level fails (main).
+    spares = {cell.name for cells in modules.values() for cell in cells}
+    used = spares & set(used_names)
+    if used_names:
+        print(f"  {len(used)} spare cells in use: {' '.join(sorted(used)) or 'none'}")
 
     # DISTANCE
     centres = {}
@@ -84,6 +104,8 @@ def check_level(design_path, macros, limit, csv_dir):
     outputs_checked = 0
     for module, cells in sorted(modules.items()):
         for cell in cells:
+            if cell.name in used:
+                continue
             macro = macros[cell.master]
             kind = SPARE_NAME.match(cell.name).group(2)
             for pin in macro.signal_pins("OUTPUT"):
@@ -128,7 +150,7 @@ def check_level(design_path, macros, limit, csv_dir):
             for cell in sorted(modules[module], key=lambda c: c.name):
                 writer.writerow([level, cell.name, cell.master, f"{cell.x:.3f}", f"{cell.y:.3f}", cell.orient])
     print(f"  list of {cell_count} spare cells in {csv_path}")
-    return level, faults
+    return level, faults, spares
 
 
 def main():
@@ -136,13 +158,17 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--limit", type=float, default=110.0)
     parser.add_argument("--csv-dir", default="build/checks")
+    parser.add_argument("--used", help="file naming the spare cells that a metal-only change uses")
     parser.add_argument("defs", nargs="+")
     args = parser.parse_args()
 
     macros = read_lefs(args.lef)
+    used_names = read_used(args.used) if args.used else []
     failed = 0
+    all_spares = set()
     for path in args.defs:
-        level, faults = check_level(path, macros, args.limit, args.csv_dir)
+        level, faults, spares = check_level(path, macros, args.limit, args.csv_dir, used_names)
+        all_spares |= spares
         for fault in faults[:20]:
             print(f"FAIL spare-cells {level}: {fault}")
         if len(faults) > 20:
@@ -151,6 +177,11 @@ def main():
             failed += 1
         else:
             print(f"PASS spare-cells {level}")
+    unknown = [name for name in used_names if name not in all_spares]
+    for name in unknown:
+        print(f"FAIL spare-cells: listed spare {name} is a spare cell at no level checked")
+    if unknown:
+        failed += 1
     sys.exit(1 if failed else 0)
 
 

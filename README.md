@@ -95,8 +95,8 @@ Open or unchecked:
   drawn.
 - The top holds 97 spare modules where the plan estimated 50: the 110 um
   reach over the 5.3 mm corridors alone needs about 55 (plan, section
-  Sizes). A metal-only change that uses spares must list them for the
-  spare-cell check, which has no option for that yet.
+  Sizes). A metal-only change lists the spares that it uses for the
+  spare-cell check (`make check-spare-cells SPARE_USED=file`).
 - Flat setup fell from +0.237 ns (release 1.0) to +0.176 ns, on a path
   from a tune-log SRAM to its read-data registers inside the top region,
   and the partition's hold from +0.060 to +0.058 ns; the run record of

@@ -70,7 +70,9 @@ testbench comes from the whole run at cc3fe36 on the same layout, since the
 release run judges the partition with the core's bench alone. The design
 inputs are those of 3d4f624 (layout of c1d7266); later commits change only
 the recorded figures (`runs/signoff.csv`), the spare-cell list of the
-integration notes, the top's extra-rule drc rule and documents. Release
+integration notes, the top's extra-rule drc rule, an option of the
+spare-cell check for the spares that a later change uses (its default run
+passed again at b9aa6d6 with the same figures) and documents. Release
 1.1's and 1.0's figures come from their release records, which the
 worktree build of e8e2631 matched.
 
@@ -93,6 +95,11 @@ Open or unchecked:
   whose `signoff/` is the clone's.
 - Metal density was not checked at either level, since no metal fill is
   drawn.
+- The top's whole and release runs still leave the kit's extra DRC rules
+  out. The reason that the top's sign-off configuration gives (six decks of
+  15 to 24 GB each) held for the earlier decks; the single extra-rule deck
+  of the run above took 36 minutes at 2.6 GB, so the rules could join the
+  top's whole runs in a later revision.
 - The top holds 97 spare modules where the plan estimated 50: the 110 um
   reach over the 5.3 mm corridors alone needs about 55 (plan, section
   Sizes). A metal-only change lists the spares that it uses for the

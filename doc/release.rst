@@ -77,6 +77,10 @@ Release run
      - 8 passed, 0 failed (32 minutes, beside a release run and the extra
        DRC run: the lock, design, bench and mutant step 23 minutes,
        release 1.1's step in its worktree 9 minutes)
+   * - ``bash .ci/run``
+     - a clean clone of cc396ac with an empty home folder
+     - 8 passed, 0 failed (35 minutes on an otherwise idle machine: the
+       first step 24 minutes, release 1.1's step 10 minutes)
    * - ``make top-extra-drc`` (the kit's extra DRC rules, one core)
      - the working checkout, commit ceba3bf (the layout of c1d7266)
      - drc PASS, 3 of 3 items, 0 violations in the extra-rule deck

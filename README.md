@@ -165,9 +165,10 @@ continuous-integration step in its worktree, the partition's flow through
 global placement, its early sign-off, the floorplan check, the equivalence
 of the placed netlist with the RTL, and the top's synthesis and early
 sign-off on its synthesized netlist. It ends with a line `N passed, N
-failed`. `bash .ci/run` passed on a clean clone of 525fb63 with an empty
-home folder (8 passed, 0 failed, 32 minutes while a release run and the
-extra DRC run shared the machine, so an idle run should take less).
+failed`. `bash .ci/run` passed on a clean clone of cc396ac with an empty
+home folder: 8 passed, 0 failed, in 35 minutes on an otherwise idle
+machine (the lock, design, bench and mutant step 24 minutes, release 1.1's
+step in its worktree 10 minutes).
 
 `build/` is a scratch folder that every result is rebuilt into from the
 committed files.

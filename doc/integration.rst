@@ -324,8 +324,14 @@ Clocks and the bunch phase
   ``clk_core`` divided by three. The core does not take that clock. Each
   channel takes the bunch phase on ``adc<k>_phase`` instead and gives the
   DAC phase on ``dac<k>_phase``. The receiver bank must present each sample
-  with its phase strobe in one ``clk_core`` cycle, and the DAC driver must
-  take the kick while it is held (three cycles from ``dac<k>_phase``).
+  with its phase strobe in one ``clk_core`` cycle.
+- For a sample on the ADC port in cycle c, ``dac<k>_kick`` and
+  ``dac<k>_valid`` hold the kick in cycles c+10 to c+12, and the DAC driver
+  must take it within those three cycles. ``dac<k>_phase`` falls in c+10, or
+  in c+11 when the channel's ``STROBE_LATE`` bit is set (interface
+  specification, section Release 2.1: late DAC strobe). The late strobe
+  gives a driver that latches on it a full cycle of setup and hold on the
+  kick.
 - The core builds its own clock tree from the west-edge pins to every
   partition.
 

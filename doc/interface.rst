@@ -785,12 +785,102 @@ The latency (10 cycles), the throughput (one bunch per channel every three
 cycles), the ports of the core and of the partition, and the partition's
 port budgets are those of release 1.0.
 
+Release 2.1: late DAC strobe
+----------------------------
+
+Release 2.1 lets each channel give its DAC strobe one cycle later, in the
+middle of the held kick, so that a DAC driver that latches ``dac_kick`` on
+``dac_phase`` has a full ``clk_core`` cycle of setup and hold. Everything
+above, the kick limit of release 1.1 included, describes release 2.0 and
+holds for release 2.1 unchanged, except for the channel register below and
+the strobe cycle that it selects. With ``DAC_CTRL`` at its reset value, every
+port, register and kick is exactly as in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x05
+     - ``DAC_CTRL``
+     - RW
+     - 0
+     - bit 0 ``STROBE_LATE``, strobe in the second cycle of the kick. Bits
+       15:1 read as 0 and ignore writes.
+
+Releases 1.1 and 2.0 leave ``r`` = 0x05 unmapped. From release 2.1 on it
+holds ``DAC_CTRL``. ``r`` = 0x07 stays unmapped and reads as 0.
+
+For a sample on the ADC port in cycle c, the DAC port shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STROBE_LATE``
+     - ``dac_kick``, ``dac_valid``
+     - ``dac_phase`` = 1
+   * - 0
+     - c+10 to c+12
+     - c+10
+   * - 1
+     - c+10 to c+12
+     - c+11
+
+``dac_kick`` and ``dac_valid`` keep their cycles with either setting, so the
+latency (10 cycles) and the throughput (one bunch per channel every three
+cycles) do not change. With the bit at 1 the strobe is in the kick's second
+cycle, not in the first as the port table and section Kicks and latency give
+it. A locked slot without a sample still gives its strobe, in c+11 when the bit is 1. A bunch that gives no
+strobe in release 2.0, because the channel is unlocked or because it is the
+bunch that showed an error, gives none with the bit at 1 either.
+
+A write of ``DAC_CTRL`` follows the rule for register writes (section
+Channel registers). The bit is used twice for each bunch. The value held in
+cycle c+9 decides the strobe in c+10, and the value held in c+10 decides the
+strobe in c+11. When the bit changes between cycles c+9 and c+10 of a bunch,
+that bunch therefore gets a doubled or a lost strobe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit in c+9
+     - Bit in c+10
+     - ``dac_phase`` = 1
+   * - 0
+     - 0
+     - c+10
+   * - 1
+     - 1
+     - c+11
+   * - 0
+     - 1
+     - c+10 and c+11
+   * - 1
+     - 0
+     - none
+
+Software that changes the bit while the channel is locked must accept one
+doubled or one lost strobe on that channel.
+
+``rst_core_n`` clears ``DAC_CTRL`` with the other channel registers, so the
+strobe is back in c+10 after a core reset. A fabric reset alone leaves it as
+it is, like every core-domain register, and a write that the core had
+already taken when the fabric reset came is performed (section Clocks and
+resets).
+
+The ports of the core and of the partition, the partition's port budgets and
+the latency are those of release 2.0. ``dac_phase`` is still driven from its
+port register, so its output budget holds with either setting.
+
 RTL freeze
 ----------
 
-The RTL is frozen as of commit c4511e8, the last change to ``rtl/``. Both
-levels were taken through layout and sign-off from it, with line coverage of
-99.35% and branch coverage of 98.58% under the testbench. A later change to
+The RTL of release 1.0 is frozen as of commit c4511e8. Both levels were
+taken through layout and sign-off from it, with line coverage of 99.35% and
+branch coverage of 98.58% under the testbench. A later change to
 ``rtl/`` needs a reason from a sign-off report, a review finding or a failing
 test, named in its commit message, and brings this specification up to date
 first.
@@ -798,3 +888,10 @@ first.
 Release 1.1 leaves ``rtl/`` as frozen, so that release 1.0 can always be
 rebuilt. Its RTL and testbench changes are patches in ``eco/``, which the
 build applies to a copy.
+
+Release 2.0 brought the kick limit of release 1.1 into ``rtl/`` and ``tb/``
+as ordinary source (commit 4228b03), the last change to ``rtl/``. Release
+2.1 leaves ``rtl/`` and ``tb/`` as release 2.0 has them, so that release
+2.0 can always be rebuilt and its routed partition is the start of the
+metal-only change. The RTL and testbench changes of release 2.1 are patches
+in ``eco/``, which the build applies to a copy.

@@ -291,3 +291,4 @@ ci-signoff:
 -include scripts/checks.mk
 -include scripts/handoff.mk
 -include scripts/releases.mk
+-include eco/eco.mk

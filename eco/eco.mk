@@ -1,0 +1,156 @@
+# RELEASE 2.1
+# Release 2.1 is a metal-only change to release 2.0's routed partition, made
+# with its spare cells. Release 2.0's RTL and testbench stay as they are, and
+# the patches below are applied to a copy.
+METAL := build/release_2_1
+METAL_SRC := $(METAL)/src
+METAL_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: metal-src metal-synth
+
+metal-src: $(METAL_SRC)/applied
+metal-synth: $(METAL)/synth/tfb_channel.v
+
+$(STAMPS)/metal-src.sha: FORCE
+	$(call content_stamp,$(TOP_RTL) $(wildcard tb/*.sv) $(METAL_PATCHES))
+
+$(METAL_SRC)/applied: $(STAMPS)/metal-src.sha
+	rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp -r rtl tb $(@D)/
+	ln -s $(abspath constraints) $(@D)/constraints
+	ln -s $(abspath tools) $(@D)/tools
+	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	touch $@
+
+# The patched partition, synthesized with release 2.0's script and
+# constraints. The sign-off's equivalence checks the ECO's netlist against it.
+$(STAMPS)/metal-synth.sha: FORCE $(METAL_SRC)/applied
+	$(call content_stamp,$(addprefix $(METAL_SRC)/,$(CHANNEL_RTL)) constraints/tfb_channel.sdc $(BUDGETS) tools/synth.tcl)
+
+$(METAL)/synth/tfb_channel.v: $(STAMPS)/metal-synth.sha
+	rm -rf $(@D)
+	@mkdir -p $(@D)
+	cd $(METAL_SRC) && $(SYNTH_COMMAND) tfb_channel $(abspath $(@D)) > $(abspath $(@D))/synth.log 2>&1 \
+	  || (tail -20 $(abspath $(@D))/synth.log; exit 1)
+	@grep -h 'FLOW-040' $(@D)/synth.log
+
+# PARTITION
+# The change starts from release 2.0's routed partition, rebuilt by its own
+# rules, and only once its GDS is the released one. Each stage keeps its
+# database and starts from the one before.
+.PHONY: metal-start metal-plan metal-connect metal-route metal-gds metal-views metal-frozen
+
+METAL_CHANNEL := $(METAL)/tfb_channel_metal
+METAL_SCRIPTS := flow/tfb_channel_metal
+METAL_START_DB := $(CHANNEL_RESULTS)/6_final.odb
+RELEASE_2_0_CHANNEL_GDS := 5f3c1d8cfe9c7f738da4d33e122f24bcf9c929104b97332671afd40787073cd1
+METAL_LAYOUT = PROJECT_DIR=$(CURDIR) METAL_DIR=$(METAL_CHANNEL) METAL_START_DB=$(METAL_START_DB) \
+  METAL_START_SDC=$(CHANNEL_RESULTS)/6_final.sdc $(LAYOUT_COMMAND)
+
+metal-start: $(METAL_CHANNEL)/start.sha
+
+$(METAL_CHANNEL)/start.sha: $(CHANNEL_FINAL)/tfb_channel.gds
+	@mkdir -p $(@D)
+	sha256sum $< > $@.new
+	@if [ "$$(cut -d' ' -f1 $@.new)" != "$(RELEASE_2_0_CHANNEL_GDS)" ]; then \
+	  echo "FAIL metal-start: $< is not release 2.0's partition GDS"; cat $@.new; rm -f $@.new; exit 1; fi
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@echo "release 2.0's partition GDS: $(RELEASE_2_0_CHANNEL_GDS)"
+
+# PLAN
+# The start's cells and nets, and the plan drawn from them
+metal-plan: $(METAL_CHANNEL)/plan.txt
+
+$(STAMPS)/metal-query.sha: FORCE $(METAL_CHANNEL)/start.sha
+	$(call content_stamp,$(METAL_CHANNEL)/start.sha $(METAL_START_DB) $(METAL_SCRIPTS)/query.tcl)
+
+$(METAL_CHANNEL)/cells.tsv: $(STAMPS)/metal-query.sha
+	QUERY_DB=$(METAL_START_DB) QUERY_OUT=$@ $(LAYOUT_COMMAND) $(METAL_SCRIPTS)/query.tcl \
+	  > $(METAL_CHANNEL)/query.log 2>&1 || (tail -20 $(METAL_CHANNEL)/query.log; exit 1)
+
+$(METAL_CHANNEL)/plan.txt: $(METAL_CHANNEL)/cells.tsv $(METAL_SCRIPTS)/plan.py
+	python3 $(METAL_SCRIPTS)/plan.py $< $@ $(METAL_CHANNEL)/spares_used.txt $(METAL_CHANNEL)/plan_summary.txt
+
+# CONNECTIONS
+metal-connect: $(METAL_CHANNEL)/1_connect.odb
+
+$(METAL_CHANNEL)/1_connect.odb: $(METAL_CHANNEL)/plan.txt $(METAL_SCRIPTS)/connect.tcl $(METAL_SCRIPTS)/upper_nets.py
+	rm -f $@
+	$(METAL_LAYOUT) $(METAL_SCRIPTS)/connect.tcl > $(METAL_CHANNEL)/connect.log 2>&1 \
+	  || (tail -20 $(METAL_CHANNEL)/connect.log; exit 1)
+	@grep 'FLW-0965' $(METAL_CHANNEL)/connect.log
+	python3 $(METAL_SCRIPTS)/upper_nets.py $(CHANNEL_FINAL)/tfb_channel.def $(METAL_CHANNEL)/lost_nets.txt \
+	  $(METAL_CHANNEL)/gained_nets.txt $(METAL_CHANNEL)/upper_nets.txt
+
+# ROUTE
+metal-route: $(METAL_CHANNEL)/2_route.odb
+
+$(METAL_CHANNEL)/2_route.odb: $(METAL_CHANNEL)/1_connect.odb $(METAL_SCRIPTS)/route.tcl
+	rm -f $@
+	$(METAL_LAYOUT) $(METAL_SCRIPTS)/route.tcl > $(METAL_CHANNEL)/route.log 2>&1 \
+	  || (tail -20 $(METAL_CHANNEL)/route.log; exit 1)
+	@grep 'FLW-096[678]' $(METAL_CHANNEL)/route.log
+
+# FINAL
+# The routed change becomes the filled database of a flow variant of its
+# own, and the stock flow's final report and stream give the hand-off files
+# as the channel-gds target does.
+METAL_WORK := $(abspath $(METAL_CHANNEL)/orfs)
+METAL_RESULTS := $(METAL_WORK)/results/ihp-sg13g2/tfb_channel/release_2_1
+METAL_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHANNEL_CONFIG) \
+  WORK_HOME=$(METAL_WORK) FLOW_VARIANT=release_2_1
+METAL_FINAL := $(METAL_CHANNEL)/final
+
+metal-gds: $(METAL_FINAL)/tfb_channel.gds
+
+$(METAL_FINAL)/tfb_channel.gds: $(METAL_CHANNEL)/2_route.odb $(addprefix flow/tfb_channel/,final_timing.tcl \
+  corner_spef.tcl sram_inputs.tcl gds_dates.py)
+	rm -rf $(METAL_WORK) $(@D)
+	@mkdir -p $(METAL_RESULTS) $(@D)
+	cp $(METAL_CHANNEL)/2_route.odb $(METAL_RESULTS)/6_1_fill.odb
+	cp $(CHANNEL_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	cp $(CHANNEL_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_final.sdc
+	$(METAL_FLOW) do-6_report do-gds > $(@D)/flow.log 2>&1 || (tail -20 $(@D)/flow.log; exit 1)
+	cp $(METAL_RESULTS)/6_final.def $(@D)/tfb_channel.def
+	cp $(METAL_RESULTS)/6_final.v $(@D)/tfb_channel.v
+	cp $(METAL_RESULTS)/6_final.sdc $(@D)/tfb_channel.sdc
+	cp $(METAL_RESULTS)/6_final.spef $(@D)/tfb_channel.spef
+	FINAL_DB=$(METAL_RESULTS)/6_final.odb REPORT_DIR=$(abspath $(@D)) $(LAYOUT_COMMAND) \
+	  flow/tfb_channel/final_timing.tcl > $(@D)/final_timing.log 2>&1 || (tail -20 $(@D)/final_timing.log; exit 1)
+	@cat $(@D)/timing_summary.txt
+	@tail -1 $(@D)/sram_inputs.txt
+	python3 flow/tfb_channel/gds_dates.py $(METAL_RESULTS)/6_final.gds $@
+
+# VIEWS
+# As channel-views writes them, each corner in a session of its own
+METAL_VIEWS := $(METAL_CHANNEL)/views
+METAL_VIEW_DB := $(METAL_RESULTS)/6_final.odb
+
+metal-views: $(METAL_VIEWS)/tfb_channel.lef
+
+$(METAL_VIEWS)/tfb_channel.lef: $(METAL_FINAL)/tfb_channel.gds flow/tfb_channel/views.tcl flow/tfb_channel/share.tcl \
+  flow/tfb_channel/corner_spef.tcl constraints/tfb_channel_flow.sdc $(CHANNEL_SDC)
+	rm -rf $(@D)
+	@mkdir -p $(@D)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_DB=$(METAL_VIEW_DB) \
+	    $(LAYOUT_COMMAND) flow/tfb_channel/views.tcl > $(@D)/$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    SHARE_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_DB=$(METAL_VIEW_DB) \
+	      $(LAYOUT_COMMAND) flow/tfb_channel/share.tcl > $(@D)/share_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(@D)/share_$${mode}_$$corner.log; exit 1; }; \
+	    tail -1 $(@D)/share_$${mode}_$$corner.log; \
+	  done; \
+	done
+
+# FROZEN CELLS
+# The sign-off configuration includes a committed copy of the table, which
+# its rebuilt check compares with this one.
+metal-frozen: $(METAL_CHANNEL)/frozen.toml
+
+$(METAL_CHANNEL)/frozen.toml: $(METAL_CHANNEL)/plan.txt $(METAL_SCRIPTS)/frozen.py
+	python3 $(METAL_SCRIPTS)/frozen.py $< $@

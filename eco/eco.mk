@@ -154,3 +154,141 @@ metal-frozen: $(METAL_CHANNEL)/frozen.toml
 
 $(METAL_CHANNEL)/frozen.toml: $(METAL_CHANNEL)/plan.txt $(METAL_SCRIPTS)/frozen.py
 	python3 $(METAL_SCRIPTS)/frozen.py $< $@
+
+# LEF PINS
+# The partition's abstract must keep release 2.0's pins, shape for shape.
+.PHONY: metal-lef-check metal-lef-check-bad
+
+metal-lef-check: $(METAL_VIEWS)/tfb_channel.lef
+	python3 $(METAL_SCRIPTS)/lef_pins.py $(CHANNEL)/views/tfb_channel.lef $<
+
+# A copy of the abstract with one pin a track off
+metal-lef-check-bad: $(METAL_VIEWS)/tfb_channel.lef
+	@mkdir -p $(CHECKS)/metal_lef_bad
+	python3 $(METAL_SCRIPTS)/lef_pins.py --shift 'reg_wdata[3]' $< $(CHECKS)/metal_lef_bad/tfb_channel.lef
+	$(call expect_failure,python3 $(METAL_SCRIPTS)/lef_pins.py $(CHANNEL)/views/tfb_channel.lef \
+	  $(CHECKS)/metal_lef_bad/tfb_channel.lef,'FAIL lef-pins')
+
+# TOP
+# The top's routed database is not touched. Its DEF is release 2.0's, read
+# with release 2.1's partition abstract and written again, its GDS is
+# release 2.0's with the partition's cell drawn again from release 2.1's
+# GDS, and its views are written again from its database with release
+# 2.1's partition views.
+.PHONY: metal-top-gds metal-flat-gds metal-top-views
+
+METAL_TOP := $(METAL)/tfb_core_metal
+METAL_CHANNEL_GDS := $(METAL_FINAL)/tfb_channel.gds
+METAL_CHANNEL_LEF := $(METAL_VIEWS)/tfb_channel.lef
+
+metal-top-gds: $(METAL_TOP)/final/tfb_core.gds
+metal-flat-gds: $(METAL_TOP)/final/tfb_core_flat.gds
+metal-top-views: $(METAL_TOP)/views/tfb_core.lef
+
+$(METAL_TOP)/final/tfb_core.gds: $(TOP)/final/tfb_core.gds $(METAL_CHANNEL_GDS) $(METAL_CHANNEL_LEF) \
+  flow/tfb_core_metal/partition_swap.py flow/tfb_core_metal/top_def.tcl
+	@mkdir -p $(@D)
+	CHANNEL_LEF=$(METAL_CHANNEL_LEF) START_DEF=$(TOP)/final/tfb_core.def FINAL_DEF=$(@D)/tfb_core.def \
+	  $(LAYOUT_COMMAND) flow/tfb_core_metal/top_def.tcl > $(@D)/top_def.log 2>&1 || (tail -20 $(@D)/top_def.log; exit 1)
+	klayout -b -r flow/tfb_core_metal/partition_swap.py -rd top=$(TOP)/final/tfb_core.gds \
+	  -rd partition=$(METAL_CHANNEL_GDS) -rd output=$@ > $(@D)/partition_swap.log 2>&1 \
+	  || (tail -20 $(@D)/partition_swap.log; exit 1)
+	@tail -1 $(@D)/partition_swap.log
+
+$(METAL_TOP)/final/tfb_core_flat.gds: $(METAL_TOP)/final/tfb_core.gds flow/tfb_core/flat_gds.py
+	klayout -b -r flow/tfb_core/flat_gds.py -rd top=$< -rd partition=$(METAL_CHANNEL_GDS) -rd output=$@ \
+	  > $(METAL_TOP)/flat_gds.log 2>&1 || (tail -20 $(METAL_TOP)/flat_gds.log; exit 1)
+	@tail -1 $(METAL_TOP)/flat_gds.log
+
+$(METAL_TOP)/views/tfb_core.lef: $(METAL_TOP)/final/tfb_core.gds flow/tfb_core/views.tcl \
+  flow/tfb_channel/corner_spef.tcl $(TOP_SDC)
+	rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.spef $(@D)/tfb_core.spef
+	for corner in slow typ fast; do \
+	  PROJECT_DIR=$(CURDIR) VIEW_CORNER=$$corner VIEW_DIR=$(@D) VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(TOP_SDC) \
+	    CHANNEL_VIEWS=$(abspath $(METAL_VIEWS)) $(LAYOUT_COMMAND) flow/tfb_core/views.tcl > $(@D)/$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	done
+
+# SIGN-OFF
+# Each level's run, redone when its layout, sources or configuration
+# change. The top's run takes the partition's run as its judgement of the
+# partition, so the partition goes first. A plain whole run writes the
+# record of figures (METAL_SIGNOFF_MODE=--record); a release run compares
+# with it and allows nothing open.
+.PHONY: metal-channel-signoff metal-top-signoff checks-2.1 signoff-2.1 ci-signoff-2.1 metal-picture
+
+METAL_SIGNOFF_MODE ?=
+METAL_CHANNEL_SIGNOFF_OUT := $(SIGNOFF_OUT)/tfb_channel_metal
+METAL_TOP_SIGNOFF_OUT := $(SIGNOFF_OUT)/tfb_core_metal
+METAL_RTL := $(addprefix $(METAL_SRC)/,$(TOP_RTL))
+METAL_TB := $(addprefix $(METAL_SRC)/,$(wildcard tb/*.sv))
+
+metal-channel-signoff: $(METAL_CHANNEL)/signoff.verdict
+	@cat $<
+	@grep -q '^SIGNOFF \(PASS\|OPEN\)' $<
+
+$(STAMPS)/metal-channel-signoff.sha: FORCE $(METAL_CHANNEL_GDS) $(METAL_CHANNEL)/frozen.toml $(METAL)/synth/tfb_channel.v
+	$(call content_stamp,$(METAL)/synth/tfb_channel.v $(METAL_FINAL)/tfb_channel.def $(METAL_CHANNEL_GDS) \
+	  $(METAL_CHANNEL)/frozen.toml signoff/tfb_channel_metal_frozen.toml $(CHANNEL_FINAL)/tfb_channel.def \
+	  $(METAL_RTL) $(METAL_TB) designs/tfb_channel_metal.json $(CHANNEL_SDC) signoff/tfb_channel_metal.toml \
+	  signoff/tfb_channel.limits.toml $(wildcard signoff/pending runs/signoff.csv))
+
+$(METAL_CHANNEL)/signoff.verdict: $(STAMPS)/metal-channel-signoff.sha
+	signoff run signoff/tfb_channel_metal.toml -j 4 $(METAL_SIGNOFF_MODE) --out $(METAL_CHANNEL_SIGNOFF_OUT) \
+	  > $(METAL_CHANNEL)/signoff.log 2>&1; tail -1 $(METAL_CHANNEL)/signoff.log > $@
+
+metal-top-signoff: $(METAL_TOP)/signoff.verdict
+	@cat $<
+	@grep -q '^SIGNOFF \(PASS\|OPEN\)' $<
+
+$(STAMPS)/metal-top-signoff.sha: FORCE $(METAL_TOP)/final/tfb_core.gds $(METAL_CHANNEL_LEF)
+	$(call content_stamp,$(METAL_TOP)/final/tfb_core.def $(METAL_TOP)/final/tfb_core.gds $(TOP)/synth/tfb_core.v \
+	  $(METAL_RTL) $(METAL_TB) designs/tfb_core_metal.json $(wildcard constraints/tfb_core*.sdc) $(BUDGETS) \
+	  $(wildcard $(METAL_VIEWS)/tfb_channel*) $(METAL_CHANNEL_SIGNOFF_OUT)/report.json \
+	  signoff/tfb_core_metal.toml signoff/tfb_core.limits.toml $(wildcard signoff/pending runs/signoff.csv))
+
+$(METAL_TOP)/signoff.verdict: $(STAMPS)/metal-top-signoff.sha
+	signoff run signoff/tfb_core_metal.toml -j 4 $(METAL_SIGNOFF_MODE) --out $(METAL_TOP_SIGNOFF_OUT) \
+	  > $(METAL_TOP)/signoff.log 2>&1; tail -1 $(METAL_TOP)/signoff.log > $@
+
+# PROJECT CHECKS
+# The same checks as release 2.0's, on release 2.1's sources, layouts and
+# sign-off runs, with their results in a folder of their own, the spare-cell
+# check told of the used spares, the partition's pins against release
+# 2.0's, and the masks that differ from release 2.0's partition GDS.
+checks-2.1: metal-lef-check
+	$(MAKE) --no-print-directory checks check-gds-layers CHECKS=build/checks/release_2_1 \
+	  FOUR_STATE_DESIGN=designs/tfb_core_metal.json \
+	  SCAN_CHANNEL_NETLIST=$(METAL_FINAL)/tfb_channel.v SCAN_TOP_NETLIST=$(TOP)/final/tfb_core.v \
+	  CHECK_CHANNEL_LEF=$(METAL_CHANNEL_LEF) \
+	  CHECK_CHANNEL_DEF=$(METAL_FINAL)/tfb_channel.def CHECK_TOP_DEF=$(METAL_TOP)/final/tfb_core.def \
+	  FINAL_CHANNEL_DEF=$(METAL_FINAL)/tfb_channel.def FINAL_TOP_DEF=$(METAL_TOP)/final/tfb_core.def \
+	  CHECK_CHANNEL_LAYOUT=$(METAL_CHANNEL_GDS) CHECK_TOP_LAYOUT=$(METAL_TOP)/final/tfb_core.gds \
+	  SPARE_USED=$(METAL_CHANNEL)/spares_used.txt BUDGET_CONFIG=signoff/tfb_channel_metal.toml \
+	  FLAT_CHANNEL_OUT=$(METAL_CHANNEL_SIGNOFF_OUT) FLAT_TOP_OUT=$(METAL_TOP_SIGNOFF_OUT) \
+	  IR_CHANNEL_REPORT=$(METAL_CHANNEL_SIGNOFF_OUT)/report.json IR_TOP_REPORT=$(METAL_TOP_SIGNOFF_OUT)/report.json \
+	  IR_CHANNEL_NAME=tfb_channel_metal IR_TOP_NAME=tfb_core_metal \
+	  GDS_LAYERS_START=$(CHANNEL_FINAL)/tfb_channel.gds GDS_LAYERS_FINAL=$(METAL_CHANNEL_GDS)
+
+# PICTURE
+# The routed partition with the spare modules in red and the used spares'
+# modules marked, for the run record
+metal-picture: runs/tfb_channel_metal_spares.png
+
+runs/tfb_channel_metal_spares.png: $(METAL_CHANNEL_GDS) flow/spare_picture.py
+	$(call spare_picture,$<,$(METAL_FINAL)/tfb_channel.def,$@,1000,3,Activ.drawing) > $(METAL_FINAL)/spare_picture.log 2>&1 \
+	  || { tail -20 $(METAL_FINAL)/spare_picture.log; exit 1; }
+
+# WHOLE SIGN-OFF OF RELEASE 2.1
+signoff-2.1:
+	$(MAKE) --no-print-directory metal-channel-signoff metal-views metal-frozen metal-picture
+	$(MAKE) --no-print-directory metal-top-signoff metal-top-views metal-flat-gds
+	$(MAKE) --no-print-directory checks-2.1
+
+# CONTINUOUS INTEGRATION
+# Release 2.1's patched sources and testbench, with its mutants at the top.
+ci-signoff-2.1: $(METAL_SRC)/applied
+	signoff run signoff/tfb_channel_metal.toml --only lock,design,bench --out build/signoff_ci/tfb_channel_metal
+	signoff run signoff/tfb_core_metal.toml --only lock,design,bench,mutants -j 3 --out build/signoff_ci/tfb_core_metal

@@ -292,3 +292,17 @@ signoff-2.1:
 ci-signoff-2.1: $(METAL_SRC)/applied
 	signoff run signoff/tfb_channel_metal.toml --only lock,design,bench --out build/signoff_ci/tfb_channel_metal
 	signoff run signoff/tfb_core_metal.toml --only lock,design,bench,mutants -j 3 --out build/signoff_ci/tfb_core_metal
+
+# STROBE_LATE NET
+# Slew, capacitance and antenna of the bit's two nets at the slow corner,
+# with the sign-off run's slow parasitics once it has run.
+.PHONY: metal-strobe-net
+
+METAL_NET_SPEF = $(firstword $(wildcard $(METAL_CHANNEL_SIGNOFF_OUT)/parasitics/slow.spef) $(METAL_FINAL)/tfb_channel.spef)
+
+metal-strobe-net: $(METAL_FINAL)/tfb_channel.gds
+	NET_DB=$(METAL_VIEW_DB) NET_SDC=$(METAL_FINAL)/tfb_channel.sdc NET_SPEF=$(METAL_NET_SPEF) \
+	  $(LAYOUT_COMMAND) $(METAL_SCRIPTS)/strobe_net.tcl > $(METAL_CHANNEL)/strobe_net.txt 2>&1 \
+	  || (tail -20 $(METAL_CHANNEL)/strobe_net.txt; exit 1)
+	@echo "parasitics: $(METAL_NET_SPEF)"
+	@grep -e '^NET' -e 'Total capacitance' -e 'slew' -e 'routed length' -e 'antenna violations' $(METAL_CHANNEL)/strobe_net.txt

@@ -7,6 +7,15 @@ synth = "build/tfb_core/synth/tfb_core.v"
 def = "build/release_2_1/tfb_core_metal/final/tfb_core.def"
 gds = "build/release_2_1/tfb_core_metal/final/tfb_core.gds"
 
+# Release 2.1 changes the partition in metal only and keeps every layer of
+# the top as release 2.0 has it.
+[frozen]
+start = "build/tfb_core/final/tfb_core.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "netlist"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+  "TopVia2", "TopMetal2"]
+reason = "the top keeps release 2.0's layout"
+
 # The six extra-rule decks read the flat top, partitions and SRAMs
 # included, at 15 to 24 GB each, and the machine's 48 GB cannot hold two of
 # them: they were killed by the memory limit in both runs that tried. The

@@ -7,7 +7,8 @@ import sys
 
 # LOGIC
 # Register side: the 0x05 decode, the write with its hold mux, and the read
-# term, which acts only where the read value does (no late MEM_DATA answer).
+# term, which acts only where the read value does: not while a late MEM_DATA
+# answer is given (data_waiting with the memory idle).
 # Each gate: name, kind, inputs by pin, output pin. Signals in capitals come
 # from the database, HI is the module's tie-high net.
 REGISTER_GATES = [
@@ -22,12 +23,7 @@ REGISTER_GATES = [
     ("write_05_n", "nand2", {"A": "addr_05", "B": "write_request"}, "Y"),
     ("strobe_late_next", "mux2", {"A0": "WDATA0", "A1": "STROBE_LATE", "S": "write_05_n"}, "X"),
     ("read_05_n", "nand2", {"A": "STROBE_LATE", "B": "addr_05"}, "Y"),
-    ("busy_low", "or2", {"A": "PENDING", "B": "FLIGHT0"}, "X"),
-    ("busy_high", "or2", {"A": "FLIGHT1", "B": "FLIGHT2"}, "X"),
-    ("waiting_n", "inv", {"A": "WAITING"}, "Y"),
-    ("busy_high_n", "inv", {"A": "busy_high"}, "Y"),
-    ("waiting_idle", "aoi21", {"A1": "waiting_n", "A2": "HI", "B1": "busy_low"}, "Y"),
-    ("read_term", "aoi21", {"A1": "waiting_idle", "A2": "busy_high_n", "B1": "read_05_n"}, "Y"),
+    ("read_term", "aoi21", {"A1": "WAITING", "A2": "IDLE", "B1": "read_05_n"}, "Y"),
     ("read_data0", "mux2", {"A0": "READ_D0", "A1": "HI", "S": "read_term"}, "X"),
     ("strobe_late_drive", "buf", {"A": "STROBE_LATE"}, "X"),
 ]
@@ -40,6 +36,7 @@ DAC_GATES = [
     ("phase_next", "mux2", {"A0": "PHASE_D", "A1": "age_zero", "S": "strobe_late_drive"}, "X"),
 ]
 GATE_PINS = {"nor2": "Y", "nand2": "Y", "and2": "X", "or2": "X", "inv": "Y", "aoi21": "Y", "mux2": "X", "buf": "X"}
+MAX_FANOUT = 8  # Liberty's default_max_fanout
 NET_NAMES = {"STROBE_LATE": "u_regs.strobe_late", "strobe_late_drive": "u_output.strobe_late"}
 
 
@@ -109,14 +106,33 @@ def main():
     read_register = register(r"u_regs\.reg_rdata\\\[0\\\]\$_DFF.*")
     phase_register = register(r"u_output\.dac_phase\$_DFF.*")
     signals = {key: insts[name]["pins"]["Q"] for key, name in cells.items()}
+
+    # The memory's idle term is the NOR of read_pending and read_flight
+    busy = {signals[key] for key in ("PENDING", "FLIGHT0", "FLIGHT1", "FLIGHT2")}
+    idle = [name for name, inst in insts.items() if inst["master"].startswith("sg13g2_nor4_")
+            and {net for pin, net in inst["pins"].items() if pin != "Y"} == busy]
+    if len(idle) != 1:
+        sys.exit(f"FAIL plan: {len(idle)} gates give the memory's idle term")
+    signals["IDLE"] = insts[idle[0]]["pins"]["Y"]
+    anchors_extra = {"IDLE": where(idle[0])}
     signals["READ_D0"] = insts[read_register]["pins"]["D"]
     signals["PHASE_D"] = insts[phase_register]["pins"]["D"]
     anchors = {key: where(name) for key, name in cells.items()}
     anchors["READ_D0"] = where(read_register)
     anchors["PHASE_D"] = where(phase_register)
+    anchors.update(anchors_extra)
     for key in ("READ_D0", "PHASE_D"):
         if driver(signals[key])[0] is None:
             sys.exit(f"FAIL plan: no driver on {signals[key]}")
+
+    # Liberty's fanout limit holds on every start net that gains a load
+    def loads(net):
+        return [item for item in nets.get(net, []) if item[2] == "INPUT" or (item[0] == "PORT" and item[2] == "OUTPUT")]
+
+    used = {source for gates in (REGISTER_GATES, DAC_GATES) for _, _, inputs, _ in gates for source in inputs.values()}
+    for key, net in signals.items():
+        if key in used and key not in ("READ_D0", "PHASE_D") and len(loads(net)) >= MAX_FANOUT:
+            sys.exit(f"FAIL plan: {net} has {len(loads(net))} loads already")
 
     # SPARE MODULES
     modules = collections.defaultdict(dict)
@@ -231,7 +247,8 @@ def main():
     leaves = {}
     for net, depth in ungated.items():
         sinks = [name for name, pin, _ in nets[net] if pin == "CLK" and name in insts]
-        if depth != usual_depth or not sinks or any(is_port_register(name) for name in sinks):
+        if depth != usual_depth or not sinks or len(loads(net)) >= MAX_FANOUT \
+                or any(is_port_register(name) for name in sinks):
             continue
         points = [where(name) for name in sinks] + [where(driver(net)[0])]
         leaves[net] = min(distance(p, placed["STROBE_LATE"]) for p in points)
@@ -255,7 +272,8 @@ def main():
     for name, inst in insts.items():
         net = inst["pins"].get("RESET_B")
         if name.startswith("u_regs.") and net and not net.startswith("constant_") and reset_root(net) == root:
-            resets[net] = min(resets.get(net, 1e9), distance(where(name), placed["STROBE_LATE"]))
+            if len(loads(net)) < MAX_FANOUT:
+                resets[net] = min(resets.get(net, 1e9), distance(where(name), placed["STROBE_LATE"]))
     reset = min(resets, key=resets.get)
 
     links = []
@@ -265,7 +283,8 @@ def main():
             continue
         source, pin = driver(scan_in)
         # A port register's output keeps its load, since its budget is fixed
-        if source in insts and pin == "Q" and not source.startswith("spare_") and not is_port_register(source):
+        if source in insts and pin == "Q" and not source.startswith("spare_") and not is_port_register(source) \
+                and len(loads(scan_in)) < MAX_FANOUT and len(loads(inst["pins"]["SCE"])) < MAX_FANOUT:
             cost = (distance(where(source), placed["STROBE_LATE"]) + distance(placed["STROBE_LATE"], where(name))
                     - distance(where(source), where(name)))
             links.append((cost, source, name))

@@ -264,12 +264,15 @@ $(CHANNEL)/equivalence.passed: $(STAMPS)/channel-equivalence.sha $(CHANNEL)/plac
 # in a second call, which reads the partition's views once they exist, and
 # after the partition's run, which the top's run takes as its judgement.
 # Release 2.0's runs here are release runs (SIGNOFF_MODE), which compare their
-# figures with runs/signoff.csv and allow nothing open. Releases 1.0 and 1.1
-# are then built and signed off in a worktree of their own commit.
+# figures with runs/signoff.csv and allow nothing open. Release 2.1's change
+# is then made on release 2.0's routed partition and signed off the same
+# way. Releases 1.0 and 1.1 are then built and signed off in a worktree of
+# their own commit.
 signoff:
 	$(MAKE) --no-print-directory channel-signoff channel-views channel-picture SIGNOFF_MODE=--release
 	$(MAKE) --no-print-directory top-signoff top-views flat-gds top-pictures SIGNOFF_MODE=--release
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory signoff-2.1 METAL_SIGNOFF_MODE=--release
 	$(MAKE) --no-print-directory signoff-1x
 
 # CONTINUOUS INTEGRATION
@@ -289,6 +292,6 @@ ci-signoff:
 
 -include flow/tfb_core/top.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 -include scripts/handoff.mk
 -include scripts/releases.mk
--include eco/eco.mk

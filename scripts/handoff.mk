@@ -56,6 +56,7 @@ endef
 
 handoff: handoff-2.0
 	python3 scripts/handoff_changes.py --check doc/integration.rst $(HANDOFF_1_1) $(HANDOFF_2_0)
+	$(MAKE) --no-print-directory handoff-2.1
 
 handoff-2.0: $(CHANNEL)/views/tfb_channel.lef $(TOP)/views/tfb_core.lef $(TOP)/final/tfb_core_flat.gds \
   $(HANDOFF_SDC) $(HANDOFF_BUDGETS) doc/budgets.rst doc/integration.rst $(HANDOFF_SPARES)
@@ -84,3 +85,31 @@ handoff-pins: $(TOP)/views/tfb_core.lef $(CHANNEL)/views/tfb_channel.lef
 check-handoff-changes-bad:
 	$(call expect_failure,python3 scripts/handoff_changes.py --check tests/cases/handoff_changes/notes.rst \
 	  tests/cases/handoff_changes/release_1_0 tests/cases/handoff_changes/release_1_1,'is not that of the manifests')
+
+# RELEASE 2.1
+# The metal-only change's views, netlists and parasitics from its own
+# sign-off runs, in a folder of its own. Its spare-cell lists come from
+# release 2.1's checks, which know the used spares, and the notes' table of
+# changed files compares it with release 2.0's hand-off.
+.PHONY: handoff-2.1 handoff-2.1-files handoff-changes-2.1
+
+HANDOFF_2_1 := $(HANDOFF)/release_2_1
+HANDOFF_2_1_MARKER := release 2.1 comparison from the manifests
+HANDOFF_2_1_MAKE = $(MAKE) --no-print-directory CHECKS=build/checks/release_2_1 \
+  FINAL_CHANNEL_DEF=$(METAL_FINAL)/tfb_channel.def FINAL_TOP_DEF=$(METAL_TOP)/final/tfb_core.def \
+  SPARE_USED=$(METAL_CHANNEL)/spares_used.txt
+
+handoff-2.1:
+	$(HANDOFF_2_1_MAKE) handoff-2.1-files
+	$(MAKE) --no-print-directory metal-lef-check
+	python3 scripts/handoff_changes.py --check doc/integration.rst --marker "$(HANDOFF_2_1_MARKER)" \
+	  $(HANDOFF_2_0) $(HANDOFF_2_1)
+
+handoff-2.1-files: $(METAL_VIEWS)/tfb_channel.lef $(METAL_TOP)/views/tfb_core.lef $(METAL_TOP)/final/tfb_core_flat.gds \
+  $(HANDOFF_SDC) $(HANDOFF_BUDGETS) doc/budgets.rst doc/integration.rst $(HANDOFF_SPARES)
+	$(call handoff_release,$(HANDOFF_2_1),$(METAL_CHANNEL_SIGNOFF_OUT),$(METAL_TOP_SIGNOFF_OUT),tfb_channel_metal,tfb_core_metal,$(METAL_CHANNEL),$(METAL_TOP))
+
+# The integration notes' table of the files that changed against release 2.0
+handoff-changes-2.1:
+	python3 scripts/handoff_changes.py --write doc/integration.rst --marker "$(HANDOFF_2_1_MARKER)" \
+	  $(HANDOFF_2_0) $(HANDOFF_2_1)

@@ -4,8 +4,7 @@ import os
 import re
 import sys
 
-BEGIN = ".. begin release comparison from the manifests"
-END = ".. end release comparison from the manifests"
+MARKER = "release comparison from the manifests"
 
 # Lines that carry the time of a run and nothing of the design
 DATE_PREFIXES = {".spef": ("*DATE ",)}
@@ -65,12 +64,12 @@ def compare(old_folder, new_folder, new_release):
     return rows
 
 
-def table(rows, old_release, new_release):
-    lines = [BEGIN, "", ".. list-table::", "   :header-rows: 1", "",
+def table(rows, old_release, new_release, begin, end):
+    lines = [begin, "", ".. list-table::", "   :header-rows: 1", "",
              "   * - File", f"     - Release {new_release} against {old_release}"]
     for name, change in rows:
         lines += [f"   * - ``{name}``", f"     - {change}"]
-    lines += ["", END]
+    lines += ["", end]
     return "\n".join(lines)
 
 
@@ -81,6 +80,7 @@ def main():
     action.add_argument("--write", metavar="NOTES", help="write the table into the notes")
     parser.add_argument("--old-release", help="the earlier release, by default from its folder's name")
     parser.add_argument("--new-release", help="the later release, by default from its folder's name")
+    parser.add_argument("--marker", default=MARKER, help="the words of the table's begin and end comments")
     parser.add_argument("old", help="the earlier release's hand-off folder")
     parser.add_argument("new", help="the later release's hand-off folder")
     args = parser.parse_args()
@@ -91,11 +91,13 @@ def main():
     notes = args.check or args.write
     with open(notes) as handle:
         text = handle.read()
-    if BEGIN not in text or END not in text:
+    begin = f".. begin {args.marker}"
+    end = f".. end {args.marker}"
+    if begin not in text or end not in text:
         sys.exit(f"FAIL handoff-changes: {notes} has no release comparison between its markers")
-    start = text.index(BEGIN)
-    stop = text.index(END) + len(END)
-    wanted = table(rows, old_release, new_release)
+    start = text.index(begin)
+    stop = text.index(end) + len(end)
+    wanted = table(rows, old_release, new_release, begin, end)
     changed = sum(1 for _, change in rows if change != "unchanged")
 
     if args.write:

@@ -306,3 +306,13 @@ metal-strobe-net: $(METAL_FINAL)/tfb_channel.gds
 	  || (tail -20 $(METAL_CHANNEL)/strobe_net.txt; exit 1)
 	@echo "parasitics: $(METAL_NET_SPEF)"
 	@grep -e '^NET' -e 'Total capacitance' -e 'slew' -e 'routed length' -e 'antenna violations' $(METAL_CHANNEL)/strobe_net.txt
+
+# USED SPARES
+# The integration notes' table of the spares that release 2.1 uses, from the plan
+.PHONY: metal-spares-list
+
+METAL_SPARE_LIST := doc/spare_cells_release_2_1.csv
+
+metal-spares-list: $(METAL_CHANNEL)/plan.txt
+	cp $(METAL_CHANNEL)/plan_summary.csv $(METAL_SPARE_LIST)
+	@echo "$(METAL_SPARE_LIST): $$(($$(wc -l < $(METAL_SPARE_LIST)) - 1)) spare cells"

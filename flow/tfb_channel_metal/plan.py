@@ -1,6 +1,7 @@
 """Plan of the late-strobe change on the routed partition, from its cells and nets."""
 import argparse
 import collections
+import csv
 import math
 import re
 import sys
@@ -36,6 +37,26 @@ DAC_GATES = [
     ("phase_next", "mux2", {"A0": "PHASE_D", "A1": "age_zero", "S": "strobe_late_drive"}, "X"),
 ]
 GATE_PINS = {"nor2": "Y", "nand2": "Y", "and2": "X", "or2": "X", "inv": "Y", "aoi21": "Y", "mux2": "X", "buf": "X"}
+# What each spare does, for the integration notes
+FUNCTIONS = {
+    "addr_76": "NOR of address bits 7 and 6",
+    "addr_54": "NOR of address bits 5 and 4",
+    "addr_31": "NOR of address bits 3 and 1",
+    "addr_high": "NAND of the NORs of address bits 7, 6 and 5, 4",
+    "addr_20": "NAND of address bits 2 and 0",
+    "addr_low": "NOR of the NANDs of address bits 7 to 4 and 2, 0",
+    "addr_05": "address is 0x05",
+    "write_request": "sel_pin AND wr_pin",
+    "write_05_n": "write of 0x05, active low",
+    "strobe_late_next": "hold mux ahead of the STROBE_LATE register",
+    "read_05_n": "STROBE_LATE at address 0x05, active low",
+    "read_term": "read term, blocked while a late MEM_DATA answer is given",
+    "read_data0": "OR of the read term into reg_rdata[0]",
+    "strobe_late_drive": "drive 4 buffer of STROBE_LATE to the DAC side",
+    "age1_n": "kick age bit 1 from its inverted register",
+    "age_zero": "kick age is 0",
+    "phase_next": "strobe mux ahead of the dac_phase register",
+}
 MAX_FANOUT = 8  # Liberty's default_max_fanout
 NET_NAMES = {"STROBE_LATE": "u_regs.strobe_late", "strobe_late_drive": "u_output.strobe_late"}
 
@@ -346,6 +367,12 @@ def main():
         handle.write(f"scan link {chain_from} -> {flop} -> {chain_to}\n")
         for cell in used:
             handle.write(f"{cell}\t{insts[cell]['master']}\t{insts[cell]['x']:.1f}\t{insts[cell]['y']:.1f}\t{functions[cell]}\n")
+    with open(args.summary.replace(".txt", ".csv"), "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["instance", "cell", "x_um", "y_um", "function"])
+        for cell in used:
+            function = "STROBE_LATE register" if cell == flop else FUNCTIONS[functions[cell]]
+            writer.writerow([cell, insts[cell]["master"], f"{insts[cell]['x']:.1f}", f"{insts[cell]['y']:.1f}", function])
     print(open(args.summary).read(), end="")
     print(f"{len(used)} spare cells, {len(new_nets)} new nets, {len(actions)} connections")
 

@@ -420,3 +420,119 @@ flip-flops as the scan cell that layout gives them, and removed cells at
 their size in the database. The routed area also holds the repair of the
 new nets, which the patch area leaves out, so the utilization check on the
 routed ECO is the check that binds.
+
+GDS layers
+----------
+
+Release 2.1 changes release 2.0's routed partition in metal only, so every
+base layer and TopMetal1 must stay exactly as released. ``make
+check-gds-layers`` measures this on the two partition GDS files, given as
+``GDS_LAYERS_START`` (release 2.0, ``build/tfb_channel/final/tfb_channel.gds``)
+and ``GDS_LAYERS_FINAL`` (release 2.1,
+``build/release_2_1/tfb_channel_metal/final/tfb_channel.gds``).
+
+``scripts/gds_layers.py`` runs in KLayout in batch mode. Both files must
+have one top cell of the same name, the same database unit and the same
+bounding box. For every layer and datatype in either file it then takes the
+XOR of the two top cells' shapes as merged regions, with the result of a
+flat comparison. KLayout keeps the regions hierarchical while it does so,
+so the SRAM arrays are not flattened and a run takes one to two minutes on
+one thread. A shape that is cut, joined or moved into another
+cell without changing the mask gives no difference. Texts (pin labels)
+are compared by string and position, and a text that was renamed or moved
+counts once in each file. Text size and orientation, user properties and the
+cells below the top are not compared, since none of them reaches a mask.
+
+The layer names come from the kit's layer properties
+(``libs.tech/klayout/tech/sg13g2.lyp`` under ``PDK_ROOT``), read at run
+time. ``GDS_LAYERS_ALLOW`` lists the layers that may differ. A bare name
+(``Metal2``) covers every datatype of its layer number, so the drawing, pin,
+text and fill shapes of a mask count as that mask. A dotted name
+(``Metal2.pin``) or a number (``10/2``) covers one datatype only. The
+default list is Metal1 to Metal5 with Via1 to Via4.
+
+The check prints one line for each layer that differs, with its name,
+number, XOR area, shape count and count of unmatched texts, and a summary
+of the changed masks. The same lines go to ``build/checks/gds_layers.txt``
+for the run record. It fails with ``FAIL gds-layers`` when a layer outside
+the list differs, when the top cells, database units or boxes differ, when a
+file or the layer properties cannot be read, or when a name in the list is
+not in the kit. Otherwise it ends with ``PASS gds-layers``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Files compared
+     - Result
+     - Run time
+   * - release 2.0's partition against itself
+     - passes, 0 of 34 layers differ
+     - 61 s
+   * - release 2.0's partition against a copy with a 0.2 by 5 um Metal2
+       box added at (100, 100)
+     - passes, ``Metal2.drawing 10/0`` differs by 0.650 um2 in one shape,
+       since the box partly covers existing Metal2
+     - 67 s
+   * - release 2.0's partition against ``gds_layers_base_change.py``'s
+       copy (``check-gds-layers-bad``)
+     - fails on ``Activ.drawing 1/0`` (0.777 um2) and
+       ``TopMetal1.drawing 126/0`` (1,050.840 um2), and lists the allowed
+       Metal2 box (1.000 um2)
+     - 68 s with the copy
+   * - release 2.0's partition against the routed partition of release 2.1
+       in the working build (GDS checksum ``9994792f``)
+     - passes, 8 of 34 layers differ (below)
+     - 96 to 104 s
+
+The bad input is made at run time from ``GDS_LAYERS_START`` by
+``tests/cases/gds_layers_base_change.py``. It adds a 1 um Activ box to the
+top cell, moves the first TopMetal1 strap of the top cell 1 um east and
+adds a Metal2 box, and the check must fail on the first two only.
+
+On release 2.1 the change reaches Metal2 to Metal5 and Via1 to Via4.
+Metal1 and every base layer are unchanged, and no text differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Number
+     - XOR area (um2)
+     - Shapes
+   * - Metal2.drawing
+     - 10/0
+     - 81.700
+     - 133
+   * - Via1.drawing
+     - 19/0
+     - 1.392
+     - 49
+   * - Via2.drawing
+     - 29/0
+     - 5.037
+     - 143
+   * - Metal3.drawing
+     - 30/0
+     - 248.476
+     - 90
+   * - Via3.drawing
+     - 49/0
+     - 2.346
+     - 65
+   * - Metal4.drawing
+     - 50/0
+     - 402.483
+     - 42
+   * - Via4.drawing
+     - 66/0
+     - 0.686
+     - 19
+   * - Metal5.drawing
+     - 67/0
+     - 69.068
+     - 8
+
+We compared the release 2.1 pair and the bad case once more in flat
+100 um tiles, and every area and shape count agreed with the hierarchical
+run. That flat run did not compare texts.

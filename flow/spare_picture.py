@@ -35,7 +35,7 @@ with open(def_file) as handle:
         box[0], box[1] = min(box[0], x0), min(box[1], y0)
         box[2], box[3] = max(box[2], x0 + cell_width), max(box[3], y0 + cell_height)
 if not modules:
-    raise SystemExit("spare_picture: no spare module in " + def_file)
+    raise RuntimeError("spare_picture: no spare module in " + def_file)
 
 # PICTURE
 # The layers named in 'layers' (the cells' active area, and at the top the

@@ -19,7 +19,8 @@ checks: check-four-state check-scan-shift check-tm2-spacing check-utilization \
 checks-bad: check-four-state-bad check-scan-shift-bad check-scan-shift-spare-bad \
   check-floorplan-spare-bad check-tm2-spacing-bad check-utilization-bad check-spare-cells-bad \
   check-spare-cells-used-bad check-port-nets-bad check-budget-sources-bad check-flat-timing-bad check-flat-budgets-bad \
-  check-clock-skew-bad check-ir-split-bad check-handoff-changes-bad check-release-1x-bad
+  check-clock-skew-bad check-ir-split-bad check-handoff-changes-bad check-release-1x-bad \
+  check-gds-layers-bad
 
 # Each check takes up to CHECK_THREADS threads, so they run one at a time,
 # and so do the flat timing sessions.
@@ -295,3 +296,32 @@ check-ir-split:
 check-ir-split-bad:
 	$(call expect_failure,python3 scripts/ir_split.py --partition tests/cases/ir_split_partition.json \
 	  --top tests/cases/ir_split_top.json,'tfb_channel over 1.5')
+
+# GDS LAYERS
+# Release 2.1 changes release 2.0's routed partition in metal only. Every
+# layer on which the two partition GDS files differ is listed in
+# $(CHECKS)/gds_layers.txt for the run record.
+.PHONY: check-gds-layers check-gds-layers-bad
+
+GDS_LAYERS_START ?= build/tfb_channel/final/tfb_channel.gds
+GDS_LAYERS_FINAL ?= build/release_2_1/tfb_channel_metal/final/tfb_channel.gds
+GDS_LAYERS_ALLOW ?= Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+GDS_LAYERS_NAMES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+gds_layers = klayout -b -r scripts/gds_layers.py -rd start=$(1) -rd final=$(2) -rd allow="$(GDS_LAYERS_ALLOW)" \
+  -rd layer_names=$(GDS_LAYERS_NAMES) -rd threads=$(CHECK_THREADS) $(if $(3),-rd report=$(3))
+
+check-gds-layers:
+	@mkdir -p $(CHECKS)
+	$(call gds_layers,$(GDS_LAYERS_START),$(GDS_LAYERS_FINAL),$(CHECKS)/gds_layers.txt)
+
+# A copy of the start with an Activ box added, a TopMetal1 strap moved by
+# 1 um and a Metal2 box added, against the start itself. The expected line
+# holds a comma, so it is passed to expect_failure as a variable.
+GDS_LAYERS_BAD_FAILURE := 'differ: Activ.drawing 1/0, TopMetal1.drawing 126/0'
+
+check-gds-layers-bad:
+	mkdir -p $(CHECKS)/gds_layers_bad
+	klayout -b -r tests/cases/gds_layers_base_change.py -rd source=$(GDS_LAYERS_START) \
+	  -rd target=$(CHECKS)/gds_layers_bad/tfb_channel.gds
+	$(call expect_failure,$(call gds_layers,$(GDS_LAYERS_START),$(CHECKS)/gds_layers_bad/tfb_channel.gds),$(GDS_LAYERS_BAD_FAILURE))

@@ -6,7 +6,8 @@ include tools/tools.mk
 .DEFAULT_GOAL := channel-place
 .PHONY: FORCE synth channel-synth top-synth channel-floorplan channel-place channel-cts \
   channel-grt channel-route channel-gds channel-views channel-picture channel-signoff \
-  channel-timing early check-floorplan equivalence ci ci-signoff top-early-synth signoff
+  channel-timing early check-floorplan equivalence ci ci-signoff ci-signoff-channel ci-signoff-top \
+  ci-signoff-mutants top-early-synth signoff
 
 STAMPS := build/stamps
 
@@ -242,7 +243,7 @@ $(CHANNEL)/signoff.done: $(STAMPS)/channel-signoff.sha
 # CHECKS
 # The early sign-off run holds the constraints to the limits in both modes.
 early: $(CHANNEL)/place/tfb_channel.def
-	signoff run signoff/tfb_channel.toml --early $< --out build/signoff_early_channel
+	signoff run signoff/tfb_channel.toml --early $< -j 4 --out build/signoff_early_channel
 
 check-floorplan: $(CHANNEL)/place/tfb_channel.def
 	PLACED_DEF=$< FLOW_CONFIG=flow/tfb_channel/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
@@ -277,18 +278,30 @@ signoff:
 
 # CONTINUOUS INTEGRATION
 # Each step prints one line, and the run ends with a count of passed steps.
+# Each argument is a lane of steps run one after another, and the lanes run
+# side by side, at 3, 3, 2 and 2 cores (the flow's steps at 4). Release
+# 2.1's patched copy is made before the lanes start, so that they only read it.
 ci:
-	scripts/ci_steps.sh ci-signoff ci-signoff-1x channel-place early check-floorplan equivalence top-synth \
-	  top-early-synth
+	$(MAKE) --no-print-directory metal-src
+	scripts/ci_steps.sh ci-signoff-mutants ci-signoff-2.1-mutants "ci-signoff-channel ci-signoff-top" \
+	  "channel-place early check-floorplan equivalence top-synth top-early-synth ci-signoff-2.1-channel ci-signoff-2.1-top"
 
 # The top is held to its limits on its synthesized netlist, which needs no
 # routed partition.
 top-early-synth: build/tfb_core/synth/tfb_core.v
-	signoff run signoff/tfb_core.toml --early $< --out build/signoff_early_top_synth
+	signoff run signoff/tfb_core.toml --early $< -j 4 --out build/signoff_early_top_synth
 
-ci-signoff:
-	signoff run signoff/tfb_channel.toml --only lock,design,bench
-	signoff run signoff/tfb_core.toml --only lock,design,bench,mutants -j 3
+# The top's mutants are a run of their own, beside its bench.
+ci-signoff: ci-signoff-channel ci-signoff-top ci-signoff-mutants
+
+ci-signoff-channel:
+	signoff run signoff/tfb_channel.toml --only lock,design,bench -j 2 --out build/signoff_ci/tfb_channel
+
+ci-signoff-top:
+	signoff run signoff/tfb_core.toml --only lock,design,bench -j 2 --out build/signoff_ci/tfb_core
+
+ci-signoff-mutants:
+	signoff run signoff/tfb_core.toml --only mutants -j 3 --out build/signoff_ci/tfb_core_mutants
 
 -include flow/tfb_core/top.mk
 -include scripts/checks.mk

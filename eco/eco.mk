@@ -217,7 +217,8 @@ $(METAL_TOP)/views/tfb_core.lef: $(METAL_TOP)/final/tfb_core.gds flow/tfb_core/v
 # partition, so the partition goes first. A plain whole run writes the
 # record of figures (METAL_SIGNOFF_MODE=--record); a release run compares
 # with it and allows nothing open.
-.PHONY: metal-channel-signoff metal-top-signoff checks-2.1 signoff-2.1 ci-signoff-2.1 metal-picture
+.PHONY: metal-channel-signoff metal-top-signoff checks-2.1 signoff-2.1 ci-signoff-2.1 ci-signoff-2.1-channel \
+  ci-signoff-2.1-top ci-signoff-2.1-mutants metal-picture
 
 METAL_SIGNOFF_MODE ?=
 METAL_CHANNEL_SIGNOFF_OUT := $(SIGNOFF_OUT)/tfb_channel_metal
@@ -288,10 +289,25 @@ signoff-2.1:
 	$(MAKE) --no-print-directory checks-2.1
 
 # CONTINUOUS INTEGRATION
-# Release 2.1's patched sources and testbench, with its mutants at the top.
-ci-signoff-2.1: $(METAL_SRC)/applied
-	signoff run signoff/tfb_channel_metal.toml --only lock,design,bench --out build/signoff_ci/tfb_channel_metal
-	signoff run signoff/tfb_core_metal.toml --only lock,design,bench,mutants -j 3 --out build/signoff_ci/tfb_core_metal
+# Release 2.1's patched sources and testbench, with its mutants at the top,
+# in three runs that may go side by side. They read the patched copy and
+# never make it, so that runs beside each other cannot remove it.
+ci-signoff-2.1: metal-src
+	$(MAKE) --no-print-directory ci-signoff-2.1-channel ci-signoff-2.1-top ci-signoff-2.1-mutants
+
+METAL_SRC_READY = @test -f $(METAL_SRC)/applied || { echo "no patched copy in $(METAL_SRC): make metal-src"; exit 1; }
+
+ci-signoff-2.1-channel:
+	$(METAL_SRC_READY)
+	signoff run signoff/tfb_channel_metal.toml --only lock,design,bench -j 2 --out build/signoff_ci/tfb_channel_metal
+
+ci-signoff-2.1-top:
+	$(METAL_SRC_READY)
+	signoff run signoff/tfb_core_metal.toml --only lock,design,bench -j 2 --out build/signoff_ci/tfb_core_metal
+
+ci-signoff-2.1-mutants:
+	$(METAL_SRC_READY)
+	signoff run signoff/tfb_core_metal.toml --only mutants -j 3 --out build/signoff_ci/tfb_core_metal_mutants
 
 # STROBE_LATE NET
 # Slew, capacitance and antenna of the bit's two nets at the slow corner,

@@ -828,6 +828,285 @@ In the partition's runs at commits 795c681 and 3d4f624, the partition's
 lines and branches are covered to 100% (495 of 495 and 204 of 204), against
 99.2% and 98.5% with the top's bench alone.
 
+Release 2.1
+-----------
+
+Release 2.1 adds ``DAC_CTRL`` to every channel (Interface specification,
+section Release 2.1: late DAC strobe). Release 2.0's testbench stays as it is
+in ``tb/``. The changes of release 2.1 to the model and both benches are the
+patch ``eco/strobe_late_tb.patch``, which ``make metal-src`` applies to a copy
+after the RTL patch. They were written from the specification alone.
+
+Model and DAC checks
+~~~~~~~~~~~~~~~~~~~~
+
+The model holds ``DAC_CTRL`` for each channel (reset 0, bit 0 kept, bits 15:1
+read as 0). The strobe of a bunch is no longer fixed at c+10. The bench places
+it in the cycle that it judges, from ``STROBE_LATE`` as held in c+9 (for the
+strobe in c+10) and in c+10 (for the strobe in c+11). A bunch that gives no
+strobe in release 2.0 has no expected strobe at all, so a strobe of an
+unlocked channel or of an error bunch is a mismatch whatever the bit.
+
+A ``DAC_CTRL`` write acts in some cycle of its bus transfer, which the ports
+do not show. The model therefore keeps each change of the bit as a window from
+the address phase to the end of the transfer. A strobe that depends on the bit
+inside the window may show either value, and the value seen narrows the
+window, so every later strobe must agree with one single edge. A bunch that
+met 0 in c+9 and 1 in c+10 must then show both strobes, and one that met 1 and
+then 0 must show none. A ``DAC_CTRL`` write that ends with ERROR, or that a
+core reset wipes, is dropped from the model.
+
+Three parts of release 2.0's bench changed with the strobe:
+
+- ``kick_latency_cycles`` counts to the first cycle of the kick. A strobe in
+  c+11 that ``STROBE_LATE`` asks for counts as 10 cycles, so with the bit at 0
+  the figure is the one of release 2.0.
+- The kick of a bunch that a write under traffic may have reached is settled
+  in the first cycle of the kick, not in the cycle of the strobe.
+- Each strobe is matched to its bunch through the expected cycle, not through
+  a queue of bunches in flight, since a change of the bit can give a bunch two
+  strobes or none.
+
+With the bit at 0 every existing check of ``dac_phase`` is exactly as before.
+
+Register checks
+~~~~~~~~~~~~~~~
+
+``DAC_CTRL`` is in the register map that the runs read after power-up and
+after their core resets (core_reset, resets, kick_limit and strobe_late), so
+each of these reads checks that it is 0. The registers run sets it through the
+mask sweep, writes 0xFFFF and 0xFFFFFFFE to it beside the ``KICK_LIMIT``
+writes, and leaves it at 0 before its own traffic. ``r`` = 0x05 has left that
+run's list of unmapped addresses, and ``r`` = 0x07 stays there in every
+channel. The partition testbench writes 0xFFFE to ``r`` = 0x05 before its
+limited run, which must leave the bit at 0.
+
+The strobe_late run
+~~~~~~~~~~~~~~~~~~~
+
+``+test=strobe_late`` runs turns of 64 slots on the top, 40,322 core cycles
+at ``+seed=1``. It holds:
+
+- read-back of seven values in each channel with noise in bits 31:1, then a
+  read of all four channels, so that each channel must keep its own bit. A
+  write of 0xFFFFFFFF to ``r`` = 0x07 must read 0 and leave ``DAC_CTRL`` and
+  ``KICK_LIMIT`` alone.
+- writes of 0xFFFFFFFF to the addresses that differ from 0x05 in one upper
+  bit (0x0D, 0x15, 0x25, 0x45, 0x85), which must leave the bit at 0, and
+  reads of them with the bit set, which must give 0.
+- four turns with the bit set in all four channels, with the beam channels
+  out of step, slots without a sample, a 10% gap rate on channel 2 and noise
+  outside the strobe on channel 3. An extra strobe on channel 1 and a missing
+  one on channel 2 unlock these channels, and neither the error bunch nor the
+  bunches up to the relock may give a strobe. The run fails if any channel
+  shows a strobe in c+10 here.
+- the bit turned over under traffic with ``clk_fabric`` free, one channel at
+  a time, until each channel has shown two doubled and two lost strobes (31,
+  13, 14 and 24 writes at ``+seed=1``). A channel that shows fewer after 80
+  writes fails.
+- a fabric reset of minimum length alone, with the bit set in three channels
+  and clear in one. A ``DAC_CTRL`` read must be taken in the first
+  ``clk_fabric`` cycle after the release, and a write and a read follow it.
+  The strobes keep their cycles through the reset.
+- a core reset of minimum length alone in mid-traffic, with the bit set. A
+  ``DAC_CTRL`` read issued at the release must give ERROR or 0. Once core
+  ready is seen, every register must read its reset value and the strobes
+  after the relock must come in c+10.
+- ``clk_fabric`` locked to ``clk_core`` as in the kick_limit run. On each of
+  the three fabric phases, ``KICK_LIMIT`` writes swept across the limited
+  bunch pin the edge of a timed write (see Kick limit), and four
+  ``DAC_CTRL`` writes in channels 0 and 3 are each placed by their own
+  strobes. Every ``DAC_CTRL`` write must act the same number of cycles after
+  its address phase as the ``KICK_LIMIT`` writes, because the specification
+  ties both to the rule for register writes. On the RTL both act 10 cycles
+  after it.
+- ``MEM_DATA`` reads of every channel issued back to back with ``DAC_CTRL``
+  reads and writes of the same and other channels, with the bit set in all
+  four. Of the words read, 17 are not zero and have bit 0 at 0, so that a bit
+  in the answer would show.
+
+The locked part fixes the strobe's timing to the cycle. With the fabric clock
+free, a design that takes both strobes from the bit held in c+9 also agrees
+with some edge for every write, but it never shows a doubled or a lost strobe,
+and across the three fabric phases no single offset fits its writes.
+
+The top cannot bring a late ``MEM_DATA`` answer, whatever the clock ratio
+(see Coverage). The ``MEM_DATA`` reads of this run are therefore answered at
+once, and the late answer beside ``r`` = 0x05, the hazard that the design
+review of release 2.1 raised for the read term, is judged in the partition
+testbench alone.
+
+Partition testbench
+~~~~~~~~~~~~~~~~~~~
+
+``tfb_channel_tb`` places each change of ``STROBE_LATE`` to the cycle. Its
+``KICK_LIMIT`` sweep has pinned the edge of a register write at two cycles
+after the request before the first ``DAC_CTRL`` write with bit 0 set, and a
+``DAC_CTRL`` write made before that fails the run. Its one run now takes
+5,635 cycles and adds:
+
+- read-back of ``DAC_CTRL`` with bits 15:1 at other values, ``r`` = 0x07
+  beside it, and the five addresses that differ from 0x05 in one upper bit,
+  read with the bit set and written with it clear
+- one-cycle writes and reads of ``r`` = 0x05 with ``reg_wr`` or ``reg_rd``
+  but without ``reg_sel``, as an access to another channel shows them, with
+  the bit at 0 and at 1. Nothing may answer, and the bit must keep its value
+  in the read-back and in the strobes.
+- four locked turns with the bit set. In the second, twelve writes turn the
+  bit over with their edges in c+9, c+10 and c+11 of a bunch in turn, which
+  gives two doubled and two lost strobes. In the third, writes without
+  ``reg_sel`` are placed where a taken write would act in c+10. The missing
+  strobe after the last turn must give no strobe.
+- twelve late ``MEM_DATA`` answers with the bit set, each word read with bit 0
+  at 0. The read is asked in the cycle after the ``MEM_ADDR`` answer, and
+  while it waits the bus shows ``r`` = 0x05 in every cycle: idle, with a read
+  of another channel, or with a write of the other value of the bit to
+  another channel. All twelve must be answered late.
+- a core reset of minimum length in mid-traffic with the bit set, which drops
+  the strobes of the bunches in flight. ``DAC_CTRL`` must read 0 in the first
+  cycle in which ``chan_ready`` is high, the strobes of the next lock come in
+  c+10, and a write of 1 acting in c+10 of a bunch doubles that strobe.
+- ``DAC_CTRL`` set before the reset in ``test_mode``, which must return it to 0.
+
+Run list
+~~~~~~~~
+
+The sign-off command allows twelve runs in a design file, and the lists of
+``tfb_core_metal`` and ``tfb_channel_metal`` hold twelve already, so a
+thirteenth entry fails the ``design`` check. The figures below come from
+copies of both configurations in which ``+test=strobe_late`` runs as an extra
+bench beside the zero-start ``+test=resets`` run.
+
+Results
+~~~~~~~
+
+On the patched copy, with Verilator under the sign-off command (``--only
+design,bench,coverage,mutants -j 4``) at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Lines
+     - Branches
+     - Mutants, all modules
+     - Mutants, control logic
+   * - ``tfb_core_metal``
+     - every run passes
+     - 930 of 936 (99.4%)
+     - 431 of 437 (98.6%)
+     - 27 of 30 (90%)
+     - 20 of 20 (100%), 2 proved equivalent
+   * - ``tfb_channel_metal``, listed runs alone
+     - every run passes
+     - 99.2%
+     - 98.6%
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+   * - ``tfb_channel_metal``, with ``tfb_channel_tb``
+     - every run passes
+     - 503 of 503 (100%)
+     - 212 of 212 (100%)
+     - 29 of 30 (96.7%), 2 proved equivalent
+     - 20 of 20 (100%), 1 proved equivalent
+
+The lines left at the top are those of release 2.0 (see Coverage). The
+survivors are those of release 2.0's record: 16, 18 and 21 at the top, and 14
+at the partition, with the reasons given in Mutants. Mutants 23, 24 and 107 of
+the partition's draw are again caught by ``tfb_channel_tb`` alone. One mutant
+fell in release 2.1's logic: mutant 29 of the partition's draw holds bit 1 of
+the kick age at 0 in the late strobe's term. The registers run catches it,
+because the bit is set there while no bunch is in flight. No mutant of the
+top's draw fell in that logic.
+
+The strobe_late run takes 0.44 CPU seconds, and the twelve listed runs 6.2
+seconds together. Every run of the top's bench and the partition testbench
+also passes four-state in the simulator.
+
+Faults in a copy of the patched RTL show that the checks bite. The counts
+below come from four-state runs in the simulator, and Verilator gave the same
+counts for the partition testbench, except for the lost reset, which a
+two-state start hides in part (171 mismatches):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - strobe_late
+     - registers
+     - ``tfb_channel_tb``
+   * - strobe in c+10 with the bit set
+     - 49,118 mismatches
+     - passes
+     - 681
+   * - strobe in c+12 with the bit set
+     - 51,136
+     - passes
+     - 682
+   * - both strobes taken from the bit held in c+9
+     - 6
+     - passes
+     - 7
+   * - ``DAC_CTRL`` write acting one cycle after other register writes
+     - 2
+     - passes
+     - 11
+   * - ``DAC_CTRL`` write decoded without ``reg_sel``
+     - 3,926
+     - passes
+     - 225
+   * - ``DAC_CTRL`` write decoded from address bits 4:0
+     - 4
+     - passes
+     - 1
+   * - ``DAC_CTRL`` read decoded from address bits 4:0
+     - 12
+     - passes
+     - 3
+   * - the bit without its reset
+     - 914
+     - 8
+     - 684
+   * - read term ORed after the answer mux, so that a late ``MEM_DATA``
+       answer shows the bit while ``reg_addr`` is 0x05
+     - passes
+     - passes
+     - 12
+
+The one-sample fault fails the top's run on its free sweeps (no doubled or
+lost strobe in 80 writes in any channel) and in the locked part, where no
+single offset fits the writes. The late-acting write fails there at 11 cycles
+against 10 for ``KICK_LIMIT``. The read-term fault passes the top, since the
+late answer cannot be reached there.
+
+Weaknesses of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The late ``MEM_DATA`` answer beside ``r`` = 0x05 is judged only in the
+  partition testbench, which does not count at a release.
+- The partition's ports take one request at a time, so the other access on
+  the bus during a late answer is always one for another channel (without
+  ``reg_sel``). A second request to the same channel before the answer is not
+  driven.
+- The strobe's timing against the write is pinned to the cycle only in the
+  locked part, at one clock ratio and in channels 0 and 3. Elsewhere a change
+  is judged against a single edge inside its transfer.
+- A design that moved every register write by the same number of cycles would
+  still pass the comparison with ``KICK_LIMIT``, as the specification allows.
+- Where an error bunch follows its bunch by one cycle, the cycle of the late
+  strobe also belongs to the error bunch, and the bench accepts the strobe
+  with its kick or all zero there, as it already does for the kick.
+- The partition testbench accesses the channel in the first cycle in which
+  ``chan_ready`` is high after its core reset, not in the first cycle after
+  ``rst_core_n`` rises, since its ports do not say when a request may come
+  before the channel is ready.
+- ``+seed=N`` does not move the phase of ``clk_fabric`` in Verilator or in the
+  simulator. The clock process waits ``fabric_offset`` before the run has set
+  it, so every seed starts the fabric clock at time 0, in release 2.0's bench
+  as well. The changes of the bit still meet every bunch phase with the clock
+  free, because 20 ns is 2.4 core periods.
+
 Weaknesses
 ----------
 

@@ -162,4 +162,4 @@ files = [
   "build/release_2_1/src/tb/tfb_model_pkg.sv",
   "build/release_2_1/src/tb/tfb_core_tb.sv",
 ]
-plusargs = ["+test=resets"]
+plusargs = ["+test=resets", "+test=strobe_late"]

@@ -274,13 +274,14 @@ checks-2.1: metal-lef-check
 	  GDS_LAYERS_START=$(CHANNEL_FINAL)/tfb_channel.gds GDS_LAYERS_FINAL=$(METAL_CHANNEL_GDS)
 
 # PICTURE
-# The routed partition with the spare modules in red and the used spares'
-# modules marked, for the run record
+# The routed partition with its spare modules in red and the three that the
+# change uses in blue, for the run record
 metal-picture: runs/tfb_channel_metal_spares.png
 
-runs/tfb_channel_metal_spares.png: $(METAL_CHANNEL_GDS) flow/spare_picture.py
-	$(call spare_picture,$<,$(METAL_FINAL)/tfb_channel.def,$@,1000,3,Activ.drawing) > $(METAL_FINAL)/spare_picture.log 2>&1 \
-	  || { tail -20 $(METAL_FINAL)/spare_picture.log; exit 1; }
+runs/tfb_channel_metal_spares.png: $(METAL_CHANNEL_GDS) $(METAL_CHANNEL)/plan.txt flow/spare_picture.py
+	$(call spare_picture,$<,$(METAL_FINAL)/tfb_channel.def,$@,1000,3,Activ.drawing) -rd used=$(METAL_CHANNEL)/spares_used.txt \
+	  > $(METAL_FINAL)/spare_picture.log 2>&1 || { tail -20 $(METAL_FINAL)/spare_picture.log; exit 1; }
+	@tail -1 $(METAL_FINAL)/spare_picture.log
 
 # WHOLE SIGN-OFF OF RELEASE 2.1
 signoff-2.1:

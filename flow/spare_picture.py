@@ -37,6 +37,17 @@ with open(def_file) as handle:
 if not modules:
     raise RuntimeError("spare_picture: no spare module in " + def_file)
 
+# Modules that a metal-only change uses, named by their cells in 'used'
+used_modules = set()
+if globals().get("used"):
+    with open(used) as handle:
+        for line in handle:
+            match = re.match(r"(spare_m\d+)_", line.strip())
+            if match:
+                used_modules.add(match.group(1))
+    if not used_modules or not used_modules <= set(modules):
+        raise RuntimeError("spare_picture: the used spares in " + used + " are not modules of " + def_file)
+
 # PICTURE
 # The layers named in 'layers' (the cells' active area, and at the top the
 # TopMetal2 straps), with the modules filled red over them.
@@ -52,9 +63,11 @@ view.max_hier()
 layout = view.cellview(index).layout()
 top = view.cellview(index).cell
 marker = layout.layer(pya.LayerInfo(1000, 0, "spare_modules"))
+used_marker = layout.layer(pya.LayerInfo(1001, 0, "used_spare_modules"))
 margin = float(margin)
-for x0, y0, x1, y1 in modules.values():
-    top.shapes(marker).insert(pya.DBox(x0 - margin, y0 - margin, x1 + margin, y1 + margin))
+for module, (x0, y0, x1, y1) in modules.items():
+    target = used_marker if module in used_modules else marker
+    top.shapes(target).insert(pya.DBox(x0 - margin, y0 - margin, x1 + margin, y1 + margin))
 
 layer = view.begin_layers()
 while not layer.at_end():
@@ -70,9 +83,18 @@ props.frame_color = 0xe00000
 props.dither_pattern = 0
 props.width = 2
 view.insert_layer(view.end_layers(), props)
+if used_modules:
+    props = pya.LayerPropertiesNode()
+    props.source = "1001/0@%d" % (index + 1)
+    props.name = "used spare modules"
+    props.fill_color = 0x0040e0
+    props.frame_color = 0x0040e0
+    props.dither_pattern = 0
+    props.width = 2
+    view.insert_layer(view.end_layers(), props)
 
 box = top.dbbox()
 width = int(width)
 height = int(round(width * box.height() / box.width()))
 view.save_image_with_options(output, width, height, 0, 0, 0, box, False)
-print(f"{output}: {width} x {height}, {len(modules)} spare modules")
+print(f"{output}: {width} x {height}, {len(modules)} spare modules, {len(used_modules)} of them used")

@@ -1020,6 +1020,15 @@ the kick age at 0 in the late strobe's term. The registers run catches it,
 because the bit is set there while no bunch is in flight. No mutant of the
 top's draw fell in that logic.
 
+A second draw of the partition (``--seed 2``, with the same benches) catches
+26 of 30 and 20 of 20 in control logic. Its survivors 6, 7, 14 and 15 are
+those of release 2.0's draw 2, with the reasons given in Mutants, and
+strobe_late does not catch them either. Its mutant 25 holds bit 0 of the kick
+age at 0 in the late strobe's term, which gives a strobe in c+12 as well. It
+is caught by strobe_late (15,685 mismatches) and by ``tfb_channel_tb``, but
+by no listed run, since none of them sets the bit while bunches are in
+flight. The listed runs alone catch 24 of this draw's 30.
+
 The strobe_late run takes 0.44 CPU seconds, and the twelve listed runs 6.2
 seconds together. Every run of the top's bench and the partition testbench
 also passes four-state in the simulator.
@@ -1085,6 +1094,10 @@ Weaknesses of release 2.1
 
 - The late ``MEM_DATA`` answer beside ``r`` = 0x05 is judged only in the
   partition testbench, which does not count at a release.
+- While strobe_late is an extra bench, no run that counts at a release sets
+  the bit under traffic. The late strobe's term is then judged at a release
+  only in the registers run, with the bit set and no bunch in flight, which
+  misses mutant 25 of the partition's second draw.
 - The partition's ports take one request at a time, so the other access on
   the bus during a late answer is always one for another channel (without
   ``reg_sel``). A second request to the same channel before the answer is not

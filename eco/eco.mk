@@ -221,6 +221,7 @@ $(METAL_TOP)/views/tfb_core.lef: $(METAL_TOP)/final/tfb_core.gds flow/tfb_core/v
   ci-signoff-2.1-top ci-signoff-2.1-mutants metal-picture
 
 METAL_SIGNOFF_MODE ?=
+METAL_SIGNOFF_JOBS ?= 4
 METAL_CHANNEL_SIGNOFF_OUT := $(SIGNOFF_OUT)/tfb_channel_metal
 METAL_TOP_SIGNOFF_OUT := $(SIGNOFF_OUT)/tfb_core_metal
 METAL_RTL := $(addprefix $(METAL_SRC)/,$(TOP_RTL))
@@ -237,7 +238,7 @@ $(STAMPS)/metal-channel-signoff.sha: FORCE $(METAL_CHANNEL_GDS) $(METAL_CHANNEL)
 	  signoff/tfb_channel.limits.toml $(wildcard signoff/pending runs/signoff.csv))
 
 $(METAL_CHANNEL)/signoff.verdict: $(STAMPS)/metal-channel-signoff.sha
-	signoff run signoff/tfb_channel_metal.toml -j 4 $(METAL_SIGNOFF_MODE) --out $(METAL_CHANNEL_SIGNOFF_OUT) \
+	signoff run signoff/tfb_channel_metal.toml -j $(METAL_SIGNOFF_JOBS) $(METAL_SIGNOFF_MODE) --out $(METAL_CHANNEL_SIGNOFF_OUT) \
 	  > $(METAL_CHANNEL)/signoff.log 2>&1; tail -1 $(METAL_CHANNEL)/signoff.log > $@
 
 metal-top-signoff: $(METAL_TOP)/signoff.verdict
@@ -251,7 +252,7 @@ $(STAMPS)/metal-top-signoff.sha: FORCE $(METAL_TOP)/final/tfb_core.gds $(METAL_C
 	  signoff/tfb_core_metal.toml signoff/tfb_core.limits.toml $(wildcard signoff/pending runs/signoff.csv))
 
 $(METAL_TOP)/signoff.verdict: $(STAMPS)/metal-top-signoff.sha
-	signoff run signoff/tfb_core_metal.toml -j 4 $(METAL_SIGNOFF_MODE) --out $(METAL_TOP_SIGNOFF_OUT) \
+	signoff run signoff/tfb_core_metal.toml -j $(METAL_SIGNOFF_JOBS) $(METAL_SIGNOFF_MODE) --out $(METAL_TOP_SIGNOFF_OUT) \
 	  > $(METAL_TOP)/signoff.log 2>&1; tail -1 $(METAL_TOP)/signoff.log > $@
 
 # PROJECT CHECKS

@@ -144,7 +144,10 @@ plusargs = ["+seed=1"]
 
 # The zero-start run of test=resets left the twelve-run list for
 # test=kick_limit. Its random-start twin stays there and runs the same
-# checks, and this run keeps the zero start judged as well.
+# checks, and this run keeps the zero start judged as well. In release 2.1
+# test=offsets leaves the list for test=strobe_late, so that a run that
+# counts at a release sets STROBE_LATE under traffic; offsets covers no
+# line or branch that the other runs leave, and still runs here.
 [[extra_bench]]
 top = "tfb_core_tb"
 files = [
@@ -162,4 +165,4 @@ files = [
   "build/release_2_1/src/tb/tfb_model_pkg.sv",
   "build/release_2_1/src/tb/tfb_core_tb.sv",
 ]
-plusargs = ["+test=resets", "+test=strobe_late"]
+plusargs = ["+test=resets", "+test=offsets"]

@@ -33,7 +33,6 @@ $(METAL)/synth/tfb_channel.v: $(STAMPS)/metal-synth.sha
 	@mkdir -p $(@D)
 	cd $(METAL_SRC) && $(SYNTH_COMMAND) tfb_channel $(abspath $(@D)) > $(abspath $(@D))/synth.log 2>&1 \
 	  || (tail -20 $(abspath $(@D))/synth.log; exit 1)
-	@grep -h 'FLOW-040' $(@D)/synth.log
 
 # PARTITION
 # The change starts from release 2.0's routed partition, rebuilt by its own
@@ -86,7 +85,7 @@ $(METAL_CHANNEL)/1_connect.odb: $(METAL_CHANNEL)/plan.txt $(METAL_SCRIPTS)/conne
 # ROUTE
 metal-route: $(METAL_CHANNEL)/2_route.odb
 
-$(METAL_CHANNEL)/2_route.odb: $(METAL_CHANNEL)/1_connect.odb $(METAL_SCRIPTS)/route.tcl
+$(METAL_CHANNEL)/2_route.odb: $(METAL_CHANNEL)/1_connect.odb $(METAL_SCRIPTS)/route.tcl $(METAL_ROUTE_HOOKS)
 	rm -f $@
 	$(METAL_LAYOUT) $(METAL_SCRIPTS)/route.tcl > $(METAL_CHANNEL)/route.log 2>&1 \
 	  || (tail -20 $(METAL_CHANNEL)/route.log; exit 1)

@@ -4,7 +4,8 @@
 # net. The others keep theirs, and the detailed router adds what is missing.
 # New nets, and start nets that gain or lose a pin, keep to Metal2 to
 # Metal4, but for start nets that already ran on Metal5. Antennas are cured
-# by metal bridges alone, so that no cell is added.
+# by metal bridges alone, so that no cell is added. Both are options of the
+# layout tool, in its hooks (METAL_ROUTE_HOOKS).
 set out $::env(METAL_DIR)
 define_corners slow fast
 set libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -18,6 +19,7 @@ read_sdc $::env(METAL_START_SDC)
 set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source $::env(PROJECT_DIR)/flow/tfb_channel/parasitics.tcl
 set block [ord::get_db_block]
+source $::env(METAL_ROUTE_HOOKS)
 
 proc read_names {path} {
   set handle [open $path]
@@ -41,7 +43,7 @@ foreach name [concat $lost $gained] {
     lappend low $name
   }
 }
-set_net_routing -layers Metal2-Metal4 $low
+metal_hold_layers $low Metal2-Metal4
 utl::info FLW 966 "[llength $low] nets on Metal2 to Metal4, [llength $upper] start nets on Metal5 left free"
 
 # GLOBAL ROUTE
@@ -57,7 +59,7 @@ foreach name $lost {
 utl::info FLW 967 "$destroyed wires of nets that lost a pin removed"
 
 # DETAILED ROUTE
-detailed_route -output_drc $out/route_drc.rpt -verbose 1 -bridge_antennas
+detailed_route -output_drc $out/route_drc.rpt -verbose 1 {*}$::metal_detailed_route_args
 set violations [check_antennas -report_file $out/route_antenna.rpt]
 utl::info FLW 968 "antenna: $violations violations"
 write_db $out/2_route.odb

@@ -315,7 +315,7 @@ ci-signoff-2.1-mutants:
 # with the sign-off run's slow parasitics once it has run.
 .PHONY: metal-strobe-net
 
-METAL_NET_SPEF = $(firstword $(wildcard $(METAL_CHANNEL_SIGNOFF_OUT)/parasitics/slow.spef) $(METAL_FINAL)/tfb_channel.spef)
+METAL_NET_SPEF = $(firstword $(wildcard $(METAL_CHANNEL_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef) $(METAL_FINAL)/tfb_channel.spef)
 
 metal-strobe-net: $(METAL_FINAL)/tfb_channel.gds
 	NET_DB=$(METAL_VIEW_DB) NET_SDC=$(METAL_FINAL)/tfb_channel.sdc NET_SPEF=$(METAL_NET_SPEF) \

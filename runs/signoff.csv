@@ -16,6 +16,23 @@ tfb_channel,setup_slack_ns,0.460213
 tfb_channel,synth_cells,14796
 tfb_channel,timed_endpoints,7775
 tfb_channel,wire_length_um,859540
+tfb_channel_metal,bench_cycles_per_bunch,3
+tfb_channel_metal,bench_kick_latency_cycles,10
+tfb_channel_metal,bench_workload_end_ns,85611
+tfb_channel_metal,bench_workload_start_ns,51875
+tfb_channel_metal,cell_area_um2,266838
+tfb_channel_metal,core_area_um2,1.11122e+06
+tfb_channel_metal,die_area_um2,1.12936e+06
+tfb_channel_metal,excepted_endpoints,792
+tfb_channel_metal,exceptions,8
+tfb_channel_metal,hold_slack_ns,0.058454
+tfb_channel_metal,max_delays_ns,12
+tfb_channel_metal,period_ns,8.333
+tfb_channel_metal,power_mw,14.4847
+tfb_channel_metal,setup_slack_ns,0.460419
+tfb_channel_metal,synth_cells,14779
+tfb_channel_metal,timed_endpoints,7781
+tfb_channel_metal,wire_length_um,862418
 tfb_core,bench_cycles_per_bunch,3
 tfb_core,bench_kick_latency_cycles,10
 tfb_core,bench_workload_end_ns,84811

@@ -50,3 +50,20 @@ tfb_core,setup_slack_ns,0.201039
 tfb_core,synth_cells,9843
 tfb_core,timed_endpoints,12172
 tfb_core,wire_length_um,2.11374e+06
+tfb_core_metal,bench_cycles_per_bunch,3
+tfb_core_metal,bench_kick_latency_cycles,10
+tfb_core_metal,bench_workload_end_ns,85611
+tfb_core_metal,bench_workload_start_ns,51875
+tfb_core_metal,cell_area_um2,272688
+tfb_core_metal,core_area_um2,6.10509e+06
+tfb_core_metal,die_area_um2,6.65095e+06
+tfb_core_metal,excepted_endpoints,6660
+tfb_core_metal,exceptions,28
+tfb_core_metal,hold_slack_ns,0.104816
+tfb_core_metal,max_delays_ns,1600.25
+tfb_core_metal,period_ns,8.333
+tfb_core_metal,power_mw,70.9059
+tfb_core_metal,setup_slack_ns,0.201039
+tfb_core_metal,synth_cells,9843
+tfb_core_metal,timed_endpoints,12172
+tfb_core_metal,wire_length_um,2.11374e+06

@@ -142,7 +142,11 @@ metal-only change that clocks a spare flop without stitching it fails here.
 The routed netlists of release 2.0 give chains of 589, 589, 589 and 89
 flops at the top (1,856 flops, 204 tied spare flops left out) and 408, 409,
 408 and 409 in each partition instance (1,634 flops, 52 tied spare flops
-left out). With ``spare_flop_clocked.sed`` the partition netlist holds
+left out). Release 2.1 clocks the spare flop ``spare_m021_sdff_0`` and
+stitches it into the partition's first chain, which the check names and
+counts: 409, 409, 408 and 409 of 1,635 flops in each instance, and 20
+chains shifted (``make checks-2.1``). With ``spare_flop_clocked.sed`` the
+partition netlist holds
 1,635 counted flops and the check fails on every instance. The cut link now
 passes over the spare flops, whose scan inputs are tied already, and still
 stops chains 5, 9, 13 and 17.

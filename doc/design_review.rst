@@ -333,3 +333,90 @@ rules and checks before the spare cells were placed.
        Spare cells). Before the modules were locked, legalization moved
        them up to 77 um and one cell came out 111.1 um from a module (run
        record of release 2.0).
+
+Release 2.1 review
+------------------
+
+The plan of release 2.1 (the late DAC strobe as a metal-only change with
+the spare cells) was read against the requirements, the interface
+specification, release 2.0's routed partition and its spare-cell lists
+before the change was planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The read term ORed into ``reg_rdata[0]``'s D after the answer mux
+       returns bit 0 ORed with ``STROBE_LATE`` on a waiting ``MEM_DATA``
+       answer whenever ``reg_addr`` shows 0x05 in that cycle, and a patched
+       RTL with the bit in the read case gives 0 there, so the equivalence
+       check fails. A ``dac_phase`` patch written inside the output stage's
+       branches differs from the change's mux in an unreachable state (a
+       live bunch with kick age 0).
+     - serious
+     - The read term is blocked while a late answer is given (the
+       partition's own idle term of the memory read, found by query), and
+       the RTL patch (``eco/strobe_late_rtl.patch``) puts the bit in the read
+       case and gives ``dac_phase`` its own register with one mux ahead of
+       it.
+     - The sign-off's ``equiv`` check proves the change's netlist equal to
+       the patched RTL's synthesis (6 of 6 items), and ``rtl`` to the
+       patched RTL. ``tfb_channel_tb`` gives twelve late ``MEM_DATA``
+       answers with the bit set while the bus shows ``r`` = 0x05, and fails
+       with 12 mismatches on a copy of the RTL with the read term ORed after
+       the answer mux (verification plan, section Release 2.1).
+   * - M2
+     - The nearest leaf of the clock tree can be a gated bank clock
+       (``limit_clock`` beside the ``KICK_LIMIT`` registers), which no write
+       of 0x05 opens, so the bit never loads.
+     - medium
+     - The bit's register joins the nearest leaf that no clock gate drives
+       and that clocks no port register. The plan adds two conditions: fewer
+       than 8 loads on the leaf (Liberty's fanout limit), and the tree's
+       usual depth, since a shallow leaf arrives 0.3 ns early and the bit's
+       reset then missed its recovery check by 0.025 ns.
+     - The bench writes and reads back ``DAC_CTRL`` in every channel and
+       judges every strobe with the bit set, and the sign-off's ``clocks``
+       and ``slack`` checks pass on the change (run record of release 2.1).
+   * - M3
+     - Two modules cannot hold the 8-bit decode qualified by ``sel_pin &
+       wr_pin``, the read term and the hold mux, and a decode without
+       ``sel_pin`` writes ``DAC_CTRL`` on a ``reg_wr`` meant for another
+       register.
+     - medium
+     - Three modules, two beside the register block and one beside the DAC
+       port registers, and the write qualified by ``sel_pin & wr_pin`` and
+       the full address. The register side takes 15 cells of its two
+       modules.
+     - ``make check-spare-cells SPARE_USED=...`` with the 18 used spares
+       listed (run record of release 2.1). ``tfb_channel_tb`` writes
+       ``r`` = 0x05 with ``reg_wr`` and without ``reg_sel`` and fails with
+       225 mismatches on a copy of the RTL that decodes the write without
+       ``reg_sel``.
+   * - M4
+     - The ``STROBE_LATE`` net runs about 500 to 600 um from a flop of the
+       smallest drive, and TopMetal1 is the partition's grid.
+     - medium
+     - The net leaves through the module's buffer of drive 4 and runs on
+       Metal2 to Metal4. No antenna needed Metal5.
+     - ``make metal-strobe-net`` with the partition sign-off's slow
+       parasitics: the long net ``u_output.strobe_late`` is 653 um, 0.134
+       pF and 0.242 ns of slew at the mux's select, and the register's own
+       net 176 um, 0.048 pF and 0.318 ns. The antenna check finds no
+       violation on either, the sign-off's electrical and antenna checks
+       pass, and TopMetal1 is unchanged (``make check-gds-layers``).
+   * - M5
+     - The integration notes say that the driver takes the kick within
+       three cycles from ``dac<k>_phase`` and that the strobe is the kick's
+       first cycle, which is false with the bit at 1.
+     - low
+     - The integration notes say that the kick is held in c+10 to c+12 and
+       that the strobe falls in c+10, or in c+11 with ``STROBE_LATE``.
+     - Integration notes, section Clocks and the bunch phase, in the hand-off
+       of release 2.1.

@@ -1,6 +1,56 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 adds the late DAC strobe to release 2.0 in metal only, with the
+partition's spare cells: a channel register ``DAC_CTRL`` at ``r`` = 0x05
+whose bit 0, ``STROBE_LATE``, moves ``dac<k>_phase`` from the kick's first
+cycle (c+10) to its second (c+11) (interface specification, section
+Release 2.1: late DAC strobe). With the bit at 0 every port, register and
+kick is as in release 2.0. Every base layer of both levels is release
+2.0's, so a wafer lot held before the first metal can take it. Its targets
+are those of the requirements, unchanged, and its locked limits are release
+2.0's. The plan's section Release 2.1 and its review (M1 to M5 in the
+review table) give the reasons.
+
+Contents
+~~~~~~~~
+
+- The RTL and testbench changes as patches in ``eco/``
+  (``strobe_late_rtl.patch``, ``strobe_late_tb.patch``), which the build
+  applies to a copy, so that ``rtl/`` and ``tb/`` stay release 2.0's and
+  ``make`` still builds release 2.0.
+- The change itself (``flow/tfb_channel_metal/``, ``make metal-gds``): a
+  plan drawn by query from release 2.0's routed partition, 18 spare cells
+  of three modules and 3 start cells rewired, and the changed nets routed
+  with antennas cured by metal only. It starts only on release 2.0's
+  partition GDS checksum.
+- The top's layout kept in every layer, with the partition's new cell in
+  its GDS (``flow/tfb_core_metal/``).
+- Sign-off levels ``tfb_channel_metal`` and ``tfb_core_metal`` with the
+  same limits, ``[frozen]`` tables (the partition's except list generated
+  from the plan), and build folders of their own under
+  ``build/release_2_1``.
+- A project check of the masks that differ between two GDS files (``make
+  check-gds-layers``), and ``make checks-2.1``, ``make handoff-2.1`` and
+  ``make signoff-2.1``.
+- Continuous integration in four lanes side by side, with release 2.1's
+  bench and mutants in place of release 1.1's step.
+
+What the integrator replaces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's GDS, netlist, parasitics, timing views and port shares
+change, and so do the core's GDS, flat GDS and timing views, which hold the
+partition. Both LEFs, the core's netlist, the constraints, the budgets and
+both spare-cell lists are those of release 2.0, and the core's parasitics
+differ in their date line only. The integration notes, section Changes
+from release 2.0, list every hand-off file with the comparison of its
+checksum in the two releases' manifests (``make handoff``, which passed in
+the working checkout), the spares used and left, and the changed masks.
+
 Release 2.0
 -----------
 

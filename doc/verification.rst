@@ -975,7 +975,14 @@ The sign-off command allows twelve runs in a design file, and the lists of
 ``tfb_core_metal`` and ``tfb_channel_metal`` hold twelve already, so a
 thirteenth entry fails the ``design`` check. The figures below come from
 copies of both configurations in which ``+test=strobe_late`` runs as an extra
-bench beside the zero-start ``+test=resets`` run.
+bench beside the zero-start ``+test=resets`` run. An extra bench must pass,
+but it does not count towards coverage and mutants at a release, so in the
+committed configurations ``+test=strobe_late`` takes the place of
+``+test=offsets`` in both lists, and ``+test=offsets`` runs as the extra
+bench. Of the listed runs only core_reset, registers and tracker cover a
+line or branch that the others leave, so offsets leaves no coverage behind.
+The sign-off runs of release 2.1 (run record of release 2.1) give the
+figures of the committed lists.
 
 Results
 ~~~~~~~
@@ -1094,10 +1101,11 @@ Weaknesses of release 2.1
 
 - The late ``MEM_DATA`` answer beside ``r`` = 0x05 is judged only in the
   partition testbench, which does not count at a release.
-- While strobe_late is an extra bench, no run that counts at a release sets
-  the bit under traffic. The late strobe's term is then judged at a release
-  only in the registers run, with the bit set and no bunch in flight, which
-  misses mutant 25 of the partition's second draw.
+- In the scratch configurations above, where strobe_late was an extra
+  bench, no run that counted at a release set the bit under traffic, and the
+  listed runs missed mutant 25 of the partition's second draw. The committed
+  lists hold strobe_late in place of offsets for that reason; a mutant that
+  only offsets would catch is now caught by an extra bench alone.
 - The partition's ports take one request at a time, so the other access on
   the bus during a late answer is always one for another channel (without
   ``reg_sel``). A second request to the same channel before the answer is not

@@ -20,6 +20,20 @@ partitions.
 
 ## Status
 
+**Release 2.1** adds the late DAC strobe to release 2.0 in metal only
+(release notes, section Release 2.1): a channel register `DAC_CTRL` at
+`r` = 0x05 whose bit `STROBE_LATE` moves `dac<k>_phase` from c+10 to
+c+11, made from 18 spare cells of three spare modules of the partition.
+Every base layer of both levels is release 2.0's; the partition's masks
+that differ are Metal2 to Metal5 and Via1 to Via4, and the top's own
+layout is unchanged in every layer. In the working checkout, whole
+sign-off runs of `tfb_channel_metal` and `tfb_core_metal` gave SIGNOFF
+PASS, every project check of release 2.1 passed, and `make handoff-2.1`
+wrote and read back its views (run record of release 2.1). Release 2.1 is
+**not yet signed off**: its release runs (`--release`) and the clean
+clone's `make signoff` of a named commit, which builds releases 2.0, 2.1,
+1.0 and 1.1 in turn, have not been run.
+
 **Release 2.0** is the all-layer revision for the next tape-out (release
 notes, section Release 2.0). It brings release 1.1's kick limit into the
 RTL and testbench as ordinary source, adds spare cells at both levels for
@@ -44,26 +58,31 @@ checksum kept (1e390c3d...) and the same frozen counts, signed off by
 release runs (SIGNOFF PASS, 31 checks at each level), and every project
 check of both passed.
 
-| Target | Specification | Release 2.0 | Release 1.1 | Release 1.0 | Run |
-|---|---|---|---|---|---|
-| Core clock, slow corner, partition | 8.333 ns, setup slack >= 0 | +0.460 ns | +0.374 ns | +0.363 ns | partition sign-off |
-| Hold, fast corner, partition | 50 ps uncertainty, slack >= 0 | +0.058 ns | +0.073 ns | +0.060 ns | partition sign-off |
-| Core and fabric clocks, top | setup and hold slack >= 0 | setup +0.201 ns, hold +0.105 ns | setup +0.104 ns, hold +0.109 ns | setup +0.127 ns, hold +0.105 ns | top sign-off |
-| Flat timing, both levels, all four instances | slack >= 0 at both corners, every figure within its revised budget | setup +0.176 ns, hold +0.045 ns; least margin 0.120 ns | setup +0.237 ns, hold +0.061 ns; least margin 0.113 ns | setup +0.237 ns, hold +0.044 ns; least margin 0.114 ns | `make check-flat-timing` |
-| Cycles per bunch | at most 3.0 | 3.0 | 3.0 | 3.0 | bench `test=workload` |
-| ADC-to-DAC latency | exactly 10 for every kick | 10 | 10 | 10 | every bench run |
-| Kick limit and ERROR bit 3 | interface specification | every kick judged, bit 3 set exactly at c+10 | every kick judged, bit 3 within a read | - | bench `test=kick_limit`, partition testbench |
-| Spare cells | every standard cell within 110 um of a module | 26 modules (98.9 um), 97 at the top (98.4 um) | none | none | `make check-spare-cells` |
-| Partition utilization | 52% (51.5% to 52.5%), spares counted | 52.2% | 52.49% | 52.0% | `make check-utilization` |
-| Outline | release 2.0: partition at most 1,140,000 um2, core at most 6,720,000 um2 | 1,129,359 and 6,650,952 um2 | 1,112,713 and 6,573,832 um2 | the same as 1.1 | both sign-off runs |
-| Static IR drop, partition + top | 3% per rail, 1.5% per level | 0.114% + 0.061% | 0.086% + 0.079% | 0.086% + 0.079% | `make check-ir-split` |
-| Clock skew across the levels | 300 ps at a partition pin | 135 ps (slow), 57 ps (fast) | 109 ps, 38 ps | 112 ps, 39 ps | `make check-clock-skew` |
-| Cells over both levels | about 78,000 placed (estimate) | 66,743 | 66,813 | 66,177 | top sign-off |
-| Power, workload, both levels | none | 70.9 mW | 71.9 mW | 71.9 mW | top sign-off |
-| Coverage, bench | 90% of lines and branches | 99.35%, 98.60% (top); partition 99.19%, 98.53% with the core's bench (release run), 100%, 100% with its own testbench as well (whole run) | 99.35%, 98.60% | 99.35%, 98.58% | sign-off coverage |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels, release runs on a clean clone of ceba3bf | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
+| Target | Specification | Release 2.1 | Release 2.0 | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|---|---|
+| Core clock, slow corner, partition | 8.333 ns, setup slack >= 0 | +0.460 ns | +0.460 ns | +0.374 ns | +0.363 ns | partition sign-off |
+| Hold, fast corner, partition | 50 ps uncertainty, slack >= 0 | +0.058 ns | +0.058 ns | +0.073 ns | +0.060 ns | partition sign-off |
+| Core and fabric clocks, top | setup and hold slack >= 0 | setup +0.201 ns, hold +0.105 ns | setup +0.201 ns, hold +0.105 ns | setup +0.104 ns, hold +0.109 ns | setup +0.127 ns, hold +0.105 ns | top sign-off |
+| Flat timing, both levels, all four instances | slack >= 0 at both corners, every figure within its revised budget | setup +0.176 ns, hold +0.045 ns; least margin 0.120 ns | setup +0.176 ns, hold +0.045 ns; least margin 0.120 ns | setup +0.237 ns, hold +0.061 ns; least margin 0.113 ns | setup +0.237 ns, hold +0.044 ns; least margin 0.114 ns | `make check-flat-timing` |
+| Cycles per bunch | at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | bench `test=workload` |
+| ADC-to-DAC latency | exactly 10 for every kick | 10 | 10 | 10 | 10 | every bench run |
+| Kick limit and ERROR bit 3 | interface specification | as release 2.0 | every kick judged, bit 3 set exactly at c+10 | every kick judged, bit 3 within a read | - | bench `test=kick_limit`, partition testbench |
+| Late DAC strobe | interface specification, section Release 2.1 | every strobe judged to its cycle with STROBE_LATE at 0 and 1, changes under traffic | - | - | - | bench `test=strobe_late`, partition testbench |
+| Spare cells | every standard cell within 110 um of a module | 18 used in 3 partition modules, 372 of 390 gates and flops left; 97 top modules unused | 26 modules (98.9 um), 97 at the top (98.4 um) | none | none | `make check-spare-cells` |
+| Partition utilization | 52% (51.5% to 52.5%), spares counted | 52.2% | 52.2% | 52.49% | 52.0% | `make check-utilization` |
+| Outline | release 2.0: partition at most 1,140,000 um2, core at most 6,720,000 um2 | as release 2.0 | 1,129,359 and 6,650,952 um2 | 1,112,713 and 6,573,832 um2 | the same as 1.1 | both sign-off runs |
+| Static IR drop, partition + top | 3% per rail, 1.5% per level | 0.114% + 0.061% | 0.114% + 0.061% | 0.086% + 0.079% | 0.086% + 0.079% | `make check-ir-split` |
+| Clock skew across the levels | 300 ps at a partition pin | 135 ps (slow), 57 ps (fast) | 135 ps (slow), 57 ps (fast) | 109 ps, 38 ps | 112 ps, 39 ps | `make check-clock-skew` |
+| Cells over both levels | about 78,000 placed (estimate) | 66,799 | 66,743 | 66,813 | 66,177 | top sign-off |
+| Power, workload, both levels | none | 70.9 mW | 70.9 mW | 71.9 mW | 71.9 mW | top sign-off |
+| Coverage, bench | 90% of lines and branches | 99.36%, 98.63% (top); partition 99.2%, 98.6% with the core's bench, 100%, 100% with its own testbench | 99.35%, 98.60% (top); partition 99.19%, 98.53% with the core's bench (release run), 100%, 100% with its own testbench as well (whole run) | 99.35%, 98.60% | 99.35%, 98.58% | sign-off coverage |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels, whole runs in the working checkout; release runs not yet run | PASS at both levels, release runs on a clean clone of ceba3bf | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
 
-Release 2.0's figures come from `make signoff` on the clean clone of
+Release 2.1's figures come from its whole sign-off runs in the working
+checkout, on the design inputs of commit bd5c29d (the layout is the same
+bit for bit at every later commit), from `make checks-2.1` and `make
+handoff` there, and from the run record of release 2.1. Release 2.0's
+figures come from `make signoff` on the clean clone of
 ceba3bf: its release runs at both levels and its `make checks` (run record
 of release 2.0, section Clean clone). The partition's coverage with its own
 testbench comes from the whole run at cc3fe36 on the same layout, since the
@@ -76,7 +95,17 @@ passed again at b9aa6d6 with the same figures) and documents. Release
 1.1's and 1.0's figures come from their release records, which the
 worktree build of e8e2631 matched.
 
-Closed: the specification of all three releases and the review table, the
+Closed for release 2.1: its specification and review rows M1 to M5, the
+RTL and testbench patches in `eco/` (every strobe judged to its cycle,
+changes under traffic, nine faults in a copy of the RTL each caught), the
+metal-only change on release 2.0's routed partition with 18 spare cells
+and no cell added, removed, resized or moved, whole sign-off runs with
+SIGNOFF PASS at both levels, every project check of release 2.1 with the
+used spares listed and the changed masks measured, the hand-off of both
+releases 2.0 and 2.1 read back, and CI in four lanes (12 passed, 0 failed
+in 17 minutes on a clean clone of 03bcf33, beside a sign-off run).
+
+Closed for releases 2.0, 1.1 and 1.0: the specification of all three releases and the review table, the
 reference model and testbench (writes of every setting, the kick limit
 included, under traffic, and the set cycle of `ERROR` bit 3 judged
 exactly at both levels), constraints by mode with one budget file for both
@@ -89,6 +118,22 @@ spare-cell lists, and the project's own checks, each seen to fail once on
 a bad input.
 
 Open or unchecked:
+- Release 2.1 is not signed off: its release runs (`--release`) and the
+  clean clone's `make signoff` of a named commit, which builds release 2.0,
+  then 2.1 on it, then 1.0 and 1.1, have not been run. Its figures above
+  come from whole runs in the working checkout.
+- Release 2.1's change aimed at Metal1 to Metal4 and their vias, but Metal5
+  and Via4 differ from release 2.0 as well (69 um2 in 8 shapes, 19 vias):
+  six start nets of the change already ran on Metal5, and the router joined
+  four of them on that layer and routed the two that lost a pin anew (run
+  record of release 2.1, section Route). No antenna asked for it.
+- The late `MEM_DATA` answer beside `r` = 0x05 (review row M1) is judged
+  only in the partition testbench, which does not count at a release; the
+  top's bench cannot bring a late answer (verification plan, section
+  Release 2.1).
+- `+seed=N` does not move the phase of `clk_fabric` in the core's bench
+  (release 2.0's too): every seed starts that clock at time 0
+  (verification plan, section Release 2.1).
 - The sign-off command's lock check was not applicable in the clean clone,
   which has no locked limits beside it to compare with. `signoff run
   --only lock` passed at both levels in the working checkout at ceba3bf,
@@ -126,10 +171,11 @@ Open or unchecked:
 | `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, synchronizers), `channel/`, `top/` |
 | `tb/` | reference model, the self-checking testbench of the core and the partition's own testbench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, spare cells, placement and later stages of each level |
+| `flow/` | floorplan, power grid, scan, spare cells, placement and later stages of each level, and release 2.1's metal-only change |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configuration and locked limits of each level, and the pending list |
 | `scripts/` | the project's own checks, the hand-off and the build of releases 1.0 and 1.1 |
+| `eco/` | release 2.1's RTL and testbench patches and its make rules |
 | `doc/` | plan, interface specification, budgets, review table, verification plan |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
@@ -156,19 +202,24 @@ in `tools/README.rst`.
     make checks           # the project's own checks
     make handoff          # release 2.0's views in build/handoff, read back, with checksums
     make signoff-1x       # releases 1.0 and 1.1 rebuilt and signed off in a worktree of e8e2631
-    make signoff          # release 2.0 with release runs, its checks, then signoff-1x (3 h 56 min on a clean clone)
+    make metal-gds        # release 2.1's metal-only change on release 2.0's routed partition, to GDS
+    make signoff-2.1      # release 2.1's sign-off runs (METAL_SIGNOFF_MODE=--record or --release), views and checks-2.1
+    make handoff-2.1      # release 2.1's views in build/handoff/release_2_1, read back, against release 2.0's
+    make signoff          # release 2.0 with release runs, its checks, then release 2.1, then signoff-1x
     make ci               # the test command
 
-The test command is `make ci`. It runs the sign-off command's lock, design
-and bench checks at both levels, the top's mutants, release 1.1's own
-continuous-integration step in its worktree, the partition's flow through
-global placement, its early sign-off, the floorplan check, the equivalence
-of the placed netlist with the RTL, and the top's synthesis and early
-sign-off on its synthesized netlist. It ends with a line `N passed, N
-failed`. `bash .ci/run` passed on a clean clone of cc396ac with an empty
-home folder: 8 passed, 0 failed, in 35 minutes on an otherwise idle
-machine (the lock, design, bench and mutant step 24 minutes, release 1.1's
-step in its worktree 10 minutes).
+The test command is `make ci`. It makes release 2.1's patched copy, then
+runs four lanes of steps side by side at pinned thread counts: the top's
+mutants of release 2.0, those of release 2.1, the sign-off command's lock,
+design and bench checks of release 2.0 at both levels, and the partition's
+flow through global placement with its early sign-off, the floorplan
+check, the equivalence of the placed netlist with the RTL, the top's
+synthesis and early sign-off, and release 2.1's lock, design and bench
+checks at both levels. It ends with a line `N passed, N failed`. `bash
+.ci/run` passed on a clean clone of 03bcf33 with an empty home folder: 12
+passed, 0 failed, in 17 minutes, beside a sign-off run of release 2.1
+(the mutant lanes 15 and 17 minutes). Release 1.1's step left CI, since
+`make signoff` judges that fixed commit.
 
 `build/` is a scratch folder that every result is rebuilt into from the
 committed files.

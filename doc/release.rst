@@ -39,6 +39,39 @@ Contents
 - Continuous integration in four lanes side by side, with release 2.1's
   bench and mutants in place of release 1.1's step.
 
+Release run
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Where
+     - Result
+   * - ``make metal-channel-signoff METAL_SIGNOFF_MODE=--record``, whole
+     - the working checkout, inputs of commit bd5c29d
+     - SIGNOFF PASS, 31 checks (31 minutes)
+   * - ``make metal-top-signoff METAL_SIGNOFF_MODE=--record``, whole
+     - the working checkout, the same inputs
+     - SIGNOFF PASS, 31 checks (34 minutes)
+   * - ``make metal-channel-signoff METAL_SIGNOFF_MODE=--release``
+     - the working checkout, the same inputs
+     - SIGNOFF PASS, 32 checks, nothing open (20 minutes)
+   * - ``make metal-top-signoff METAL_SIGNOFF_MODE=--release``
+     - the working checkout, the same inputs
+     - SIGNOFF PASS, 32 checks, nothing open (30 minutes)
+   * - ``make checks-2.1``, ``make handoff``
+     - the working checkout
+     - every check passed; both releases' hand-offs read back
+   * - ``make signoff`` on a clean clone of a named commit
+     - 
+     - not run yet
+
+The figures are release 2.0's wherever the change could move them: setup
++0.460 and +0.201 ns, hold +0.058 and +0.105 ns, flat timing +0.176 and
++0.045 ns, IR drop 0.114% and 0.061%, power 70.9 mW (run record of release
+2.1).
+
 What the integrator replaces
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -50,6 +83,16 @@ differ in their date line only. The integration notes, section Changes
 from release 2.0, list every hand-off file with the comparison of its
 checksum in the two releases' manifests (``make handoff``, which passed in
 the working checkout), the spares used and left, and the changed masks.
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+- The clean clone's ``make signoff`` of a named commit has not been run.
+- Metal5 and Via4 differ from release 2.0, where the plan aimed at Metal1
+  to Metal4 (run record of release 2.1, section Route).
+- The late ``MEM_DATA`` answer beside ``r`` = 0x05 is judged by the
+  partition testbench alone (verification plan, section Release 2.1).
+- Release 2.0's open items hold for release 2.1 as well.
 
 Release 2.0
 -----------

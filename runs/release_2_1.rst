@@ -236,6 +236,20 @@ documents. The partition's run took 31 minutes, the top's 34.
      - 27 of 30, 20 of 20
      - 27 of 30, 20 of 20
 
+Release runs (``--release``, every check, nothing open, figures compared
+with the record) followed on the same inputs:
+
+::
+
+    SIGNOFF PASS tfb_channel_metal: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS tfb_core_metal: 32 passed; not applicable: rebuilt, faults
+
+The partition's release run took 20 minutes, the top's 30, with the whole
+runs' figures. The partition's judges the partition with
+the core's bench alone: coverage 99.2% of lines and 98.6% of branches,
+mutants 27 of 30 and 19 of 20, whose survivors 23, 24 and 107 the
+partition's own testbench catches in the whole run, as in release 2.0.
+
 The cell count of the sign-off rises by 14 in each partition instance
 because it counts the wired spares as logic. The survivors are release
 2.0's: 16, 18 and 21 at the top and 14 in the partition, with the reasons
@@ -294,8 +308,7 @@ spare-cell lists are unchanged.
 Not checked
 -----------
 
-- The release runs (``--release``) of both levels and the clean clone's
-  ``make signoff`` of a named commit.
+- The clean clone's ``make signoff`` of a named commit.
 - Metal density at either level, as in release 2.0.
 - The kit's extra DRC rules on release 2.1's top; the partition's own
   whole run ran them on its GDS (drc PASS).

@@ -27,12 +27,12 @@ c+11, made from 18 spare cells of three spare modules of the partition.
 Every base layer of both levels is release 2.0's; the partition's masks
 that differ are Metal2 to Metal5 and Via1 to Via4, and the top's own
 layout is unchanged in every layer. In the working checkout, whole
-sign-off runs of `tfb_channel_metal` and `tfb_core_metal` gave SIGNOFF
-PASS, every project check of release 2.1 passed, and `make handoff-2.1`
-wrote and read back its views (run record of release 2.1). Release 2.1 is
-**not yet signed off**: its release runs (`--release`) and the clean
-clone's `make signoff` of a named commit, which builds releases 2.0, 2.1,
-1.0 and 1.1 in turn, have not been run.
+sign-off runs of `tfb_channel_metal` and `tfb_core_metal` and then their
+release runs gave SIGNOFF PASS (32 checks each), every project check of
+release 2.1 passed, and `make handoff` wrote and read back the views of
+releases 2.0 and 2.1 (run record of release 2.1). Release 2.1 is **not
+yet closed**: the clean clone's `make signoff` of a named commit, which
+builds releases 2.0, 2.1, 1.0 and 1.1 in turn, has not been run.
 
 **Release 2.0** is the all-layer revision for the next tape-out (release
 notes, section Release 2.0). It brings release 1.1's kick limit into the
@@ -76,7 +76,7 @@ check of both passed.
 | Cells over both levels | about 78,000 placed (estimate) | 66,799 | 66,743 | 66,813 | 66,177 | top sign-off |
 | Power, workload, both levels | none | 70.9 mW | 70.9 mW | 71.9 mW | 71.9 mW | top sign-off |
 | Coverage, bench | 90% of lines and branches | 99.36%, 98.63% (top); partition 99.2%, 98.6% with the core's bench, 100%, 100% with its own testbench | 99.35%, 98.60% (top); partition 99.19%, 98.53% with the core's bench (release run), 100%, 100% with its own testbench as well (whole run) | 99.35%, 98.60% | 99.35%, 98.58% | sign-off coverage |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels, whole runs in the working checkout; release runs not yet run | PASS at both levels, release runs on a clean clone of ceba3bf | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels, whole and release runs in the working checkout | PASS at both levels, release runs on a clean clone of ceba3bf | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
 
 Release 2.1's figures come from its whole sign-off runs in the working
 checkout, on the design inputs of commit bd5c29d (the layout is the same
@@ -99,8 +99,8 @@ Closed for release 2.1: its specification and review rows M1 to M5, the
 RTL and testbench patches in `eco/` (every strobe judged to its cycle,
 changes under traffic, nine faults in a copy of the RTL each caught), the
 metal-only change on release 2.0's routed partition with 18 spare cells
-and no cell added, removed, resized or moved, whole sign-off runs with
-SIGNOFF PASS at both levels, every project check of release 2.1 with the
+and no cell added, removed, resized or moved, whole and release sign-off
+runs with SIGNOFF PASS at both levels in the working checkout, every project check of release 2.1 with the
 used spares listed and the changed masks measured, the hand-off of both
 releases 2.0 and 2.1 read back, and CI in four lanes (12 passed, 0 failed
 in 17 minutes on a clean clone of 03bcf33, beside a sign-off run).
@@ -118,10 +118,10 @@ spare-cell lists, and the project's own checks, each seen to fail once on
 a bad input.
 
 Open or unchecked:
-- Release 2.1 is not signed off: its release runs (`--release`) and the
-  clean clone's `make signoff` of a named commit, which builds release 2.0,
-  then 2.1 on it, then 1.0 and 1.1, have not been run. Its figures above
-  come from whole runs in the working checkout.
+- Release 2.1 is not closed: the clean clone's `make signoff` of a named
+  commit, which builds release 2.0, then 2.1 on it, then 1.0 and 1.1, has
+  not been run. Its figures above come from whole and release runs in the
+  working checkout.
 - Release 2.1's change aimed at Metal1 to Metal4 and their vias, but Metal5
   and Via4 differ from release 2.0 as well (69 um2 in 8 shapes, 19 vias):
   six start nets of the change already ran on Metal5, and the router joined

@@ -469,3 +469,33 @@ figure was not measured at that stage.
      - -
      - 0 deck, extra rules included
      - -
+   * - release 2.1 partition, metal-only change on release 2.0's routed partition, whole run (--record)
+     - bd5c29d
+     - tfb_channel_metal
+     - SIGNOFF PASS, 31 checks; frozen: 0 cells added, removed, resized or moved, 49 nets rerouted
+     - +0.460
+     - 0
+     - +0.058 (fast)
+     - -
+     - 0 router, 0 deck
+     - 266,838
+   * - release 2.1 top, release 2.0's layout with release 2.1's partition, whole run (--record)
+     - bd5c29d
+     - tfb_core_metal
+     - SIGNOFF PASS, 31 checks; frozen: nothing changed
+     - +0.201
+     - 0
+     - +0.105 (fast)
+     - -
+     - 0 router, 0 deck (extra rules not run)
+     - 272,688
+   * - release 2.1, release runs of both levels
+     - bd5c29d
+     - both
+     - SIGNOFF PASS, 32 checks at each level, nothing open
+     - +0.460 / +0.201
+     - 0
+     - +0.058 / +0.105 (fast)
+     - -
+     - 0 router, 0 deck (top: extra rules not run)
+     - 266,838 / 272,688

@@ -220,7 +220,7 @@ $(METAL_TOP)/views/tfb_core.lef: $(METAL_TOP)/final/tfb_core.gds flow/tfb_core/v
   ci-signoff-2.1-top ci-signoff-2.1-mutants metal-picture
 
 METAL_SIGNOFF_MODE ?=
-METAL_SIGNOFF_JOBS ?= 4
+METAL_SIGNOFF_JOBS ?= 8
 METAL_CHANNEL_SIGNOFF_OUT := $(SIGNOFF_OUT)/tfb_channel_metal
 METAL_TOP_SIGNOFF_OUT := $(SIGNOFF_OUT)/tfb_core_metal
 METAL_RTL := $(addprefix $(METAL_SRC)/,$(TOP_RTL))

@@ -94,6 +94,12 @@ seen. ``make checks-bad`` runs all of them.
      - ``ir_split_partition.json`` and ``ir_split_top.json`` give 1.72% and
        1.41%
      - fails, the partition is over 1.5% and the sum over 3%
+   * - ``check-strict-antenna`` (on its own, not in ``make checks``)
+     - Antenna ratios of the flat GDS by a copy of the kit's deck in which
+       a diffusion protects a gate only on the metals that already join it
+     - a gate under a Metal1 plate at a ratio of 769, with a diffusion that
+       only Metal2 joins (drawn by the script)
+     - fails, one marker in each of Ant.b_Metal1 to Ant.b_TopMetal2
 
 Four-state simulation
 ---------------------
@@ -540,3 +546,118 @@ Metal1 and every base layer are unchanged, and no text differs.
 We compared the release 2.1 pair and the bad case once more in flat
 100 um tiles, and every area and shape count agreed with the hierarchical
 run. That flat run did not compare texts.
+
+Strict antenna deck
+-------------------
+
+The layout tool's antenna check reads the top with the partitions as
+abstracts, and by the sign-off command's own notes on this kit its antenna
+check does not judge the nets that cross a partition's edge either. The
+kit's antenna deck, run on the flat GDS, takes a net as protected by a diode as soon as any diffusion joins it, even
+where only an upper metal joins it; such a net is then held to the
+with-diode limit (Ant.e, a ratio of 20,000) on every metal. A partition
+input whose gates lie inside the partition, driven from the top on its
+own metals, can so pass the deck on the lower metals where the process
+sees an unprotected gate.
+
+``make check-strict-antenna`` runs ``scripts/strict_antenna.py`` on the
+flat GDS (``STRICT_ANTENNA_GDS``, by default release 2.0's
+``build/tfb_core/final/tfb_core_flat.gds``). The script derives a copy of
+the kit's ``antenna.drc`` in the build folder, read from ``PDK_ROOT`` at
+run time, with three edits: the diode flag of every net is 0, so every net
+is held to the without-diode limit (Ant.b, 200); each metal's ratio is
+taken as 0 for a net that already has more than 0.16 um2 of diffusion
+joined at that metal, and counts in full where it has not; and the deck
+finds its rule files in the kit's folder. Each edit must match the kit's
+deck exactly once, or the check fails before it runs. KLayout runs the
+copy in batch mode, and the check fails on any marker, on a report that
+lacks one of the seven metal ratio rules, or when the deck stops.
+
+``check-strict-antenna-bad`` draws a layout with one NMOS gate of 0.13 by
+1.0 um whose poly joins a 10 by 10 um Metal1 plate (a ratio of 769), and a
+1 um2 diffusion that joins the plate only through Metal2. The kit's own
+deck gives no marker on it; the strict copy fails with one marker in each
+of Ant.b_Metal1 to Ant.b_TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Flat GDS
+     - Result
+     - Run time
+   * - release 2.0, ``build/tfb_core/final/tfb_core_flat.gds``
+     - passes, no marker in 31 rules
+     - 26 min
+   * - release 2.1, ``build/release_2_1/tfb_core_metal/final/tfb_core_flat.gds``
+     - passes, no marker in 31 rules
+     - 26 min
+   * - ``check-strict-antenna-bad``
+     - fails, 7 markers in 7 rules
+     - 3 s
+
+Both runs were made in the working checkout at the layouts of commit
+48d9414, beside other runs. The check runs on its own, not in ``make
+checks``, since a run takes about half an hour.
+
+Metal density
+-------------
+
+No metal fill is drawn at either level, so the kit's density rules cannot
+be met by the block itself, and they are measured rather than checked.
+``make report-density`` runs the kit's ``density.drc`` on the flat GDS
+(``DENSITY_GDS``), keeps the deck's density table and counts its markers
+by rule (``scripts/rdb_counts.py``). It fails only when the deck does not
+run, its table lacks a layer or its report does not parse.
+
+On release 2.0's flat GDS (commit 48d9414's layout, 22 minutes):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Layer
+     - Density
+     - Kit's range
+     - Markers
+   * - Activ
+     - 30.14%
+     - 35% to 55%
+     - global minimum (AFil.g)
+   * - GatPoly
+     - 19.58%
+     - at least 15%
+     - none
+   * - Metal1
+     - 27.55%
+     - 35% to 60%
+     - global minimum (M1.j)
+   * - Metal2
+     - 19.71%
+     - 35% to 60%
+     - global minimum, 27 windows of 800 um (M2Fil.h)
+   * - Metal3
+     - 23.04%
+     - 35% to 60%
+     - global minimum, 22 windows
+   * - Metal4
+     - 24.71%
+     - 35% to 60%
+     - global minimum, 12 windows
+   * - Metal5
+     - 14.53%
+     - 35% to 60%
+     - global minimum, 39 windows
+   * - TopMetal1
+     - 9.51%
+     - 25% to 70%
+     - global minimum (TM1.c)
+   * - TopMetal2
+     - 18.90%
+     - 25% to 70%
+     - global minimum (TM2.c)
+
+No layer exceeds a maximum, globally or in a window. Every minimum is left
+to the fill of chip integration. Release 2.1's flat GDS gives the same
+table within 0.02 points (Metal3 23.05%, Metal4 24.73%) and the same
+108 markers.

@@ -20,7 +20,7 @@ checks-bad: check-four-state-bad check-scan-shift-bad check-scan-shift-spare-bad
   check-floorplan-spare-bad check-tm2-spacing-bad check-utilization-bad check-spare-cells-bad \
   check-spare-cells-used-bad check-port-nets-bad check-budget-sources-bad check-flat-timing-bad check-flat-budgets-bad \
   check-clock-skew-bad check-ir-split-bad check-handoff-changes-bad check-release-1x-bad \
-  check-gds-layers-bad
+  check-gds-layers-bad check-strict-antenna-bad
 
 # Each check takes up to CHECK_THREADS threads, so they run one at a time,
 # and so do the flat timing sessions.
@@ -325,3 +325,52 @@ check-gds-layers-bad:
 	klayout -b -r tests/cases/gds_layers_base_change.py -rd source=$(GDS_LAYERS_START) \
 	  -rd target=$(CHECKS)/gds_layers_bad/tfb_channel.gds
 	$(call expect_failure,$(call gds_layers,$(GDS_LAYERS_START),$(CHECKS)/gds_layers_bad/tfb_channel.gds),$(GDS_LAYERS_BAD_FAILURE))
+
+# STRICT ANTENNA DECK ON THE FLAT GDS
+# The kit's antenna deck counts a diffusion that only an upper metal joins
+# as a diode on the lower metals too, which passes partition nets that the
+# top joins on its own metals. scripts/strict_antenna.py derives a stricter
+# copy of the deck in the build folder and fails on any marker. It takes
+# about half an hour a flat GDS on 15 threads, so it runs on its own, not
+# in 'checks'. STRICT_ANTENNA_GDS names another flat GDS, such as release
+# 2.1's (build/release_2_1/tfb_core_metal/final/tfb_core_flat.gds).
+.PHONY: check-strict-antenna check-strict-antenna-bad
+
+STRICT_ANTENNA_GDS ?= build/tfb_core/final/tfb_core_flat.gds
+STRICT_ANTENNA_WORK ?= $(CHECKS)/strict_antenna
+# The bad layout is drawn with KLayout's Python module.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+check-strict-antenna:
+	python3 scripts/strict_antenna.py check $(STRICT_ANTENNA_GDS) tfb_core $(STRICT_ANTENNA_WORK)
+
+# One gate under a Metal1 plate at a ratio of about 770, with a diffusion
+# that only Metal2 joins: the kit's deck gives no marker, the strict copy
+# must.
+check-strict-antenna-bad:
+	@mkdir -p $(CHECKS)/strict_antenna_bad
+	$(KLAYOUT_PYTHON) scripts/strict_antenna.py bad $(CHECKS)/strict_antenna_bad/bad.gds
+	$(call expect_failure,python3 scripts/strict_antenna.py check $(CHECKS)/strict_antenna_bad/bad.gds \
+	  strict_antenna_bad $(CHECKS)/strict_antenna_bad/work,'Ant.b_Metal1 .* 1 markers')
+
+# METAL DENSITY OF THE FLAT GDS
+# No fill is drawn at either level, so the kit's density rules are measured,
+# not met: this runs the kit's density deck on the flat GDS and keeps its
+# density table and its markers by rule in $(DENSITY_WORK). It fails only when the deck does not
+# run or its table is incomplete. About 20 minutes.
+.PHONY: report-density
+DENSITY_GDS ?= build/tfb_core/final/tfb_core_flat.gds
+DENSITY_WORK ?= $(CHECKS)/density
+KIT_DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+report-density:
+	@rm -rf $(DENSITY_WORK); mkdir -p $(DENSITY_WORK)
+	klayout -b -r $(KIT_DRC_DECKS)/density.drc -rd input=$(abspath $(DENSITY_GDS)) -rd topcell=tfb_core \
+	  -rd report=$(abspath $(DENSITY_WORK))/density.lyrdb > $(DENSITY_WORK)/density.log 2>&1
+	grep -o '[A-Za-z0-9]* *Density % = .*' $(DENSITY_WORK)/density.log > $(DENSITY_WORK)/density.txt || true
+	@cat $(DENSITY_WORK)/density.txt
+	@test "$$(grep -c 'Density %' $(DENSITY_WORK)/density.txt)" -eq 10 \
+	  || { echo "FAIL report-density: the deck's table lacks layers ($(DENSITY_WORK)/density.log)"; exit 1; }
+	python3 scripts/rdb_counts.py $(DENSITY_WORK)/density.lyrdb > $(DENSITY_WORK)/markers.txt \
+	  || { cat $(DENSITY_WORK)/markers.txt; exit 1; }
+	@cat $(DENSITY_WORK)/markers.txt

@@ -113,7 +113,10 @@ levels, both levels from RTL to signed-off GDS with spare cells and the
 merged flat GDS, the clean clone's `make signoff` of all three releases
 (six SIGNOFF PASS), the kit's extra DRC rules on the top's layout in a drc
 run of their own (`make top-extra-drc` at ceba3bf: drc PASS in 60
-minutes, 0 violations in the extra-rule deck), the hand-off views with the
+minutes, 0 violations in the extra-rule deck), a strict antenna deck on
+the flat GDS of releases 2.0 and 2.1 that counts no diffusion joined only
+by a higher metal (`make check-strict-antenna` on the layouts of 48d9414:
+no marker in 31 rules at either release), the hand-off views with the
 spare-cell lists, and the project's own checks, each seen to fail once on
 a bad input.
 
@@ -138,8 +141,13 @@ Open or unchecked:
   which has no locked limits beside it to compare with. `signoff run
   --only lock` passed at both levels in the working checkout at ceba3bf,
   whose `signoff/` is the clone's.
-- Metal density was not checked at either level, since no metal fill is
-  drawn.
+- Metal density is measured, not met: no fill is drawn at either level,
+  and on the flat GDS of releases 2.0 and 2.1 every metal, Activ and both
+  top metals lie under the kit's global minimum (Metal1 27.6%, Metal2
+  19.7%, Metal5 14.5%, TopMetal1 9.5% and so on), with 100 windows of 800
+  um under the window minimum on Metal2 to Metal5; no maximum is exceeded
+  (`make report-density`, project checks, section Metal density). Fill is
+  left to chip integration.
 - The top's whole and release runs still leave the kit's extra DRC rules
   out. The reason that the top's sign-off configuration gives (six decks of
   15 to 24 GB each) held for the earlier decks; the single extra-rule deck
@@ -200,6 +208,8 @@ in `tools/README.rst`.
     make flat-gds         # the merged flat GDS
     make top-extra-drc    # the top's drc run with the kit's extra rules, on one core
     make checks           # the project's own checks
+    make check-strict-antenna  # strict antenna deck on the flat GDS (half an hour; STRICT_ANTENNA_GDS=file)
+    make report-density   # the kit's density table of the flat GDS (no fill is drawn; DENSITY_GDS=file)
     make handoff          # release 2.0's views in build/handoff, read back, with checksums
     make signoff-1x       # releases 1.0 and 1.1 rebuilt and signed off in a worktree of e8e2631
     make metal-gds        # release 2.1's metal-only change on release 2.0's routed partition, to GDS

@@ -445,8 +445,19 @@ Fill and density
 ----------------
 
 Both levels place filler cells in their rows but draw no metal fill. The
-chip's fill must therefore cover the whole core. Metal density was not
-checked at either level.
+chip's fill must therefore cover the whole core. The kit's density deck,
+run on the flat GDS of release 2.0 (``make report-density``, project
+checks, section Metal density), measured Activ 30.1%, Metal1 27.6%, Metal2
+19.7%, Metal3 23.0%, Metal4 24.7%, Metal5 14.5%, TopMetal1 9.5% and
+TopMetal2 18.9%: every one under its global minimum (35%, or 25% for the
+top metals), and 100 windows of 800 um on Metal2 to Metal5 under the
+window minimum. No layer exceeds a maximum. Release 2.1 gives the same
+figures within 0.02 points. The fill must bring each layer to its minimum
+without touching the block's wires.
+
+A strict copy of the kit's antenna deck, which counts a diffusion as a
+diode only on the metals that already join it, found no marker on the
+flat GDS of either release (``make check-strict-antenna``).
 
 Hand-off views
 --------------
@@ -565,7 +576,8 @@ LVS, antennas, power grid and IR drop) and the flat timing run across both
 levels are the checks of the design itself. The hand-off does not repeat
 them. These were not checked:
 
-- metal density, since no fill is drawn;
+- metal density against the kit's limits, since no fill is drawn (it is
+  measured, section Fill and density);
 - the merged flat GDS as a whole, since the top's DRC and LVS take the
   partition as a black box that passed its own run;
 - the kit's extra DRC rules at the top in the whole and release runs,

@@ -63,14 +63,27 @@ Release run
    * - ``make checks-2.1``, ``make handoff``
      - the working checkout
      - every check passed; both releases' hand-offs read back
-   * - ``make signoff`` on a clean clone of a named commit
-     - 
-     - not run yet
+   * - ``make signoff``: releases 2.0, 2.1, 1.0 and 1.1 from an empty
+       ``build/``
+     - a clean clone of 48d9414
+     - eight SIGNOFF PASS (release 2.0's and 2.1's release runs, release
+       1.0's whole runs and release 1.1's release runs), release 2.0's and
+       1.0's and 1.1's GDS checksums kept, every project check passed
+       (5 h 01 min)
+   * - ``make handoff``, ``make -k checks-bad``
+     - the same clean clone
+     - 69 files of each of releases 2.0 and 2.1 written and read back, release 2.1's partition LEF equal to 2.0's; all 17 bad inputs of the project checks failed as expected
 
 The figures are release 2.0's wherever the change could move them: setup
 +0.460 and +0.201 ns, hold +0.058 and +0.105 ns, flat timing +0.176 and
 +0.045 ns, IR drop 0.114% and 0.061%, power 70.9 mW (run record of release
 2.1).
+
+Release 2.1 is signed off by the clean clone's run. Its partition GDS
+(``9994792f...df0cae1805c7``) and top GDS (``6e2d19eb...f95d09c3b``) are
+those of the working checkout's runs, bit for bit, and so are release
+2.0's, on which the change started (run record of release 2.1, section
+Clean clone).
 
 What the integrator replaces
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -87,7 +100,6 @@ the working checkout), the spares used and left, and the changed masks.
 Open and unchecked
 ~~~~~~~~~~~~~~~~~~
 
-- The clean clone's ``make signoff`` of a named commit has not been run.
 - Metal5 and Via4 differ from release 2.0, where the plan aimed at Metal1
   to Metal4 (run record of release 2.1, section Route).
 - The late ``MEM_DATA`` answer beside ``r`` = 0x05 is judged by the
@@ -302,8 +314,12 @@ Open and unchecked
   release runs. They ran in a drc run of their own (above); a first such
   run with the default time-outs had not ended after 180 minutes beside
   other runs.
-- Metal density was not checked at either level, because neither draws
-  metal fill.
+- Metal density is not met at either level, because neither draws metal
+  fill: the kit's density deck, run on the flat GDS after the release
+  (``make report-density``), measured every layer under its minimum and
+  none over its maximum (integration notes, section Fill and density).
+  A strict antenna deck on the flat GDS found no marker (``make
+  check-strict-antenna``, project checks).
 - The top holds 97 spare modules, not the plan's 50, because the 110 um
   reach over the 5.3 mm corridors needs about 55 there alone (plan,
   section Sizes).

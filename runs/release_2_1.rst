@@ -305,10 +305,123 @@ three timing views; the core's three SPEF files differ in their date line
 only. Both LEFs, the core's netlist, the constraints, the budgets and the
 spare-cell lists are unchanged.
 
+Clean clone
+-----------
+
+A clone of 48d9414 with no ``build/`` folder ran ``make signoff`` from
+09:08: release 2.0's partition and top to GDS with their release runs and
+``make checks`` (89 minutes), then ``make signoff-2.1
+METAL_SIGNOFF_MODE=--release`` (59 minutes: the change from the checksum
+gate to the partition GDS within one minute, the partition's release run
+22 minutes, the top's 25, ``make checks-2.1`` 12), then ``make
+signoff-1x``. Sign-off runs took eight threads, layout steps four. Release
+2.0's and 2.1's four verdicts, in the order of the run:
+
+::
+
+    SIGNOFF PASS tfb_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS tfb_core: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS tfb_channel_metal: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS tfb_core_metal: 31 passed; not applicable: lock, rebuilt, faults
+
+All four are release runs (``--release``). The clone's GDS files have the
+checksums of the working checkout's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - SHA-256
+   * - release 2.0, partition
+     - ``5f3c1d8cfe9c7f738da4d33e122f24bcf9c929104b97332671afd40787073cd1``
+   * - release 2.0, top
+     - ``f39939e60a721712fd5deb53be601b379ba183fba465c806e798af6e8313dcf6``
+   * - release 2.0, flat
+     - ``a8de859b9a121130dded50a049639933810616a6455623b142296e0147f692ab``
+   * - release 2.1, partition
+     - ``9994792fb1a63e3c8e7f89745e5f48973174fe480f5f35c8e739df0cae1805c7``
+   * - release 2.1, top
+     - ``6e2d19eb432afd3f0a4865adf915ca63a5ba862171b034355aeb983f95d09c3b``
+   * - release 2.1, flat
+     - ``bcc3c025d0955f2c75717a49d573a27e4e75fbed89bcb8000054e1a100f89ab9``
+
+Release 2.0's partition and top GDS are the released ones, so release 2.1's
+change started on its gate. The release runs gave the working checkout's
+figures: setup +0.460 and +0.201 ns, hold +0.058 and +0.105 ns at both
+releases, power 70.9 mW, coverage at the top 99.36% and 98.63% for release
+2.1, mutant survivors 16, 18 and 21 at the top and 14, 23, 24 and 107 in
+release 2.1's partition with the core's bench, as in the release runs
+above. The clone redrew the partition's picture with the spares used, and
+it equals the committed one.
+
+The lock check is not applicable in the clone, which has no locked limits
+beside it. In the working checkout at 48d9414, ``signoff run --only lock``
+passed for ``tfb_channel``, ``tfb_core`` (2 of 2 items), ``tfb_channel_metal``
+and ``tfb_core_metal`` (1 of 1).
+
+Every project check passed in the clone: ``make checks`` on release 2.0 and
+``make checks-2.1`` on release 2.1 (LEF pins, four-state, scan shift
+through 20 chains, TopMetal2 spacing, utilization 52.2% and 24.2%, spare
+cells with the used list, port nets, budget sources, flat timing with setup
++0.176 and hold +0.045 ns in both releases, clock skew 135 and 57 ps,
+IR-drop split 0.175%, and the changed masks Metal2 to Metal5 and Via1 to
+Via4, the same areas as in section Masks).
+
+Then ``make signoff-1x`` added the worktree of e8e2631 under
+``build/release_1x`` and ran that commit's ``make signoff`` there on an
+empty build folder of its own, in 153 minutes (159 in the clean clone of
+release 2.0). Its four verdicts, release 1.0's whole runs and release
+1.1's release runs:
+
+::
+
+    SIGNOFF PASS tfb_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS tfb_core: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS tfb_channel_eco: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS tfb_core_eco: 31 passed; not applicable: lock, rebuilt, faults
+
+and ``make check-release-1x`` at the end:
+
+::
+
+    PASS checksum of release 1.0's partition GDS 450f086785e2e734aa3ef257d1b444ccde3131f3df649ea1c99675e0375448c6
+    PASS checksum of release 1.1's ECO GDS 1e390c3d9461792349eb27c72dea76c731d6f76577e0d038635ab2ecce9ecab3
+    PASS tfb_channel: SIGNOFF PASS, 29 checks
+    PASS tfb_core: SIGNOFF PASS, 30 checks
+    PASS tfb_channel_eco: SIGNOFF PASS, 31 checks, release run
+    PASS tfb_core_eco: SIGNOFF PASS, 31 checks, release run
+    PASS release 1.1's frozen counts: placement: frozen.except allows 214 changes; netlist: frozen.except allows 674 changes
+    PASS releases 1.0 and 1.1
+
+The worktree's own ``make signoff`` ran its checks of both releases and
+ended without error. The whole ``make signoff`` took 5 h 01 min (09:08 to
+14:09) and ended with exit status 0.
+
+``make handoff`` in the clone then took 93 s:
+
+::
+
+    PASS handoff: 69 files in build/handoff/release_2_0/manifest.txt
+    PASS handoff-changes: doc/integration.rst lists 34 files, 27 of them not unchanged
+    PASS handoff: 69 files in build/handoff/release_2_1/manifest.txt
+    PASS lef-pins: 184 pins and the size equal release 2.0's
+    PASS handoff-changes: doc/integration.rst lists 34 files, 20 of them not unchanged
+
+Both manifests equal the working checkout's in every file but the six SPEF
+files of each, whose ``*DATE`` lines differ and whose bodies are equal;
+release 2.1's partition LEF is release 2.0's byte for byte.
+
+``make -k checks-bad`` in the clone, beside release 1.1's top run, took
+5 minutes, and all 17 bad inputs of that commit failed as expected
+(``EXPECTED FAIL`` from ``check-four-state-bad`` to
+``check-gds-layers-bad``). The strict antenna check and its bad input came
+after that commit (project checks, section Strict antenna deck).
+
 Not checked
 -----------
 
-- The clean clone's ``make signoff`` of a named commit.
-- Metal density at either level, as in release 2.0.
+- Metal density against the kit's limits: no fill is drawn, and the kit's
+  density deck measured every layer under its minimum and none over its
+  maximum on release 2.1's flat GDS (project checks, section Metal density).
 - The kit's extra DRC rules on release 2.1's top; the partition's own
   whole run ran them on its GDS (drc PASS).

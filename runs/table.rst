@@ -499,3 +499,23 @@ figure was not measured at that stage.
      - -
      - 0 router, 0 deck (top: extra rules not run)
      - 266,838 / 272,688
+   * - releases 2.0, 2.1, 1.0 and 1.1, make signoff on a clean clone
+     - 48d9414
+     - both
+     - release 2.0 release runs SIGNOFF PASS at both levels and its checks, release 2.1's change on it and its release runs SIGNOFF PASS at both levels and checks-2.1, then releases 1.0 and 1.1 in their worktree (four SIGNOFF PASS, checksums and frozen counts kept), 5 h 01 min; then make handoff (69 files each for 2.0 and 2.1)
+     - +0.460 / +0.201
+     - 0
+     - +0.058 / +0.105 (fast)
+     - -
+     - 0 router, 0 deck (top: extra rules not run)
+     - 266,838 / 272,688
+   * - strict antenna deck on the flat GDS of releases 2.0 and 2.1 (make check-strict-antenna)
+     - 48d9414
+     - both, flat
+     - no marker in 31 rules at either release (26 minutes each)
+     - -
+     - -
+     - -
+     - -
+     - 0 strict antenna markers
+     - -

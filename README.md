@@ -26,13 +26,15 @@ partitions.
 c+11, made from 18 spare cells of three spare modules of the partition.
 Every base layer of both levels is release 2.0's; the partition's masks
 that differ are Metal2 to Metal5 and Via1 to Via4, and the top's own
-layout is unchanged in every layer. In the working checkout, whole
-sign-off runs of `tfb_channel_metal` and `tfb_core_metal` and then their
-release runs gave SIGNOFF PASS (32 checks each), every project check of
-release 2.1 passed, and `make handoff` wrote and read back the views of
-releases 2.0 and 2.1 (run record of release 2.1). Release 2.1 is **not
-yet closed**: the clean clone's `make signoff` of a named commit, which
-builds releases 2.0, 2.1, 1.0 and 1.1 in turn, has not been run.
+layout is unchanged in every layer. Release 2.1 is **signed off**:
+`make signoff` on a clean clone of commit 48d9414, with `build/` empty,
+rebuilt release 2.0 (its partition and top GDS with the released
+checksums), then release 2.1 on it, then releases 1.0 and 1.1, in
+5 h 01 min; its eight sign-off runs gave SIGNOFF PASS and every project
+check of the four releases passed (run record of release 2.1, section
+Clean clone). `make handoff` on that clone wrote and read back the views
+of releases 2.0 and 2.1, and the partition's LEF of release 2.1 equals
+release 2.0's byte for byte.
 
 **Release 2.0** is the all-layer revision for the next tape-out (release
 notes, section Release 2.0). It brings release 1.1's kick limit into the
@@ -47,11 +49,13 @@ both levels, its partition and top GDS came out equal, bit for bit, to
 those of the working checkout's runs, and every project check passed;
 then releases 1.0 and 1.1 passed in their worktree as below. `make
 handoff` on that clone wrote release 2.0's 69 files and read every view
-back.
+back. The clean clone of 48d9414 rebuilt release 2.0 once more, with the
+same GDS checksums and SIGNOFF PASS in both release runs.
 
 **Releases 1.0 and 1.1** now live in a worktree of their commit e8e2631
-(`make signoff-1x`). In the clean clone's `make signoff` that build
-rebuilt both from an empty build folder in 159 minutes: release 1.0 by
+(`make signoff-1x`). In the clean clone's `make signoff` of ceba3bf that
+build rebuilt both from an empty build folder in 159 minutes, and in that
+of 48d9414 in 153 minutes: release 1.0 by
 whole runs (SIGNOFF PASS, 29 and 30 checks) with its partition GDS
 checksum kept (450f0867...5448c6), release 1.1's ECO on it with its GDS
 checksum kept (1e390c3d...) and the same frozen counts, signed off by
@@ -76,12 +80,14 @@ check of both passed.
 | Cells over both levels | about 78,000 placed (estimate) | 66,799 | 66,743 | 66,813 | 66,177 | top sign-off |
 | Power, workload, both levels | none | 70.9 mW | 70.9 mW | 71.9 mW | 71.9 mW | top sign-off |
 | Coverage, bench | 90% of lines and branches | 99.36%, 98.63% (top); partition 99.2%, 98.6% with the core's bench, 100%, 100% with its own testbench | 99.35%, 98.60% (top); partition 99.19%, 98.53% with the core's bench (release run), 100%, 100% with its own testbench as well (whole run) | 99.35%, 98.60% | 99.35%, 98.58% | sign-off coverage |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels, whole and release runs in the working checkout | PASS at both levels, release runs on a clean clone of ceba3bf | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels, release runs on a clean clone of 48d9414 | PASS at both levels, release runs on a clean clone of ceba3bf | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
 
 Release 2.1's figures come from its whole sign-off runs in the working
 checkout, on the design inputs of commit bd5c29d (the layout is the same
 bit for bit at every later commit), from `make checks-2.1` and `make
-handoff` there, and from the run record of release 2.1. Release 2.0's
+handoff` there, and from the run record of release 2.1; the release runs
+and checks of the clean clone of 48d9414 gave the same figures and the
+same GDS checksums (run record of release 2.1, section Clean clone). Release 2.0's
 figures come from `make signoff` on the clean clone of
 ceba3bf: its release runs at both levels and its `make checks` (run record
 of release 2.0, section Clean clone). The partition's coverage with its own
@@ -100,8 +106,10 @@ RTL and testbench patches in `eco/` (every strobe judged to its cycle,
 changes under traffic, nine faults in a copy of the RTL each caught), the
 metal-only change on release 2.0's routed partition with 18 spare cells
 and no cell added, removed, resized or moved, whole and release sign-off
-runs with SIGNOFF PASS at both levels in the working checkout, every project check of release 2.1 with the
-used spares listed and the changed masks measured, the hand-off of both
+runs with SIGNOFF PASS at both levels in the working checkout and
+release runs with SIGNOFF PASS in the clean clone of 48d9414, every
+project check of release 2.1 with the used spares listed and the changed
+masks measured, the hand-off of both
 releases 2.0 and 2.1 read back, and CI in four lanes (12 passed, 0 failed
 in 17 minutes on a clean clone of 03bcf33, beside a sign-off run).
 
@@ -121,10 +129,6 @@ spare-cell lists, and the project's own checks, each seen to fail once on
 a bad input.
 
 Open or unchecked:
-- Release 2.1 is not closed: the clean clone's `make signoff` of a named
-  commit, which builds release 2.0, then 2.1 on it, then 1.0 and 1.1, has
-  not been run. Its figures above come from whole and release runs in the
-  working checkout.
 - Release 2.1's change aimed at Metal1 to Metal4 and their vias, but Metal5
   and Via4 differ from release 2.0 as well (69 um2 in 8 shapes, 19 vias):
   six start nets of the change already ran on Metal5, and the router joined
@@ -137,10 +141,11 @@ Open or unchecked:
 - `+seed=N` does not move the phase of `clk_fabric` in the core's bench
   (release 2.0's too): every seed starts that clock at time 0
   (verification plan, section Release 2.1).
-- The sign-off command's lock check was not applicable in the clean clone,
-  which has no locked limits beside it to compare with. `signoff run
-  --only lock` passed at both levels in the working checkout at ceba3bf,
-  whose `signoff/` is the clone's.
+- The sign-off command's lock check was not applicable in the clean
+  clones, which have no locked limits beside them to compare with.
+  `signoff run --only lock` passed at all four levels (`tfb_channel`,
+  `tfb_core`, `tfb_channel_metal`, `tfb_core_metal`) in the working
+  checkout at 48d9414, whose `signoff/` is the clone's.
 - Metal density is measured, not met: no fill is drawn at either level,
   and on the flat GDS of releases 2.0 and 2.1 every metal, Activ and both
   top metals lie under the kit's global minimum (Metal1 27.6%, Metal2

@@ -597,7 +597,9 @@ of Ant.b_Metal1 to Ant.b_TopMetal2.
      - 3 s
 
 Both runs were made in the working checkout at the layouts of commit
-48d9414, beside other runs. The check runs on its own, not in ``make
+48d9414, beside other runs; the clean clone of that commit rebuilt both
+flat GDS files with the same checksums (run record of release 2.1, section
+Clean clone). The check runs on its own, not in ``make
 checks``, since a run takes about half an hour.
 
 Metal density

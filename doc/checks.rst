@@ -8,7 +8,8 @@ non-zero on a miss, and a check that cannot run (a missing tool, file or
 report, or a line it cannot read) fails as well. ``make checks`` runs them
 all.
 
-Every check has a bad input in ``tests/cases``. Its ``-bad`` target runs the
+Every check has a bad input, in ``tests/cases`` or drawn by the check's
+own script (the strict antenna check). Its ``-bad`` target runs the
 check on that input and passes only when the check fails with the expected
 message, so a check that breaks for some other reason does not count as
 seen. ``make checks-bad`` runs all of them.

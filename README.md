@@ -111,7 +111,7 @@ release runs with SIGNOFF PASS in the clean clone of 48d9414, every
 project check of release 2.1 with the used spares listed and the changed
 masks measured, the hand-off of both
 releases 2.0 and 2.1 read back, and CI in four lanes (12 passed, 0 failed
-in 17 minutes on a clean clone of 03bcf33, beside a sign-off run).
+in 14 minutes on a clean clone of 7ef9e49).
 
 Closed for releases 2.0, 1.1 and 1.0: the specification of all three releases and the review table, the
 reference model and testbench (writes of every setting, the kick limit
@@ -231,9 +231,10 @@ flow through global placement with its early sign-off, the floorplan
 check, the equivalence of the placed netlist with the RTL, the top's
 synthesis and early sign-off, and release 2.1's lock, design and bench
 checks at both levels. It ends with a line `N passed, N failed`. `bash
-.ci/run` passed on a clean clone of 03bcf33 with an empty home folder: 12
-passed, 0 failed, in 17 minutes, beside a sign-off run of release 2.1
-(the mutant lanes 15 and 17 minutes). Release 1.1's step left CI, since
+.ci/run` passed on a clean clone of 7ef9e49 with an empty home folder: 12
+passed, 0 failed, in 14 minutes with nothing beside it (the mutant lanes
+12 and 14 minutes); on a clean clone of 03bcf33, beside a sign-off run of
+release 2.1, it took 17. Release 1.1's step left CI, since
 `make signoff` judges that fixed commit.
 
 `build/` is a scratch folder that every result is rebuilt into from the

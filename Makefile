@@ -295,10 +295,10 @@ top-early-synth: build/tfb_core/synth/tfb_core.v
 ci-signoff: ci-signoff-channel ci-signoff-top ci-signoff-mutants
 
 ci-signoff-channel:
-	signoff run signoff/tfb_channel.toml --only lock,design,bench -j 2 --out build/signoff_ci/tfb_channel
+	signoff run signoff/tfb_channel.toml --only lock,design,bench,coverage -j 2 --out build/signoff_ci/tfb_channel
 
 ci-signoff-top:
-	signoff run signoff/tfb_core.toml --only lock,design,bench -j 2 --out build/signoff_ci/tfb_core
+	signoff run signoff/tfb_core.toml --only lock,design,bench,coverage -j 2 --out build/signoff_ci/tfb_core
 
 ci-signoff-mutants:
 	signoff run signoff/tfb_core.toml --only mutants -j 3 --out build/signoff_ci/tfb_core_mutants

@@ -300,11 +300,11 @@ METAL_SRC_READY = @test -f $(METAL_SRC)/applied || { echo "no patched copy in $(
 
 ci-signoff-2.1-channel:
 	$(METAL_SRC_READY)
-	signoff run signoff/tfb_channel_metal.toml --only lock,design,bench -j 2 --out build/signoff_ci/tfb_channel_metal
+	signoff run signoff/tfb_channel_metal.toml --only lock,design,bench,coverage -j 2 --out build/signoff_ci/tfb_channel_metal
 
 ci-signoff-2.1-top:
 	$(METAL_SRC_READY)
-	signoff run signoff/tfb_core_metal.toml --only lock,design,bench -j 2 --out build/signoff_ci/tfb_core_metal
+	signoff run signoff/tfb_core_metal.toml --only lock,design,bench,coverage -j 2 --out build/signoff_ci/tfb_core_metal
 
 ci-signoff-2.1-mutants:
 	$(METAL_SRC_READY)

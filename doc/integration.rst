@@ -347,9 +347,11 @@ Resets
 - ``rst_fabric_n`` is the AHB bus reset. It must be released in step with
   ``clk_fabric`` and last at least 32 ``clk_fabric`` cycles. The slave takes
   a transfer in the first cycle after release.
-- After a core reset the core clears its memories for about 520
-  ``clk_core`` cycles. ``STATUS`` bit 0 (address 0x0004) shows when it is
-  ready, and core-domain transfers end with ERROR until then.
+- After a core reset the core clears its memories. Each channel's
+  ``chan_ready`` rises 515 ``clk_core`` cycles after the cycle in which
+  ``rst_core_n`` rises, the core-ready level 517 cycles after it, and
+  ``STATUS`` bit 0 (address 0x0004) on the second ``clk_fabric`` edge after
+  that. Core-domain transfers end with ERROR until then.
 
 Timing budgets at the core's ports
 ----------------------------------

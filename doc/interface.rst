@@ -129,8 +129,12 @@ and the reset synchronizers.
      - every register of the core domain, in the top and in all channels.
        Assertion acts at once, release is synchronized to ``clk_core`` in the
        top and inside each channel (two stages). After release the clear
-       engines write zeros to all 20 memories (512 cycles). Core ready is low
-       from assertion until every clear has finished.
+       engines write zeros to all 20 memories (512 cycles). ``chan_ready``
+       and each channel's ``STATUS`` bit 0 rise 515 ``clk_core`` cycles after
+       the cycle in which ``rst_core_n`` rises, the core-ready level 517
+       cycles after it, and ``STATUS`` bit 0 at 0x0004 on the second
+       ``clk_fabric`` edge after that (two synchronizer stages). Core ready
+       is low from assertion until every clear has finished.
    * - ``rst_fabric_n``
      - 32 ``clk_fabric`` cycles, with ``clk_fabric`` running
      - the AHB slave and the request side of the handshake. The core domain
@@ -159,7 +163,9 @@ Locking
 ~~~~~~~
 
 After its memory clear the channel is unlocked. It locks on the first cycle
-with ``adc<k>_phase`` = 1 and ``adc<k>_turn`` = 1. That cycle is slot 0 and
+with ``adc<k>_phase`` = 1 and ``adc<k>_turn`` = 1. The first marker that can
+lock is the one on the ADC port in the cycle before ``chan_ready`` (the
+channel's ``STATUS`` bit 0) is first 1. That cycle is slot 0 and
 defines the bunch phase. From then on a bunch period is three cycles and the
 channel expects ``adc<k>_phase`` = 1 exactly once in each, in the same cycle
 position. ``adc_valid``, ``adc_turn`` and ``adc_data`` are read only in cycles
@@ -330,7 +336,9 @@ even- or odd-slot phasor memory at row ``s >> 1``.
 If the bunch is a witness (``entry(s).witness`` = 1) the channel reports
 ``wph_i = avg_i'[31:16]`` and ``wph_q = avg_q'[31:16]`` to the tune tracker.
 At slot 0 of every locked turn, with or without a sample, it also reports the
-start of a turn. A witness phasor of slot 0 belongs to the new turn.
+start of a turn. A witness phasor of slot 0 belongs to the new turn. It
+comes in the cycle of its start of turn, with ``wph_valid`` and
+``wph_turn`` both 1.
 
 
 Configuration memory
@@ -384,13 +392,15 @@ whose ``TRK_CTRL`` bit k is 1:
 
 On hold, ``I[k]`` and the channel's frequency word are left as they are, and
 bit k of ``TRK_STATUS`` is set (it is cleared by the next update that loads).
+Turning ``TRK_CTRL`` bit k off, and a ``CH_FREQ[k]`` load while it is off,
+leave ``TRK_STATUS`` bit k as it is.
 ``I[k]`` is 0 while ``TRK_CTRL`` bit k is 0. While the bit is 0, a write to
 ``CH_FREQ[k]`` loads that value into channel k at once and into ``FREQ[k]``.
 
 The engine reads the settings (``TRK_KP``, ``TRK_KI``, ``TRK_TARGET[k]``,
-``TRK_MAG_MIN``, ``CH_FREQ[k]``) at different steps of its work on a closed
-sum. A setting written while the engine works on channel k may act on that
-update or first on the next one (order free).
+``TRK_MAG_MIN``, ``CH_FREQ[k]``, ``TRK_CTRL`` bit k) at different steps of
+its work on a closed sum. A setting written while the engine works on
+channel k may act on that update or first on the next one (order free).
 
 ``vector`` is a 16-step CORDIC in vectoring mode:
 
@@ -417,7 +427,9 @@ Tune log
 Each beam has a log of 512 rows of 64 bits. Whenever the engine has taken a
 closed sum of the beam's even channel (2b), whether the tracker is on or not,
 it writes ``{8'b0, FREQ[2b+1], 8'b0, FREQ[2b]}`` at row ``LOG_PTR[b]`` and
-advances the pointer, modulo 512. While ``LOG_CTRL`` bit b is 1 the log of
+advances the pointer, modulo 512. The row is written after the engine's work
+on channel 2b's closed sum, with ``FREQ[2b]`` and ``FREQ[2b+1]`` as they
+stand then. While ``LOG_CTRL`` bit b is 1 the log of
 beam b is frozen: nothing is written and the pointer stands. Both logs are
 zero after the clear.
 
@@ -450,7 +462,7 @@ addresses. A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and
      - wait states until the core domain has done the access, then OKAY
    * - core ready falls while a core-domain access is open
      - ERROR
-   * - unmapped addresses
+   * - unmapped addresses while core ready is high
      - OKAY, reads return 0, writes are ignored
 
 ERROR is the usual two-cycle response (``ahb_hreadyout`` 0 then 1, with
@@ -545,7 +557,8 @@ Address map
      - ``TURNS[k]``
      - RO
      - 0
-     - bits 15:0, turns counted on channel k (wraps)
+     - bits 15:0, locked slot-0 bunches of channel k, the lock marker's
+       included (wraps)
    * - 0x1000 + 0x400k + 4r
      - channel k, register r
      - 
@@ -560,12 +573,12 @@ Address map
      - tune log of beam b, row r, bits 31:0
      - RO
      - 0
-     - ``FREQ[2b]`` at that turn
+     - ``FREQ[2b]`` when the row was written (see Tune log)
    * - 0x8004 + 0x1000b + 8r
      - tune log of beam b, row r, bits 63:32
      - RO
      - 0
-     - ``FREQ[2b+1]`` at that turn
+     - ``FREQ[2b+1]`` when the row was written (see Tune log)
 
 Writes to read-only registers and to the tune log are ignored.
 
@@ -585,7 +598,8 @@ Channel registers
      - RO
      - 
      - bit 0 ready (clear done), bit 1 locked, bits 3:2 channel number,
-       bits 6:4 turns since lock ``t``
+       bits 6:4 turns since lock ``t``. While the channel is unlocked, bits
+       6:4 keep the last ``t``.
    * - 0x01
      - ``ERROR``
      - RW1C
@@ -597,7 +611,8 @@ Channel registers
      - RW
      - 1024
      - bits 10:0, slots per turn. A written value below 64 is stored as 64,
-       one above 1024 as 1024. A change acts at the next slot count.
+       one above 1024 as 1024. Bits above 10 are ignored, and the clamp
+       applies to bits 10:0. A change acts at the next slot count.
    * - 0x03
      - ``PH_SHIFT``
      - RW
@@ -612,7 +627,9 @@ Channel registers
      - ``COEF[j]``, j = 0 to 4
      - RW
      - 0
-     - bits 15:0, signed FIR coefficient of turn n-j
+     - bits 15:0, signed FIR coefficient of turn n-j. With ``FIR_TAPS``
+       below 5, ``COEF[j]`` for j >= ``FIR_TAPS`` read as 0 and ignore
+       writes.
    * - 0x10
      - ``FREQ_LO``
      - RO
@@ -627,7 +644,8 @@ Channel registers
      - ``PHASE``
      - RO
      - 0
-     - ``P[m]`` bits 23:8 of the current turn
+     - ``P[m]`` bits 23:8 of the current turn. While the channel is
+       unlocked, it holds the value of its last turn.
    * - 0x20
      - ``MEM_ADDR``
      - RW
@@ -640,8 +658,9 @@ Channel registers
      - 0
      - bits 16i+15:16i of the word read
 
-A register write takes effect from the cycle after the write is acknowledged.
-Coefficient, gain, amplitude and shift changes act on bunches that reach the
+A register write takes effect on the edge that raises ``reg_ack``, so the
+register holds its new value from the ``reg_ack`` cycle on. At the core's
+ports that edge lies inside the bus transfer. Coefficient, gain, amplitude and shift changes act on bunches that reach the
 stage after that.
 
 The memory read waits for a cycle in which neither memory of the chosen
@@ -712,10 +731,10 @@ at a time.
 ``bunch_valid`` is high for one cycle per processed bunch (the lock bunch
 included, the bunch that shows an error not), with the slot
 in ``bunch_slot`` and ``bunch_turn`` = 1 at slot 0. The top answers each with
-one cycle of ``cfg_valid`` and the entry on the beam's bus; the entry reaches
-the channel's pin registers 4 or 5 cycles after ``bunch_valid`` leaves its
-register (one cycle more when the beam's other channel asked in the same
-cycle).
+one cycle of ``cfg_valid`` and the entry on the beam's bus. ``cfg_valid``
+and the entry are on the channel's pins 3 cycles after the cycle with
+``bunch_valid`` = 1, or 4 when the beam's other channel asked in the same
+cycle.
 
 Release 1.1: kick limit
 -----------------------
@@ -774,7 +793,7 @@ register writes above, so it acts on the same edge as a write of
 Limited kicks do not end the lock, and bit 3 has no other effect.
 
 A write to ``KICK_LIMIT`` follows the rule for register writes above: it
-takes effect from the cycle after the write is acknowledged, and a bunch in
+takes effect on the edge that raises ``reg_ack``, and a bunch in
 flight at that moment is limited by the old or by the new value as a whole,
 never by a mix of the two. The limit is applied as the kick enters the DAC
 port registers, so a bunch takes the value that ``KICK_LIMIT`` holds in

@@ -773,9 +773,9 @@ cycles) holds:
 - four locked turns of 64 slots with two FIR taps, a gain for every slot,
   witness and excitation flags, a loaded frequency word, two missing samples
   and noise on data, valid and marker outside the strobe
-- each configuration entry at the pin registers 4 or 5 cycles after
-  ``bunch_valid``, chosen at random per bunch, with other entries on the
-  shared bus in between
+- each configuration entry on the channel's pins 3 or 4 cycles after the
+  cycle with ``bunch_valid`` = 1, chosen at random per bunch, with other
+  entries on the shared bus in between
 - a missing strobe after the last turn, which must set ``ERROR`` bit 0 and
   unlock the channel
 - every ``MEM_DATA`` word of two history rows and one phasor row, each read

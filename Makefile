@@ -234,10 +234,12 @@ $(STAMPS)/channel-signoff.sha: FORCE $(CHANNEL_FINAL)/tfb_channel.gds
 CHANNEL_SIGNOFF_OUT ?= build/signoff/tfb_channel
 # Empty for a working run; --record to renew runs/signoff.csv, --release at a release.
 SIGNOFF_MODE ?=
+# Threads of each level's whole run
+SIGNOFF_JOBS ?= 8
 
 $(CHANNEL)/signoff.done: $(STAMPS)/channel-signoff.sha
 	rm -f $@
-	signoff run signoff/tfb_channel.toml -j 4 $(SIGNOFF_MODE) --out $(CHANNEL_SIGNOFF_OUT)
+	signoff run signoff/tfb_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) --out $(CHANNEL_SIGNOFF_OUT)
 	touch $@
 
 # CHECKS
@@ -264,27 +266,21 @@ $(CHANNEL)/equivalence.passed: $(STAMPS)/channel-equivalence.sha $(CHANNEL)/plac
 # the project's own checks, which read those runs' reports. The top is made
 # in a second call, which reads the partition's views once they exist, and
 # after the partition's run, which the top's run takes as its judgement.
-# Release 2.0's runs here are release runs (SIGNOFF_MODE), which compare their
-# figures with runs/signoff.csv and allow nothing open. Release 2.1's change
-# is then made on release 2.0's routed partition and signed off the same
-# way. Releases 1.0 and 1.1 are then built and signed off in a worktree of
-# their own commit.
+# The runs here are release runs (SIGNOFF_MODE), which compare their figures
+# with runs/signoff.csv and allow nothing open. Releases 1.0 and 1.1 are
+# built and signed off in a worktree of their own commit by signoff-1x.
 signoff:
 	$(MAKE) --no-print-directory channel-signoff channel-views channel-picture SIGNOFF_MODE=--release
 	$(MAKE) --no-print-directory top-signoff top-views flat-gds top-pictures SIGNOFF_MODE=--release
 	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory signoff-2.1 METAL_SIGNOFF_MODE=--release
-	$(MAKE) --no-print-directory signoff-1x
 
 # CONTINUOUS INTEGRATION
 # Each step prints one line, and the run ends with a count of passed steps.
 # Each argument is a lane of steps run one after another, and the lanes run
-# side by side, at 3, 3, 2 and 2 cores (the flow's steps at 4). Release
-# 2.1's patched copy is made before the lanes start, so that they only read it.
+# side by side, at 3, 2 and 2 cores and the flow's steps at 4.
 ci:
-	$(MAKE) --no-print-directory metal-src
-	scripts/ci_steps.sh ci-signoff-mutants ci-signoff-2.1-mutants "ci-signoff-channel ci-signoff-top" \
-	  "channel-place early check-floorplan equivalence top-synth top-early-synth ci-signoff-2.1-channel ci-signoff-2.1-top"
+	scripts/ci_steps.sh ci-signoff-mutants ci-signoff-channel ci-signoff-top \
+	  "channel-place early check-floorplan equivalence top-synth top-early-synth"
 
 # The top is held to its limits on its synthesized netlist, which needs no
 # routed partition.
@@ -305,6 +301,5 @@ ci-signoff-mutants:
 
 -include flow/tfb_core/top.mk
 -include scripts/checks.mk
--include eco/eco.mk
 -include scripts/handoff.mk
 -include scripts/releases.mk

@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/tfb_clock_gate.sv",
     "rtl/common/tfb_reset_sync.sv",
+    "rtl/common/tfb_reset_sync_async.sv",
     "rtl/common/tfb_sram_512x32.sv",
     "rtl/common/tfb_sram_512x64.sv",
     "rtl/common/tfb_sync2.sv",
@@ -64,7 +65,7 @@
     "seconds": 4,
     "plusargs": [
       "+test=workload",
-      "+test=offsets",
+      "+test=strobe_late",
       "+test=gaps",
       "+test=core_reset",
       "+test=fabric_reset",

@@ -49,8 +49,9 @@ foreach {group direction max min patterns} $tfb_channel_budgets {
 }
 
 # RAW RESET
-# rst_core_n is asynchronous and only clears the two-stage reset
-# synchronizer here, so its paths are bounded rather than timed to the clock.
+# rst_core_n is asynchronous and only feeds the first stage of the
+# two-stage reset synchronizer here, so its paths are bounded rather than
+# timed to the clock.
 set_max_delay [dict get $tfb_channel_reset_inside func] -ignore_clock_latency -from [get_ports rst_core_n]
-# The synchronizer absorbs a release near the clock edge, so removal is not checked.
+# The synchronizer absorbs an edge near the clock edge, so hold is not checked.
 set_false_path -hold -from [get_ports rst_core_n]

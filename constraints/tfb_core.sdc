@@ -135,7 +135,7 @@ if {[file exists $channel_views/tfb_channel_slow.lib] && ![get_property [get_cel
 # pin and to the top's own two-stage synchronizer, so its paths are bounded
 # rather than timed to the clock.
 set_max_delay [dict get $tfb_channel_reset_top func] -ignore_clock_latency -from [get_ports rst_core_n]
-# The synchronizers absorb a release near the clock edge, so removal is not checked.
+# The synchronizers absorb an edge near the clock edge, so hold is not checked.
 set_false_path -hold -from [get_ports rst_core_n]
 
 # CLOCK CROSSINGS

@@ -52,7 +52,7 @@
     "seconds": 4,
     "plusargs": [
       "+test=workload",
-      "+test=offsets",
+      "+test=strobe_late",
       "+test=gaps",
       "+test=core_reset",
       "+test=fabric_reset",

@@ -430,3 +430,130 @@ output buffers beside their registers, up to 700 um inside, so that the
 outer instances' ``wph_i`` pins saw up to 365 fF of wire against the 300 fF
 that an ``sg13g2_buf_1`` allows. The partition's own wire to the pin is now
 buffered inside it, and the pin driver takes up to 1.2 pF.
+
+Flat run of release 2.2
+-----------------------
+
+Release 2.2 is laid out anew at both levels with the same budgets. Its
+flat run (``make check-flat-timing`` on both levels' sign-off netlists with
+extracted parasitics, run record of release 2.2) gives the figures below,
+in the same form as above, and none is beyond its budget. Flat setup slack
+is +0.241 ns (slow, functional) and hold slack +0.094 ns (fast,
+functional), and the least margin to a budget is 0.114 ns (a ``reg_*``
+input's hold at ``u_chan2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Revised budget
+     - ``u_chan0``
+     - ``u_chan1``
+     - ``u_chan2``
+     - ``u_chan3``
+     - Least minimum
+   * - ``adc_*``
+     - in
+     - 5.25
+     - 4.995
+     - 4.267
+     - 4.265
+     - 4.906
+     - 0.234
+   * - ``dac_*``
+     - out
+     - 4.85
+     - 4.406
+     - 4.481
+     - 4.486
+     - 4.436
+     - 0.225
+   * - ``cfg_valid``
+     - in
+     - 1.55
+     - 1.170
+     - 0.876
+     - 0.930
+     - 1.199
+     - 0.186
+   * - ``cfg_gain[13:0]``, ``cfg_excite``, ``cfg_witness``
+     - in
+     - 3.8
+     - 3.226
+     - 2.574
+     - 2.193
+     - 2.588
+     - 0.194
+   * - ``bunch_*``
+     - out
+     - 1.35
+     - 0.867
+     - 0.335
+     - 0.309
+     - 0.768
+     - 0.103
+   * - ``wph_*``
+     - out
+     - 1.7
+     - 1.096
+     - 0.356
+     - 0.292
+     - 0.941
+     - 0.080
+   * - ``osc_*``
+     - in
+     - 2.4
+     - 1.804
+     - 1.384
+     - 1.341
+     - 1.766
+     - 0.131
+   * - ``reg_sel``, ``reg_wr``, ``reg_rd``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 5.55
+     - 4.660
+     - 2.392
+     - 2.119
+     - 3.996
+     - 0.114
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1.35
+     - 0.716
+     - 0.304
+     - 0.305
+     - 0.832
+     - 0.088
+   * - ``chan_ready``
+     - out
+     - 1.45
+     - 0.648
+     - 0.262
+     - 0.286
+     - 0.705
+     - 0.092
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``
+     - in
+     - 6.25
+     - 4.722
+     - 4.207
+     - 4.027
+     - 5.357
+     - 0.355
+   * - ``scan_out[3:0]``
+     - out
+     - 5.3
+     - 2.474
+     - 3.413
+     - 3.949
+     - 4.082
+     - 0.124
+   * - ``rst_core_n``
+     - bound
+     - 6
+     - 1.751
+     - 2.428
+     - 3.521
+     - 4.006
+     - -

@@ -420,3 +420,93 @@ before the change was planned.
        that the strobe falls in c+10, or in c+11 with ``STROBE_LATE``.
      - Integration notes, section Clocks and the bunch phase, in the hand-off
        of release 2.1.
+
+Release 2.2 review
+------------------
+
+The plan of release 2.2 (the core reset's assertion synchronized to
+``clk_core``) was read against the requirements, the plan and the interface
+specification, as a first draft that passed the raw reset through two
+plain stages and cleared the DAC port registers through the reset tree.
+The draft was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - With the synchronized reset on the port registers' clear pins, the
+       port registers load a kick on the reset edge and the clear reaches
+       them a reset-tree delay later, so ``dac_phase`` gives a pulse of 1 to
+       2 ns and ``dac_kick`` changes twice in the cycle. Nothing times that
+       path against the DAC's 3.75 ns budget.
+     - high
+     - The DAC port registers clear synchronously, on the edge after the
+       rest of the channel, so their clear is a timed data path and no
+       clear pin drives a DAC port.
+     - The sign-off's ``slack`` checks time the clear. A timing run with
+       clear arcs on, on the draft's routed partition, put the clear at
+       ``dac_kick[15]`` 0.111 ns behind the partition's budget, and on
+       release 2.2's partition finds no clear arc to a DAC port (run record
+       of release 2.2). Bench ``test=core_reset``.
+   * - N2
+     - A reset that comes and goes while ``clk_core`` is stopped is never
+       sampled, so nothing is cleared, and core ready, cleared at once by
+       its own synchronizer, rises again two edges after the clock starts.
+       From power-up the DAC ports hold random values until the reset has
+       passed the stages.
+     - high
+     - A first flip-flop with an asynchronous clear keeps a fall of the
+       raw reset until the clock runs. The specification states that the
+       DAC ports are undefined from power-up until the third edge of the
+       first reset with ``clk_core`` running, and the integration notes
+       that the DAC drivers must wait for it.
+     - Bench ``test=core_reset``, a reset with ``clk_core`` stopped.
+   * - N3
+     - A pulse shorter than the minimum length that misses a partition's
+       sampling edge resets the top and not that partition, which stays
+       locked while core ready reports a finished clear.
+     - medium
+     - The first flip-flop's asynchronous clear keeps any pulse at every
+       level.
+     - Reasoning on the synchronizer's structure, and the sign-off's
+       ``crossings`` check of it at both levels. No bench run gives a
+       pulse that one level misses.
+   * - N4
+     - A DAC driver that latches the kick on the fall of ``dac_phase``
+       meets the kick's change to 0 on the same edge when the reset acts
+       there.
+     - medium
+     - The specification states that a driver latches on the strobe's
+       rising edge, after which the kick stays on the port for the whole
+       strobe cycle, also at a reset.
+     - Bench ``test=core_reset``, with ``STROBE_LATE`` at 0 and 1.
+   * - N5
+     - A write that the core performs in the cycles before its reset acts
+       can end with OKAY, and the reset then returns the register to its
+       reset value.
+     - low
+     - The specification states that such an access ends with OKAY or
+       ERROR (order free) and that the reset undoes what it wrote.
+     - Bench ``test=core_reset``, which allows either response across a
+       core reset.
+   * - N6
+     - The rule "second or third edge" counts from one first stage, while
+       the top and each partition sample the raw reset at their own
+       synchronizers, a few ns apart along the strip.
+     - low
+     - The specification counts the edges at each level's own
+       synchronizer and states that the levels may enter reset one edge
+       apart.
+     - Interface specification, section Clocks and resets.
+   * - N7
+     - In ``test_mode`` the bypass lets ``rst_core_n`` clear the
+       registers at once, which the DAC port rule does not except.
+     - low
+     - The rule is stated for functional mode.
+     - Interface specification, section Kicks and latency.

@@ -8,14 +8,18 @@ holds the partitions ``u_chan0`` and ``u_chan1``, the top's own region, and
 ``u_chan2`` and ``u_chan3``, all four instances of ``tfb_channel``. Ports,
 registers and their behaviour are in the interface specification.
 
-These notes describe release 2.1. Release 2.0 holds the kick limit of
+These notes describe release 2.2. Release 2.0 holds the kick limit of
 release 1.1 (interface specification, section Release 1.1: kick limit) in
 its own source, and spare cells at both levels for later metal-only
-changes. Release 2.1 adds the late DAC strobe (interface specification,
+changes. Release 2.1 added the late DAC strobe (interface specification,
 section Release 2.1: late DAC strobe) to release 2.0 in metal only, with
-those spare cells. What an integrator coming from release 2.0 must change
-is listed under Changes from release 2.0, and what one coming from release
-1.0 or 1.1 must change under Changes from releases 1.0 and 1.1.
+those spare cells. Release 2.2 holds the late strobe in its source, takes
+the core reset on clock edges (section Resets) and is laid out anew in
+every layer, so every hand-off file changes against release 2.1, and both
+outlines grow (the partition by 5.76 um, the strip with it). The sections
+Changes from release 2.0 and Changes from releases 1.0 and 1.1 compare the
+releases before it; their tables were written by ``make
+handoff-changes-2.1`` and ``make handoff-changes`` at commit 2d0fda7.
 
 Outline and pins
 ----------------
@@ -36,10 +40,10 @@ the first and last pin of each group.
      - Width (um)
      - Height (um)
    * - ``tfb_core``
-     - 5464.32
+     - 5487.36
      - 1217.16
    * - ``tfb_channel``
-     - 1074.72
+     - 1080.48
      - 1050.84
 
 .. list-table::
@@ -190,22 +194,22 @@ the first and last pin of each group.
      - 17
      - Metal2
      - 0.20 x 1.00
-     - 1992.96
-     - 2062.08
+     - 1998.72
+     - 2067.84
    * - north
      - ``adc2_*``
      - 17
      - Metal2
      - 0.20 x 1.00
-     - 3421.44
-     - 3490.56
+     - 3438.72
+     - 3507.84
    * - north
      - ``adc3_*``
      - 17
      - Metal2
      - 0.20 x 1.00
-     - 4524.96
-     - 4594.08
+     - 4548.00
+     - 4617.12
    * - south
      - ``dac0_*``
      - 18
@@ -218,22 +222,22 @@ the first and last pin of each group.
      - 18
      - Metal2
      - 0.20 x 1.00
-     - 1992.96
-     - 2066.40
+     - 1998.72
+     - 2072.16
    * - south
      - ``dac2_*``
      - 18
      - Metal2
      - 0.20 x 1.00
-     - 3417.12
-     - 3490.56
+     - 3434.40
+     - 3507.84
    * - south
      - ``dac3_*``
      - 18
      - Metal2
      - 0.20 x 1.00
-     - 4520.64
-     - 4594.08
+     - 4543.68
+     - 4617.12
 
 .. list-table::
    :header-rows: 1
@@ -250,28 +254,28 @@ the first and last pin of each group.
      - 137
      - vertical
      - 2.00, 4.00, 10.00
-     - 10.32 to 5454.00
+     - 10.32 to 5477.04
      - 11.58 to 1205.58
    * - ``VDD``
      - TopMetal2
      - 10
      - horizontal
      - 5.00, 10.00
-     - 10.32 to 5454.00
+     - 10.32 to 5477.04
      - 11.58 to 1205.58
    * - ``VSS``
      - TopMetal1
      - 132
      - vertical
      - 2.00, 4.00, 10.00
-     - 25.32 to 5439.00
+     - 25.32 to 5462.04
      - 11.58 to 1205.58
    * - ``VSS``
      - TopMetal2
      - 10
      - horizontal
      - 5.00, 10.00
-     - 10.32 to 5454.00
+     - 10.32 to 5477.04
      - 26.58 to 1190.58
 
 .. end tables from the LEF
@@ -297,26 +301,26 @@ The specification allows a static IR drop of 3% per rail. Because the drops
 of the two levels add, we split it into 1.5% for the top's ring and straps
 and 1.5% inside each partition, and ``make check-ir-split`` holds each level
 to its share. Both figures count from the ring, so the drop of the chip's
-own grid up to the ring is not part of these 3%. Release 2.0's grid is drawn
-by the same scripts over the wider outline, and its sign-off runs applied
-the same limits. The table gives the figures of release 2.0's sign-off runs,
-with release 1.0's beside them:
+own grid up to the ring is not part of these 3%. Release 2.2's grid is drawn
+by the same scripts over its wider outline, and its sign-off runs applied
+the same limits. The table gives the figures of release 2.2's whole
+sign-off runs, with release 2.0's beside them:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share
-     - Worst rail, release 2.0
-     - Release 1.0
+     - Worst rail, release 2.2
+     - Release 2.0
    * - ``tfb_core`` (ring and straps)
      - 1.5%
+     - 0.079% (0.95 mV)
      - 0.061% (0.73 mV)
-     - 0.079% (0.94 mV)
    * - ``tfb_channel``
      - 1.5%
+     - 0.093% (1.12 mV)
      - 0.114% (1.37 mV)
-     - 0.086% (1.03 mV)
 
 Clocks and the bunch phase
 --------------------------
@@ -330,11 +334,11 @@ Clocks and the bunch phase
   with its phase strobe in one ``clk_core`` cycle.
 - For a sample on the ADC port in cycle c, ``dac<k>_kick`` and
   ``dac<k>_valid`` hold the kick in cycles c+10 to c+12, and the DAC driver
-  must take it within those three cycles. ``dac<k>_phase`` falls in c+10, or
+  must take it within those three cycles. ``dac<k>_phase`` is 1 in c+10, or
   in c+11 when the channel's ``STROBE_LATE`` bit is set (interface
   specification, section Release 2.1: late DAC strobe). The late strobe
-  gives a driver that latches on it a full cycle of setup and hold on the
-  kick.
+  gives a driver that latches on its rising edge a full cycle of setup and
+  hold on the kick.
 - The core builds its own clock tree from the west-edge pins to every
   partition.
 
@@ -342,14 +346,23 @@ Resets
 ------
 
 - ``rst_core_n`` may be asserted asynchronously and must last at least four
-  ``clk_core`` cycles with the clock running. The core synchronizes its
-  release, at the top and again inside each partition.
+  ``clk_core`` cycles with the clock running. The core synchronizes both its
+  assertion and its release, at the top and again inside each partition, so
+  the core-domain registers enter reset on the second ``clk_core`` edge
+  after the fall (the third at the latest) and leave it on the third edge
+  after the rise. A fall while ``clk_core`` is stopped is kept until the
+  clock runs. The DAC ports change only at ``clk_core`` edges and are 0 from
+  the third edge after the fall (the fourth at the latest). From power-up
+  they are undefined until then, so the DAC drivers must not take kicks
+  before the first reset with ``clk_core`` running has reached them. The
+  core-ready level alone falls at once, so the register port ends transfers
+  with ERROR even while ``clk_core`` is stopped.
 - ``rst_fabric_n`` is the AHB bus reset. It must be released in step with
   ``clk_fabric`` and last at least 32 ``clk_fabric`` cycles. The slave takes
   a transfer in the first cycle after release.
 - After a core reset the core clears its memories. Each channel's
-  ``chan_ready`` rises 515 ``clk_core`` cycles after the cycle in which
-  ``rst_core_n`` rises, the core-ready level 517 cycles after it, and
+  ``chan_ready`` rises 516 ``clk_core`` cycles after the cycle in which
+  ``rst_core_n`` rises, the core-ready level 518 cycles after it, and
   ``STATUS`` bit 0 (address 0x0004) on the second ``clk_fabric`` edge after
   that. Core-domain transfers end with ERROR until then.
 
@@ -410,10 +423,9 @@ Test
 - ``test_mode`` bypasses the core's reset synchronizers and disables every
   SRAM, and ``scan_en`` selects shift. Both must be 0 in functional mode.
 - The spare flops are on no chain (see Spare cells), so the chains hold the
-  functional flops only. In release 2.1 the spare flop that holds
-  ``STROBE_LATE`` is clocked and on the first chain of each partition, so
-  the partition's chains hold 409, 409, 408 and 409 flops (release 2.0: 408,
-  409, 408 and 409), and the top's 589, 589, 589 and 89 as before.
+  functional flops only: 409 in each of the partition's four chains, and
+  591, 591, 589 and 89 in the top's (release 2.0: 408, 409, 408 and 409,
+  and 589, 589, 589 and 89).
 - There is no memory BIST. Memory test is by functional access through the
   register port.
 
@@ -464,8 +476,8 @@ flat GDS of either release (``make check-strict-antenna``).
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 2.0 in
-``build/handoff/release_2_0``. Layouts and abstracts come from the level
+``make handoff`` collects the views of release 2.2 in
+``build/handoff/release_2_2``. Layouts and abstracts come from the level
 flows, the netlists and parasitics from each level's sign-off run, and the
 spare-cell lists from the spare-cell check on each level's routed DEF.
 Before it copies anything, the target checks that both sign-off reports
@@ -568,10 +580,6 @@ timing tool or OpenROAD, and fails without a manifest if one cannot be read:
 - each level's spare-cell list, which must name exactly the spare instances
   of its netlist with their cells, and the list in these notes, which must
   be both levels' lists. A missing list fails the hand-off.
-
-After the hand-off of release 2.0, ``make handoff`` compares its manifest
-with release 1.1's and fails while the table under Changes from releases
-1.0 and 1.1 differs from that comparison.
 
 Each level's sign-off run (setup and hold at the slow and fast corners, DRC,
 LVS, antennas, power grid and IR drop) and the flat timing run across both

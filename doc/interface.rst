@@ -127,22 +127,36 @@ and the reset synchronizers.
    * - ``rst_core_n``
      - 4 ``clk_core`` cycles, with ``clk_core`` running
      - every register of the core domain, in the top and in all channels.
-       Assertion acts at once, release is synchronized to ``clk_core`` in the
-       top and inside each channel (two stages). After release the clear
-       engines write zeros to all 20 memories (512 cycles). ``chan_ready``
-       and each channel's ``STATUS`` bit 0 rise 515 ``clk_core`` cycles after
-       the cycle in which ``rst_core_n`` rises, the core-ready level 517
-       cycles after it, and ``STATUS`` bit 0 at 0x0004 on the second
+       In functional mode assertion and release are both synchronized to
+       ``clk_core``, by the top's synchronizer and by each channel's own.
+       Each keeps a fall of ``rst_core_n`` at once, also one while
+       ``clk_core`` is stopped, and its registers enter reset on the second
+       ``clk_core`` edge after the fall (the third when the fall lies within
+       the setup or hold window of its first edge, so the top and the
+       channels may enter one edge apart). They leave reset on the third
+       edge after ``rst_core_n`` rises. After release the clear engines
+       write zeros to all 20 memories (512 cycles). ``chan_ready`` and each
+       channel's ``STATUS`` bit 0 rise 516 ``clk_core`` cycles after the
+       cycle in which ``rst_core_n`` rises, the core-ready level 518 cycles
+       after it, and ``STATUS`` bit 0 at 0x0004 on the second
        ``clk_fabric`` edge after that (two synchronizer stages). Core ready
-       is low from assertion until every clear has finished.
+       falls at once when ``rst_core_n`` falls, also while ``clk_core`` is
+       stopped. A pulse that lies wholly within a stop of ``clk_core``
+       resets the core all the same, for one cycle: the registers enter
+       reset on the second edge after the clock starts again and leave it
+       on the third, and the counts above then start from the last cycle
+       before the stop.
    * - ``rst_fabric_n``
      - 32 ``clk_fabric`` cycles, with ``clk_fabric`` running
      - the AHB slave and the request side of the handshake. The core domain
        keeps running.
 
 A core reset alone aborts an open register transfer with an ERROR response
-(see below) and drops every bunch in flight. The channels are unlocked after
-it. SRAM contents are zero once core ready is high again.
+(see below) and drops every bunch in flight. An access that the core domain
+performed before its reset acted may end with OKAY or with ERROR (order
+free), and the reset then returns what it wrote to its reset value. The
+channels are unlocked after it. SRAM contents are zero once core ready is
+high again.
 
 A fabric reset alone ends any transfer without a response. A core-domain
 access that the core had already taken is completed there (a write is
@@ -249,6 +263,20 @@ A locked slot without a sample still gives ``dac_phase``, with
 ``dac_valid`` and ``dac_kick`` at 0. While the channel is unlocked, and for
 the bunch that showed an error, ``dac_phase``, ``dac_valid`` and
 ``dac_kick`` are 0 in the corresponding cycles.
+
+In functional mode the DAC ports change only at ``clk_core`` edges, also
+when ``rst_core_n`` falls. The DAC port registers take the reset as a
+synchronous clear, on the edge after the rest of the channel enters it
+(section Clocks and resets). Up to and including the second ``clk_core``
+edge after the fall each port therefore shows what it would have shown
+without the reset, and from the third edge on (the fourth when the channel
+enters reset on the third) ``dac_kick``, ``dac_valid`` and ``dac_phase`` are
+0 until the channel locks again. A kick may so be cut short and a strobe
+lost, but a DAC takes either a computed kick or 0. A driver that latches the
+kick on ``dac_phase`` takes it on the strobe's rising edge, and the kick
+stays on the port for at least the whole strobe cycle, also at a reset.
+From power-up the DAC ports are undefined until that third edge of the
+first reset with ``clk_core`` running.
 
 History memory
 ~~~~~~~~~~~~~~

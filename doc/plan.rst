@@ -152,9 +152,21 @@ insertion delay that each partition's timing view states. Flat timing across
 both levels is the judge of skew between them.
 
 ``rst_core_n`` is synchronized at the top and again inside each partition,
-so no synchronized reset net runs along the strip. ``rst_fabric_n`` is the
-bus reset, released by the system in step with ``clk_fabric``, and is timed
-as a synchronous input.
+so no synchronized reset net runs along the strip. Each synchronizer keeps
+a fall of the raw reset in a first flip-flop with an asynchronous clear,
+also while ``clk_core`` is stopped, and passes it through two plain stages,
+so the core-domain registers enter and leave reset on ``clk_core`` edges.
+The DAC port registers take the reset on the next edge, as a synchronous
+clear, so that their clear is timed like their data and the DAC ports
+change only at clock edges. A reset that acted at once, or a clear through
+the reset tree that no check times, would clear each port bit when the
+clear reached it, and a DAC edge in that spread could take a word that is
+neither the kick nor 0. The one exception is the core-ready level for the
+register port, which a synchronizer of the usual kind (assertion at once,
+release after two edges) clears at once, so that the port ends a transfer
+with ERROR even while ``clk_core`` is stopped. ``rst_fabric_n`` is the bus
+reset, released by the system in step with ``clk_fabric``, and is timed as
+a synchronous input.
 
 Clock gates (``sg13g2_slgcp_1`` behind a wrapper, test enable on
 ``scan_en``) gate the coefficient and configuration register banks, the
@@ -243,7 +255,8 @@ Sizes
      - Core
    * - ``tfb_channel``
      - 4 x 150,100 um2 = 600,400 um2
-     - 1065.12 x 1043.28 um = 1.111 mm2 (release 1.0: 1049.28 um wide)
+     - 1070.88 x 1043.28 um = 1.117 mm2 (release 2.0: 1065.12 um wide,
+       release 1.0: 1049.28 um)
    * - ``tfb_core`` own region
      - 2 x 150,100 + 2 x 79,700 um2 = 459,600 um2
      - 950.4 um wide
@@ -261,9 +274,20 @@ routed partition has 266,838 um2 of cells, 52.2% (partition sign-off of
 release 2.0). The routed area moves a little with the outline, because a
 tighter core needs more repair, and a routed figure meets the 52% target
 when it rounds to 52 (51.5% to 52.5%), which the utilization check
-holds. With the ring's margins the die is 1074.72 x 1050.84 um,
+holds. With the ring's margins the die was 1074.72 x 1050.84 um,
 1,129,359 um2, under the goal of 1,140,000 um2. The east edge moves out,
 so the pins keep their order and edges.
+
+Release 2.2 brings release 2.1's register into the source and changes the
+reset synchronizers and the DAC port registers. Its synthesis came out
+202 cells and 919 um2 larger than that of release 2.1's patched RTL, most
+of it in how the logic was mapped rather than in the new cells, and at
+release 2.0's outline the routed partition had 269,912 um2 of cells,
+52.8%. Over core widths 4.80 to 8.16 um wider the routed area ranged from
+267,033 to 270,868 um2 (51.4% to 52.4%, run record of release 2.2), so
+the core is 12 sites (5.76 um) wider than release 2.0's, 1070.88 um, where
+it has 268,413 um2 of cells, 51.9%. The die is 1080.48 x 1050.84 um,
+1,135,408 um2, under the goal of 1,140,000 um2.
 
 Release 1.0's outline was set the same way. Over widths of 1046 to
 1058 um its routed area was 255,400 to 258,000 um2, and at 1049.28 um

@@ -1,6 +1,48 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 mends the core reset's assertion. Up to release 2.1 a fall of
+``rst_core_n`` cleared every core-domain register at once, so each DAC port
+bit fell when the clear reached it through the reset tree, between
+``clk_core`` edges, and a DAC edge in that spread could take a word that is
+neither the kick nor 0. In release 2.2 the DAC ports change only at
+``clk_core`` edges, also when the reset falls (interface specification,
+sections Clocks and resets and Kicks and latency). It holds release 2.1's
+late DAC strobe as ordinary source. Both levels are laid out anew in every
+layer, so a lot held before the first metal for release 2.1 cannot take
+it. Its targets are those of the requirements, unchanged, and its locked
+limits are release 2.0's. The plan's section Clocks and resets and its
+review (N1 to N7 in the review table) give the reasons.
+
+Contents
+~~~~~~~~
+
+- ``tfb_reset_sync``: a first flip-flop with an asynchronous clear keeps a
+  fall of the raw reset, also one while ``clk_core`` is stopped, and two
+  plain stages take it to the registers, which enter reset on the second
+  edge after the fall and leave it on the third edge after the rise.
+- The DAC port registers of ``chan_output`` clear synchronously, on the
+  edge after the rest of the channel, so their clear is timed by the
+  sign-off's setup and hold checks like their data.
+- ``tfb_reset_sync_async``, the synchronizer of releases up to 2.1, now
+  clears only the core-ready level for the register port, which therefore
+  still falls at once, so a transfer ends with ERROR while ``clk_core`` is
+  stopped.
+- Release 2.1's RTL and testbench patches applied to ``rtl/`` and ``tb/``,
+  and the core's bench judging the reset at the DAC ports.
+- The partition's core 5.76 um wider than release 2.0's (1070.88 x
+  1043.28 um) to keep 52% utilization, and the strip with it.
+- Release 2.1's metal-only change and its make rules (``eco/``,
+  ``flow/tfb_channel_metal/``, ``flow/tfb_core_metal/``, the
+  ``*_metal`` sign-off configurations and designs) stay in the tree but
+  leave the build and CI, since ``rtl/`` now holds their patches. They run
+  at commit 2d0fda7, whose ``make signoff`` builds releases 2.0 and 2.1.
+- ``make signoff`` builds and signs off release 2.2 alone, and ``make
+  signoff-1x`` releases 1.0 and 1.1 as before.
+
 Release 2.1
 -----------
 

@@ -32,7 +32,9 @@ We check the following:
   and the zeros of unlocked channels. ``dac_phase`` is matched to the bunch
   that caused it, so the latency of every kick is measured, and it must be
   exactly 10 cycles. Each kick is limited by the ``KICK_LIMIT`` value that
-  its bunch meets.
+  its bunch meets. No DAC port may change between ``clk_core`` edges. Around
+  a core reset the ports of the first two edges after the fall are judged
+  as without the reset, and from the third edge on they must be 0.
 - Every AHB transfer. Illegal size or alignment must end with the two-cycle
   ERROR. Fabric registers must answer with no wait state. Core-domain
   addresses must give OKAY while core ready is high and ERROR while it is low.
@@ -68,10 +70,13 @@ outcome:
   update of that channel that closed within 200 cycles of channel 2b's;
 - the cycles of an error bunch that overlap the hold of the bunch before may
   show either the held kick or zero;
-- core ready may be either value for 24 core cycles after a core reset is
-  asserted, and from 500 core cycles after its release until the bench sees
-  ``STATUS`` bit 0 high;
-- an unmapped address while core ready is low may end with OKAY or ERROR;
+- ``STATUS`` bit 0 at 0x0004 may show either value only on a
+  ``clk_fabric`` edge that lies within 1 ns of the change that it follows
+  (core ready falls with ``rst_core_n`` and rises on the 518th edge after
+  the cycle of the release, and the bit changes on the second
+  ``clk_fabric`` edge after it). The 1 ns is the bench's own choice, since
+  the specification gives no window for the synchronizer, and a read
+  returns the bit as it stood after the edge before its address phase;
 - the ``TRK_STATUS`` bit of a channel whose tracker bit has been cleared is
   not judged;
 - a ``TRK_TARGET[k]`` write that meets the engine's work on channel k may
@@ -119,7 +124,19 @@ are 64 or 128 slots except where a case needs 1,024.
        register write and read. The same for a write and a read issued back
        to back, so that core ready also falls while the read waits for the
        write's acknowledge to fall. Core reset with ``clk_core`` stopped. Core
-       reset under traffic, with an access in the first cycle after it.
+       reset under traffic, with an access in the first cycle after it. Six
+       core resets that fall 3 ns after an edge while every channel holds a
+       non-zero kick, with ``STROBE_LATE`` at 0 and at 1 and the fall in each
+       of the kick's three cycles: no DAC port may change before the next
+       edge, the first two edges must show the kicks of the model without
+       the reset (24 judged on each), every port must be 0 from the third
+       edge until the release, and every channel must then clear, relock
+       and kick with its strobe in c+10. A core reset pulse wholly inside a
+       stop of ``clk_core``, with every setting away from its reset value:
+       accesses during the stop end with ERROR, the reset acts on the
+       second edge after the restart, ``STATUS`` bit 0 rises exactly as
+       above, and every register, memory row and lock is then as after a
+       reset.
    * - ``+test=fabric_reset``
      - 128
      - Fabric reset of minimum length in every cycle of a ``MEM_ADDR`` write, a
@@ -497,8 +514,8 @@ the zero-start resets run included, also passes four-state in the simulator.
 Coverage
 ~~~~~~~~
 
-The runs cover 99.4% of the RTL's lines (922 of 928) and 98.6% of its
-branches (423 of 429). In functional mode no input sequence at the ports
+The runs cover 99.4% of the RTL's lines (944 of 950) and 98.6% of its
+branches (437 of 443, top's whole run of release 2.2). In functional mode no input sequence at the ports
 reaches what is left:
 
 .. list-table::
@@ -506,7 +523,7 @@ reaches what is left:
 
    * - Place
      - Why it is not reached
-   * - ``chan_regs.sv`` lines 301 to 314, the late answer of a
+   * - ``chan_regs.sv`` lines 314 to 327, the late answer of a
        ``MEM_DATA`` read
      - The indirect read is done within about seven cycles of the
        ``MEM_ADDR`` write, and the next channel request from the register
@@ -1095,6 +1112,25 @@ lost strobe in 80 writes in any channel) and in the locked part, where no
 single offset fits the writes. The late-acting write fails there at 11 cycles
 against 10 for ``KICK_LIMIT``. The read-term fault passes the top, since the
 late answer cannot be reached there.
+
+Weaknesses of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL simulation always shows the reset acting on the second edge after
+  the fall. The third-edge case of a fall within the first stage's setup or
+  hold window is never simulated, and the bench would reject it.
+- The stopped-clock pulse runs at one position of the fall against
+  ``clk_fabric``, and ``chan_ready`` is judged at 516 cycles only after a
+  reset with the clock running (resets run), since the markers of that
+  test come only after core ready.
+- An access that core ready's fall ends is judged against the synchronized
+  level, with no bound on how soon its ERROR comes beyond the bench's hang
+  guard, since the specification gives none.
+- Gate-level runs have no cell delays, so a change of core ready that a
+  routed netlist moves by one ``clk_fabric`` edge beyond the bench's 1 ns
+  window is not seen.
+- The clear of the DAC port registers is timed by the sign-off's setup and
+  hold checks, but no simulation with delays shows the ports at a reset.
 
 Weaknesses of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~

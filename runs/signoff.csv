@@ -1,21 +1,21 @@
 name,figure,value
 tfb_channel,bench_cycles_per_bunch,3
 tfb_channel,bench_kick_latency_cycles,10
-tfb_channel,bench_workload_end_ns,84811
-tfb_channel,bench_workload_start_ns,51074.9
-tfb_channel,cell_area_um2,266838
-tfb_channel,core_area_um2,1.11122e+06
-tfb_channel,die_area_um2,1.12936e+06
-tfb_channel,excepted_endpoints,790
+tfb_channel,bench_workload_end_ns,85611
+tfb_channel,bench_workload_start_ns,51875
+tfb_channel,cell_area_um2,268413
+tfb_channel,core_area_um2,1.11723e+06
+tfb_channel,die_area_um2,1.13541e+06
+tfb_channel,excepted_endpoints,788
 tfb_channel,exceptions,8
-tfb_channel,hold_slack_ns,0.058268
+tfb_channel,hold_slack_ns,0.099271
 tfb_channel,max_delays_ns,12
 tfb_channel,period_ns,8.333
-tfb_channel,power_mw,14.482
-tfb_channel,setup_slack_ns,0.460213
-tfb_channel,synth_cells,14796
-tfb_channel,timed_endpoints,7775
-tfb_channel,wire_length_um,859540
+tfb_channel,power_mw,14.5354
+tfb_channel,setup_slack_ns,0.377935
+tfb_channel,synth_cells,14960
+tfb_channel,timed_endpoints,7743
+tfb_channel,wire_length_um,878326
 tfb_channel_metal,bench_cycles_per_bunch,3
 tfb_channel_metal,bench_kick_latency_cycles,10
 tfb_channel_metal,bench_workload_end_ns,85611
@@ -35,21 +35,21 @@ tfb_channel_metal,timed_endpoints,7781
 tfb_channel_metal,wire_length_um,862418
 tfb_core,bench_cycles_per_bunch,3
 tfb_core,bench_kick_latency_cycles,10
-tfb_core,bench_workload_end_ns,84811
-tfb_core,bench_workload_start_ns,51074.9
-tfb_core,cell_area_um2,272688
-tfb_core,core_area_um2,6.10509e+06
-tfb_core,die_area_um2,6.65095e+06
-tfb_core,excepted_endpoints,6660
+tfb_core,bench_workload_end_ns,85611
+tfb_core,bench_workload_start_ns,51875
+tfb_core,cell_area_um2,274747
+tfb_core,core_area_um2,6.13122e+06
+tfb_core,die_area_um2,6.679e+06
+tfb_core,excepted_endpoints,6668
 tfb_core,exceptions,28
-tfb_core,hold_slack_ns,0.104664
-tfb_core,max_delays_ns,1600.25
+tfb_core,hold_slack_ns,0.129088
+tfb_core,max_delays_ns,1663.67
 tfb_core,period_ns,8.333
-tfb_core,power_mw,70.9068
-tfb_core,setup_slack_ns,0.201039
-tfb_core,synth_cells,9843
-tfb_core,timed_endpoints,12172
-tfb_core,wire_length_um,2.11374e+06
+tfb_core,power_mw,71.3806
+tfb_core,setup_slack_ns,0.169482
+tfb_core,synth_cells,9862
+tfb_core,timed_endpoints,12191
+tfb_core,wire_length_um,2.21677e+06
 tfb_core_metal,bench_cycles_per_bunch,3
 tfb_core_metal,bench_kick_latency_cycles,10
 tfb_core_metal,bench_workload_end_ns,85611

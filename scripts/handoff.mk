@@ -1,7 +1,7 @@
 # HAND-OFF
 # Netlists and parasitics come from the sign-off runs, so the target fails
 # until both runs have judged the layouts and views that it copies.
-.PHONY: handoff handoff-2.0 handoff-changes handoff-pins handoff-spares check-handoff-changes-bad
+.PHONY: handoff handoff-2.2 handoff-pins handoff-spares check-handoff-changes-bad
 
 HANDOFF := build/handoff
 HANDOFF_CHANNEL_SIGNOFF ?= $(CHANNEL_SIGNOFF_OUT)
@@ -22,15 +22,9 @@ HANDOFF_fast_LIBS := $(PDK_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PDK_SRAM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
   $(PDK_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 
-# Release 2.0 in a folder of its own. Release 1.1's hand-off is that of the
-# worktree of its commit (make handoff-1x), against which the integration
-# notes list the files to replace. The views targets write each corner's
-# timing view in a session of its own.
-HANDOFF_2_0 := $(HANDOFF)/release_2_0
-
-# Expanded late, because the worktree's folder is set in the releases'
-# include after this one.
-HANDOFF_1_1 = $(RELEASE_1X_TREE)/build/handoff/release_1_1
+# Release 2.2 in a folder of its own. Releases 1.0 and 1.1 are handed off
+# by their own commit in its worktree (make handoff-1x).
+HANDOFF_2_2 := $(HANDOFF)/release_2_2
 
 # Each level's spare-cell list, and the notes' list of both
 HANDOFF_CHANNEL_SPARES := $(CHECKS)/spare_cells_tfb_channel.csv
@@ -54,13 +48,11 @@ define handoff_release
 	  scripts/handoff.sh
 endef
 
-handoff: handoff-2.0
-	python3 scripts/handoff_changes.py --check doc/integration.rst $(HANDOFF_1_1) $(HANDOFF_2_0)
-	$(MAKE) --no-print-directory handoff-2.1
+handoff: handoff-2.2
 
-handoff-2.0: $(CHANNEL)/views/tfb_channel.lef $(TOP)/views/tfb_core.lef $(TOP)/final/tfb_core_flat.gds \
+handoff-2.2: $(CHANNEL)/views/tfb_channel.lef $(TOP)/views/tfb_core.lef $(TOP)/final/tfb_core_flat.gds \
   $(HANDOFF_SDC) $(HANDOFF_BUDGETS) doc/budgets.rst doc/integration.rst $(HANDOFF_SPARES)
-	$(call handoff_release,$(HANDOFF_2_0),$(HANDOFF_CHANNEL_SIGNOFF),$(HANDOFF_TOP_SIGNOFF),tfb_channel,tfb_core,$(CHANNEL),$(TOP))
+	$(call handoff_release,$(HANDOFF_2_2),$(HANDOFF_CHANNEL_SIGNOFF),$(HANDOFF_TOP_SIGNOFF),tfb_channel,tfb_core,$(CHANNEL),$(TOP))
 
 # SPARE CELLS
 # The spare-cell check writes each level's list from its routed DEF, and runs
@@ -73,10 +65,6 @@ handoff-spares: $(HANDOFF_SPARES)
 	awk 'NR == 1 || FNR > 1' $^ > $(SPARE_LIST)
 	@echo "$(SPARE_LIST): $$(($$(wc -l < $(SPARE_LIST)) - 1)) spare cells"
 
-# The integration notes' table of the files that changed against release 1.1
-handoff-changes:
-	python3 scripts/handoff_changes.py --write doc/integration.rst $(HANDOFF_1_1) $(HANDOFF_2_0)
-
 # The outline and pin tables of the integration notes, from the LEFs
 handoff-pins: $(TOP)/views/tfb_core.lef $(CHANNEL)/views/tfb_channel.lef
 	python3 scripts/handoff_pins.py doc/integration.rst $^
@@ -85,31 +73,3 @@ handoff-pins: $(TOP)/views/tfb_core.lef $(CHANNEL)/views/tfb_channel.lef
 check-handoff-changes-bad:
 	$(call expect_failure,python3 scripts/handoff_changes.py --check tests/cases/handoff_changes/notes.rst \
 	  tests/cases/handoff_changes/release_1_0 tests/cases/handoff_changes/release_1_1,'is not that of the manifests')
-
-# RELEASE 2.1
-# The metal-only change's views, netlists and parasitics from its own
-# sign-off runs, in a folder of its own. Its spare-cell lists come from
-# release 2.1's checks, which know the used spares, and the notes' table of
-# changed files compares it with release 2.0's hand-off.
-.PHONY: handoff-2.1 handoff-2.1-files handoff-changes-2.1
-
-HANDOFF_2_1 := $(HANDOFF)/release_2_1
-HANDOFF_2_1_MARKER := release 2.1 comparison from the manifests
-HANDOFF_2_1_MAKE = $(MAKE) --no-print-directory CHECKS=build/checks/release_2_1 \
-  FINAL_CHANNEL_DEF=$(METAL_FINAL)/tfb_channel.def FINAL_TOP_DEF=$(METAL_TOP)/final/tfb_core.def \
-  SPARE_USED=$(METAL_CHANNEL)/spares_used.txt
-
-handoff-2.1:
-	$(HANDOFF_2_1_MAKE) handoff-2.1-files
-	$(MAKE) --no-print-directory metal-lef-check
-	python3 scripts/handoff_changes.py --check doc/integration.rst --marker "$(HANDOFF_2_1_MARKER)" \
-	  $(HANDOFF_2_0) $(HANDOFF_2_1)
-
-handoff-2.1-files: $(METAL_VIEWS)/tfb_channel.lef $(METAL_TOP)/views/tfb_core.lef $(METAL_TOP)/final/tfb_core_flat.gds \
-  $(HANDOFF_SDC) $(HANDOFF_BUDGETS) doc/budgets.rst doc/integration.rst $(HANDOFF_SPARES)
-	$(call handoff_release,$(HANDOFF_2_1),$(METAL_CHANNEL_SIGNOFF_OUT),$(METAL_TOP_SIGNOFF_OUT),tfb_channel_metal,tfb_core_metal,$(METAL_CHANNEL),$(METAL_TOP))
-
-# The integration notes' table of the files that changed against release 2.0
-handoff-changes-2.1:
-	python3 scripts/handoff_changes.py --write doc/integration.rst --marker "$(HANDOFF_2_1_MARKER)" \
-	  $(HANDOFF_2_0) $(HANDOFF_2_1)

@@ -136,10 +136,14 @@ plusargs = ["+seed=1"]
 
 # The zero-start run of test=resets left the twelve-run list for
 # test=kick_limit. Its random-start twin stays there and runs the same
-# checks, and this run keeps the zero start judged as well.
+# checks, and this run keeps the zero start judged as well. test=offsets
+# left the list for test=strobe_late, so that a run that counts at a
+# release sets STROBE_LATE under traffic; offsets covers no line or branch
+# that the other runs leave, and still runs here.
 [[extra_bench]]
 top = "tfb_core_tb"
 files = [
+  "rtl/common/tfb_reset_sync_async.sv",
   "rtl/common/tfb_sram_512x32.sv",
   "rtl/top/core_ahb_slave.sv",
   "rtl/top/core_cfg_mem.sv",
@@ -154,4 +158,4 @@ files = [
   "tb/tfb_model_pkg.sv",
   "tb/tfb_core_tb.sv",
 ]
-plusargs = ["+test=resets"]
+plusargs = ["+test=resets", "+test=offsets"]

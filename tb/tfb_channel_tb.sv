@@ -12,6 +12,7 @@ module tfb_channel_tb;
   localparam logic [23:0] TUNE       = 24'h2A7D31;
   localparam int          SHIFT      = 4;            // PH_SHIFT left at its reset value
   localparam int          LIMIT_TURNS = 6;
+  localparam int          STROBE_TURNS = 4;
   localparam int          PROBES [4] = '{6, 22, 33, 44};   // the slots that the limit run drives to full scale
 
   logic [14:0] amplitude;
@@ -22,6 +23,7 @@ module tfb_channel_tb;
   localparam logic [7:0] REG_TURN_LENGTH = 8'h02;
   localparam logic [7:0] REG_PH_SHIFT    = 8'h03;
   localparam logic [7:0] REG_EXC_AMP     = 8'h04;
+  localparam logic [7:0] REG_DAC_CTRL    = 8'h05;
   localparam logic [7:0] REG_KICK_LIMIT  = 8'h06;
   localparam logic [7:0] REG_COEF        = 8'h08;
   localparam logic [7:0] REG_FREQ_LO     = 8'h10;
@@ -195,8 +197,9 @@ module tfb_channel_tb;
   typedef struct {
     bit          phase;
     bit          valid;
-    logic [15:0] kick;     // before the limit in the cycle of the strobe
+    logic [15:0] kick;     // before the limit in the first cycle
     longint      source;   // ADC cycle of the bunch
+    int          hold;     // cycle of the held kick, 0 to 2
   } dac_cycle_t;
 
   typedef struct {
@@ -214,6 +217,7 @@ module tfb_channel_tb;
   bunch_t      bunches [$];
   phasor_t     witnesses [$];
   int          turn_reports;
+  int          turns_planned;
   int          kicks_seen;
   int          witness_reports;
   int          late_reads;
@@ -249,11 +253,11 @@ module tfb_channel_tb;
     kick = sat16(((fir * longint'(entry_gain(slot))) >>> 10)
                  + ((entry_witness(slot) && entry_excite(slot)) ? excitation : 0));
 
-    // kick held for three cycles from c+10
-    dac_plan[now + 10] = '{phase: 1'b1, valid: valid, kick: valid ? 16'(kick) : 16'd0, source: now};
-    dac_plan[now + 11] = '{phase: 1'b0, valid: valid, kick: valid ? 16'(kick) : 16'd0, source: now};
-    dac_plan[now + 12] = '{phase: 1'b0, valid: valid, kick: valid ? 16'(kick) : 16'd0, source: now};
+    // kick held for three cycles from c+10, the strobe placed when it is judged
+    for (int i = 0; i < 3; i++)
+      dac_plan[now + 10 + i] = '{phase: 1'b0, valid: valid, kick: valid ? 16'(kick) : 16'd0, source: now, hold: i};
     bunches.push_back('{slot: slot, first: slot == 0});
+    if (slot == 0) turns_planned++;
 
     history[slot] = {word[41:0], 14'(taps[0])};
     for (int j = 1; j < 4; j++) begin
@@ -355,6 +359,41 @@ module tfb_channel_tb;
     return 16'(chosen);
   endfunction
 
+  // LATE STROBE
+  // A write of DAC_CTRL takes the same path as a KICK_LIMIT write, so once
+  // the limit writes have pinned the edge, every change of STROBE_LATE is
+  // placed to the cycle. The bit held in c+9 places the strobe in c+10, and
+  // the bit held in c+10 the strobe in c+11.
+  typedef struct {
+    longint at;      // first cycle that holds the value
+    bit     value;
+  } strobe_change_t;
+
+  strobe_change_t strobe_changes [$];
+  bit             strobe_value;
+  int             strobes_doubled;
+  int             strobes_lost;
+
+  function automatic bit late_at(longint t);
+    bit value;
+    value = 1'b0;
+    foreach (strobe_changes[i]) if (strobe_changes[i].at <= t) value = strobe_changes[i].value;
+    return value;
+  endfunction
+
+  function automatic bit strobe_in(longint c, int hold);
+    if (hold == 0) return !late_at(c + 9);
+    if (hold == 1) return late_at(c + 10);
+    return 1'b0;
+  endfunction
+
+  function automatic void strobe_change(longint at, bit value);
+    if (value == strobe_value) return;
+    strobe_changes.push_back('{at: at, value: value});
+    if (strobe_changes.size() > 32) void'(strobe_changes.pop_front());
+    strobe_value = value;
+  endfunction
+
   // OUTPUT MONITOR
   // Outputs are sampled at the rising edge that ends their cycle.
   bit          request_open;
@@ -365,14 +404,23 @@ module tfb_channel_tb;
   bunch_t      bunch;
   phasor_t     witness;
   dac_cycle_t  dac_expected;
+  longint      reset_drop_at = -1;   // first sample edge after the DAC clear of a core reset
+  realtime     last_edge = 0.0;
 
   always @(posedge clk_core) begin
+    last_edge = $realtime;
+    if (cycle == reset_drop_at) drop_in_flight();
     if (checking) begin
-      dac_expected = '{phase: 1'b0, valid: 1'b0, kick: 16'd0, source: 0};
+      dac_expected = '{phase: 1'b0, valid: 1'b0, kick: 16'd0, source: 0, hold: 0};
       if (dac_plan.exists(cycle)) begin
         dac_expected = dac_plan[cycle];
         dac_plan.delete(cycle);
-        if (dac_expected.phase && dac_expected.valid) dac_expected.kick = limit_kick(dac_expected.source, dac_expected.kick);
+        dac_expected.phase = strobe_in(dac_expected.source, dac_expected.hold);
+        if (dac_expected.hold == 0 && dac_expected.valid) dac_expected.kick = limit_kick(dac_expected.source, dac_expected.kick);
+        if (dac_expected.hold == 1 && strobe_in(dac_expected.source, 0) == dac_expected.phase) begin
+          if (dac_expected.phase) strobes_doubled++;
+          else strobes_lost++;
+        end
       end
       if (dac_phase === 1'b1 && dac_kick !== 16'd0) kicks_seen++;
       if (dac_phase !== dac_expected.phase || dac_valid !== dac_expected.valid || dac_kick !== dac_expected.kick)
@@ -386,7 +434,7 @@ module tfb_channel_tb;
           bunch = bunches.pop_front();
           if (bunch_slot !== 10'(bunch.slot) || bunch_turn !== bunch.first)
             fail($sformatf("bunch report slot %0d turn %b, expected slot %0d", bunch_slot, bunch_turn, bunch.slot));
-          // entry at the pin registers 4 or 5 cycles after the report
+          // entry on the pins 3 or 4 cycles after the report
           entry_plan[cycle + (($urandom_range(1) == 0) ? 3 : 4)] = bunch.slot;
         end
       end else if (bunch_valid !== 1'b0) begin
@@ -417,6 +465,12 @@ module tfb_channel_tb;
       end
     end
     cycle++;
+  end
+
+  // The DAC ports change at clk_core edges alone, also when the core reset falls.
+  always @(dac_kick or dac_valid or dac_phase) begin
+    if (checking && $realtime != last_edge)
+      fail($sformatf("DAC changes to phase %b valid %b kick %0d between clk_core edges", dac_phase, dac_valid, $signed(dac_kick)));
   end
 
   // CONFIGURATION BUS
@@ -547,6 +601,104 @@ module tfb_channel_tb;
     if (from == upto && (from == last_limited + 9 || from == last_limited + 10)) exact_reads[from - last_limited - 9]++;
   endtask
 
+  task automatic write_strobe(logic [15:0] data);
+    if (!edge_known()) fail("bench stimulus: DAC_CTRL written before the write edge is known");
+    strobe_change(cycle + edge_low, data[0]);
+    write_register(REG_DAC_CTRL, data);
+  endtask
+
+  // One cycle of reg_wr, or reg_rd, with the address and data but without
+  // reg_sel, as an access to another channel shows it. Nothing may answer.
+  task automatic deselected(bit write, logic [7:0] address, logic [15:0] data);
+    reg_sel   = 1'b0;
+    reg_wr    = write;
+    reg_rd    = !write;
+    reg_addr  = address;
+    reg_wdata = data;
+    @(negedge clk_core);
+    reg_wr    = 1'b0;
+    reg_rd    = 1'b0;
+    reg_addr  = 8'($urandom);
+    reg_wdata = 16'($urandom);
+    repeat (3) @(negedge clk_core);
+  endtask
+
+  // A MEM_DATA read asked in the cycle after the MEM_ADDR write's answer is
+  // answered late. While it waits the bus shows r = 0x05, idle (style 0) or
+  // with an access to another channel, a read (1) or a write of the other
+  // value of the bit (2), so the answer is formed while reg_addr is 0x05.
+  int late_strobe_reads;
+
+  task automatic late_read(logic [15:0] address, logic [15:0] expected, int index, int style);
+    longint write_delay;
+    int     waited;
+    write_register(REG_MEM_ADDR, address);
+    write_delay   = answer_delay;
+    reg_sel       = 1'b1;
+    reg_wr        = 1'b0;
+    reg_rd        = 1'b1;
+    reg_addr      = REG_MEM_DATA + 8'(index);
+    reg_wdata     = 16'($urandom);
+    request_open  = 1'b1;
+    request_cycle = cycle;
+    answered      = 1'b0;
+    @(negedge clk_core);
+    reg_sel   = 1'b0;
+    reg_wr    = style == 2;
+    reg_rd    = style == 1;
+    reg_addr  = REG_DAC_CTRL;
+    reg_wdata = {15'($urandom), !strobe_value};
+    waited = 0;
+    while (!answered && waited < 40) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    reg_wr    = 1'b0;
+    reg_rd    = 1'b0;
+    reg_addr  = 8'($urandom);
+    reg_wdata = 16'($urandom);
+    if (!answered) begin
+      fail($sformatf("no answer to the MEM_DATA read of word %0d", index));
+      request_open = 1'b0;
+    end else if (answer !== expected) begin
+      fail($sformatf("late MEM_DATA[%0d] of %h reads 0x%h with DAC_CTRL at %0d on the bus, expected 0x%h", index, address,
+                     answer, strobe_value, expected));
+    end
+    if (answer_delay > write_delay) late_strobe_reads++;
+  endtask
+
+  // CORE RESET IN MID-TRAFFIC
+  // The reset falls between edges cycle - 1 and cycle. The channel enters it
+  // on edge cycle + 1 and the DAC port registers on edge cycle + 2, so the
+  // outputs sampled up to that edge are those without the reset. On the next
+  // edge nothing planned comes out any more, and every memory, register and
+  // count of the channel starts again.
+  bit strobe_abort;
+
+  task automatic assert_reset();
+    rst_core_n = 1'b0;
+    strobe_abort = 1'b1;
+    reset_drop_at = cycle + 3;
+  endtask
+
+  function automatic void drop_in_flight();
+    longint planned [$];
+    foreach (dac_plan[at]) if (at >= cycle) planned.push_back(at);
+    foreach (planned[i]) dac_plan.delete(planned[i]);
+    bunches.delete();
+    witnesses.delete();
+    entry_plan.delete();
+    strobe_change(cycle, 1'b0);
+    limit_value = 16'h8000;
+    limit_writes.delete();
+    flag.reset();
+    for (int s = 0; s < TURN_SLOTS; s++) begin
+      history[s]   = 56'd0;
+      average_i[s] = 32'd0;
+      average_q[s] = 32'd0;
+    end
+  endfunction
+
   // ADC STREAM
   int stream_turn;
   int stream_slot;
@@ -661,6 +813,68 @@ module tfb_channel_tb;
     run_limit_stream();
   end
 
+  // STROBE RUN
+  // Locked turns from a marker, numbered from the given marker since the core
+  // reset. A core reset ends the stream, and a missing strobe ends it otherwise.
+  int     strobe_turn;
+  int     strobe_slot;
+  int     strobe_turns;
+  int     strobe_marker;
+  longint strobe_origin;
+  bit     strobe_start;
+
+  function automatic longint strobe_cycle(int turn, int slot);
+    return strobe_origin + 3 * (longint'(turn) * TURN_SLOTS + longint'(slot));
+  endfunction
+
+  task automatic run_strobe_stream();
+    strobe_origin = cycle;
+    for (int turn = 0; turn < strobe_turns; turn++) begin
+      for (int slot = 0; slot < TURN_SLOTS; slot++) begin
+        if (strobe_abort) begin
+          strobe_turn = strobe_turns;
+          return;
+        end
+        strobe_turn = turn;
+        strobe_slot = slot;
+        if (has_sample(turn, slot)) drive_adc(1'b1, slot == 0, 1'b1, sample(turn + strobe_marker, slot));
+        else drive_adc(1'b1, slot == 0, 1'b0, 14'($urandom));
+        expect_bunch(cycle, strobe_marker + turn, turn, slot, has_sample(turn, slot), sample(turn + strobe_marker, slot));
+        repeat (2) begin
+          @(negedge clk_core);
+          idle_adc();
+        end
+        @(negedge clk_core);
+      end
+    end
+    strobe_turn = strobe_turns;
+    idle_adc();
+  endtask
+
+  initial begin
+    strobe_start = 1'b0;
+    forever begin
+      wait (strobe_start);
+      strobe_start = 1'b0;
+      strobe_abort = 1'b0;
+      @(negedge clk_core);
+      run_strobe_stream();
+    end
+  end
+
+  task automatic start_strobe_stream(int turns, int marker);
+    strobe_turns  = turns;
+    strobe_marker = marker;
+    strobe_turn   = -1;
+    strobe_origin = -1;
+    strobe_start  = 1'b1;
+    wait (strobe_origin >= 0);
+  endtask
+
+  task automatic wait_strobe(int turn, int slot);
+    while (strobe_turn < turn || (strobe_turn == turn && strobe_slot < slot)) @(negedge clk_core);
+  endtask
+
   // WATCHDOG
   initial begin
     #2ms;
@@ -684,6 +898,9 @@ module tfb_channel_tb;
   int          seed;
   longint      c;
   logic [7:0]  unmapped [4] = '{8'h25, 8'h28, 8'h30, 8'h34};
+  logic [7:0]  aliases [5] = '{8'h0D, 8'h15, 8'h25, 8'h45, 8'h85};
+  logic [63:0] word;
+  int          found;
 
   initial begin
     seed = 1;
@@ -709,6 +926,14 @@ module tfb_channel_tb;
     cycle           = 0;
     checking        = 1'b0;
     turn_reports    = 0;
+    turns_planned   = 0;
+    strobe_value    = 1'b0;
+    strobes_doubled = 0;
+    strobes_lost    = 0;
+    late_strobe_reads = 0;
+    strobe_abort    = 1'b0;
+    strobe_turn     = -1;
+    strobe_slot     = 0;
     kicks_seen      = 0;
     witness_reports = 0;
     late_reads      = 0;
@@ -735,13 +960,15 @@ module tfb_channel_tb;
     // RESET AND CLEAR
     // A frequency word offered until the second edge after the release, while
     // the synchronizer still holds the channel in reset, must not be loaded.
+    // Outputs are judged from the first edge after the DAC clear, because a
+    // random start may show anything before it.
     repeat (2) @(negedge clk_core);
     rst_core_n = 1'b0;
     osc_load = 1'b1;
     osc_freq = 24'h5A5A5A;
-    repeat (2) @(negedge clk_core);
+    repeat (3) @(negedge clk_core);
     checking = 1'b1;
-    repeat (6) @(negedge clk_core);
+    repeat (5) @(negedge clk_core);
     rst_core_n = 1'b1;
     repeat (2) @(negedge clk_core);
     osc_load = 1'b0;
@@ -812,13 +1039,14 @@ module tfb_channel_tb;
 
     // LIMITED RUN
     // One tap and a small excitation, so that only the probe slots reach the
-    // limit of 3000. The neighbours of KICK_LIMIT leave it alone.
+    // limit of 3000. The neighbours of KICK_LIMIT leave it alone, and bits
+    // 15:1 of DAC_CTRL ignore the write.
     coef_value[1] = 16'h0000;
     write_register(REG_COEF + 8'd1, coef_value[1]);
     amplitude = 15'h0400;
     write_register(REG_EXC_AMP, {1'b0, amplitude});
     write_limit(16'd3000);
-    write_register(8'h05, 16'hFFFF);
+    write_register(REG_DAC_CTRL, 16'hFFFE);
     write_register(8'h07, 16'h7FFF);
     check_register(REG_KICK_LIMIT, 16'hFFFF, 16'd3000);
     check_register(8'h05, 16'hFFFF, 16'd0);
@@ -885,12 +1113,133 @@ module tfb_channel_tb;
     if (exact_reads[0] == 0 || exact_reads[1] == 0) fail("bench stimulus: no one-cycle read of ERROR fell just before the set and in its cycle");
     if (timed_clears[0] == 0 || timed_clears[1] == 0) fail("bench stimulus: no clear of bit 3 was placed in the cycle of the set and in the one after it");
 
+    // LATE STROBE
+    // Read-back: bit 0 alone is kept, and r = 0x07 and KICK_LIMIT stay apart.
+    check_register(REG_DAC_CTRL, 16'hFFFF, 16'd0);
+    write_strobe(16'hFFFF);
+    check_register(REG_DAC_CTRL, 16'hFFFF, 16'd1);
+    write_strobe(16'h8000);
+    check_register(REG_DAC_CTRL, 16'hFFFF, 16'd0);
+    write_strobe(16'h5A5B);
+    check_register(REG_DAC_CTRL, 16'hFFFF, 16'd1);
+    write_register(8'h07, 16'hFFFF);
+    check_register(8'h07, 16'hFFFF, 16'd0);
+    check_register(REG_DAC_CTRL, 16'hFFFF, 16'd1);
+    check_register(REG_KICK_LIMIT, 16'hFFFF, limit_value);
+
+    // r = 0x05 with one more address bit set is unmapped, whatever the bit
+    foreach (aliases[i]) check_register(aliases[i], 16'hFFFF, 16'd0);
+    write_strobe(16'h0000);
+    foreach (aliases[i]) write_register(aliases[i], 16'hFFFF);
+    check_register(REG_DAC_CTRL, 16'hFFFF, 16'd0);
+    write_strobe(16'h0001);
+
+    // accesses to r = 0x05 without reg_sel belong to another channel
+    deselected(1'b1, REG_DAC_CTRL, 16'hFFFE);
+    check_register(REG_DAC_CTRL, 16'hFFFF, 16'd1);
+    write_strobe(16'h0000);
+    deselected(1'b1, REG_DAC_CTRL, 16'hFFFF);
+    deselected(1'b0, REG_DAC_CTRL, 16'hFFFF);
+    check_register(REG_DAC_CTRL, 16'hFFFF, 16'd0);
+
+    // locked turns with the bit set, slot 7 without a sample
+    write_strobe(16'h0001);
+    start_strobe_stream(STROBE_TURNS, RUN_TURNS + LIMIT_TURNS);
+
+    // The bit turned over with its edge in c+9, c+10 and c+11 of a bunch in
+    // turn. A change in c+10 doubles that bunch's strobe from 0 to 1 and
+    // loses it from 1 to 0.
+    for (int j = 0; j < 12; j++) begin
+      c = strobe_cycle(1, 4 + 5 * j);
+      wait_cycle(c + 9 + longint'(j % 3) - edge_low);
+      write_strobe({15'($urandom), !strobe_value});
+    end
+    check_register(REG_DAC_CTRL, 16'hFFFF, 16'(strobe_value));
+
+    // writes without reg_sel under traffic, each where a write would act in c+10
+    c = strobe_cycle(2, 10);
+    wait_cycle(c + 10 - edge_low);
+    deselected(1'b1, REG_DAC_CTRL, 16'h0000);
+    c = strobe_cycle(2, 20);
+    wait_cycle(c + 10 - edge_low);
+    write_strobe(16'h0000);
+    c = strobe_cycle(2, 30);
+    wait_cycle(c + 10 - edge_low);
+    deselected(1'b1, REG_DAC_CTRL, 16'hFFFF);
+    c = strobe_cycle(2, 40);
+    wait_cycle(c + 10 - edge_low);
+    write_strobe(16'h0001);
+    check_register(REG_DAC_CTRL, 16'hFFFF, 16'd1);
+
+    // the missing strobe after the last turn gives no strobe, set or late
+    wait (strobe_turn == STROBE_TURNS);
+    repeat (30) @(negedge clk_core);
+    check_error(3'b001);
+    write_error(16'h000F);
+    check_error(3'b000);
+    if (strobes_doubled < 2 || strobes_lost < 2)
+      fail($sformatf("bench stimulus: %0d doubled and %0d lost strobes", strobes_doubled, strobes_lost));
+
+    // Late MEM_DATA answers with the bit set, while the bus shows r = 0x05.
+    // Each word read has bit 0 at 0, so the bit would show in the answer.
+    for (int style = 0; style < 3; style++) begin
+      for (int index = 0; index < 4; index++) begin
+        found = -1;
+        for (int s = 0; s < TURN_SLOTS && found < 0; s++) begin
+          word = {8'd0, history[(s + 7 * style + 3 * index) % TURN_SLOTS]};
+          if (word[16 * index] == 1'b0 && word[16 * index +: 16] != 16'd0) found = (s + 7 * style + 3 * index) % TURN_SLOTS;
+        end
+        if (found < 0) fail($sformatf("bench stimulus: no history word %0d with bit 0 at 0", index));
+        else late_read(16'(found), word[16 * index +: 16], index, style);
+      end
+      check_register(REG_DAC_CTRL, 16'hFFFF, 16'(strobe_value));
+    end
+    if (late_strobe_reads != 12) fail($sformatf("bench stimulus: %0d of 12 MEM_DATA reads were answered late", late_strobe_reads));
+
+    // CORE RESET WITH THE BIT SET
+    // In mid-traffic, with strobes in flight. DAC_CTRL reads 0 from the first
+    // cycle in which the channel is ready, and the strobes after it come at c+10.
+    start_strobe_stream(2, RUN_TURNS + LIMIT_TURNS + STROBE_TURNS);
+    wait_strobe(1, 30);
+    wait_cycle(strobe_cycle(1, 30) + 1);
+    assert_reset();
+    repeat (4) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    waited = 0;
+    while (chan_ready !== 1'b1 && waited < 1000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (chan_ready !== 1'b1) fail("chan_ready never rose after the core reset");
+    check_register(REG_DAC_CTRL, 16'hFFFF, 16'd0);
+    check_register(REG_TURN_LENGTH, 16'hFFFF, 16'd1024);
+    check_register(REG_KICK_LIMIT, 16'hFFFF, 16'h8000);
+    check_error(3'b000);
+    write_register(REG_TURN_LENGTH, 16'(TURN_SLOTS));
+    for (int j = 0; j < 5; j++) write_register(REG_COEF + 8'(j), coef_value[j]);
+    write_register(REG_EXC_AMP, {1'b0, amplitude});
+    osc_load = 1'b1;
+    osc_freq = TUNE;
+    @(negedge clk_core);
+    osc_load = 1'b0;
+    osc_freq = 24'($urandom);
+    start_strobe_stream(2, 0);
+    c = strobe_cycle(1, 20);
+    wait_cycle(c + 10 - edge_low);
+    write_strobe(16'h0001);
+    wait (strobe_turn == 2);
+    repeat (30) @(negedge clk_core);
+    check_error(3'b001);
+    write_error(16'h000F);
+    if (strobes_doubled < 3) fail("bench stimulus: no doubled strobe after the core reset");
+
     // TEST MODE RESET
     // In test_mode the core reset bypasses the synchronizer. test_mode is
     // held until the reset has been released for four cycles, so that only
     // the bypass can reset the registers.
     write_register(REG_TURN_LENGTH, 16'd100);
     write_limit(16'h1234);
+    write_strobe(16'h0001);
     check_register(REG_KICK_LIMIT, 16'hFFFF, 16'h1234);
     test_mode = 1'b1;
     repeat (2) @(negedge clk_core);
@@ -902,6 +1251,7 @@ module tfb_channel_tb;
     limit_value = 16'h8000;
     limit_writes.delete();
     flag.reset();
+    strobe_change(cycle, 1'b0);
     waited = 0;
     while (chan_ready !== 1'b1 && waited < 1000) begin
       @(negedge clk_core);
@@ -910,6 +1260,7 @@ module tfb_channel_tb;
     if (chan_ready !== 1'b1) fail("chan_ready never rose after the reset in test_mode");
     check_register(REG_TURN_LENGTH, 16'hFFFF, 16'd1024);
     check_register(REG_KICK_LIMIT, 16'hFFFF, 16'h8000);
+    check_register(REG_DAC_CTRL, 16'hFFFF, 16'd0);
     check_error(3'b000);
 
     // END OF RUN
@@ -917,12 +1268,13 @@ module tfb_channel_tb;
     if (bunches.size() != 0) fail($sformatf("%0d bunches never reported", bunches.size()));
     if (witnesses.size() != 0) fail($sformatf("%0d witness phasors never reported", witnesses.size()));
     if (dac_plan.size() != 0) fail($sformatf("%0d DAC cycles never checked", dac_plan.size()));
-    if (turn_reports != RUN_TURNS + LIMIT_TURNS)
-      fail($sformatf("%0d start-of-turn reports, expected %0d", turn_reports, RUN_TURNS + LIMIT_TURNS));
+    if (turn_reports != turns_planned)
+      fail($sformatf("%0d start-of-turn reports, expected %0d", turn_reports, turns_planned));
     $display("SUMMARY cycles=%0d kicks=%0d witness=%0d turns=%0d late_reads=%0d errors=%0d", cycle, kicks_seen,
              witness_reports, turn_reports, late_reads, errors);
     $display("LIMIT limited kicks %0d positive and %0d negative, write edge %0d to %0d cycles after the request, one-cycle reads %0d/%0d, placed clears %0d/%0d",
              limited_kicks[0], limited_kicks[1], edge_low, edge_high, exact_reads[0], exact_reads[1], timed_clears[0], timed_clears[1]);
+    $display("STROBE doubled %0d, lost %0d, late MEM_DATA answers beside r = 0x05 %0d", strobes_doubled, strobes_lost, late_strobe_reads);
     finish_run();
   end
 

@@ -17,6 +17,10 @@ module tfb_core_tb;
     bit          checked;       // judged by the bench against the model
     bit          timed;         // taken while clk_fabric was locked to clk_core
     int          live;          // index of a setting written under traffic, else -1
+    int          change;        // the STROBE_LATE change that the write opened, else -1
+    int          ready_before;  // values STATUS bit 0 may hold after the clk_fabric edge before the address phase
+    int          ready_after;   // and after the edge of the address phase
+    int          ready_open;    // and at any edge from then up to the response
     bit          done;
     bit          error;
     bit          aborted;
@@ -41,6 +45,10 @@ module tfb_core_tb;
       this.checked = checked;
       this.timed = 0;
       this.live = -1;
+      this.change = -1;
+      this.ready_before = 0;
+      this.ready_after = 0;
+      this.ready_open = 0;
       this.done = 0;
       this.error = 0;
       this.aborted = 0;
@@ -89,6 +97,23 @@ module tfb_core_tb;
   bit   core_clock_on;
   longint cycle;          // clk_core rising edges
   longint fabric_cycle;   // clk_fabric rising edges
+  realtime last_core_edge = 0.0;
+  bit     powered = 0;    // the power-up resets have fallen
+
+  // CORE RESET TIMING
+  // rst_core_n falls between edges reset_fall_cycle and reset_fall_cycle + 1.
+  // The core registers take the reset on edge reset_edge, two edges later,
+  // and the DAC port registers on the edge after that.
+  localparam int CORE_RESET_CYCLES = 4;
+  // These are set where they are declared, because the posedge block may run
+  // ahead of the main initial block at time zero.
+  longint reset_fall_cycle = -1;
+  longint reset_edge = -1;
+  longint judged_from = -1;       // first cycle whose DAC ports are judged
+  int     reset_low_edges = 0;    // clk_core edges while rst_core_n is low
+  longint kicks_after_fall [2] = '{0, 0};   // valid kicks expected after the first and the second edge after the fall
+  bit     dac_quiet = 0;          // every DAC port must read 0 from the DAC clear on
+  longint ready_edge = -1;        // ADC edge from which the model takes the channels as ready, CHANNEL_READY_CYCLES after the release
 
   // DUT PORTS
   logic        ahb_hsel;
@@ -207,30 +232,52 @@ module tfb_core_tb;
   /* verilator lint_on ZERODLY */
 
   // CORE READY AS THE FABRIC SEES IT
-  // Core ready must be low from 24 core periods after the assertion until 500
-  // core periods after the release, and may be either value around those edges.
+  // Core ready falls with rst_core_n at once and rises on clk_core edge
+  // ready_rise_cycle. STATUS bit 0 shows it through two clk_fabric stages, so
+  // after fabric edge n it holds what the first stage took at edge n - 1. A
+  // fabric edge within SYNC_WINDOW of a change of core ready may take either
+  // value, as a flip-flop does whose input changes at its edge. A core-domain
+  // transfer is taken only if core ready may be seen high at its address
+  // phase, and ends with ERROR only if it may be seen low while it is open.
+  localparam realtime SYNC_WINDOW = 1.0;
+  localparam longint  READY_CYCLES = 518;           // from the cycle in which rst_core_n rises
+  localparam longint  CHANNEL_READY_CYCLES = 516;   // chan_ready, and the ADC edge of the first marker that can lock
+
   realtime reset_asserted_time;
-  realtime reset_released_time;
-  realtime ready_seen_time;
   longint  reset_count;
+  longint  ready_rise_cycle = -1;
+  realtime ready_change_time [$];
+  int      ready_change_mask [$];   // values core ready may hold from that time on, bit 0 for 0 and bit 1 for 1
+  realtime fabric_edge_time [longint];
 
-  localparam realtime NEVER = 1.0e15;
+  // Changes older than any open transfer are dropped.
+  function automatic void ready_change(int mask);
+    while (ready_change_time.size() > 2 && ready_change_time[1] < $realtime - 50000.0) begin
+      void'(ready_change_time.pop_front());
+      void'(ready_change_mask.pop_front());
+    end
+    ready_change_time.push_back($realtime);
+    ready_change_mask.push_back(mask);
+  endfunction
 
-  function automatic int ready_possible(realtime from, realtime upto);
+  // Values of core ready that a clk_fabric edge at time 'at' may take
+  function automatic int ready_level(realtime at);
     int mask;
-    realtime released;
-    realtime settle;
-    realtime seen;
-    mask = 0;
-    settle = 24.0 * core_period;
-    seen = ready_seen_time >= reset_asserted_time ? ready_seen_time : NEVER;
-    released = reset_released_time < reset_asserted_time ? NEVER : reset_released_time + 500.0 * core_period;
-    if (from < reset_asserted_time) mask |= 2;
-    if (upto >= reset_asserted_time && from < reset_asserted_time + settle) mask |= 3;
-    if (upto >= reset_asserted_time + settle && from < released) mask |= 1;
-    if (upto >= released && from < seen) mask |= 3;
-    if (upto >= seen) mask |= 2;
+    mask = 3;
+    foreach (ready_change_time[i]) begin
+      if (ready_change_time[i] <= at) mask = ready_change_mask[i];
+    end
+    foreach (ready_change_time[i]) begin
+      if (ready_change_time[i] > at - SYNC_WINDOW && ready_change_time[i] < at + SYNC_WINDOW)
+        mask |= ready_change_mask[i] | (i > 0 ? ready_change_mask[i - 1] : 3);
+    end
     return mask;
+  endfunction
+
+  // Values that STATUS bit 0 may hold after clk_fabric edge n
+  function automatic int ready_synced(longint n);
+    if (!fabric_edge_time.exists(n - 1)) return 3;
+    return ready_level(fabric_edge_time[n - 1]);
   endfunction
 
   // EXPECTED DAC OUTPUT
@@ -242,14 +289,18 @@ module tfb_core_tb;
     int     doubt;     // a write in flight may have reached the bunch
     longint new_kick;
     longint source;    // ADC edge of the bunch
+    int     hold;      // cycle of the held kick, 0 to 2
+    bit     strobe;    // the bunch gives a strobe, placed by STROBE_LATE
+    bit     early;     // the bunch showed its strobe in c+10
+    bit     early_seen;
   } dac_expect_t;
 
   dac_expect_t expected [longint];    // key: cycle * 4 + channel
-  longint      source_0 [$];
-  longint      source_1 [$];
-  longint      source_2 [$];
-  longint      source_3 [$];
   longint      worst_latency;
+  longint      strobes_early [4];
+  longint      strobes_late [4];
+  longint      strobes_doubled [4];
+  longint      strobes_lost [4];
   longint      kicks_seen [4];
   longint      phase_pulses [4];
   bit          measuring;
@@ -258,26 +309,6 @@ module tfb_core_tb;
   longint      measure_last [4];
   longint      measure_count [4];
   longint      dac_checked;
-
-  function automatic void push_source(int k, longint at);
-    case (k)
-      0: source_0.push_back(at);
-      1: source_1.push_back(at);
-      2: source_2.push_back(at);
-      default: source_3.push_back(at);
-    endcase
-  endfunction
-
-  function automatic bit pop_source(int k, output longint at);
-    at = 0;
-    case (k)
-      0: if (source_0.size() > 0) begin at = source_0.pop_front(); return 1; end
-      1: if (source_1.size() > 0) begin at = source_1.pop_front(); return 1; end
-      2: if (source_2.size() > 0) begin at = source_2.pop_front(); return 1; end
-      default: if (source_3.size() > 0) begin at = source_3.pop_front(); return 1; end
-    endcase
-    return 0;
-  endfunction
 
   function automatic void expect_bunch(int k, longint at, bunch_t bunch);
     dac_expect_t one;
@@ -291,9 +322,12 @@ module tfb_core_tb;
         one.doubt = bunch.doubt;
         one.new_kick = bunch.new_kick;
         one.source = at;
+        one.hold = int'(i);
+        one.strobe = 1;
+        one.early = 0;
+        one.early_seen = 0;
         expected[(at + 10 + i) * 4 + longint'(k)] = one;
       end
-      push_source(k, at);
     end
     // The cycles of an error bunch show zero. Where they overlap the hold of
     // the bunch before, either value is accepted.
@@ -309,10 +343,6 @@ module tfb_core_tb;
     for (longint at = from; at < from + 16; at++) begin
       for (longint k = 0; k < 4; k++) expected.delete(at * 4 + k);
     end
-    source_0.delete();
-    source_1.delete();
-    source_2.delete();
-    source_3.delete();
   endfunction
 
   // WRITES UNDER TRAFFIC
@@ -414,39 +444,63 @@ module tfb_core_tb;
   endfunction
 
   // DAC MONITOR
+  // The strobe of a bunch is judged against STROBE_LATE in c+9 and c+10.
+  // Where a write in flight leaves the bit open, either strobe is taken and
+  // places the write's edge, so every later strobe must agree with it.
   function automatic void check_dac();
     dac_expect_t want;
     longint key;
-    longint from;
     bit same;
     bit zero;
-    // Outputs are not judged before the power-up reset has met a clock edge.
-    if (cycle < 3) return;
+    int strobe;
+    longint latency;
+    // A random start may show anything until the power-up reset has reached
+    // the DAC port registers.
+    if (judged_from < 0 || cycle < judged_from) return;
     for (int k = 0; k < 4; k++) begin
       key = cycle * 4 + longint'(k);
       if (expected.exists(key)) begin
         want = expected[key];
         expected.delete(key);
-        if (want.doubt >= 0 && want.phase && !$isunknown(dac_kick[k])) want.kick = settle_kick(k, want);
+        if (want.doubt >= 0 && want.hold == 0 && !$isunknown(dac_kick[k])) want.kick = settle_kick(k, want);
       end else begin
-        want = '{kick: 0, valid: 0, phase: 0, or_zero: 0, doubt: -1, new_kick: 0, source: 0};
+        want = '{kick: 0, valid: 0, phase: 0, or_zero: 0, doubt: -1, new_kick: 0, source: 0, hold: 0, strobe: 0, early: 0, early_seen: 0};
       end
       if ($isunknown({dac_kick[k], dac_valid[k], dac_phase[k]})) begin
         if (rst_core_n) fail($sformatf("dac%0d shows an unknown value", k));
         continue;
       end
       dac_checked++;
+      strobe = want.strobe ? model.strobe_mask(k, want.source, want.hold) : 1;
+      want.phase = strobe == 3 ? dac_phase[k] : strobe == 2;
       same = dac_kick[k] == 16'(want.kick) && dac_valid[k] == want.valid && dac_phase[k] == want.phase;
       zero = dac_kick[k] == 0 && !dac_valid[k] && !dac_phase[k];
+      if (want.valid && cycle >= reset_fall_cycle + 2 && cycle < reset_edge + 2)
+        kicks_after_fall[cycle - reset_fall_cycle - 2]++;
       if (!same && !(want.or_zero && zero)) begin
-        fail($sformatf("dac%0d kick %0d valid %0d phase %0d, expected kick %0d valid %0d phase %0d",
-                       k, $signed(dac_kick[k]), dac_valid[k], dac_phase[k], want.kick, want.valid, want.phase));
+        fail($sformatf("dac%0d kick %0d valid %0d phase %0d, expected kick %0d valid %0d phase %0d%s",
+                       k, $signed(dac_kick[k]), dac_valid[k], dac_phase[k], want.kick, want.valid, want.phase,
+                       want.strobe && want.hold < 2 ? $sformatf(" (bunch of cycle %0d)", want.source) : ""));
+      end else if (want.strobe && !(want.or_zero && zero)) begin
+        if (strobe == 3) model.strobe_seen(k, want.source, want.hold, dac_phase[k]);
+        if (want.hold == 0 && expected.exists(key + 4) && expected[key + 4].source == want.source) begin
+          expected[key + 4].early = dac_phase[k];
+          expected[key + 4].early_seen = 1;
+        end
+        if (want.hold == 1 && want.early_seen) begin
+          if (want.early) strobes_early[k]++;
+          if (dac_phase[k]) strobes_late[k]++;
+          if (want.early && dac_phase[k]) strobes_doubled[k]++;
+          if (!want.early && !dac_phase[k]) strobes_lost[k]++;
+        end
       end
       if (dac_phase[k]) begin
         phase_pulses[k]++;
         if (dac_valid[k]) kicks_seen[k]++;
-        if (pop_source(k, from)) begin
-          if (cycle - from > worst_latency) worst_latency = cycle - from;
+        // The latency counts to the first cycle of the kick, which a late strobe follows by one cycle.
+        if (want.strobe) begin
+          latency = cycle - want.source - (want.hold == 1 && strobe[1] ? 1 : 0);
+          if (latency > worst_latency) worst_latency = latency;
         end else begin
           fail($sformatf("dac%0d gives a kick for which no bunch is in flight", k));
         end
@@ -458,6 +512,25 @@ module tfb_core_tb;
       end
     end
   endfunction
+
+  // From the DAC clear of a core reset until the markers return
+  function automatic void check_quiet();
+    if (!dac_quiet || cycle < reset_edge + 2) return;
+    for (int k = 0; k < 4; k++) begin
+      if (dac_kick[k] != 0 || dac_valid[k] || dac_phase[k])
+        fail($sformatf("dac%0d kick %0d valid %0d phase %0d in cycle %0d after the core reset fell, expected 0", k,
+                       $signed(dac_kick[k]), dac_valid[k], dac_phase[k], cycle - reset_fall_cycle));
+    end
+  endfunction
+
+  // DAC PORTS BETWEEN EDGES
+  for (genvar k = 0; k < 4; k++) begin : dac_watch
+    always @(dac_kick[k] or dac_valid[k] or dac_phase[k]) begin
+      if (judged_from >= 0 && cycle >= judged_from && $realtime != last_core_edge)
+        fail($sformatf("dac%0d changes to kick %0d valid %0d phase %0d between clk_core edges, %0.3f ns after the last",
+                       k, $signed(dac_kick[k]), dac_valid[k], dac_phase[k], $realtime - last_core_edge));
+    end
+  end
 
   // ADC STREAMS
   localparam int PATTERN_BETATRON = 0;
@@ -555,7 +628,18 @@ module tfb_core_tb;
 
   always @(posedge clk_core) begin
     cycle++;
+    last_core_edge = $realtime;
+    if (cycle == ready_rise_cycle) ready_change(2);
+    if (!rst_core_n) reset_low_edges++;
+    check_quiet();
     check_dac();
+    if (cycle + 1 == reset_edge) begin
+      model.reset(reset_edge);
+      flush_expected(reset_edge + 2);
+    end
+    if (cycle + 1 == ready_edge) begin
+      for (int k = 0; k < 4; k++) model.set_ready(k, ready_edge);
+    end
     drive_adc();
   end
 
@@ -624,6 +708,8 @@ module tfb_core_tb;
   always @(posedge clk_fabric) begin
     bit ready;
     fabric_cycle++;
+    fabric_edge_time[fabric_cycle] = $realtime;
+    if (fabric_edge_time.exists(fabric_cycle - 4096)) fabric_edge_time.delete(fabric_cycle - 4096);
     if (fabric_release) begin
       fabric_release = 0;
       released_fabric_cycle = fabric_cycle;
@@ -633,7 +719,7 @@ module tfb_core_tb;
       last_resp = 0;
       next_address_phase();
       drive_bus();
-    end else if (!rst_fabric_n) begin
+    end else if (!rst_fabric_n || !powered) begin
       abort_transfers();
       drive_bus();
     end else begin
@@ -656,6 +742,7 @@ module tfb_core_tb;
           data_phase = null;
         end else begin
           data_phase.waits++;
+          data_phase.ready_open |= ready_synced(fabric_cycle);
           if (ahb_hresp && last_resp && !last_ready) fail("ERROR response longer than two cycles");
           if (data_phase.waits > 400) begin
             fail($sformatf("bus hang: transfer to %04h has waited 400 cycles", data_phase.address));
@@ -670,11 +757,16 @@ module tfb_core_tb;
           address_phase.taken_at = cycle;
           address_phase.taken_time = $realtime;
           address_phase.taken_fabric = fabric_cycle;
+          address_phase.ready_before = ready_synced(fabric_cycle - 1);
+          address_phase.ready_after = ready_synced(fabric_cycle);
+          address_phase.ready_open = address_phase.ready_before | address_phase.ready_after;
           address_phase.timed = fabric_locked && fabric_cycle >= locked_since;
           if (address_phase.live >= 0) begin
             model.live[address_phase.live].taken_at = cycle;
             model.live[address_phase.live].timed = address_phase.timed;
           end
+          if (address_phase.is_transfer() && address_phase.write && address_phase.checked)
+            address_phase.change = model.bus_taken(address_phase.address, address_phase.data, cycle);
           if (address_phase.is_transfer()) begin
             data_phase = address_phase;
           end else if (address_phase.other_slave) begin
@@ -725,23 +817,60 @@ module tfb_core_tb;
     return address == ADDR_ID || address == ADDR_STATUS;
   endfunction
 
-  function automatic bit is_mapped(int address);
-    if (address >= ADDR_TRK_CTRL && address <= ADDR_LOG_PTR + 4) return 1;
-    if (address == ADDR_TRK_STATUS) return 1;
-    if (address >= ADDR_TURNS && address <= ADDR_TURNS + 12) return 1;
-    if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 'h1000) return 1;
-    if (address >= ADDR_CONFIG && address < ADDR_CONFIG + 'h1000) return 1;
-    if (address >= ADDR_LOG && address < ADDR_LOG + 'h2000) return 1;
-    return 0;
+  function automatic string access_name(bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  function automatic string response_name(bit error);
+    if (error) return "ERROR";
+    return "OKAY";
+  endfunction
+
+  function automatic string ready_name(int mask);
+    if (mask == 3) return "either";
+    if (mask == 2) return "1";
+    return "0";
+  endfunction
+
+  // A read returns STATUS as it stood after the clk_fabric edge before its
+  // address phase or after that edge. Which of the two is a property of the
+  // slave, so the first read that tells them apart fixes it for the rest of
+  // the run. Reads across a fall of core ready, whose time is exact, then
+  // hold the rises to their stated edge as well.
+  int status_edge = -1;   // 0 after the edge before the address phase, 1 after that edge
+
+  function automatic string status_edge_name();
+    if (status_edge == 0) return "the edge before the address phase";
+    return "the edge of the address phase";
+  endfunction
+
+  function automatic void check_status(ahb_transfer t);
+    int allowed;
+    int value;
+    value = int'(t.rdata[0]);
+    allowed = status_edge == 0 ? t.ready_before : status_edge == 1 ? t.ready_after : t.ready_before | t.ready_after;
+    if (t.rdata[31:1] != 0 || !allowed[value]) begin
+      if (status_edge < 0) fail($sformatf("STATUS read on clk_fabric edge %0d reads %08h, core ready may be %s", t.taken_fabric,
+                                          t.rdata, ready_name(allowed)));
+      else fail($sformatf("STATUS read on clk_fabric edge %0d reads %08h, core ready after %s may be %s", t.taken_fabric,
+                          t.rdata, status_edge_name(), ready_name(allowed)));
+      return;
+    end
+    if (status_edge < 0 && t.ready_before + t.ready_after == 3) begin
+      status_edge = t.ready_after[value];
+      note($sformatf("STATUS reads return the value after %s, as the read on clk_fabric edge %0d shows", status_edge_name(),
+                     t.taken_fabric));
+    end
   endfunction
 
   function automatic void judge(ahb_transfer t);
-    int possible;
     string want;
     bit wiped;
     longint acted_at;
     longint offset;
     int k;
+    if (t.error || t.size != 3'd2) model.bus_dropped(t.address, t.change);
     if (t.size != 3'd2 || t.address % 4 != 0) begin
       if (!t.error) fail($sformatf("transfer to %04h with size %0d gives OKAY, expected ERROR", t.address, t.size));
       return;
@@ -750,24 +879,24 @@ module tfb_core_tb;
       if (t.error) fail($sformatf("fabric register %04h gives ERROR", t.address));
       if (t.waits != 0) fail($sformatf("fabric register %04h takes %0d wait states", t.address, t.waits));
       if (!t.write && t.address == ADDR_ID && t.rdata != ID_VALUE) fail($sformatf("ID reads %08h", t.rdata));
-      if (!t.write && t.address == ADDR_STATUS) begin
-        possible = ready_possible(t.taken_time, t.done_time);
-        if (t.rdata[31:1] != 0 || !possible[int'(t.rdata[0])]) fail($sformatf("STATUS reads %08h, core ready may be %s", t.rdata,
-                     possible == 3 ? "either" : possible == 2 ? "1" : "0"));
-      end
+      if (!t.write && t.address == ADDR_STATUS) check_status(t);
       return;
     end
-    possible = ready_possible(t.taken_time, t.done_time);
     wiped = reset_asserted_time >= t.taken_time - 2.0 * core_period && reset_asserted_time <= t.done_time;
     if (t.error) begin
-      if (!possible[0]) fail($sformatf("%s of %04h gives ERROR while the core is ready", t.write ? "write" : "read", t.address));
+      if (!t.ready_open[0]) fail($sformatf("%s of %04h on clk_fabric edge %0d gives ERROR while the core is ready",
+                                         access_name(t.write), t.address, t.taken_fabric));
       return;
     end
-    if (!possible[1] && is_mapped(t.address)) begin
-      fail($sformatf("%s of %04h gives OKAY while core ready is low", t.write ? "write" : "read", t.address));
+    if (!t.ready_before[1] && !t.ready_after[1]) begin
+      fail($sformatf("%s of %04h on clk_fabric edge %0d gives OKAY while core ready is low", access_name(t.write),
+                     t.address, t.taken_fabric));
       return;
     end
-    if (wiped) return;
+    if (wiped) begin
+      model.bus_dropped(t.address, t.change);
+      return;
+    end
     if (t.write) begin
       if (t.live < 0) check_race(t);
       acted_at = clear_edge(t);
@@ -957,25 +1086,40 @@ module tfb_core_tb;
   endtask
 
   // RESETS
-  task automatic note_core_reset(longint at);
+  // The model takes the reset on the posedge block of reset_edge - 1, before
+  // the ADC sample of reset_edge. The DAC expectations of the two edges after
+  // the fall stay, because the ports show them without the reset.
+  task automatic note_core_reset();
     reset_asserted_time = $realtime;
     reset_count++;
-    model.reset(at);
-    flush_expected(at);
+    reset_fall_cycle = cycle;
+    reset_edge = cycle + 2;
+    reset_low_edges = 0;
+    if (judged_from < 0) judged_from = reset_edge + 2;
+    ready_change(1);
+    ready_rise_cycle = -1;
+    ready_edge = -1;
   endtask
 
-  task automatic assert_core_reset();
+  function automatic void note_core_release();
+    ready_rise_cycle = cycle + READY_CYCLES;
+    ready_edge = cycle + CHANNEL_READY_CYCLES;
+  endfunction
+
+  task automatic assert_core_reset(realtime after = 1.0);
     @(posedge clk_core);
-    #1;
+    #(after);
     rst_core_n = 0;
-    note_core_reset(cycle + 1);
+    note_core_reset();
   endtask
 
-  task automatic release_core_reset();
+  task automatic release_core_reset(realtime after = 1.0);
     @(posedge clk_core);
-    #1;
+    #(after);
+    if (reset_low_edges < CORE_RESET_CYCLES)
+      fail($sformatf("bench stimulus: core reset held for %0d clk_core edges, below the minimum of %0d", reset_low_edges, CORE_RESET_CYCLES));
     rst_core_n = 1;
-    reset_released_time = $realtime;
+    note_core_release();
   endtask
 
   task automatic core_reset(int low_cycles);
@@ -1019,8 +1163,6 @@ module tfb_core_tb;
         finish_run();
       end
     end
-    ready_seen_time = $realtime;
-    for (int k = 0; k < 4; k++) model.set_ready(k, cycle);
   endtask
 
   // Both resets fall after time zero, so that every register with an
@@ -1029,7 +1171,8 @@ module tfb_core_tb;
     #1;
     rst_core_n = 0;
     rst_fabric_n = 0;
-    note_core_reset(0);
+    powered = 1;
+    note_core_reset();
   endtask
 
   task automatic power_up();
@@ -1141,7 +1284,7 @@ module tfb_core_tb;
   endtask
 
   // REGISTER MAP SWEEP
-  int channel_registers [$] = '{REG_STATUS, REG_ERROR, REG_TURN_LENGTH, REG_PH_SHIFT, REG_EXC_AMP, REG_KICK_LIMIT, REG_COEF,
+  int channel_registers [$] = '{REG_STATUS, REG_ERROR, REG_TURN_LENGTH, REG_PH_SHIFT, REG_EXC_AMP, REG_DAC_CTRL, REG_KICK_LIMIT, REG_COEF,
                                 REG_COEF + 1, REG_COEF + 2, REG_COEF + 3, REG_COEF + 4, REG_FREQ_LO, REG_FREQ_HI, REG_PHASE,
                                 REG_MEM_ADDR};
 
@@ -1175,8 +1318,9 @@ module tfb_core_tb;
     end
     worst = worst_latency;
     if (phase_pulses[0] + phase_pulses[1] + phase_pulses[2] + phase_pulses[3] > 0) $display("FIGURE kick_latency_cycles %0d", worst);
-    for (int k = 0; k < 4; k++) begin
-      if (pop_source(k, worst)) fail($sformatf("dac%0d never gave the kick of the bunch of cycle %0d", k, worst));
+    foreach (expected[key]) begin
+      if (expected[key].strobe && expected[key].hold == 0)
+        fail($sformatf("dac%0d never gave the kick of the bunch of cycle %0d", key % 4, expected[key].source));
     end
     if (model.angles_near_half_turn[0] + model.angles_near_half_turn[1] > 0)
       $display("NOTE phase angles within 1/32 turn of +180 degrees: %0d, of -180 degrees: %0d",
@@ -1418,7 +1562,7 @@ module tfb_core_tb;
         core_cycles(delay);
         assert_core_reset();
         suppress_markers = 1;
-        core_cycles(3);
+        core_cycles(CORE_RESET_CYCLES);
         release_core_reset();
         await(t);
         if (!t.error && !write && t.rdata != old_value)
@@ -1439,19 +1583,22 @@ module tfb_core_tb;
       core_cycles(delay);
       assert_core_reset();
       suppress_markers = 1;
-      core_cycles(3);
+      core_cycles(CORE_RESET_CYCLES);
       release_core_reset();
       await(t);
       if (!t.error && (first.error || t.rdata != first.data))
         fail($sformatf("read of %04h behind a write across a core reset returns %08h with OKAY, the write ended with %s",
-                       ADDR_TRK_KI, t.rdata, first.error ? "ERROR" : "OKAY"));
+                       ADDR_TRK_KI, t.rdata, response_name(first.error)));
       wait_core_ready();
       check32(ADDR_TRK_KI);
     end
 
     // clk_core stopped while the reset is asserted
+    issue_status_reads(12);
+    core_cycles(4);
     assert_core_reset();
     core_clock_on = 0;
+    check_status_reads(1);
     fabric_cycles(20);
     for (int i = 0; i < 6; i++) begin
       check32(ADDR_STATUS);
@@ -1475,7 +1622,7 @@ module tfb_core_tb;
     wait_slot(0, 20);
     assert_core_reset();
     suppress_markers = 1;
-    core_cycles(3);
+    core_cycles(CORE_RESET_CYCLES);
     @(negedge clk_fabric);
     release_core_reset();
     check32(channel_address(1, REG_STATUS));
@@ -1484,6 +1631,291 @@ module tfb_core_tb;
     suppress_markers = 0;
     check_register_map();
     wait_turns(0, 3);
+    stop_all();
+    for (int k = 0; k < 4; k++) check_channel_status(k);
+
+    run_reset_under_kick();
+    run_reset_in_clock_stop();
+  endtask
+
+  // STATUS READS ACROSS A CHANGE OF CORE READY
+  // One read in every clk_fabric cycle, each judged on its own edge.
+  ahb_transfer status_reads [$];
+
+  task automatic issue_status_reads(int count);
+    ahb_transfer t;
+    status_reads.delete();
+    repeat (count) begin
+      t = transfer(ADDR_STATUS, 0, 0);
+      issue(t);
+      status_reads.push_back(t);
+    end
+  endtask
+
+  // The reads must start with core ready at 'was_ready' and end with it changed.
+  task automatic check_status_reads(bit was_ready);
+    int edges;
+    await(status_reads[status_reads.size() - 1]);
+    if (status_reads[0].rdata[0] != was_ready || status_reads[status_reads.size() - 1].rdata[0] == was_ready) begin
+      fail("bench stimulus: the STATUS reads do not span the change of core ready");
+      return;
+    end
+    foreach (status_reads[i]) begin
+      if (status_reads[i].rdata[0] == was_ready) continue;
+      edges = 0;
+      for (longint n = status_reads[i].taken_fabric; fabric_edge_time.exists(n); n--) begin
+        if (fabric_edge_time[n] <= ready_change_time[ready_change_time.size() - 1]) break;
+        edges++;
+      end
+      note($sformatf("STATUS bit 0 reads %0d first in the read on clk_fabric edge %0d after core ready %s",
+                     !was_ready, edges, was_ready ? "fell" : "rose"));
+      break;
+    end
+  endtask
+
+  // CORE RESET WITHIN A STOP OF CLK_CORE
+  // rst_core_n falls and rises again while clk_core is stopped. Each reset
+  // synchronizer keeps the fall, so the registers take the reset on the
+  // second edge after the clock starts again and leave it on the third. The
+  // stopped cycle is the one in which rst_core_n rises, and core ready rises
+  // READY_CYCLES after it.
+  task automatic run_reset_in_clock_stop();
+    ahb_transfer open_write;
+    ahb_transfer t;
+    ahb_transfer stopped [$];
+    ahb_transfer clearing [$];
+    longint stop_cycle;
+    int slots [$];
+
+    // non-reset settings under traffic
+    for (int k = 0; k < 4; k++) begin
+      setup_channel(k, 64, 2, 1200, 16384, 3000, -2000, 0, 0);
+      channel_write(k, REG_KICK_LIMIT, 32'h2400 + k);
+      channel_write(k, REG_DAC_CTRL, 1);
+      write32(ADDR_TRK_TARGET + 4 * k, 32'h1800 * (k + 1));
+      write32(ADDR_CH_FREQ + 4 * k, 32'h2F5C29 + k * 'h2222);
+    end
+    write_config(0, 64, 7);
+    write_config(1, 64, 7);
+    write32(ADDR_TRK_KP, 64);
+    write32(ADDR_TRK_KI, 9);
+    write32(ADDR_TRK_MAG_MIN, 2);
+    write32(ADDR_TRK_CTRL, 'hF);
+    start_beams(64, PATTERN_BETATRON, 2500, 1, 2, 3);
+    wait_turns(0, 3);
+    wait_slot(0, 20);
+    slots = '{5, 20, 37};
+    for (int k = 0; k < 4; k++) begin
+      if (!model.locked[k]) fail($sformatf("bench stimulus: channel %0d is not locked before the clock stops", k));
+      foreach (slots[i]) begin
+        if (model.history[k][slots[i]] == 0 || model.phasor[k][slots[i]] == 0)
+          fail($sformatf("bench stimulus: channel %0d slot %0d has a zero memory row before the clock stops", k, slots[i]));
+      end
+    end
+    if (model.log_ptr[0] < 2 || model.log_ptr[1] < 2 || (model.integ[0] | model.integ[1] | model.integ[2] | model.integ[3]) == 0)
+      fail("bench stimulus: the tracker has not run before the clock stops");
+
+    // clock stop with kicks held
+    @(posedge clk_core);
+    core_clock_on = 0;
+    #1;
+    stop_cycle = cycle;
+
+    // write open across the fall
+    fabric_cycles(2);
+    open_write = transfer(channel_address(1, REG_KICK_LIMIT), 1, 32'h0123);
+    issue(open_write);
+    fabric_cycles(8);
+    if (open_write.done) fail("write to a channel register ends while clk_core is stopped");
+
+    // reset pulse within the stop
+    #3;
+    rst_core_n = 0;
+    note_core_reset();
+    suppress_markers = 1;
+    dac_quiet = 1;
+    await(open_write);
+    if (!open_write.error) fail("write open when the core reset fell with clk_core stopped ends with OKAY, expected ERROR");
+
+    // accesses around the release
+    for (int i = 0; i < 6; i++) begin
+      if (i == 3) begin
+        fabric_cycles(2);
+        #3;
+        rst_core_n = 1;
+        note_core_release();
+      end
+      t = transfer(ADDR_STATUS, 0, 0);
+      issue(t);
+      stopped.push_back(t);
+      t = transfer(channel_address(i % 4, REG_TURN_LENGTH), 0, 0);
+      issue(t);
+      stopped.push_back(t);
+      t = transfer(ADDR_TRK_KP, 1, 32'h5A5A);
+      issue(t);
+      stopped.push_back(t);
+      await(t);
+    end
+    foreach (stopped[i]) begin
+      if (stopped[i].address == ADDR_STATUS && (stopped[i].error || stopped[i].rdata != 0))
+        fail($sformatf("STATUS read on clk_fabric edge %0d with clk_core stopped ends with %s and %08h, expected OKAY and 0",
+                       stopped[i].taken_fabric, response_name(stopped[i].error), stopped[i].rdata));
+      if (stopped[i].address != ADDR_STATUS && !stopped[i].error)
+        fail($sformatf("%s of %04h with clk_core stopped and core ready low ends with OKAY, expected ERROR",
+                       access_name(stopped[i].write), stopped[i].address));
+    end
+    if (cycle != stop_cycle) fail("bench stimulus: clk_core ran during the stop");
+
+    // restart, accesses during the clear
+    fabric_cycles(3);
+    core_clock_on = 1;
+    core_cycles(300);
+    for (int k = 0; k < 4; k++) begin
+      t = transfer(channel_address(k, REG_KICK_LIMIT), 0, 0);
+      issue(t);
+      clearing.push_back(t);
+    end
+    await(t);
+    foreach (clearing[i]) begin
+      if (!clearing[i].error) fail($sformatf("read of %04h during the clear ends with OKAY, expected ERROR", clearing[i].address));
+    end
+
+    // STATUS reads across the rise
+    while (cycle < ready_rise_cycle - 20) @(negedge clk_core);
+    issue_status_reads(16);
+    t = transfer(channel_address(2, REG_TURN_LENGTH), 0, 0);
+    issue(t);
+    check_status_reads(0);
+    await(t);
+    if (t.error || t.taken_fabric != status_reads[status_reads.size() - 1].done_fabric)
+      fail("channel register read behind the STATUS reads not answered with OKAY in the first cycle after them");
+    note($sformatf("clk_core stopped after edge %0d, core ready due on edge %0d, the %0dth after the restart",
+                   stop_cycle, ready_rise_cycle, ready_rise_cycle - stop_cycle));
+
+    // reset values and zeroed memories
+    wait_core_ready();
+    check_register_map();
+    for (int k = 0; k < 4; k++) begin
+      check_rows(k, 0, slots);
+      check_rows(k, 1, slots);
+    end
+    for (int w = 0; w < 32; w += 9) begin
+      check32(ADDR_CONFIG + 4 * w);
+      check32(ADDR_CONFIG + 'h800 + 4 * w);
+    end
+    check_log(0, 0, 2);
+    check_log(1, 0, 2);
+
+    relock_after_reset();
+    stop_all();
+  endtask
+
+  // CORE RESET UNDER A HELD KICK
+  localparam realtime FALL_DELAY = 3.0;
+  int falls_on_strobe [2] = '{0, 0};
+
+  // The reset falls FALL_DELAY after the edge that puts hold cycle 'position'
+  // of channel 0's kick of slot 20 on dac0, and is held for the minimum
+  // length. The DAC monitor judges the first and second edges after the fall
+  // against the model without the reset, and check_quiet every edge after.
+  task automatic reset_under_kick(bit late, int position);
+    logic [15:0] kick [4];
+    logic        valid [4];
+    logic        phase [4];
+    longint      kicks_before [2];
+    int          strobes;
+    int          slots [$];
+    wait_slot(0, 20);
+    repeat (10 + position) @(posedge clk_core);
+    kicks_before = kicks_after_fall;
+    assert_core_reset(FALL_DELAY);
+    suppress_markers = 1;
+    dac_quiet = 1;
+
+    // ports at the fall
+    strobes = 0;
+    for (int k = 0; k < 4; k++) begin
+      kick[k] = dac_kick[k];
+      valid[k] = dac_valid[k];
+      phase[k] = dac_phase[k];
+      strobes += int'(phase[k]);
+      if (!model.locked[k]) fail($sformatf("bench stimulus: channel %0d is not locked when the core reset falls", k));
+    end
+    if (!valid[0] || kick[0] == 0) fail("bench stimulus: dac0 holds no kick when the core reset falls");
+    if (strobes > 0) falls_on_strobe[late]++;
+
+    // held up to the first edge
+    #(core_period - FALL_DELAY - 0.25);
+    for (int k = 0; k < 4; k++) begin
+      if (dac_kick[k] !== kick[k] || dac_valid[k] !== valid[k] || dac_phase[k] !== phase[k])
+        fail($sformatf("dac%0d changes from kick %0d valid %0d phase %0d to kick %0d valid %0d phase %0d before the first clk_core edge after the core reset fell",
+                       k, $signed(kick[k]), valid[k], phase[k], $signed(dac_kick[k]), dac_valid[k], dac_phase[k]));
+    end
+
+    // four edges low, then release as far after the edge as the fall
+    repeat (3) @(posedge clk_core);
+    release_core_reset(FALL_DELAY);
+    if (kicks_after_fall[0] == kicks_before[0] || kicks_after_fall[1] == kicks_before[1])
+      fail("bench stimulus: no kick was judged on the first or the second edge after the core reset fell");
+
+    // clear, reset values and zeroed memories
+    wait_core_ready();
+    check_register_map();
+    slots = '{0, 20, 63};
+    check_rows(position, 0, slots);
+    check_rows(3 - position, 1, slots);
+
+    relock_after_reset();
+  endtask
+
+  // Relock on the markers, with the strobe back in c+10
+  task automatic relock_after_reset();
+    longint early_before [4];
+    longint late_before [4];
+    longint seen_before [4];
+    for (int k = 0; k < 4; k++) begin
+      setup_channel(k, 64, 2, 0, 16384, 0, 0, 0, 0);
+      early_before[k] = strobes_early[k];
+      late_before[k] = strobes_late[k];
+      seen_before[k] = kicks_seen[k];
+    end
+    write_config(0, 64, 6);
+    write_config(1, 64, 6);
+    dac_quiet = 0;
+    suppress_markers = 0;
+    wait_turns(0, 2);
+    for (int k = 0; k < 4; k++) begin
+      check_channel_status(k);
+      if (kicks_seen[k] == seen_before[k] || strobes_early[k] == early_before[k] || strobes_late[k] != late_before[k])
+        fail($sformatf("channel %0d after the core reset: %0d kicks, %0d strobes in c+10 and %0d in c+11, expected kicks with every strobe in c+10",
+                       k, kicks_seen[k] - seen_before[k], strobes_early[k] - early_before[k], strobes_late[k] - late_before[k]));
+    end
+  endtask
+
+  // Core reset a few ns after a clk_core edge under held kicks. The four
+  // channels are one cycle apart, so across the three positions each channel
+  // meets the fall in every cycle of its kick, once with either STROBE_LATE.
+  task automatic run_reset_under_kick();
+    longint kicks_before [2];
+    kicks_before = kicks_after_fall;
+    for (int k = 0; k < 4; k++) setup_channel(k, 64, 2, 0, 16384, 0, 0, 0, 0);
+    write_config(0, 64, 6);
+    write_config(1, 64, 6);
+    start_beams(64, PATTERN_RAMP, 0, 1, 2, 3);
+    wait_turns(0, 2);
+    for (int late = 0; late < 2; late++) begin
+      for (int position = 0; position < 3; position++) begin
+        for (int k = 0; k < 4; k++) channel_write(k, REG_DAC_CTRL, 32'(late));
+        wait_turns(0, 1);
+        reset_under_kick(late[0], position);
+      end
+    end
+    note($sformatf("six core resets under held kicks, %0d and %0d of them during a strobe with STROBE_LATE 0 and 1, %0d and %0d kicks judged on the first and second edges after the fall",
+                   falls_on_strobe[0], falls_on_strobe[1], kicks_after_fall[0] - kicks_before[0], kicks_after_fall[1] - kicks_before[1]));
+    for (int late = 0; late < 2; late++) begin
+      if (falls_on_strobe[late] == 0)
+        fail($sformatf("bench stimulus: no core reset fell during a strobe with STROBE_LATE = %0d", late));
+    end
     stop_all();
     for (int k = 0; k < 4; k++) check_channel_status(k);
   endtask
@@ -1812,7 +2244,7 @@ module tfb_core_tb;
     wait_slot(0, 30);
     assert_core_reset();
     suppress_markers = 1;
-    core_cycles(3);
+    core_cycles(CORE_RESET_CYCLES);
     @(negedge clk_fabric);
     release_core_reset();
     first = transfer(channel_address(0, REG_TURN_LENGTH), 0, 0);
@@ -1843,7 +2275,7 @@ module tfb_core_tb;
       begin
         assert_core_reset();
         suppress_markers = 1;
-        core_cycles(3);
+        core_cycles(CORE_RESET_CYCLES);
         release_core_reset();
       end
       begin
@@ -1866,15 +2298,26 @@ module tfb_core_tb;
     for (int k = 0; k < 4; k++) check_channel_status(k);
 
     // marker in the last cycle of the clear
-    // The release takes two clk_core edges and the clear the 512 cycles after
-    // them, so a marker sampled at edge 2 + 512 after the release is still
-    // inside the clear and must not lock. The channels lock one turn later.
-    core_reset(4);
-    clear_marker = cycle + 2 + 512;
+    // The release takes three clk_core edges and the clear the 512 cycles
+    // after them, so a marker sampled at edge 3 + 512 after the release is
+    // still inside the clear and must not lock. The channels lock one turn later.
+    core_reset(CORE_RESET_CYCLES);
+    clear_marker = cycle + 3 + 512;
     for (int k = 0; k < 4; k++) start_stream(k, clear_marker, 128, PATTERN_RAMP, 0);
     wait_core_ready();
     if (cycle + 3 >= clear_marker + 3 * 128) fail("bench stimulus: core ready seen after the marker that should lock");
     wait_turns(0, 1);
+    wait_slot(0, 20);
+    for (int k = 0; k < 4; k++) check_channel_status(k);
+    stop_all();
+    clear_errors();
+
+    // marker in the first cycle after the clear
+    // A marker sampled at edge 4 + 512 after the release, one cycle before
+    // chan_ready rises, is the first that locks.
+    core_reset(CORE_RESET_CYCLES);
+    for (int k = 0; k < 4; k++) start_stream(k, ready_edge, 128, PATTERN_RAMP, 0);
+    wait_core_ready();
     wait_slot(0, 20);
     for (int k = 0; k < 4; k++) check_channel_status(k);
     stop_all();
@@ -1930,21 +2373,23 @@ module tfb_core_tb;
       check32(read_only[i]);
     end
     unmapped = '{'h0008, 'h00FC, 'h0164, 'h0180, 'h0FFC, 'h2000, 'h3FFC, 'h5000, 'h7FFC, 'hA000, 'hFFFC,
-                 channel_address(0, 5), channel_address(1, 7), channel_address(2, 'h13), channel_address(3, 'h30),
-                 channel_address(3, 'hFF), channel_address(2, 7), channel_address(3, 5)};
+                 channel_address(0, 7), channel_address(1, 7), channel_address(2, 'h13), channel_address(3, 'h30),
+                 channel_address(3, 'hFF), channel_address(2, 7), channel_address(3, 7)};
     foreach (unmapped[i]) begin
       write32(unmapped[i], 32'hFFFFFFFF);
       check32(unmapped[i]);
     end
 
-    // the neighbours of KICK_LIMIT leave it alone
+    // the neighbours of KICK_LIMIT leave it alone, and DAC_CTRL keeps bit 0 alone
     for (int k = 0; k < 4; k++) begin
       channel_write(k, REG_KICK_LIMIT, 32'('h0123 * (k + 1)));
-      channel_write(k, 5, 32'h0000FFFF);
+      channel_write(k, REG_DAC_CTRL, 32'h0000FFFF);
       channel_write(k, 7, 32'h00007FFF);
       channel_check(k, REG_KICK_LIMIT);
-      channel_check(k, 5);
+      channel_check(k, REG_DAC_CTRL);
       channel_check(k, 7);
+      channel_write(k, REG_DAC_CTRL, 32'hFFFFFFFE);
+      channel_check(k, REG_DAC_CTRL);
     end
 
     // configuration memory and tune log
@@ -2313,7 +2758,7 @@ module tfb_core_tb;
     for (int k = 0; k < 4; k++) check_channel_status(k);
     assert_core_reset();
     suppress_markers = 1;
-    core_cycles(3);
+    core_cycles(CORE_RESET_CYCLES);
     release_core_reset();
     wait_core_ready();
     suppress_markers = 0;
@@ -2421,6 +2866,252 @@ module tfb_core_tb;
     check_rows(2, 1, slots);
   endtask
 
+  // LATE STROBE
+  longint strobe_edge_low [4];
+  longint strobe_edge_high [4];
+
+  function automatic logic [31:0] strobe_word(bit value);
+    return $urandom & 32'hFFFFFFFE | 32'(value);
+  endfunction
+
+  // STROBE_LATE turned over under traffic with the fabric clock free, until
+  // the channel has shown at least two doubled strobes (0 to 1 acting in
+  // c+10 of a bunch) and two lost ones (1 to 0 there)
+  task automatic sweep_strobe_free(int k);
+    int writes;
+    writes = 0;
+    while ((strobes_doubled[k] < 2 || strobes_lost[k] < 2) && writes < 80) begin
+      core_cycles(5 + writes % 7);
+      channel_write(k, REG_DAC_CTRL, strobe_word(model.dac_ctrl[k] == 0));
+      writes++;
+    end
+    core_cycles(8);
+    note($sformatf("channel %0d: %0d STROBE_LATE writes under traffic, %0d doubled and %0d lost strobes", k, writes,
+                   strobes_doubled[k], strobes_lost[k]));
+    // A change acts in c+10 of some bunch for about one write in three.
+    if (strobes_doubled[k] < 2 || strobes_lost[k] < 2)
+      fail($sformatf("channel %0d showed %0d doubled and %0d lost strobes in %0d writes of STROBE_LATE under traffic", k,
+                     strobes_doubled[k], strobes_lost[k], writes));
+  endtask
+
+  // With clk_fabric locked, each STROBE_LATE write is placed by the strobes
+  // around it, and every write must act the same number of cycles after its
+  // address phase.
+  task automatic sweep_strobe_edge(int k);
+    ahb_transfer t;
+    longint from;
+    longint upto;
+    for (int i = 0; i < 4; i++) begin
+      core_cycles(7 + i);
+      t = transfer(channel_address(k, REG_DAC_CTRL), 1, strobe_word(model.dac_ctrl[k] == 0));
+      issue(t);
+      await(t);
+      core_cycles(6);
+      if (!t.timed || !model.strobe_late[k].window(t.change, from, upto)) begin
+        fail($sformatf("bench stimulus: STROBE_LATE write of channel %0d not placed", k));
+      end else begin
+        if (from - t.taken_at > strobe_edge_low[k]) strobe_edge_low[k] = from - t.taken_at;
+        if (upto - t.taken_at < strobe_edge_high[k]) strobe_edge_high[k] = upto - t.taken_at;
+      end
+    end
+  endtask
+
+  // MEM_DATA read beside DAC_CTRL accesses with the bit set, back to back.
+  // The top brings no MEM_DATA read to the channel before the indirect read
+  // is done, so these answers are never late here.
+  task automatic check_row_beside_strobe(int k, int memory, int s, ref int even_fields);
+    ahb_transfer t;
+    logic [63:0] word;
+    word = memory != 0 ? model.phasor[k][s] : model.history[k][s];
+    for (int j = 0; j < 4; j++) if (word[16 * j] == 0 && word[16 * j +: 16] != 0) even_fields++;
+    t = transfer(channel_address(k, REG_MEM_ADDR), 1, (memory << 15) | s);
+    issue(t);
+    for (int j = 0; j < 4; j++) begin
+      t = transfer(channel_address((k + j) % 4, REG_DAC_CTRL), j % 2, strobe_word(1));
+      issue(t);
+      t = transfer(channel_address(k, REG_MEM_DATA + j), 0, 0);
+      issue(t);
+    end
+    await(t);
+  endtask
+
+  // Late DAC strobe: every strobe with STROBE_LATE set, the bit turned over
+  // under traffic, its read-back, and each reset alone with the bit set
+  task automatic run_strobe_late();
+    ahb_transfer first;
+    ahb_transfer second;
+    ahb_transfer third;
+    logic [31:0] values [$];
+    int aliases [$];
+    int even_fields;
+    int row;
+    longint early_before [4];
+    power_up();
+    check_register_map();
+
+    // read-back: bit 0 alone is kept, and each channel has its own
+    values = '{32'hFFFFFFFF, 32'h0000FFFE, 32'h00000001, 32'hFFFF0000, 32'h5A5A5A5B, 32'h80000000, 32'h00000003};
+    for (int k = 0; k < 4; k++) begin
+      foreach (values[i]) begin
+        channel_write(k, REG_DAC_CTRL, values[(i + k) % values.size()]);
+        channel_check(k, REG_DAC_CTRL);
+      end
+      channel_write(k, 7, 32'hFFFFFFFF);
+      channel_check(k, 7);
+      channel_check(k, REG_DAC_CTRL);
+      channel_check(k, REG_KICK_LIMIT);
+      for (int j = 0; j < 4; j++) channel_check(j, REG_DAC_CTRL);
+      channel_write(k, REG_DAC_CTRL, 0);
+    end
+
+    // r = 0x05 with one more address bit set is unmapped, whatever the bit
+    aliases = '{'h0D, 'h15, 'h25, 'h45, 'h85};
+    for (int k = 0; k < 4; k++) begin
+      foreach (aliases[i]) channel_write(k, aliases[i], 32'hFFFFFFFF);
+      channel_check(k, REG_DAC_CTRL);
+      channel_write(k, REG_DAC_CTRL, 1);
+      foreach (aliases[i]) channel_check(k, aliases[i]);
+      channel_write(k, REG_DAC_CTRL, 0);
+    end
+
+    // every strobe at c+11 in all four channels, with slots without a
+    // sample, noise outside the strobe and the beam channels out of step
+    for (int k = 0; k < 4; k++) begin
+      setup_channel(k, 64, 2, 3000, 16384, 5000, -2500, 1200, 0);
+      channel_write(k, REG_DAC_CTRL, 1);
+    end
+    write_config(0, 64, 1);
+    write_config(1, 64, 4);
+    gap_range(0, 1, 10, 14);
+    stream[2].gap_percent = 10;
+    stream[3].junk = 1;
+    start_beams(64, PATTERN_BETATRON, 3000, 1, 2, 4);
+    wait_turns(0, 2);
+
+    // An extra strobe on channel 1 and a missing one on channel 2. The bunch
+    // that shows the error gives no strobe, nor do the bunches until the relock.
+    wait_slot(1, 20);
+    stream[1].extra_at = cycle + 1;
+    wait_slot(2, 30);
+    stream[2].skip_at = stream[2].next_pulse;
+    wait_turns(0, 2);
+    check_channel_status(1);
+    check_channel_status(2);
+    clear_errors();
+    for (int k = 0; k < 4; k++) begin
+      if (strobes_late[k] == 0 || strobes_early[k] != 0)
+        fail($sformatf("bench stimulus: channel %0d gave %0d early and %0d late strobes with the bit set", k,
+                       strobes_early[k], strobes_late[k]));
+    end
+
+    // the bit turned over under traffic with the fabric clock free
+    for (int k = 0; k < 4; k++) sweep_strobe_free(k);
+    for (int k = 0; k < 4; k++) channel_write(k, REG_DAC_CTRL, 1);
+
+    // fabric reset alone with the bit set: the channels keep their registers,
+    // and a read and a write follow from the first cycle after the release
+    channel_write(2, REG_DAC_CTRL, 0);
+    wait_slot(0, 10);
+    assert_fabric_reset();
+    fabric_cycles(31);
+    first = transfer(channel_address(0, REG_DAC_CTRL), 0, 0);
+    second = transfer(channel_address(2, REG_DAC_CTRL), 1, 1);
+    third = transfer(channel_address(2, REG_DAC_CTRL), 0, 0);
+    issue(first);
+    issue(second);
+    issue(third);
+    release_fabric_reset();
+    await(third);
+    if (first.taken_fabric != released_fabric_cycle + 1) fail("DAC_CTRL read not taken in the first cycle after the fabric reset");
+    for (int k = 0; k < 4; k++) channel_check(k, REG_DAC_CTRL);
+    wait_turns(0, 1);
+
+    // core reset alone with the bit set, in mid-traffic: the bit reads 0 and
+    // the strobes after the relock come at c+10
+    wait_slot(0, 30);
+    assert_core_reset();
+    suppress_markers = 1;
+    core_cycles(CORE_RESET_CYCLES);
+    @(negedge clk_fabric);
+    release_core_reset();
+    first = transfer(channel_address(1, REG_DAC_CTRL), 0, 0);
+    second = transfer(ADDR_ID, 0, 0);
+    issue(first);
+    issue(second);
+    await(second);
+    wait_core_ready();
+    check_register_map();
+    for (int k = 0; k < 4; k++) begin
+      setup_channel(k, 64, 2, 0, 16384, 0, 0, 0, 0);
+      early_before[k] = strobes_early[k];
+    end
+    suppress_markers = 0;
+    wait_turns(0, 2);
+    for (int k = 0; k < 4; k++) begin
+      if (strobes_early[k] == early_before[k]) fail($sformatf("bench stimulus: channel %0d gave no strobe after the core reset", k));
+    end
+    channel_write(3, REG_DAC_CTRL, 1);
+    wait_turns(0, 1);
+    stop_all();
+    clear_errors();
+
+    // the edge of a timed write from the kicks, as in the kick_limit run,
+    // then STROBE_LATE writes placed by their strobes on each fabric phase
+    write_config(0, 64, 9);
+    write_config(1, 64, 9);
+    channel_write(0, REG_KICK_LIMIT, 5000);
+    channel_write(3, REG_KICK_LIMIT, 6000);
+    channel_write(0, REG_DAC_CTRL, 1);
+    start_stream(0, cycle + 20, 64, PATTERN_CONSTANT, 5000);
+    start_stream(3, cycle + 26, 64, PATTERN_CONSTANT, -6000);
+    wait_turns(0, 1);
+    for (int grid = 0; grid < 3; grid++) begin
+      lock_fabric(grid);
+      sweep_limit_edge(0, 5000);
+      sweep_limit_edge(3, 6000);
+      sweep_strobe_edge(0);
+      sweep_strobe_edge(3);
+    end
+    free_fabric();
+    for (int k = 0; k < 4; k += 3) begin
+      $display("EDGE channel %0d: a timed write of KICK_LIMIT acts from %0d to %0d cycles after its address phase, of STROBE_LATE from %0d to %0d",
+               k, edge_low[k], edge_high[k], strobe_edge_low[k], strobe_edge_high[k]);
+      if (strobe_edge_low[k] > strobe_edge_high[k])
+        fail($sformatf("no one cycle after the address phase explains the strobes of channel %0d's timed STROBE_LATE writes", k));
+      else if (edge_low[k] != edge_high[k] || strobe_edge_low[k] != strobe_edge_high[k])
+        fail($sformatf("bench stimulus: the timed writes of channel %0d did not pin their edge", k));
+      else if (strobe_edge_low[k] != edge_low[k])
+        fail($sformatf("STROBE_LATE of channel %0d acts %0d cycles after the address phase, KICK_LIMIT %0d", k,
+                       strobe_edge_low[k], edge_low[k]));
+    end
+    stop_all();
+
+    // MEM_DATA answers beside DAC_CTRL with the bit set
+    for (int k = 0; k < 4; k++) channel_write(k, REG_DAC_CTRL, 1);
+    even_fields = 0;
+    for (int k = 0; k < 4; k++) begin
+      row = 1;
+      for (int s = 1; s < 64; s++) begin
+        if (model.history[k][s][0] == 0 && model.history[k][s][16] == 0 && model.history[k][s][32] == 0) begin
+          row = s;
+          break;
+        end
+      end
+      check_row_beside_strobe(k, 0, row, even_fields);
+      check_row_beside_strobe(k, 1, 5 + 3 * k, even_fields);
+      check_row_beside_strobe(k, 0, 700, even_fields);
+    end
+    note($sformatf("%0d MEM_DATA words with bit 0 at 0 read beside DAC_CTRL", even_fields));
+    if (even_fields < 8) fail("bench stimulus: too few MEM_DATA words with bit 0 at 0");
+
+    for (int k = 0; k < 4; k++) begin
+      $display("STROBE channel %0d: early %0d, late %0d, doubled %0d, lost %0d", k, strobes_early[k], strobes_late[k],
+               strobes_doubled[k], strobes_lost[k]);
+      check_channel_status(k);
+      foreach (channel_registers[i]) channel_check(k, channel_registers[i]);
+    end
+  endtask
+
   // MAIN
   int fault;
 
@@ -2451,8 +3142,6 @@ module tfb_core_tb;
     fabric_grid = 0;
     locked_since = 0;
     reset_asserted_time = 0.0;
-    reset_released_time = -1.0;
-    ready_seen_time = NEVER;
     reset_count = 0;
     worst_latency = 0;
     measuring = 0;
@@ -2480,11 +3169,17 @@ module tfb_core_tb;
       adc_phase[k] = 0;
       kicks_seen[k] = 0;
       phase_pulses[k] = 0;
+      strobes_early[k] = 0;
+      strobes_late[k] = 0;
+      strobes_doubled[k] = 0;
+      strobes_lost[k] = 0;
       measure_first[k] = 0;
       measure_last[k] = 0;
       measure_count[k] = 0;
       edge_low[k] = -(longint'(1) << 40);
       edge_high[k] = longint'(1) << 40;
+      strobe_edge_low[k] = -(longint'(1) << 40);
+      strobe_edge_high[k] = longint'(1) << 40;
     end
     ahb_hsel = 0;
     ahb_haddr = 0;
@@ -2511,6 +3206,7 @@ module tfb_core_tb;
       "registers": run_registers();
       "live_writes": run_live_writes();
       "kick_limit": run_kick_limit();
+      "strobe_late": run_strobe_late();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

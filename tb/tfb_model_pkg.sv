@@ -29,6 +29,7 @@ package tfb_model_pkg;
   localparam int REG_TURN_LENGTH = 'h02;
   localparam int REG_PH_SHIFT    = 'h03;
   localparam int REG_EXC_AMP     = 'h04;
+  localparam int REG_DAC_CTRL    = 'h05;
   localparam int REG_KICK_LIMIT  = 'h06;
   localparam int REG_COEF        = 'h08;
   localparam int REG_FREQ_LO     = 'h10;
@@ -284,6 +285,120 @@ package tfb_model_pkg;
     endfunction
   endclass
 
+  // STROBE_LATE of one channel. A write acts in some cycle of its bus
+  // transfer, so each change is a window of cycles in which the new value is
+  // first held, and the strobes that the bench sees narrow it.
+  localparam longint OPEN_END = longint'(1) << 40;
+
+  typedef struct {
+    int     id;
+    longint from;    // first cycle that may hold the new value
+    longint upto;    // first cycle that surely holds it
+    bit     value;
+  } bit_change_t;
+
+  class late_bit;
+    bit_change_t changes [$];
+    bit          first;   // the value before the first change
+    int          next_id;
+
+    function new();
+      next_id = 0;
+      reset();
+    endfunction
+
+    function void reset();
+      changes.delete();
+      first = 0;
+    endfunction
+
+    function bit last();
+      return changes.size() > 0 ? changes[changes.size() - 1].value : first;
+    endfunction
+
+    function int find(int id);
+      foreach (changes[i]) if (changes[i].id == id) return i;
+      return -1;
+    endfunction
+
+    // A write taken in cycle 'at' opens a change, unless it keeps the value.
+    function int start(longint at, bit value);
+      if (value == last()) return -1;
+      while (changes.size() > 16 && changes[0].upto < at - 4000) begin
+        first = changes[0].value;
+        void'(changes.pop_front());
+      end
+      next_id++;
+      changes.push_back('{id: next_id, from: at, upto: OPEN_END, value: value});
+      return next_id;
+    endfunction
+
+    // The write has ended, so it acted by cycle 'upto' at the latest.
+    function void written(bit value, longint from, longint upto);
+      int place;
+      place = changes.size() - 1;
+      if (place >= 0 && changes[place].upto == OPEN_END && changes[place].value == value) begin
+        if (changes[place].from < from) changes[place].from = from;
+        changes[place].upto = upto;
+      end else if (value != last()) begin
+        next_id++;
+        changes.push_back('{id: next_id, from: from, upto: upto, value: value});
+      end
+    endfunction
+
+    // A core reset holds the bit at 0 from cycle 'at' on. The changes before
+    // it are kept, because the strobes of earlier cycles are judged after the
+    // model has taken the reset.
+    function void clear(longint at);
+      next_id++;
+      changes.push_back('{id: next_id, from: at, upto: at, value: 0});
+    endfunction
+
+    // A write that ended with ERROR changed nothing.
+    function void drop(int id);
+      int place;
+      place = find(id);
+      if (place >= 0) changes.delete(place);
+    endfunction
+
+    // Bit 0 set where the bit may be 0 in cycle t, bit 1 where it may be 1.
+    function int mask_at(longint t);
+      bit known;
+      int mask;
+      known = first;
+      foreach (changes[i]) if (changes[i].upto <= t) known = changes[i].value;
+      mask = known ? 2 : 1;
+      foreach (changes[i]) if (changes[i].from <= t && changes[i].upto > t) mask |= changes[i].value ? 2 : 1;
+      return mask;
+    endfunction
+
+    // The bench has seen the bit in cycle t, which places the one change open there.
+    function void seen(longint t, bit value);
+      int open;
+      open = -1;
+      foreach (changes[i]) begin
+        if (changes[i].from <= t && changes[i].upto > t) begin
+          if (open >= 0) return;
+          open = i;
+        end
+      end
+      if (open < 0) return;
+      if (value == changes[open].value) changes[open].upto = t;
+      else changes[open].from = t + 1;
+    endfunction
+
+    function bit window(int id, output longint from, output longint upto);
+      int place;
+      place = find(id);
+      from = 0;
+      upto = 0;
+      if (place < 0) return 0;
+      from = changes[place].from;
+      upto = changes[place].upto;
+      return 1;
+    endfunction
+  endclass
+
   // Outcome of one core cycle at a channel's ADC port.
   typedef struct {
     bit     processed;   // a locked bunch period, which gives a kick
@@ -337,6 +452,8 @@ package tfb_model_pkg;
     longint     ph_shift [4];
     longint     exc_amp [4];
     longint     kick_limit [4];
+    longint     dac_ctrl [4];
+    late_bit    strobe_late [4];
     longint coef [4][FIR_TAPS];
     longint     mem_addr [4];
     logic [63:0] mem_word [4];
@@ -453,6 +570,7 @@ package tfb_model_pkg;
         error_seen[k] = new(0);
         phase_seen[k] = new(0);
         limited_flag[k] = new();
+        strobe_late[k] = new();
       end
       status_seen = new(0);
       for (int b = 0; b < 2; b++) log_ptr_seen[b] = new(0);
@@ -486,6 +604,8 @@ package tfb_model_pkg;
     endfunction
 
     // RESET
+    // The registers take the reset on edge 'at', so the ADC sample of that
+    // edge is already lost.
     function void reset(longint at);
       for (int k = 0; k < 4; k++) begin
         turn_length[k] = 1024;
@@ -493,6 +613,8 @@ package tfb_model_pkg;
         exc_amp[k] = 0;
         kick_limit[k] = LIMIT_RESET;
         limited_flag[k].reset();
+        dac_ctrl[k] = 0;
+        strobe_late[k].clear(at + 1);
         for (int j = 0; j < FIR_TAPS; j++) coef[k][j] = 0;
         mem_addr[k] = 0;
         mem_word[k] = 0;
@@ -1010,6 +1132,43 @@ package tfb_model_pkg;
       if (mem_addr[k] == ((longint'(memory) << 15) | longint'(s)) && at - mem_time[k] <= CHANNEL_SLACK) mem_other[k] = word;
     endfunction
 
+    // DAC STROBE
+    // Whether the bunch of ADC cycle c shows dac_phase in cycle c+10+hold:
+    // bit 0 set where it may not, bit 1 where it may. STROBE_LATE held in c+9
+    // decides the strobe in c+10, and held in c+10 the strobe in c+11.
+    function int strobe_mask(int k, longint c, int hold);
+      int held;
+      if (hold == 2) return 1;
+      held = strobe_late[k].mask_at(c + 9 + longint'(hold));
+      if (hold == 1) return held;
+      return (held[0] ? 2 : 0) | (held[1] ? 1 : 0);
+    endfunction
+
+    function void strobe_seen(int k, longint c, int hold, bit strobe);
+      if (hold == 2) return;
+      strobe_late[k].seen(c + 9 + longint'(hold), hold == 0 ? !strobe : strobe);
+    endfunction
+
+    function int channel_of(int address, int r);
+      if (address < ADDR_CHANNEL || address >= ADDR_CHANNEL + 'h1000) return -1;
+      if (((address - ADDR_CHANNEL) % 'h400) / 4 != r || address % 4 != 0) return -1;
+      return (address - ADDR_CHANNEL) / 'h400;
+    endfunction
+
+    // A DAC_CTRL write whose address phase is taken in cycle 'at' may act from then on.
+    function int bus_taken(int address, logic [31:0] data, longint at);
+      int k;
+      k = channel_of(address, REG_DAC_CTRL);
+      if (k < 0) return -1;
+      return strobe_late[k].start(at, data[0]);
+    endfunction
+
+    function void bus_dropped(int address, int change);
+      int k;
+      k = channel_of(address, REG_DAC_CTRL);
+      if (k >= 0 && change >= 0) strobe_late[k].drop(change);
+    endfunction
+
     // REGISTER PORT
     function bit is_core_address(int address);
       return address >= 'h0100;
@@ -1030,6 +1189,10 @@ package tfb_model_pkg;
             if (data[3]) limited_flag[k].add(FLAG_CLEAR, from, upto);
           end
           REG_KICK_LIMIT: kick_limit[k] = longint'(data[15:0]);
+          REG_DAC_CTRL: begin
+            dac_ctrl[k] = longint'(data[0]);
+            strobe_late[k].written(data[0], from, upto);
+          end
           REG_TURN_LENGTH: turn_length[k] = clamp(longint'(data[10:0]), 64, 1024);
           REG_PH_SHIFT: ph_shift[k] = longint'(data[3:0]);
           REG_EXC_AMP: exc_amp[k] = longint'(data[14:0]);
@@ -1100,6 +1263,7 @@ package tfb_model_pkg;
           REG_PH_SHIFT: return 32'(ph_shift[k]);
           REG_EXC_AMP: return 32'(exc_amp[k]);
           REG_KICK_LIMIT: return 32'(kick_limit[k]);
+          REG_DAC_CTRL: return 32'(dac_ctrl[k]);
           REG_FREQ_LO: return 32'(freq[k][15:0]);
           REG_FREQ_HI: return 32'(freq[k][23:16]);
           REG_PHASE: return 32'(phase_now[k][23:8]);
@@ -1162,6 +1326,7 @@ package tfb_model_pkg;
           REG_PH_SHIFT: exact = ph_shift[k];
           REG_EXC_AMP: exact = exc_amp[k];
           REG_KICK_LIMIT: exact = kick_limit[k];
+          REG_DAC_CTRL: exact = dac_ctrl[k];
           REG_FREQ_LO: return timed_ok(freq_seen[k], seen, from - ENGINE_SLACK, upto, expected, 'hFFFF, 0);
           REG_FREQ_HI: return timed_ok(freq_seen[k], seen, from - ENGINE_SLACK, upto, expected, 'hFF, 16);
           REG_PHASE: return timed_ok(phase_seen[k], seen, from - CHANNEL_SLACK, upto, expected);

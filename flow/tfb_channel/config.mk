@@ -29,8 +29,8 @@ export REMOVE_ABC_BUFFERS = 1
 # The outline gives 52% utilization once routed, with the core on the row
 # and site grid (3.78 um by 0.48 um). The plan derives the width from the
 # routed cell area.
-export DIE_AREA = 0 0 1074.72 1050.84
-export CORE_AREA = 4.8 3.78 1069.92 1047.06
+export DIE_AREA = 0 0 1080.48 1050.84
+export CORE_AREA = 4.8 3.78 1075.68 1047.06
 export MAKE_TRACKS = $(CHANNEL_FLOW_DIR)/tracks.tcl
 export FOOTPRINT_TCL = $(CHANNEL_FLOW_DIR)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0

@@ -71,11 +71,12 @@ export POST_CTS_TCL = $(TFB_FLOW)/after_clock_tree.tcl
 export TOP_CONSTRAINTS = $(TFB_ROOT)/constraints/tfb_core.sdc
 
 # REPAIR MARGINS
-# Setup keeps 0.2 ns for the detailed routes, which put one read-data path
-# 0.7 ns behind its global-route estimate. Sign-off's fast corner, with the
-# minimum RC, read hold at the SRAM data inputs 0.14 ns below the flow's
-# extraction, so hold is repaired with 0.2 ns in hand.
-export SETUP_SLACK_MARGIN = 0.2
+# Setup keeps 0.3 ns for the detailed routes and sign-off's extraction:
+# with 0.2 ns the bridge's read-data mux came out 0.124 ns positive on the
+# flow's routed wires and 0.005 ns short at sign-off. Sign-off's fast
+# corner, with the minimum RC, read hold at the SRAM data inputs 0.14 ns
+# below the flow's extraction, so hold is repaired with 0.2 ns in hand.
+export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.2
 # Electrical repair keeps 10% under the limits, as in the partition: the
 # configuration SRAMs' address pins, driven by an o21ai_1 over 14 um of

@@ -206,7 +206,7 @@ $(STAMPS)/top-signoff.sha: FORCE $(TOP)/final/tfb_core.gds
 	  $(wildcard constraints/tfb_core*.sdc) $(TOP_VIEW_FILES) $(TOP_CHANNEL_GDS))
 
 $(TOP)/signoff.verdict: $(STAMPS)/top-signoff.sha
-	signoff run signoff/tfb_core.toml -j 4 $(SIGNOFF_MODE) > $(TOP)/signoff.log 2>&1; tail -1 $(TOP)/signoff.log > $@
+	signoff run signoff/tfb_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) > $(TOP)/signoff.log 2>&1; tail -1 $(TOP)/signoff.log > $@
 
 # EXTRA DRC RULES
 # The whole runs leave the kit's extra rules out at the top (see the

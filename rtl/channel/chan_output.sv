@@ -11,6 +11,7 @@ module chan_output (
   input  logic signed [15:0] e5_fir,
   input  logic signed [15:0] excitation,
   input  logic [15:0]        kick_limit,
+  input  logic               strobe_late,
   output logic [15:0]        dac_kick,
   output logic               dac_valid,
   output logic               dac_phase,
@@ -174,28 +175,40 @@ module chan_output (
 
   // E9 DAC PORT REGISTERS
   // A kick is held for the whole bunch period and then falls to zero unless
-  // the next bunch replaces it.
+  // the next bunch replaces it. The port registers clear synchronously, on
+  // the edge after the reset has reached the rest of the channel, so that
+  // their clear is timed like their data and a DAC never sees a word that
+  // the reset tree has cleared only in part.
   logic [1:0] kick_age;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       dac_kick  <= 16'd0;
       dac_valid <= 1'b0;
-      dac_phase <= 1'b0;
       kick_age  <= 2'd2;
     end else if (e8_live) begin
       dac_kick  <= e9_kick;
       dac_valid <= e8_sample;
-      dac_phase <= 1'b1;
       kick_age  <= 2'd0;
     end else begin
-      dac_phase <= 1'b0;
       if (kick_age == 2'd2) begin
         dac_kick  <= 16'd0;
         dac_valid <= 1'b0;
       end else begin
         kick_age <= kick_age + 2'd1;
       end
+    end
+  end
+
+  // DAC STROBE
+  // The strobe comes in the kick's first cycle (c+10), or with STROBE_LATE
+  // in its second (c+11). The kick age is 0 exactly in the cycle after a
+  // live bunch.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dac_phase <= 1'b0;
+    end else begin
+      dac_phase <= strobe_late ? (kick_age == 2'd0) : e8_live;
     end
   end
 

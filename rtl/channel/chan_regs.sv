@@ -33,6 +33,7 @@ module chan_regs #(
   output logic [3:0]                phasor_shift,
   output logic [14:0]               excite_amplitude,
   output logic [15:0]               kick_limit,
+  output logic                      strobe_late,
   output logic [FIR_TAPS-1:0][15:0] coef
 );
 
@@ -41,6 +42,7 @@ module chan_regs #(
   localparam logic [7:0] ADDR_TURN_LENGTH = 8'h02;
   localparam logic [7:0] ADDR_PH_SHIFT    = 8'h03;
   localparam logic [7:0] ADDR_EXC_AMP     = 8'h04;
+  localparam logic [7:0] ADDR_DAC_CTRL    = 8'h05;
   localparam logic [7:0] ADDR_KICK_LIMIT  = 8'h06;
   localparam logic [7:0] ADDR_COEF        = 8'h08;
   localparam logic [7:0] ADDR_FREQ_LO     = 8'h10;
@@ -186,6 +188,16 @@ module chan_regs #(
     assign coef[j] = coef_word;
   end
 
+  // DAC_CTRL
+  // Bit 0 STROBE_LATE is on the ungated clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_late <= 1'b0;
+    end else if (write_request && addr_pin == ADDR_DAC_CTRL) begin
+      strobe_late <= wdata_pin[0];
+    end
+  end
+
   // ERROR FLAGS
   // A new error wins over a clear in the same cycle.
   logic [3:0] error_flags;
@@ -264,6 +276,7 @@ module chan_regs #(
       ADDR_TURN_LENGTH: read_value = {5'd0, turn_length};
       ADDR_PH_SHIFT:    read_value = {12'd0, phasor_shift};
       ADDR_EXC_AMP:     read_value = {1'b0, excite_amplitude};
+      ADDR_DAC_CTRL:    read_value = {15'd0, strobe_late};
       ADDR_KICK_LIMIT:  read_value = kick_limit;
       ADDR_FREQ_LO:     read_value = frequency[15:0];
       ADDR_FREQ_HI:     read_value = {8'd0, frequency[23:16]};

@@ -198,6 +198,7 @@ module tfb_channel #(
   logic e8_sample;
   logic e8_witness;
   logic [15:0] kick_limit;
+  logic        strobe_late;
   logic        limit_set;
 
   chan_output u_output (
@@ -212,6 +213,7 @@ module tfb_channel #(
     .e5_fir      (e5_fir),
     .excitation  (excitation),
     .kick_limit  (kick_limit),
+    .strobe_late (strobe_late),
     .dac_kick    (dac_kick),
     .dac_valid   (dac_valid),
     .dac_phase   (dac_phase),
@@ -302,6 +304,7 @@ module tfb_channel #(
     .phasor_shift     (phasor_shift),
     .excite_amplitude (excite_amplitude),
     .kick_limit       (kick_limit),
+    .strobe_late      (strobe_late),
     .coef             (coef)
   );
 

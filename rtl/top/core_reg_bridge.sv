@@ -2,6 +2,7 @@
 module core_reg_bridge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             ready_rst_n,   // asserted with the raw reset at once
   // handshake from the fabric side
   input  logic             req,           // clk_fabric
   input  logic [13:0]      req_addr,      // clk_fabric, held while req is high
@@ -46,6 +47,7 @@ module core_reg_bridge (
   logic             req_sync;
   logic             armed;
   logic [3:0]       chan_ready_q;
+  logic             ready;
   logic [3:0]       reg_ack_q;
   logic [3:0][15:0] reg_rdata_q;
 
@@ -83,12 +85,24 @@ module core_reg_bridge (
       chan_ready_q <= '0;
       reg_ack_q    <= '0;
       reg_rdata_q  <= '0;
-      core_ready   <= 1'b0;
+      ready        <= 1'b0;
     end else begin
       chan_ready_q <= chan_ready;
       reg_ack_q    <= reg_ack;
       reg_rdata_q  <= reg_rdata;
-      core_ready   <= clear_done && (chan_ready_q == 4'hf);
+      ready        <= clear_done && (chan_ready_q == 4'hf);
+    end
+  end
+
+  // CORE READY LEVEL
+  // The fabric side's copy of ready falls with the raw reset at once, so that
+  // a transfer ends with ERROR even while clk_core is stopped. The bridge
+  // itself uses ready, which changes only at clock edges.
+  always_ff @(posedge clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= clear_done && (chan_ready_q == 4'hf);
     end
   end
 
@@ -101,7 +115,7 @@ module core_reg_bridge (
   assign cfg_beam  = cmd_addr[9];
   assign log_beam  = cmd_addr[10];
 
-  assign start     = (state == IDLE) && armed && req_sync && core_ready;
+  assign start     = (state == IDLE) && armed && req_sync && ready;
   assign top_write = (state == DISPATCH) && page_top && cmd_write;
 
   always_comb begin

@@ -124,11 +124,23 @@ module tfb_core (
   logic [31:0]      update_integ;
 
   // CORE RESET
+  // The core-domain registers enter reset on a clock edge. The core-ready
+  // level for the register port falls at once instead, also with clk_core
+  // stopped.
+  logic ready_rst_n;
+
   tfb_reset_sync u_rst_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
     .rst_out_n (core_rst_n)
+  );
+
+  tfb_reset_sync_async u_ready_rst_sync (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (ready_rst_n)
   );
 
   // REGISTER PORT
@@ -157,6 +169,7 @@ module tfb_core (
   core_reg_bridge u_bridge (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .ready_rst_n  (ready_rst_n),
     .req          (req),
     .req_addr     (req_addr),
     .req_write    (req_write),

@@ -1,0 +1,140 @@
+Release 2.2: the core reset on clock edges
+==========================================
+
+Release 2.2 mends the core reset's assertion at the DAC ports and lays
+both levels out anew. These are the runs that decided it, in order.
+
+The fault
+---------
+
+Up to release 2.1 a fall of ``rst_core_n`` cleared every core-domain
+register at once through each level's reset tree. The DAC port registers
+of a channel therefore cleared between ``clk_core`` edges, each bit when
+the clear reached it, and no check timed those clears. In the RTL the
+ports fell in the same instant as the reset, and in the layout over the
+spread of the reset tree's delays, in which a DAC edge could take a word
+that is neither the kick nor 0 (0x7F00 for a kick of 0xFF00 whose bit 15
+has already cleared).
+
+First draft: both edges through two stages
+------------------------------------------
+
+The first draft passed the raw reset through two plain stages at every
+level, so that every register enters reset on the second edge after the
+fall, with the DAC port registers still cleared through their clear pins.
+Three runs of the core's bench failed on it as they should, since their
+model cleared at once (``core_reset``, ``resets`` from a random start and
+``kick_limit``). The bench's case with ``clk_core`` stopped under a core
+reset also showed that core ready then no longer fell, so an access during
+the stop waited for the core: the core-ready level got back a synchronizer
+of the old kind, which clears at once.
+
+The draft's routed partition was then timed with the timing tool's clear
+arcs turned on, which the sign-off leaves off. The clear of the port
+registers comes from the synchronizer's second stage through eight buffers
+of the reset tree:
+
+::
+
+    Startpoint: u_reset_sync.stage2$_DFF_P_ (clocked by clk_core)
+    Endpoint: dac_kick[15] (output port clocked by clk_core)
+       1.166    clock network delay (propagated)
+       0.362    1.529 v u_reset_sync.stage2$_DFF_P_/Q
+       ...      (mux and eight buffers of the reset tree)
+       0.289    3.158 v u_output.dac_kick[15]$_DFFE_PP0P_/Q
+       0.186    3.344 v output113/X
+               -4.850    output external delay
+               -0.111    slack (VIOLATED)
+
+So even on a clock edge, a clear through the tree reached the port 0.111 ns
+after the partition's DAC budget, unseen by the sign-off's slack checks.
+
+Review and the fix
+------------------
+
+The design review of release 2.2 (rows N1 to N7) found the same case at
+the port registers, a reset that comes and goes while ``clk_core`` is
+stopped, which two plain stages never see, and a short pulse that one
+level misses. The fix:
+
+- Each synchronizer keeps a fall in a first flip-flop with an asynchronous
+  clear and passes it through two plain stages. The registers enter reset
+  on the second edge after the fall and leave it on the third after the
+  rise (``chan_ready`` 516 cycles after the release, one more than before).
+- The DAC port registers clear synchronously on the next edge. On the
+  routed partition of release 2.2 no clear arc reaches a DAC port with the
+  clear arcs on, and the synchronous clear of the port registers has 6.0 ns
+  of setup slack.
+
+The bench now judges the DAC ports at every edge around a reset and fails
+on any change between edges (verification plan, section Runs). On a copy
+of the RTL with release 2.1's synchronizer its ``core_reset`` run ends
+with ``BENCH FAIL: 56 mismatches``, and on a copy whose port registers
+clear through their clear pins again with 136 mismatches, the first
+``dac0 changes to kick 0 valid 0 phase 0 between clk_core edges, 3.000 ns
+after the last``.
+
+Partition outline
+-----------------
+
+At release 2.0's outline the partition of release 2.2 came out at 52.8%,
+over the 52.5% bar: its synthesis is 202 cells and 919 um2 larger than that
+of release 2.1's patched RTL, most of it from a different mapping of the
+same logic, and the routed area follows. The routed area at a few core
+widths, each from the flow to GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core wider than release 2.0's by
+     - Routed cell area
+     - Utilization
+   * - 0 um
+     - 269,912 um2
+     - 52.8%
+   * - 4.80 um
+     - 270,318 um2
+     - 52.4%
+   * - 5.76 um
+     - 268,413 um2
+     - 51.9%
+   * - 6.24 um
+     - 270,868 um2
+     - 52.4%
+   * - 6.72 um
+     - 270,030 um2
+     - 52.1%
+   * - 8.16 um
+     - 267,033 um2
+     - 51.4%
+
+The area moves by about 1% with the width, since the repair follows the
+placement. We took 5.76 um, the narrowest width in the middle of the band:
+core 1070.88 x 1043.28 um, die 1080.48 x 1050.84 um (1,135,408 um2).
+
+Top
+---
+
+The top's first layout on the wider partition failed the sign-off's
+electrical check at one configuration SRAM address pin:
+
+::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst
+      g_beam[1].u_cfg.u_sram.u_macro/A_ADDR[7] 0.6522 ns (at most 0.5952)
+
+The pin's driver is an ``o21ai_1`` 51 um away, but its input ``A2`` came
+at 1.5 ns over a 494 um net from an ``a22oi_1`` shared by both beams'
+address logic. The flow's repair left that net alone, since it is inside
+the cells' own 2.5 ns, and reported the SRAM pin as one it could not mend.
+A design-wide limit of 1.0 ns in the flow cured the pin but buffered 402
+nets, and the top then missed setup by 0.010 ns on a partition read-data
+pin and an SRAM output's capacitance by 0.14 fF, so it was dropped. The
+flow now buffers only the nets into drivers of SRAM inputs that are over
+0.6 ns on the global route (23 nets), and the electrical check passes.
+
+That layout missed setup by 0.005 ns at sign-off on the bridge's read-data
+mux (``u_bridge.cmd_addr[9]`` to ``u_bridge.ack_rdata[4]``), which the
+flow's routed timing had at +0.124 ns. The top's setup repair margin went
+from 0.2 to 0.3 ns for that gap, and the top's timing passed: setup
++0.169 ns, hold +0.129 ns.

@@ -20,7 +20,28 @@ partitions.
 
 ## Status
 
-**Release 2.1** adds the late DAC strobe to release 2.0 in metal only
+**Release 2.2** mends the core reset's assertion (release notes, section
+Release 2.2). Up to release 2.1 a fall of `rst_core_n` cleared the DAC
+port registers through the reset tree between `clk_core` edges, so a DAC
+could take a word that is neither the kick nor 0. Now each level's
+synchronizer keeps the fall in a first flip-flop with an asynchronous
+clear and passes it through two plain stages, every core-domain register
+enters reset on the second edge after the fall, and the DAC port
+registers clear synchronously on the third, so the DAC ports change only
+at `clk_core` edges and the sign-off's timing checks time their clear.
+The core-ready level alone still falls at once. Release 2.1's late DAC
+strobe is ordinary source, and both levels are laid out anew in every
+layer, with the partition 5.76 um wider to keep 52% utilization.
+Release 2.2 is **not yet signed off**. Its figures below come from whole
+sign-off runs of both levels in the working checkout, on the RTL and
+layouts of this commit, and from `make checks` there, which passed (run
+record of release 2.2). In those runs every check passed except the
+partition's `gatesim`, which met a copy of the core's bench caught in mid
+edit, and with it the top's `levels`. The bench then gained its
+stopped-clock test, and the partition's `gatesim` passed with it in a run
+of its own. The release runs are the next step.
+
+**Release 2.1** added the late DAC strobe to release 2.0 in metal only
 (release notes, section Release 2.1): a channel register `DAC_CTRL` at
 `r` = 0x05 whose bit `STROBE_LATE` moves `dac<k>_phase` from c+10 to
 c+11, made from 18 spare cells of three spare modules of the partition.
@@ -34,7 +55,11 @@ checksums), then release 2.1 on it, then releases 1.0 and 1.1, in
 check of the four releases passed (run record of release 2.1, section
 Clean clone). `make handoff` on that clone wrote and read back the views
 of releases 2.0 and 2.1, and the partition's LEF of release 2.1 equals
-release 2.0's byte for byte.
+release 2.0's byte for byte. Release 2.1's patches and metal-only change
+(`eco/`, `flow/tfb_channel_metal/`, `flow/tfb_core_metal/`) stay in the
+tree but are no longer built or run by CI, since `rtl/` and `tb/` now hold
+the patches: `make signoff` at commit 2d0fda7 builds and signs off
+releases 2.0, 2.1, 1.0 and 1.1 as above.
 
 **Release 2.0** is the all-layer revision for the next tape-out (release
 notes, section Release 2.0). It brings release 1.1's kick limit into the
@@ -62,27 +87,31 @@ checksum kept (1e390c3d...) and the same frozen counts, signed off by
 release runs (SIGNOFF PASS, 31 checks at each level), and every project
 check of both passed.
 
-| Target | Specification | Release 2.1 | Release 2.0 | Release 1.1 | Release 1.0 | Run |
-|---|---|---|---|---|---|---|
-| Core clock, slow corner, partition | 8.333 ns, setup slack >= 0 | +0.460 ns | +0.460 ns | +0.374 ns | +0.363 ns | partition sign-off |
-| Hold, fast corner, partition | 50 ps uncertainty, slack >= 0 | +0.058 ns | +0.058 ns | +0.073 ns | +0.060 ns | partition sign-off |
-| Core and fabric clocks, top | setup and hold slack >= 0 | setup +0.201 ns, hold +0.105 ns | setup +0.201 ns, hold +0.105 ns | setup +0.104 ns, hold +0.109 ns | setup +0.127 ns, hold +0.105 ns | top sign-off |
-| Flat timing, both levels, all four instances | slack >= 0 at both corners, every figure within its revised budget | setup +0.176 ns, hold +0.045 ns; least margin 0.120 ns | setup +0.176 ns, hold +0.045 ns; least margin 0.120 ns | setup +0.237 ns, hold +0.061 ns; least margin 0.113 ns | setup +0.237 ns, hold +0.044 ns; least margin 0.114 ns | `make check-flat-timing` |
-| Cycles per bunch | at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | bench `test=workload` |
-| ADC-to-DAC latency | exactly 10 for every kick | 10 | 10 | 10 | 10 | every bench run |
-| Kick limit and ERROR bit 3 | interface specification | as release 2.0 | every kick judged, bit 3 set exactly at c+10 | every kick judged, bit 3 within a read | - | bench `test=kick_limit`, partition testbench |
-| Late DAC strobe | interface specification, section Release 2.1 | every strobe judged to its cycle with STROBE_LATE at 0 and 1, changes under traffic | - | - | - | bench `test=strobe_late`, partition testbench |
-| Spare cells | every standard cell within 110 um of a module | 18 used in 3 partition modules, 372 of 390 gates and flops left; 97 top modules unused | 26 modules (98.9 um), 97 at the top (98.4 um) | none | none | `make check-spare-cells` |
-| Partition utilization | 52% (51.5% to 52.5%), spares counted | 52.2% | 52.2% | 52.49% | 52.0% | `make check-utilization` |
-| Outline | release 2.0: partition at most 1,140,000 um2, core at most 6,720,000 um2 | as release 2.0 | 1,129,359 and 6,650,952 um2 | 1,112,713 and 6,573,832 um2 | the same as 1.1 | both sign-off runs |
-| Static IR drop, partition + top | 3% per rail, 1.5% per level | 0.114% + 0.061% | 0.114% + 0.061% | 0.086% + 0.079% | 0.086% + 0.079% | `make check-ir-split` |
-| Clock skew across the levels | 300 ps at a partition pin | 135 ps (slow), 57 ps (fast) | 135 ps (slow), 57 ps (fast) | 109 ps, 38 ps | 112 ps, 39 ps | `make check-clock-skew` |
-| Cells over both levels | about 78,000 placed (estimate) | 66,799 | 66,743 | 66,813 | 66,177 | top sign-off |
-| Power, workload, both levels | none | 70.9 mW | 70.9 mW | 71.9 mW | 71.9 mW | top sign-off |
-| Coverage, bench | 90% of lines and branches | 99.36%, 98.63% (top); partition 99.2%, 98.6% with the core's bench, 100%, 100% with its own testbench | 99.35%, 98.60% (top); partition 99.19%, 98.53% with the core's bench (release run), 100%, 100% with its own testbench as well (whole run) | 99.35%, 98.60% | 99.35%, 98.58% | sign-off coverage |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels, release runs on a clean clone of 48d9414 | PASS at both levels, release runs on a clean clone of ceba3bf | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
+| Target | Specification | Release 2.2 | Release 2.1 | Release 2.0 | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|---|---|---|
+| Core clock, slow corner, partition | 8.333 ns, setup slack >= 0 | +0.378 ns | +0.460 ns | +0.460 ns | +0.374 ns | +0.363 ns | partition sign-off |
+| Hold, fast corner, partition | 50 ps uncertainty, slack >= 0 | +0.099 ns | +0.058 ns | +0.058 ns | +0.073 ns | +0.060 ns | partition sign-off |
+| Core and fabric clocks, top | setup and hold slack >= 0 | setup +0.169 ns, hold +0.129 ns | setup +0.201 ns, hold +0.105 ns | setup +0.201 ns, hold +0.105 ns | setup +0.104 ns, hold +0.109 ns | setup +0.127 ns, hold +0.105 ns | top sign-off |
+| Flat timing, both levels, all four instances | slack >= 0 at both corners, every figure within its revised budget | setup +0.241 ns, hold +0.094 ns; least margin 0.114 ns | setup +0.176 ns, hold +0.045 ns; least margin 0.120 ns | setup +0.176 ns, hold +0.045 ns; least margin 0.120 ns | setup +0.237 ns, hold +0.061 ns; least margin 0.113 ns | setup +0.237 ns, hold +0.044 ns; least margin 0.114 ns | `make check-flat-timing` |
+| Cycles per bunch | at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | bench `test=workload` |
+| ADC-to-DAC latency | exactly 10 for every kick | 10 | 10 | 10 | 10 | 10 | every bench run |
+| Kick limit and ERROR bit 3 | interface specification | as release 2.0 | as release 2.0 | every kick judged, bit 3 set exactly at c+10 | every kick judged, bit 3 within a read | - | bench `test=kick_limit`, partition testbench |
+| Late DAC strobe | interface specification, section Release 2.1 | as release 2.1 | every strobe judged to its cycle with STROBE_LATE at 0 and 1, changes under traffic | - | - | - | bench `test=strobe_late`, partition testbench |
+| DAC ports at a core reset | change only at `clk_core` edges (interface specification, section Kicks and latency) | no change between edges, as without the reset through the second edge, 0 from the third | cleared between edges | cleared between edges | cleared between edges | cleared between edges | bench `test=core_reset`, sign-off slack |
+| Spare cells | every standard cell within 110 um of a module | 26 modules (98.7 um), 97 at the top (98.2 um), all unused | 18 used in 3 partition modules, 372 of 390 gates and flops left; 97 top modules unused | 26 modules (98.9 um), 97 at the top (98.4 um) | none | none | `make check-spare-cells` |
+| Partition utilization | 52% (51.5% to 52.5%), spares counted | 51.9% | 52.2% | 52.2% | 52.49% | 52.0% | `make check-utilization` |
+| Outline | release 2.0: partition at most 1,140,000 um2, core at most 6,720,000 um2 | 1,135,408 and 6,678,995 um2 | as release 2.0 | 1,129,359 and 6,650,952 um2 | 1,112,713 and 6,573,832 um2 | the same as 1.1 | both sign-off runs |
+| Static IR drop, partition + top | 3% per rail, 1.5% per level | 0.093% + 0.079% | 0.114% + 0.061% | 0.114% + 0.061% | 0.086% + 0.079% | 0.086% + 0.079% | `make check-ir-split` |
+| Clock skew across the levels | 300 ps at a partition pin | 142 ps (slow), 56 ps (fast) | 135 ps (slow), 57 ps (fast) | 135 ps (slow), 57 ps (fast) | 109 ps, 38 ps | 112 ps, 39 ps | `make check-clock-skew` |
+| Cells over both levels | about 78,000 placed (estimate) | 67,924 | 66,799 | 66,743 | 66,813 | 66,177 | top sign-off |
+| Power, workload, both levels | none | 71.4 mW | 70.9 mW | 70.9 mW | 71.9 mW | 71.9 mW | top sign-off |
+| Coverage, bench | 90% of lines and branches | 99.37%, 98.65% (top); partition 99.2%, 98.6% with the core's bench, 100%, 100% with its own testbench | 99.36%, 98.63% (top); partition 99.2%, 98.6% with the core's bench, 100%, 100% with its own testbench | 99.35%, 98.60% (top); partition 99.19%, 98.53% with the core's bench (release run), 100%, 100% with its own testbench as well (whole run) | 99.35%, 98.60% | 99.35%, 98.58% | sign-off coverage |
+| Sign-off | SIGNOFF PASS at every level | not yet: whole runs, see above | PASS at both levels, release runs on a clean clone of 48d9414 | PASS at both levels, release runs on a clean clone of ceba3bf | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
 
-Release 2.1's figures come from its whole sign-off runs in the working
+Release 2.2's figures come from the whole runs named above, `make checks`
+and `make -k checks-bad` (18 of 18 bad inputs failed as expected) in the
+working checkout; the partition's coverage with its own testbench is that
+run's. Release 2.1's figures come from its whole sign-off runs in the working
 checkout, on the design inputs of commit bd5c29d (the layout is the same
 bit for bit at every later commit), from `make checks-2.1` and `make
 handoff` there, and from the run record of release 2.1; the release runs
@@ -128,7 +157,27 @@ no marker in 31 rules at either release), the hand-off views with the
 spare-cell lists, and the project's own checks, each seen to fail once on
 a bad input.
 
+Closed for release 2.2: the change in the plan, the interface
+specification and the integration notes, its review rows N1 to N7, the
+bench's reset checks at the DAC ports (no change between edges in any run,
+six resets under kicks with `STROBE_LATE` at 0 and 1, a reset pulse inside
+a `clk_core` stop, core ready and `STATUS` bit 0 to the cycle), each seen to
+fail on a copy of the RTL with the fault, both levels laid out anew with
+every sign-off check passing in the whole runs but the two named above,
+flat timing at both corners, and every project check.
+
 Open or unchecked:
+- Release 2.2 is not yet signed off: its release runs have not run.
+- In release 2.2 the DAC ports are undefined from power-up until the third
+  edge of the first reset with `clk_core` running, and the DAC drivers
+  must wait for it (integration notes, section Resets). The third-edge case
+  of a fall inside the first stage's setup or hold window is never
+  simulated, a short pulse that one level misses (review row N3) is ruled
+  out by the synchronizer's structure alone, and no simulation with delays
+  shows the ports at a reset (verification plan, section Weaknesses of
+  release 2.2).
+- The strict antenna deck and the density report were not run on release
+  2.2's flat GDS.
 - Release 2.1's change aimed at Metal1 to Metal4 and their vias, but Metal5
   and Via4 differ from release 2.0 as well (69 um2 in 8 shapes, 19 vias):
   six start nets of the change already ran on Metal5, and the router joined
@@ -145,7 +194,8 @@ Open or unchecked:
   clones, which have no locked limits beside them to compare with.
   `signoff run --only lock` passed at all four levels (`tfb_channel`,
   `tfb_core`, `tfb_channel_metal`, `tfb_core_metal`) in the working
-  checkout at 48d9414, whose `signoff/` is the clone's.
+  checkout at 48d9414, whose `signoff/` is the clone's, and at both levels
+  in release 2.2's whole runs.
 - Metal density is measured, not met: no fill is drawn at either level,
   and on the flat GDS of releases 2.0 and 2.1 every metal, Activ and both
   top metals lie under the kit's global minimum (Metal1 27.6%, Metal2
@@ -184,11 +234,11 @@ Open or unchecked:
 | `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, synchronizers), `channel/`, `top/` |
 | `tb/` | reference model, the self-checking testbench of the core and the partition's own testbench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, spare cells, placement and later stages of each level, and release 2.1's metal-only change |
+| `flow/` | floorplan, power grid, scan, spare cells, placement and later stages of each level, and release 2.1's metal-only change (not built) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configuration and locked limits of each level, and the pending list |
 | `scripts/` | the project's own checks, the hand-off and the build of releases 1.0 and 1.1 |
-| `eco/` | release 2.1's RTL and testbench patches and its make rules |
+| `eco/` | release 2.1's RTL and testbench patches and its make rules, which run at commit 2d0fda7 and are not built here |
 | `doc/` | plan, interface specification, budgets, review table, verification plan |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
@@ -215,27 +265,25 @@ in `tools/README.rst`.
     make checks           # the project's own checks
     make check-strict-antenna  # strict antenna deck on the flat GDS (half an hour; STRICT_ANTENNA_GDS=file)
     make report-density   # the kit's density table of the flat GDS (no fill is drawn; DENSITY_GDS=file)
-    make handoff          # release 2.0's views in build/handoff, read back, with checksums
+    make handoff          # release 2.2's views in build/handoff/release_2_2, read back, with checksums
     make signoff-1x       # releases 1.0 and 1.1 rebuilt and signed off in a worktree of e8e2631
-    make metal-gds        # release 2.1's metal-only change on release 2.0's routed partition, to GDS
-    make signoff-2.1      # release 2.1's sign-off runs (METAL_SIGNOFF_MODE=--record or --release), views and checks-2.1
-    make handoff-2.1      # release 2.1's views in build/handoff/release_2_1, read back, against release 2.0's
-    make signoff          # release 2.0 with release runs, its checks, then release 2.1, then signoff-1x
+    make signoff          # release 2.2 with release runs at both levels, views, pictures and its checks
     make ci               # the test command
 
-The test command is `make ci`. It makes release 2.1's patched copy, then
-runs four lanes of steps side by side at pinned thread counts: the top's
-mutants of release 2.0, those of release 2.1, the sign-off command's lock,
-design and bench checks of release 2.0 at both levels, and the partition's
-flow through global placement with its early sign-off, the floorplan
-check, the equivalence of the placed netlist with the RTL, the top's
-synthesis and early sign-off, and release 2.1's lock, design and bench
-checks at both levels. It ends with a line `N passed, N failed`. `bash
-.ci/run` passed on a clean clone of 7ef9e49 with an empty home folder: 12
-passed, 0 failed, in 14 minutes with nothing beside it (the mutant lanes
-12 and 14 minutes); on a clean clone of 03bcf33, beside a sign-off run of
-release 2.1, it took 17. Release 1.1's step left CI, since
-`make signoff` judges that fixed commit.
+Releases 2.0 and 2.1 are built and signed off by `make signoff` at commit
+2d0fda7, whose `rtl/` is release 2.0's.
+
+The test command is `make ci`. It runs four lanes of steps side by side
+at pinned thread counts: the top's mutants (three threads), the sign-off
+command's lock, design, bench and coverage checks of the partition (two),
+the same of the top (two), and the partition's flow through global
+placement with its early sign-off, the floorplan check, the equivalence of
+the placed netlist with the RTL, and the top's synthesis and early
+sign-off (four). It ends with a line `N passed, N failed`. On a clean clone
+of 2d0fda7, whose lanes still judged releases 2.0 and 2.1, each with
+coverage, `bash .ci/run` with an empty home folder gave 12 passed, 0
+failed in 29 minutes, beside layout runs of release 2.2; these lanes have
+not yet run on a clean clone.
 
 `build/` is a scratch folder that every result is rebuilt into from the
 committed files.

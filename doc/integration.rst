@@ -460,18 +460,19 @@ Fill and density
 
 Both levels place filler cells in their rows but draw no metal fill. The
 chip's fill must therefore cover the whole core. The kit's density deck,
-run on the flat GDS of release 2.0 (``make report-density``, project
-checks, section Metal density), measured Activ 30.1%, Metal1 27.6%, Metal2
-19.7%, Metal3 23.0%, Metal4 24.7%, Metal5 14.5%, TopMetal1 9.5% and
-TopMetal2 18.9%: every one under its global minimum (35%, or 25% for the
-top metals), and 100 windows of 800 um on Metal2 to Metal5 under the
-window minimum. No layer exceeds a maximum. Release 2.1 gives the same
-figures within 0.02 points. The fill must bring each layer to its minimum
-without touching the block's wires.
+run on the flat GDS of release 2.2 (``make report-density``, project
+checks, section Metal density), measured Activ 30.1%, Metal1 27.5%, Metal2
+19.7%, Metal3 23.1%, Metal4 24.8%, Metal5 14.4%, TopMetal1 10.0% and
+TopMetal2 19.5%: every one under its global minimum (35%, or 25% for the
+top metals), and 101 windows of 800 um on Metal2 to Metal5 under the
+window minimum. No layer exceeds a maximum. Releases 2.0 and 2.1 gave
+figures within 0.6 points of these. The fill must bring each layer to its
+minimum without touching the block's wires.
 
 A strict copy of the kit's antenna deck, which counts a diffusion as a
 diode only on the metals that already join it, found no marker on the
-flat GDS of either release (``make check-strict-antenna``).
+flat GDS of releases 2.0 and 2.1 (``make check-strict-antenna``). It has
+not run on release 2.2's.
 
 Hand-off views
 --------------

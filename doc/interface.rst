@@ -134,7 +134,9 @@ and the reset synchronizers.
        ``clk_core`` edge after the fall (the third when the fall lies within
        the setup or hold window of its first edge, so the top and the
        channels may enter one edge apart). They leave reset on the third
-       edge after ``rst_core_n`` rises. After release the clear engines
+       edge after ``rst_core_n`` rises. The DAC ports change only at
+       ``clk_core`` edges and are 0 from the third edge after the fall (the
+       fourth at the latest, section Kicks and latency). After release the clear engines
        write zeros to all 20 memories (512 cycles). ``chan_ready`` and each
        channel's ``STATUS`` bit 0 rise 516 ``clk_core`` cycles after the
        cycle in which ``rst_core_n`` rises, the core-ready level 518 cycles

@@ -42,6 +42,70 @@ Contents
   at commit 2d0fda7, whose ``make signoff`` builds releases 2.0 and 2.1.
 - ``make signoff`` builds and signs off release 2.2 alone, and ``make
   signoff-1x`` releases 1.0 and 1.1 as before.
+- CI in four lanes: the top's mutants, the partition's and the top's lock,
+  design, bench and coverage checks, and the partition's flow through
+  global placement with its checks and the top's synthesis.
+
+Release run
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Where
+     - Result
+   * - ``make channel-signoff SIGNOFF_MODE=--record``, whole
+     - the working checkout, layouts of 99d70bb
+     - SIGNOFF FAIL, 28 passed: ``gatesim`` met a copy of the bench in mid
+       edit, and passed on the finished bench in a run of its own
+       (23 minutes)
+   * - ``make top-signoff SIGNOFF_MODE=--record``, whole
+     - the same
+     - SIGNOFF FAIL, 29 passed: ``levels`` read the partition's FAIL
+       (30 minutes)
+   * - ``make checks``, ``make -k checks-bad``
+     - the same
+     - every check passed; 18 of 18 bad inputs failed as expected
+   * - ``make signoff``: release 2.2 from an empty ``build/``
+     - a clean clone of 99d70bb
+     - SIGNOFF PASS at both levels in release runs (29 and 30 checks),
+       every project check passed (58 minutes)
+   * - ``make handoff``
+     - the same clean clone
+     - 69 files written and read back
+   * - ``bash .ci/run`` with an empty home folder
+     - a clean clone of 99d70bb
+     - 9 passed, 0 failed (18 min 47 s)
+
+Release 2.2 is signed off by the clean clone's run. Its partition GDS
+(``f9974112...32e64467``), top GDS (``7f703025...05f99b9d``) and flat GDS
+(``ef12c340...2606fb418``) are those of the working checkout's runs, bit for
+bit. Setup slack is +0.378 ns in the partition, +0.169 ns at the top and
++0.241 ns flat, hold +0.099, +0.129 and +0.094 ns, IR drop 0.093% and
+0.079%, power 71.4 mW (run record of release 2.2).
+
+What the integrator replaces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every hand-off file: both levels are laid out anew, both outlines are
+wider (partition 1080.48 x 1050.84 um, core 5487.36 x 1217.16 um), and the
+pins keep their order and edges (integration notes, section Outline and
+pins). The port budgets, the constraints' content and the supply grid's
+design are release 2.0's. Software sees release 2.1's registers, and the
+DAC drivers the reset behaviour of the interface specification, sections
+Clocks and resets and Kicks and latency.
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+- The third-edge case of a reset that falls within the first stage's setup
+  or hold window is not simulated, and no simulation with delays shows the
+  DAC ports at a reset (verification plan, section Weaknesses of release
+  2.2).
+- The strict antenna deck was not run on release 2.2's flat GDS.
+- Release 2.0's open items that do not concern release 2.1's metal change
+  hold for release 2.2 as well.
 
 Release 2.1
 -----------

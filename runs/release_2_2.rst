@@ -138,3 +138,99 @@ mux (``u_bridge.cmd_addr[9]`` to ``u_bridge.ack_rdata[4]``), which the
 flow's routed timing had at +0.124 ns. The top's setup repair margin went
 from 0.2 to 0.3 ns for that gap, and the top's timing passed: setup
 +0.169 ns, hold +0.129 ns.
+
+Whole runs
+----------
+
+The whole runs of both levels (``--record``, eight threads) ran on the
+layouts of commit 99d70bb while the core's bench was still being extended:
+
+::
+
+    SIGNOFF FAIL tfb_channel (not signed off): 28 passed; failed: gatesim; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL tfb_core (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
+
+The partition's ``gatesim`` compiled the bench after its ``bench`` check,
+in the middle of an edit, and its ``core_reset`` run stopped on that copy's
+own stimulus check (``the tracker has not run before the clock stops``);
+the top's ``levels`` then read the partition's FAIL. On the finished bench
+``signoff run signoff/tfb_channel.toml --only gatesim`` passed, 24 of 24
+items. Every other check passed, with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2
+     - Release 2.0
+   * - Partition setup and hold slack
+     - +0.378 ns, +0.099 ns
+     - +0.460 ns, +0.058 ns
+   * - Top setup and hold slack
+     - +0.169 ns, +0.129 ns
+     - +0.201 ns, +0.105 ns
+   * - Flat setup and hold slack, least budget margin
+     - +0.241 ns, +0.094 ns, 0.114 ns
+     - +0.176 ns, +0.045 ns, 0.120 ns
+   * - Clock skew across the levels (slow, fast)
+     - 142 ps, 56 ps
+     - 135 ps, 57 ps
+   * - IR drop, partition + top
+     - 0.093% + 0.079%
+     - 0.114% + 0.061%
+   * - Power, workload
+     - 71.4 mW
+     - 70.9 mW
+   * - Cell area, partition and top
+     - 268,413 and 274,747 um2
+     - 266,838 and 272,688 um2
+   * - Coverage, top (lines, branches)
+     - 99.37%, 98.65%
+     - 99.35%, 98.60%
+
+The flat figures, skew and IR drop come from ``make checks`` on these
+runs, which passed, and ``make -k checks-bad`` failed on all 18 bad inputs
+as expected. Mutant survivors are those of release 2.0: 16, 18 and 21 at
+the top, and 14 in the partition with its own testbench.
+
+Clean clone
+-----------
+
+A clone of 99d70bb with no ``build/`` folder ran ``make signoff`` from
+00:25 to 01:23 (58 minutes): both levels from RTL to GDS, the partition's
+release run on eight threads, its views, the top's release run on eight
+threads, its views, the flat GDS and the pictures, then ``make checks``.
+
+::
+
+    SIGNOFF PASS tfb_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS tfb_core: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The release runs compared their figures with the whole runs' record
+(``record``, 19 of 19 items at each level) and allowed nothing open. The
+lock check has no locked limits beside a clone; ``signoff run --only lock``
+passed at both levels in the working checkout at 99d70bb. Every project
+check passed, with the whole runs' figures (flat setup +0.241 and hold
++0.094 ns, skew 142 and 56 ps, IR drop 0.093% + 0.079%, utilization 51.9%
+and 24.3%, scan shift through 20 chains). ``make handoff`` then wrote and
+read back 69 files in 34 seconds. The clone's GDS files are those of the
+working checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - SHA-256
+   * - partition
+     - ``f99741127583109ea2864ba9e5d947087628caf28bfa04f2b428d0ea32e64467``
+   * - top
+     - ``7f703025facda8b95ab0d3ea6659cab6c32e3b96e1259ba5e252d09d05f99b9d``
+   * - flat
+     - ``ef12c340050a06f2abf3dc86bb5139c6405567772fbe612dc3d058f2606fb418``
+
+The kit's density deck on the flat GDS (``make report-density``, working
+checkout) measured every layer under its global minimum, as in release 2.0
+(Metal1 27.5%, Metal5 14.4%, TopMetal1 10.0%), with 101 window misses on
+Metal2 to Metal5 and no maximum exceeded. Not run on release 2.2: the
+strict antenna deck, the top's extra-rule DRC run, and DRC or LVS of the
+flat GDS as a whole.

@@ -520,7 +520,7 @@ figure was not measured at that stage.
      - 0 strict antenna markers
      - -
    * - release 2.2 first draft partition, assertion through two plain stages, port registers on the reset tree
-     - (working tree)
+     - uncommitted draft
      - tfb_channel
      - flow to GDS; sign-off slack passed, but with clear arcs on the clear reached dac_kick[15] 0.111 ns after the DAC budget
      - +0.431
@@ -530,7 +530,7 @@ figure was not measured at that stage.
      - -
      - -
    * - release 2.2 partition at release 2.0's outline
-     - (working tree)
+     - uncommitted draft
      - tfb_channel
      - flow to GDS; utilization check failed, 52.8% against 52.5%
      - -
@@ -540,7 +540,7 @@ figure was not measured at that stage.
      - -
      - 269,912
    * - release 2.2 partition, core 4.80 to 8.16 um wider
-     - (working tree)
+     - uncommitted draft
      - tfb_channel
      - flow to GDS at five widths, 51.4% to 52.4% (run record of release 2.2); 5.76 um taken, 51.9%
      - -
@@ -550,7 +550,7 @@ figure was not measured at that stage.
      - -
      - 267,033 to 270,868
    * - release 2.2 top, first layout
-     - (working tree)
+     - uncommitted draft
      - tfb_core
      - flow to GDS; electrical failed, slew 0.652 ns at a configuration SRAM address pin (limit 0.595)
      - -
@@ -560,7 +560,7 @@ figure was not measured at that stage.
      - -
      - -
    * - release 2.2 top, flow slew limit 1.0 ns on every net
-     - (working tree)
+     - uncommitted draft
      - tfb_core
      - flow to GDS, 402 nets buffered; slack and electrical failed (setup -0.010 ns, an SRAM output 64.14 fF against 64)
      - -0.010
@@ -570,7 +570,7 @@ figure was not measured at that stage.
      - -
      - -
    * - release 2.2 top, buffers on SRAM feeders over 0.6 ns
-     - (working tree)
+     - uncommitted draft
      - tfb_core
      - flow to GDS, 23 feeders buffered; electrical passed, setup failed on the bridge's read-data mux
      - -0.005
@@ -580,7 +580,7 @@ figure was not measured at that stage.
      - -
      - -
    * - release 2.2 top, setup repair margin 0.3 ns
-     - (working tree)
+     - 99d70bb
      - tfb_core
      - flow to GDS; slack, electrical and every timing check passed
      - +0.169
@@ -590,7 +590,7 @@ figure was not measured at that stage.
      - -
      - 274,747
    * - release 2.2 partition, whole sign-off with --record
-     - (working tree)
+     - 99d70bb
      - tfb_channel
      - SIGNOFF FAIL, 28 passed; gatesim of core_reset failed on a copy of the bench in mid edit, and passed in a run of its own on the finished bench (23 minutes)
      - +0.378
@@ -600,7 +600,7 @@ figure was not measured at that stage.
      - 0 router, 0 deck
      - 268,413
    * - release 2.2 top, whole sign-off with --record
-     - (working tree)
+     - 99d70bb
      - tfb_core
      - SIGNOFF FAIL, 29 passed; levels failed on the partition's run (30 minutes)
      - +0.169
@@ -610,12 +610,32 @@ figure was not measured at that stage.
      - 0 router, 0 deck (extra rules not run)
      - 274,747
    * - release 2.2, make checks and make -k checks-bad on the whole runs
-     - (working tree)
+     - 99d70bb
      - both
      - every check passed: flat setup +0.241 and hold +0.094 ns, least budget margin 0.114 ns, skew 142 ps (slow) and 56 ps (fast), IR 0.093% + 0.079%; 18 of 18 bad inputs failed as expected
      - +0.241
      - 0
      - +0.094 (fast)
+     - -
+     - -
+     - -
+   * - release 2.2, make signoff on a clean clone
+     - 99d70bb
+     - both
+     - release runs SIGNOFF PASS at both levels (29 and 30 checks), every project check passed, 58 minutes; GDS checksums equal the working checkout's; make handoff 69 files
+     - +0.378 / +0.169
+     - 0
+     - +0.099 / +0.129 (fast)
+     - -
+     - 0 router, 0 deck (top: extra rules not run)
+     - 268,413 / 274,747
+   * - release 2.2, CI on a clean clone with an empty home folder
+     - 99d70bb
+     - both
+     - 9 passed, 0 failed in 18 min 47 s; coverage in the partition's and the top's lanes
+     - -
+     - -
+     - -
      - -
      - -
      - -

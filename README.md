@@ -32,14 +32,13 @@ at `clk_core` edges and the sign-off's timing checks time their clear.
 The core-ready level alone still falls at once. Release 2.1's late DAC
 strobe is ordinary source, and both levels are laid out anew in every
 layer, with the partition 5.76 um wider to keep 52% utilization.
-Release 2.2 is **not yet signed off**. Its figures below come from whole
-sign-off runs of both levels in the working checkout, on the RTL and
-layouts of this commit, and from `make checks` there, which passed (run
-record of release 2.2). In those runs every check passed except the
-partition's `gatesim`, which met a copy of the core's bench caught in mid
-edit, and with it the top's `levels`. The bench then gained its
-stopped-clock test, and the partition's `gatesim` passed with it in a run
-of its own. The release runs are the next step.
+Release 2.2 is **signed off**: `make signoff` on a clean clone of commit
+99d70bb, with `build/` empty, built both levels from RTL to GDS and gave
+SIGNOFF PASS in the release runs of both levels (29 and 30 checks), and
+every project check passed, in 58 minutes (run record of release 2.2,
+section Clean clone). Its partition, top and flat GDS are those of the
+working checkout's runs, bit for bit, and `make handoff` there wrote and
+read back release 2.2's 69 files.
 
 **Release 2.1** added the late DAC strobe to release 2.0 in metal only
 (release notes, section Release 2.1): a channel register `DAC_CTRL` at
@@ -106,12 +105,14 @@ check of both passed.
 | Cells over both levels | about 78,000 placed (estimate) | 67,924 | 66,799 | 66,743 | 66,813 | 66,177 | top sign-off |
 | Power, workload, both levels | none | 71.4 mW | 70.9 mW | 70.9 mW | 71.9 mW | 71.9 mW | top sign-off |
 | Coverage, bench | 90% of lines and branches | 99.37%, 98.65% (top); partition 99.2%, 98.6% with the core's bench, 100%, 100% with its own testbench | 99.36%, 98.63% (top); partition 99.2%, 98.6% with the core's bench, 100%, 100% with its own testbench | 99.35%, 98.60% (top); partition 99.19%, 98.53% with the core's bench (release run), 100%, 100% with its own testbench as well (whole run) | 99.35%, 98.60% | 99.35%, 98.58% | sign-off coverage |
-| Sign-off | SIGNOFF PASS at every level | not yet: whole runs, see above | PASS at both levels, release runs on a clean clone of 48d9414 | PASS at both levels, release runs on a clean clone of ceba3bf | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels, release runs on a clean clone of 99d70bb | PASS at both levels, release runs on a clean clone of 48d9414 | PASS at both levels, release runs on a clean clone of ceba3bf | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
 
-Release 2.2's figures come from the whole runs named above, `make checks`
-and `make -k checks-bad` (18 of 18 bad inputs failed as expected) in the
-working checkout; the partition's coverage with its own testbench is that
-run's. Release 2.1's figures come from its whole sign-off runs in the working
+Release 2.2's figures come from the clean clone's release runs and `make
+checks` (99d70bb); the whole runs in the working checkout on the same
+layouts gave the same figures, `make -k checks-bad` there failed on all 18
+bad inputs as expected, and the partition's coverage with its own
+testbench is that whole run's, since the release run judges the partition
+with the core's bench alone. Release 2.1's figures come from its whole sign-off runs in the working
 checkout, on the design inputs of commit bd5c29d (the layout is the same
 bit for bit at every later commit), from `make checks-2.1` and `make
 handoff` there, and from the run record of release 2.1; the release runs
@@ -162,12 +163,12 @@ specification and the integration notes, its review rows N1 to N7, the
 bench's reset checks at the DAC ports (no change between edges in any run,
 six resets under kicks with `STROBE_LATE` at 0 and 1, a reset pulse inside
 a `clk_core` stop, core ready and `STATUS` bit 0 to the cycle), each seen to
-fail on a copy of the RTL with the fault, both levels laid out anew with
-every sign-off check passing in the whole runs but the two named above,
-flat timing at both corners, and every project check.
+fail on a copy of the RTL with the fault, both levels laid out anew and
+signed off by release runs on a clean clone, flat timing at both corners,
+every project check, the hand-off read back, and the kit's density table
+of the flat GDS.
 
 Open or unchecked:
-- Release 2.2 is not yet signed off: its release runs have not run.
 - In release 2.2 the DAC ports are undefined from power-up until the third
   edge of the first reset with `clk_core` running, and the DAC drivers
   must wait for it (integration notes, section Resets). The third-edge case
@@ -176,8 +177,7 @@ Open or unchecked:
   out by the synchronizer's structure alone, and no simulation with delays
   shows the ports at a reset (verification plan, section Weaknesses of
   release 2.2).
-- The strict antenna deck and the density report were not run on release
-  2.2's flat GDS.
+- The strict antenna deck was not run on release 2.2's flat GDS.
 - Release 2.1's change aimed at Metal1 to Metal4 and their vias, but Metal5
   and Via4 differ from release 2.0 as well (69 um2 in 8 shapes, 19 vias):
   six start nets of the change already ran on Metal5, and the router joined
@@ -194,13 +194,15 @@ Open or unchecked:
   clones, which have no locked limits beside them to compare with.
   `signoff run --only lock` passed at all four levels (`tfb_channel`,
   `tfb_core`, `tfb_channel_metal`, `tfb_core_metal`) in the working
-  checkout at 48d9414, whose `signoff/` is the clone's, and at both levels
-  in release 2.2's whole runs.
+  checkout at 48d9414, and at both levels in the working checkout at
+  99d70bb (its whole runs and `signoff run --only lock`), whose `signoff/`
+  is the clean clone's.
 - Metal density is measured, not met: no fill is drawn at either level,
-  and on the flat GDS of releases 2.0 and 2.1 every metal, Activ and both
-  top metals lie under the kit's global minimum (Metal1 27.6%, Metal2
-  19.7%, Metal5 14.5%, TopMetal1 9.5% and so on), with 100 windows of 800
-  um under the window minimum on Metal2 to Metal5; no maximum is exceeded
+  and on the flat GDS of release 2.2 every metal, Activ and both top
+  metals lie under the kit's global minimum (Metal1 27.5%, Metal2 19.7%,
+  Metal5 14.4%, TopMetal1 10.0% and so on), with 101 windows of 800 um
+  under the window minimum on Metal2 to Metal5 (releases 2.0 and 2.1: 100);
+  no maximum is exceeded
   (`make report-density`, project checks, section Metal density). Fill is
   left to chip integration.
 - The top's whole and release runs still leave the kit's extra DRC rules
@@ -212,10 +214,11 @@ Open or unchecked:
   reach over the 5.3 mm corridors alone needs about 55 (plan, section
   Sizes). A metal-only change lists the spares that it uses for the
   spare-cell check (`make check-spare-cells SPARE_USED=file`).
-- Flat setup fell from +0.237 ns (release 1.0) to +0.176 ns, on a path
-  from a tune-log SRAM to its read-data registers inside the top region,
-  and the partition's hold from +0.060 to +0.058 ns; the run record of
-  release 2.0 gives what is known of the causes.
+- In release 2.0 flat setup fell from +0.237 ns (release 1.0) to +0.176
+  ns, on a path from a tune-log SRAM to its read-data registers inside the
+  top region, and the partition's hold from +0.060 to +0.058 ns; the run
+  record of release 2.0 gives what is known of the causes. Release 2.2
+  gives +0.241 ns and +0.099 ns.
 - The bench judges the set cycle of `ERROR` bit 3 exactly only with the
   fabric clock locked to the core clock, on channels 0 and 3, and no
   mutant drawn so far fell in bit 3's own logic (verification plan,
@@ -279,11 +282,13 @@ command's lock, design, bench and coverage checks of the partition (two),
 the same of the top (two), and the partition's flow through global
 placement with its early sign-off, the floorplan check, the equivalence of
 the placed netlist with the RTL, and the top's synthesis and early
-sign-off (four). It ends with a line `N passed, N failed`. On a clean clone
-of 2d0fda7, whose lanes still judged releases 2.0 and 2.1, each with
-coverage, `bash .ci/run` with an empty home folder gave 12 passed, 0
-failed in 29 minutes, beside layout runs of release 2.2; these lanes have
-not yet run on a clean clone.
+sign-off (four). It ends with a line `N passed, N failed`. `bash .ci/run`
+on a clean clone of 99d70bb with an empty home folder gave 9 passed, 0
+failed in 18 min 47 s (the mutants lane 15 minutes, the partition's lane
+with coverage 19, the top's 18), for the first minutes beside the end of
+the project checks of another clone. On a clean clone of 2d0fda7, whose
+lanes still judged releases 2.0 and 2.1, each with coverage, it gave 12
+passed, 0 failed in 29 minutes beside layout runs.
 
 `build/` is a scratch folder that every result is rebuilt into from the
 committed files.

@@ -438,9 +438,11 @@ GDS layers
 Release 2.1 changes release 2.0's routed partition in metal only, so every
 base layer and TopMetal1 must stay exactly as released. ``make
 check-gds-layers`` measures this on the two partition GDS files, given as
-``GDS_LAYERS_START`` (release 2.0, ``build/tfb_channel/final/tfb_channel.gds``)
-and ``GDS_LAYERS_FINAL`` (release 2.1,
-``build/release_2_1/tfb_channel_metal/final/tfb_channel.gds``).
+``GDS_LAYERS_START`` and ``GDS_LAYERS_FINAL``. At commit 2d0fda7 their
+defaults are release 2.0's (``build/tfb_channel/final/tfb_channel.gds``)
+and release 2.1's (``build/release_2_1/tfb_channel_metal/final/tfb_channel.gds``);
+from release 2.2 on, the first path holds release 2.2's partition and no
+rule builds the second.
 
 ``scripts/gds_layers.py`` runs in KLayout in batch mode. Both files must
 have one top cell of the same name, the same database unit and the same
@@ -587,20 +589,25 @@ of Ant.b_Metal1 to Ant.b_TopMetal2.
    * - Flat GDS
      - Result
      - Run time
-   * - release 2.0, ``build/tfb_core/final/tfb_core_flat.gds``
+   * - release 2.0, ``build/tfb_core/final/tfb_core_flat.gds`` at 48d9414
      - passes, no marker in 31 rules
      - 26 min
-   * - release 2.1, ``build/release_2_1/tfb_core_metal/final/tfb_core_flat.gds``
+   * - release 2.1, ``build/release_2_1/tfb_core_metal/final/tfb_core_flat.gds`` at 48d9414
      - passes, no marker in 31 rules
      - 26 min
+   * - release 2.2, ``build/tfb_core/final/tfb_core_flat.gds`` at 99d70bb
+     - passes, no marker in 31 rules
+     - 22 min
    * - ``check-strict-antenna-bad``
      - fails, 7 markers in 7 rules
      - 3 s
 
-Both runs were made in the working checkout at the layouts of commit
-48d9414, beside other runs; the clean clone of that commit rebuilt both
-flat GDS files with the same checksums (run record of release 2.1, section
-Clean clone). The check runs on its own, not in ``make
+The runs of releases 2.0 and 2.1 were made in the working checkout at the
+layouts of commit 48d9414, beside other runs; the clean clone of that
+commit rebuilt both flat GDS files with the same checksums (run record of
+release 2.1, section Clean clone). Release 2.2's ran in the working
+checkout on the flat GDS that the clean clone of 99d70bb rebuilt with the
+same checksum (run record of release 2.2, section Clean clone). The check runs on its own, not in ``make
 checks``, since a run takes about half an hour.
 
 Metal density

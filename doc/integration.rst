@@ -471,8 +471,7 @@ minimum without touching the block's wires.
 
 A strict copy of the kit's antenna deck, which counts a diffusion as a
 diode only on the metals that already join it, found no marker on the
-flat GDS of releases 2.0 and 2.1 (``make check-strict-antenna``). It has
-not run on release 2.2's.
+flat GDS of releases 2.0, 2.1 and 2.2 (``make check-strict-antenna``).
 
 Hand-off views
 --------------

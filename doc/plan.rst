@@ -302,10 +302,10 @@ cells that the patch removes. The 16 flops of the limit, the flop of
 
 Strip. The core is the west strip (19.2 um), four partitions, four
 channels of 28.8 um and the top region (950.4 um) long, and the partition's
-height plus the two corridors (49.14 and 34.02 um) high. In release 2.0
-that is 5383.68 by 1134.0 um, and with the ring the die is 5464.32 by
-1217.16 um, 6,650,952 um2, under the goal of 6,720,000 um2 (release 1.0:
-5320.32 um long, 6,573,700 um2). The top region keeps its width, so its
+height plus the two corridors (49.14 and 34.02 um) high. In release 2.2
+that is 5406.72 by 1134.0 um, and with the ring the die is 5487.36 by
+1217.16 um, 6,678,995 um2, under the goal of 6,720,000 um2 (release 2.0:
+5464.32 um long, 6,650,952 um2; release 1.0: 5320.32 um, 6,573,700 um2). The top region keeps its width, so its
 logic and the spare modules over it and the corridors raise only its own
 utilization, which has no target.
 

@@ -103,7 +103,6 @@ Open and unchecked
   or hold window is not simulated, and no simulation with delays shows the
   DAC ports at a reset (verification plan, section Weaknesses of release
   2.2).
-- The strict antenna deck was not run on release 2.2's flat GDS.
 - Release 2.0's open items that do not concern release 2.1's metal change
   hold for release 2.2 as well.
 

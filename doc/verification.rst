@@ -849,10 +849,10 @@ Release 2.1
 -----------
 
 Release 2.1 adds ``DAC_CTRL`` to every channel (Interface specification,
-section Release 2.1: late DAC strobe). Release 2.0's testbench stays as it is
-in ``tb/``. The changes of release 2.1 to the model and both benches are the
-patch ``eco/strobe_late_tb.patch``, which ``make metal-src`` applies to a copy
-after the RTL patch. They were written from the specification alone.
+section Release 2.1: late DAC strobe). Its changes to the model and both
+benches were written from the specification alone as the patch
+``eco/strobe_late_tb.patch``, and from release 2.2 on they are part of
+``tb/``.
 
 Model and DAC checks
 ~~~~~~~~~~~~~~~~~~~~

@@ -231,6 +231,7 @@ working checkout:
 The kit's density deck on the flat GDS (``make report-density``, working
 checkout) measured every layer under its global minimum, as in release 2.0
 (Metal1 27.5%, Metal5 14.4%, TopMetal1 10.0%), with 101 window misses on
-Metal2 to Metal5 and no maximum exceeded. Not run on release 2.2: the
-strict antenna deck, the top's extra-rule DRC run, and DRC or LVS of the
-flat GDS as a whole.
+Metal2 to Metal5 and no maximum exceeded. The strict antenna deck (``make
+check-strict-antenna``) found no marker in 31 rules on the flat GDS in 22
+minutes. Not run on release 2.2: the top's extra-rule DRC run, and DRC or
+LVS of the flat GDS as a whole.

@@ -639,3 +639,13 @@ figure was not measured at that stage.
      - -
      - -
      - -
+   * - strict antenna deck on the flat GDS of release 2.2 (make check-strict-antenna)
+     - 99d70bb
+     - both, flat
+     - no marker in 31 rules (22 minutes)
+     - -
+     - -
+     - -
+     - -
+     - 0 strict antenna markers
+     - -

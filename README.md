@@ -165,8 +165,9 @@ six resets under kicks with `STROBE_LATE` at 0 and 1, a reset pulse inside
 a `clk_core` stop, core ready and `STATUS` bit 0 to the cycle), each seen to
 fail on a copy of the RTL with the fault, both levels laid out anew and
 signed off by release runs on a clean clone, flat timing at both corners,
-every project check, the hand-off read back, and the kit's density table
-of the flat GDS.
+every project check, the hand-off read back, the kit's density table of
+the flat GDS, and the strict antenna deck on it (`make
+check-strict-antenna`: no marker in 31 rules, 22 minutes).
 
 Open or unchecked:
 - In release 2.2 the DAC ports are undefined from power-up until the third
@@ -177,7 +178,6 @@ Open or unchecked:
   out by the synchronizer's structure alone, and no simulation with delays
   shows the ports at a reset (verification plan, section Weaknesses of
   release 2.2).
-- The strict antenna deck was not run on release 2.2's flat GDS.
 - Release 2.1's change aimed at Metal1 to Metal4 and their vias, but Metal5
   and Via4 differ from release 2.0 as well (69 um2 in 8 shapes, 19 vias):
   six start nets of the change already ran on Metal5, and the router joined

@@ -770,8 +770,8 @@ Release 1.1: kick limit
 -----------------------
 
 Release 1.1 adds a programmable limit on each channel's kick, for the kicker
-amplifiers, and a flag that shows when the limit acted. Everything above
-holds for release 1.1 unchanged, except for the two channel registers below.
+amplifiers, and a flag that shows when the limit acted. Release 1.1 differs
+from release 1.0 only in the two channel registers below.
 With ``KICK_LIMIT`` at its reset value, every kick and every register read
 is exactly as in release 1.0.
 
@@ -839,10 +839,9 @@ Release 2.1: late DAC strobe
 
 Release 2.1 lets each channel give its DAC strobe one cycle later, in the
 middle of the held kick, so that a DAC driver that latches ``dac_kick`` on
-``dac_phase`` has a full ``clk_core`` cycle of setup and hold. Everything
-above, the kick limit of release 1.1 included, describes release 2.0 and
-holds for release 2.1 unchanged, except for the channel register below and
-the strobe cycle that it selects. With ``DAC_CTRL`` at its reset value, every
+``dac_phase`` has a full ``clk_core`` cycle of setup and hold. Release 2.1
+differs from release 2.0 only in the channel register below and the strobe
+cycle that it selects. With ``DAC_CTRL`` at its reset value, every
 port, register and kick is exactly as in release 2.0.
 
 .. list-table::
@@ -934,13 +933,9 @@ branch coverage of 98.58% under the testbench. A later change to
 test, named in its commit message, and brings this specification up to date
 first.
 
-Release 1.1 leaves ``rtl/`` as frozen, so that release 1.0 can always be
-rebuilt. Its RTL and testbench changes are patches in ``eco/``, which the
-build applies to a copy.
-
-Release 2.0 brought the kick limit of release 1.1 into ``rtl/`` and ``tb/``
-as ordinary source (commit 4228b03), the last change to ``rtl/``. Release
-2.1 leaves ``rtl/`` and ``tb/`` as release 2.0 has them, so that release
-2.0 can always be rebuilt and its routed partition is the start of the
-metal-only change. The RTL and testbench changes of release 2.1 are patches
-in ``eco/``, which the build applies to a copy.
+Release 1.1's RTL and testbench changes are patches to release 1.0's
+``rtl/`` and ``tb/``, built at commit e8e2631. Release 2.0 holds the kick
+limit of release 1.1 in ``rtl/`` and ``tb/`` as ordinary source (commit
+4228b03). Release 2.2 holds release 2.1's change and the core reset on
+clock edges in ``rtl/`` and ``tb/``. Release 2.1's patches in ``eco/``
+apply to release 2.0's ``rtl/`` and are built at commit 2d0fda7.

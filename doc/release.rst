@@ -123,6 +123,8 @@ review table) give the reasons.
 Contents
 ~~~~~~~~
 
+The files below are those of commit 2d0fda7.
+
 - The RTL and testbench changes as patches in ``eco/``
   (``strobe_late_rtl.patch``, ``strobe_late_tb.patch``), which the build
   applies to a copy, so that ``rtl/`` and ``tb/`` stay release 2.0's and

@@ -1,7 +1,8 @@
 # RELEASE 2.1
 # Release 2.1 is a metal-only change to release 2.0's routed partition, made
-# with its spare cells. Release 2.0's RTL and testbench stay as they are, and
-# the patches below are applied to a copy.
+# with its spare cells. The patches below apply to release 2.0's RTL and
+# testbench, and are applied to a copy. This file is built at commit 2d0fda7;
+# the Makefile here does not include it.
 METAL := build/release_2_1
 METAL_SRC := $(METAL)/src
 METAL_PATCHES := $(sort $(wildcard eco/*.patch))

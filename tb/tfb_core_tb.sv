@@ -81,6 +81,7 @@ module tfb_core_tb;
   real   core_period;
   real   fabric_period;
   real   fabric_offset;
+  bit    clocks_set;
   bit    fabric_locked;
   int    fabric_grid;
   longint locked_since;   // first clk_fabric cycle of the present lock
@@ -203,6 +204,7 @@ module tfb_core_tb;
   /* verilator lint_off ZERODLY */
   initial begin
     clk_core = 0;
+    wait (clocks_set);
     forever begin
       #(core_period / 2.0);
       if (core_clock_on || clk_core) clk_core = ~clk_core;
@@ -213,6 +215,7 @@ module tfb_core_tb;
   // edge, with the edge count at fabric_grid modulo 3. It then runs at 40 MHz.
   initial begin
     clk_fabric = 0;
+    wait (clocks_set);
     #(fabric_offset);
     forever begin
       if (!fabric_locked || clk_fabric) begin
@@ -3136,6 +3139,7 @@ module tfb_core_tb;
     model.set_fault(fault);
     void'($urandom(seed));
     fabric_offset = real'($urandom_range(1000)) / 1000.0 * fabric_period;
+    clocks_set = 1;
     cancel_after_error = 0;
     target_race_allowed = 0;
     fabric_locked = 0;

@@ -89,6 +89,21 @@ seen. ``make checks-bad`` runs all of them.
      - ``clock_skew_late_partition.txt`` is a flat result with ``u_chan3``
        420 ps late
      - fails at 420 ps and at a 455 ps boundary pair
+   * - ``check-reset-arrival``
+     - Flat timing of each change of ``rst_core_n`` to every reset
+       synchronizer's first stage, against that stage's clock, at both
+       corners
+     - ``reset_arrival_late.sdc`` brings the raw reset 4 ns later at every
+       synchronizer
+     - fails at all five synchronizers, for falls and rises, with edges up
+       to 7.09 ns after a change that may miss it
+   * - ``check-reset-delay``
+     - Simulation of the routed partition with the delays of each corner
+       around 29 core resets, with every change of a DAC port judged
+     - ``reset_delay_async_clear.sed`` clears the ``dac_valid`` port
+       register from the synchronizer's first flip-flop
+     - fails, ``dac_valid`` changes 0.8 ns after an edge and 3.1 ns after a
+       fall
    * - ``check-ir-split``
      - Static IR drop of the partition and of the top from their sign-off
        reports, against the split of the 3% limit
@@ -376,6 +391,125 @@ the top's and the worst boundary pair. Every clock arrival is taken midway
 between its early and late value, as the means are, so that the 5% derates
 do not show as skew. The check fails on placed netlists, which have no clock
 tree.
+
+Reset arrival
+-------------
+
+The interface specification counts the edges of a core reset from the first
+``clk_core`` edge after a change of ``rst_core_n``, and bounds at the core's
+pins which edge takes the change (section Clocks and resets). The raw reset
+reaches the five synchronizers (the top's ``u_rst_sync`` and each
+partition's ``u_reset_sync``) along the strip, 0.7 to 4.4 ns after the pin,
+and their clock through the top's and the partition's trees.
+``scripts/reset_arrival.tcl``
+reads the flat netlists and parasitics of the flat timing, with the
+functional clock, its uncertainty and the 5% derates, and reports for each
+synchronizer the fall at its first stage's data pin (through the
+asynchronous clear of the flip-flop that keeps the fall) against that
+stage's setup and hold, and the rise at that flip-flop's clear pin against
+its recovery and removal. The functional SDC is not read, because its bound
+on the raw reset and its exception for hold would hide the early paths.
+``scripts/reset_arrival.py`` turns each pair into the interval of edges that
+may take the change, and fails when an edge more than 3.5 ns after a change
+may miss it, when an edge before a fall may take it, or when an edge more
+than 0.2 ns before a rise may take it.
+
+On the release 2.2 layouts (``make check-reset-arrival``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change at t
+     - Corner
+     - No edge before
+     - Every edge after
+     - Synchronizers
+   * - fall
+     - slow
+     - t + 0.377 ns
+     - t + 2.953 ns
+     - ``u_chan0``, ``u_chan3``
+   * - fall
+     - fast
+     - t + 0.055 ns
+     - t + 1.242 ns
+     - ``u_chan0``, ``u_chan3``
+   * - rise
+     - slow
+     - t + 0.112 ns
+     - t + 3.089 ns
+     - ``u_chan0``, ``u_chan3``
+   * - rise
+     - fast
+     - t - 0.082 ns
+     - t + 1.291 ns
+     - ``u_chan0``, ``u_chan3``
+
+The first two columns of figures give the earliest synchronizer and the
+last, in that order. The window of a rise at ``u_chan0`` at the fast corner
+reaches 82 ps before the edge, because removal, the 50 ps hold uncertainty
+and the early derate together exceed the reset's lag there.
+
+Reset with delays
+-----------------
+
+``make check-reset-delay`` simulates the routed partition netlist with the
+kit's cell and SRAM models and the delays of each corner.
+``flow/tfb_channel/sdf.tcl`` reads the routed DEF with the functional
+constraints, propagated clocks and the SPEF scaled as the sign-off scales
+it, and writes one SDF for each corner, with the arcs of the asynchronous
+clear pins included. The same session gives the window in which a DAC port
+may change, from the earliest arrival at a DAC pin (1.82 ns slow, 0.75 ns
+fast, after the edge at the partition's clock pin) to the period less the
+DAC output budget (3.48 ns). ``tests/cases/reset_delay_tb.sv`` drives every
+input 0.5 ns after the mean clock arrival, locks the channel with one unit
+coefficient and a constant gain, and cuts each locked run with a core reset
+of 4.5 to 5.5 cycles, 28 falls in all, every 0.1 ns up to 1.5 ns after an
+edge and then across the period to 22 ps before the next edge, after the
+reset from power-up. ``tools/reset_delay.sh`` runs it with the slow SDF's
+maximum delays and the fast SDF's minimum delays.
+
+Every bit change of ``dac_kick``, ``dac_valid`` and ``dac_phase`` must lie
+in the window. At each edge the ports must show the kick path's value until
+the second edge after the first stage takes the fall, and 0 from then on,
+and that stage must take the fall at the last edge before it or at the
+first after it. The run fails on an unknown port value after the first
+reset, on fewer than 20 resets or 2,000 changes, on a reset that cut no
+live kick, on SDF entries left unapplied other than the 96 wires to
+antenna diodes (which the routed DEF holds and the netlist does not), and on
+a timing-check violation outside the reset synchronizer.
+
+On the release 2.2 partition both corners passed in 12 seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Port bit changes judged
+     - Changes after an edge
+     - Falls taken at the edge before them
+   * - slow
+     - 3,386 in 16,054 cycles
+     - 1.918 to 2.196 ns
+     - 5, up to 0.4 ns after that edge
+   * - fast
+     - 3,380 in 15,998 cycles
+     - 0.793 to 0.882 ns
+     - 3, up to 0.2 ns after that edge
+
+Inside the partition the raw reset reaches the first stage about 0.65 ns
+ahead of the clock, so at the partition's own pins an edge can take a fall
+that comes just after it, and the ports are then 0 from the second edge
+after the fall. In the core the top's reset wiring brings the fall later
+than the clock at every synchronizer (section Reset arrival), so this does
+not show at the core's pins. The timing checks report two violations at
+each corner, at the first synchronizer stage and at the second stage's scan
+input on the same net, where the falls near an edge are placed on purpose.
+Timing checks only report, so a violation never gives X, and the first
+stage always settles cleanly in simulation. The run covers one
+configuration (one tap, a constant gain, no excitation, no kick limit,
+``STROBE_LATE`` at 0), always releases the reset mid-cycle, and does not
+include the top's reset wiring, synchronizer or clock tree.
 
 IR-drop split
 -------------

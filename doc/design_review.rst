@@ -428,7 +428,9 @@ The plan of release 2.2 (the core reset's assertion synchronized to
 ``clk_core``) was read against the requirements, the plan and the interface
 specification, as a first draft that passed the raw reset through two
 plain stages and cleared the DAC port registers through the reset tree.
-The draft was then fixed as below.
+The draft was then fixed as below. Row N8 came later, from the partition's
+simulation with delays and the flat timing of the raw reset on the release
+2.2 layouts, and changed the specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -510,3 +512,20 @@ The draft was then fixed as below.
      - low
      - The rule is stated for functional mode.
      - Interface specification, section Kicks and latency.
+   * - N8
+     - At the core's pins the raw reset reaches each synchronizer 0.7 to
+       4.4 ns after the pin, behind that synchronizer's clock, so a fall up
+       to 3 ns ahead of an edge is taken one edge later than counted, and at
+       the fast corner a rise up to 82 ps after an edge can be taken by that
+       edge. Inside the partition the reset leads the clock, so at the
+       partition's own pins a fall up to 0.4 ns after an edge is taken by
+       that edge.
+     - low
+     - The specification counts from the first edge after a change and
+       bounds which edge takes it at the core's pins: at the latest the
+       first edge more than 3.5 ns after it, for a fall never an edge
+       before it, for a rise never one more than 0.2 ns before it.
+     - ``make check-reset-arrival`` (flat timing at both corners) and
+       ``make check-reset-delay`` (the routed partition with delays, 29
+       resets at each corner), project checks, sections Reset arrival and
+       Reset with delays.

@@ -351,8 +351,14 @@ Resets
   the core-domain registers enter reset on the second ``clk_core`` edge
   after the fall (the third at the latest) and leave it on the third edge
   after the rise. A fall while ``clk_core`` is stopped is kept until the
-  clock runs. The DAC ports change only at ``clk_core`` edges and are 0 from
-  the third edge after the fall (the fourth at the latest). From power-up
+  clock runs. The raw reset reaches the synchronizers along the strip, so
+  at the core's pins a change of ``rst_core_n`` is taken at the latest by
+  the first edge more than 3.5 ns after it, a fall never by an edge before
+  it, and a rise never by an edge more than 0.2 ns before it (interface
+  specification, section Clocks and resets). The counts from a rise below
+  may therefore differ by one cycle. The DAC ports change only at
+  ``clk_core`` edges and are 0 from the third edge after the fall (the
+  fourth at the latest). From power-up
   they are undefined until then, so the DAC drivers must not take kicks
   before the first reset with ``clk_core`` running has reached them. The
   core-ready level alone falls at once, so the register port ends transfers

@@ -131,12 +131,12 @@ and the reset synchronizers.
        ``clk_core``, by the top's synchronizer and by each channel's own.
        Each keeps a fall of ``rst_core_n`` at once, also one while
        ``clk_core`` is stopped, and its registers enter reset on the second
-       ``clk_core`` edge after the fall (the third when the fall lies within
-       the setup or hold window of its first edge, so the top and the
-       channels may enter one edge apart). They leave reset on the third
-       edge after ``rst_core_n`` rises. The DAC ports change only at
-       ``clk_core`` edges and are 0 from the third edge after the fall (the
-       fourth at the latest, section Kicks and latency). After release the clear engines
+       ``clk_core`` edge after the fall (the third when the first edge does
+       not take the fall, see below, so the top and the channels may enter
+       one edge apart). They leave reset on the third edge after
+       ``rst_core_n`` rises. The DAC ports change only at ``clk_core``
+       edges and are 0 from the third edge after the fall (the fourth at the
+       latest, section Kicks and latency). After release the clear engines
        write zeros to all 20 memories (512 cycles). ``chan_ready`` and each
        channel's ``STATUS`` bit 0 rise 516 ``clk_core`` cycles after the
        cycle in which ``rst_core_n`` rises, the core-ready level 518 cycles
@@ -152,6 +152,18 @@ and the reset synchronizers.
      - 32 ``clk_fabric`` cycles, with ``clk_fabric`` running
      - the AHB slave and the request side of the handshake. The core domain
        keeps running.
+
+Edges are counted above from the first ``clk_core`` edge after a change of
+``rst_core_n``, which is the edge that takes the change in RTL simulation. In
+the layout the raw reset runs along the strip and reaches each synchronizer
+later than the clock edge, and a first stage takes a change only at an edge
+that meets its setup or recovery time. Counted at the core's pins, a change
+at time t is taken at the latest by the first edge after t + 3.5 ns. A fall
+is never taken by an edge before it, and a rise never by an edge before
+t - 0.2 ns. So a fall less than 3.5 ns ahead of an edge may enter one edge
+later than counted above, and every count from a rise may be one cycle
+longer, or shorter for a rise less than 0.2 ns after an edge. The figures of
+the layout are in the project's checks (section Reset arrival).
 
 A core reset alone aborts an open register transfer with an ERROR response
 (see below) and drops every bunch in flight. An access that the core domain

@@ -1117,8 +1117,12 @@ Weaknesses of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - RTL simulation always shows the reset acting on the second edge after
-  the fall. The third-edge case of a fall within the first stage's setup or
-  hold window is never simulated, and the bench would reject it.
+  the fall. The core's bench never simulates the case where the first edge
+  after a change of ``rst_core_n`` misses it, which the layout gives for a
+  change less than 3.5 ns ahead of an edge (project checks, section Reset
+  arrival), and it would reject it. That section's flat timing bounds the
+  case, and the partition's simulation with delays shows the edge before a
+  fall taking it at the partition's own pins.
 - The stopped-clock pulse runs at one position of the fall against
   ``clk_fabric``, and ``chan_ready`` is judged at 516 cycles only after a
   reset with the clock running (resets run), since the markers of that
@@ -1130,7 +1134,10 @@ Weaknesses of release 2.2
   routed netlist moves by one ``clk_fabric`` edge beyond the bench's 1 ns
   window is not seen.
 - The clear of the DAC port registers is timed by the sign-off's setup and
-  hold checks, but no simulation with delays shows the ports at a reset.
+  hold checks, and simulated with delays only in the routed partition on
+  its own (project checks, section Reset with delays), with one
+  configuration of the channel and the reset released mid-cycle. No
+  simulation with delays covers the core's reset wiring and clock tree.
 
 Weaknesses of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1158,11 +1165,12 @@ Weaknesses of release 2.1
   ``chan_ready`` is high after its core reset, not in the first cycle after
   ``rst_core_n`` rises, since its ports do not say when a request may come
   before the channel is ready.
-- ``+seed=N`` does not move the phase of ``clk_fabric`` in Verilator or in the
-  simulator. The clock process waits ``fabric_offset`` before the run has set
-  it, so every seed starts the fabric clock at time 0, in release 2.0's bench
-  as well. The changes of the bit still meet every bunch phase with the clock
-  free, because 20 ns is 2.4 core periods.
+- In the benches of releases 2.0 and 2.1, ``+seed=N`` does not move the
+  phase of ``clk_fabric``. Their clock process waits ``fabric_offset`` before
+  the run has set it, so every seed starts the fabric clock at time 0. The
+  changes of the bit still meet every bunch phase with the clock free,
+  because 20 ns is 2.4 core periods. The bench of release 2.2 starts both
+  clocks only once the run's settings are read.
 
 Weaknesses
 ----------

@@ -3,7 +3,7 @@
 # miss, and each has a bad input in tests/cases whose failure is expected.
 .PHONY: checks checks-bad check-four-state check-scan-shift check-tm2-spacing \
   check-utilization check-spare-cells check-port-nets check-flat-timing check-clock-skew \
-  check-ir-split check-budget-sources \
+  check-ir-split check-budget-sources check-reset-arrival check-reset-arrival-bad \
   check-four-state-bad check-scan-shift-bad check-scan-shift-spare-bad check-floorplan-spare-bad \
   check-tm2-spacing-bad check-utilization-bad check-spare-cells-bad check-spare-cells-used-bad check-port-nets-bad \
   check-flat-timing-bad check-clock-skew-bad check-ir-split-bad \
@@ -14,17 +14,17 @@ CHECK_THREADS := 3
 
 checks: check-four-state check-scan-shift check-tm2-spacing check-utilization \
   check-spare-cells check-port-nets check-budget-sources check-flat-timing check-clock-skew \
-  check-ir-split
+  check-reset-arrival check-reset-delay check-ir-split
 
 checks-bad: check-four-state-bad check-scan-shift-bad check-scan-shift-spare-bad \
   check-floorplan-spare-bad check-tm2-spacing-bad check-utilization-bad check-spare-cells-bad \
   check-spare-cells-used-bad check-port-nets-bad check-budget-sources-bad check-flat-timing-bad check-flat-budgets-bad \
-  check-clock-skew-bad check-ir-split-bad check-handoff-changes-bad check-release-1x-bad \
+  check-clock-skew-bad check-reset-arrival-bad check-reset-delay-bad check-ir-split-bad check-handoff-changes-bad check-release-1x-bad \
   check-gds-layers-bad check-strict-antenna-bad
 
 # Each check takes up to CHECK_THREADS threads, so they run one at a time,
 # and so do the flat timing sessions.
-.NOTPARALLEL: checks checks-bad check-flat-timing check-clock-skew
+.NOTPARALLEL: checks checks-bad check-flat-timing check-clock-skew check-reset-arrival
 
 # A bad-input target passes only when the check fails with the expected
 # message, so a check that breaks for another reason is not taken as seen.
@@ -282,6 +282,35 @@ check-clock-skew: $(FLAT_RESULTS)
 
 check-clock-skew-bad:
 	$(call expect_failure,python3 scripts/flat_summary.py --skew $(CLOCK_SKEW_LIMIT) tests/cases/clock_skew_late_partition.txt,'clocked 420 ps')
+
+# RESET ARRIVAL
+# Flat timing of the raw reset to each synchronizer's first stage against
+# that stage's clock, at both corners. An edge at the core's pins must never
+# take a fall that comes after it, and the first edge after the fall that
+# misses it must be the only one.
+RESET_ARRIVAL_LOGS := $(foreach corner,slow fast,$(CHECKS)/reset_arrival/$(corner).log)
+
+reset_arrival_run = FLAT_CORNER=$(1) FLAT_LIBS="$(FLAT_$(1)_LIBS)" \
+  FLAT_CHANNEL_NETLIST=$(FLAT_NAMES)/channel.v FLAT_TOP_NETLIST=$(FLAT_NAMES)/top.v \
+  FLAT_CHANNEL_SPEF=$(if $(FLAT_ROUTED),$(FLAT_NAMES)/channel_$(1).spef) \
+  FLAT_TOP_SPEF=$(if $(FLAT_ROUTED),$(FLAT_NAMES)/top_$(1).spef) RESET_ARRIVAL_SDC="$(2)" \
+  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/reset_arrival.tcl
+
+$(CHECKS)/reset_arrival/%.log: $(FLAT_NAMES)/done
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call reset_arrival_run,$*,) > $@.partial 2>&1 || (grep -v '^Warning' $@.partial | tail -20; exit 1)
+	@mv $@.partial $@
+
+check-reset-arrival: $(RESET_ARRIVAL_LOGS)
+	python3 scripts/reset_arrival.py $^
+
+# The same at the slow corner with the raw reset 4 ns later at every
+# synchronizer, as from a slower distribution along the strip.
+check-reset-arrival-bad: $(FLAT_NAMES)/done
+	@mkdir -p $(CHECKS)/reset_arrival_bad
+	$(call reset_arrival_run,slow,tests/cases/reset_arrival_late.sdc) > $(CHECKS)/reset_arrival_bad/slow.log 2>&1
+	$(call expect_failure,python3 scripts/reset_arrival.py $(CHECKS)/reset_arrival_bad/slow.log,'may miss it')
 
 # IR-DROP SPLIT
 IR_CHANNEL_REPORT ?= $(SIGNOFF_OUT)/tfb_channel/report.json

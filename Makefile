@@ -302,5 +302,6 @@ ci-signoff-mutants:
 -include flow/tfb_core/top.mk
 -include scripts/checks.mk
 -include scripts/reset_delay.mk
+-include scripts/core_reset_delay.mk
 -include scripts/handoff.mk
 -include scripts/releases.mk

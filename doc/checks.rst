@@ -104,6 +104,15 @@ seen. ``make checks-bad`` runs all of them.
        register from the synchronizer's first flip-flop
      - fails, ``dac_valid`` changes 0.8 ns after an edge and 3.1 ns after a
        fall
+   * - ``check-core-reset-delay``
+     - Simulation of the routed core, both levels flat, with the delays of
+       each corner around 31 core resets, with every change of the four
+       channels' DAC ports judged at the core's pins and the edge on which
+       each synchronizer takes each fall
+     - ``core_reset_delay_late_chan3.sed`` puts 5 ns on the top's wire that
+       brings ``rst_core_n`` to ``u_chan3``, in a copy of the slow SDF
+     - fails, ``u_chan3`` takes a fall 1.2 ns after an edge on the second
+       edge after it, past the first more than 3.5 ns after it
    * - ``check-ir-split``
      - Static IR drop of the partition and of the top from their sign-off
        reports, against the split of the 3% limit
@@ -508,8 +517,87 @@ input on the same net, where the falls near an edge are placed on purpose.
 Timing checks only report, so a violation never gives X, and the first
 stage always settles cleanly in simulation. The run covers one
 configuration (one tap, a constant gain, no excitation, no kick limit,
-``STROBE_LATE`` at 0), always releases the reset mid-cycle, and does not
-include the top's reset wiring, synchronizer or clock tree.
+``STROBE_LATE`` at 0) and always releases the reset mid-cycle. The core's
+reset wiring, synchronizer and clock tree are simulated in the check below.
+
+Core reset with delays
+----------------------
+
+``make check-core-reset-delay`` simulates the routed core, the top netlist
+with the partition netlist under its four instances, with the kit's cell and
+SRAM models and the delays of each corner. ``flow/tfb_core/sdf.tcl`` links
+both netlists that the sign-off writes (they hold the antenna diodes that
+the parasitics name) in one session, reads the top's parasitics and the
+partition's under each instance path, scaled as the sign-off scales them,
+and writes one flat SDF for each corner with the arcs of the asynchronous
+clear pins included. The partitions are timed by their own cells and wires,
+so the file holds no arc of the partition's views. The same session gives,
+for each channel, the window in which a DAC port may change, from the
+earliest to the latest arrival at its pins (3.15 to 3.84 ns slow, 1.28 to
+1.56 ns fast, after the edge at the core's clock pin), and fails when the
+latest misses the DAC output budget.
+
+``tests/cases/core_reset_delay_tb.sv`` drives the ADC ports 0.5 ns and the
+register port 2 ns after the mean clock arrival of their clocks. Before each
+lock it writes ``COEF[0]`` of every channel and the gains of the first 14
+slots through the register port. It then locks all four channels and cuts
+the run with a core reset of 4.5 to 5.5 cycles, 31 falls in all, six in the
+first 0.5 ns after an edge, 21 in the last 3.5 ns before the next and four
+in between. Every bit change of the DAC ports must lie in its channel's
+window. At each edge the ports must show the kick path's value until the
+second edge after the channel's first stage takes the fall, and 0 from then
+on. Each first stage must take the fall at an edge after it, and at the
+latest at the first edge more than 3.5 ns after it. The run fails on fewer
+than 20 resets or 5,000 changes, on a reset that cut no live kick, on any
+SDF entry left unapplied, and at the slow corner when ``u_chan3`` takes no
+fall on the second edge.
+
+On the release 2.2 layouts both corners passed, in 28 and 25 seconds at
+0.4 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Falls taken on the second edge (``u_chan0`` to ``u_chan3``, ``u_rst_sync``)
+     - Earliest offset taken on the second edge
+     - Port bit changes judged
+     - Changes after an edge
+   * - slow
+     - 5, 9, 13, 16, 9
+     - 5.9 ns (``u_chan3``)
+     - 12,654
+     - 3.311 to 3.660 ns
+   * - fast
+     - 2, 5, 7, 8, 6
+     - 7.5 ns (``u_chan3``)
+     - 12,570
+     - 1.352 to 1.488 ns
+
+At the slow corner a fall less than about 2.4 ns ahead of an edge is taken
+one edge later at ``u_chan3``, whose DAC ports then clear on the fourth edge
+after the fall, and every switch point lies inside the interval that the
+reset-arrival check gives for its synchronizer. The timing checks report
+the first stages of the synchronizers, as expected. At the slow corner they
+also report setup at the SRAM of beam 0's configuration memory in 20 of the
+31 resets, about three edges after the fall: the synchronized reset clears
+the port register of the bunch reports through a long stretch of the reset
+tree, and the clear reaches the SRAM's enables 11.1 ns after the edge, on a
+path through a clear arc that no timing check covers. Nothing reads the
+memories while the core is in reset and the clear engine writes every row
+after the release, so this does not show at any port (review row N9). One
+report at the slow corner falls on the scan input of
+``g_beam[1].u_cfg.bus_pending``, which the scan chain joins to the core-ready
+synchronizer's output that the fall clears at once. The script accepts
+timing-check reports at the synchronizers, before the power-up resets end
+and within five cycles after a fall, and fails on any other, so a fault
+that shows only as a timing violation inside those five cycles would pass.
+The run always releases the reset mid-cycle, keeps the register port idle
+near each fall, covers one configuration (one tap, all channels locked in
+step, no excitation, witness or tracker), and locates each switch point
+only to the 0.2 ns spacing of the offsets. Timing checks only report, so a
+first stage always settles cleanly and the simulation shows no
+metastability.
 
 IR-drop split
 -------------

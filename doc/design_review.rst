@@ -428,9 +428,9 @@ The plan of release 2.2 (the core reset's assertion synchronized to
 ``clk_core``) was read against the requirements, the plan and the interface
 specification, as a first draft that passed the raw reset through two
 plain stages and cleared the DAC port registers through the reset tree.
-The draft was then fixed as below. Row N8 came later, from the partition's
-simulation with delays and the flat timing of the raw reset on the release
-2.2 layouts, and changed the specification alone.
+The draft was then fixed as below. Rows N8 and N9 came later, from the
+simulations with delays and the flat timing of the raw reset on the release
+2.2 layouts. N8 changed the specification alone, and N9 needs no change.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +525,23 @@ simulation with delays and the flat timing of the raw reset on the release
        bounds which edge takes it at the core's pins: at the latest the
        first edge more than 3.5 ns after it, for a fall never an edge
        before it, for a rise never one more than 0.2 ns before it.
-     - ``make check-reset-arrival`` (flat timing at both corners) and
-       ``make check-reset-delay`` (the routed partition with delays, 29
-       resets at each corner), project checks, sections Reset arrival and
-       Reset with delays.
+     - ``make check-reset-arrival`` (flat timing at both corners), ``make
+       check-reset-delay`` (the routed partition with delays, 29 resets at
+       each corner) and ``make check-core-reset-delay`` (the routed core
+       with delays, 31 resets at each corner), Project checks, sections
+       Reset arrival, Reset with delays and Core reset with delays.
+   * - N9
+     - The synchronized reset clears the port register of beam 0's bunch
+       reports through a long stretch of the reset tree, and the clear
+       reaches the configuration SRAM's enables 11.1 ns after the edge at
+       the slow corner, through a clear arc that no timing check covers.
+       The SRAM, which has no reset, then sees setup violations during the
+       reset.
+     - low
+     - None. Nothing reads the memories while the core is in reset, and
+       the clear engine writes every row after the release, so whatever
+       the SRAM takes is overwritten before core ready rises.
+     - ``make check-core-reset-delay``, which reports the violations in 20
+       of 31 resets at the slow corner, after each of which the channels
+       lock again with the gains written anew and every kick is as
+       expected.

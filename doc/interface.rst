@@ -160,10 +160,11 @@ later than the clock edge, and a first stage takes a change only at an edge
 that meets its setup or recovery time. Counted at the core's pins, a change
 at time t is taken at the latest by the first edge after t + 3.5 ns. A fall
 is never taken by an edge before it, and a rise never by an edge before
-t - 0.2 ns. So a fall less than 3.5 ns ahead of an edge may enter one edge
-later than counted above, and every count from a rise may be one cycle
-longer, or shorter for a rise less than 0.2 ns after an edge. The figures of
-the layout are in the project's checks (section Reset arrival).
+t - 0.2 ns. After a fall less than 3.5 ns ahead of an edge the registers
+may therefore enter reset one edge later than counted above, and every count
+from a rise may be one cycle longer, or shorter for a rise less than 0.2 ns
+after an edge. The layout's figures are in the Project checks, section Reset
+arrival.
 
 A core reset alone aborts an open register transfer with an ERROR response
 (see below) and drops every bunch in flight. An access that the core domain

@@ -42,12 +42,13 @@ Contents
   at commit 2d0fda7, whose ``make signoff`` builds releases 2.0 and 2.1.
 - ``make signoff`` builds and signs off release 2.2 alone, and ``make
   signoff-1x`` releases 1.0 and 1.1 as before.
-- Two project checks of the core reset in the layout, the flat timing of
-  each change of ``rst_core_n`` to every synchronizer's first stage
-  (``make check-reset-arrival``) and a simulation of the routed partition
-  with delays around core resets (``make check-reset-delay``), and the
-  interface specification's bound on which edge takes a change at the
-  core's pins (review row N8).
+- Three project checks of the core reset in the layout, the flat timing
+  of each change of ``rst_core_n`` to every synchronizer's first stage
+  (``make check-reset-arrival``) and simulations with delays around core
+  resets of the routed partition (``make check-reset-delay``) and of the
+  routed core (``make check-core-reset-delay``), and the interface
+  specification's bound on which edge takes a change at the core's pins
+  (review rows N8 and N9).
 - The core's bench starts ``clk_fabric`` at the phase that ``+seed=N``
   draws.
 - CI in four lanes: the top's mutants, the partition's and the top's lock,

@@ -1119,10 +1119,12 @@ Weaknesses of release 2.2
 - RTL simulation always shows the reset acting on the second edge after
   the fall. The core's bench never simulates the case where the first edge
   after a change of ``rst_core_n`` misses it, which the layout gives for a
-  change less than 3.5 ns ahead of an edge (project checks, section Reset
-  arrival), and it would reject it. That section's flat timing bounds the
-  case, and the partition's simulation with delays shows the edge before a
-  fall taking it at the partition's own pins.
+  change less than 3.5 ns ahead of an edge, and it would reject it. Flat
+  timing bounds that case, and the routed core's simulation with delays
+  shows it for falls, with ``u_chan3`` taking a fall up to 2.4 ns ahead of
+  an edge on the second edge at the slow corner (Project checks, sections
+  Reset arrival and Core reset with delays). No simulation places a rise
+  near an edge, so the counts from a rise are bounded by timing alone.
 - The stopped-clock pulse runs at one position of the fall against
   ``clk_fabric``, and ``chan_ready`` is judged at 516 cycles only after a
   reset with the clock running (resets run), since the markers of that
@@ -1134,10 +1136,11 @@ Weaknesses of release 2.2
   routed netlist moves by one ``clk_fabric`` edge beyond the bench's 1 ns
   window is not seen.
 - The clear of the DAC port registers is timed by the sign-off's setup and
-  hold checks, and simulated with delays only in the routed partition on
-  its own (project checks, section Reset with delays), with one
-  configuration of the channel and the reset released mid-cycle. No
-  simulation with delays covers the core's reset wiring and clock tree.
+  hold checks, and simulated with delays in the routed partition and in the
+  routed core (Project checks, sections Reset with delays and Core reset with
+  delays), each with one configuration of the channels and the reset
+  released mid-cycle. Timing checks only report there, so no run shows a
+  metastable first stage.
 
 Weaknesses of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -235,3 +235,98 @@ Metal2 to Metal5 and no maximum exceeded. The strict antenna deck (``make
 check-strict-antenna``) found no marker in 31 rules on the flat GDS in 22
 minutes. Not run on release 2.2: the top's extra-rule DRC run, and DRC or
 LVS of the flat GDS as a whole.
+
+Reset timing in the layout
+--------------------------
+
+After the release we simulated the routed partition with the delays of
+each corner around core resets (``make check-reset-delay``, on the layout
+of 99d70bb). The first draft of that testbench counted the edges at the
+partition's clock pin and failed on 5 of 28 falls at the slow corner and 3
+at the fast one: a fall up to 0.4 ns (slow) or 0.2 ns (fast) after an edge
+cleared the DAC ports on the second edge after it, not the third. Inside
+the partition the raw reset reaches the first synchronizer stage's data pin
+about 0.65 ns before the clock does (0.49 ns against 1.14 ns at the slow
+corner), so the edge before the fall takes it there. The ports still
+changed only 1.92 to 2.20 ns (slow) and 0.79 to 0.88 ns (fast) after an
+edge, and never later than the third edge.
+
+At the core's pins the top's reset wiring along the strip turns the lead
+into a lag. Flat timing of the raw reset to all five first stages (``make
+check-reset-arrival``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change at t
+     - Corner
+     - Reset at the first stage
+     - No edge takes it before
+     - An edge takes it after
+   * - fall
+     - slow
+     - 1.899 to 4.332 ns
+     - t + 0.377 ns (``u_chan0``)
+     - t + 2.953 ns (``u_chan3``)
+   * - fall
+     - fast
+     - 0.732 to 1.702 ns
+     - t + 0.055 ns
+     - t + 1.242 ns
+   * - rise
+     - slow
+     - 1.903 to 4.379 ns
+     - t + 0.112 ns
+     - t + 3.089 ns
+   * - rise
+     - fast
+     - 0.724 to 1.701 ns
+     - t - 0.082 ns
+     - t + 1.291 ns
+
+So at the core's pins a fall less than 3 ns ahead of an edge enters reset
+one edge later than the interface specification counted, which it had
+allowed only for a fall inside the first stage's setup or hold window, and
+a rise within 82 ps after an edge can be taken by that edge at the fast
+corner. The design needs no change: the DAC ports still change only at
+edges, and the fourth edge after a fall remains the latest at which they
+clear. The specification now counts from the first edge after a change and
+bounds which edge takes it at the core's pins (at the latest the first more
+than 3.5 ns after it, for a fall never an edge before it, for a rise never
+one more than 0.2 ns before it), and ``check-reset-arrival`` holds the
+layout to those bounds (review row N8). The partition's simulation now
+reads the edge on which its first stage takes the fall and judges the ports
+from there, and it requires that edge to be the last one before the fall or
+the first after it.
+
+A simulation of the whole routed core with one flat SDF for each corner
+(``make check-core-reset-delay``, 31 resets, all four channels locked and
+kicking) then showed the lag at the core's pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Falls taken on the second edge (``u_chan0`` to ``u_chan3``, ``u_rst_sync``)
+     - Earliest offset after an edge taken on the second edge
+     - DAC changes after an edge
+   * - slow
+     - 5, 9, 13, 16, 9
+     - 5.9 ns (``u_chan3``)
+     - 3.311 to 3.660 ns
+   * - fast
+     - 2, 5, 7, 8, 6
+     - 7.5 ns (``u_chan3``)
+     - 1.352 to 1.488 ns
+
+Every switch point lies inside the reset-arrival interval of its
+synchronizer, no edge before a fall took it, and the DAC ports of a channel
+whose first stage missed the first edge cleared on the fourth edge. The run
+also reported setup violations at the SRAM of beam 0's configuration memory
+in 20 resets at the slow corner: the synchronized reset clears the port
+register of the bunch reports late in the reset tree, and the clear reaches
+the SRAM's enables 11.1 ns after the edge through a clear arc that no
+timing check covers. The memory is rewritten after every reset, so we
+changed nothing (review row N9). Not run: a rise near an edge, and a
+metastable first stage, which the simulator's report-only timing checks
+cannot give.

@@ -14,12 +14,12 @@ CHECK_THREADS := 3
 
 checks: check-four-state check-scan-shift check-tm2-spacing check-utilization \
   check-spare-cells check-port-nets check-budget-sources check-flat-timing check-clock-skew \
-  check-reset-arrival check-reset-delay check-ir-split
+  check-reset-arrival check-reset-delay check-core-reset-delay check-ir-split
 
 checks-bad: check-four-state-bad check-scan-shift-bad check-scan-shift-spare-bad \
   check-floorplan-spare-bad check-tm2-spacing-bad check-utilization-bad check-spare-cells-bad \
   check-spare-cells-used-bad check-port-nets-bad check-budget-sources-bad check-flat-timing-bad check-flat-budgets-bad \
-  check-clock-skew-bad check-reset-arrival-bad check-reset-delay-bad check-ir-split-bad check-handoff-changes-bad check-release-1x-bad \
+  check-clock-skew-bad check-reset-arrival-bad check-reset-delay-bad check-core-reset-delay-bad check-ir-split-bad check-handoff-changes-bad check-release-1x-bad \
   check-gds-layers-bad check-strict-antenna-bad
 
 # Each check takes up to CHECK_THREADS threads, so they run one at a time,

@@ -96,7 +96,7 @@ check of both passed.
 | ADC-to-DAC latency | exactly 10 for every kick | 10 | 10 | 10 | 10 | 10 | every bench run |
 | Kick limit and ERROR bit 3 | interface specification | as release 2.0 | as release 2.0 | every kick judged, bit 3 set exactly at c+10 | every kick judged, bit 3 within a read | - | bench `test=kick_limit`, partition testbench |
 | Late DAC strobe | interface specification, section Release 2.1 | as release 2.1 | every strobe judged to its cycle with STROBE_LATE at 0 and 1, changes under traffic | - | - | - | bench `test=strobe_late`, partition testbench |
-| DAC ports at a core reset | change only at `clk_core` edges (interface specification, section Kicks and latency) | no change between edges, as without the reset through the second edge, 0 from the third; with delays in the routed partition, changes 1.92 to 2.20 ns (slow) and 0.79 to 0.88 ns (fast) after an edge | cleared between edges | cleared between edges | cleared between edges | cleared between edges | bench `test=core_reset`, sign-off slack, `make check-reset-delay` |
+| DAC ports at a core reset | change only at `clk_core` edges (interface specification, section Kicks and latency) | no change between edges, as without the reset through the second edge, 0 from the third; with delays in the routed core, changes 3.31 to 3.66 ns (slow) and 1.35 to 1.49 ns (fast) after an edge, 0 from the fourth edge where the first misses the fall | cleared between edges | cleared between edges | cleared between edges | cleared between edges | bench `test=core_reset`, sign-off slack, `make check-reset-delay`, `make check-core-reset-delay` |
 | Edge that takes a change of `rst_core_n`, at the core's pins | the first more than 3.5 ns after it at the latest; for a fall never one before it, for a rise never one more than 0.2 ns before it (interface specification, section Clocks and resets) | fall: none before t + 0.055 ns, every one after t + 2.953 ns; rise: t - 0.082 ns and t + 3.089 ns | - | - | - | - | `make check-reset-arrival` |
 | Spare cells | every standard cell within 110 um of a module | 26 modules (98.7 um), 97 at the top (98.2 um), all unused | 18 used in 3 partition modules, 372 of 390 gates and flops left; 97 top modules unused | 26 modules (98.9 um), 97 at the top (98.4 um) | none | none | `make check-spare-cells` |
 | Partition utilization | 52% (51.5% to 52.5%), spares counted | 51.9% | 52.2% | 52.2% | 52.49% | 52.0% | `make check-utilization` |
@@ -160,7 +160,7 @@ spare-cell lists, and the project's own checks, each seen to fail once on
 a bad input.
 
 Closed for release 2.2: the change in the plan, the interface
-specification and the integration notes, its review rows N1 to N8, the
+specification and the integration notes, its review rows N1 to N9, the
 bench's reset checks at the DAC ports (no change between edges in any run,
 six resets under kicks with `STROBE_LATE` at 0 and 1, a reset pulse inside
 a `clk_core` stop, core ready and `STATUS` bit 0 to the cycle), each seen to
@@ -171,22 +171,26 @@ the flat GDS, and the strict antenna deck on it (`make
 check-strict-antenna`: no marker in 31 rules, 22 minutes). Two project
 checks bound the reset's timing in the layout: the flat timing of every
 change of `rst_core_n` to each synchronizer's first stage, at both corners
-(`make check-reset-arrival`), and a simulation of the routed partition with
-the delays of each corner around 29 core resets, every DAC port change
-judged (`make check-reset-delay`). The core's bench starts `clk_fabric` at
-the phase that `+seed=N` draws.
+(`make check-reset-arrival`), and simulations with the delays of each
+corner around core resets, every DAC port change judged, of the routed
+partition (29 resets, `make check-reset-delay`) and of the routed core at
+its pins (31 resets, `make check-core-reset-delay`). The core's bench
+starts `clk_fabric` at the phase that `+seed=N` draws.
 
 Open or unchecked:
 - In release 2.2 the DAC ports are undefined from power-up until the third
   edge of the first reset with `clk_core` running, and the DAC drivers
-  must wait for it (integration notes, section Resets). The core's bench
-  never simulates a change of `rst_core_n` that the first edge after it
-  misses, which the layout gives for a change less than 3.5 ns ahead of an
-  edge and flat timing alone bounds. A short pulse that one level misses
-  (review row N3) is ruled out by the synchronizer's structure alone, and
-  the simulation with delays covers the partition on its own, not the
-  core's reset wiring and clock tree (verification plan, section
-  Weaknesses of release 2.2).
+  must wait for it (integration notes, section Resets). The core's RTL
+  bench never simulates a change of `rst_core_n` that the first edge after
+  it misses, which only the simulation with delays shows, for falls alone;
+  a rise near an edge is bounded by timing alone. A short pulse that one
+  level misses (review row N3) is ruled out by the synchronizer's structure
+  alone, and no simulation shows a metastable first stage (verification
+  plan, section Weaknesses of release 2.2).
+- The reset's assertion reaches the enables of beam 0's configuration SRAM
+  through a clear arc 11.1 ns after the edge at the slow corner, which no
+  timing check covers; the memory is rewritten after every reset (review
+  row N9).
 - Release 2.1's change aimed at Metal1 to Metal4 and their vias, but Metal5
   and Via4 differ from release 2.0 as well (69 um2 in 8 shapes, 19 vias):
   six start nets of the change already ran on Metal5, and the router joined

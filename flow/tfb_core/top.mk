@@ -16,7 +16,7 @@ TOP_CTS_SCRIPTS := $(addprefix flow/tfb_core/,clock_trunk.tcl clock_arrival.tcl 
 TOP_ROUTE_SCRIPTS := $(addprefix flow/tfb_core/,before_global_route.tcl antennas.tcl after_detailed_route.tcl)
 TOP_REPORT_SCRIPTS := flow/tfb_core/stage_report.tcl
 TOP_SCRIPTS := $(TOP_CONFIG) $(filter-out $(TOP_CTS_SCRIPTS) $(TOP_ROUTE_SCRIPTS) $(TOP_REPORT_SCRIPTS) \
-  flow/tfb_core/picture.tcl flow/tfb_core/views.tcl,$(sort $(wildcard flow/tfb_core/*.tcl))) \
+  flow/tfb_core/picture.tcl flow/tfb_core/views.tcl flow/tfb_core/sdf.tcl,$(sort $(wildcard flow/tfb_core/*.tcl))) \
   flow/spare_cells.tcl flow/spare_grid.py
 
 # The partition's abstract and timing views come from its own flow.

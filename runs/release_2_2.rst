@@ -228,6 +228,20 @@ working checkout:
    * - flat
      - ``ef12c340050a06f2abf3dc86bb5139c6405567772fbe612dc3d058f2606fb418``
 
+A clone of 108a0b9 with no ``build/`` folder, where the core's bench starts
+``clk_fabric`` at the phase that ``+seed=N`` draws and the project checks
+hold the reset arrival and the partition's simulation with delays, ran
+``make signoff`` again in 60 minutes, beside other runs. Both release runs
+gave SIGNOFF PASS (29 and 30 checks, ``record`` 19 of 19 at each level),
+every project check passed with the same figures, and the three GDS files
+have the checksums above. Brought to 55cbfe1, the same clone ran ``make
+signoff`` once more, which rebuilt nothing and ran the project checks with
+the core's simulation with delays in 13 minutes, all passed, and ``make
+handoff`` wrote and read back 69 files. ``make -k checks-bad`` in the
+working checkout, on the files of 108a0b9, failed on all 20 bad inputs as
+expected, and the core's simulation with delays failed on its own bad input
+at 77ad9b9.
+
 The kit's density deck on the flat GDS (``make report-density``, working
 checkout) measured every layer under its global minimum, as in release 2.0
 (Metal1 27.5%, Metal5 14.4%, TopMetal1 10.0%), with 101 window misses on

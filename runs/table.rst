@@ -629,6 +629,36 @@ figure was not measured at that stage.
      - -
      - 0 router, 0 deck (top: extra rules not run)
      - 268,413 / 274,747
+   * - release 2.2, make signoff on a clean clone, bench clock phase and reset checks added
+     - 108a0b9
+     - both
+     - release runs SIGNOFF PASS at both levels (29 and 30 checks), every project check passed, 60 minutes; GDS checksums equal 99d70bb's
+     - +0.378 / +0.169
+     - 0
+     - +0.099 / +0.129 (fast)
+     - -
+     - 0 router, 0 deck (top: extra rules not run)
+     - 268,413 / 274,747
+   * - release 2.2, make signoff again on that clone, core reset simulation with delays added
+     - 55cbfe1
+     - both
+     - nothing rebuilt, SIGNOFF PASS from the same runs, every project check passed, 13 minutes; make handoff 69 files
+     - +0.378 / +0.169
+     - 0
+     - +0.099 / +0.129 (fast)
+     - -
+     - -
+     - 268,413 / 274,747
+   * - release 2.2, CI on a clean clone with an empty home folder
+     - 77ad9b9
+     - both
+     - 9 passed, 0 failed in 21 min 11 s, beside other runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - release 2.2, CI on a clean clone with an empty home folder
      - 99d70bb
      - both

@@ -33,12 +33,14 @@ The core-ready level alone still falls at once. Release 2.1's late DAC
 strobe is ordinary source, and both levels are laid out anew in every
 layer, with the partition 5.76 um wider to keep 52% utilization.
 Release 2.2 is **signed off**: `make signoff` on a clean clone of commit
-99d70bb, with `build/` empty, built both levels from RTL to GDS and gave
+108a0b9, with `build/` empty, built both levels from RTL to GDS and gave
 SIGNOFF PASS in the release runs of both levels (29 and 30 checks), and
-every project check passed, in 58 minutes (run record of release 2.2,
-section Clean clone). Its partition, top and flat GDS are those of the
-working checkout's runs, bit for bit, and `make handoff` there wrote and
-read back release 2.2's 69 files.
+every project check passed, in 60 minutes (run record of release 2.2,
+section Clean clone). The same clone brought to 55cbfe1 ran `make signoff`
+again, which rebuilt nothing, gave SIGNOFF PASS from the same runs and
+passed every project check, the core's simulation with delays included, in
+13 minutes. Its partition, top and flat GDS are those of 99d70bb, bit for
+bit, and `make handoff` there wrote and read back release 2.2's 69 files.
 
 **Release 2.1** added the late DAC strobe to release 2.0 in metal only
 (release notes, section Release 2.1): a channel register `DAC_CTRL` at
@@ -106,14 +108,17 @@ check of both passed.
 | Cells over both levels | about 78,000 placed (estimate) | 67,924 | 66,799 | 66,743 | 66,813 | 66,177 | top sign-off |
 | Power, workload, both levels | none | 71.4 mW | 70.9 mW | 70.9 mW | 71.9 mW | 71.9 mW | top sign-off |
 | Coverage, bench | 90% of lines and branches | 99.37%, 98.65% (top); partition 99.2%, 98.6% with the core's bench, 100%, 100% with its own testbench | 99.36%, 98.63% (top); partition 99.2%, 98.6% with the core's bench, 100%, 100% with its own testbench | 99.35%, 98.60% (top); partition 99.19%, 98.53% with the core's bench (release run), 100%, 100% with its own testbench as well (whole run) | 99.35%, 98.60% | 99.35%, 98.58% | sign-off coverage |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels, release runs on a clean clone of 99d70bb | PASS at both levels, release runs on a clean clone of 48d9414 | PASS at both levels, release runs on a clean clone of ceba3bf | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels, release runs on a clean clone of 108a0b9 | PASS at both levels, release runs on a clean clone of 48d9414 | PASS at both levels, release runs on a clean clone of ceba3bf | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
 
 Release 2.2's figures come from the clean clone's release runs and `make
-checks` (99d70bb); the whole runs in the working checkout on the same
-layouts gave the same figures, `make -k checks-bad` there failed on all 18
-bad inputs as expected, and the partition's coverage with its own
-testbench is that whole run's, since the release run judges the partition
-with the core's bench alone. Release 2.1's figures come from its whole sign-off runs in the working
+checks` (108a0b9, and 55cbfe1 for the core's simulation with delays), which
+equal those of the clean clone of 99d70bb; `make -k checks-bad` in the
+working checkout, on the files of 108a0b9, failed on all 20 bad inputs as expected (the
+core's simulation with delays added a 21st, seen to fail on its own at
+77ad9b9), and the partition's coverage with its own testbench comes from
+`signoff run --only design,bench,coverage` on the partition in the working
+checkout at ec9632b, since the release run judges the partition with the
+core's bench alone. Release 2.1's figures come from its whole sign-off runs in the working
 checkout, on the design inputs of commit bd5c29d (the layout is the same
 bit for bit at every later commit), from `make checks-2.1` and `make
 handoff` there, and from the run record of release 2.1; the release runs
@@ -205,8 +210,8 @@ Open or unchecked:
   `signoff run --only lock` passed at all four levels (`tfb_channel`,
   `tfb_core`, `tfb_channel_metal`, `tfb_core_metal`) in the working
   checkout at 48d9414, and at both levels in the working checkout at
-  99d70bb (its whole runs and `signoff run --only lock`), whose `signoff/`
-  is the clean clone's.
+  99d70bb (its whole runs and `signoff run --only lock`) and at 55cbfe1
+  (`signoff run --only lock`), whose `signoff/` is the clean clone's.
 - Metal density is measured, not met: no fill is drawn at either level,
   and on the flat GDS of release 2.2 every metal, Activ and both top
   metals lie under the kit's global minimum (Metal1 27.5%, Metal2 19.7%,
@@ -293,10 +298,10 @@ the same of the top (two), and the partition's flow through global
 placement with its early sign-off, the floorplan check, the equivalence of
 the placed netlist with the RTL, and the top's synthesis and early
 sign-off (four). It ends with a line `N passed, N failed`. `bash .ci/run`
-on a clean clone of 99d70bb with an empty home folder gave 9 passed, 0
-failed in 18 min 47 s (the mutants lane 15 minutes, the partition's lane
-with coverage 19, the top's 18), for the first minutes beside the end of
-the project checks of another clone. On a clean clone of 2d0fda7, whose
+on a clean clone of 77ad9b9 with an empty home folder gave 9 passed, 0
+failed in 21 min 11 s (the mutants lane 18 minutes, the partition's lane
+with coverage 21, the top's 20), beside the project checks of another
+clone and a DRC run; on a clean clone of 99d70bb it took 18 min 47 s. On a clean clone of 2d0fda7, whose
 lanes still judged releases 2.0 and 2.1, each with coverage, it gave 12
 passed, 0 failed in 29 minutes beside layout runs.
 

@@ -64,7 +64,7 @@ start=$(date +%s)
   "$simulator" sim -f "$work/files.f" --top core_reset_delay_tb --seed 1 --threads 2 \
   -sdf "$delays:core_reset_delay_tb.dut=$sdf" -tchk_report "$work/timing_checks.tsv" "${plusargs[@]}" \
   > "$work/sim.log" 2>&1 || status=$?
-grep -E '^\[sdf\]|^\[tchk\]|^MISMATCH|^CORE-RESET-DELAY|^ERROR' "$work/sim.log" | head -60 || true
+grep -E '^\[sdf\]|^\[tchk\]|^MISMATCH|^CORE-RESET-DELAY|^ERROR' "$work/sim.log" | grep -vE '^CORE-RESET-DELAY [a-z]+: reset [0-9]+ ' | head -60 || true
 echo "simulation: $(cat "$work/usage.txt" 2>/dev/null || echo "$(( $(date +%s) - start )) s")"
 
 # ANNOTATION
@@ -85,12 +85,14 @@ else
 fi
 
 # TIMING CHECKS
-# Violations are expected at the first stage of every synchronizer (and at
-# the scan input of a reset synchronizer's second stage, which the chain
-# joins to the same net). Elsewhere they are accepted only before the
-# power-up resets end and in the five cycles after a fall of rst_core_n,
-# where asynchronous clears reach logic mid-cycle on paths that sign-off
-# does not time. Those are counted by instance.
+# Violations are expected at every synchronizer: at the first stage, at
+# the flip-flops whose clear the raw reset releases (held_n and both stages
+# of the core-ready synchronizer), and at the scan input of a reset
+# synchronizer's second stage, which the chain joins to held_n. Elsewhere
+# they are accepted only before the power-up resets end and in the five
+# cycles after a fall of rst_core_n, where asynchronous clears reach logic
+# mid-cycle on paths that sign-off does not time. Those are counted by
+# instance.
 if [ ! -f "$work/timing_checks.tsv" ]; then
   failures+=("no timing-check report")
 else
@@ -102,7 +104,7 @@ else
       }
     }
     NR == 1 { next }
-    $2 ~ /u_(reset|rst)_sync\.stage[12]\$|_sync\.stage1\$/ { synchronizers++; next }
+    $2 ~ /u_(reset|rst|ready_rst)_sync\.(held_n|stage[12])\$|_sync\.stage1\$/ { synchronizers++; next }
     {
       if ($1 < start) { powerup++; next }
       for (i = 1; i <= count; i++) if ($1 >= falls[i] && $1 <= falls[i] + window) { near[$2 " " $4]++; next }

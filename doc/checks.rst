@@ -107,12 +107,14 @@ seen. ``make checks-bad`` runs all of them.
    * - ``check-core-reset-delay``
      - Simulation of the routed core, both levels flat, with the delays of
        each corner around 31 core resets, with every change of the four
-       channels' DAC ports judged at the core's pins and the edge on which
-       each synchronizer takes each fall
+       channels' DAC ports judged at the core's pins, the edge on which
+       each synchronizer takes each fall and rise, and the cycles to
+       ``chan_ready`` and core ready
      - ``core_reset_delay_late_chan3.sed`` puts 5 ns on the top's wire that
        brings ``rst_core_n`` to ``u_chan3``, in a copy of the slow SDF
-     - fails, ``u_chan3`` takes a fall 1.2 ns after an edge on the second
-       edge after it, past the first more than 3.5 ns after it
+     - fails, ``u_chan3`` takes falls and rises up to 4.5 ns after an edge
+       on the second edge after it, past the first more than 3.5 ns after
+       it
    * - ``check-ir-split``
      - Static IR drop of the partition and of the top from their sign-off
        reports, against the split of the 3% limit
@@ -473,9 +475,10 @@ fast, after the edge at the partition's clock pin) to the period less the
 DAC output budget (3.48 ns). ``tests/cases/reset_delay_tb.sv`` drives every
 input 0.5 ns after the mean clock arrival, locks the channel with one unit
 coefficient and a constant gain, and cuts each locked run with a core reset
-of 4.5 to 5.5 cycles, 28 falls in all, every 0.1 ns up to 1.5 ns after an
+of 4.48 to 5.48 cycles, 28 falls in all, every 0.1 ns up to 1.5 ns after an
 edge and then across the period to 22 ps before the next edge, after the
-reset from power-up. ``tools/reset_delay.sh`` runs it with the slow SDF's
+reset from power-up. Each reset rises 4.0 ns after the fifth edge after its
+fall. ``tools/reset_delay.sh`` runs it with the slow SDF's
 maximum delays and the fast SDF's minimum delays.
 
 Every bit change of ``dac_kick``, ``dac_valid`` and ``dac_phase`` must lie
@@ -498,11 +501,11 @@ On the release 2.2 partition both corners passed in 12 seconds:
      - Changes after an edge
      - Falls taken at the edge before them
    * - slow
-     - 3,386 in 16,054 cycles
+     - 3,356 in 15,946 cycles
      - 1.918 to 2.196 ns
      - 5, up to 0.4 ns after that edge
    * - fast
-     - 3,380 in 15,998 cycles
+     - 3,394 in 15,890 cycles
      - 0.793 to 0.882 ns
      - 3, up to 0.2 ns after that edge
 
@@ -541,62 +544,97 @@ latest misses the DAC output budget.
 register port 2 ns after the mean clock arrival of their clocks. Before each
 lock it writes ``COEF[0]`` of every channel and the gains of the first 14
 slots through the register port. It then locks all four channels and cuts
-the run with a core reset of 4.5 to 5.5 cycles, 31 falls in all, six in the
+the run with a core reset of 5 to 6 cycles, 31 in all. Six falls lie in the
 first 0.5 ns after an edge, 21 in the last 3.5 ns before the next and four
-in between. Every bit change of the DAC ports must lie in its channel's
-window. At each edge the ports must show the kick path's value until the
-second edge after the channel's first stage takes the fall, and 0 from then
-on. Each first stage must take the fall at an edge after it, and at the
-latest at the first edge more than 3.5 ns after it. The run fails on fewer
-than 20 resets or 5,000 changes, on a reset that cut no live kick, on any
-SDF entry left unapplied, and at the slow corner when ``u_chan3`` takes no
-fall on the second edge.
+in between. Eight rises lie in the first 0.3 ns after an edge, 20 in the
+last 3.5 ns before the next and three in between. A reset rises after the
+fifth edge after its fall, or after the sixth where its rise offset is below
+its fall offset.
 
-On the release 2.2 layouts both corners passed, in 28 and 25 seconds at
-0.4 GB:
+Every bit change of the DAC ports must lie in its channel's window. At each
+edge the ports must show the kick path's value until the second edge after
+the channel's first stage takes the fall, and 0 from then on until the
+channel locks again. Each first stage must take a fall at an edge after it,
+and at the latest at the first edge more than 3.5 ns after it. The edge that
+takes a rise is read where the first flip-flop's output rises (``held_n``,
+and ``stage1`` in the core-ready synchronizer ``u_ready_rst_sync``). It must
+be at the latest the first edge more than 3.5 ns after the rise, and never
+an edge more than 0.2 ns before it.
+
+In RTL the first edge after a rise takes it, so the specification's 516 and
+518 cycles from the cycle of the rise are 515 and 517 edges from the taking
+edge. Each ``chan_ready`` must rise exactly 515 edges after its own
+channel's taking edge. Core ready waits for the bridge's registered copy of
+all four ``chan_ready`` and for the top's clear, which ends two edges
+earlier, so it must rise on the later of two edges: 515 edges after
+``u_rst_sync`` takes the rise, and 517 edges after the last channel takes
+it. A copy of the testbench on the RTL, run once outside the make targets,
+gave 516 and 518 cycles for every reset.
+
+The run fails on fewer than 20 resets or 5,000 changes, on a reset that cut
+no live kick, on any SDF entry left unapplied, when a synchronizer takes no
+rise on the first edge, on fewer ``chan_ready`` or core-ready rises than
+resets, and at the slow corner when ``u_chan3`` takes no fall or no rise on
+the second edge.
+
+On the release 2.2 layouts both corners passed, in 33 to 54 seconds (slow)
+and 27 to 40 seconds (fast) at 0.4 GB:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Falls taken on the second edge (``u_chan0`` to ``u_chan3``, ``u_rst_sync``)
-     - Earliest offset taken on the second edge
+     - Rises taken on the second edge (the same, then ``u_ready_rst_sync``)
+     - ``chan_ready`` after the cycle of the rise
+     - Core ready after the cycle of the rise
      - Port bit changes judged
      - Changes after an edge
    * - slow
      - 5, 9, 13, 16, 9
-     - 5.9 ns (``u_chan3``)
-     - 12,654
+     - 4, 8, 13, 16, 9, 9
+     - 516 cycles in 83, 517 in 41
+     - 518 cycles in 15, 519 in 16
+     - 12,734
      - 3.311 to 3.660 ns
    * - fast
      - 2, 5, 7, 8, 6
-     - 7.5 ns (``u_chan3``)
-     - 12,570
+     - 1, 4, 7, 8, 5, 5
+     - 516 cycles in 104, 517 in 20
+     - 518 cycles in 23, 519 in 8
+     - 12,666
      - 1.352 to 1.488 ns
 
-At the slow corner a fall less than about 2.4 ns ahead of an edge is taken
-one edge later at ``u_chan3``, whose DAC ports then clear on the fourth edge
-after the fall, and every switch point lies inside the interval that the
-reset-arrival check gives for its synchronizer. The timing checks report
-the first stages of the synchronizers, as expected. At the slow corner they
-also report setup at the SRAM of beam 0's configuration memory in 20 of the
-31 resets, about three edges after the fall: the synchronized reset clears
-the port register of the bunch reports through a long stretch of the reset
-tree, and the clear reaches the SRAM's enables 11.1 ns after the edge, on a
-path through a clear arc that no timing check covers. Nothing reads the
+At the slow corner ``u_chan3`` takes a fall or a rise less than about 2.4 ns
+ahead of an edge one edge later, and its DAC ports then clear on the fourth
+edge after the fall. No rise was taken by the edge before it: at the fast
+corner ``u_chan0`` still missed an edge 23 ps after the rise, inside the
+82 ps that the reset-arrival check allows. Every switch point lies inside
+the interval that the reset-arrival check gives for its synchronizer.
+
+The timing checks report the first stages of the synchronizers as expected,
+and recovery at ``held_n`` for rises close to an edge. At the slow corner
+they also report setup at the SRAM of beam 0's configuration memory in 20 of
+the 31 resets, about three edges after the fall. The synchronized reset
+clears the port register of the bunch reports through a long stretch of the
+reset tree, and the clear reaches the SRAM's enables 11.1 ns after the edge,
+on a path through a clear arc that no timing check covers. Nothing reads the
 memories while the core is in reset and the clear engine writes every row
 after the release, so this does not show at any port (review row N9). One
 report at the slow corner falls on the scan input of
-``g_beam[1].u_cfg.bus_pending``, which the scan chain joins to the core-ready
-synchronizer's output that the fall clears at once. The script accepts
-timing-check reports at the synchronizers, before the power-up resets end
-and within five cycles after a fall, and fails on any other, so a fault
-that shows only as a timing violation inside those five cycles would pass.
-The run always releases the reset mid-cycle, keeps the register port idle
-near each fall, covers one configuration (one tap, all channels locked in
-step, no excitation, witness or tracker), and locates each switch point
-only to the 0.2 ns spacing of the offsets. Timing checks only report, so a
-first stage always settles cleanly and the simulation shows no
+``g_beam[1].u_cfg.bus_pending``, which the scan chain joins to the
+core-ready synchronizer's output that the fall clears at once. The script
+accepts timing-check reports at the synchronizers (``held_n`` and both
+stages of ``u_ready_rst_sync`` included) at any time, before the power-up
+resets end, and within five cycles after a fall. It fails on any other, so a
+fault that shows only as a timing violation in those places would pass. The
+run keeps the register port idle near each reset, covers one configuration
+(one tap, all channels locked in step, no excitation, witness or tracker),
+and locates each switch point only to the 0.2 ns spacing of the offsets.
+The edge that takes a rise is read as the last edge before the first
+flip-flop rises, which holds while that flip-flop rises within a period of
+its edge (2.22 to 2.33 ns after it at the slow corner). Timing checks only
+report, so a first stage always settles cleanly and the simulation shows no
 metastability.
 
 IR-drop split

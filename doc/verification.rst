@@ -1123,8 +1123,10 @@ Weaknesses of release 2.2
   timing bounds that case, and the routed core's simulation with delays
   shows it for falls, with ``u_chan3`` taking a fall up to 2.4 ns ahead of
   an edge on the second edge at the slow corner (Project checks, sections
-  Reset arrival and Core reset with delays). No simulation places a rise
-  near an edge, so the counts from a rise are bounded by timing alone.
+  Reset arrival and Core reset with delays). That simulation places rises
+  near edges as well and finds ``chan_ready`` 516 or 517 cycles after the
+  cycle of the rise. No rise there was taken by the edge before it, so the
+  specification's 0.2 ns allowance for that case is never exercised.
 - The stopped-clock pulse runs at one position of the fall against
   ``clk_fabric``, and ``chan_ready`` is judged at 516 cycles only after a
   reset with the clock running (resets run), since the markers of that

@@ -314,33 +314,43 @@ from there, and it requires that edge to be the last one before the fall or
 the first after it.
 
 A simulation of the whole routed core with one flat SDF for each corner
-(``make check-core-reset-delay``, 31 resets, all four channels locked and
-kicking) then showed the lag at the core's pins:
+(``make check-core-reset-delay``, 31 resets with falls and rises near
+edges, all four channels locked and kicking) then showed the lag at the
+core's pins:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Falls taken on the second edge (``u_chan0`` to ``u_chan3``, ``u_rst_sync``)
-     - Earliest offset after an edge taken on the second edge
+     - Rises taken on the second edge (the same, then ``u_ready_rst_sync``)
+     - ``chan_ready`` after the cycle of the rise
      - DAC changes after an edge
    * - slow
      - 5, 9, 13, 16, 9
-     - 5.9 ns (``u_chan3``)
+     - 4, 8, 13, 16, 9, 9
+     - 516 cycles in 83, 517 in 41
      - 3.311 to 3.660 ns
    * - fast
      - 2, 5, 7, 8, 6
-     - 7.5 ns (``u_chan3``)
+     - 1, 4, 7, 8, 5, 5
+     - 516 cycles in 104, 517 in 20
      - 1.352 to 1.488 ns
 
 Every switch point lies inside the reset-arrival interval of its
-synchronizer, no edge before a fall took it, and the DAC ports of a channel
-whose first stage missed the first edge cleared on the fourth edge. The run
+synchronizer, no edge before a fall or a rise took it, the DAC ports of a
+channel whose first stage missed the first edge cleared on the fourth edge,
+and every ``chan_ready`` rose 515 edges after the edge that its own
+synchronizer took the rise on. The first draft of this testbench released
+each reset only after its locked run had ended, so its resets lasted 7.5 to
+10.5 cycles where the text said 4.5 to 5.5; both simulations now release
+the reset from the task that lowers it (5 to 6 cycles in the core, 4.48 to
+5.48 in the partition). The run
 also reported setup violations at the SRAM of beam 0's configuration memory
 in 20 resets at the slow corner: the synchronized reset clears the port
 register of the bunch reports late in the reset tree, and the clear reaches
 the SRAM's enables 11.1 ns after the edge through a clear arc that no
 timing check covers. The memory is rewritten after every reset, so we
-changed nothing (review row N9). Not run: a rise near an edge, and a
-metastable first stage, which the simulator's report-only timing checks
-cannot give.
+changed nothing (review row N9). Not run: a metastable first stage, which
+the simulator's report-only timing checks cannot give, and a rise taken by
+the edge before it, which the layout did not give.

@@ -1,8 +1,8 @@
 # CORE RESET SIMULATION WITH DELAYS
 # The routed top with its four partition instances, timed flat at one corner
 # in each SDF, with the DAC ports judged at the core's pins around core
-# resets that fall across the clk_core period. Slow runs take the maximum
-# of each delay in the file and fast runs the minimum.
+# resets that fall and rise across the clk_core period. Slow runs take the
+# maximum of each delay in the file and fast runs the minimum.
 .PHONY: check-core-reset-delay check-core-reset-delay-bad
 
 CORE_RESET_DELAY := $(CHECKS)/core_reset_delay
@@ -39,10 +39,13 @@ check-core-reset-delay: $(CORE_RESET_DELAY)/slow/tfb_core.sdf $(CORE_RESET_DELAY
 	$(call core_reset_delay_run,fast,$(CORE_RESET_DELAY)/fast/run,$(CORE_RESET_DELAY)/fast/tfb_core.sdf)
 
 # The slow SDF with 5 ns on the top's wire that brings rst_core_n to the
-# input buffer of u_chan3, as from a reset routed the long way round.
+# input buffer of u_chan3, as from a reset routed the long way round. Both
+# the falls and the rises then reach u_chan3 too late.
 check-core-reset-delay-bad: $(CORE_RESET_DELAY)/slow/tfb_core.sdf
 	@mkdir -p $(CORE_RESET_DELAY)_bad
 	sed -f tests/cases/core_reset_delay_late_chan3.sed $< > $(CORE_RESET_DELAY)_bad/tfb_core.sdf
 	@grep -q 'u_chan3\.input89\.A (5\.0000::5\.0000)' $(CORE_RESET_DELAY)_bad/tfb_core.sdf \
 	  || { echo "FAIL $@: the edit found no reset wire of u_chan3"; exit 1; }
 	$(call expect_failure,$(call core_reset_delay_run,slow,$(CORE_RESET_DELAY)_bad/run,$(CORE_RESET_DELAY)_bad/tfb_core.sdf),'u_chan3.u_reset_sync took the fall .* the first more than 3.5 ns after it')
+	@grep -m 3 'u_chan3.u_reset_sync took the rise .* the first more than 3.5 ns after it' $(CHECKS)/$@.log \
+	  || { echo "WRONG FAILURE $@, no rise taken too late at u_chan3"; exit 1; }

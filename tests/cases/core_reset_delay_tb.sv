@@ -1,4 +1,4 @@
-// Routed tfb_core with annotated delays, its DAC ports judged at the core's pins around core resets that fall across the clk_core period.
+// Routed tfb_core with annotated delays, its DAC ports judged at the core's pins around core resets that fall and rise across the clk_core period.
 `timescale 1ns/1ps
 
 module core_reset_delay_tb;
@@ -25,9 +25,24 @@ module core_reset_delay_tb;
     0.02, 0.1, 0.2, 0.3, 0.4, 0.5, 1.2, 2.4, 3.6, 4.5,
     4.9, 5.1, 5.3, 5.5, 5.7, 5.9, 6.1, 6.3, 6.5, 6.7, 6.9, 7.1, 7.3, 7.5, 7.7, 7.9, 8.0, 8.1, 8.2, 8.27, 8.31};
 
-  // The release comes mid-cycle, clear of the recovery and removal window of
-  // every first stage, since this run judges the fall alone.
-  localparam real RISE_OFFSET = 4.0;
+  // Rises across the period as well, densely in the first 0.3 ns after an
+  // edge, where the edge before may take them, and in the last 3.5 ns before
+  // the next. Reset i rises at RISE_OFFSETS[i] after the fifth edge after its
+  // fall, or after the sixth where that offset is below the fall's, so that
+  // every reset lasts 5 to 6 cycles.
+  localparam real RISE_OFFSETS [FALLS] = '{
+    0.01, 0.04, 0.08, 0.12, 0.16, 0.2, 0.25, 0.3, 1.0, 2.5, 4.0,
+    4.9, 5.2, 5.5, 5.7, 5.9, 6.1, 6.3, 6.5, 6.7, 6.9, 7.1, 7.3, 7.5, 7.7, 7.9, 8.0, 8.1, 8.2, 8.27, 8.31};
+  localparam real POWER_UP_RISE  = 4.0;
+  localparam real EARLIEST_TAKE  = 0.2;        // no edge more than this before a rise takes it
+
+  // In RTL the first edge after the rise takes it, so the specification's
+  // 516 and 518 cycles from the cycle of the rise are 515 and 517 edges from
+  // the taking edge. Core ready waits for the bridge's copy of the last
+  // chan_ready, and for the top's clear, which ends two edges earlier.
+  localparam int  CHANNEL_READY_EDGES = 515;   // taking edge of the channel to chan_ready
+  localparam int  CORE_READY_EDGES    = 517;   // latest taking edge of a channel to core ready
+  localparam int  TOP_READY_EDGES     = 515;   // taking edge of u_rst_sync to core ready at the earliest
 
   // SET-UP FROM THE SDF SESSION
   real   core_clock_mean;     // mean clock arrival at the registers, which the budgets count from
@@ -193,6 +208,7 @@ module core_reset_delay_tb;
   // edge e the ports show the kick path through cycle e+1 and 0 from cycle
   // e+2.
   int      resets = 0;
+  int      releases = 0;
   longint  fall_cycle = -1;
   real     fall_offset;
   realtime fall_time;
@@ -206,12 +222,38 @@ module core_reset_delay_tb;
   int      cut_kicks [4] = '{0, 0, 0, 0};
   bit      live_at_cut [4];
 
-  task automatic fall_at(longint at_cycle, real offset);
+  // Releases (index 5 is the core-ready synchronizer)
+  longint  rise_cycle = -1;              // cycle in which rst_core_n rose
+  real     rise_offset;
+  longint  rise_earliest;                // edge before the rise if it lies within EARLIEST_TAKE of it
+  longint  rise_latest;                  // the first edge more than LATEST_TAKE after the rise
+  longint  rise_taken [6];
+  longint  ready_cycle [4];              // edge that launched chan_ready
+  longint  core_ready_cycle;
+  int      rise_first [6] = '{0, 0, 0, 0, 0, 0};
+  int      rise_second [6] = '{0, 0, 0, 0, 0, 0};
+  int      rise_before [6] = '{0, 0, 0, 0, 0, 0};
+  real     rise_second_offsets [6][$];
+  real     rise_before_offsets [6][$];
+  real     rise_offsets_used [$];
+  real     take_lag_least [6] = '{1.0e9, 1.0e9, 1.0e9, 1.0e9, 1.0e9, 1.0e9};
+  real     take_lag_most [6] = '{-1.0, -1.0, -1.0, -1.0, -1.0, -1.0};
+  int      channel_ready_rises = 0;
+  int      channel_ready_from_rise [longint];   // edges from the cycle of the rise to chan_ready
+  int      core_ready_rises = 0;
+  int      core_ready_from_top [longint];       // edges from u_rst_sync's taking edge to core ready
+  int      core_ready_from_rise [longint];
+  longint  quiet_cycles [4] = '{0, 0, 0, 0};    // port cycles judged 0 between a rise and chan_ready
+
+  task automatic reset_at(longint at_cycle, real offset, real rise);
     realtime when;
+    longint  rise_edge;
     when = last_edge + CORE_PERIOD * real'(at_cycle - cycle) + offset;
     fork
       begin
         #(when - $realtime);
+        check_rise_done();
+        rise_cycle  = -1;
         rst_core_n  = 1'b0;
         fall_cycle  = cycle;
         fall_offset = offset;
@@ -221,12 +263,15 @@ module core_reset_delay_tb;
         foreach (live_at_cut[i]) live_at_cut[i] = 0;
         resets++;
         if (resets > 1) offsets_used.push_back(offset);
+        rise_edge = fall_cycle + (rise >= offset ? 5 : 6);
+        #(when - offset + CORE_PERIOD * real'(rise_edge - fall_cycle) + rise - $realtime);
+        end_reset(rise_edge, rise);
       end
     join_none
   endtask
 
   function automatic string stage_name(int index);
-    return index < 4 ? $sformatf("u_chan%0d.u_reset_sync", index) : "u_rst_sync";
+    return index < 4 ? $sformatf("u_chan%0d.u_reset_sync", index) : index == 4 ? "u_rst_sync" : "u_ready_rst_sync";
   endfunction
 
   function automatic void stage_took(int index);
@@ -257,6 +302,136 @@ module core_reset_delay_tb;
   always @(negedge dut.u_chan2.\u_reset_sync.stage1 ) stage_took(2);
   always @(negedge dut.u_chan3.\u_reset_sync.stage1 ) stage_took(3);
   always @(negedge dut.\u_rst_sync.stage1 ) stage_took(4);
+
+  // RELEASES
+  // Which edge took a rise is read from the first flip-flop's output, held_n
+  // in the five plain synchronizers and stage1 in the core-ready one. It
+  // rises 0.9 to 2.4 ns after the taking edge at the core's pins, well
+  // inside the cycle, so the edge is the last one before it.
+  function automatic void release_at(longint at_cycle, real offset);
+    rise_cycle    = at_cycle;
+    rise_offset   = offset;
+    rise_earliest = offset <= EARLIEST_TAKE ? at_cycle : at_cycle + 1;
+    rise_latest   = (CORE_PERIOD - offset > LATEST_TAKE) ? at_cycle + 1 : at_cycle + 2;
+    core_ready_cycle = -1;
+    foreach (rise_taken[i]) rise_taken[i] = -1;
+    foreach (ready_cycle[i]) ready_cycle[i] = -1;
+    if (resets > 1) rise_offsets_used.push_back(offset);
+  endfunction
+
+  function automatic void rise_took(int index);
+    real lag;
+    if (fall_cycle < 0) return;
+    if (rise_cycle < 0) begin
+      fail(stage_name(index), $sformatf("first stage rose while rst_core_n was low (fell %0.3f ns after edge %0d)", fall_offset, fall_cycle));
+      return;
+    end
+    if (rise_taken[index] >= 0) return;
+    rise_taken[index] = cycle;
+    lag = $realtime - last_edge;
+    if (lag < take_lag_least[index]) take_lag_least[index] = lag;
+    if (lag > take_lag_most[index]) take_lag_most[index] = lag;
+    if (cycle < rise_earliest)
+      fail(stage_name(index), $sformatf("took the rise of rst_core_n %0.3f ns after edge %0d on edge %0d, more than %0.1f ns before it",
+                                        rise_offset, rise_cycle, cycle, EARLIEST_TAKE));
+    else if (cycle > rise_latest)
+      fail(stage_name(index), $sformatf("took the rise of rst_core_n %0.3f ns after edge %0d on edge %0d, after edge %0d, the first more than %0.1f ns after it",
+                                        rise_offset, rise_cycle, cycle, rise_latest, LATEST_TAKE));
+    else if (resets > 1) begin
+      if (cycle == rise_cycle) begin
+        rise_before[index]++;
+        rise_before_offsets[index].push_back(rise_offset);
+      end else if (cycle == rise_cycle + 1) begin
+        rise_first[index]++;
+      end else begin
+        rise_second[index]++;
+        rise_second_offsets[index].push_back(rise_offset);
+      end
+    end
+  endfunction
+
+  always @(posedge dut.u_chan0.\u_reset_sync.held_n ) rise_took(0);
+  always @(posedge dut.u_chan1.\u_reset_sync.held_n ) rise_took(1);
+  always @(posedge dut.u_chan2.\u_reset_sync.held_n ) rise_took(2);
+  always @(posedge dut.u_chan3.\u_reset_sync.held_n ) rise_took(3);
+  always @(posedge dut.\u_rst_sync.held_n ) rise_took(4);
+  always @(posedge dut.\u_ready_rst_sync.stage1 ) rise_took(5);
+
+  // READY LEVELS
+  function automatic void channel_ready_rose(int channel);
+    string name;
+    if (fall_cycle < 0) return;
+    name = $sformatf("u_chan%0d.chan_ready", channel);
+    if (rise_cycle < 0 || rise_taken[channel] < 0 || ready_cycle[channel] >= 0) begin
+      fail(name, $sformatf("rose on edge %0d before its synchronizer took the rise, or twice", cycle));
+      return;
+    end
+    ready_cycle[channel] = cycle;
+    if (cycle != rise_taken[channel] + CHANNEL_READY_EDGES)
+      fail(name, $sformatf("rose %0d edges after its synchronizer took the rise of rst_core_n %0.3f ns after edge %0d, not %0d",
+                           cycle - rise_taken[channel], rise_offset, rise_cycle, CHANNEL_READY_EDGES));
+    else if (resets > 1) begin
+      channel_ready_rises++;
+      channel_ready_from_rise[cycle - rise_cycle]++;
+    end
+  endfunction
+
+  always @(posedge dut.u_chan0.chan_ready) channel_ready_rose(0);
+  always @(posedge dut.u_chan1.chan_ready) channel_ready_rose(1);
+  always @(posedge dut.u_chan2.chan_ready) channel_ready_rose(2);
+  always @(posedge dut.u_chan3.chan_ready) channel_ready_rose(3);
+
+  function automatic longint ready_due();
+    longint due;
+    due = rise_taken[4] + TOP_READY_EDGES;
+    for (int k = 0; k < 4; k++) begin
+      if (rise_taken[k] < 0) return -1;
+      if (rise_taken[k] + CORE_READY_EDGES > due) due = rise_taken[k] + CORE_READY_EDGES;
+    end
+    return rise_taken[4] < 0 ? -1 : due;
+  endfunction
+
+  always @(posedge dut.\u_bridge.core_ready ) begin
+    if (fall_cycle >= 0) begin
+      if (rise_cycle < 0 || core_ready_cycle >= 0 || ready_due() < 0) begin
+        fail("u_bridge.core_ready", $sformatf("rose on edge %0d before every synchronizer took the rise, or twice", cycle));
+      end else begin
+        core_ready_cycle = cycle;
+        if (cycle != ready_due())
+          fail("u_bridge.core_ready", $sformatf("rose on edge %0d, not on edge %0d (rise of rst_core_n %0.3f ns after edge %0d)",
+                                                cycle, ready_due(), rise_offset, rise_cycle));
+        else if (resets > 1) begin
+          core_ready_rises++;
+          core_ready_from_top[cycle - rise_taken[4]]++;
+          core_ready_from_rise[cycle - rise_cycle]++;
+        end
+        $display("CORE-RESET-DELAY %s: reset %0d rose %0.3f ns after edge %0d, taken %0d %0d %0d %0d %0d %0d edges later (u_chan0 to u_chan3, u_rst_sync, u_ready_rst_sync), chan_ready %0d %0d %0d %0d and core ready %0d edges after the rise's cycle",
+                 corner, resets - 1, rise_offset, rise_cycle, rise_taken[0] - rise_cycle, rise_taken[1] - rise_cycle, rise_taken[2] - rise_cycle,
+                 rise_taken[3] - rise_cycle, rise_taken[4] - rise_cycle, rise_taken[5] - rise_cycle, ready_cycle[0] - rise_cycle,
+                 ready_cycle[1] - rise_cycle, ready_cycle[2] - rise_cycle, ready_cycle[3] - rise_cycle, cycle - rise_cycle);
+      end
+    end
+  end
+
+  // Levels that are late fail on the edge after they were due.
+  function automatic void check_ready_due();
+    if (rise_cycle < 0) return;
+    for (int k = 0; k < 4; k++)
+      if (rise_taken[k] >= 0 && ready_cycle[k] < 0 && cycle == rise_taken[k] + CHANNEL_READY_EDGES + 1)
+        fail($sformatf("u_chan%0d.chan_ready", k), $sformatf("did not rise %0d edges after its synchronizer took the rise of rst_core_n %0.3f ns after edge %0d",
+                                                             CHANNEL_READY_EDGES, rise_offset, rise_cycle));
+    if (core_ready_cycle < 0 && ready_due() >= 0 && cycle == ready_due() + 1)
+      fail("u_bridge.core_ready", $sformatf("did not rise on edge %0d (rise of rst_core_n %0.3f ns after edge %0d)", ready_due(), rise_offset, rise_cycle));
+  endfunction
+
+  function automatic void check_rise_done();
+    if (rise_cycle < 0) return;
+    for (int i = 0; i < 6; i++)
+      if (rise_taken[i] < 0) fail(stage_name(i), $sformatf("never took the rise of rst_core_n %0.3f ns after edge %0d", rise_offset, rise_cycle));
+    for (int k = 0; k < 4; k++)
+      if (ready_cycle[k] < 0) fail($sformatf("u_chan%0d.chan_ready", k), $sformatf("never rose after the rise of rst_core_n %0.3f ns after edge %0d", rise_offset, rise_cycle));
+    if (core_ready_cycle < 0) fail("u_bridge.core_ready", $sformatf("never rose after the rise of rst_core_n %0.3f ns after edge %0d", rise_offset, rise_cycle));
+  endfunction
 
   // EDGE MONITOR
   // Outputs are sampled at the edge that ends their cycle, before any cell
@@ -289,6 +464,7 @@ module core_reset_delay_tb;
       else if (seen !== wanted)
         fail(port_of(channel, seen, wanted), $sformatf("reads %s in cycle %0d (rst_core_n fell %0.3f ns after edge %0d, taken on edge %0d), expected %s",
                                                        text_of(seen), cycle - 1, fall_offset, fall_cycle, taken_cycle[channel], text_of(wanted)));
+      if (rise_cycle >= 0 && cycle > rise_cycle && ready_cycle[channel] < 0 && wanted === '0) quiet_cycles[channel]++;
       if (taken_cycle[channel] >= 0 && cycle - 1 == taken_cycle[channel] + 1 && wanted.kick !== '0 && !live_at_cut[channel]) begin
         live_at_cut[channel] = 1;
         cut_kicks[channel]++;
@@ -301,6 +477,7 @@ module core_reset_delay_tb;
     last_edge = $realtime;
     cycle++;
     for (int k = 0; k < 4; k++) judge_edge(k);
+    check_ready_due();
   end
 
   // CHANGE MONITOR
@@ -429,9 +606,9 @@ module core_reset_delay_tb;
 
   // A lock marker on all four channels, then locked bunches with a sample
   // in most slots, and the fall at the offset given in one of the three
-  // cycles after the last bunch but one. Strobes go on into the reset,
-  // which ignores them.
-  task automatic locked_run(int index, real offset);
+  // cycles after the last bunch but one. Strobes go on into the reset and
+  // past the rise, and the unlocked channels ignore them.
+  task automatic locked_run(int index, real offset, real rise);
     logic signed [13:0] sample;
     bit                 valid;
     for (int bunch = 0; bunch < BUNCHES + 2; bunch++) begin
@@ -446,7 +623,7 @@ module core_reset_delay_tb;
         adc_data[k]  = sample;
         if (bunch < BUNCHES && rst_core_n === 1'b1) expect_bunch(k, cycle, bunch, valid, sample);
       end
-      if (bunch == BUNCHES - 2) fall_at(cycle + 1 + index % 3, offset);
+      if (bunch == BUNCHES - 2) reset_at(cycle + 1 + index % 3, offset, rise);
       repeat (2) begin
         next_cycle();
         idle_adc();
@@ -454,18 +631,24 @@ module core_reset_delay_tb;
     end
   endtask
 
-  // The rise comes five edges after the cycle of the fall, so that every
-  // reset lasts between 4.5 and 5.5 cycles.
-  task automatic release_reset();
-    while (fall_cycle < 0 || cycle < fall_cycle + 5) next_cycle();
-    #(last_edge + RISE_OFFSET - $realtime);
+  function automatic void end_reset(longint at_cycle, real offset);
     if ($realtime - fall_time < 4.0 * CORE_PERIOD) fail("rst_core_n", "bench stimulus: reset shorter than four cycles");
+    if (cycle != at_cycle) fail("rst_core_n", $sformatf("bench stimulus: rise in cycle %0d, not %0d", cycle, at_cycle));
     for (int i = 0; i < 5; i++)
       if (taken_cycle[i] < 0) fail(stage_name(i), $sformatf("never took the fall of rst_core_n %0.3f ns after edge %0d", fall_offset, fall_cycle));
+    if ({dut.u_chan0.chan_ready, dut.u_chan1.chan_ready, dut.u_chan2.chan_ready, dut.u_chan3.chan_ready, dut.\u_bridge.core_ready } !== 5'b0)
+      fail("rst_core_n", "a ready level is not 0 when the reset ends");
     rst_core_n = 1'b1;
-    $display("CORE-RESET-DELAY %s: reset %0d fell at %0.3f ns, %0.3f ns after edge %0d, taken %0d %0d %0d %0d %0d edges later (u_chan0 to u_chan3, u_rst_sync)",
+    release_at(cycle, offset);
+    releases++;
+    $display("CORE-RESET-DELAY %s: reset %0d fell at %0.3f ns, %0.3f ns after edge %0d, taken %0d %0d %0d %0d %0d edges later (u_chan0 to u_chan3, u_rst_sync), rose %0.3f ns after edge %0d, %0.3f cycles later",
              corner, resets - 1, fall_time, fall_offset, fall_cycle, taken_cycle[0] - fall_cycle, taken_cycle[1] - fall_cycle,
-             taken_cycle[2] - fall_cycle, taken_cycle[3] - fall_cycle, taken_cycle[4] - fall_cycle);
+             taken_cycle[2] - fall_cycle, taken_cycle[3] - fall_cycle, taken_cycle[4] - fall_cycle, offset, cycle,
+             ($realtime - fall_time) / CORE_PERIOD);
+  endfunction
+
+  task automatic wait_release();
+    while (resets == 0 || releases < resets) next_cycle();
   endtask
 
   // MAIN
@@ -500,8 +683,8 @@ module core_reset_delay_tb;
 
     // POWER-UP RESETS
     repeat (3) next_cycle();
-    fall_at(cycle + 1, 3.1);
-    release_reset();
+    reset_at(cycle + 1, 3.1, POWER_UP_RISE);
+    wait_release();
     repeat (36) fabric_edge();
     rst_fabric_n = 1'b1;
     $display("CORE-RESET-DELAY %s: power-up resets released at %0.3f ns", corner, $realtime);
@@ -510,9 +693,10 @@ module core_reset_delay_tb;
     for (int index = 0; index < FALLS; index++) begin
       wait_core_ready();
       configure();
-      locked_run(index, FALL_OFFSETS[index]);
-      release_reset();
+      locked_run(index, FALL_OFFSETS[index], RISE_OFFSETS[index]);
+      wait_release();
     end
+    wait_core_ready();
     repeat (8) next_cycle();
     finish_run();
   end
@@ -534,6 +718,13 @@ module core_reset_delay_tb;
     return sorted.size() == 0 ? "none" : text;
   endfunction
 
+  function automatic string counts_text(int counts [longint]);
+    string text;
+    text = "";
+    foreach (counts[edges]) text = {text, text == "" ? "" : ", ", $sformatf("%0d in %0d", edges, counts[edges])};
+    return text == "" ? "none" : text;
+  endfunction
+
   task automatic finish_run();
     int     offsets;
     real    sorted [$];
@@ -548,6 +739,22 @@ module core_reset_delay_tb;
                stage_name(i), taken_first[i], taken_second[i]);
       $display("CORE-RESET-DELAY %s: %s second edge at offsets %s", corner, stage_name(i), offsets_text(second_offsets[i]));
     end
+    check_rise_done();
+    sorted = rise_offsets_used;
+    $display("CORE-RESET-DELAY %s: %0d rises after the power-up one, at offsets %s", corner, sorted.size(), offsets_text(sorted));
+    for (int i = 0; i < 6; i++) begin
+      $display("CORE-RESET-DELAY %s: %s took %0d rises on the first edge after them, %0d on the second and %0d on the edge before, its first stage rising %0.3f to %0.3f ns after the edge",
+               corner, stage_name(i), rise_first[i], rise_second[i], rise_before[i], take_lag_least[i], take_lag_most[i]);
+      $display("CORE-RESET-DELAY %s: %s second edge at offsets %s, edge before at offsets %s", corner, stage_name(i),
+               offsets_text(rise_second_offsets[i]), offsets_text(rise_before_offsets[i]));
+    end
+    $display("CORE-RESET-DELAY %s: chan_ready rose %0d edges after its synchronizer's edge %0d times, from the cycle of the rise %s",
+             corner, CHANNEL_READY_EDGES, channel_ready_rises, counts_text(channel_ready_from_rise));
+    $display("CORE-RESET-DELAY %s: core ready rose on its edge %0d times, from the edge of u_rst_sync %s, from the cycle of the rise %s",
+             corner, core_ready_rises, counts_text(core_ready_from_top), counts_text(core_ready_from_rise));
+    $display("CORE-RESET-DELAY %s: DAC ports judged 0 from the rise to chan_ready in %0d %0d %0d %0d cycles", corner,
+             quiet_cycles[0], quiet_cycles[1], quiet_cycles[2], quiet_cycles[3]);
+
     total = 0;
     for (int k = 0; k < 4; k++) begin
       total += changes[k][0] + changes[k][1] + changes[k][2];
@@ -561,6 +768,15 @@ module core_reset_delay_tb;
     for (int k = 0; k < 4; k++)
       if (cut_kicks[k] != resets - 1) fail("run", $sformatf("only %0d of %0d resets cut a live kick on channel %0d", cut_kicks[k], resets - 1, k));
     if (corner == "slow" && taken_second[3] == 0) fail("run", "no fall was taken by the second edge at u_chan3");
+    if (rise_offsets_used.size() < MIN_RESETS) fail("run", $sformatf("only %0d rises judged", rise_offsets_used.size()));
+    for (int i = 0; i < 6; i++)
+      if (rise_first[i] == 0) fail("run", $sformatf("no rise was taken by the first edge at %s", stage_name(i)));
+    if (corner == "slow" && rise_second[3] == 0) fail("run", "no rise was taken by the second edge at u_chan3");
+    if (channel_ready_rises != 4 * rise_offsets_used.size()) fail("run", $sformatf("only %0d chan_ready rises judged", channel_ready_rises));
+    if (core_ready_rises != rise_offsets_used.size()) fail("run", $sformatf("only %0d core-ready rises judged", core_ready_rises));
+    for (int k = 0; k < 4; k++)
+      if (quiet_cycles[k] < longint'(CHANNEL_READY_EDGES) * rise_offsets_used.size())
+        fail("run", $sformatf("only %0d cycles of dac%0d judged between the rises and chan_ready", quiet_cycles[k], k));
     if (errors == 0) begin
       $display("CORE-RESET-DELAY PASS");
     end else begin

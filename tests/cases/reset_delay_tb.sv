@@ -164,10 +164,14 @@ module reset_delay_tb;
   real     latest_second = -1.0;        // latest offset cleared on the second edge
   real     earliest_third = 1.0e9;      // earliest offset cleared on the third
   real     offsets_used [$];
+  real     reset_lengths [$];
+  int      scheduled = 0;
+  int      released = 0;
 
   task automatic fall_at(longint at_cycle, real offset);
     realtime when;
     when = last_edge + CORE_PERIOD * real'(at_cycle - cycle) + offset;
+    scheduled++;
     fork
       begin
         #(when - $realtime);
@@ -178,6 +182,7 @@ module reset_delay_tb;
         taken_cycle = -1;
         resets++;
         offsets_used.push_back(offset);
+        release_reset();
       end
     join_none
   endtask
@@ -369,16 +374,27 @@ module reset_delay_tb;
     end
   endtask
 
-  // The rise comes five edges after the cycle of the fall, so that every
-  // reset lasts between 4.5 and 5.5 cycles.
+  // The rise comes after the fifth edge after the cycle of the fall, so that
+  // every reset lasts between 4.5 and 5.5 cycles. It runs beside the
+  // stimulus, which goes on into the reset.
   task automatic release_reset();
-    while (fall_cycle < 0 || cycle < fall_cycle + 5) begin
+    // Each wait ends just after the edge, once the edge monitor has counted it
+    do begin
+      @(posedge clk_core);
+      #0.001;
+    end while (cycle < fall_cycle + 5);
+    #(last_edge + RISE_OFFSET - $realtime);
+    if ($realtime - fall_time < 4.0 * CORE_PERIOD) fail("rst_core_n", "bench stimulus: reset shorter than four cycles");
+    reset_lengths.push_back(($realtime - fall_time) / CORE_PERIOD);
+    rst_core_n = 1'b1;
+    released++;
+  endtask
+
+  task automatic wait_release();
+    while (released < scheduled) begin
       next_cycle();
       drive_cycle();
     end
-    #(last_edge + RISE_OFFSET - $realtime);
-    if ($realtime - fall_time < 4.0 * CORE_PERIOD) fail("rst_core_n", "bench stimulus: reset shorter than four cycles");
-    rst_core_n = 1'b1;
   endtask
 
   // MAIN
@@ -403,14 +419,14 @@ module reset_delay_tb;
     // POWER-UP RESET
     repeat (3) next_cycle();
     fall_at(cycle + 1, 3.1);
-    release_reset();
+    wait_release();
     wait_ready();
 
     // LOCKED RUNS, EACH CUT BY A RESET
     for (int index = 0; index < FALLS; index++) begin
       write_coefficient();
       locked_run(index, FALL_OFFSETS[index]);
-      release_reset();
+      wait_release();
       if (index < FALLS - 1) wait_ready();
     end
     repeat (8) next_cycle();
@@ -436,6 +452,9 @@ module reset_delay_tb;
     $display("RESET-DELAY %s: %0d port bit changes judged (%0d of dac_kick, %0d of dac_valid, %0d of dac_phase), %0d within four edges of a fall, %0d cycles compared",
              corner, changes[0] + changes[1] + changes[2], changes[0], changes[1], changes[2], changes_near_falls, judged_cycles);
     $display("RESET-DELAY %s: changes from %0.3f to %0.3f ns after the edge", corner, earliest_seen, latest_seen);
+    if (reset_lengths.size() > 0)
+      $display("RESET-DELAY %s: resets of %0.3f to %0.3f cycles", corner, reset_lengths.min()[0], reset_lengths.max()[0]);
+    if (reset_lengths.size() != resets) fail("run", $sformatf("%0d of %0d resets released", reset_lengths.size(), resets));
     if (resets - 1 < MIN_RESETS) fail("run", $sformatf("only %0d resets cut a locked run", resets - 1));
     if (cut_kicks != resets - 1) fail("run", $sformatf("only %0d of %0d resets cut a live kick", cut_kicks, resets - 1));
     if (changes[0] + changes[1] + changes[2] < MIN_CHANGES) fail("run", "too few port changes");

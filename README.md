@@ -187,8 +187,9 @@ Open or unchecked:
   edge of the first reset with `clk_core` running, and the DAC drivers
   must wait for it (integration notes, section Resets). The core's RTL
   bench never simulates a change of `rst_core_n` that the first edge after
-  it misses, which only the simulation with delays shows, for falls alone;
-  a rise near an edge is bounded by timing alone. A short pulse that one
+  it misses, which only the simulation with delays shows; no rise there was
+  taken by the edge before it, which the specification allows within
+  0.2 ns. A short pulse that one
   level misses (review row N3) is ruled out by the synchronizer's structure
   alone, and no simulation shows a metastable first stage (verification
   plan, section Weaknesses of release 2.2).

@@ -127,6 +127,11 @@ seen. ``make checks-bad`` runs all of them.
      - a gate under a Metal1 plate at a ratio of 769, with a diffusion that
        only Metal2 joins (drawn by the script)
      - fails, one marker in each of Ant.b_Metal1 to Ant.b_TopMetal2
+   * - ``check-flat-drc`` (on its own, not in ``make checks``)
+     - The kit's main DRC rules on the merged flat GDS, with every marker
+       sorted into those inside an instance of the kit's SRAMs and the rest
+     - two Metal1 shapes 0.1 um apart (drawn by the script)
+     - fails, one marker of M1.b outside the SRAMs
 
 Four-state simulation
 ---------------------
@@ -809,6 +814,27 @@ Metal1 and every base layer are unchanged, and no text differs.
 We compared the release 2.1 pair and the bad case once more in flat
 100 um tiles, and every area and shape count agreed with the hierarchical
 run. That flat run did not compare texts.
+
+Kit deck on the flat GDS
+------------------------
+
+The sign-off's drc runs take the kit's SRAMs as black boxes at both levels,
+and the top's run takes the partitions as black boxes that their own runs
+checked, so the merged flat GDS of the hand-off is never run through the
+kit's deck as a whole. ``make check-flat-drc`` runs the kit's
+``run_drc.py`` on it in six parts, with the main rules and without density
+(no fill is drawn) or the extra rules (which ``make top-extra-drc`` runs on
+the top's layout and each partition's sign-off on its own), and ``scripts/flat_drc.py`` reads the merged report. A marker counts as the
+kit's when it lies in a cell of the kit's SRAM layout or wholly inside the
+box of one of the 20 SRAM instances, and any other marker fails the check.
+
+On release 2.2's flat GDS the deck ran for 38 minutes at 7.5 GB and found
+one rule broken, ``metal1_pin_Offgrid``, with 18,944 markers, all inside
+the SRAMs: the Metal1 pin shapes of four of the kit's SRAM sub-cells
+(``RSC_IHPSG13_WLDRVX4``, ``RSC_IHPSG13_WLDRVX8``, ``RSC_IHPSG13_CBUFX8``
+and ``RM_IHPSG13_1P_BLDRV``) lie off the 5 nm grid in the kit's own
+layout. No marker lies outside the SRAMs. LVS of the flat GDS as a whole is
+not run.
 
 Strict antenna deck
 -------------------

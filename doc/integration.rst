@@ -594,12 +594,15 @@ them. These were not checked:
 
 - metal density against the kit's limits, since no fill is drawn (it is
   measured, section Fill and density);
-- the merged flat GDS as a whole, since the top's DRC and LVS take the
-  partition as a black box that passed its own run;
+- LVS of the merged flat GDS as a whole, since the top's LVS takes the
+  partition as a black box that passed its own run; the kit's main DRC
+  rules ran on the flat GDS (``make check-flat-drc``) and found markers
+  only inside the kit's SRAMs (Project checks, section Kit deck on the flat
+  GDS);
 - the kit's extra DRC rules at the top in the whole and release runs,
   which leave them out; they passed in a drc run of their own on release
-  2.0's top layout (run record of release 2.0, section Sign-off), as on
-  release 1.0's;
+  2.2's top layout (``make top-extra-drc``, run record of release 2.2), as
+  on releases 2.0 and 1.0;
 - timing with the hand-off's SDCs, which the read-back only loads;
 - the GDS files, which the hand-off copies and checksums but does not read;
 - the locations in the spare-cell lists, which the spare-cell check takes

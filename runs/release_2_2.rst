@@ -247,8 +247,15 @@ checkout) measured every layer under its global minimum, as in release 2.0
 (Metal1 27.5%, Metal5 14.4%, TopMetal1 10.0%), with 101 window misses on
 Metal2 to Metal5 and no maximum exceeded. The strict antenna deck (``make
 check-strict-antenna``) found no marker in 31 rules on the flat GDS in 22
-minutes. Not run on release 2.2: the top's extra-rule DRC run, and DRC or
-LVS of the flat GDS as a whole.
+minutes. The top's drc run with the kit's extra rules (``make
+top-extra-drc``, working checkout at 55cbfe1) passed with 0 violations in
+862 rules in 64 minutes on one core. The kit's main rules on the flat GDS
+as a whole (``make check-flat-drc``) found 18,944 markers of one rule,
+``metal1_pin_Offgrid``, all inside the SRAMs, whose sub-cells
+``RSC_IHPSG13_WLDRVX4``, ``RSC_IHPSG13_WLDRVX8``, ``RSC_IHPSG13_CBUFX8`` and
+``RM_IHPSG13_1P_BLDRV`` draw Metal1 pins off the 5 nm grid, and none
+elsewhere (38 minutes at 7.5 GB). Not run on release 2.2: LVS of the flat
+GDS as a whole.
 
 Reset timing in the layout
 --------------------------

@@ -20,7 +20,7 @@ checks-bad: check-four-state-bad check-scan-shift-bad check-scan-shift-spare-bad
   check-floorplan-spare-bad check-tm2-spacing-bad check-utilization-bad check-spare-cells-bad \
   check-spare-cells-used-bad check-port-nets-bad check-budget-sources-bad check-flat-timing-bad check-flat-budgets-bad \
   check-clock-skew-bad check-reset-arrival-bad check-reset-delay-bad check-core-reset-delay-bad check-ir-split-bad check-handoff-changes-bad check-release-1x-bad \
-  check-gds-layers-bad check-strict-antenna-bad
+  check-gds-layers-bad check-strict-antenna-bad check-flat-drc-bad
 
 # Each check takes up to CHECK_THREADS threads, so they run one at a time,
 # and so do the flat timing sessions.
@@ -381,6 +381,27 @@ check-strict-antenna-bad:
 	$(KLAYOUT_PYTHON) scripts/strict_antenna.py bad $(CHECKS)/strict_antenna_bad/bad.gds
 	$(call expect_failure,python3 scripts/strict_antenna.py check $(CHECKS)/strict_antenna_bad/bad.gds \
 	  strict_antenna_bad $(CHECKS)/strict_antenna_bad/work,'Ant.b_Metal1 .* 1 markers')
+
+# KIT DECK ON THE FLAT GDS
+# The kit's main rules on the merged flat GDS, which no level's sign-off
+# runs as a whole. It takes about 40 minutes on six parts, so it stays out
+# of make checks.
+.PHONY: check-flat-drc check-flat-drc-bad
+FLAT_DRC_GDS ?= build/tfb_core/final/tfb_core_flat.gds
+FLAT_DRC_WORK ?= $(CHECKS)/flat_drc
+FLAT_DRC_PARTS ?= 6
+
+check-flat-drc:
+	@rm -rf $(FLAT_DRC_WORK)
+	$(KLAYOUT_PYTHON) scripts/flat_drc.py check $(FLAT_DRC_GDS) tfb_core $(FLAT_DRC_WORK) $(FLAT_DRC_PARTS)
+
+# Two Metal1 shapes 0.1 um apart, drawn by the script.
+check-flat-drc-bad:
+	@rm -rf $(CHECKS)/flat_drc_bad
+	@mkdir -p $(CHECKS)/flat_drc_bad
+	$(KLAYOUT_PYTHON) scripts/flat_drc.py bad $(CHECKS)/flat_drc_bad/bad.gds
+	$(call expect_failure,$(KLAYOUT_PYTHON) scripts/flat_drc.py check $(CHECKS)/flat_drc_bad/bad.gds \
+	  flat_drc_bad $(CHECKS)/flat_drc_bad/work 1,'markers outside the kit')
 
 # METAL DENSITY OF THE FLAT GDS
 # No fill is drawn at either level, so the kit's density rules are measured,

@@ -6,11 +6,11 @@ synth = "build/tfb_core/synth/tfb_core.v"
 def = "build/tfb_core/final/tfb_core.def"
 gds = "build/tfb_core/final/tfb_core.gds"
 
-# The six extra-rule decks read the flat top, partitions and SRAMs
-# included, at 15 to 24 GB each, and the machine's 48 GB cannot hold two of
-# them: they were killed by the memory limit in both runs that tried. The
-# partition's own sign-off runs them on its GDS. A drc run alone on one
-# core, with them on, passed on the signed layout in 55 minutes.
+# A release run of a design this size leaves the extra rules out by itself,
+# and in whole runs beside the other decks they were killed by the memory
+# limit in both runs that tried. The partition's own sign-off runs them on
+# its GDS, and a drc run alone on one core (make top-extra-drc) runs them on
+# the top's layout.
 [decks]
 extra_rules = false
 

@@ -172,8 +172,12 @@ a `clk_core` stop, core ready and `STATUS` bit 0 to the cycle), each seen to
 fail on a copy of the RTL with the fault, both levels laid out anew and
 signed off by release runs on a clean clone, flat timing at both corners,
 every project check, the hand-off read back, the kit's density table of
-the flat GDS, and the strict antenna deck on it (`make
-check-strict-antenna`: no marker in 31 rules, 22 minutes). Two project
+the flat GDS, the strict antenna deck on it (`make
+check-strict-antenna`: no marker in 31 rules, 22 minutes), the kit's
+extra DRC rules on the top (`make top-extra-drc`: 0 violations in 862
+rules, 64 minutes), and the kit's main DRC rules on the merged flat GDS as
+a whole (`make check-flat-drc`: no marker outside the kit's SRAMs, whose
+own layout has 18,944 off-grid Metal1 pin markers; 38 minutes). Two project
 checks bound the reset's timing in the layout: the flat timing of every
 change of `rst_core_n` to each synchronizer's first stage, at both corners
 (`make check-reset-arrival`), and simulations with the delays of each
@@ -221,11 +225,12 @@ Open or unchecked:
   no maximum is exceeded
   (`make report-density`, project checks, section Metal density). Fill is
   left to chip integration.
-- The top's whole and release runs still leave the kit's extra DRC rules
-  out. The reason that the top's sign-off configuration gives (six decks of
-  15 to 24 GB each) held for the earlier decks; the single extra-rule deck
-  of the run above took 36 minutes at 2.6 GB, so the rules could join the
-  top's whole runs in a later revision.
+- The top's whole and release runs leave the kit's extra DRC rules out (a
+  release run of a design over 10,000 cells leaves them out by itself).
+  They run in a drc run of their own, `make top-extra-drc`, which on release
+  2.2's layout passed with 0 violations in 862 rules in 64 minutes on one
+  core (working checkout at 55cbfe1). That run, as the top's own, takes the
+  partitions as black boxes that their own runs checked.
 - The top holds 97 spare modules where the plan estimated 50: the 110 um
   reach over the 5.3 mm corridors alone needs about 55 (plan, section
   Sizes). A metal-only change lists the spares that it uses for the
@@ -283,6 +288,7 @@ in `tools/README.rst`.
     make top-extra-drc    # the top's drc run with the kit's extra rules, on one core
     make checks           # the project's own checks
     make check-strict-antenna  # strict antenna deck on the flat GDS (half an hour; STRICT_ANTENNA_GDS=file)
+    make check-flat-drc   # the kit's main DRC rules on the flat GDS (40 minutes; FLAT_DRC_GDS=file)
     make report-density   # the kit's density table of the flat GDS (no fill is drawn; DENSITY_GDS=file)
     make handoff          # release 2.2's views in build/handoff/release_2_2, read back, with checksums
     make signoff-1x       # releases 1.0 and 1.1 rebuilt and signed off in a worktree of e8e2631

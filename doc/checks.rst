@@ -828,7 +828,7 @@ the top's layout and each partition's sign-off on its own), and ``scripts/flat_d
 kit's when it lies in a cell of the kit's SRAM layout or wholly inside the
 box of one of the 20 SRAM instances, and any other marker fails the check.
 
-On release 2.2's flat GDS the deck ran for 38 minutes at 7.5 GB and found
+On release 2.2's flat GDS the deck ran for 38 to 45 minutes at 7.5 GB and found
 one rule broken, ``metal1_pin_Offgrid``, with 18,944 markers, all inside
 the SRAMs: the Metal1 pin shapes of four of the kit's SRAM sub-cells
 (``RSC_IHPSG13_WLDRVX4``, ``RSC_IHPSG13_WLDRVX8``, ``RSC_IHPSG13_CBUFX8``

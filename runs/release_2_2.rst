@@ -237,7 +237,10 @@ every project check passed with the same figures, and the three GDS files
 have the checksums above. Brought to 55cbfe1, the same clone ran ``make
 signoff`` once more, which rebuilt nothing and ran the project checks with
 the core's simulation with delays in 13 minutes, all passed, and ``make
-handoff`` wrote and read back 69 files. ``make -k checks-bad`` in the
+handoff`` wrote and read back 69 files. Brought to 00237bf, whose top
+sign-off configuration differs in a comment, it ran the top's release run
+anew (SIGNOFF PASS, 30 checks, 71.37 mW) and every project check, all
+passed, in 48 minutes beside a DRC run. ``make -k checks-bad`` in the
 working checkout, on the files of 108a0b9, failed on all 20 bad inputs as
 expected, and the core's simulation with delays failed on its own bad input
 at 77ad9b9.
@@ -254,7 +257,7 @@ as a whole (``make check-flat-drc``) found 18,944 markers of one rule,
 ``metal1_pin_Offgrid``, all inside the SRAMs, whose sub-cells
 ``RSC_IHPSG13_WLDRVX4``, ``RSC_IHPSG13_WLDRVX8``, ``RSC_IHPSG13_CBUFX8`` and
 ``RM_IHPSG13_1P_BLDRV`` draw Metal1 pins off the 5 nm grid, and none
-elsewhere (38 minutes at 7.5 GB). Not run on release 2.2: LVS of the flat
+elsewhere (38 and 45 minutes in two runs, 7.5 GB). Not run on release 2.2: LVS of the flat
 GDS as a whole.
 
 Reset timing in the layout

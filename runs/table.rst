@@ -649,6 +649,36 @@ figure was not measured at that stage.
      - -
      - -
      - 268,413 / 274,747
+   * - release 2.2, make signoff again on that clone, top sign-off configuration's comment changed
+     - 00237bf
+     - both
+     - top release run anew SIGNOFF PASS (30 checks), every project check passed, 48 minutes
+     - +0.378 / +0.169
+     - 0
+     - +0.099 / +0.129 (fast)
+     - -
+     - 0 router, 0 deck (top: extra rules not run)
+     - 268,413 / 274,747
+   * - release 2.2, top drc with the kit's extra rules (make top-extra-drc)
+     - 55cbfe1
+     - tfb_core
+     - drc PASS, 862 rules (64 minutes, one core)
+     - -
+     - -
+     - -
+     - -
+     - 0 deck
+     - -
+   * - release 2.2, the kit's main DRC rules on the flat GDS (make check-flat-drc)
+     - 00237bf
+     - both, flat
+     - PASS, 18,944 metal1_pin_Offgrid markers, all inside the kit's SRAMs (38 and 45 minutes)
+     - -
+     - -
+     - -
+     - -
+     - 0 outside the SRAMs
+     - -
    * - release 2.2, CI on a clean clone with an empty home folder
      - 77ad9b9
      - both

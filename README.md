@@ -39,8 +39,11 @@ every project check passed, in 60 minutes (run record of release 2.2,
 section Clean clone). The same clone brought to 55cbfe1 ran `make signoff`
 again, which rebuilt nothing, gave SIGNOFF PASS from the same runs and
 passed every project check, the core's simulation with delays included, in
-13 minutes. Its partition, top and flat GDS are those of 99d70bb, bit for
-bit, and `make handoff` there wrote and read back release 2.2's 69 files.
+13 minutes, and brought to 00237bf, whose top sign-off configuration
+differs in a comment, it ran the top's release run anew (SIGNOFF PASS, 30
+checks) and passed every project check again, in 48 minutes. Its partition,
+top and flat GDS are those of 99d70bb, bit for bit, and `make handoff`
+there wrote and read back release 2.2's 69 files.
 
 **Release 2.1** added the late DAC strobe to release 2.0 in metal only
 (release notes, section Release 2.1): a channel register `DAC_CTRL` at
@@ -177,7 +180,7 @@ check-strict-antenna`: no marker in 31 rules, 22 minutes), the kit's
 extra DRC rules on the top (`make top-extra-drc`: 0 violations in 862
 rules, 64 minutes), and the kit's main DRC rules on the merged flat GDS as
 a whole (`make check-flat-drc`: no marker outside the kit's SRAMs, whose
-own layout has 18,944 off-grid Metal1 pin markers; 38 minutes). Two project
+own layout has 18,944 off-grid Metal1 pin markers; 38 to 45 minutes). Two project
 checks bound the reset's timing in the layout: the flat timing of every
 change of `rst_core_n` to each synchronizer's first stage, at both corners
 (`make check-reset-arrival`), and simulations with the delays of each

@@ -308,10 +308,11 @@ the same of the top (two), and the partition's flow through global
 placement with its early sign-off, the floorplan check, the equivalence of
 the placed netlist with the RTL, and the top's synthesis and early
 sign-off (four). It ends with a line `N passed, N failed`. `bash .ci/run`
-on a clean clone of 77ad9b9 with an empty home folder gave 9 passed, 0
-failed in 21 min 11 s (the mutants lane 18 minutes, the partition's lane
-with coverage 21, the top's 20), beside the project checks of another
-clone and a DRC run; on a clean clone of 99d70bb it took 18 min 47 s. On a clean clone of 2d0fda7, whose
+on a clean clone of f9fcb9f with an empty home folder gave 9 passed, 0
+failed in 22 min 3 s, and on one of 77ad9b9 in 21 min 11 s (the mutants
+lane 18 minutes, the partition's lane with coverage 21, the top's 20),
+beside the project checks of another clone and a DRC run; on a clean clone
+of 99d70bb it took 18 min 47 s. On a clean clone of 2d0fda7, whose
 lanes still judged releases 2.0 and 2.1, each with coverage, it gave 12
 passed, 0 failed in 29 minutes beside layout runs.
 

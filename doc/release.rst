@@ -108,10 +108,11 @@ Clocks and resets and Kicks and latency.
 Open and unchecked
 ~~~~~~~~~~~~~~~~~~
 
-- The third-edge case of a reset that falls within the first stage's setup
-  or hold window is not simulated, and no simulation with delays shows the
-  DAC ports at a reset (verification plan, section Weaknesses of release
-  2.2).
+- RTL simulation never shows a change of ``rst_core_n`` that the first
+  edge after it misses. The routed core's simulation with delays shows it
+  for falls, and no rise there was taken by the edge before it, so the
+  interface specification's 0.2 ns allowance for a rise is not exercised
+  (verification plan, section Weaknesses of release 2.2).
 - Release 2.0's open items that do not concern release 2.1's metal change
   hold for release 2.2 as well.
 

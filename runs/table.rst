@@ -680,6 +680,16 @@ figure was not measured at that stage.
      - 0 outside the SRAMs
      - -
    * - release 2.2, CI on a clean clone with an empty home folder
+     - 3d63b12
+     - both
+     - 9 passed, 0 failed in 23 min 53 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release 2.2, CI on a clean clone with an empty home folder
      - f9fcb9f
      - both
      - 9 passed, 0 failed in 22 min 3 s

@@ -308,8 +308,8 @@ the same of the top (two), and the partition's flow through global
 placement with its early sign-off, the floorplan check, the equivalence of
 the placed netlist with the RTL, and the top's synthesis and early
 sign-off (four). It ends with a line `N passed, N failed`. `bash .ci/run`
-on a clean clone of f9fcb9f with an empty home folder gave 9 passed, 0
-failed in 22 min 3 s, and on one of 77ad9b9 in 21 min 11 s (the mutants
+on a clean clone of 3d63b12 with an empty home folder gave 9 passed, 0
+failed in 23 min 53 s, on one of f9fcb9f in 22 min 3 s, and on one of 77ad9b9 in 21 min 11 s (the mutants
 lane 18 minutes, the partition's lane with coverage 21, the top's 20),
 beside the project checks of another clone and a DRC run; on a clean clone
 of 99d70bb it took 18 min 47 s. On a clean clone of 2d0fda7, whose

@@ -13,7 +13,8 @@ TOP_SDC := constraints/tfb_core.sdc
 # stage, so a change to it redoes the floor plan and all that follows.
 TOP_CTS_SCRIPTS := $(addprefix flow/tfb_core/,clock_trunk.tcl clock_arrival.tcl clock_balance.tcl \
   after_clock_tree.tcl)
-TOP_ROUTE_SCRIPTS := $(addprefix flow/tfb_core/,before_global_route.tcl antennas.tcl after_detailed_route.tcl)
+TOP_ROUTE_SCRIPTS := $(addprefix flow/tfb_core/,before_global_route.tcl antennas.tcl after_detailed_route.tcl \
+  antenna_margin.tcl routed_timing.tcl)
 TOP_REPORT_SCRIPTS := flow/tfb_core/stage_report.tcl
 TOP_SCRIPTS := $(TOP_CONFIG) $(filter-out $(TOP_CTS_SCRIPTS) $(TOP_ROUTE_SCRIPTS) $(TOP_REPORT_SCRIPTS) \
   flow/tfb_core/picture.tcl flow/tfb_core/views.tcl flow/tfb_core/sdf.tcl,$(sort $(wildcard flow/tfb_core/*.tcl))) \

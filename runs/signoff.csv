@@ -35,21 +35,21 @@ tfb_channel_metal,timed_endpoints,7781
 tfb_channel_metal,wire_length_um,862418
 tfb_core,bench_cycles_per_bunch,3
 tfb_core,bench_kick_latency_cycles,10
-tfb_core,bench_workload_end_ns,85611
-tfb_core,bench_workload_start_ns,51875
-tfb_core,cell_area_um2,274747
+tfb_core,bench_workload_end_ns,85615.2
+tfb_core,bench_workload_start_ns,51879.2
+tfb_core,cell_area_um2,286534
 tfb_core,core_area_um2,6.13122e+06
 tfb_core,die_area_um2,6.679e+06
-tfb_core,excepted_endpoints,6668
+tfb_core,excepted_endpoints,6696
 tfb_core,exceptions,28
-tfb_core,hold_slack_ns,0.129088
+tfb_core,hold_slack_ns,0.115509
 tfb_core,max_delays_ns,1663.67
 tfb_core,period_ns,8.333
-tfb_core,power_mw,71.3806
-tfb_core,setup_slack_ns,0.169482
+tfb_core,power_mw,71.3751
+tfb_core,setup_slack_ns,0.191289
 tfb_core,synth_cells,9862
-tfb_core,timed_endpoints,12191
-tfb_core,wire_length_um,2.21677e+06
+tfb_core,timed_endpoints,12205
+tfb_core,wire_length_um,2.21954e+06
 tfb_core_metal,bench_cycles_per_bunch,3
 tfb_core_metal,bench_kick_latency_cycles,10
 tfb_core_metal,bench_workload_end_ns,85611

@@ -1,7 +1,7 @@
 # HAND-OFF
 # Netlists and parasitics come from the sign-off runs, so the target fails
 # until both runs have judged the layouts and views that it copies.
-.PHONY: handoff handoff-2.2 handoff-pins handoff-spares check-handoff-changes-bad
+.PHONY: handoff handoff-2.3 handoff-pins handoff-spares check-handoff-changes-bad
 
 HANDOFF := build/handoff
 HANDOFF_CHANNEL_SIGNOFF ?= $(CHANNEL_SIGNOFF_OUT)
@@ -22,9 +22,9 @@ HANDOFF_fast_LIBS := $(PDK_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PDK_SRAM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
   $(PDK_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 
-# Release 2.2 in a folder of its own. Releases 1.0 and 1.1 are handed off
+# Release 2.3 in a folder of its own. Releases 1.0 and 1.1 are handed off
 # by their own commit in its worktree (make handoff-1x).
-HANDOFF_2_2 := $(HANDOFF)/release_2_2
+HANDOFF_2_3 := $(HANDOFF)/release_2_3
 
 # Each level's spare-cell list, and the notes' list of both
 HANDOFF_CHANNEL_SPARES := $(CHECKS)/spare_cells_tfb_channel.csv
@@ -48,11 +48,11 @@ define handoff_release
 	  scripts/handoff.sh
 endef
 
-handoff: handoff-2.2
+handoff: handoff-2.3
 
-handoff-2.2: $(CHANNEL)/views/tfb_channel.lef $(TOP)/views/tfb_core.lef $(TOP)/final/tfb_core_flat.gds \
+handoff-2.3: $(CHANNEL)/views/tfb_channel.lef $(TOP)/views/tfb_core.lef $(TOP)/final/tfb_core_flat.gds \
   $(HANDOFF_SDC) $(HANDOFF_BUDGETS) doc/budgets.rst doc/integration.rst $(HANDOFF_SPARES)
-	$(call handoff_release,$(HANDOFF_2_2),$(HANDOFF_CHANNEL_SIGNOFF),$(HANDOFF_TOP_SIGNOFF),tfb_channel,tfb_core,$(CHANNEL),$(TOP))
+	$(call handoff_release,$(HANDOFF_2_3),$(HANDOFF_CHANNEL_SIGNOFF),$(HANDOFF_TOP_SIGNOFF),tfb_channel,tfb_core,$(CHANNEL),$(TOP))
 
 # SPARE CELLS
 # The spare-cell check writes each level's list from its routed DEF, and runs

@@ -6,6 +6,16 @@
 # cells up on paths under the margin, with no buffers and no moves; the
 # nets of each resized cell are routed again. This extraction reads setup
 # slack some 0.05 ns above sign-off's, so the margin is 0.2 ns.
+#
+# The raw reset runs to the partitions through a chain of some twenty
+# buffers along the strip, which the constraints bound only at 6.0 ns, and
+# which the repair at global route builds anew with each layout, 0.5 ns
+# faster or slower. The interface specification bounds the edge that takes
+# a change of rst_core_n at 3.5 ns after it (make check-reset-arrival),
+# which the chain to u_chan3 can miss. The round therefore aims the reset's
+# paths to the partitions' pins at 4.7 ns, which with the partitions'
+# recovery check at those pins and the margin leaves the pins about 3.7 ns
+# after the port.
 proc routed_setup_round {margin} {
   set block [ord::get_db_block]
   define_process_corner -ext_model_index 0 X
@@ -20,6 +30,7 @@ proc routed_setup_round {margin} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+  set_max_delay 4.7 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_chan*/rst_core_n]
   repair_timing -setup -setup_margin $margin -sequence sizeup
   set resized {}
   foreach inst [$block getInsts] {

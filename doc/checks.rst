@@ -850,7 +850,7 @@ own metals, can so pass the deck on the lower metals where the process
 sees an unprotected gate.
 
 ``make check-strict-antenna`` runs ``scripts/strict_antenna.py`` on the
-flat GDS (``STRICT_ANTENNA_GDS``, by default release 2.0's
+flat GDS (``STRICT_ANTENNA_GDS``, by default the build's
 ``build/tfb_core/final/tfb_core_flat.gds``). The script derives a copy of
 the kit's ``antenna.drc`` in the build folder, read from ``PDK_ROOT`` at
 run time, with three edits: the diode flag of every net is 0, so every net
@@ -884,6 +884,9 @@ of Ant.b_Metal1 to Ant.b_TopMetal2.
    * - release 2.2, ``build/tfb_core/final/tfb_core_flat.gds`` at 99d70bb
      - passes, no marker in 31 rules
      - 22 min
+   * - release 2.3, ``build/tfb_core/final/tfb_core_flat.gds`` at 2d21c7a
+     - passes, no marker in 31 rules
+     - 22 min
    * - ``check-strict-antenna-bad``
      - fails, 7 markers in 7 rules
      - 3 s
@@ -893,8 +896,16 @@ layouts of commit 48d9414, beside other runs; the clean clone of that
 commit rebuilt both flat GDS files with the same checksums (run record of
 release 2.1, section Clean clone). Release 2.2's ran in the working
 checkout on the flat GDS that the clean clone of 99d70bb rebuilt with the
-same checksum (run record of release 2.2, section Clean clone). The check runs on its own, not in ``make
+same checksum (run record of release 2.2, section Clean clone), and release
+2.3's in the working checkout on the layout of 2d21c7a. The check runs on its own, not in ``make
 checks``, since a run takes about half an hour.
+
+The deck does not show every antenna fault: on release 2.2's top it gave
+no marker, on the flat GDS and on the top GDS with the partitions as
+cells, where a measure of the GDS with the macros' metal and gates read
+248 against 200 at one gate on TopMetal1 (run record of release 2.3). The
+top's flow therefore keeps every gate within half its limit by the layout
+tool's own check, and stops where it cannot.
 
 Metal density
 -------------

@@ -545,3 +545,35 @@ simulations with delays and the flat timing of the raw reset on the release
        of 31 resets at the slow corner, after each of which the channels
        lock again with the gains written anew and every kick is as
        expected.
+
+Release 2.3: antennas at the top
+--------------------------------
+
+A measure of release 2.2's top GDS with the metal and gates inside the
+macros found one net over the antenna limit, which neither the sign-off
+command nor the project's strict antenna deck had shown. Release 2.3 lays
+out the top again for it (release notes, section Release 2.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A1
+     - ``hold6214/A`` (net ``net4334``), a delay cell's input 223 um from
+       its driver, read 248 against the limit of 200 on TopMetal1 in that
+       measure, where the layout tool's check read 195.45: the repair after
+       the detailed route keeps 30% in hand only on the nets it changes,
+       and the last route had taken four gates over 70%.
+     - high
+     - Every gate at the top over half its limit by the layout tool's check
+       gets a diode beside it, in rounds on the new routes, and every SRAM
+       input gets a diode in the SRAM's keep-out row.
+     - The route's antenna rounds (``5_route_antenna_margin.rpt``; worst
+       gate 0.500 of its limit, ``net4334`` 0.295), the sign-off's
+       ``antenna`` check, ``make check-strict-antenna`` on the flat GDS and
+       the same deck on the top GDS (run record of release 2.3).

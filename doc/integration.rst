@@ -8,7 +8,7 @@ holds the partitions ``u_chan0`` and ``u_chan1``, the top's own region, and
 ``u_chan2`` and ``u_chan3``, all four instances of ``tfb_channel``. Ports,
 registers and their behaviour are in the interface specification.
 
-These notes describe release 2.2. Release 2.0 holds the kick limit of
+These notes describe release 2.3. Release 2.0 holds the kick limit of
 release 1.1 (interface specification, section Release 1.1: kick limit) in
 its own source, and spare cells at both levels for later metal-only
 changes. Release 2.1 added the late DAC strobe (interface specification,
@@ -16,7 +16,11 @@ section Release 2.1: late DAC strobe) to release 2.0 in metal only, with
 those spare cells. Release 2.2 holds the late strobe in its source, takes
 the core reset on clock edges (section Resets) and is laid out anew in
 every layer, so every hand-off file changes against release 2.1, and both
-outlines grow (the partition by 5.76 um, the strip with it). The sections
+outlines grow (the partition by 5.76 um, the strip with it). Release 2.3
+lays out the top again with antenna diodes beside every SRAM input and
+every gate over half its antenna limit, on release 2.2's partition: the
+top's layout, netlist, parasitics and timing views and the flat GDS
+change, and the partition's files, the outline and the pins do not. The sections
 Changes from release 2.0 and Changes from releases 1.0 and 1.1 compare the
 releases before it; their tables were written by ``make
 handoff-changes-2.1`` and ``make handoff-changes`` at commit 2d0fda7.
@@ -477,13 +481,19 @@ minimum without touching the block's wires.
 
 A strict copy of the kit's antenna deck, which counts a diffusion as a
 diode only on the metals that already join it, found no marker on the
-flat GDS of releases 2.0, 2.1 and 2.2 (``make check-strict-antenna``).
+flat GDS of releases 2.0, 2.1, 2.2 and 2.3 (``make check-strict-antenna``).
+It does not show every fault: a measure of release 2.2's top GDS with the
+macros' metal and gates read one gate at 248 against 200 on TopMetal1. In
+release 2.3 every gate of the top stands within half its limit by the
+layout tool's check, and every SRAM input has a diode; the partition's
+gates are release 2.2's, 8 of them over 90% of their limit by that check
+(release notes, section Release 2.3).
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 2.2 in
-``build/handoff/release_2_2``. Layouts and abstracts come from the level
+``make handoff`` collects the views of release 2.3 in
+``build/handoff/release_2_3``. Layouts and abstracts come from the level
 flows, the netlists and parasitics from each level's sign-off run, and the
 spare-cell lists from the spare-cell check on each level's routed DEF.
 Before it copies anything, the target checks that both sign-off reports

@@ -1,6 +1,113 @@
 Releases
 ========
 
+Release 2.3
+-----------
+
+Release 2.3 lays the top out again with antenna diodes. In release 2.2's
+routed top a delay cell's input (``hold6214/A``, net ``net4334``), 223 um
+from its driver on TopMetal1 and TopMetal2, stood at a cumulative ratio of
+195.45 against the limit of 200 by the layout tool's check, and a measure
+of the GDS that counts the metal and gates inside the macros read 248 on
+TopMetal1. The strict antenna deck of the project checks gave no marker on
+that top GDS or on its flat GDS, so it does not show such a net (Open and
+unchecked below). Release 2.3 keeps every gate of the top within half its
+limit by the layout tool's check, and puts a diode beside every SRAM input.
+The partition, the RTL, the constraints and the locked limits are release
+2.2's; the partition's GDS is release 2.2's, bit for bit.
+
+Contents
+~~~~~~~~
+
+- A diode beside each input of the four SRAMs at the top (880, inputs tied
+  to a constant included), since an SRAM's LEF states only part of its own
+  wire from a pin to its gates. They stand firm in the row of each SRAM's
+  keep-out along its pin edge, which the keep-out gives up, as near their
+  pins as free sites allow, so that the SRAMs' drivers and loads keep their
+  places (``flow/tfb_core/antennas.tcl``).
+- After the detailed route and the tool's own repair, every gate over half
+  its limit gets a diode beside it and its net is routed again, in rounds
+  until none is over; the flow stops if one is still over after eight
+  rounds (``flow/tfb_core/antenna_margin.tcl``). The release layout took
+  four rounds (186, 33, 5 and 0 gates over) and 224 diodes, and 3 more
+  after the sizing round below.
+- A sizing round on the extracted wires for paths under 0.2 ns of setup
+  slack, with no buffers and no moves (``flow/tfb_core/routed_timing.tcl``),
+  then the antenna rounds again on the nets that it moved. The round also
+  aims the raw reset's paths to the partitions' pins at 4.7 ns, where the
+  constraints allow 6.0 ns, so that the interface specification's bound
+  on the edge that takes a change of ``rst_core_n`` holds however the
+  global route's repair builds the chain along the strip. In the release
+  layout it resized 12 cells: an inverter behind a tune-log SRAM output and
+  11 buffers of the reset chain.
+- ``make handoff`` writes release 2.3 in ``build/handoff/release_2_3``.
+
+Release run
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Where
+     - Result
+   * - ``make channel-signoff SIGNOFF_MODE=--release``
+     - the working checkout, release 2.2's partition rebuilt from an empty
+       build folder
+     - SIGNOFF PASS, 30 checks
+   * - ``make top-signoff SIGNOFF_MODE=--record``, whole
+     - the same, top of 2d21c7a
+     - SIGNOFF PASS, 30 checks (30 minutes)
+   * - ``make signoff``: release 2.3 from an empty ``build/``
+     - a clean clone of 3cbcb7a
+     - SIGNOFF PASS at both levels; ``check-reset-arrival`` failed (an
+       edge 3.647 ns after a rise at ``u_chan3``, against 3.5 ns), which
+       the next commit mends
+   * - ``make signoff``: release 2.3 from an empty ``build/``
+     - a clean clone of 6303e62
+     - SIGNOFF PASS at both levels in release runs (29 and 30 checks),
+       every project check passed (62 minutes)
+   * - ``make check-strict-antenna``, ``make check-flat-drc``, the drc run
+       of ``make top-extra-drc``
+     - the working checkout, layout of 6303e62
+     - no marker in 31 rules (22 minutes); no marker outside the kit's
+       SRAMs; 0 violations counted in 862 rules (57 minutes)
+   * - ``bash .ci/run`` with an empty home folder
+     - a clean clone of 6303e62
+     - 9 passed, 0 failed (18 min 34 s)
+
+Release 2.3 is signed off by the clean clone's run of 6303e62. Its
+partition GDS is release 2.2's (``f9974112...32e64467``), its top GDS
+(``b52cc682...2202f802``) and flat GDS (``74dc4f7d...6cca0715``) are those
+of the working checkout's runs, bit for bit. Setup slack is +0.192 ns at
+the top and +0.066 ns flat, hold +0.116 and +0.094 ns, IR drop 0.093% and
+0.078%, power 71.4 mW (run record of release 2.3). ``make handoff`` was
+not run for release 2.3.
+
+What the integrator replaces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's layout, netlist, parasitics and timing views, and the flat GDS.
+The partition's files are release 2.2's. The outline, the pins, the supply
+grid and the constraints do not change (integration notes, section Outline
+and pins).
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+- No check on this machine reproduces the GDS measure that read 248 on
+  release 2.2's net: the strict antenna deck passed both that layout and
+  release 2.3's, and the layout tool's check reads from LEF areas. The
+  half-limit margin rests on that one net, whose GDS figure was 1.27 times
+  the tool's.
+- The partition was not laid out again and has no such margin: by the
+  layout tool's check 104 of its gates stand over half their limit and 8
+  over 90%, the highest at 199.35 of 200 on Metal4
+  (``u_output.e7_scaled[18]``'s scan input), and its SRAM inputs have no
+  diodes. The GDS measure of release 2.2's top, which holds the four
+  partitions, found no fault inside them, and their layout is unchanged.
+- Release 2.2's open items hold for release 2.3 as well.
+
 Release 2.2
 -----------
 

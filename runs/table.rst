@@ -729,3 +729,53 @@ figure was not measured at that stage.
      - -
      - 0 strict antenna markers
      - -
+   * - release 2.3, top whole run (--record), diodes beside every SRAM input and every gate over half its antenna limit
+     - 2d21c7a
+     - tfb_core
+     - SIGNOFF PASS, 30 checks
+     - 0.191
+     - 0.000
+     - 0.116
+     - -
+     - 0
+     - 286,534
+   * - release 2.3, make signoff on a clean clone
+     - 3cbcb7a
+     - both
+     - both release runs SIGNOFF PASS; check-reset-arrival failed (rise at u_chan3 taken by an edge up to 3.647 ns after it)
+     - 0.191
+     - 0.000
+     - 0.116
+     - -
+     - -
+     - -
+   * - release 2.3, make signoff on a clean clone (reset chain aimed at 4.7 ns)
+     - 6303e62
+     - both
+     - SIGNOFF PASS at both levels (29 and 30 checks), every project check passed, 62 minutes
+     - 0.192 (top), 0.066 (flat)
+     - 0.000
+     - 0.116 (top), 0.094 (flat)
+     - -
+     - 0
+     - 286,652
+   * - strict antenna deck on the flat GDS of release 2.3 (make check-strict-antenna)
+     - 6303e62
+     - both, flat
+     - no marker in 31 rules (22 minutes)
+     - -
+     - -
+     - -
+     - -
+     - 0 strict antenna markers
+     - -
+   * - release 2.3, CI on a clean clone with an empty home folder
+     - 6303e62
+     - both
+     - 9 passed, 0 failed in 18 min 34 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

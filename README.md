@@ -20,6 +20,25 @@ partitions.
 
 ## Status
 
+**Release 2.3** lays the top out again with antenna diodes (release
+notes, section Release 2.3). In release 2.2's top a delay cell's input
+stood at 195.45 of the antenna limit of 200 on TopMetal1 by the layout
+tool's check, and a measure of the GDS with the macros' metal and gates
+read 248 there; neither the sign-off command nor the project's strict
+antenna deck showed it. Release 2.3 puts a diode beside each of the 880
+SRAM inputs, in the row of each SRAM's keep-out along its pin edge, and
+after the detailed route beside every gate over half its limit, in rounds
+on the new routes (227 diodes), so that every gate of the top stands
+within half its limit by that check (worst 0.500, the old net 0.295). A
+sizing round on the extracted wires then keeps setup and the raw reset's
+paths to the partitions in hand. The partition is release 2.2's,
+bit for bit. Release 2.3 is **signed off**: `make signoff` on a clean
+clone of commit 6303e62, with `build/` empty, built both levels from RTL
+to GDS and gave SIGNOFF PASS in the release runs of both levels (29 and 30
+checks), and every project check passed, in 62 minutes; its top and flat
+GDS equal the working checkout's and its partition GDS release 2.2's, bit
+for bit (run record of release 2.3, section Clean clone).
+
 **Release 2.2** mends the core reset's assertion (release notes, section
 Release 2.2). Up to release 2.1 a fall of `rst_core_n` cleared the DAC
 port registers through the reset tree between `clk_core` edges, so a DAC
@@ -91,27 +110,27 @@ checksum kept (1e390c3d...) and the same frozen counts, signed off by
 release runs (SIGNOFF PASS, 31 checks at each level), and every project
 check of both passed.
 
-| Target | Specification | Release 2.2 | Release 2.1 | Release 2.0 | Release 1.1 | Release 1.0 | Run |
-|---|---|---|---|---|---|---|---|
-| Core clock, slow corner, partition | 8.333 ns, setup slack >= 0 | +0.378 ns | +0.460 ns | +0.460 ns | +0.374 ns | +0.363 ns | partition sign-off |
-| Hold, fast corner, partition | 50 ps uncertainty, slack >= 0 | +0.099 ns | +0.058 ns | +0.058 ns | +0.073 ns | +0.060 ns | partition sign-off |
-| Core and fabric clocks, top | setup and hold slack >= 0 | setup +0.169 ns, hold +0.129 ns | setup +0.201 ns, hold +0.105 ns | setup +0.201 ns, hold +0.105 ns | setup +0.104 ns, hold +0.109 ns | setup +0.127 ns, hold +0.105 ns | top sign-off |
-| Flat timing, both levels, all four instances | slack >= 0 at both corners, every figure within its revised budget | setup +0.241 ns, hold +0.094 ns; least margin 0.114 ns | setup +0.176 ns, hold +0.045 ns; least margin 0.120 ns | setup +0.176 ns, hold +0.045 ns; least margin 0.120 ns | setup +0.237 ns, hold +0.061 ns; least margin 0.113 ns | setup +0.237 ns, hold +0.044 ns; least margin 0.114 ns | `make check-flat-timing` |
-| Cycles per bunch | at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | bench `test=workload` |
-| ADC-to-DAC latency | exactly 10 for every kick | 10 | 10 | 10 | 10 | 10 | every bench run |
-| Kick limit and ERROR bit 3 | interface specification | as release 2.0 | as release 2.0 | every kick judged, bit 3 set exactly at c+10 | every kick judged, bit 3 within a read | - | bench `test=kick_limit`, partition testbench |
-| Late DAC strobe | interface specification, section Release 2.1 | as release 2.1 | every strobe judged to its cycle with STROBE_LATE at 0 and 1, changes under traffic | - | - | - | bench `test=strobe_late`, partition testbench |
-| DAC ports at a core reset | change only at `clk_core` edges (interface specification, section Kicks and latency) | no change between edges, as without the reset through the second edge, 0 from the third; with delays in the routed core, changes 3.31 to 3.66 ns (slow) and 1.35 to 1.49 ns (fast) after an edge, 0 from the fourth edge where the first misses the fall | cleared between edges | cleared between edges | cleared between edges | cleared between edges | bench `test=core_reset`, sign-off slack, `make check-reset-delay`, `make check-core-reset-delay` |
-| Edge that takes a change of `rst_core_n`, at the core's pins | the first more than 3.5 ns after it at the latest; for a fall never one before it, for a rise never one more than 0.2 ns before it (interface specification, section Clocks and resets) | fall: none before t + 0.055 ns, every one after t + 2.953 ns; rise: t - 0.082 ns and t + 3.089 ns | - | - | - | - | `make check-reset-arrival` |
-| Spare cells | every standard cell within 110 um of a module | 26 modules (98.7 um), 97 at the top (98.2 um), all unused | 18 used in 3 partition modules, 372 of 390 gates and flops left; 97 top modules unused | 26 modules (98.9 um), 97 at the top (98.4 um) | none | none | `make check-spare-cells` |
-| Partition utilization | 52% (51.5% to 52.5%), spares counted | 51.9% | 52.2% | 52.2% | 52.49% | 52.0% | `make check-utilization` |
-| Outline | release 2.0: partition at most 1,140,000 um2, core at most 6,720,000 um2 | 1,135,408 and 6,678,995 um2 | as release 2.0 | 1,129,359 and 6,650,952 um2 | 1,112,713 and 6,573,832 um2 | the same as 1.1 | both sign-off runs |
-| Static IR drop, partition + top | 3% per rail, 1.5% per level | 0.093% + 0.079% | 0.114% + 0.061% | 0.114% + 0.061% | 0.086% + 0.079% | 0.086% + 0.079% | `make check-ir-split` |
-| Clock skew across the levels | 300 ps at a partition pin | 142 ps (slow), 56 ps (fast) | 135 ps (slow), 57 ps (fast) | 135 ps (slow), 57 ps (fast) | 109 ps, 38 ps | 112 ps, 39 ps | `make check-clock-skew` |
-| Cells over both levels | about 78,000 placed (estimate) | 67,924 | 66,799 | 66,743 | 66,813 | 66,177 | top sign-off |
-| Power, workload, both levels | none | 71.4 mW | 70.9 mW | 70.9 mW | 71.9 mW | 71.9 mW | top sign-off |
-| Coverage, bench | 90% of lines and branches | 99.37%, 98.65% (top); partition 99.2%, 98.6% with the core's bench, 100%, 100% with its own testbench | 99.36%, 98.63% (top); partition 99.2%, 98.6% with the core's bench, 100%, 100% with its own testbench | 99.35%, 98.60% (top); partition 99.19%, 98.53% with the core's bench (release run), 100%, 100% with its own testbench as well (whole run) | 99.35%, 98.60% | 99.35%, 98.58% | sign-off coverage |
-| Sign-off | SIGNOFF PASS at every level | PASS at both levels, release runs on a clean clone of 108a0b9 | PASS at both levels, release runs on a clean clone of 48d9414 | PASS at both levels, release runs on a clean clone of ceba3bf | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
+| Target | Specification | Release 2.3 | Release 2.2 | Release 2.1 | Release 2.0 | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|---|---|---|---|
+| Core clock, slow corner, partition | 8.333 ns, setup slack >= 0 | as release 2.2 | +0.378 ns | +0.460 ns | +0.460 ns | +0.374 ns | +0.363 ns | partition sign-off |
+| Hold, fast corner, partition | 50 ps uncertainty, slack >= 0 | as release 2.2 | +0.099 ns | +0.058 ns | +0.058 ns | +0.073 ns | +0.060 ns | partition sign-off |
+| Core and fabric clocks, top | setup and hold slack >= 0 | setup +0.192 ns, hold +0.116 ns | setup +0.169 ns, hold +0.129 ns | setup +0.201 ns, hold +0.105 ns | setup +0.201 ns, hold +0.105 ns | setup +0.104 ns, hold +0.109 ns | setup +0.127 ns, hold +0.105 ns | top sign-off |
+| Flat timing, both levels, all four instances | slack >= 0 at both corners, every figure within its revised budget | setup +0.066 ns, hold +0.094 ns; every figure within its budget | setup +0.241 ns, hold +0.094 ns; least margin 0.114 ns | setup +0.176 ns, hold +0.045 ns; least margin 0.120 ns | setup +0.176 ns, hold +0.045 ns; least margin 0.120 ns | setup +0.237 ns, hold +0.061 ns; least margin 0.113 ns | setup +0.237 ns, hold +0.044 ns; least margin 0.114 ns | `make check-flat-timing` |
+| Cycles per bunch | at most 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | 3.0 | bench `test=workload` |
+| ADC-to-DAC latency | exactly 10 for every kick | 10 | 10 | 10 | 10 | 10 | 10 | every bench run |
+| Kick limit and ERROR bit 3 | interface specification | as release 2.0 | as release 2.0 | as release 2.0 | every kick judged, bit 3 set exactly at c+10 | every kick judged, bit 3 within a read | - | bench `test=kick_limit`, partition testbench |
+| Late DAC strobe | interface specification, section Release 2.1 | as release 2.1 | as release 2.1 | every strobe judged to its cycle with STROBE_LATE at 0 and 1, changes under traffic | - | - | - | bench `test=strobe_late`, partition testbench |
+| DAC ports at a core reset | change only at `clk_core` edges (interface specification, section Kicks and latency) | as release 2.2 in the RTL; with delays in the routed core, changes 3.31 to 3.66 ns (slow) and 1.35 to 1.48 ns (fast) after an edge | no change between edges, as without the reset through the second edge, 0 from the third; with delays in the routed core, changes 3.31 to 3.66 ns (slow) and 1.35 to 1.49 ns (fast) after an edge, 0 from the fourth edge where the first misses the fall | cleared between edges | cleared between edges | cleared between edges | cleared between edges | bench `test=core_reset`, sign-off slack, `make check-reset-delay`, `make check-core-reset-delay` |
+| Edge that takes a change of `rst_core_n`, at the core's pins | the first more than 3.5 ns after it at the latest; for a fall never one before it, for a rise never one more than 0.2 ns before it (interface specification, section Clocks and resets) | fall: none before t + 0.162 ns, every one after t + 2.730 ns; rise: t + 0.008 ns and t + 2.822 ns | fall: none before t + 0.055 ns, every one after t + 2.953 ns; rise: t - 0.082 ns and t + 3.089 ns | - | - | - | - | `make check-reset-arrival` |
+| Spare cells | every standard cell within 110 um of a module | as release 2.2, all unused | 26 modules (98.7 um), 97 at the top (98.2 um), all unused | 18 used in 3 partition modules, 372 of 390 gates and flops left; 97 top modules unused | 26 modules (98.9 um), 97 at the top (98.4 um) | none | none | `make check-spare-cells` |
+| Partition utilization | 52% (51.5% to 52.5%), spares counted | 51.9% | 51.9% | 52.2% | 52.2% | 52.49% | 52.0% | `make check-utilization` |
+| Outline | release 2.0: partition at most 1,140,000 um2, core at most 6,720,000 um2 | as release 2.2 | 1,135,408 and 6,678,995 um2 | as release 2.0 | 1,129,359 and 6,650,952 um2 | 1,112,713 and 6,573,832 um2 | the same as 1.1 | both sign-off runs |
+| Static IR drop, partition + top | 3% per rail, 1.5% per level | 0.093% + 0.078% | 0.093% + 0.079% | 0.114% + 0.061% | 0.114% + 0.061% | 0.086% + 0.079% | 0.086% + 0.079% | `make check-ir-split` |
+| Clock skew across the levels | 300 ps at a partition pin | 157 ps (slow), 47 ps (fast) | 142 ps (slow), 56 ps (fast) | 135 ps (slow), 57 ps (fast) | 135 ps (slow), 57 ps (fast) | 109 ps, 38 ps | 112 ps, 39 ps | `make check-clock-skew` |
+| Cells over both levels | about 78,000 placed (estimate) | release 2.2's and 1,107 antenna diodes at the top | 67,924 | 66,799 | 66,743 | 66,813 | 66,177 | top sign-off |
+| Power, workload, both levels | none | 71.4 mW | 71.4 mW | 70.9 mW | 70.9 mW | 71.9 mW | 71.9 mW | top sign-off |
+| Coverage, bench | 90% of lines and branches | as release 2.2 | 99.37%, 98.65% (top); partition 99.2%, 98.6% with the core's bench, 100%, 100% with its own testbench | 99.36%, 98.63% (top); partition 99.2%, 98.6% with the core's bench, 100%, 100% with its own testbench | 99.35%, 98.60% (top); partition 99.19%, 98.53% with the core's bench (release run), 100%, 100% with its own testbench as well (whole run) | 99.35%, 98.60% | 99.35%, 98.58% | sign-off coverage |
+| Sign-off | SIGNOFF PASS at every level | PASS at both levels, release runs on a clean clone of 6303e62 | PASS at both levels, release runs on a clean clone of 108a0b9 | PASS at both levels, release runs on a clean clone of 48d9414 | PASS at both levels, release runs on a clean clone of ceba3bf | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
 
 Release 2.2's figures come from the clean clone's release runs and `make
 checks` (108a0b9, and 55cbfe1 for the core's simulation with delays), which
@@ -167,6 +186,16 @@ no marker in 31 rules at either release), the hand-off views with the
 spare-cell lists, and the project's own checks, each seen to fail once on
 a bad input.
 
+Closed for release 2.3: the antenna diodes at the top and its review row
+A1, the top laid out again on release 2.2's partition, the clean clone's
+`make signoff` (two SIGNOFF PASS, every project check), the strict antenna
+deck on the flat GDS (`make check-strict-antenna`: no marker in 31 rules),
+the kit's main DRC rules on it (`make check-flat-drc`: no marker outside
+the kit's SRAMs) and the kit's extra DRC rules on the top (the drc run of
+`make top-extra-drc`: 0 violations counted in 862 rules; its deck's report
+holds 2 M3.d markers inside the partitions, which the top's run takes as
+black boxes).
+
 Closed for release 2.2: the change in the plan, the interface
 specification and the integration notes, its review rows N1 to N9, the
 bench's reset checks at the DAC ports (no change between edges in any run,
@@ -190,6 +219,22 @@ its pins (31 resets, `make check-core-reset-delay`). The core's bench
 starts `clk_fabric` at the phase that `+seed=N` draws.
 
 Open or unchecked:
+- No check on this machine reproduces the measure of the GDS that read 248
+  against 200 at one gate of release 2.2's top: the strict antenna deck
+  passed that layout (top and flat GDS) as it passes release 2.3's, and
+  the sign-off command's antenna check passed both. Release 2.3's margin
+  of half the limit by the layout tool's check rests on that one net,
+  whose GDS figure was 1.27 times the tool's (release notes, section
+  Release 2.3).
+- Release 2.3's flat setup slack is +0.066 ns at the slow corner, against
+  +0.241 ns in release 2.2 (`make check-flat-timing` on the clean clone of
+  6303e62); the top's own sign-off gives +0.192 ns. Which path sets the
+  flat figure was not read.
+- The partition was not laid out again and has no such margin: by the
+  layout tool's check 8 of its gates stand over 90% of their limit (the
+  highest 199.35 of 200, on Metal4), and its SRAM inputs have no diodes.
+  The GDS measure of release 2.2's top found no fault inside the
+  partitions.
 - In release 2.2 the DAC ports are undefined from power-up until the third
   edge of the first reset with `clk_core` running, and the DAC drivers
   must wait for it (integration notes, section Resets). The core's RTL
@@ -293,9 +338,9 @@ in `tools/README.rst`.
     make check-strict-antenna  # strict antenna deck on the flat GDS (half an hour; STRICT_ANTENNA_GDS=file)
     make check-flat-drc   # the kit's main DRC rules on the flat GDS (40 minutes; FLAT_DRC_GDS=file)
     make report-density   # the kit's density table of the flat GDS (no fill is drawn; DENSITY_GDS=file)
-    make handoff          # release 2.2's views in build/handoff/release_2_2, read back, with checksums
+    make handoff          # release 2.3's views in build/handoff/release_2_3, read back, with checksums
     make signoff-1x       # releases 1.0 and 1.1 rebuilt and signed off in a worktree of e8e2631
-    make signoff          # release 2.2 with release runs at both levels, views, pictures and its checks
+    make signoff          # release 2.3 with release runs at both levels, views, pictures and its checks
     make ci               # the test command
 
 Releases 2.0 and 2.1 are built and signed off by `make signoff` at commit
@@ -308,8 +353,9 @@ the same of the top (two), and the partition's flow through global
 placement with its early sign-off, the floorplan check, the equivalence of
 the placed netlist with the RTL, and the top's synthesis and early
 sign-off (four). It ends with a line `N passed, N failed`. `bash .ci/run`
-on a clean clone of 3d63b12 with an empty home folder gave 9 passed, 0
-failed in 23 min 53 s, on one of f9fcb9f in 22 min 3 s, and on one of 77ad9b9 in 21 min 11 s (the mutants
+on a clean clone of 6303e62 (release 2.3's layout) with an empty home
+folder gave 9 passed, 0 failed in 18 min 34 s, beside that clone's `make
+signoff`; on one of 3d63b12 it gave 9 passed, 0 failed in 23 min 53 s, on one of f9fcb9f in 22 min 3 s, and on one of 77ad9b9 in 21 min 11 s (the mutants
 lane 18 minutes, the partition's lane with coverage 21, the top's 20),
 beside the project checks of another clone and a DRC run; on a clean clone
 of 99d70bb it took 18 min 47 s. On a clean clone of 2d0fda7, whose

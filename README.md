@@ -132,7 +132,9 @@ check of both passed.
 | Coverage, bench | 90% of lines and branches | as release 2.2 | 99.37%, 98.65% (top); partition 99.2%, 98.6% with the core's bench, 100%, 100% with its own testbench | 99.36%, 98.63% (top); partition 99.2%, 98.6% with the core's bench, 100%, 100% with its own testbench | 99.35%, 98.60% (top); partition 99.19%, 98.53% with the core's bench (release run), 100%, 100% with its own testbench as well (whole run) | 99.35%, 98.60% | 99.35%, 98.58% | sign-off coverage |
 | Sign-off | SIGNOFF PASS at every level | PASS at both levels, release runs on a clean clone of 6303e62 | PASS at both levels, release runs on a clean clone of 108a0b9 | PASS at both levels, release runs on a clean clone of 48d9414 | PASS at both levels, release runs on a clean clone of ceba3bf | PASS at both levels, release runs | PASS at both levels, release runs | sign-off runs |
 
-Release 2.2's figures come from the clean clone's release runs and `make
+Release 2.3's figures come from the clean clone's release runs and `make
+checks` at 6303e62 (the partition's are release 2.2's, whose layout it
+keeps). Release 2.2's figures come from the clean clone's release runs and `make
 checks` (108a0b9, and 55cbfe1 for the core's simulation with delays), which
 equal those of the clean clone of 99d70bb; `make -k checks-bad` in the
 working checkout, on the files of 108a0b9, failed on all 20 bad inputs as expected (the
